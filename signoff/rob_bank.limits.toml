@@ -1,0 +1,23 @@
+# Partition rob_bank: one of the four cluster partitions of Moorea-ROB.
+kind = "block"
+kit = "asap7"
+cells = 44000                  # twice the planned 22,000
+
+[limits]
+ir_drop_pct = 0.6              # the partition's share of 2.4% at the workload (3% at 1.25 times it)
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture", "mbist"]
+period_ns = 1.0667             # 937.5 MHz
+uncertainty_ns = [0.010, 0.032]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # 100 MHz scan shift
+uncertainty_ns = [0.010, 0.032]
