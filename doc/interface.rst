@@ -1,0 +1,508 @@
+Moorea-ROB interface
+====================
+
+This page gives everything that can be seen at the ports and registers of
+``moorea_rob`` and of its partition ``rob_bank``: signals, word formats,
+cycle timing, registers and the outcome wherever two requests can meet on one
+resource. Sizes come from ``rob_pkg``. ``DEPTH`` is the ring depth (128 as
+built), and group numbers run from 0 to ``DEPTH - 1`` and wrap. All times are
+in cycles of ``clk`` unless a port belongs to ``hclk`` or ``tck``.
+
+Conventions
+-----------
+
+Every port is registered at the level where it enters or leaves, so a change
+at an input is seen by the logic one edge later and an output changes right
+after an edge. A valid/ready transfer takes place on a rising edge of ``clk``
+where both are 1. Ready never depends on valid in the same cycle. Cycle 0 in
+the examples below is the cycle in which a value is present at a port.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk``
+     - in
+     - core clock, 937.5 MHz (1.0667 ns)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous to ``clk``; ``clk`` must run while it is low
+   * - ``hclk``
+     - in
+     - AHB clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - AHB reset, active low; ``hclk`` must run while it is low
+   * - ``tck``
+     - in
+     - TAP clock, up to 50 MHz, may stop
+   * - ``trst_n``
+     - in
+     - TAP reset, active low, acts without ``tck``
+
+``rst_n`` and ``hresetn`` pass through two-stage synchronizers in their own
+domain, whose outputs are synchronous resets. The core is in reset from two
+``clk`` edges after ``rst_n`` falls until two edges after it rises, and the
+first cycle out of reset is the third cycle after ``rst_n`` rises. While
+``test_mode`` is 1 every synchronized reset and ``trst_n`` are held inactive.
+
+A reset of one domain leaves the others running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+     - what the other domains see
+   * - ``rst_n``
+     - empties the ring, clears every flag in the partitions, stops a walk or
+       an MBIST run (result bits go to 0), clears the counters
+     - ``dispatch_ready`` and every ``dispatch_cN_ready`` are 0; writebacks
+       are ignored; the AHB slave answers ERROR to the core addresses; the
+       TAP reads MBIST status as 0
+   * - ``hresetn``
+     - resets the AHB slave and ``CONTROL``; an access in progress is dropped
+     - a request of the AHB slave in flight to the core is dropped on both ends
+   * - ``trst_n``
+     - puts the TAP in Test-Logic-Reset with IDCODE selected
+     - an MBIST start request from the TAP in flight is dropped on both ends
+
+Both ends of each handshake between two domains are reset when either
+domain is reset. The TAP end of the MBIST start request is reset
+asynchronously by ``trst_n`` or by ``rst_n``, and leaves reset only on a
+``tck`` edge. A core reset with ``tck`` stopped therefore cannot leave a
+start request pending.
+
+Top ports
+---------
+
+Dispatch (sequence ring)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``dispatch_ready``
+     - out
+     - 1
+     - a group can be drawn in this cycle
+   * - ``dispatch_group``
+     - out
+     - 7
+     - the group number drawn by a transfer in this cycle
+   * - ``dispatch_valid``
+     - in
+     - 1
+     - draw a group
+   * - ``dispatch_mask``
+     - in
+     - 4
+     - clusters that will receive micro-ops of the group; never 0
+   * - ``dispatch_pc``
+     - in
+     - 48
+     - PC of the group
+
+A transfer draws ``dispatch_group``; the next cycle shows the following
+group number (plus one, modulo ``DEPTH``). One group can be drawn in every
+cycle. ``dispatch_ready`` is 0 while the ring holds ``DEPTH`` groups, in
+reset, during a flush and for ``FLUSH_HOLDOFF`` (16) cycles after its walk,
+and from an MBIST start until its end. A group drawn in the cycle in which a
+flush is decided is part of the ring and is walked.
+
+Micro-op writes, one set per cluster N = 0 to 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``dispatch_cN_valid``
+     - in
+     - 1
+     - write the micro-ops of one group
+   * - ``dispatch_cN_ready``
+     - out
+     - 1
+     - the partition accepts a write; 0 in reset and during MBIST only
+   * - ``dispatch_cN_group``
+     - in
+     - 7
+     - group number, drawn earlier from ``dispatch_group``
+   * - ``dispatch_cN_uop_valid``
+     - in
+     - 2
+     - slot 0 and slot 1 hold a micro-op; at least one is 1
+   * - ``dispatch_cN_uop0``, ``dispatch_cN_uop1``
+     - in
+     - 64 each
+     - the micro-ops of slot 0 and slot 1
+
+Each cluster in a group's mask receives exactly one write for it, after the
+group is drawn. A cluster outside the mask receives none. Writes to one
+cluster may arrive in any group order and at any later time, also after a
+flush of that group: every write of a drawn group must still be delivered,
+and partitions accept writes during a flush walk.
+
+Micro-op word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - previous physical register, freed when the group retires
+   * - 15:8
+     - new physical register, freed when the group is flushed
+   * - 20:16
+     - architectural destination
+   * - 21
+     - has a destination; with 0 nothing is freed for this micro-op
+   * - 31:22
+     - flags, stored and not interpreted
+   * - 63:32
+     - type and operand information, stored and not interpreted
+
+Writeback, four ports per cluster: ``writeback_cN_pP`` (N, P = 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port is a 64-bit input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid
+   * - 62:56
+     - group
+   * - 55
+     - slot
+   * - 54
+     - exception
+   * - 53:48
+     - cause
+   * - 47:0
+     - faulting address
+
+A writeback marks its slot complete, and with the exception bit also marks
+the exception. It takes effect only if the slot has been written and the
+group has not retired or been flushed; otherwise it is ignored. A
+writeback presented while the flush window is open (see Flush) is ignored.
+Two writebacks to one slot in one cycle are both taken: the completion is
+set once, and of two exception records the one on the lower port number is
+kept. A writeback to a slot already complete sets nothing new, except that
+an exception on it is still recorded.
+
+Free list and retire
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``freelist_cN_valid``
+     - out
+     - 2
+     - slot 0 and slot 1 registers are freed in this cycle
+   * - ``freelist_cN_preg0``, ``freelist_cN_preg1``
+     - out
+     - 8 each
+     - the freed physical registers
+   * - ``freelist_retire_valid``
+     - out
+     - 1
+     - a group retired
+   * - ``freelist_retire_group``
+     - out
+     - 7
+     - the retired group
+
+At retire, each written micro-op with a destination frees its previous
+register. During a flush walk, each written micro-op with a destination
+frees its new register. Up to eight registers are freed in a cycle.
+
+Flush
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``flush_valid``
+     - out
+     - 1
+     - one-cycle pulse: the group faulted, restart at ``flush_pc``
+   * - ``flush_group``
+     - out
+     - 7
+     - the faulting group
+   * - ``flush_pc``
+     - out
+     - 48
+     - its PC
+   * - ``flush_cluster``, ``flush_slot``
+     - out
+     - 2, 1
+     - the micro-op whose record is reported
+   * - ``flush_cause``, ``flush_address``
+     - out
+     - 6, 48
+     - its cause and faulting address
+
+AHB-Lite slave (``hclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]`` and ``hready`` are inputs;
+``hreadyout``, ``hresp`` and ``hrdata[31:0]`` are outputs. Only 32-bit
+accesses are served; another ``hsize`` gets an ERROR response. Bursts are
+taken as single transfers. ``hprot`` is ignored.
+
+TAP (``tck``)
+~~~~~~~~~~~~~
+
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``; ``tdo``
+changes on the falling edge and is 0 outside Shift-IR and Shift-DR.
+
+Scan
+~~~~
+
+``scan_en``, ``test_mode`` and ``scan_in[7:0]`` are inputs, ``scan_out[7:0]``
+outputs. In functional use ``scan_en`` and ``test_mode`` are 0.
+
+Partition ports (``rob_bank``)
+------------------------------
+
+The partition has the micro-op write, writeback and free-list ports of one
+cluster, named as at the top without ``_cN`` (``dispatch_valid``,
+``dispatch_ready``, ``dispatch_group``, ``dispatch_uop_valid``,
+``dispatch_uop0``, ``dispatch_uop1``, ``writeback_p0`` to ``writeback_p3``,
+``freelist_valid``, ``freelist_preg0``, ``freelist_preg1``), the scan ports,
+``clk``, and the following ports toward the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_reset``
+     - in
+     - 1
+     - synchronized core reset, active high, registered again on entry
+   * - ``retire_valid``, ``retire_group``
+     - in
+     - 1, 7
+     - the top retired this group
+   * - ``window_base``
+     - out
+     - 7
+     - the partition's copy of the retire pointer when the window was taken
+   * - ``window_complete``, ``window_exception``
+     - out
+     - 16, 16
+     - bit i describes group ``window_base + i`` (modulo ``DEPTH``)
+   * - ``flush_active``
+     - in
+     - 1
+     - the flush window: writebacks are ignored
+   * - ``walk_valid``, ``walk_group``, ``walk_member``
+     - in
+     - 1, 7, 1
+     - one step of the flush walk, and whether this cluster is in the group's mask
+   * - ``walk_hold``, ``walk_busy``
+     - out
+     - 1, 1
+     - stop sending steps; steps are still queued or in progress
+   * - ``exception_valid``
+     - out
+     - 1
+     - a record is offered
+   * - ``exception_group``, ``exception_slot``, ``exception_cause``, ``exception_address``
+     - out
+     - 7, 1, 6, 48
+     - the record
+   * - ``exception_ack_valid``, ``exception_ack_group``, ``exception_ack_slot``
+     - in
+     - 1, 7, 1
+     - the top stored the record of this group and slot
+   * - ``mbist_start``
+     - in
+     - 1
+     - one-cycle pulse: run March C- on both SRAMs
+   * - ``mbist_done``
+     - out
+     - 1
+     - the run ended; held until the next start or reset
+   * - ``mbist_fail``
+     - out
+     - 2
+     - slot 0 and slot 1 SRAM failed; valid with ``mbist_done``
+
+Completion path
+---------------
+
+A writeback at a partition port in cycle 0 is registered at edge 1, sets its
+flag at edge 2, is sampled into the window at edge 3, moves the top's retire
+pointer at edge 4 and the partition's pointer copy at edge 5, within the six
+cycles required. A group whose last completion is presented in cycle 0, and
+which is then the oldest, shows on ``freelist_retire_valid`` in cycle 4 (the
+cycle after edge 4). Its registers appear on ``freelist_cN_*`` in cycle 7,
+because the partition registers ``retire_valid`` at edge 5, reads the SRAM at
+edge 6 and registers the free list at edge 7.
+
+A partition reports group g complete in its window when its micro-op write
+has arrived, every written slot is complete, and, if a slot faulted, the top
+has acknowledged the record of its lowest faulting slot. It reports the
+exception once that acknowledge has arrived. The top retires its oldest group
+when every cluster of the group's mask reports it complete without
+exception, and flushes when all report it complete and one reports an
+exception.
+
+Flush and walk
+--------------
+
+On a flush the top opens the flush window (``flush_active``), stops drawing
+groups, reads the PC and the exception record of the faulting group, and
+sends ``flush_valid`` with them. The record is the earliest of the group in
+cluster order, then slot order. The top then sends one walk step a cycle for
+every group from the faulting one to the youngest drawn, unless a partition
+holds it. Each partition queues up to ``WALK_QUEUE`` (8) steps and raises
+``walk_hold`` while it holds ``WALK_HOLD_LEVEL`` (3) or more. It performs
+every step exactly once, in order. For a step with ``walk_member`` set it
+waits until the group's micro-op write has arrived, frees the new register
+of each written micro-op with a destination, and clears the group's flags.
+The walk ends when every step has been sent and all partitions report
+``walk_busy`` low. ``FLUSH_HOLDOFF`` cycles later the flush window closes
+and ``dispatch_ready`` rises, and the next group drawn is the faulting
+group's number.
+
+Writebacks presented at the ports while the flush window is open are
+ignored. The clusters must present no writeback of a flushed group after
+the flush window has closed. A walk clear and a writeback on the same edge
+leave the slot clear. A micro-op write and a retire clear of the same group
+on the same edge leave it written (the ring has wrapped onto the entry).
+
+Registers (AHB)
+---------------
+
+Addresses are byte offsets on ``haddr[11:0]``. Registers of the core domain
+are reached by a handshake into ``clk`` and cost a few wait states; while
+the core is in reset they answer ERROR. Undefined addresses read 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - domain
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - hclk
+     - RO
+     - [31:16] 0x524F, [15:8] version 0x01, [7:0] ``DEPTH`` (0 means 256, never used)
+   * - 0x004
+     - ``CONTROL``
+     - hclk
+     - RW
+     - [0] counters enabled (reset 1)
+   * - 0x008
+     - ``COMMAND``
+     - clk
+     - WO
+     - [0] start MBIST, [1] clear the counters; reads 0
+   * - 0x00C
+     - ``MBIST_STATUS``
+     - clk
+     - RO
+     - [0] busy, [1] done, [2] pass, [3] source (0 AHB, 1 TAP), [13:4] fail by SRAM
+   * - 0x010
+     - ``DISPATCHED``
+     - clk
+     - RO
+     - groups drawn
+   * - 0x014
+     - ``RETIRED``
+     - clk
+     - RO
+     - groups retired
+   * - 0x018
+     - ``FLUSHES``
+     - clk
+     - RO
+     - flushes
+   * - 0x01C
+     - ``WALKED``
+     - clk
+     - RO
+     - groups flushed by walks
+   * - 0x020
+     - ``STALLS``
+     - clk
+     - RO
+     - cycles with ``dispatch_valid`` high and ``dispatch_ready`` low
+
+Counters are 32 bits, wrap, count only while ``CONTROL[0]`` is 1, and are
+cleared by ``rst_n`` and by ``COMMAND[1]``. SRAM numbering for the fail bits:
+0 and 1 are partition 0 slot 0 and slot 1, 2 and 3 partition 1, and so on,
+8 the PC store and 9 the exception store.
+
+TAP instructions
+----------------
+
+The instruction register has 4 bits and captures 0b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0b0001
+     - ``IDCODE`` (selected in Test-Logic-Reset)
+     - 32 bits, 0x14D52001
+   * - 0b1000
+     - ``MBIST_START``
+     - 1 bit; Update-DR with 1 requests an MBIST start
+   * - 0b1001
+     - ``MBIST_STATUS``
+     - 16 bits, captured as ``MBIST_STATUS``
+   * - all others
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+MBIST
+-----
+
+A start request, from ``COMMAND[0]`` or ``MBIST_START``, is taken only while
+the ring is empty, no flush is in progress and no run is busy; otherwise it
+is ignored. Requests from both sources in one ``clk`` cycle start one run,
+which the AHB request owns. A run draws ``dispatch_ready`` and every
+``dispatch_cN_ready`` low, runs March C- on all ten SRAMs at ``clk`` speed,
+then clears the partition flags and sets done, pass and the fail bits.
+``MBIST_STATUS`` keeps them until the next start or core reset.
