@@ -50,6 +50,9 @@ domain, whose outputs are synchronous resets. The core is in reset from two
 ``clk`` edges after ``rst_n`` falls until two edges after it rises, and the
 first cycle out of reset is the third cycle after ``rst_n`` rises. While
 ``test_mode`` is 1 every synchronized reset and ``trst_n`` are held inactive.
+``rst_n`` and ``hresetn`` must each stay low for at least 8 ``clk`` cycles and
+4 ``hclk`` cycles, so that the other domain sees every reset. The first group
+drawn after a core reset is group 0.
 
 A reset of one domain leaves the others running:
 
@@ -154,7 +157,8 @@ Each cluster in a group's mask receives exactly one write for it, after the
 group is drawn. A cluster outside the mask receives none. Writes to one
 cluster may arrive in any group order and at any later time, also after a
 flush of that group: every write of a drawn group must still be delivered,
-and partitions accept writes during a flush walk.
+and partitions accept writes during a flush walk. Writes and writebacks of
+groups drawn before a core reset must not be presented after it.
 
 Micro-op word:
 
@@ -203,10 +207,14 @@ A writeback marks its slot complete, and with the exception bit also marks
 the exception. It takes effect only if the slot has been written and the
 group has not retired or been flushed; otherwise it is ignored. A
 writeback presented while the flush window is open (see Flush) is ignored.
+A writeback must come at least one cycle after the cycle in which the micro-op
+write of its group was transferred to that cluster.
 Two writebacks to one slot in one cycle are both taken: the completion is
 set once, and of two exception records the one on the lower port number is
 kept. A writeback to a slot already complete sets nothing new, except that
-an exception on it is still recorded.
+an exception on it is still recorded. If that group is the oldest, it may
+retire or flush, depending on whether the exception arrives before the retire
+decision; the order is free.
 
 Free list and retire
 ~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +285,8 @@ AHB-Lite slave (``hclk``)
 ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]`` and ``hready`` are inputs;
 ``hreadyout``, ``hresp`` and ``hrdata[31:0]`` are outputs. Only 32-bit
 accesses are served; another ``hsize`` gets an ERROR response. Bursts are
-taken as single transfers. ``hprot`` is ignored.
+taken as single transfers. ``hprot`` and ``haddr[1:0]`` are ignored. A
+register of the core domain adds at most 12 ``hclk`` cycles of wait states.
 
 TAP (``tck``)
 ~~~~~~~~~~~~~
@@ -347,7 +356,8 @@ cluster, named as at the top without ``_cN`` (``dispatch_valid``,
    * - ``exception_ack_valid``, ``exception_ack_group``, ``exception_ack_slot``
      - in
      - 1, 7, 1
-     - the top stored the record of this group and slot
+     - the top took the record of this group and slot (stored, or dropped
+       because an earlier record of the group is held)
    * - ``mbist_start``
      - in
      - 1
@@ -386,7 +396,8 @@ Flush and walk
 
 On a flush the top opens the flush window (``flush_active``), stops drawing
 groups, reads the PC and the exception record of the faulting group, and
-sends ``flush_valid`` with them. The record is the earliest of the group in
+sends ``flush_valid`` with them. The order of ``flush_valid`` against the
+walk's free-list outputs is free. The record is the earliest of the group in
 cluster order, then slot order. The top then sends one walk step a cycle for
 every group from the faulting one to the youngest drawn, unless a partition
 holds it. Each partition queues up to ``WALK_QUEUE`` (8) steps and raises
@@ -411,7 +422,9 @@ Registers (AHB)
 Addresses are byte offsets on ``haddr[11:0]``. Registers of the core domain
 are reached by a handshake into ``clk`` and cost a few wait states; while
 the core is in reset they answer ERROR. Undefined addresses read 0 and
-ignore writes.
+ignore writes, and writes to read-only registers are ignored, all with an
+OKAY response. If ``hresetn`` falls during a ``COMMAND`` write, whether the
+command took effect is free.
 
 .. list-table::
    :header-rows: 1
