@@ -1,0 +1,177 @@
+Moorea-ROB design review
+========================
+
+The plan of Moorea-ROB was reviewed against the requirements before design
+work began, by working concrete cases through it, recomputing its budgets
+and keeping only faults that could be shown with a failing case. Cases 1 to
+11 come from that review of the plan. Cases A to E come from a second review
+of the specification and the interface page, and their fixes are in the
+Moorea-ROB interface page. Every fix is part of the specification, and the
+last column names the testbench run (``+test=...``) or the layout run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - After the ring wraps, a group with mask 0001 reuses entry 5. ``u_bank1``
+       gets no write for it but still frees the previous register of the old
+       group 5 at retire, a second time. Before the first wrap the word is
+       power-up data and the free-list valid is unknown.
+     - high
+     - A written flag per group and slot, set by the micro-op write and
+       cleared at retire and by the walk. Only written slots are freed.
+     - ``ring``
+   * - 2
+     - The ring drains and one group is drawn into entry 10. It is the oldest
+       one cycle later, before its write reaches the window, and entry 10
+       still shows the completion of the group before it, so it retires
+       without executing.
+     - high
+     - Flags are cleared when the pointer copy passes the group. Completion
+       needs the written flag. A set wins over a clear on the same edge.
+     - ``ring``
+   * - 3
+     - The micro-op SRAMs were read one group ahead of the pointer copy.
+       After a drain, a reset or a flush the word is read before the new
+       group writes it and is not read again, so old registers are freed
+       twice and the new group's leak.
+     - high
+     - The SRAMs are read at the pointer copy in each cycle, and the free
+       list is registered one cycle after the copy advances.
+     - ``ring``
+   * - 4
+     - Every slot of every cluster faults. Each partition takes four records
+       a cycle and the store writes one, so a queue of about 240 entries
+       would be needed, or records are dropped and the top waits for a lost
+       one. Two clusters faulting in one group overwrite each other's record.
+     - high
+     - Each partition keeps only its oldest record and reports the exception
+       after the record is acknowledged. The store keeps the earliest record
+       of each group (cluster, then slot) and its cluster.
+     - ``exceptions``
+   * - 5
+     - ``rst_n`` alone during an AHB counter read leaves ``hreadyout`` low for
+       the whole reset. ``hresetn`` alone leaves a stale acknowledge. With
+       ``tck`` stopped a synchronously reset TAP cannot be reset, and a
+       power-up instruction could start MBIST.
+     - high
+     - Both ends of each handshake are reset by either domain's reset. The
+       core addresses answer ERROR while the core is in reset. The TAP state
+       and instruction register are reset asynchronously by ``trst_n``.
+     - ``reset_core``, ``reset_ahb``, ``reset_tap``
+   * - 6
+     - An AHB MBIST start with 60 groups in flight replaces their micro-ops
+       with March data, which ends at 0, so retire frees register 0 up to
+       eight times a cycle. A TAP start during an AHB run restarts it or is
+       lost.
+     - medium
+     - A start is taken only with the ring empty, no flush and no run busy.
+       Dispatch is not ready until the end, the flags are cleared at the
+       end and both status views show the source.
+     - ``mbist_ahb``
+   * - 7
+     - The clock entered at the outer corner, about 400 um from the farthest
+       partition clock pin, which adds clock OCV and spread between the
+       levels. ``flush_`` registered in the corner crosses about 200 um to its
+       pins and uses most of its budget.
+     - medium
+     - ``clk`` and ``rst_n`` enter at the inner corner, the trunk point.
+       ``flush_`` is registered once more next to its pins. Port budgets
+       count from the mean clock arrival, so the part of the case that
+       counted from the clock port does not hold.
+     - Placed and routed timing at SS of the ``flush_`` and ``freelist_``
+       outputs, and the clock latency and skew reports of each level
+   * - 8
+     - Each chain ended in a partition's lockup latch, which launches on the
+       falling edge, so ``scan_out`` arrived after 5 ns against a 5 ns budget
+       in the 10 ns shift cycle. ``tdo`` has the same shape on ``tck``.
+     - medium
+     - A rising-edge top flop at the outer corner drives each ``scan_out``.
+       The constraints state which edge ``tdo``'s output delay counts from,
+       and why.
+     - Sign-off timing in the ``shift`` mode, and the scan shift simulation
+       of every chain
+   * - 9
+     - A top chain is a top segment plus four copies of one partition
+       segment, so partition segments of 600 and 608 flops make whole chains
+       32 or more flops apart against a limit of 8.
+     - medium
+     - Partition segments within one flop of each other, and top segments
+       sized so that whole chains are within 8 flops.
+     - The chain-length part of the floorplan and scan check, at both
+       levels
+   * - 10
+     - MX flips only the y axis, so ``u_bank2``'s top interface landed at the
+       outer end, about 140 um from ``rob_retire``. The gather budget used
+       SLVT flop figures and no clock OCV.
+     - medium
+     - The left arm is placed in R180, which brings both left-arm top
+       interfaces toward the inner corner (about 85 um of route at worst).
+       The loop budget is redone with RVT scan flops and clock OCV, leaving
+       about 705 ps for the logic.
+     - Placed timing at SS of the window-to-pointer paths from ``u_bank1``
+       and ``u_bank2``
+   * - 11
+     - A flush walk reaches a group whose micro-op write to a back-pressured
+       cluster has not arrived, frees nothing for it, and the write then
+       lands in a flushed entry.
+     - high
+     - The top sequences the walk and sends each partition its mask bit. A
+       member partition whose write has not arrived holds the walk until it
+       does.
+     - ``backpressure``
+   * - A
+     - The oldest group waits only for a slot whose writeback carries an
+       exception. The window showed the group complete while the record
+       still waited in the partition, so the group retired and the exception
+       was lost. The same happens when slot 1's record was taken and slot 0
+       faults later.
+     - high
+     - Completion is withheld until the record of the lowest faulting slot
+       has been acknowledged.
+     - ``exceptions``
+   * - B
+     - A writeback of a flushed group lands on the edge of the walk clear,
+       and the set wins. The stale completion then completes the next group
+       that uses the entry.
+     - high
+     - Writebacks are ignored while the flush window is open, only written
+       slots can complete, and a walk clear wins over a writeback.
+     - ``exceptions``
+   * - C
+     - With registered ports at both levels, a walk hold reaches the top
+       after later steps were sent. A repeated step frees registers twice
+       and a skipped one loses them.
+     - high
+     - A walk queue of 8 per partition with the hold at 3 entries, which the
+       specification shows cannot overflow. Each step is performed once, and
+       the walk ends when all steps are sent and no partition is busy.
+     - ``backpressure``
+   * - D
+     - A core reset with ``tck`` stopped after a TAP MBIST start leaves the
+       ``tck`` side request at 1, and MBIST starts after the reset.
+     - medium
+     - The ``tck`` side request flop is reset asynchronously by ``trst_n`` or
+       ``rst_n`` and released on ``tck``. The ``clk`` side stays idle until
+       that release.
+     - ``reset_tap``
+   * - E
+     - The walk waits for micro-op writes that the rename block may cancel on
+       a flush, and a partition could hold its write ready low during the
+       walk, so the walk never ends.
+     - high
+     - Every micro-op write of a drawn group must be delivered, also after a
+       flush, and partitions accept writes during the walk. Only the drawing
+       of new groups is held off.
+     - ``backpressure``
+
+Layout runs named in the last column do not exist yet. They are the runs
+that will cover the case once the block is placed and routed, and the run
+records will name them.

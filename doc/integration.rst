@@ -1,0 +1,158 @@
+Moorea-ROB integration notes
+============================
+
+Moorea-ROB is delivered as one hard block in the shape of an L, which wraps
+around the rename block of its core. It connects to the rename block and the
+four clusters over the ports of the Moorea-ROB interface page, to the fabric
+over AHB-Lite, and to the test logic of the chip over the TAP and eight scan
+chains. These notes list what the chip gets from the block and what the
+chip must provide in return.
+
+Views
+-----
+
+``make handoff`` builds every view from a clean checkout and collects them
+under ``build/handoff/``. Figures that come from a run, such as the size,
+the insertion delay and the power, are in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - location
+   * - GDS
+     - the whole block, the four partitions merged in
+     - ``build/handoff/gds/``
+   * - LEF
+     - outline, pins and obstructions of ``moorea_rob``
+     - ``build/handoff/lef/``
+   * - Liberty
+     - timing of ``moorea_rob`` at the SS, TT and FF corners of the kit
+     - ``build/handoff/lib/``
+   * - netlist
+     - gate-level Verilog of the top and of ``rob_bank``
+     - ``build/handoff/netlist/``
+   * - SPEF
+     - extracted parasitics of the top and of ``rob_bank``
+     - ``build/handoff/spef/``
+   * - SDC
+     - one file per mode (``func``, ``shift``, ``capture``, ``mbist``)
+     - ``build/handoff/sdc/``
+   * - scan and TAP
+     - chains in order with their lengths and inversions, TAP instructions
+     - ``build/handoff/test/``
+
+The partition's abstract (LEF and Liberty per corner) is built by
+``make abstract-rob_bank`` into ``build/rob_bank/abstract/``. The chip
+needs it only to read the top's netlist hierarchically.
+
+The kit's SRAM macro has only a typical timing view and no layout. Its
+timing at SS and FF is derated from the typical view, so each figure that
+depends on it is an estimate, and the GDS holds no drawn layout for the ten
+SRAMs.
+
+Clocks and resets
+-----------------
+
+The chip provides three asynchronous clocks and their resets. Their
+frequencies are given in the interface page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reset
+     - what the chip must provide
+   * - ``clk``
+     - ``rst_n``
+     - ``clk`` runs while ``rst_n`` is low, and ``rst_n`` stays low for at
+       least 8 ``clk`` cycles
+   * - ``hclk``
+     - ``hresetn``
+     - ``hclk`` runs while ``hresetn`` is low, and ``hresetn`` stays low for
+       at least 4 ``hclk`` cycles
+   * - ``tck``
+     - ``trst_n``
+     - ``tck`` may stop, and ``trst_n`` acts without it
+
+The resets are taken asynchronously and synchronized inside the block.
+The minimum lengths make sure that the other end of each handshake between
+domains sees the reset too, because ``hclk`` is more than twice as slow as
+``clk``. Each reset may be applied alone while the others run.
+
+``clk`` and ``rst_n`` enter at the inner corner of the L, which is the
+trunk of the block's clock tree. The block's insertion delay is in its
+Liberty view, and its port budgets count from the mean clock arrival at its
+registers, so the chip times the ports against that view.
+
+Obligations of the rename block and the clusters
+------------------------------------------------
+
+The block relies on the following. Breaking one of them can hang the
+retire or flush sequence, or free a register twice.
+
+* Every group drawn from ``dispatch_group`` gets exactly one micro-op write
+  in each cluster of its mask, and none elsewhere. The mask is never 0, and
+  each write holds at least one micro-op.
+* Every micro-op write of a drawn group is delivered, also after the group
+  has been flushed. A flush walk waits for these writes.
+* A writeback for a micro-op is presented only after the cycle in which its
+  micro-op write was transferred. A writeback to a slot that is not yet
+  written is ignored, and the group would then never complete.
+* No writeback of a flushed group is presented after the flush window has
+  closed, which is when ``dispatch_ready`` rises again after the flush.
+* After a core reset, no micro-op write or writeback of a group drawn before
+  the reset is presented. The rename block and the clusters are expected to
+  be reset with the core. A leftover write would mark an entry written, and
+  the retire of the next group in that entry would free a register that the
+  group never held.
+* In functional use ``scan_en`` and ``test_mode`` are 0.
+
+Placement and power
+-------------------
+
+The notch, a quarter of the block's bounding box, belongs to the rename
+block and holds no cell, route or strap of Moorea-ROB. The micro-op write
+and free-list pins of each cluster lie on the notch edges next to that
+cluster's partition, and the ring ports and ``freelist_retire_`` near the
+inner corner. The writeback pins of each cluster are on the outer edge of
+its partition. ``flush_`` leaves at the end of the bottom arm, and the AHB,
+TAP, scan and fabric clock pins at the outer corner. The specification's
+floorplan section gives the placement of the partitions.
+
+The block routes signals up to M7 and carries its power on M8 and M9, so the
+chip routes nothing over it. Power comes from bumps on a 50 um pitch for
+each rail, landing on the block's M9 straps. The block's static IR-drop
+budget, split between the top and the partitions, is given in the
+specification's power section. The chip's drop down to the bumps is outside
+that budget.
+
+Scan and TAP
+------------
+
+The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``,
+and is shifted at 100 MHz. ``test_mode`` is held at 1 for the whole scan
+test, which holds the internal resets inactive and lets scan control all
+flops. ``scan_en`` is 1 while shifting and 0 for capture, which runs at the
+functional periods. ``scan_out`` changes right after the rising edge of the
+shift clock. The scan description in the hand-off gives each chain's length
+and whether it inverts the data.
+
+The TAP follows 1149.1, and ``tck`` may be stopped whenever the TAP is not
+in use. It can be the only TAP on its chip-level chain or sit in series with
+others, and its instructions and IDCODE are listed in the interface page.
+
+MBIST
+-----
+
+MBIST tests all ten SRAMs with March C- at ``clk`` speed. It can be started
+from the TAP or over AHB, and is taken only while the ring is empty and no
+flush is running, which is always the case straight after a core reset.
+While it runs, dispatch is not ready. A run takes under a microsecond.
+
+From the TAP, load ``MBIST_START``, shift a 1 through Update-DR, then load
+``MBIST_STATUS`` and capture it until the done bit is set. Over AHB, write 1
+to ``COMMAND`` and read ``MBIST_STATUS`` until done. In both views the pass
+bit gives the overall result, the fail bits name the SRAM, and the source
+bit says which port started the run.

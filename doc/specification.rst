@@ -1,0 +1,760 @@
+Moorea-ROB specification
+========================
+
+Moorea-ROB is the reorder buffer of a four-cluster core. Each cluster keeps
+its micro-ops and their completion state in a partition next to its
+execution units, while a small top in the corner of an L-shaped outline
+owns group order, retirement and flush. A dispatch group is one entry of a
+sequence ring and holds up to two 64-bit micro-ops in each cluster, so up
+to eight in all. At full rate one group is drawn and one group retires in
+each cycle. The block is built on ASAP7 and closes timing at SS (0.63 V,
+100 C), with hold also closed at FF.
+
+Everything that can be seen at the ports and registers, with word formats
+and cycle timing, is given in the Moorea-ROB interface page. This page
+explains how the design meets it, and derives the sizes, budgets and
+margins that the implementation is held to.
+
+Levels and names
+----------------
+
+The design has two levels. The partition is hardened once and placed four
+times, and cluster N is served by instance ``u_bankN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+   * - partition
+     - ``rob_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - ``signoff/rob_bank.toml``
+   * - top
+     - ``moorea_rob``
+     - the design
+     - ``signoff/moorea_rob.toml``
+
+The units below are the module boundaries of the RTL. Shared sizes and
+field positions live in the package ``rob_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``rob_bank_status``
+     - partition
+     - written, completion and exception flags per group and slot
+   * - ``rob_bank_window``
+     - partition
+     - registered 16-group completion and exception window
+   * - ``rob_bank_dispatch``
+     - partition
+     - accepts micro-op writes into the two micro-op SRAMs
+   * - ``rob_bank_release``
+     - partition
+     - reads the micro-op SRAMs at retire and during a walk, drives the free list
+   * - ``rob_bank_walk``
+     - partition
+     - queues the flush walk steps and asks the top to pause
+   * - ``rob_bank_exception``
+     - partition
+     - keeps the partition's oldest exception record and offers it to the top
+   * - ``rob_retire``
+     - top
+     - gathers the four windows, holds the retire pointer, decides retire or flush
+   * - ``rob_ring``
+     - top
+     - group allocation, cluster masks, PC store writes, full and empty
+   * - ``rob_flush``
+     - top
+     - reads the PC and record of the faulting group, drives ``flush_``, runs the walk
+   * - ``rob_exception_store``
+     - top
+     - keeps the earliest record of each group in the exception SRAM
+   * - ``rob_ahb``, ``rob_counters``
+     - top
+     - AHB-Lite slave, register file and event counters
+   * - ``rob_tap``
+     - top
+     - 1149.1 TAP with IDCODE, BYPASS and the MBIST instructions
+   * - ``rob_mbist_control``
+     - top
+     - starts the five MBIST engines and collects the results of ten SRAMs
+   * - ``rob_mbist_engine``
+     - both
+     - March C- on the two SRAMs of its level instance
+   * - ``rob_sram_128x64``
+     - both
+     - SRAM macro wrapper with BIST multiplexers, write hold-off in shift and clock gating
+   * - ``rob_sync``, ``rob_reset_sync``, ``rob_clock_gate``
+     - both
+     - synchronizer, reset synchronizer and ICG wrappers
+
+Clocks and modes
+----------------
+
+The design has three clocks, ``clk`` for the core, ``hclk`` for the AHB
+slave and ``tck`` for the TAP. They are asynchronous to each other, and
+their frequencies are given in the interface page. Each crossing goes
+through ``rob_sync`` or a four-phase handshake built on it.
+
+Timing is closed in four modes at both levels. The BIST select of each SRAM
+wrapper is fixed by case analysis in ``func`` and ``mbist``, so that the two
+modes together time both inputs of the BIST multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - ``test_mode``
+     - BIST select
+   * - ``func``
+     - functional periods
+     - 0
+     - 0
+     - 0
+   * - ``shift``
+     - all three at 10 ns (100 MHz), in phase
+     - 1
+     - 1
+     - not fixed
+   * - ``capture``
+     - functional periods
+     - 0
+     - 1
+     - not fixed
+   * - ``mbist``
+     - functional periods
+     - 0
+     - 0
+     - 1
+
+Resets
+------
+
+The resets ``rst_n``, ``hresetn`` and ``trst_n`` are active low. ``rst_n``
+and ``hresetn`` each pass through a two-stage ``rob_reset_sync`` in their
+domain, and the registers behind them take the synchronized reset as a
+synchronous reset. We do this because ASAP7 has no scan flop with an
+asynchronous reset, and it means that ``clk`` and ``hclk`` must run while
+their resets are asserted. The partitions register the core reset once more
+on entry (``core_reset``).
+
+The TAP is the exception because 1149.1 allows ``tck`` to stop. Its state
+and instruction registers are reset asynchronously by ``trst_n``, through
+reset flops with a scan multiplexer in front. ``test_mode`` holds that reset
+off, and holds the synchronized resets inactive as well, so that scan
+controls all flops.
+
+A reset of one domain leaves the other two running. What each reset does and
+what the other domains see is listed in the interface page. The rule behind
+it is that both ends of each handshake between two domains are reset when
+either domain is, so no stale request or acknowledge survives a reset on one
+side. The AHB handshake into ``clk`` therefore has its ``hclk`` end reset by
+``hresetn`` or by the core reset synchronized into ``hclk``, and its ``clk``
+end by the core reset or by the AHB reset synchronized into ``clk``.
+
+The TAP's MBIST start request needs one more step, because ``tck`` may be
+stopped when the core is reset. The ``tck`` side request flop is reset
+asynchronously by ``trst_n`` or ``rst_n`` and leaves reset only on a
+``tck`` edge, through a reset synchronizer in ``tck``. The ``clk`` side stays
+idle until that release, so a core reset that arrives after a TAP start with
+``tck`` stopped leaves no request behind.
+
+Sequence ring and size
+----------------------
+
+The ring depth is the parameter ``DEPTH``. Any value from 64 to 128 is
+accepted and 128 is planned. The SRAMs stay 128 words deep at any depth,
+and group arithmetic is modulo ``DEPTH``. ``rob_ring`` keeps the head (the
+next group to draw), the count of groups in flight and the four-bit cluster
+mask of each group in flops, and writes each group's PC into the PC store.
+The ring is full at ``DEPTH`` groups, and the full test includes a retire on
+the same edge so that one dispatch and one retire can take place in each
+cycle.
+
+The planned size is 22,000 cells for each partition and 14,000 for the top,
+about 102,000 in all. The first synthesis count is recorded in the run
+records, and ``DEPTH`` is set within its range to come nearest the planned
+size. If the design is still off the size, the planned size is corrected
+here. Nothing is padded or cut to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - first synthesis
+   * - partition cells
+     - 22,000
+     - see the run records
+   * - top cells (own logic)
+     - 14,000
+     - see the run records
+   * - ``DEPTH`` as built
+     - 128
+     - see the run records
+
+Completion pipeline
+-------------------
+
+A completion passes five register stages on its way to the retire pointer
+in all four partitions. Each stage is set by what fits in one cycle at SS:
+
+1. The writeback port is registered on entry to the partition, because the
+   port arrives late in the cycle.
+2. The completion (and exception) flag of the slot is set. The decode of
+   group and slot from four ports into 256 flags fills this cycle.
+3. The window register samples the 16 groups from the partition's pointer
+   copy on.
+4. The top gathers the four windows against the group's cluster mask and
+   registers the new retire pointer. This is the gather loop below, and it
+   is the only path that enters a level without a register.
+5. Each partition registers ``retire_valid`` and ``retire_group`` on entry
+   and moves its pointer copy.
+
+Five stages leave one cycle of the required six in hand. The cycle numbers
+seen at the ports follow from these stages and are listed in the interface
+page.
+
+The window is taken from the partition's pointer copy, which trails the
+top's pointer. A window sampled at edge k was built from the copy of edge
+k-1, which holds the top's pointer of edge k-2. By the time the top uses the
+window, at edge k+1, the top may have retired at edges k-1 and k, so it
+indexes the window at its pointer minus ``window_base``, which is 0, 1
+or 2. Sixteen groups cover that lag with a wide margin.
+
+Retire and the free list
+------------------------
+
+A partition keeps three flags per group and slot. The written flag is set by
+the micro-op write, the completion flag by a writeback and the exception
+flag by a writeback that reports one. All three are cleared when the
+partition's pointer copy passes the group, and by the flush walk. We clear
+at the pointer rather than at the write because a group drawn into a
+drained ring is the oldest one cycle later, and its entry must not still
+show the completion of the group that used it ``DEPTH`` groups earlier.
+
+A partition reports a group complete once its micro-op write has arrived and
+all its written slots have completed. The top retires the oldest group when
+all clusters in its mask report it complete without exception. A cluster
+outside the mask is ignored for that group and frees nothing for it.
+
+At retire each written micro-op with a destination frees its previous
+physical register, so up to eight registers leave the free-list ports in a
+cycle. Each partition reads its micro-op SRAMs at its pointer copy in each
+cycle and registers the free-list output one cycle after the copy advances.
+The word read is therefore always the oldest group's, written several cycles
+earlier. Reading ahead of the copy would fail after a drain, a reset or a
+flush, because the word would be read before the new group had written it.
+
+Only written slots can be freed or completed. A skipped cluster or an empty
+slot leaves its SRAM word as the previous group or power-up left it, and the
+written flag keeps that word from being freed a second time or read as
+unknown.
+
+Exceptions and records
+----------------------
+
+A writeback with the exception bit set marks the slot faulted and carries a
+record (cause and faulting address). A partition keeps only its oldest
+record, nearest its pointer copy and then the lowest slot, because a flush
+discards all younger groups anyway. It offers that record to the top, and
+the top's ``rob_exception_store`` acknowledges it with the group and slot.
+The store takes one record a cycle from the four partitions in turn. It
+keeps, for each group, the record earliest in the group's order (cluster,
+then slot) together with the cluster it came from, and writes it into the
+exception SRAM within three cycles. Taking the same record twice does no
+harm. A group's entry in the store is cleared when the group is drawn.
+
+The completion of a faulting group is withheld until the record of its
+lowest faulting slot has been acknowledged. This also holds when the record
+of slot 1 has already been taken and slot 0 faults later. The partition
+then offers slot 0's record, and the group stays incomplete until that one
+is acknowledged. Without this rule a group could show complete while its
+record waited in the partition, and the top would retire it.
+
+When all clusters in the oldest group's mask report it complete and at
+least one reports an exception, the top flushes. By then the store holds the
+earliest record of the group, because each faulting cluster has had its
+record acknowledged.
+
+Flush and walk
+--------------
+
+On a flush the top opens the flush window (``flush_active`` to all
+partitions), stops drawing groups, reads the PC store and the exception SRAM
+at the faulting group and sends the ``flush_`` pulse. ``flush_`` is
+registered in ``rob_flush`` and once more in a register stage placed next to
+its pins at the end of the bottom arm.
+
+The top then walks the flushed groups, from the faulting one to the youngest
+drawn, sending one step a cycle to all four partitions. A step carries the
+group and the partition's mask bit (``walk_member``). For a member step
+the partition waits until the group's micro-op write has arrived, reads the
+micro-op SRAMs at the group, frees the new physical register of each
+written micro-op with a destination and clears the group's flags. Micro-op
+writes are accepted during the walk, so a write that the cluster was still
+holding back lets the walk go on. Only the drawing of new groups is held
+off.
+
+Steps and the hold flag are registered at both levels, so a hold reaches the
+top several cycles after later steps have already left. A repeated step
+would free registers twice and a skipped one would lose them, so the top
+sends each step once and the partition must take all that arrive. Each
+partition puts the steps into a queue of
+``WALK_QUEUE`` (8) entries, performs each of them once and in order, and
+raises ``walk_hold`` while the queue holds ``WALK_HOLD_LEVEL`` (3) or more.
+The loop from the queue back to the queue contains five registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - level
+   * - ``walk_hold`` output
+     - partition
+   * - ``walk_hold`` input
+     - top
+   * - step output of ``rob_flush``
+     - top
+   * - step input
+     - partition
+   * - queue entry
+     - partition
+
+One step can be in each register when the queue reaches the threshold, so at
+most five more steps arrive after it. A queue that does not drain at all
+(its partition waiting for a late micro-op write) then holds at most 3 + 5 =
+8 entries, which is ``WALK_QUEUE``, and cannot overflow. Counting one step
+for every register is one more than the cycle-exact count, so the bound
+still holds if the partition computes its hold flag one cycle later.
+
+The walk ends when all steps have been sent and all partitions report
+``walk_busy`` low. The top trusts ``walk_busy`` only from four cycles after
+the last step, which is the round trip of a step and the busy flag through
+the registered ports. ``FLUSH_HOLDOFF`` cycles later the flush window closes
+and drawing resumes at the faulting group's number.
+
+Flush window and writeback rules
+--------------------------------
+
+Writebacks keep arriving while a flush runs, because the clusters still
+hold results of groups that are being flushed. The rules below keep such a
+late writeback from completing the next user of an entry.
+
+Writebacks are ignored while the flush window is open. All groups in the
+ring are being flushed at that time, so nothing is lost. ``flush_active``
+reaches the partitions over the same registered path as the walk steps, so
+the window is open in a partition before its first step arrives.
+
+A writeback only acts on a written slot of a group in flight. A walk clear
+and a writeback on the same edge leave the slot clear, because the walk
+must win over a result of a flushed group.
+
+A micro-op write and a retire clear on the same edge leave the slot written.
+This happens when a full ring reuses the entry of the group that retires,
+and the write belongs to the new group.
+
+The clusters must drop their writebacks of flushed groups before the flush
+window closes. ``FLUSH_HOLDOFF`` gives them that many cycles after the
+walk to do so.
+
+MBIST sequencing
+----------------
+
+MBIST runs March C- at ``clk`` speed on both ports of all ten SRAMs, the
+write port for the write elements and the read port for the read elements.
+It is started from the ``MBIST_START`` instruction of the TAP or from the
+``COMMAND`` register over AHB, and its result is readable from both.
+
+``rob_mbist_control`` takes a start only while the ring is empty, no flush
+is running and no run is busy, because the March writes replace micro-ops
+and leave all words at 0. A start that arrives otherwise is ignored. It
+sends one start pulse to five engines, one in each partition and one in the
+top, and each engine answers with done and two fail bits. No at-speed BIST
+path crosses a level. While a run is busy the dispatch ports are held not
+ready, and at the end the partition flags are cleared.
+
+An engine takes one address per cycle in each of the six March C- elements.
+Where an element reads and then writes a word, both happen on one edge,
+because a read of the address being written returns the old word. A run
+therefore takes 6 x 128 = 768 cycles, plus a few to start and finish.
+
+The BIST multiplexers sit inside the SRAM read cycle. They are timed in the
+``mbist`` mode with the BIST select held at 1 and in ``func`` with it held
+at 0.
+
+AHB slave and TAP
+-----------------
+
+``rob_ahb`` answers in ``hclk``. ``ID`` and ``CONTROL`` live in ``hclk`` and
+answer without wait states. The other registers live in ``clk`` and are
+reached through a four-phase handshake, whose request, address, write flag
+and data are held stable in ``hclk`` registers while the ``clk`` side does
+the access. While the core is in reset those addresses answer ERROR, and a
+core reset in the middle of an access ends it with ERROR.
+
+``rob_tap`` is a 16-state 1149.1 controller with a 4-bit instruction
+register. ``tdo`` is driven from a flop on the falling edge of ``tck``.
+``MBIST_START`` sends a request into ``clk`` and ``MBIST_STATUS`` captures
+the status synchronized into ``tck``. The register map, the instruction
+codes and the response rules are in the interface page.
+
+Floorplan
+---------
+
+The outline is an L around the rename block. Its bounding box is about
+264 x 264 um, and the notch is the top-right quadrant, a quarter of the box.
+The corner quadrant (bottom left) holds the top logic and its two SRAMs. The
+bottom arm holds ``u_bank0`` next to the corner and ``u_bank1`` at the far
+end, and the left arm holds ``u_bank2`` on the outer side and ``u_bank3`` on
+the notch side.
+
+The partition size follows from its cells and SRAMs at 52% utilization. At
+about 0.145 um2 a cell, the standard cells take 22,000 x 0.145 = 3,190 um2,
+and the two SRAMs of 8.36 x 33.6 um take 562 um2. Together that is
+3,752 um2, which at 52% needs 7,215 um2, so the partition is about
+60 x 120 um. Each arm is then a square of 132 um. It holds its two
+partitions side by side with a 12 um channel between them
+(60 + 12 + 60 = 132 um), and a 12 um channel along their pin edge
+(120 + 12 = 132 um), which lies under the notch edge in the bottom arm and
+above the corner in the left arm. Two such squares give the 264 um box.
+Channels are at most 12 um wide.
+
+The corner is as large as an arm, because a notch of a quarter forces that.
+The top's 14,000 cells (about 2,030 um2) and its two SRAMs take about 15% of
+its 17,400 um2, so the corner has room for the gather logic, the flush and
+port registers and the channels' buffers.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition has one pin plan. Its top edge carries the dispatch and
+free-list pins along its length, and the top interface (window, retire
+pointer, flush window, walk, exception records, BIST, scan, reset and clock)
+at its left end. Its bottom edge carries the writeback pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge
+   * - micro-op write
+     - 139
+     - top, along its length
+   * - free list
+     - 18
+     - top, along its length
+   * - top interface
+     - 155
+     - top, left end
+   * - writeback
+     - 256
+     - bottom
+
+The partition has 568 pins. We place the pins of a horizontal edge on M5,
+which has 1,250 tracks on a 60 um edge at its 48 nm pitch. The top edge's
+312 pins use one track in four and the writeback pins one in five, which
+leaves room for the router.
+
+Orientation
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - top interface lands
+   * - ``u_bank0``
+     - bottom arm, next to the corner
+     - R0
+     - at the inner corner
+   * - ``u_bank1``
+     - bottom arm, far end
+     - R0
+     - about 72 um along the notch edge
+   * - ``u_bank2``
+     - left arm, outer side
+     - R180
+     - about 72 um from the inner corner
+   * - ``u_bank3``
+     - left arm, notch side
+     - R180
+     - at the inner corner
+
+R180 is used for the left arm because it turns the partition's top edge to
+face the corner and moves the left end of that edge to the right, so the top
+interface of both left-arm partitions lands toward the inner corner. MX
+would flip the edge but leave ``u_bank2``'s top interface at the outer end,
+about 140 um from ``rob_retire``. With R0 and R180 the writeback edge of
+all four partitions is on the outer edge of the L.
+
+``rob_retire`` sits at the inner corner of the corner quadrant, where the
+four top-interface groups meet. ``u_bank1`` reaches it along the channel
+under the notch edge and ``u_bank2`` along the band above the corner, each
+over about 85 um of route, and these are the longest wires of the gather
+loop.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+   * - ``dispatch_cN_``, ``freelist_cN_``
+     - inner (notch) edges, next to cluster N's partition
+   * - ``dispatch_`` ring ports, ``freelist_retire_``
+     - inner edges, near the inner corner
+   * - ``writeback_cN_``
+     - cluster N's partition's outer edge
+   * - ``flush_``
+     - end of the bottom arm
+   * - ``clk``, ``rst_n``
+     - the inner corner
+   * - AHB, TAP, scan, ``test_mode``, ``hclk``, ``hresetn``
+     - outer corner
+
+The pins of clusters 2 and 3 are on the notch's vertical edge close to the
+inner corner, and their routes reach the partitions' edges through the upper
+band of the corner. The AHB, TAP and scan logic is placed near its pins at
+the outer corner. The top has about 1,950 ports.
+
+Gather-loop budget
+~~~~~~~~~~~~~~~~~~
+
+The gather loop runs from the window registers of the far partitions,
+around the corner, to the retire pointer register. It must close in one
+cycle at SS. The budget below uses RVT scan flops, 5% OCV on the data path
+and on the clock branches past the trunk, and the buffered wire rate of
+about 1.24 ps/um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,067
+   * - setup uncertainty
+     - 32
+   * - 5% OCV on about 1 ns of data path
+     - 50
+   * - 5% OCV on the clock branches past the trunk (about 600 ps)
+     - 30
+   * - window register clock-to-output and pointer register setup
+     - 145
+   * - 85 um of buffered wire from ``u_bank1`` or ``u_bank2``
+     - 105
+   * - left for the window select, mask and decision
+     - 705
+
+To keep the logic inside 705 ps, ``rob_retire`` holds the masks of the
+oldest group and the next one in registers. The loop then has only the
+window select (the pointer minus ``window_base``, then a 16-to-1 select), the
+AND with the mask across four clusters and the retire or flush decision.
+
+Clocking
+--------
+
+``clk`` enters at the inner corner, which is the trunk point of the tree.
+The four partition clock pins, at the left end of each partition's top
+edge, lie within about 85 um of it, and the top registers are balanced
+against them with each partition's insertion delay taken from its timing
+view. The short trunk keeps the clock OCV and the spread between the levels
+small.
+
+Port budgets count from the mean clock arrival at the registers, not from
+the clock port. The registers whose skew matters are those at the partition
+boundary, the window registers and the pointer copies, because the gather
+loop and the pointer fan-out run between them. ``hclk`` and ``tck`` enter at
+the outer corner and feed only the logic placed there.
+
+Scan
+----
+
+Scan is full scan with clock gating. The clock gates are ICG cells behind
+``rob_clock_gate``, with their test enable on ``scan_en``. The SRAM wrappers
+hold the write and read enables off while ``scan_en`` is high.
+
+There are eight chains. Each level stitches its segments in placement
+order, and no hop inside a level is longer than 25 um. Top chain k runs from
+``scan_in[k]`` through top segment k and segment k of the four partitions in
+placement order, and ends in a rising-edge top flop at the outer corner that
+drives ``scan_out[k]``. That flop makes ``scan_out`` change right after the
+rising edge, well inside the output budget of the shift cycle, whereas a
+chain ending in a lockup latch would change half a cycle later.
+
+A top chain holds four copies of the same partition segment, so the spread
+of the partition's segments is multiplied by four. Each partition therefore
+has eight segments within one flop of each other, and the top segments are
+sized so that the eight whole chains are within 8 flops of each other. For
+example, 1,204 partition flops give four segments of 151 and four of 150.
+The partitions add 604 or 600 flops to a chain, and the top gives the four
+chains with the longer segments four flops fewer.
+
+Each partition segment ends in a lockup latch clocked by the partition's
+clock. A lockup latch also sits wherever a chain changes clock domain or
+leaves a top segment for a partition. These latches carry the hold risk of
+shift across the arms at FF. The scan flop of the kit has only an inverting
+output, so a chain may invert its data, and the scan description says which
+chains do.
+
+Power
+-----
+
+Partitions route on M1 to M6 and have their supply pins on M6. The top
+routes signals up to M7, and M8 and M9 carry power from bumps on a 50 um
+pitch for each rail.
+
+The static IR-drop limit is 3% of the supply at 1.25 times the sustained
+dispatch-and-retire workload. Static drop is linear in current, so the limit
+is 3% / 1.25 = 2.4% at the workload itself, and the analysis runs on the
+workload's activity. The drops of the two levels add, so the 2.4% is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at the workload
+     - covers
+   * - top
+     - 1.8%
+     - bumps through M9 and M8 to the partition pins and the top cells
+   * - partition
+     - 0.6%
+     - partition supply pins on M6 to its cells
+
+The top grid gets the larger share because it carries the whole block's
+current over the longest distance. Each SRAM counts at no less than 3 mW in
+the analysis.
+
+SRAMs
+-----
+
+All ten SRAMs are the ASAP7 platform's ``fakeregfile_128x64``, a 1R1W
+128 x 64 macro of 8.36 x 33.6 um with separate read and write clocks and a
+write mask. Its pins are on one long edge on M4, and the macro is placed
+with that edge facing its logic. Each partition holds two, one per micro-op slot, indexed by group.
+The top holds the group PC store and the exception record store.
+
+The macro ships only a typical Liberty view and no GDS. Its timing is
+derated by 10% from that view at the slow and fast corners, and the figures that rest on it are
+marked as estimates. Its shipped model has the wrong ports, so we write a
+behavioral model for it, in which a read of the address written in the same
+cycle returns the old word.
+
+Targets
+-------
+
+Timing closes in all four modes at SS, and hold closes at FF as well. The
+port budgets below apply at the top's ports and count from the mean clock
+arrival. The floorplan, scan and IR-drop targets are given in their
+sections above, and are checked at sign-off or by the project's floorplan
+and scan check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - setup uncertainty
+     - 32 ps
+   * - hold uncertainty
+     - 10 ps
+   * - input delay, ``dispatch_``
+     - 430 ps
+   * - input delay, ``writeback_``
+     - 530 ps
+   * - output delay, ``dispatch_`` and ``freelist_``
+     - 430 ps
+   * - output delay, ``flush_``
+     - 580 ps
+   * - AHB ports
+     - 1,125 ps of 2.5 ns
+   * - TAP ports (``tms``, ``tdi``, ``tdo``)
+     - 10 ns of 20 ns
+   * - every port in shift
+     - 5 ns of 10 ns
+   * - SLVT cells, at each level
+     - at most 28%
+
+Partition port budgets
+----------------------
+
+Each partition port gets an input or output delay that splits the cycle
+between the levels. The figures are derived in the constraints of the
+partition. For ports that pass through the top without a register, the
+partition's budget is the top's budget from Targets plus the top-level route between the
+top pin and the partition pin, at the buffered wire rate above. For ports
+between the partition and a top unit, the split follows from who registers
+the signal and from the route between the unit and the partition pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget
+     - method
+   * - dispatch in
+     - input
+     - derived in the constraints
+     - top dispatch budget plus the route from the notch pins
+   * - writeback in
+     - input
+     - derived in the constraints
+     - top writeback budget plus the short route from the outer edge
+   * - free list out
+     - output
+     - derived in the constraints
+     - top free-list budget plus the route to the notch pins
+   * - window out
+     - output
+     - derived in the constraints
+     - gather-loop table, with the wire and the top's logic outside the partition
+   * - retire in
+     - input
+     - derived in the constraints
+     - top register clock-to-output plus up to 85 um of route from ``rob_retire``
+   * - walk
+     - both
+     - derived in the constraints
+     - registered at both levels, split by the route to ``rob_flush``
+   * - exception
+     - both
+     - derived in the constraints
+     - registered at both levels, split by the route to ``rob_exception_store``
+   * - mbist
+     - both
+     - derived in the constraints
+     - registered at both levels, split by the route to ``rob_mbist_control``
+   * - scan
+     - both
+     - derived in the constraints
+     - shift mode, half a cycle from the lockup latch of the previous segment
+
+Verification
+------------
+
+A Python reference model implements the interface page at transaction level
+and produces the expected results of the directed cases. The self-checking
+testbench at the top is written from this specification and the interface
+page, and tests the partition where it stands as ``dut.u_bank0``. Its runs
+are ``+test=workload`` (one group drawn and one retired per cycle, which also
+gives the activity for power), ``reset_core``, ``reset_ahb``, ``reset_tap``,
+``backpressure``, ``exceptions``, ``ring``, ``ahb``, ``tap``, ``mbist_tap``
+and ``mbist_ahb``. The design review page lists which run covers each
+failing case found in review.
