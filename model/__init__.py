@@ -1,0 +1,1 @@
+"""Reference model of Moorea-ROB and the generator of the directed cases."""
