@@ -1,0 +1,194 @@
+# moorea_rob top constraints for the modes func, shift, capture and mbist (ps, fF)
+#
+# Sign-off names the mode in SIGNOFF_MODE. Without it (synthesis and layout) the
+# functional clocks are used and scan_en, test_mode and the BIST select stay
+# free. The partitions are timed by their own views.
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {flow func shift capture mbist}} {
+  error "moorea_rob.sdc: unknown mode $mode"
+}
+
+# Port drivers are left out for timing views (set SDC_PORT_DRIVERS=0).
+set port_drivers 1
+if {[info exists ::env(SDC_PORT_DRIVERS)]} {
+  set port_drivers $::env(SDC_PORT_DRIVERS)
+}
+
+# Clocks
+# In shift the tester runs all three clocks at 10 ns in phase, so they are
+# timed as one synchronous set and the crossing bounds below stay out.
+if {$mode eq "shift"} {
+  set periods {clk 10000 hclk 10000 tck 10000}
+} else {
+  set periods {clk 1066.7 hclk 2500 tck 20000}
+}
+dict for {clock period} $periods {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
+set_clock_uncertainty -setup 32 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its arcs take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Mode pins
+# The BIST select of the SRAM wrappers is the BIST engine's busy register. Its
+# flop may drive only an inverted output (QN), which is held at the complement.
+set select_pin [get_pins -quiet u_mbist_engine.busy*/QN]
+set select_off 1
+if {![llength $select_pin]} {
+  set select_pin [get_pins -quiet u_mbist_engine.busy*/Q]
+  set select_off 0
+}
+if {$mode in {func mbist} && [llength $select_pin] != 1} {
+  error "moorea_rob.sdc: expected one output of the BIST select register u_mbist_engine.busy"
+}
+switch $mode {
+  func {
+    # Functional paths only: SRAM ports on the core logic, scan off
+    set_case_analysis $select_off $select_pin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
+  mbist {
+    # BIST paths only: SRAM ports on the BIST engine, scan off
+    set_case_analysis [expr {1 - $select_off}] $select_pin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
+  shift {
+    # Scan shift at 10 ns, resets held off by test_mode
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+  }
+  capture {
+    # At-speed capture with the scan flops on their functional inputs
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  }
+}
+
+# Drivers and loads
+# No driver or load is given for the top's ports, so a kit buffer of drive 4
+# stands for the neighbour's driver and 3 fF for a short wire and its input.
+if {$port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set hclk_outside [at_mean_arrival hclk]
+set tck_outside [at_mean_arrival tck]
+
+# Ports
+# Budgets are the specification's and count from the mean clock arrival at the
+# registers.
+set core_inputs [get_ports {dispatch_valid dispatch_mask* dispatch_pc* dispatch_c*_valid dispatch_c*_group* dispatch_c*_uop_valid* dispatch_c*_uop0* dispatch_c*_uop1* writeback_*}]
+set core_outputs [get_ports {dispatch_ready dispatch_group* dispatch_c*_ready freelist_* flush_*}]
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
+set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set scan_outputs [get_ports scan_out*]
+
+if {$mode eq "shift"} {
+  # Every port has half of the 10 ns shift period outside
+  set_input_delay {*}$clk_outside -min 0 [concat $core_inputs $scan_inputs]
+  set_input_delay {*}$clk_outside -max 5000 [concat $core_inputs $scan_inputs]
+  set_output_delay {*}$clk_outside -min 0 [concat $core_outputs $scan_outputs]
+  set_output_delay {*}$clk_outside -max 5000 [concat $core_outputs $scan_outputs]
+  set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+  set_input_delay {*}$hclk_outside -max 5000 $ahb_inputs
+  set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
+  set_output_delay {*}$hclk_outside -max 5000 $ahb_outputs
+  set_input_delay {*}$tck_outside -min 0 [get_ports {tms tdi}]
+  set_input_delay {*}$tck_outside -max 5000 [get_ports {tms tdi}]
+  set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
+  set_output_delay {*}$tck_outside -clock_fall -max 5000 [get_ports tdo]
+} else {
+  # Dispatch, writeback, free list and flush on clk
+  set_input_delay {*}$clk_outside -min 0 $core_inputs
+  set_input_delay {*}$clk_outside -max 430 [get_ports {dispatch_valid dispatch_mask* dispatch_pc* dispatch_c*_valid dispatch_c*_group* dispatch_c*_uop_valid* dispatch_c*_uop0* dispatch_c*_uop1*}]
+  set_input_delay {*}$clk_outside -max 530 [get_ports writeback_*]
+  set_output_delay {*}$clk_outside -min 0 $core_outputs
+  set_output_delay {*}$clk_outside -max 430 [get_ports {dispatch_ready dispatch_group* dispatch_c*_ready freelist_*}]
+  set_output_delay {*}$clk_outside -max 580 [get_ports flush_*]
+
+  # AHB-Lite on hclk
+  set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+  set_input_delay {*}$hclk_outside -max 1125 $ahb_inputs
+  set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
+  set_output_delay {*}$hclk_outside -max 1125 $ahb_outputs
+
+  # TAP on tck
+  set_input_delay {*}$tck_outside -min 0 [get_ports {tms tdi}]
+  set_input_delay {*}$tck_outside -max 10000 [get_ports {tms tdi}]
+  # tdo launches on the falling edge of tck, so its delay counts from the
+  # falling edge. The 10 ns then make it valid at the next rising edge, where
+  # the next device samples it. Counted from the rising edge, the budget would
+  # ask for tdo half a period before it is launched.
+  set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
+  set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports tdo]
+
+  # Scan ports switch in shift only. At speed they settle within the cycle:
+  # the tester strobes scan_out in shift, from a rising-edge flop.
+  set_input_delay {*}$clk_outside -min 0 $scan_inputs
+  set_input_delay {*}$clk_outside -max 300 $scan_inputs
+  set_output_delay {*}$clk_outside -min 0 $scan_outputs
+  set_output_delay {*}$clk_outside -max 0 $scan_outputs
+}
+
+# Asynchronous resets
+# rst_n and hresetn enter two-stage synchronizers, and trst_n (with rst_n)
+# clears the TAP's flops directly. Each is bounded by the fastest clock it
+# reaches, without a hold check, because the synchronizer takes the release.
+
+# The ports are clocked only to start a path. rst_n counts on clk, since the
+# TAP's clears that it reaches are bounded more loosely by the same figure.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
+# hresetn is an AHB port too and keeps the fabric's 1,125 ps
+set_input_delay {*}$hclk_outside -max 1125 [get_ports hresetn]
+set_input_delay {*}$tck_outside 0 [get_ports trst_n]
+
+# rst_n into clk's reset synchronizer and the TAP request flops' clears
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [dict get $periods clk]
+# rst_n: no hold check across the asynchronous release
+set_false_path -hold -from [get_ports rst_n]
+# hresetn into hclk's reset synchronizer
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] [dict get $periods hclk]
+# hresetn: no hold check across the asynchronous release
+set_false_path -hold -from [get_ports hresetn]
+# trst_n into the clears of the TAP state and instruction registers
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] [dict get $periods tck]
+# trst_n: no hold check across the asynchronous release
+set_false_path -hold -from [get_ports trst_n]
+
+# Crossings
+# The functional clocks are asynchronous. Every crossing is a handshake or a
+# two-stage synchronizer, so its data is bounded by the faster clock's period
+# and has no hold check.
+if {$mode ne "shift"} {
+  # AHB request toggle and its held address and data into clk
+  set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 1066.7
+  # hclk to clk: synchronized, no hold check
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+  # Acknowledge toggle, read data and core reset state into hclk
+  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 1066.7
+  # clk to hclk: synchronized, no hold check
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+  # TAP MBIST start request into clk
+  set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 1066.7
+  # tck to clk: synchronized, no hold check
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  # MBIST status into tck
+  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 1066.7
+  # clk to tck: synchronized, no hold check
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+}

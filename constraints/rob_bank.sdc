@@ -1,0 +1,141 @@
+# rob_bank partition constraints for the modes func, shift, capture and mbist (ps, fF)
+#
+# Sign-off names the mode in SIGNOFF_MODE. Without it (synthesis and layout) the
+# functional clock is used and scan_en, test_mode and the BIST select stay free,
+# so that every path of both SRAM port selections and the shift paths is repaired.
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {flow func shift capture mbist}} {
+  error "rob_bank.sdc: unknown mode $mode"
+}
+
+# Port drivers are left out for the timing views, whose arcs would otherwise
+# carry the clock port's driving cell (set SDC_PORT_DRIVERS=0).
+set port_drivers 1
+if {[info exists ::env(SDC_PORT_DRIVERS)]} {
+  set port_drivers $::env(SDC_PORT_DRIVERS)
+}
+
+# Clock clk
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1066.7
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its arcs take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Mode pins
+# The BIST select of the SRAM wrappers is the BIST engine's busy register. Its
+# flop may drive only an inverted output (QN), which is held at the complement.
+set select_pin [get_pins -quiet u_mbist.busy*/QN]
+set select_off 1
+if {![llength $select_pin]} {
+  set select_pin [get_pins -quiet u_mbist.busy*/Q]
+  set select_off 0
+}
+if {$mode in {func mbist} && [llength $select_pin] != 1} {
+  error "rob_bank.sdc: expected one output of the BIST select register u_mbist.busy"
+}
+
+# test_mode is held only where it reaches a cell, since the partition's logic
+# may not read it before scan is stitched.
+set test_mode_loads [get_pins -quiet -of_objects [get_nets -quiet test_mode] -filter "direction == input"]
+set test_ports [get_ports scan_en]
+if {[llength $test_mode_loads]} {
+  set test_ports [get_ports {scan_en test_mode}]
+}
+switch $mode {
+  func {
+    # Functional paths only: SRAM ports on the core logic, scan off
+    set_case_analysis $select_off $select_pin
+    set_case_analysis 0 $test_ports
+  }
+  mbist {
+    # BIST paths only: SRAM ports on the BIST engine, scan off
+    set_case_analysis [expr {1 - $select_off}] $select_pin
+    set_case_analysis 0 $test_ports
+  }
+  shift {
+    # Scan shift at 10 ns
+    set_case_analysis 1 $test_ports
+  }
+  capture {
+    # At-speed capture with the scan flops on their functional inputs
+    set_case_analysis 0 [get_ports scan_en]
+    if {[llength $test_mode_loads]} {
+      # test_mode holds the synchronized resets off
+      set_case_analysis 1 [get_ports test_mode]
+    }
+  }
+}
+
+# Drivers and loads
+# No driver or load is given for the partition's ports, so a kit buffer of
+# drive 4 stands for the top's repeater and 3 fF for the channel wire and the
+# next buffer's input.
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+if {$port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Budgets
+# Every budget counts from the mean clock arrival at the registers. The worst
+# of the four placements sets each one (see the derivation in the plan):
+#   dispatch and free list: top budget 430 + 130 um of buffered wire from the
+#     notch edge to u_bank2's far pins at 1.24 ps/um, rounded to 600
+#   writeback: top budget 530 + 12 um channel and the top's port buffer, 550
+#   window outputs: the gather loop leaves the partition 120 ps from its clock
+#     to the pin, so 1066.7 - 32 - 120 = 915
+#   other top inputs: top register clock to output, 85 um of wire and the
+#     fan-out to four partitions, 300
+#   other top outputs: the partition keeps 300 ps, so 1066.7 - 32 - 300 = 735
+set dispatch_inputs [get_ports {dispatch_valid dispatch_group* dispatch_uop_valid* dispatch_uop0* dispatch_uop1*}]
+set dispatch_outputs [get_ports {dispatch_ready freelist_*}]
+set writeback_inputs [get_ports writeback_p*]
+set window_outputs [get_ports window_*]
+set top_inputs [get_ports {core_reset retire_* flush_active walk_valid walk_group* walk_member exception_ack_* mbist_start}]
+set top_outputs [get_ports {walk_hold walk_busy exception_valid exception_group* exception_slot exception_cause* exception_address* mbist_done mbist_fail*}]
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+if {$mode eq "shift"} {
+  # Every port has half of the 10 ns shift period outside. scan_in comes from
+  # the previous segment's lockup latch, which opens on the falling edge, and
+  # scan_out leaves the next level its own wire and setup before the rising edge.
+  set_input_delay {*}$outside -max 5000 [delete_from_list $data_inputs [get_ports scan_in*]]
+  set_input_delay {*}$outside -max 5500 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 5000 [delete_from_list [all_outputs] $scan_outputs]
+  set_output_delay {*}$outside -max 4000 $scan_outputs
+} else {
+  set_input_delay {*}$outside -max 600 $dispatch_inputs
+  set_output_delay {*}$outside -max 600 $dispatch_outputs
+  set_input_delay {*}$outside -max 550 $writeback_inputs
+  set_output_delay {*}$outside -max 915 $window_outputs
+  set_input_delay {*}$outside -max 300 $top_inputs
+  set_output_delay {*}$outside -max 735 $top_outputs
+
+  # The scan ports only switch in shift. At speed they settle within the
+  # cycle: the tester strobes scan_out in shift only.
+  set_input_delay {*}$outside -max 300 $scan_inputs
+  set_output_delay {*}$outside -max 0 $scan_outputs
+}

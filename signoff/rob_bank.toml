@@ -1,0 +1,79 @@
+# Partition rob_bank: layout files, modes and port budgets
+include = "signoff/rob_bank.limits.toml"
+design = "designs/rob_bank.json"
+
+# The partition is placed so far; routed files replace these.
+[files]
+synth = "build/rob_bank/synth/rob_bank.v"
+def = "build/rob_bank/place/3_place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_bank.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rob_bank.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rob_bank.sdc"]
+
+# Port budgets, derived in the plan from the top's budgets and the floorplan
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 4.0]         # scan_out leaves the next level its wire before the rising edge
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["dispatch_valid", "dispatch_group*", "dispatch_uop_valid*", "dispatch_uop0*", "dispatch_uop1*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["dispatch_ready", "freelist_*"]
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["writeback_p*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["window_*"]
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.915]
+
+[[timing.port]]
+name = ["walk_hold", "walk_busy", "exception_valid", "exception_group*", "exception_slot", "exception_cause*", "exception_address*", "mbist_done", "mbist_fail*"]
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.735]
+
+# SRAM, with the project's own behavioral model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# Scan is stitched in layout; the functional comparison holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
