@@ -1,0 +1,56 @@
+# Top moorea_rob: floorplan, power grid and placement settings for the ORFS flow
+MOOREA_ROB_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(MOOREA_ROB_FLOW)/../..)
+export MOOREA_ROB_FLOW
+
+export DESIGN_NAME = moorea_rob
+export DESIGN_NICKNAME = moorea_rob
+export PLATFORM = asap7
+
+# Inputs
+# Synthesis runs before the flow, which starts from 1_2_yosys.v. The partition comes in as
+# its abstract, a LEF and the slow timing view.
+export BANK_LEF ?= $(PROJECT_ROOT)/build/rob_bank/abstract/rob_bank.lef
+export BANK_LIB_SLOW ?= $(PROJECT_ROOT)/build/rob_bank/abstract/rob_bank_SS.lib
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/moorea_rob.sdc
+
+# Libraries: slow corner, every flavor that synthesis may use
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(BANK_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(BANK_LIB_SLOW) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile_128x64 rob_bank
+
+# Floorplan
+# The outline is an L around the rename block's notch, sized from the partition abstract
+export DIE_AREA := $(shell python3 $(MOOREA_ROB_FLOW)/outline.py die --lef $(BANK_LEF))
+export CORE_AREA := $(shell python3 $(MOOREA_ROB_FLOW)/outline.py core --lef $(BANK_LEF))
+export POST_FLOORPLAN_TCL = $(MOOREA_ROB_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MOOREA_ROB_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(MOOREA_ROB_FLOW)/pins.tcl
+# Rows stop 3.24 um (six sites) beside a macro and 2 um above and below it. The channel between
+# the two partitions of an arm (about 6 um) then holds no rows, so no cell lands in a strip a
+# few sites long, and wires cross it on M2 to M7. The flow's placement blockage around each
+# macro takes the same halo, since its default of 10 um would close the flush stage's channel.
+export MACRO_PLACE_HALO = 3.24 2
+export MACRO_ROWS_HALO_X = 3.24
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MOOREA_ROB_FLOW)/pdn.tcl
+
+# Routing layers: top signals to M7, supply on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The corner holds the top's own cells at about a tenth of its area, so a low target density
+# lets the placer keep rob_retire and the ring next to the partition interfaces
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(MOOREA_ROB_FLOW)/regions.tcl
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(MOOREA_ROB_FLOW)/placed_report.tcl
+
+# Synthesis already buffers every port, so the flow adds no second buffer
+export DONT_BUFFER_PORTS = 1
