@@ -46,9 +46,11 @@ Clocks and resets
      - TAP reset, active low, acts without ``tck``
 
 ``rst_n`` and ``hresetn`` pass through two-stage synchronizers in their own
-domain, whose outputs are synchronous resets. The core is in reset from two
-``clk`` edges after ``rst_n`` falls until two edges after it rises, and the
-first cycle out of reset is the third cycle after ``rst_n`` rises. While
+domain, whose outputs are synchronous resets. The synchronizer asserts its
+output as soon as its reset input falls and releases it two edges after the
+input rises. The core is therefore in reset from the fall of ``rst_n`` until
+two ``clk`` edges after it rises, and the first cycle out of reset is the
+third cycle after ``rst_n`` rises. While
 ``test_mode`` is 1 every synchronized reset and ``trst_n`` are held inactive.
 ``rst_n`` and ``hresetn`` must each stay low for at least 8 ``clk`` cycles and
 4 ``hclk`` cycles, so that the other domain sees every reset. The first group

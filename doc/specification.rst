@@ -144,8 +144,12 @@ and ``hresetn`` each pass through a two-stage ``rob_reset_sync`` in their
 domain, and the registers behind them take the synchronized reset as a
 synchronous reset. We do this because ASAP7 has no scan flop with an
 asynchronous reset, and it means that ``clk`` and ``hclk`` must run while
-their resets are asserted. The partitions register the core reset once more
-on entry (``core_reset``).
+their resets are asserted. The two stages of each synchronizer are cleared
+asynchronously by their reset input, so the synchronized reset asserts at
+once and only its release waits for two edges. Without that, the registers
+would run for two cycles from an unknown state before the first reset
+reached them, and a design assertion could fire there. The partitions
+register the core reset once more on entry (``core_reset``).
 
 The TAP is the exception because 1149.1 allows ``tck`` to stop. Its state
 and instruction registers are reset asynchronously by ``trst_n``, through

@@ -244,6 +244,7 @@ module rob_bank
   rob_bank_walk u_walk (
     .clk(clk),
     .reset(reset),
+    .reset_request(core_reset),
     .walk_valid(walk_valid),
     .walk_group(walk_group),
     .walk_member(walk_member),

@@ -11,6 +11,7 @@ module rob_bank_walk
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        reset_request,
   input  logic                        walk_valid,
   input  logic [GROUP_BITS-1:0]       walk_group,
   input  logic                        walk_member,
@@ -138,9 +139,10 @@ module rob_bank_walk
     end
   end
 
-  // The hold round trip leaves room for every step in flight. The check waits
-  // for a known reset, because the state is unknown until the first one.
-  queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // The hold round trip leaves room for every step in flight. The check is off
+  // while either reset copy is high or unknown, because the registered copy
+  // trails the port by one edge and the state is random until then.
+  queue_overflow : assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_request !== 1'b0))
     !(step_valid && !dequeue && (count == COUNT_BITS'(WALK_QUEUE))));
 
 endmodule

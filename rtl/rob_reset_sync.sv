@@ -1,4 +1,4 @@
-// Reset synchronizer: active-low asynchronous input, active-high synchronous output
+// Reset synchronizer: asserts at once on reset_n, releases two edges after it rises
 module rob_reset_sync (
   input  logic clk,
   input  logic reset_n,
@@ -6,16 +6,25 @@ module rob_reset_sync (
   output logic reset
 );
 
+  logic clear_n;
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk) begin
-    stage1 <= reset_n;
-    stage2 <= stage1;
+  // Test mode holds the reset off, so the stages keep their shifted values
+  assign clear_n = reset_n || test_mode;
+
+  // The stages are cleared asynchronously, so the reset is seen from the first
+  // edge on even when the state starts unknown; only the release is synchronized.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
   end
 
-  // The output is not registered again, so reset asserts and releases two
-  // edges after reset_n changes, as the interface timing requires.
   assign reset = !stage2 && !test_mode;
 
 endmodule
