@@ -1,0 +1,136 @@
+# Own checks: equivalence, scan shift, four-state reset, flat timing and targets
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(CHECKS_ROOT)/tools/equiv.mk $(CHECKS_ROOT)/tools/sim.mk
+
+CHECKS = $(BUILD)/checks
+SELFTEST = $(CHECKS)/selftest
+FF_LIBS = $(filter-out %_250407.lib.gz,$(call corner_libs,FF))
+SRAM_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
+SRAM_MODEL = $(ROOT)/macros/fakeregfile_128x64.sv
+FLAT_MODES = func shift capture mbist
+
+# Final files of both levels
+BANK_FINAL_NETLIST ?= $(BANK)/final/rob_bank.v
+BANK_FINAL_DEF ?= $(BANK)/final/rob_bank.def
+BANK_CHAINS ?= $(BANK)/scan/chains.json
+TOP_FINAL_NETLIST ?= $(TOP)/final/moorea_rob.v
+TOP_FINAL_DEF ?= $(TOP)/final/moorea_rob.def
+TOP_CHAINS ?= $(TOP)/scan/chains.json
+BANK_SPEF_SS ?= $(BANK)/final/rob_bank.spef
+BANK_SPEF_FF ?= $(BANK_SPEF_SS)
+TOP_SPEF_SS ?= $(TOP)/final/moorea_rob.spef
+TOP_SPEF_FF ?= $(TOP_SPEF_SS)
+
+# Equivalence of the last netlist of the CI flow
+BANK_CI_DB ?= $(BANK)/place/3_place.odb
+EQUIV_NETLIST ?= $(CHECKS)/equiv/rob_bank_ci.v
+EQUIV_FOLDER ?= $(CHECKS)/equiv/rob_bank
+.PHONY: equiv-rob_bank equiv-rob_bank-netlist run-equiv-rob_bank
+equiv-rob_bank: equiv-rob_bank-netlist
+	$(MAKE) --no-print-directory run-equiv-rob_bank
+
+equiv-rob_bank-netlist:
+	@test -f $(BANK_CI_DB) || { echo "equivalence of rob_bank: FAIL ($(BANK_CI_DB) is missing)"; exit 1; }
+	mkdir -p $(CHECKS)/equiv
+	STAGE_DB=$(BANK_CI_DB) NETLIST=$(CHECKS)/equiv/rob_bank_ci.v \
+	  $(call pnr_script,$(ROOT)/scripts/write_netlist.tcl,$(CHECKS)/equiv/write_netlist.log)
+
+run-equiv-rob_bank:
+	$(call equivalence_check,rob_bank,$(EQUIV_NETLIST),$(EQUIV_FOLDER),$(BANK_RTL_FILES),$(SS_LIBS) $(SRAM_LIB),clk,scan_out,scan_en=0)
+
+# Scan shift through every chain of the final netlists
+.PHONY: scan-sim-rob_bank scan-sim-moorea_rob
+scan-sim-rob_bank:
+	$(PYTHON) scripts/scan_shift_sim.py --top rob_bank --netlist $(BANK_FINAL_NETLIST) --chains $(BANK_CHAINS) \
+	  --model $(SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(CHECKS)/scan/rob_bank --jobs $(TOOL_THREADS)
+
+scan-sim-moorea_rob:
+	$(PYTHON) scripts/scan_shift_sim.py --top moorea_rob --netlist $(TOP_FINAL_NETLIST) --netlist $(BANK_FINAL_NETLIST) \
+	  --chains $(TOP_CHAINS) --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)' --model $(SRAM_MODEL) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(CHECKS)/scan/moorea_rob --jobs $(TOOL_THREADS)
+
+# Four-state reset of the RTL, then of the synthesized netlists with the kit's cells
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_FOLDER ?= $(CHECKS)/xcheck
+XCHECK_TOP_NETLIST ?= $(TOP)/synth/moorea_rob.v
+XCHECK_BANK_NETLIST ?= $(BANK)/synth/rob_bank.v
+.PHONY: xcheck xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	mkdir -p $(XCHECK_FOLDER)
+	printf '%s\n' $(abspath $(XCHECK_RTL)) $(SRAM_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(ROOT)/scripts/xcheck_reset.sv > $(XCHECK_FOLDER)/rtl.f
+	$(call four_state_sim,$(XCHECK_FOLDER)/rtl.f,xcheck_reset,$(XCHECK_FOLDER)/rtl.log)
+
+xcheck-netlist:
+	mkdir -p $(XCHECK_FOLDER)/netlist
+	$(PYTHON) scripts/scan_shift_sim.py --models-only --top moorea_rob --netlist $(XCHECK_TOP_NETLIST) \
+	  --netlist $(XCHECK_BANK_NETLIST) --model $(SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(XCHECK_FOLDER)/netlist
+	printf '%s\n' $(XCHECK_FOLDER)/netlist/cells.v $(ROOT)/rtl/rob_pkg.sv $(SRAM_MODEL) $(abspath $(XCHECK_BANK_NETLIST)) \
+	  $(abspath $(XCHECK_TOP_NETLIST)) $(ROOT)/scripts/xcheck_reset.sv > $(XCHECK_FOLDER)/netlist.f
+	$(call four_state_sim,$(XCHECK_FOLDER)/netlist.f,xcheck_reset,$(XCHECK_FOLDER)/netlist.log)
+
+# Flat timing of the top with its partitions, every mode at SS and FF
+FLAT_FOLDER ?= $(CHECKS)/flat_timing
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_FOLDER)
+	@for file in $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST); do \
+	  test -f $$file || { echo "flat timing: FAIL ($$file is missing)"; exit 1; }; done
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  SIGNOFF_MODE=$$mode REPORTS=$(FLAT_FOLDER) SDC=$(TOP_SDC) SS_LIBS="$(SS_LIBS) $(SRAM_LIB)" FF_LIBS="$(FF_LIBS) $(SRAM_LIB)" \
+	    TOP_NETLIST=$(TOP_FINAL_NETLIST) PARTITION_NETLIST=$(BANK_FINAL_NETLIST) \
+	    TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) PARTITION_SPEF_SS=$(BANK_SPEF_SS) PARTITION_SPEF_FF=$(BANK_SPEF_FF) \
+	    $(PNR_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_FOLDER)/$$mode.log 2>&1 || status=1; \
+	  grep -h "^FLAT" $(FLAT_FOLDER)/$$mode.log || { tail -5 $(FLAT_FOLDER)/$$mode.log; status=1; }; \
+	done; \
+	exit $$status
+
+# Targets that sign-off does not measure
+.PHONY: check-targets
+check-targets:
+	$(PYTHON) scripts/check_targets.py --partition-def $(BANK_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --partition-chains $(BANK_CHAINS) --top-chains $(TOP_CHAINS) --lef '$(PLATFORM_DIR)/lef/*.lef'
+
+# Every check on its bad input from tests/cases, each of which must fail for the stated reason
+# $(call expect_failure,NAME,REASON,COMMAND)
+define expect_failure
+	if ( $(3) ) > $(SELFTEST)/$(1).log 2>&1; then echo "selftest $(1): FAIL, the check passed its bad input"; exit 1; fi
+	grep -q -E "$(2)" $(SELFTEST)/$(1).log || { tail -5 $(SELFTEST)/$(1).log; echo "selftest $(1): FAIL, not for the reason '$(2)'"; exit 1; }
+	echo "selftest $(1): fails as it should: $$(grep -m1 -E "$(2)" $(SELFTEST)/$(1).log)"
+endef
+
+.PHONY: check-selftest
+check-selftest:
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)/xcheck/rtl
+	test -f $(CHECKS)/equiv/rob_bank_ci.v || $(MAKE) --no-print-directory equiv-rob_bank-netlist
+	sed -f tests/cases/equiv_one_gate.sed $(CHECKS)/equiv/rob_bank_ci.v > $(SELFTEST)/rob_bank_one_gate.v
+	test "$$(diff $(CHECKS)/equiv/rob_bank_ci.v $(SELFTEST)/rob_bank_one_gate.v | grep -c '^>')" = 1
+	$(call expect_failure,equiv,FAIL .exit 1,$(MAKE) --no-print-directory run-equiv-rob_bank \
+	  EQUIV_NETLIST=$(SELFTEST)/rob_bank_one_gate.v EQUIV_FOLDER=$(SELFTEST)/equiv)
+	$(call expect_failure,scan_sim,FAIL chain 5,$(PYTHON) scripts/scan_shift_sim.py --top scan_toy \
+	  --netlist tests/cases/scan_broken_chain.v --chains tests/cases/scan_broken_chain.json \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SELFTEST)/scan --jobs $(TOOL_THREADS))
+	cp $(XCHECK_RTL) $(SELFTEST)/xcheck/rtl/
+	sed -i -f tests/cases/xcheck_unreset_walk_busy.sed $(SELFTEST)/xcheck/rtl/rob_bank_walk.sv
+	! cmp -s rtl/rob_bank_walk.sv $(SELFTEST)/xcheck/rtl/rob_bank_walk.sv
+	$(call expect_failure,xcheck,u_bank0.walk_busy is unknown,$(MAKE) --no-print-directory xcheck-rtl \
+	  XCHECK_RTL="$(addprefix $(SELFTEST)/xcheck/rtl/,$(notdir $(XCHECK_RTL)))" XCHECK_FOLDER=$(SELFTEST)/xcheck)
+	$(call expect_failure,flat_timing,drivers without parasitics,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func \
+	  FLAT_FOLDER=$(SELFTEST)/flat_timing TOP_FINAL_NETLIST=$(TOP)/synth/moorea_rob.v BANK_FINAL_NETLIST=$(BANK)/synth/rob_bank.v \
+	  BANK_SPEF_SS=tests/cases/flat_timing_wrong.spef TOP_SPEF_SS=tests/cases/flat_timing_wrong.spef)
+	$(call expect_failure,targets,FAIL ir/total,$(PYTHON) scripts/check_targets.py \
+	  --partition-def tests/cases/targets_bad_partition.def --top-def tests/cases/targets_bad_partition.def \
+	  --partition-chains tests/cases/targets_bad_chains.json --top-chains tests/cases/targets_bad_chains.json \
+	  --partition-report tests/cases/targets_bad_ir_rob_bank.json --top-report tests/cases/targets_bad_ir_moorea_rob.json \
+	  --partition-power tests/cases/targets_bad_power.tsv --top-power tests/cases/targets_bad_power.tsv --lef '$(PLATFORM_DIR)/lef/*.lef')
+	for reason in "FAIL slvt/partition" "FAIL utilization/partition" "FAIL sram_power/partition" \
+	  "FAIL chains/partition/lengths" "FAIL chains/partition/hops"; do \
+	  grep -q "$$reason" $(SELFTEST)/targets.log || { echo "selftest targets: FAIL, no '$$reason'"; exit 1; }; \
+	  echo "selftest targets: fails as it should: $$(grep -m1 "$$reason" $(SELFTEST)/targets.log)"; \
+	done
+	echo "check-selftest: every check failed on its bad input"
