@@ -40,7 +40,8 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: lint synth-rob_bank floorplan-rob_bank place-rob_bank abstract-rob_bank synth-moorea_rob ci-flow"
+	@echo "targets: lint synth-rob_bank floorplan-rob_bank place-rob_bank stitch-rob_bank cts-rob_bank route-rob_bank"
+	@echo "         final-rob_bank abstract-rob_bank signoff-rob_bank handoff synth-moorea_rob ci-flow"
 
 # Lint
 .PHONY: lint
@@ -100,29 +101,130 @@ run-place-rob_bank:
 	  $(call pnr_script,$(BANK_FLOW)/report_placed.tcl,$(BANK)/place/report_placed.log)
 	$(MAKE) --no-print-directory image-rob_bank
 
-# Picture of the placed partition, drawn by OpenROAD from the DEF
+# Picture of the partition, drawn by OpenROAD from the DEF
+IMAGE_DEF ?= $(BANK)/place/3_place.def
+IMAGE_PNG ?= $(BANK)/rob_bank_placed.png
+IMAGE_RESOLUTION ?= 0.05
 .PHONY: image-rob_bank
 image-rob_bank:
-	cd $(BANK)/place && QT_QPA_PLATFORM=offscreen DEF=$(BANK)/place/3_place.def IMAGE=$(BANK)/rob_bank_placed.png \
+	cd $(dir $(IMAGE_DEF)) && QT_QPA_PLATFORM=offscreen DEF=$(IMAGE_DEF) IMAGE=$(IMAGE_PNG) RESOLUTION=$(IMAGE_RESOLUTION) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit $(BANK_FLOW)/image.tcl > image.log 2>&1 || { tail -20 image.log; exit 1; }
 
-# Timing views and LEF of the placed partition, one corner a session
-ABSTRACT_CORNERS := SS TT FF
-abstract-rob_bank: place-rob_bank
-	$(STAMP) $(BANK)/abstract/stage.sha256 --word "$(PNR_VERSION)" \
-	  $(BANK)/place/3_place.odb $(BANK_SDC) $(BANK_FLOW)/abstract.tcl -- $(MAKE) --no-print-directory run-abstract-rob_bank
+# Libraries of each corner, for reports and views
+corner_lib_files = $(shell ls $(call corner_libs,$(1)) | grep -v _250407) $(LIB_DIR)/fakeregfile_128x64.lib
+BANK_REPORT = WC_LIBS="$(call corner_lib_files,SS)" BC_LIBS="$(call corner_lib_files,FF)" SDC=$(BANK_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+# From the clock tree on, every stage times SS and FF together.
+BANK_CORNER_NAMES := WC BC
+# Scan flops are in by then, so repair may size them, and no plain flop comes back.
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) DFF*
+BANK_CORNERS := CORNERS="$(BANK_CORNER_NAMES)" DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-.PHONY: run-abstract-rob_bank
+# Scan chains, stitched in placement order
+.PHONY: stitch-rob_bank run-stitch-rob_bank
+stitch-rob_bank: place-rob_bank
+	$(STAMP) $(BANK)/stitch/stage.sha256 --word "$(PNR_VERSION)" \
+	  $(BANK)/place/3_place.odb $(BANK_FLOW)/scan_stitch.tcl -- $(MAKE) --no-print-directory run-stitch-rob_bank
+
+run-stitch-rob_bank:
+	rm -rf $(BANK)/stitch $(BANK)/scan
+	mkdir -p $(BANK)/stitch
+	STAGE_DB=$(BANK)/place/3_place.odb STAGE_DB_OUT=$(BANK)/stitch/3_stitch.odb STAGE_DEF_OUT=$(BANK)/stitch/3_stitch.def \
+	  CHAINS_JSON=$(BANK)/scan/chains.json $(call pnr_script,$(BANK_FLOW)/scan_stitch.tcl,$(BANK)/stitch/stitch.log)
+	grep -E "^segment|^scan_stitch" $(BANK)/stitch/stitch.log
+
+# Clock tree and timing repair at both corners
+BANK_CTS_FILES := $(BANK_FLOW_FILES) $(BANK_FLOW)/cts_pre.tcl $(BANK_FLOW)/cts_post.tcl $(BANK_FLOW)/report_stage.tcl
+.PHONY: cts-rob_bank run-cts-rob_bank
+cts-rob_bank: stitch-rob_bank
+	$(STAMP) $(BANK)/cts/stage.sha256 --word "$(PNR_VERSION) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
+	  $(BANK)/stitch/3_stitch.odb $(BANK)/place/3_place.sdc $(BANK_SDC) $(BANK_CTS_FILES) \
+	  -- $(MAKE) --no-print-directory run-cts-rob_bank
+
+run-cts-rob_bank:
+	rm -rf $(BANK)/cts
+	mkdir -p $(BANK)/cts
+	cp $(BANK)/stitch/3_stitch.odb $(BANK)/cts/3_place.odb
+	cp $(BANK)/place/3_place.sdc $(BANK)/cts/3_place.sdc
+	$(call BANK_ORFS,cts) $(BANK_CORNERS) do-cts
+	STAGE_DB=$(BANK)/cts/4_cts.odb REPORTS=$(BANK)/cts/reports $(BANK_REPORT) \
+	  $(call pnr_script,$(BANK_FLOW)/report_stage.tcl,$(BANK)/cts/report_stage.log)
+	cat $(BANK)/cts/reports/summary.txt
+
+# Global and detailed routing, filler cells
+.PHONY: route-rob_bank run-route-rob_bank
+route-rob_bank: cts-rob_bank
+	$(STAMP) $(BANK)/route/stage.sha256 --word "$(PNR_VERSION) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
+	  $(BANK)/cts/4_cts.odb $(BANK)/cts/4_cts.sdc $(BANK_CTS_FILES) $(BANK_FLOW)/sram_access.tcl $(BANK_FLOW)/global_route_pre.tcl \
+	  -- $(MAKE) --no-print-directory run-route-rob_bank
+
+run-route-rob_bank:
+	rm -rf $(BANK)/route
+	mkdir -p $(BANK)/route
+	cp $(BANK)/cts/4_cts.odb $(BANK)/cts/4_cts.sdc $(BANK)/route/
+	$(call BANK_ORFS,route) $(BANK_CORNERS) do-route
+	grep -h -E "GRT-0096|overflow|Total wire length" $(BANK)/route/logs/5_1_grt.log | tail -4 || true
+	grep -h -E "Number of violations" $(BANK)/route/logs/5_2_route.log | tail -1 || true
+
+# Final database, DEF, netlist, parasitics and GDS, then the views
+BANK_FINAL := $(BANK)/final
+.PHONY: final-rob_bank run-final-rob_bank
+final-rob_bank: route-rob_bank
+	$(STAMP) $(BANK_FINAL)/stage.sha256 --word "$(PNR_VERSION) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
+	  $(BANK)/route/5_route.odb $(BANK)/route/5_route.sdc $(BANK_FLOW)/config.mk $(BANK_FLOW)/report_stage.tcl \
+	  $(BANK_FLOW)/scan_trace.tcl -- $(MAKE) --no-print-directory run-final-rob_bank
+	$(STAMP) $(BANK)/abstract/stage.sha256 --word "$(PNR_VERSION)" \
+	  $(BANK_FINAL)/rob_bank.odb $(BANK_FINAL)/rob_bank.spef $(BANK_SDC) $(BANK_FLOW)/abstract.tcl \
+	  -- $(MAKE) --no-print-directory run-abstract-rob_bank
+
+run-final-rob_bank:
+	rm -rf $(BANK_FINAL)
+	mkdir -p $(BANK_FINAL)
+	cp $(BANK)/route/5_route.odb $(BANK)/route/5_route.sdc $(BANK_FINAL)/
+	$(call BANK_ORFS,final) $(BANK_CORNERS) do-finish
+	$(call BANK_ORFS,final) do-gds
+	for kind in odb def v spef gds sdc; do cp $(BANK_FINAL)/6_final.$$kind $(BANK_FINAL)/rob_bank.$$kind; done
+	STAGE_DB=$(BANK_FINAL)/rob_bank.odb CHAINS_JSON=$(BANK)/scan/chains.json \
+	  $(call pnr_script,$(BANK_FLOW)/scan_trace.tcl,$(BANK_FINAL)/scan_trace.log)
+	grep "^segment" $(BANK_FINAL)/scan_trace.log
+	STAGE_DB=$(BANK_FINAL)/rob_bank.odb SPEF=$(BANK_FINAL)/rob_bank.spef REPORTS=$(BANK_FINAL)/reports $(BANK_REPORT) \
+	  $(call pnr_script,$(BANK_FLOW)/report_stage.tcl,$(BANK_FINAL)/report_stage.log)
+	cat $(BANK_FINAL)/reports/summary.txt
+	$(MAKE) --no-print-directory image-rob_bank IMAGE_DEF=$(BANK_FINAL)/rob_bank.def IMAGE_PNG=$(BANK)/rob_bank_routed.png \
+	  IMAGE_RESOLUTION=0.18
+
+# Timing views and LEF of the routed partition, one corner a session
+ABSTRACT_CORNERS := SS TT FF
+.PHONY: abstract-rob_bank run-abstract-rob_bank
+abstract-rob_bank: final-rob_bank
+
 run-abstract-rob_bank:
 	rm -rf $(BANK)/abstract
 	mkdir -p $(BANK)/abstract
 	for corner in $(ABSTRACT_CORNERS); do \
 	  CORNER=$$corner LIBS="$$(ls $(foreach vt,$(VT_TAGS),$(LIB_DIR)/asap7sc7p5t_*_$(vt)_$${corner}_nldm_2*.lib*) | grep -v _250407) $(LIB_DIR)/fakeregfile_128x64.lib" \
-	    STAGE_DB=$(BANK)/place/3_place.odb SDC=$(BANK_SDC) OUT=$(BANK)/abstract PLATFORM_DIR=$(PLATFORM_DIR) SDC_PORT_DRIVERS=0 \
+	    STAGE_DB=$(BANK_FINAL)/rob_bank.odb SPEF=$(BANK_FINAL)/rob_bank.spef SDC=$(BANK_SDC) OUT=$(BANK)/abstract \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SDC_PORT_DRIVERS=0 \
 	    $(PNR_RUN) $(BANK_FLOW)/abstract.tcl > $(BANK)/abstract/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(BANK)/abstract/abstract_$$corner.log; exit 1; }; \
 	done
 	ls -l $(BANK)/abstract
+
+# Sign-off of the routed partition
+.PHONY: signoff-rob_bank
+signoff-rob_bank: final-rob_bank
+	signoff run signoff/rob_bank.toml -j 4 --out $(BUILD)/signoff/rob_bank
+
+# Copies for the next level: GDS, LEF, Liberty, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: final-rob_bank
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
+	cp $(BANK_FINAL)/rob_bank.gds $(HANDOFF)/gds/
+	cp $(BANK)/abstract/rob_bank.lef $(HANDOFF)/lef/
+	cp $(foreach corner,$(ABSTRACT_CORNERS),$(BANK)/abstract/rob_bank_$(corner).lib) $(HANDOFF)/lib/
+	cp $(BANK_FINAL)/rob_bank.v $(HANDOFF)/netlist/
+	cp $(BANK_FINAL)/rob_bank.spef $(HANDOFF)/spef/
+	cp $(BANK_SDC) $(HANDOFF)/sdc/
 
 # Checks of the placed partition in every mode
 CHECK_MODES := flow func mbist shift capture
@@ -157,3 +259,7 @@ run-synth-moorea_rob:
 
 # Top-level layout targets
 -include flow/moorea_rob/flow.mk
+
+# Project checks and continuous integration
+include flow/checks.mk
+include flow/ci.mk

@@ -134,8 +134,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 300 $top_inputs
   set_output_delay {*}$outside -max 735 $top_outputs
 
-  # The scan ports only switch in shift. At speed they settle within the
-  # cycle: the tester strobes scan_out in shift only.
+  # The scan ports only switch in shift, and the tester strobes scan_out in
+  # shift only. At speed scan_out still gets a budget: it leaves from a lockup
+  # latch that opens on the falling edge, so the partition keeps half the
+  # cycle and 300 ps, and 1066.7 - 32 - 533 - 300 = 200 is left outside.
   set_input_delay {*}$outside -max 300 $scan_inputs
-  set_output_delay {*}$outside -max 0 $scan_outputs
+  set_output_delay {*}$outside -max 200 $scan_outputs
 }

@@ -2,10 +2,10 @@
 include = "signoff/rob_bank.limits.toml"
 design = "designs/rob_bank.json"
 
-# The partition is placed so far; routed files replace these.
 [files]
 synth = "build/rob_bank/synth/rob_bank.v"
-def = "build/rob_bank/place/3_place.def"
+def = "build/rob_bank/final/rob_bank.def"
+gds = "build/rob_bank/final/rob_bank.gds"
 
 # Modes
 [[mode]]
@@ -77,3 +77,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Each scan segment ends in a lockup latch on clk, open while clk is low,
+# which drives the segment's scan_out.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the scan segment ends, added by the stitching after placement"
+
+# The partition has no synchronizer or reset bypass, so nothing inside it
+# reads test_mode; the port stays for the interface that all partitions share.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no synchronized reset inside the partition, so test_mode has no load"

@@ -1,13 +1,18 @@
-# LEF and timing view of the placed rob_bank at one corner
+# LEF and timing view of the routed rob_bank at one corner
 
 set corner $::env(CORNER)
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
+read_spef $::env(SPEF)
+
+# Constraints behind the tree
+# Parasitics come first, so that the port budgets count from the routed
+# clock arrival.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name rob_bank_$corner $::env(OUT)/rob_bank_$corner.lib
 if {$corner eq "SS"} {

@@ -40,3 +40,26 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
+
+# Corners
+# Placement times SS alone. From the clock tree on, the Makefile sets
+# CORNERS = WC BC, and setup and hold are repaired at SS and FF together.
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# The hooks build the tree to our own sizes, then read the constraints again
+# so that the port budgets follow it, and only then repair timing.
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+# Sign-off extracts its own parasitics, and a block's hold reads a few ps
+# worse in flat timing, so hold is repaired to 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)sram_access.tcl
+export OR_SEED = 1

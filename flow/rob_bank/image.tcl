@@ -1,4 +1,4 @@
-# Picture of the placed partition
+# Picture of the partition at RESOLUTION um a pixel
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
@@ -11,4 +11,4 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.05 $::env(IMAGE)
+save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
