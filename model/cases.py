@@ -104,9 +104,10 @@ class Case:
         self.ops.append(OP_SETTLE << 124)
 
     def wait_flush(self):
-        if not self.model.flush_due():
-            raise CaseError(f"{self.name}: no flush is due")
+        flushes = len(self.model.flushes)
         self.model.settle()
+        if len(self.model.flushes) == flushes:
+            raise CaseError(f"{self.name}: no flush is due")
         self.draws_open = False
         self.ops.append(OP_WAIT_FLUSH << 124)
 
@@ -282,6 +283,19 @@ def exceptions_late_fault():
     case.writebacks([(0, 0, index, 0) + cause_for(0, 0, index)])
     case.complete(index, skip={(0, 0), (0, 1)}, delay=3)
     case.complete(younger)
+    case.wait_flush()
+    case.settle()
+
+    # An exception on a slot that is already complete is still recorded
+    older = case.draw()
+    index = case.draw()
+    case.write_all(older)
+    case.write_all(index)
+    case.complete(index)
+    case.wait(10)
+    case.writebacks([(3, 2, index, 1) + cause_for(3, 1, index)])
+    case.wait(10)
+    case.complete(older)
     case.wait_flush()
     case.counters()
     return case

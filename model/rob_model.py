@@ -107,12 +107,10 @@ class RobModel:
         self.next_offset = 0
         self.retired = []
         self.flushes = []
-        self.walked_order = []           # (cluster, draw index) in walk order per cluster
         self.free_events = {c: [] for c in range(CLUSTERS)}   # (kind, draw index) in port order
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.counting = True
         self.mbist = {"busy": 0, "done": 0, "pass": 0, "source": 0, "fail": 0}
-        self.pending_draws = []
 
     # Dispatch
     def draw(self, mask, pc):
@@ -223,6 +221,3 @@ class RobModel:
         status = self.mbist
         return (status["busy"] | status["done"] << 1 | status["pass"] << 2 | status["source"] << 3
                 | (status["fail"] & 0x3FF) << 4)
-
-    def reset(self):
-        self.__init__(self.depth)
