@@ -1,0 +1,37 @@
+# Continuous integration: function checks of both levels, the partition and top through placement, equivalence and early sign-off
+
+CI := $(BUILD)/ci
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-layout ci-early
+ci:
+	$(MAKE) --no-print-directory lint
+	$(PYTHON) -m model.selftest
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+# Bench, mutants and the lock on each level
+ci-function:
+	mkdir -p $(CI)
+	for level in rob_bank moorea_rob; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI)/function_$$level \
+	    > $(CI)/function_$$level.log 2>&1 || { tail -40 $(CI)/function_$$level.log; exit 1; }; \
+	  tail -3 $(CI)/function_$$level.log; \
+	done
+
+# Partition and top through placement, with their checks, equivalence and early sign-off
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory place-moorea_rob
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory equiv-rob_bank
+	$(MAKE) --no-print-directory ci-early
+
+ci-early:
+	mkdir -p $(CI)
+	signoff run signoff/rob_bank.toml -j $(SIGNOFF_JOBS) --early $(BANK)/place/3_place.def --out $(CI)/early_rob_bank \
+	  > $(CI)/early_rob_bank.log 2>&1 || { tail -40 $(CI)/early_rob_bank.log; exit 1; }
+	tail -3 $(CI)/early_rob_bank.log
+	signoff run signoff/moorea_rob.toml -j $(SIGNOFF_JOBS) --early $(TOP)/place/3_place.def --out $(CI)/early_moorea_rob \
+	  > $(CI)/early_moorea_rob.log 2>&1 || { tail -40 $(CI)/early_moorea_rob.log; exit 1; }
+	tail -3 $(CI)/early_moorea_rob.log
