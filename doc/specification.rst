@@ -184,27 +184,42 @@ The ring is full at ``DEPTH`` groups, and the full test includes a retire on
 the same edge so that one dispatch and one retire can take place in each
 cycle.
 
-The planned size is 22,000 cells for each partition and 14,000 for the top,
-about 102,000 in all. The first synthesis count is recorded in the run
-records, and ``DEPTH`` is set within its range to come nearest the planned
-size. If the design is still off the size, the planned size is corrected
-here. Nothing is padded or cut to reach a size.
+The first plan sized the block at 22,000 cells for each partition and
+14,000 for the top, about 102,000 in all. The first synthesis counted far
+fewer (run record "First synthesis and the ring depth"). ``DEPTH`` sets the
+size, but it was already at 128, the top of its range, so it stays there and
+the planned size is corrected here instead. Nothing is padded or cut to
+reach a size.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - planned
+     - first plan
      - first synthesis
+     - planned size now
    * - partition cells
      - 22,000
-     - see the run records
+     - 9,856
+     - 10,000
    * - top cells (own logic)
      - 14,000
-     - see the run records
-   * - ``DEPTH`` as built
+     - 8,620
+     - 8,700
+   * - all cells, four partitions and the top
+     - 102,000
+     - 48,044
+     - 48,700
+   * - ``DEPTH``
      - 128
-     - see the run records
+     - 128
+     - 128
+
+The partition's cells are mostly its 1,950 registers (the four flags of
+256 group slots, the write and writeback input registers and the window) and
+the logic that sets, clears and selects them. In the top, the exception
+store and the ring hold 128-entry tables in flops and make up more than half
+of the cells.
 
 Completion pipeline
 -------------------
@@ -415,28 +430,31 @@ codes and the response rules are in the interface page.
 Floorplan
 ---------
 
-The outline is an L around the rename block. Its bounding box is about
-264 x 264 um, and the notch is the top-right quadrant, a quarter of the box.
+The outline is an L around the rename block. Its bounding box is
+224.2 x 219.8 um, and the notch is the top-right quadrant, a quarter of the
+box (109.1 x 112.9 um, 25.0%). The die is drawn as the L polygon itself, so
+no rows, cells or wires lie in the notch.
 The corner quadrant (bottom left) holds the top logic and its two SRAMs. The
 bottom arm holds ``u_bank0`` next to the corner and ``u_bank1`` at the far
 end, and the left arm holds ``u_bank2`` on the outer side and ``u_bank3`` on
 the notch side.
 
-The partition size follows from its cells and SRAMs at 52% utilization. At
-about 0.145 um2 a cell, the standard cells take 22,000 x 0.145 = 3,190 um2,
-and the two SRAMs of 8.36 x 33.6 um take 562 um2. Together that is
-3,752 um2, which at 52% needs 7,215 um2, so the partition is about
-60 x 120 um. Each arm is then a square of 132 um. It holds its two
-partitions side by side with a 12 um channel between them
-(60 + 12 + 60 = 132 um), and a 12 um channel along their pin edge
-(120 + 12 = 132 um), which lies under the notch edge in the bottom arm and
-above the corner in the left arm. Two such squares give the 264 um box.
-Channels are at most 12 um wide.
+The partition size follows from its netlist and SRAMs at 52% utilization.
+The floorplan script counts each flop at the area of its scan cell, which
+gives about 1,640 um2 of standard cells, and the two SRAMs of
+8.36 x 33.6 um take 562 um2. At 52% that needs about 4,235 um2, and with a
+1:2 aspect the partition is 46.55 x 90.99 um. (The first plan's 22,000
+cells at 0.145 um2 a cell gave 60 x 120 um.) Each arm holds its two
+partitions side by side with a 6.2 um channel between them, a channel of
+about 10 um along their pin edge, which lies under the notch edge in the
+bottom arm and above the corner in the left arm, and 6 um of rows between
+the outer edge and the die edge for the writeback port buffers. Channels
+are at most 12 um wide.
 
 The corner is as large as an arm, because a notch of a quarter forces that.
-The top's 14,000 cells (about 2,030 um2) and its two SRAMs take about 15% of
-its 17,400 um2, so the corner has room for the gather logic, the flush and
-port registers and the channels' buffers.
+The top's cells fill only about 12% of the corner's rows beside the SRAMs,
+so the corner has room for the gather logic, the flush and port registers
+and the channels' buffers.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -466,9 +484,9 @@ at its left end. Its bottom edge carries the writeback pins.
      - bottom
 
 The partition has 568 pins. We place the pins of a horizontal edge on M5,
-which has 1,250 tracks on a 60 um edge at its 48 nm pitch. The top edge's
-312 pins use one track in four and the writeback pins one in five, which
-leaves room for the router.
+which has about 970 tracks on the 46.55 um edge at its 48 nm pitch. The top
+edge's 312 pins use about one track in three and the writeback pins one in
+four, which leaves room for the router.
 
 Orientation
 ~~~~~~~~~~~
@@ -699,8 +717,9 @@ Partition port budgets
 ----------------------
 
 Each partition port gets an input or output delay that splits the cycle
-between the levels. The figures are derived in the constraints of the
-partition. For ports that pass through the top without a register, the
+between the levels. The figures below are the partition's constraints.
+The wire rate is 1.24 ps/um, taken from the gather-loop table (105 ps for
+85 um). For ports that pass through the top without a register, the
 partition's budget is the top's budget from Targets plus the top-level route between the
 top pin and the partition pin, at the buffered wire rate above. For ports
 between the partition and a top unit, the split follows from who registers
@@ -715,40 +734,44 @@ the signal and from the route between the unit and the partition pin.
      - method
    * - dispatch in
      - input
-     - derived in the constraints
-     - top dispatch budget plus the route from the notch pins
+     - 600 ps
+     - top budget 430 ps plus up to 130 um from the notch pins to ``u_bank2``'s far pins
+   * - ``dispatch_ready``, free list out
+     - output
+     - 600 ps
+     - top budget 430 ps plus the same route
    * - writeback in
      - input
-     - derived in the constraints
-     - top writeback budget plus the short route from the outer edge
-   * - free list out
-     - output
-     - derived in the constraints
-     - top free-list budget plus the route to the notch pins
+     - 550 ps
+     - top budget 530 ps plus the 6 um gap to the die edge and the top's port buffer
    * - window out
      - output
-     - derived in the constraints
-     - gather-loop table, with the wire and the top's logic outside the partition
-   * - retire in
+     - 915 ps
+     - the partition keeps 120 ps from clock to pin (1,066.7 - 32 - 120)
+   * - retire, walk, flush window, acknowledge, MBIST start, core reset in
      - input
-     - derived in the constraints
-     - top register clock-to-output plus up to 85 um of route from ``rob_retire``
-   * - walk
+     - 300 ps
+     - top register clock-to-output plus up to 85 um of route and the fan-out to four partitions
+   * - walk, exception, MBIST out
+     - output
+     - 735 ps
+     - the partition keeps 300 ps for a registered output
+   * - scan in, shift
+     - input
+     - 5,500 ps
+     - the previous segment's lockup latch opens on the falling edge
+   * - scan out, shift
+     - output
+     - 4,000 ps
+     - leaves the next level its hop
+   * - other ports, shift
      - both
-     - derived in the constraints
-     - registered at both levels, split by the route to ``rob_flush``
-   * - exception
+     - 5,000 ps
+     - half the 10 ns shift cycle
+   * - scan ports outside shift
      - both
-     - derived in the constraints
-     - registered at both levels, split by the route to ``rob_exception_store``
-   * - mbist
-     - both
-     - derived in the constraints
-     - registered at both levels, split by the route to ``rob_mbist_control``
-   * - scan
-     - both
-     - derived in the constraints
-     - shift mode, half a cycle from the lockup latch of the previous segment
+     - 300 ps in, 200 ps out
+     - the lockup latch opens on the falling edge: 1,066.7 - 32 - 533 - 300
 
 Verification
 ------------

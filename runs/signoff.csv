@@ -1,0 +1,17 @@
+name,figure,value
+rob_bank,bench_cycles,3140
+rob_bank,bench_dispatch_per_kcycle,1000
+rob_bank,bench_retire_latency_cycles,4
+rob_bank,bench_retire_per_kcycle,1000
+rob_bank,cell_area_um2,1789.91
+rob_bank,core_area_um2,3942.99
+rob_bank,die_area_um2,4235.4
+rob_bank,excepted_endpoints,0
+rob_bank,exceptions,6
+rob_bank,hold_slack_ns,0.012592
+rob_bank,period_ns,1.0667
+rob_bank,power_mw,13.7069
+rob_bank,setup_slack_ns,0.041993
+rob_bank,synth_cells,9854
+rob_bank,timed_endpoints,15656
+rob_bank,wire_length_um,94881.3
