@@ -141,7 +141,18 @@ if {$mode eq "shift"} {
   set_input_delay {*}$clk_outside -min 0 $scan_inputs
   set_input_delay {*}$clk_outside -max 300 $scan_inputs
   set_output_delay {*}$clk_outside -min 0 $scan_outputs
-  set_output_delay {*}$clk_outside -max 0 $scan_outputs
+  set_output_delay {*}$clk_outside -max 300 $scan_outputs
+}
+
+# Scan controls in layout
+# In the flow mode scan_en and test_mode stay free, so that shift paths get hold repair.
+# They change only while the tester shifts at 10 ns, so their setup is given nine core
+# cycles there (the sign-off modes hold them by case analysis or time them at 10 ns).
+if {$mode eq "flow"} {
+  # scan_en and test_mode: setup over nine core cycles
+  set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+  # scan_en and test_mode: hold kept on the launching edge
+  set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
 }
 
 # Asynchronous resets

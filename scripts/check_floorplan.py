@@ -338,28 +338,63 @@ def scan_chains(design):
     if not stitched:
         return None
 
-    # Next element of a chain on a net: a flop's SI first, then a partition, a lockup latch,
-    # and last a buffer or inverter, which passes the chain on
+    # Next element of a chain on a net: a flop's SI, a partition, a lockup latch or a scan mux,
+    # searched breadth first through the buffers and inverters that repair put on the way
     def step(net):
-        ranked = []
-        for inst, pin in loads.get(net, []):
-            kind = master(inst)
-            if pin == "SI":
-                ranked.append((0, inst, "flop", net_of.get((inst, "QN")) or net_of.get((inst, "Q"))))
-            elif kind == BANK_MASTER and pin.startswith("scan_in"):
-                ranked.append((1, inst, "partition", net_of.get((inst, pin.replace("scan_in", "scan_out")))))
-            elif pin == "D" and kind.startswith("DLL"):
-                ranked.append((2, inst, "latch", net_of.get((inst, "Q"))))
-            elif pin == "A" and kind.startswith(("BUF", "INV", "HB")):
-                ranked.append((3, inst, "buffer", net_of.get((inst, "Y"))))
-        return min(ranked) if ranked else None
+        frontier, seen_nets = [net], {net}
+        for _ in range(12):
+            ranked, following = [], []
+            for current in frontier:
+                for inst, pin in loads.get(current, []):
+                    kind = master(inst)
+                    if pin == "SI":
+                        ranked.append((0, inst, "flop", net_of.get((inst, "QN")) or net_of.get((inst, "Q"))))
+                    elif kind == BANK_MASTER and pin.startswith("scan_in"):
+                        ranked.append((1, inst, "partition", net_of.get((inst, pin.replace("scan_in", "scan_out")))))
+                    elif pin == "D" and kind.startswith("DLL"):
+                        ranked.append((2, inst, "latch", net_of.get((inst, "Q"))))
+                    elif pin in ("B1", "B2") and kind.startswith("AO22"):
+                        # Scan mux in front of a reset flop, which has no scan input of its own.
+                        # Repair may swap the two pins of the mux's scan term.
+                        for flop, flop_pin in loads.get(net_of.get((inst, "Y")), []):
+                            if flop_pin == "D" and master(flop).startswith("DFFASR"):
+                                ranked.append((0, flop, "flop", net_of.get((flop, "QN"))))
+                    elif pin == "A" and kind.startswith(("BUF", "INV", "HB")):
+                        output = net_of.get((inst, "Y"))
+                        if output and output not in seen_nets:
+                            seen_nets.add(output)
+                            following.append(output)
+            if ranked:
+                return min(ranked)
+            if not following:
+                return None
+            frontier = following
+        return None
+
+    # A scan_out port on the net, or behind the buffers and inverters on it
+    def reaches_scan_out(net):
+        frontier, seen_nets = [net], {net}
+        for _ in range(12):
+            following = []
+            for current in frontier:
+                for inst, pin in loads.get(current, []):
+                    if inst == "PIN" and pin.startswith("scan_out"):
+                        return True
+                    output = net_of.get((inst, "Y"))
+                    if pin == "A" and master(inst).startswith(("BUF", "INV", "HB")) and output not in seen_nets:
+                        seen_nets.add(output)
+                        following.append(output)
+            if not following:
+                return False
+            frontier = following
+        return False
 
     chains = {}
     for port in sorted(p for p in design.pins if p.startswith("scan_in")):
         segments, current, net, seen, ends = [], [], port, set(), False
         while net and net not in seen:
             seen.add(net)
-            if any(inst == "PIN" and pin.startswith("scan_out") for inst, pin in loads.get(net, [])):
+            if reaches_scan_out(net):
                 ends = True
                 break
             found = step(net)
@@ -369,7 +404,7 @@ def scan_chains(design):
             if kind == "partition":
                 segments.append(current)
                 current = []
-            elif kind != "buffer":
+            else:
                 current.append(inst)
         segments.append(current)
         chains[port] = (segments, ends)
@@ -384,7 +419,8 @@ def check_chains(design, level, sizes, partition_lengths=None):
     lengths = {}
     for port, (segments, ends) in chains.items():
         result(f"{level} chain {port}", ends, "reaches a scan_out port" if ends else "stops before any scan_out port")
-        flops = sum(1 for segment in segments for inst in segment if design.components[inst][0].startswith("SDF"))
+        flops = sum(1 for segment in segments for inst in segment
+                    if design.components[inst][0].startswith(("SDF", "DFFASR")))
         # A top chain passes segment k of each partition it meets
         crossings = len(segments) - 1
         lengths[port] = flops + crossings * (partition_lengths or {}).get(port, 0)

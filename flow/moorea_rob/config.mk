@@ -19,7 +19,7 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(BANK_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(BANK_LIB_SLOW) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-export GDS_ALLOW_EMPTY = fakeregfile_128x64 rob_bank
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # The outline is an L around the rename block's notch, sized from the partition abstract
@@ -52,5 +52,39 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(MOOREA_ROB_FLOW)/placed_report.tcl
 
-# Synthesis already buffers every port, so the flow adds no second buffer
-export DONT_BUFFER_PORTS = 1
+# Every switching port gets a buffer of its own, which the repairs keep. Synthesis buffers
+# only the ports that meet its logic, not those that feed a partition pin straight through.
+export DONT_BUFFER_PORTS = 0
+
+# Seeds of the placer and the router
+export PNR_SEED = 1
+export OR_SEED = 1
+
+# Corners
+# Repair after the tree times setup at SS and hold at FF in one session, each corner with the
+# partition's own view of it.
+export BANK_LIB_FAST ?= $(PROJECT_ROOT)/build/rob_bank/abstract/rob_bank_FF.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# Clock tree
+# Port budgets count from the registers' mean clock arrival, so the SDC is read again once
+# the tree stands, and repair runs after that in POST_CTS_TCL.
+export MOOREA_ROB_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(MOOREA_ROB_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(MOOREA_ROB_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export FASTROUTE_TCL = $(MOOREA_ROB_FLOW)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_FINAL_REPORT_TCL = $(MOOREA_ROB_FLOW)/final_pre.tcl
+
+# Final GDS
+# The partition's GDS is merged in, so only the SRAMs, which ship none, may stay empty.
+export BANK_GDS ?= $(PROJECT_ROOT)/build/rob_bank/final/rob_bank.gds
+export ADDITIONAL_GDS = $(BANK_GDS)

@@ -51,3 +51,110 @@ check-floorplan:
 	  --partition-def $(BANK)/place/3_place.def --partition-floorplan-def $(BANK)/floorplan/2_floorplan.def \
 	  --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	  --lef $(TOP_BANK_LEF)
+
+# Scan stitching, clock tree, routing and final views of the top. Each stage starts from a copy
+# of the last one's database in its own folder, and runs again only when its inputs change.
+TOP_STITCH := $(TOP)/stitch
+TOP_CTS := $(TOP)/cts
+TOP_ROUTE := $(TOP)/route
+TOP_FINAL := $(TOP)/final
+TOP_BANK_LIB_FAST ?= $(BANK)/abstract/rob_bank_FF.lib
+TOP_BANK_GDS ?= $(BANK)/final/rob_bank.gds
+# Segment lengths of the stitched partition, which the top segments make up for
+TOP_BANK_CHAINS ?= $(wildcard $(BANK)/scan/chains.json)
+TOP_STAGE = $(TOP_ORFS) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) BANK_GDS=$(TOP_BANK_GDS) MOOREA_ROB_SDC=$(TOP_SDC) \
+  RESULTS_DIR=$(1) LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
+TOP_STAGE_REPORT = STAGE_DB=$(1) STAGE_SPEF=$(2) SDC=$(TOP_SDC) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,$(TOP_FLOW)/stage_report.tcl,$(3))
+
+.PHONY: stitch-moorea_rob cts-moorea_rob route-moorea_rob final-moorea_rob signoff-moorea_rob
+.PHONY: run-stitch-moorea_rob run-cts-moorea_rob run-route-moorea_rob run-final-moorea_rob image-moorea_rob-routed
+
+stitch-moorea_rob: place-moorea_rob
+	$(STAMP) $(TOP_STITCH)/stage.sha256 --word "$(PNR_VERSION)" \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_BANK_LEF) $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/scan_plan.py \
+	  $(TOP_FLOW)/outline.py $(TOP_BANK_CHAINS) -- $(MAKE) --no-print-directory run-stitch-moorea_rob
+
+# Chains by placement after global placement, lockup latches and scan_out flops, and chains.json
+# for the shift simulation and the floorplan check
+run-stitch-moorea_rob:
+	rm -rf $(TOP_STITCH) $(TOP)/scan
+	mkdir -p $(TOP_STITCH) $(TOP)/scan
+	PLACED_DB=$(TOP_RESULTS)/3_place.odb STITCH_DIR=$(TOP_STITCH) CHAINS_JSON=$(TOP)/scan/chains.json PARTITION_CHAINS=$(TOP_BANK_CHAINS) \
+	  MOOREA_ROB_FLOW=$(TOP_FLOW) BANK_LEF=$(TOP_BANK_LEF) $(call pnr_script,$(TOP_FLOW)/stitch.tcl,$(TOP_STITCH)/stitch.log)
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_STITCH)/3_stitch.sdc
+	grep "^scan plan\|^stitch" $(TOP_STITCH)/stitch.log
+
+cts-moorea_rob: stitch-moorea_rob
+	$(STAMP) $(TOP_CTS)/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE) $(TOP_SHIFT_HOLD_MARGIN)" \
+	  $(TOP_STITCH)/3_stitch.odb $(TOP_STITCH)/3_stitch.sdc $(TOP_SDC) $(BANK_SS_LIB) $(TOP_BANK_LIB_FAST) \
+	  $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/shift_hold.tcl \
+	  $(TOP_FLOW)/stage_report.tcl \
+	  -- $(MAKE) --no-print-directory run-cts-moorea_rob
+
+# Trees of clk, hclk and tck, then setup and hold repair at SS and FF, and hold in shift in a
+# session of its own. A wider shift margin (50 ps) spent the repair's whole buffer budget on
+# the scan paths and left the crossing paths short, so it stays at the flow's 10 ps.
+TOP_SHIFT_HOLD_MARGIN := 10
+run-cts-moorea_rob:
+	rm -rf $(TOP_CTS)
+	mkdir -p $(TOP_CTS)
+	cp $(TOP_STITCH)/3_stitch.odb $(TOP_CTS)/3_place.odb
+	cp $(TOP_STITCH)/3_stitch.sdc $(TOP_CTS)/3_place.sdc
+	/usr/bin/time -f "%e s" -o $(TOP_CTS)/run.time $(call TOP_STAGE,$(TOP_CTS)) do-cts > $(TOP_CTS)/cts.log 2>&1 \
+	  || { tail -30 $(TOP_CTS)/cts.log; exit 1; }
+	STAGE_DB=$(TOP_CTS)/4_cts.odb SDC=$(TOP_SDC) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)" HOLD_SLACK_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) \
+	  $(call pnr_script,$(TOP_FLOW)/shift_hold.tcl,$(TOP_CTS)/shift_hold.log)
+	$(call TOP_STAGE_REPORT,$(TOP_CTS)/4_cts.odb,,$(TOP_CTS)/timing.rpt)
+	head -20 $(TOP_CTS)/timing.rpt
+
+route-moorea_rob: cts-moorea_rob
+	$(STAMP) $(TOP_ROUTE)/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE)" \
+	  $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/stage_report.tcl \
+	  -- $(MAKE) --no-print-directory run-route-moorea_rob
+
+# Global route with repair, detailed route and filler cells
+run-route-moorea_rob:
+	rm -rf $(TOP_ROUTE)
+	mkdir -p $(TOP_ROUTE)
+	cp $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_ROUTE)/
+	/usr/bin/time -f "%e s" -o $(TOP_ROUTE)/run.time $(call TOP_STAGE,$(TOP_ROUTE)) do-route > $(TOP_ROUTE)/route.log 2>&1 \
+	  || { tail -30 $(TOP_ROUTE)/route.log; exit 1; }
+	grep -h "GRT-0012\|overflow" $(TOP_ROUTE)/logs/5_1_grt.log | tail -5
+	grep -h "DRT-0199\|Number of violations" $(TOP_ROUTE)/logs/5_2_route.log | tail -3
+
+final-moorea_rob: route-moorea_rob
+	$(STAMP) $(TOP_FINAL)/stage.sha256 --word "$(PNR_VERSION)" \
+	  $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_BANK_GDS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/final_pre.tcl \
+	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/picture.tcl -- $(MAKE) --no-print-directory run-final-moorea_rob
+
+# Final database, DEF, netlist and SPEF, the GDS merged with the partition's, and the figures
+run-final-moorea_rob:
+	rm -rf $(TOP_FINAL)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_FINAL)/
+	/usr/bin/time -f "%e s" -o $(TOP_FINAL)/run.time $(call TOP_STAGE,$(TOP_FINAL)) do-finish do-gds > $(TOP_FINAL)/final.log 2>&1 \
+	  || { tail -30 $(TOP_FINAL)/final.log; exit 1; }
+	$(call TOP_STAGE_REPORT,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef,$(TOP_FINAL)/timing.rpt)
+	head -20 $(TOP_FINAL)/timing.rpt
+	$(MAKE) --no-print-directory image-moorea_rob-routed
+
+# Picture of the routed top
+image-moorea_rob-routed:
+	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/6_final.def PICTURE_PNG=$(TOP)/moorea_rob_routed.png \
+	  PICTURE_WIRES=1 BANK_LEF=$(TOP_BANK_LEF) openroad -no_init -exit $(TOP_FLOW)/picture.tcl > image.log 2>&1 \
+	  || { tail -20 image.log; exit 1; }
+	convert $(TOP)/moorea_rob_routed.png -resize 500x500 $(TOP)/moorea_rob_routed.png
+
+# Floorplan and scan targets on the routed top, with the stitched chains
+.PHONY: check-floorplan-routed
+check-floorplan-routed:
+	$(PYTHON) scripts/check_floorplan.py --top-def $(TOP_FINAL)/6_final.def \
+	  --partition-def $(BANK)/final/rob_bank.def --partition-floorplan-def $(BANK)/floorplan/2_floorplan.def \
+	  --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  --lef $(TOP_BANK_LEF)
+
+# Whole sign-off of the top, which needs the partition's own run to have passed first
+signoff-moorea_rob: final-moorea_rob
+	signoff run signoff/moorea_rob.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/moorea_rob

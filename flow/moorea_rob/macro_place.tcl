@@ -39,7 +39,9 @@ if { [llength $srams] != 2 } {
 }
 set sram_h [expr { [[[lindex $srams 0] getMaster] getHeight] / double($dbu) }]
 set sram_x [expr { round(0.4 * $outline_arm_x / 0.432) * 0.432 }]
-set sram_y [expr { round(($outline_arm_y / 2 - $outline_sram_gap / 2 - $sram_h) / 0.27) * 0.27 }]
+# The SRAM's M4 pins stand on the M4 tracks (pitch 0.048) only where the macro's origin does,
+# so the column starts on a multiple of 2.16, which is on the rows as well
+set sram_y [expr { round(($outline_arm_y / 2 - $outline_sram_gap / 2 - $sram_h) / 2.16) * 2.16 }]
 foreach inst $srams {
   place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation MY -exact
   $inst setPlacementStatus FIRM

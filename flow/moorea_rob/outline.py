@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """L-shaped outline of moorea_rob, derived from the partition abstract's size."""
 import argparse
+import math
 import re
 import sys
 
@@ -17,8 +18,10 @@ ROW_Y = 0.27
 CORE_MARGIN = 1.08
 
 # Partitions sit on a multiple of the site width and the M5 pitch (0.048), so that
-# their pins stay on the top's tracks in R0 and R180 alike
+# their pins stay on the top's tracks in R0. In R180 the width decides, and the
+# left arm's partitions move right by a few sites more (r180_shift).
 BANK_X = 0.432
+M5_PITCH = 0.048
 
 # SRAM column in the corner
 SRAM_GAP = 6.0
@@ -41,6 +44,17 @@ def bank_size(lef):
     return float(size.group(1)), float(size.group(2))
 
 
+def r180_shift(width):
+    """Offset, a whole number of sites under BANK_X, that puts a turned partition's pins on
+    the M5 tracks. A pin at x (on a track, 0.012 past a multiple of 0.048) lands at
+    x0 + width - x, which is on a track where x0 + width - 0.024 is a multiple of 0.048."""
+    for sites in range(round(BANK_X / SITE_X)):
+        shift = sites * SITE_X
+        if abs(math.remainder(shift + width - 0.024, M5_PITCH)) < 1e-6:
+            return round(shift, 3)
+    sys.exit(f"outline: no site offset puts the pins of a {width} um wide partition in R180 on the M5 tracks")
+
+
 def outline(width, height):
     # Left arm across x: outer gap, two partitions, channel, notch channel
     arm_x = snap(EDGE_GAP + 2 * width + BANK_CHANNEL + NOTCH_CHANNEL, SITE_X)
@@ -58,8 +72,8 @@ def outline(width, height):
     banks = {
         "u_bank0": (snap(arm_x + CORNER_GAP, BANK_X), bottom_y, "R0"),
         "u_bank1": (snap(arm_x + CORNER_GAP + width + BANK_CHANNEL, BANK_X), bottom_y, "R0"),
-        "u_bank2": (snap(EDGE_GAP, BANK_X), left_y, "R180"),
-        "u_bank3": (snap(EDGE_GAP + width + BANK_CHANNEL, BANK_X), left_y, "R180"),
+        "u_bank2": (round(snap(EDGE_GAP, BANK_X) + r180_shift(width), 3), left_y, "R180"),
+        "u_bank3": (round(snap(EDGE_GAP + width + BANK_CHANNEL, BANK_X) + r180_shift(width), 3), left_y, "R180"),
     }
     return {
         "arm_x": arm_x, "arm_y": arm_y, "die_x": die_x, "die_y": die_y,

@@ -1,6 +1,8 @@
 # Top pin placement on the edges of the L
 
 eval [exec python3 $::env(MOOREA_ROB_FLOW)/outline.py tcl --lef $::env(BANK_LEF)]
+set ::outline_arm_x $outline_arm_x
+set ::outline_arm_y $outline_arm_y
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -10,12 +12,21 @@ set ::pin_depth 0.24
 proc on_track { value } {
   return [expr { round(($value - 0.012) / 0.048) * 0.048 + 0.012 }]
 }
+# The router takes the notch for an obstruction, and a wide one, so a pin that ends on its
+# edge or near it breaks the spacing to wide metal (M4 and M5: 0.072). Pins on the two notch
+# edges therefore stop 0.08 short of the edge.
+set ::notch_setback 0.08
+proc setback { on_notch } {
+  return [expr { $on_notch ? $::notch_setback : 0.0 }]
+}
 proc pin_on_horizontal { name x edge_y inward } {
-  set y [expr { $edge_y + $inward * $::pin_depth / 2 }]
+  set gap [setback [expr { abs($edge_y - $::outline_arm_y) < 0.001 }]]
+  set y [expr { $edge_y + $inward * ($::pin_depth / 2 + $gap) }]
   place_pin -pin_name $name -layer M5 -location [list [on_track $x] $y] -pin_size [list 0.024 $::pin_depth]
 }
 proc pin_on_vertical { name edge_x y inward } {
-  set x [expr { $edge_x + $inward * $::pin_depth / 2 }]
+  set gap [setback [expr { abs($edge_x - $::outline_arm_x) < 0.001 }]]
+  set x [expr { $edge_x + $inward * ($::pin_depth / 2 + $gap) }]
   place_pin -pin_name $name -layer M4 -location [list $x [on_track $y]] -pin_size [list $::pin_depth 0.024]
 }
 

@@ -1,0 +1,6 @@
+# Final report settings
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis. These are the
+# extraction rules' figures in ohm per square.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,36 @@
+# Hold repair of the clock tree stage under the shift constraints
+
+# The tester runs all three clocks in phase at 10 ns, so the paths between domains, which the
+# functional constraints leave without a hold check, are timed for hold in shift. The flow's
+# session keeps its exceptions, so this repair runs in a session of its own with the shift
+# constraints alone.
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+define_corners slow fast
+foreach {corner tag bank_lib} [list slow SS $::env(BANK_LIB_SLOW) fast FF $::env(BANK_LIB_FAST)] {
+  foreach vt {R L SL} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2*.lib*] {
+      if { ![string match "*_250407*" $lib] } {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_liberty -corner $corner $bank_lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+}
+read_db $::env(STAGE_DB)
+
+set ::env(SIGNOFF_MODE) shift
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE)
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+report_worst_slack -min -digits 1
+
+write_db $::env(STAGE_DB)
