@@ -141,6 +141,9 @@ reason = "word registers, single transfers treated alike, and writable fields in
 # Bumps on the M9 straps, each rail on a 50 um grid with the other rail half a pitch away both
 # ways, inside the L only (the bump plan of flow/moorea_rob/outline.py)
 [power]
+# Each SRAM must count at no less than 3 mW in the drop analysis. The workload reads the PC and
+# exception stores only at a flush, so their own power is about 1.3 mW; 3 mW is added to each.
+macro_mw.fakeregfile_128x64 = 3.0
 sources.VDD = [["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 25.0, 175.0], ["M9", 75.0, 175.0]]
 sources.VSS = [["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 50.0, 200.0], ["M9", 100.0, 200.0]]
 
