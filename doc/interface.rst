@@ -247,7 +247,9 @@ Free list and retire
 
 At retire, each written micro-op with a destination frees its previous
 register. During a flush walk, each written micro-op with a destination
-frees its new register. Up to eight registers are freed in a cycle.
+frees its new register. Up to eight registers are freed in a cycle. While a
+lane's valid bit is 0, its register output keeps the last register freed on
+it, so the lanes do not toggle when nothing is freed.
 
 Flush
 ~~~~~
