@@ -5,10 +5,16 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
+# The function checks run beside the layout in a shell job, not by make -j, because the
+# stock flow's make would then run its own goals in parallel too.
 ci:
 	$(MAKE) --no-print-directory lint
 	$(PYTHON) -m model.selftest
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	mkdir -p $(CI)
+	{ $(MAKE) --no-print-directory ci-function > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.rc; } & \
+	  layout=0; $(MAKE) --no-print-directory ci-layout || layout=$$?; wait; \
+	  cat $(CI)/function.log; \
+	  test "$$(cat $(CI)/function.rc)" = 0 && test $$layout = 0
 
 # Bench, mutants and the lock on each level
 ci-function:
