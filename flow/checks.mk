@@ -14,12 +14,12 @@ FLAT_MODES = func shift capture mbist
 BANK_FINAL_NETLIST ?= $(BANK)/final/rob_bank.v
 BANK_FINAL_DEF ?= $(BANK)/final/rob_bank.def
 BANK_CHAINS ?= $(BANK)/scan/chains.json
-TOP_FINAL_NETLIST ?= $(TOP)/final/moorea_rob.v
-TOP_FINAL_DEF ?= $(TOP)/final/moorea_rob.def
+TOP_FINAL_NETLIST ?= $(TOP)/final/6_final.v
+TOP_FINAL_DEF ?= $(TOP)/final/6_final.def
 TOP_CHAINS ?= $(TOP)/scan/chains.json
 BANK_SPEF_SS ?= $(BANK)/final/rob_bank.spef
 BANK_SPEF_FF ?= $(BANK_SPEF_SS)
-TOP_SPEF_SS ?= $(TOP)/final/moorea_rob.spef
+TOP_SPEF_SS ?= $(TOP)/final/6_final.spef
 TOP_SPEF_FF ?= $(TOP_SPEF_SS)
 
 # Equivalence of the last netlist of the CI flow
