@@ -1,0 +1,144 @@
+Runs
+====
+
+Each row is a run that decided something. Setup is the worst slack at SS and
+hold the worst at FF; placement figures use ideal clocks. Overflow is global
+route, DRC the router's markers. Area is standard-cell area without the
+SRAMs (562 um2 a level). The records beside this file give the report lines,
+the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first synthesis
+     - ``a69e3bd``
+     - both
+     - synthesis
+     - met by estimate
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,757 / 1,799
+   * - partition placement
+     - ``03b42b6``
+     - ``rob_bank``
+     - placement
+     - +33.8
+     - 0
+     - +15.6
+     - n/a
+     - n/a
+     - 1,569
+   * - partition first tree
+     - ``22c3373``
+     - ``rob_bank``
+     - clock tree
+     - -9.9
+     - -362
+     - +14.7
+     - n/a
+     - n/a
+     - about 1,770
+   * - partition route, tries 1 and 2
+     - ``22c3373``
+     - ``rob_bank``
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 10 edges
+     - 420 pin-access errors, then 523
+     - n/a
+   * - partition whole sign-off 1
+     - ``22c3373``
+     - ``rob_bank``
+     - sign-off, FAIL (6 checks)
+     - +23.3
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 1,776
+   * - partition whole sign-off 2
+     - ``22c3373``
+     - ``rob_bank``
+     - sign-off, FAIL (mutants only)
+     - +42.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 1,790
+   * - top placement
+     - ``1306414``
+     - ``moorea_rob``
+     - placement
+     - +13.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - about 1,600
+   * - top tree on the placed partition views
+     - ``6637346``
+     - ``moorea_rob``
+     - clock tree
+     - n/a
+     - n/a
+     - hold repair stopped at 3,345 buffers
+     - n/a
+     - n/a
+     - n/a
+   * - top route, tries 1 to 4
+     - ``6637346``
+     - ``moorea_rob``
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 142 tracks, then 0
+     - pin-access errors, then 1,398, then 0
+     - n/a
+   * - top whole sign-off on layout A
+     - ``6637346``
+     - ``moorea_rob``
+     - sign-off, FAIL (9 checks)
+     - 0.0
+     - 0
+     - -190.8 (shift)
+     - 0
+     - 0
+     - 1,954
+   * - top layout C
+     - ``6637346``
+     - ``moorea_rob``
+     - final, partial sign-off
+     - +43.1
+     - 0
+     - +4.7 (func), -129 (shift, SS)
+     - 0
+     - 0
+     - 2,057
+
+Records:
+
+- First synthesis and the ring depth: ``2026-12-20_first_synthesis.rst``
+- Partition through placement: ``2026-12-20_rob_bank_placement.rst``
+- Partition clock tree and routing: ``2026-12-20_rob_bank_route.rst``
+- Partition sign-off: ``2026-12-20_rob_bank_signoff.rst``
+- Top floorplan and placement: ``2026-12-20_moorea_rob_placement.rst``
+- Top scan, clock tree and routing: ``2026-12-20_moorea_rob_route.rst``
+
+``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
+that its record check compares later runs with.
