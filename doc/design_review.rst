@@ -175,3 +175,33 @@ covers it.
 Layout runs named in the last column do not exist yet. They are the runs
 that will cover the case once the block is placed and routed, and the run
 records will name them.
+
+Results of the layout runs
+--------------------------
+
+The layout cases were checked on the routed layouts of both levels (run
+records "Partition clock tree and routing" and "Top scan, clock tree and
+routing"). Figures are at SS for setup and FF for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - 7
+     - ``flush_`` outputs +198 ps and ``freelist_`` outputs +155 ps of slack at
+       the top. Clock latency 249 ps in the partition with 19.8 ps of skew;
+       at the top the mean ``clk`` arrival is 340 ps, and the arrivals at the
+       registers, the partitions' own trees included, lie between 292 and
+       377 ps.
+   * - 8
+     - The rising-edge top flop on each ``scan_out`` is in place. Shift-mode
+       timing of the top still misses hold on the AHB crossings (open, see the
+       pending list); the scan shift simulation results are in the run
+       records.
+   * - 9
+     - Partition segments of 243 and 244 flops; whole top chains of 1,256
+       and 1,257 flops.
+   * - 10
+     - Window-to-pointer paths from ``u_bank1`` +156 ps and from ``u_bank2``
+       +278 ps (``u_bank0`` +302 ps, ``u_bank3`` +264 ps).
