@@ -172,9 +172,6 @@ covers it.
        of new groups is held off.
      - ``backpressure``
 
-Layout runs named in the last column do not exist yet. They are the runs
-that will cover the case once the block is placed and routed, and the run
-records will name them.
 
 Results of the layout runs
 --------------------------
