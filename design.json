@@ -101,7 +101,8 @@
       "+test=ahb",
       "+test=tap",
       "+test=mbist_tap",
-      "+test=mbist_ahb"
+      "+test=mbist_ahb",
+      "+test=scatter"
     ]
   },
   "spec": "doc/specification.rst",

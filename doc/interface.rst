@@ -485,7 +485,10 @@ command took effect is free.
      - cycles with ``dispatch_valid`` high and ``dispatch_ready`` low
 
 Counters are 32 bits, wrap, count only while ``CONTROL[0]`` is 1, and are
-cleared by ``rst_n`` and by ``COMMAND[1]``. SRAM numbering for the fail bits:
+cleared by ``rst_n`` and by ``COMMAND[1]``. ``CONTROL[0]`` reaches the core
+through a two-stage synchronizer that the core reset clears, so counting
+starts in the third cycle out of core reset, and a change of ``CONTROL[0]``
+takes effect two or three ``clk`` cycles after its write. SRAM numbering for the fail bits:
 0 and 1 are partition 0 slot 0 and slot 1, 2 and 3 partition 1, and so on,
 8 the PC store and 9 the exception store.
 

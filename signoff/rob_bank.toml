@@ -91,3 +91,12 @@ reason = "lockup latches at the scan segment ends, added by the stitching after 
 what = "unread_input"
 names = ["test_mode"]
 reason = "no synchronized reset inside the partition, so test_mode has no load"
+
+# Faults in the register-file model, which the mutant draw leaves out; the bench's MBIST runs report them
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_write_through.patch"
+fails = "bench"

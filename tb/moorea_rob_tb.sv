@@ -297,6 +297,10 @@ module moorea_rob_tb;
   logic [ADDRESS_BITS-1:0] log_flush_address [$];
   int log_free [CLUSTERS][SLOTS][$];
 
+  // Last register shown on each free-list lane
+  logic [PREG_BITS-1:0] shown_register [CLUSTERS][SLOTS];
+  bit shown_known [CLUSTERS][SLOTS];
+
   function automatic bit core_held();
     return reset_history[4:2] == 3'b000;
   endfunction
@@ -571,6 +575,21 @@ module moorea_rob_tb;
     end
   endtask
 
+  // A free-list lane keeps its last freed register while its valid bit is low
+  task automatic monitor_free_hold();
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (core_settling()) shown_known[cluster][slot] = 1'b0;
+        else if (free_valid[cluster][slot] === 1'b1) begin
+          shown_register[cluster][slot] = free_register[cluster][slot];
+          shown_known[cluster][slot] = 1'b1;
+        end
+        else if (shown_known[cluster][slot] && free_register[cluster][slot] !== shown_register[cluster][slot])
+          fail($sformatf("freelist_c%0d_preg%0d changed to %0d with its valid bit low, last freed %0d", cluster, slot,
+                         free_register[cluster][slot], shown_register[cluster][slot]));
+      end
+  endtask
+
   // The oldest group is complete and has faulted, so a flush is on its way
   function automatic bit flush_due();
     int group;
@@ -706,6 +725,8 @@ module moorea_rob_tb;
       live[group] = 1'b0;
       walk_pending[group] = 0;
     end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      for (int slot = 0; slot < SLOTS; slot++) shown_known[cluster][slot] = 1'b0;
     forever begin
       @(negedge clk);
       if (reset_history == 8'hFF) checks_on = 1'b1;
@@ -723,6 +744,7 @@ module moorea_rob_tb;
       monitor_retire();
       monitor_flush();
       monitor_free();
+      monitor_free_hold();
       monitor_dispatch();
       monitor_writes();
       monitor_writebacks();
@@ -1777,6 +1799,174 @@ module moorea_rob_tb;
     if (stalls_count < 60) fail($sformatf("only %0d stall cycles counted", stalls_count));
   endtask
 
+  // Held and reordered writebacks, and faults at every group of cluster 0
+
+  int scatter_index = 0;
+
+  function automatic logic [127:0] writeback_op(input int index, input int cluster, input int port, input int slot,
+                                                input bit continued, input int hold, input bit fault);
+    logic [127:0] op = '0;
+    op[127:124] = OP_WRITEBACK;
+    op[123] = continued;
+    op[117:116] = 2'(cluster);
+    op[115:114] = 2'(port);
+    op[111:96] = 16'(index);
+    op[95] = 1'(slot);
+    op[87:80] = 8'(hold);
+    if (fault) begin
+      op[94] = 1'b1;
+      op[93:88] = 6'($urandom);
+      op[47:0] = {$urandom, $urandom};
+    end
+    return op;
+  endfunction
+
+  // Draws and writes a group whose writebacks the caller queues itself
+  task automatic scatter_group(input logic [3:0] mask, input logic [1:0] uop_valid, output int index);
+    push_group_without_writebacks(mask, uop_valid);
+    index = scatter_index++;
+  endtask
+
+  // Every group holds one slot of one cluster back by LAG groups while the rest complete at once. Over eight
+  // passes of the ring each group number has each cluster held with either slot. The early slot of the held
+  // cluster is sent on every free port, and the held slots complete three cycles apart, so that a slot
+  // completed by a writeback meant for another slot or group retires its group too soon.
+  task automatic held_writeback_passes(input int passes);
+    localparam int LAG = 5;
+    int groups = passes * DEPTH;
+    start_traffic();
+    scatter_index = 0;
+    for (int index = 0; index < groups; index++) begin
+      int drawn;
+      scatter_group(4'b1111, 2'b11, drawn);
+    end
+    for (int bundle = 0; bundle < groups + LAG; bundle++) begin
+      bit continued = 1'b0;
+      int held = bundle - LAG;
+      int held_cluster = held >= 0 ? (held + held / DEPTH) % CLUSTERS : -1;
+      int held_slot = held >= 0 ? ((held / DEPTH / 4) ^ held) & 1 : 0;
+      int early_cluster = (bundle + bundle / DEPTH) % CLUSTERS;
+      int early_slot = 1 - (((bundle / DEPTH / 4) ^ bundle) & 1);
+      for (int cluster = 0; cluster < CLUSTERS; cluster++)
+        for (int port = 0; port < WRITEBACK_PORTS; port++) begin
+          int slot;
+          int index = bundle;
+          int turn = (port + bundle) % WRITEBACK_PORTS;
+          if (cluster == held_cluster && turn == 0) begin
+            index = held;
+            slot = held_slot;
+          end
+          else if (bundle >= groups) continue;
+          else if (cluster == early_cluster) slot = early_slot;
+          else slot = turn / 2;
+          writeback_queue.push_back(writeback_op(index, cluster, port, slot, continued, 2, 1'b0));
+          continued = 1'b1;
+        end
+    end
+  endtask
+
+  // Random masks, with about half the groups holding some slots of one cluster back for two to seven
+  // groups, so that runs of complete groups retire back to back up to a held one
+  localparam int HELD_BUNDLES = 1024;
+  localparam int HELD_ENTRIES = 16;
+  logic [18:0] held_entry [HELD_BUNDLES][HELD_ENTRIES];
+  int held_entries [HELD_BUNDLES];
+  int held_per_cluster [HELD_BUNDLES][CLUSTERS];
+  bit held_late [HELD_BUNDLES];
+
+  task automatic held_writeback_random(input int groups);
+    int bundles = 0;
+    start_traffic();
+    scatter_index = 0;
+    for (int bundle = 0; bundle < HELD_BUNDLES; bundle++) begin
+      held_entries[bundle] = 0;
+      held_late[bundle] = 1'b0;
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) held_per_cluster[bundle][cluster] = 0;
+    end
+
+    for (int index = 0; index < groups; index++) begin
+      logic [3:0] mask = 4'($urandom);
+      logic [1:0] uop_valid = 2'($urandom);
+      int held_cluster = ($urandom % 2) ? int'($urandom % CLUSTERS) : -1;
+      logic [1:0] held_slots = 2'($urandom);
+      int lag = 2 + int'($urandom % 6);
+      int drawn;
+      if (mask == 0) mask = 4'b0001;
+      if (uop_valid == 0) uop_valid = 2'b01;
+      if (held_slots == 0) held_slots = 2'b11;
+      scatter_group(mask, uop_valid, drawn);
+      for (int cluster = 0; cluster < CLUSTERS; cluster++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          bit held = cluster == held_cluster && held_slots[slot];
+          int bundle = held ? index + lag : index;
+          if (!mask[cluster] || !uop_valid[slot]) continue;
+
+          // A cluster takes at most one writeback per port in a bundle
+          while (held_per_cluster[bundle][cluster] == WRITEBACK_PORTS) bundle++;
+          if (held) held_late[bundle] = 1'b1;
+          held_entry[bundle][held_entries[bundle]] = {16'(index), 2'(cluster), 1'(slot)};
+          held_entries[bundle]++;
+          held_per_cluster[bundle][cluster]++;
+          if (bundle >= bundles) bundles = bundle + 1;
+        end
+    end
+
+    // Each cluster's writebacks of a bundle go on distinct ports
+    for (int bundle = 0; bundle < bundles; bundle++) begin
+      int used [CLUSTERS];
+      int base [CLUSTERS];
+      int hold = held_late[bundle] ? 2 + int'($urandom % 3) : int'($urandom % 2);
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        used[cluster] = 0;
+        base[cluster] = int'($urandom % WRITEBACK_PORTS);
+      end
+      for (int position = 0; position < held_entries[bundle]; position++) begin
+        int index = int'(held_entry[bundle][position][18:3]);
+        int cluster = int'(held_entry[bundle][position][2:1]);
+        int slot = int'(held_entry[bundle][position][0]);
+        int port = (base[cluster] + used[cluster]) % WRITEBACK_PORTS;
+        used[cluster]++;
+        writeback_queue.push_back(writeback_op(index, cluster, port, slot, position != 0, hold, 1'b0));
+      end
+    end
+  endtask
+
+  // A fault in cluster 0 slot 0, then in slot 1, at every group number; each flush restarts at its group,
+  // and a clean group between the rounds moves the fault to the next number
+  task automatic fault_every_group();
+    start_traffic();
+    scatter_index = 0;
+    for (int position = 0; position < DEPTH; position++)
+      for (int round = 0; round < 3; round++) begin
+        logic [3:0] mask = 4'($urandom) | 4'b0001;
+        int index;
+        scatter_group(mask, 2'b11, index);
+        for (int cluster = 0; cluster < CLUSTERS; cluster++)
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            bit fault = cluster == 0 && round == slot + 1;
+            if (!mask[cluster]) continue;
+            writeback_queue.push_back(writeback_op(index, cluster, (slot * 2 + cluster + position) % WRITEBACK_PORTS,
+                                                   slot, cluster != 0 || slot != 0, 0, fault));
+          end
+        if (round != 0) settle(400);
+      end
+  endtask
+
+  task automatic run_scatter();
+    settle(4000);
+    clear_counters();
+    step("writebacks held back by five groups");
+    held_writeback_passes(8);
+    settle(16000);
+    step("random held writebacks");
+    held_writeback_random(600);
+    settle(8000);
+    step("faults at every group of cluster 0");
+    fault_every_group();
+    settle(4000);
+    check_counters(1'b0);
+  endtask
+
   task automatic run_ahb();
     logic [31:0] data;
     bit error;
@@ -2027,6 +2217,7 @@ module moorea_rob_tb;
       "tap": run_tap();
       "mbist_tap": run_mbist_tap();
       "mbist_ahb": run_mbist_ahb();
+      "scatter": run_scatter();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle(4000);
