@@ -2,7 +2,7 @@
 
 CI := $(BUILD)/ci
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
 # The function checks run beside the layout in a shell job, not by make -j, because the
