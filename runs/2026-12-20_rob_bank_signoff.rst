@@ -33,3 +33,18 @@ The mutant survivors sit in the status take enables, the window's exception
 shifter, the release's free-list register, the engine's done flag and the
 SRAM write gate's test enable. They are listed in ``signoff/pending`` until
 the bench catches them.
+
+Third whole run, after the bench caught the survivors (commit ``8ff93e5``,
+recorded, 22.5 minutes): every check passes.
+
+::
+
+    PASS  mutants      2 of 2 items passed     (86.7% of 30, 90% of 20 in control)
+    PASS  faults       2 of 2 items passed     (SRAM stuck bit, SRAM read-through)
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        69 of 69 items passed   setup +42.0 ps (SS), hold +12.6 ps (FF)
+    PASS  ir           2 of 2 items passed     0.41% against 0.6%
+    PASS  drc          3 of 3 items passed     0 markers
+    SIGNOFF PASS rob_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+The full list of the run's verdict lines is in ``signoff_rob_bank.txt``.

@@ -80,6 +80,16 @@ the cause and the fix.
      - 0
      - 0
      - 1,790
+   * - partition whole sign-off 3
+     - ``8ff93e5``
+     - ``rob_bank``
+     - sign-off, PASS
+     - +42.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 1,790
    * - top placement
      - ``1306414``
      - ``moorea_rob``
