@@ -181,6 +181,24 @@ set_max_delay -ignore_clock_latency -from [get_ports trst_n] [dict get $periods 
 # trst_n: no hold check across the asynchronous release
 set_false_path -hold -from [get_ports trst_n]
 
+# AHB request into clk in shift
+# In shift the clocks run in phase, so the request fields (hclk) reach the clk-side
+# receivers of the qualified crossing with a hold check against a clk tree some 250 ps
+# later than hclk's. Those receivers are scan flops, and scan_en = 1 makes every one of
+# them capture SI, so a change at D is never captured while shifting. We drop the hold
+# check at their D pins alone, from hclk only. SI keeps its check, so the chain through
+# them is still timed, and capture and the functional modes keep the crossing bounds.
+if {$mode eq "shift"} {
+  set request_receivers [get_cells {u_ahb.response_data* u_ahb.clear_command* u_ahb.mbist_command*}]
+  foreach cell $request_receivers {
+    if {![string match "SDFH*" [get_property $cell ref_name]]} {
+      error "moorea_rob.sdc: [get_full_name $cell] is not a scan flop, so its D is captured in shift"
+    }
+  }
+  # Hold from hclk to the D pins of the request's receivers: not captured in shift
+  set_false_path -hold -from [get_clocks hclk] -to [get_pins -of_objects $request_receivers -filter "name == D"]
+}
+
 # Crossings
 # The functional clocks are asynchronous. Every crossing is a handshake or a
 # two-stage synchronizer, so its data is bounded by the faster clock's period

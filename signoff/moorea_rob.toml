@@ -90,36 +90,29 @@ reason = "response held from the acknowledge's rise until the next request, read
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
 modes = ["func", "mbist"]
-reason = "core reset into its own two-stage synchronizer"
+reason = "core reset clears both stages of its own synchronizer, which release on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_ahb_reset_sync.stage1"]
+to = ["u_ahb_reset_sync.stage1", "u_ahb_reset_sync.stage2"]
 modes = ["func", "mbist"]
-reason = "fabric reset into its own two-stage synchronizer"
+reason = "fabric reset clears both stages of its own synchronizer, which release on hclk"
 
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["u_mbist_control.u_tap_reset_sync.stage1"]
+to = ["u_mbist_control.u_tap_reset_sync.stage1", "u_mbist_control.u_tap_reset_sync.stage2"]
 modes = ["func", "mbist"]
-reason = "TAP reset into the clk domain's synchronizer of the MBIST request path"
+reason = "TAP reset clears both stages of the clk domain's synchronizer of the MBIST request path"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ahb_reset_sync.stage2", "u_core_reset_sync.stage2"]
 modes = ["func", "mbist"]
 reason = "synchronized resets of one domain that also clear the other end of each handshake"
-
-# In capture test_mode holds every synchronized reset and the TAP's clears off
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn", "trst_n"]
-modes = ["capture"]
-reason = "test_mode holds the resets inactive while the tester captures"
 
 # The TAP's state, instruction and request flops take trst_n (and the request flops rst_n)
 # as an asynchronous clear, because 1149.1 lets tck stop; the clear is released with tck

@@ -94,7 +94,7 @@ cts-moorea_rob: stitch-moorea_rob
 
 # Trees of clk, hclk and tck, then setup and hold repair at SS and FF, and hold in shift in a
 # session of its own. A wider shift margin (50 ps) spent the repair's whole buffer budget on
-# the scan paths and left the crossing paths short, so it stays at the flow's 10 ps.
+# the scan paths, so it stays at the flow's 10 ps.
 TOP_SHIFT_HOLD_MARGIN := 10
 run-cts-moorea_rob:
 	rm -rf $(TOP_CTS)

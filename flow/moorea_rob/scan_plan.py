@@ -373,6 +373,23 @@ def keep_first_stages_inside(path, ends):
     return path
 
 
+def bridge_long_hops(path, ends):
+    """A flop behind a hop over the limit moves to the middle between the flops before and
+    after it, so that the gap is crossed in two hops. Only the bottom arm needs this, where
+    the flush stage sits beyond u_bank1 with no other flop of the notch channel near it."""
+    moves = []
+    for index in range(1, len(path) - 1):
+        before, element, after = path[index - 1], path[index], path[index + 1]
+        if index - 1 in ends or index in ends or distance(before, element) <= HOP_MAX_UM:
+            continue
+        if len({before["domain"], element["domain"], after["domain"]}) > 1:
+            continue
+        element["x"] = (before["x"] + after["x"]) / 2
+        element["y"] = (before["y"] + after["y"]) / 2
+        moves.append(element)
+    return moves
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--elements", required=True, help="name, master, x, y, domain, edge per line")
@@ -484,6 +501,7 @@ def main():
     ends = {index - 1 for index in ends}
     ends |= {index for index in range(len(path) - 1) if path[index]["domain"] != path[index + 1]["domain"]}
     keep_first_stages_inside(path, sorted(ends))
+    moves += bridge_long_hops(path, ends)
 
     plan = open(args.plan, "w")
     for element in moves:
@@ -534,7 +552,7 @@ def main():
                "length_spread": max(lengths) - min(lengths)}
     json.dump(summary, open(args.chains, "w"), indent=1)
     print(f"scan plan: {len(path)} top flops in {CHAINS} chains of {min(lengths)} to {max(lengths)}, "
-          f"longest hop {longest:.1f} um, {len(moves)} flops moved next to the nearest one")
+          f"longest hop {longest:.1f} um, {len(moves)} flops moved to shorten hops")
     if longest > HOP_MAX_UM:
         print(f"scan plan: a hop of {longest:.1f} um is over {HOP_MAX_UM:.0f} um")
     return 0

@@ -55,6 +55,15 @@ foreach inst [$block getInsts] {
     puts "stitch: [$inst getName] stays out of the chains (falling edge)"
     continue
   }
+
+  # The two stages of each reset synchronizer stay out too. A chain through them would put
+  # a scan mux between the first stage and the second, where the crossing check wants the
+  # first stage to feed the second alone, and test_mode holds the reset off in every test
+  # mode, so they have nothing to capture.
+  if { [string match "DFFASR*" $master_name] && [string match "*reset_sync.stage*" [$inst getName]] } {
+    puts "stitch: [$inst getName] stays out of the chains (reset synchronizer)"
+    continue
+  }
   lassign [$inst getLocation] x y
   puts $elements [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" [$inst getName] $master_name \
     [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $clock $edge]
@@ -132,9 +141,15 @@ set previous_chain -1
 while { [gets $plan line] >= 0 } {
   lassign [split $line "\t"] chain kind name x y
 
-  # Registers far from every other scan flop of their clock move next to one first
+  # Moves first: strays next to a flop of their clock, and a flop behind a long hop to its
+  # middle. A flop that leaves its region (the flush stage) is taken out of it, or detailed
+  # placement would put it straight back.
   if { $kind eq "move" } {
     set inst [$block findInst $name]
+    set region [$inst getRegion]
+    if { $region ne "NULL" } {
+      $region removeInst $inst
+    }
     $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
     continue
   }
