@@ -54,3 +54,34 @@ request words crossing from hclk into clk miss hold by 129 ps on 32 ends.
 A hold repair under the shift constraints after the tree fixes them, but
 the repairs after global routing undo part of it. A 50 ps margin ran into
 the hold buffer limit (3,707) and was dropped.
+
+Layout D and the whole sign-off
+-------------------------------
+
+Layout D (commit ``5b80c57``) rebuilds the top from synthesis of the
+current RTL. The reset synchronizers' stages now map to DFFASRHQNx1, which
+has no scan twin, and stay out of the chains. The shift hold misses are gone
+because the hold check from ``hclk`` to the D pins of the AHB request's 34
+receivers is dropped in shift, where they capture SI (the constraint stops
+if any receiver is not a scan flop). Shift hold is then +36.0 ps at SS and
++9.3 ps at FF, with the SI pins still timed (worst +53 ps). The flop after
+the one hop over 25 um moves between its neighbours, and the longest top hop
+is 17.3 um.
+
+Whole sign-off on layout D (about 72 minutes): 28 checks pass, ``ir``
+fails, ``levels`` and ``record`` are open.
+
+::
+
+    PASS  slack        78 of 78 items passed   setup +41.9 ps (SS), hold +9.3 ps (FF)
+    PASS  drc          3 of 3 items passed     0 violations
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       2 of 2 items passed
+    FAIL  ir           0 of 2 items passed     VDD 2.44% (17.0 mV), VSS 2.30%, limit 1.8%
+    OPEN  levels       the partition's run was rewriting its report when this run started
+    SIGNOFF FAIL moorea_rob (not signed off): 28 passed; failed: ir; open: levels, record
+
+Before the 3 mW allowance of each SRAM the drop was 1.13%. With it, the
+worst point is ``u_pc_store``'s SRAM, whose current leaves its M4 rails
+through the single 0.12 um M5 strap of each supply that crosses its 8.4 um
+width. A later ``--only levels`` run passes on the same partition GDS.

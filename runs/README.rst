@@ -140,6 +140,16 @@ the cause and the fix.
      - 0
      - 0
      - 2,057
+   * - top whole sign-off on layout D
+     - ``5b80c57``
+     - ``moorea_rob``
+     - sign-off, FAIL (ir only)
+     - +41.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,070
 
 Records:
 
