@@ -4,8 +4,7 @@ Own checks on the final files
 The project's own checks from ``flow/checks.mk`` and the top's flow make file
 were run on the final files of both levels. Every tool run used 4 threads.
 The check scripts and the top's constraints were those of commit
-``718c39c`` with the constraint changes in the working tree (SHA-256 of the
-top SDC ``9347c9c8e30d``).
+``5b80c57``.
 
 Files
 -----
@@ -68,11 +67,11 @@ Results
    * - ``check-floorplan-routed``
      - floorplan and scan
      - both final DEFs
-     - PASS, 64 items, longest top hop 20.7 um
+     - PASS, 63 items, longest top hop 20.7 um
    * - ``check-targets``
      - targets outside sign-off
      - both final DEFs and chains, sign-off reports
-     - FAIL, 4 items (below)
+     - FAIL, 3 items (below)
    * - ``flat-timing``
      - flat timing, 4 modes at SS and FF
      - both final netlists, sign-off's parasitics
@@ -100,18 +99,18 @@ Targets
      - 0.41%
      - 0.6%
      - PASS
-   * - IR drop, top and total
-     - not run
-     - 1.8% and 2.4%
+   * - IR drop, top
+     - 2.44%
+     - 1.8%
      - FAIL
-   * - SRAM power, partition
-     - 4.96 mW least
+   * - IR drop, top and partition together
+     - 2.84%
+     - 2.4%
+     - FAIL
+   * - SRAM power, partition and top
+     - 4.96 and 3.13 mW for the least
      - 3.0 mW each
      - PASS
-   * - SRAM power, top
-     - not run
-     - 3.0 mW each
-     - FAIL
    * - chains, both levels
      - spread 1 flop, longest hop 17.5 um (partition) and 20.7 um (top)
      - spread 8, hop 25 um
@@ -122,9 +121,14 @@ floorplan check measures the same partition at 52.1% as floorplanned, so
 the 7.5 points came from the clock tree, hold buffers and repair. This is a
 miss against the target and stays open.
 
-The top's IR and SRAM power items read the top's sign-off report and power
-table. The sign-off run that writes them had not finished, so these items
-could not run and count as failures.
+The IR and SRAM power items read the sign-off reports of each level. The
+top's report is from its whole sign-off of the same layout (the DEF's hash
+in the report matches). Its worst drop is 17.0 mV on VDD (2.44%) and
+16.1 mV on VSS (2.30%), both at the top's SRAM ``u_pc_store.u_macro``.
+Sign-off adds 3 mW to each top SRAM in the drop analysis, which raises the
+SRAM power of the top from 2.7 to 8.7 mW, and its own IR check fails on the
+same figure. Both IR items stay open as misses. The least SRAM of the top
+passes its power target at 3.13 mW only with those added 3 mW.
 
 Flat timing
 -----------
@@ -152,8 +156,8 @@ To see what the timing would be with the budgets placed as intended, we
 also ran a copy of the script (kept in the build folder, not in the
 repository) that sets ``clock_tree_built`` before reading the constraints.
 It still fails on the 44 drivers. Its figures are below with the top's
-sign-off timing, which times the partitions by their Liberty views, and the
-flow's final report.
+sign-off report of the same layout, which times the partitions by their
+Liberty views, and the flow's final report.
 
 .. list-table::
    :header-rows: 1
@@ -204,18 +208,42 @@ flow's final report.
      - +162.4
      - +111.1
 
-The flat run with the budgets at the mean arrival agrees with sign-off on
-setup within 1 ps. Its hold is 6 to 16 ps tighter and its port paths 57 to
-66 ps tighter, because the flat mean covers the partitions' registers as
-well. The register nearest that mean is inside ``u_bank1``, with its clock
-at 296 ps at SS, against 345 ps for the top's own registers that sign-off
-averages. Sign-off lists one path per endpoint, so the gather loop from
-``u_bank2`` is covered there by other paths to the same registers.
+The flat run with the budgets at the mean arrival gives the same worst
+setup as sign-off in the functional modes (+41.9 ps). Its
+hold is 6 to 16 ps tighter and its port paths 57 to 66 ps tighter, because
+its clock reference is earlier. In the flat run the register nearest the
+mean arrival of clk is inside ``u_bank1``, clocked at 296 ps at SS, while
+sign-off, which sees only the top's own registers, uses one clocked at
+345 ps.
 
 Not run
 -------
 
-- The top's IR drop and SRAM power targets (no sign-off report yet).
-- The comparison with sign-off's final report of the top, which had not
-  been written. The sign-off figures above are from its per-mode timing
-  results of the same layout.
+- ``equiv-rob_bank`` compares the netlist of the CI flow's placed
+  partition, not a final file. Sign-off's equivalence check passed on the
+  same layout.
+- ``check-floorplan`` reads the placed top. Its routed form was run.
+- Sign-off lists one path per endpoint, so it gives no figure of its own
+  for the gather loop from ``u_bank2``.
+
+After the fix
+-------------
+
+``scripts/flat_timing.tcl`` now sets ``clock_tree_built`` before it reads
+the constraints, so the port budgets count from the mean clock arrival as in
+sign-off, and it fails only on loaded drivers without parasitics. Run again
+on the same files with sign-off's parasitics of both levels, every mode
+passes:
+
+::
+
+    FLAT func ss setup 41.9 ps hold 20.1 ps
+    FLAT func ff setup 266.1 ps hold 3.4 ps
+    FLAT func func_window_u_bank1 slack 218.7 ps
+    FLAT func func_window_u_bank2 slack 310.1 ps
+    FLAT func func_outputs_setup slack 105.3 ps
+    FLAT func PASS   (shift, capture and mbist: PASS)
+
+Flat hold at FF is 5.9 ps below the top run's (3.4 against 9.3 ps), because
+the top run times the partitions by their Liberty views. The check still
+fails on its bad SPEF input (49,956 loaded drivers without parasitics).

@@ -150,6 +150,16 @@ the cause and the fix.
      - 0
      - 0
      - 2,070
+   * - own checks on the final files
+     - ``5b80c57``
+     - both
+     - final, own checks (targets miss utilization and IR)
+     - +41.9 flat
+     - 0
+     - +3.4 flat
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -159,6 +169,8 @@ Records:
 - Partition sign-off: ``2026-12-20_rob_bank_signoff.rst``
 - Top floorplan and placement: ``2026-12-20_moorea_rob_placement.rst``
 - Top scan, clock tree and routing: ``2026-12-20_moorea_rob_route.rst``
+- Own checks on the final files of both levels: ``2026-12-20_own_checks.rst``
+- Sign-off verdict lines: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.

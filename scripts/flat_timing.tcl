@@ -35,12 +35,40 @@ foreach corner {ss ff} {
     }
   }
 }
-report_parasitic_annotation > $reports/annotation_$mode.rpt
+# Every driver with a load needs parasitics. A driver with no load (an unread
+# input port, an unused adder carry) has nothing to annotate.
+report_parasitic_annotation -report_unannotated > $reports/annotation_$mode.rpt
 set annotation [read [open $reports/annotation_$mode.rpt]]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
-  lappend failures "drivers without parasitics (see annotation_$mode.rpt)"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  lappend failures "no annotation summary (see annotation_$mode.rpt)"
+}
+set loaded_unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name] || [string match "*:" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    lappend failures "unparsed line in annotation_$mode.rpt: $name"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set load_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] || [llength $load_ports]} {
+    lappend loaded_unannotated $name
+  }
+}
+if {[llength $loaded_unannotated]} {
+  lappend failures "[llength $loaded_unannotated] loaded drivers without parasitics (see annotation_$mode.rpt)"
 }
 
+# The tree is built, so the port budgets count from the mean clock arrival
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
