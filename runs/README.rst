@@ -160,6 +160,16 @@ the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - top IR attempts A to C
+     - ``5b80c57``
+     - ``moorea_rob``
+     - power and IR only
+     - +42.2 (flow, B)
+     - 0
+     - +33.1 (flow, B)
+     - 0
+     - not finished (B)
+     - n/a
 
 Records:
 
@@ -170,6 +180,7 @@ Records:
 - Top floorplan and placement: ``2026-12-20_moorea_rob_placement.rst``
 - Top scan, clock tree and routing: ``2026-12-20_moorea_rob_route.rst``
 - Own checks on the final files of both levels: ``2026-12-20_own_checks.rst``
+- Top static IR drop: ``2026-12-20_moorea_rob_ir.rst``
 - Sign-off verdict lines: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and

@@ -13,8 +13,11 @@ group PCs and the exception records.
 
 **Status: not signed off.** The partition `rob_bank` has SIGNOFF PASS (commit
 `8ff93e5`). The top `moorea_rob` passes 28 checks of its whole sign-off on
-layout D (commit `5b80c57`) and fails one: static IR drop at its two SRAMs,
-2.44% against its 1.8% share, once each SRAM counts 3 mW. `signoff/pending`
+layout D (commit `5b80c57`) and fails one: static IR drop, 3.85% against
+its 1.8% share once each partition counts at its own 13.71 mW (the whole run
+read the partitions at 0 mW and reported 2.44% at an SRAM). Three attempts
+at the drop are in `runs/2026-12-20_moorea_rob_ir.rst`; the best, 3.33%,
+is not in the repository because its DRC was not seen to pass. `signoff/pending`
 lists what is open; `runs/` has the records. The RTL is frozen at commit
 `c358d98`.
 
@@ -41,7 +44,7 @@ the project's scripts on the same final files (`runs/2026-12-20_own_checks.rst`)
 | chain lengths | within 8 flops a level | 243 and 244 | 1,256 and 1,257 | floorplan check |
 | scan hops | at most 25 um inside a level | 17.5 um | 20.7 um | own checks |
 | scan shift, TAP, reset | every chain shifts; no control output unknown after reset | 8 of 8 chains | 8 of 8 chains; 74 of 74 outputs known | own checks |
-| static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41% | 2.44%: **miss** | partition run, top run |
+| static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41% | 3.85% with the partitions' power (2.44% in the top run, which read them at 0 mW): **miss** | partition run, top run, `--only power,ir` |
 | SRAM power in the drop analysis | at least 3 mW each | 4.96 mW each | 3 mW added to each | partition run, top run |
 | coverage | 90% of lines and branches | 100%, 100% | 99.1%, 98.6% | partition run, top run |
 | mutants | 26 of 30 and 14 of 20 | 26 and 18 | 27 and 16 | partition run, top run |
