@@ -224,33 +224,16 @@ def gather_strays(elements, reach=HOP_MAX_UM - 5.0, small=3):
     moves = []
     for domain in sorted({element["domain"] for element in elements}):
         members = [element for element in elements if element["domain"] == domain]
-        group = {element["name"]: element["name"] for element in members}
-
-        def root(name):
-            while group[name] != name:
-                group[name] = group[group[name]]
-                name = group[name]
-            return name
-
-        bins = {}
-        for element in members:
-            bins.setdefault((int(element["x"] // reach), int(element["y"] // reach)), []).append(element)
-        for element in members:
-            bx, by = int(element["x"] // reach), int(element["y"] // reach)
-            for dx in (-1, 0, 1):
-                for dy in (-1, 0, 1):
-                    for other in bins.get((bx + dx, by + dy), []):
-                        if distance(element, other) <= reach:
-                            group[root(element["name"])] = root(other["name"])
-        sizes = {}
-        for element in members:
-            sizes[root(element["name"])] = sizes.get(root(element["name"]), 0) + 1
+        size_of = {}
+        for part in clusters(members, reach):
+            for element in part:
+                size_of[element["name"]] = len(part)
         # Targets first, from the places as they are, so that two strays do not meet
         targets = []
         for element in members:
-            if len(members) <= small or sizes[root(element["name"])] > small:
+            if len(members) <= small or size_of[element["name"]] > small:
                 continue
-            outside = [other for other in members if sizes[root(other["name"])] > small]
+            outside = [other for other in members if size_of[other["name"]] > small]
             target = min(outside, key=lambda other: distance(element, other))
             targets.append((element, target["x"] + (1.0 if element["x"] > target["x"] else -1.0), target["y"]))
         for element, x, y in targets:
