@@ -663,6 +663,16 @@ The top grid gets the larger share because it carries the whole block's
 current over the longest distance. Each SRAM counts at no less than 3 mW in
 the analysis.
 
+M7 to M9 read 0.4 ohm a square in the drop analysis, so the top's upper
+grid is as dense as the rules allow. M8 and M9 carry a 1.9 um strap of each
+rail every 10 um, the rails alternating 5 um apart (2 um is the widest
+strap the rules allow), and every bump sits on a crossing of its own rail's
+straps. M7 carries a pair every 5.4 um, which keeps each partition pin
+within a few um of an M8 crossing. Each SRAM has its own M5 straps at
+1.08 um over its M4 rails. With one 1.6 um strap of each rail every 50 um
+on M8 and M9 and M7 pairs every 10.8 um, 27 mV (3.85%) fell between a bump
+and the nearest partition.
+
 SRAMs
 -----
 
