@@ -38,6 +38,16 @@ at ``u_bank2``). The block draws 68.6 mW over its 0.049 mm2, about
      - 3.39%
      - ``u_bank1``, ``u_bank2``, unchanged
      - not adopted: no effect
+   * - D: A, M8 and M9 at 1.9 um every 10 um a rail, M7 pairs every 5.4 um
+     - 1.66%
+     - 1.59%
+     - ``u_bank1`` at 11.6 mV
+     - adopted at ``e7480b4``
+   * - E: D with M7 left at 10.8 um
+     - 1.91%
+     - 1.57%
+     - ``u_bank1``
+     - not adopted: VDD over 1.8%
 
 Attempts A and B were built in a build of their own from a changed
 ``flow/moorea_rob/pdn.tcl`` (grid, routing, macros, power and LVS passed;
@@ -57,7 +67,17 @@ a 14 um pad, where the strap runs (44 points a rail). The drop did not move
 (3.852% against 3.852%), so the drop does not sit at the bumps but in the
 grid between them and the partitions, and the single points were kept.
 
-What limits the drop is the thin M9 and M8 (1.6 um straps on a 50 um pitch
-a rail) and the 1.4 W/mm2 of the partitions, whose M6 pins are fed through
-M7 straps of 0.544 um every 10.8 um. The next step is attempt B together
-with denser M7 over the partitions, with DRC run on it.
+The thin M8 and M9 (1.6 um straps on a 50 um pitch a rail), the 1.4 W/mm2
+of the partitions and the M7 straps of 0.544 um every 10.8 um that feed
+their M6 pins limited the drop. The current file of the first row shows
+where it sits. The largest currents, 3 to 9 mA, run along the M8 strap away
+from each bump, and a 1.6 um strap of 0.4 ohm a square drops about 1 mV per
+um at 4 mA. So the straps themselves had to grow. The rules allow straps of
+up to 2 um on M8 and M9 with 1 um between them, and these layers carry no
+signals, so attempt D gives each rail a 1.9 um strap every 10 um, the rails
+5 um apart and each bump still on a crossing of its own rail. It also halves
+the M7 pitch and keeps the SRAM grid of attempt A. D and E were routed in
+builds of their own and read by ``signoff run --only ir``, and E shows that
+the denser M7 is worth 0.25 points on VDD. The flow's final report of D
+gives setup +43.4 ps at SS and hold +27.6 ps at FF (layout D: +43.0 and
++33.3 ps), with no router markers.

@@ -43,5 +43,6 @@ Routing
      - adjustment 0.10 before global route: 0 overflow on the first pass
 
 Final: setup +42.0 ps (SS), hold +12.6 ps (FF), 13,246 cells (2,988 buffers,
-about 2,000 of them hold buffers, mostly on scan hops), 60.3% utilization.
-Hold repair on the scan hops is what takes utilization from 54% to 60%.
+about 2,100 of them hold buffers), 60.3% utilization. Hold repair takes
+utilization from 54% to 60%. We first put this down to the scan hops, but
+most of the buffers sit behind the input ports (partition utilization record).

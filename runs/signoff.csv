@@ -1,4 +1,21 @@
 name,figure,value
+moorea_rob,bench_cycles,3140
+moorea_rob,bench_dispatch_per_kcycle,1000
+moorea_rob,bench_retire_latency_cycles,4
+moorea_rob,bench_retire_per_kcycle,1000
+moorea_rob,cell_area_um2,2060.62
+moorea_rob,core_area_um2,48310.3
+moorea_rob,die_area_um2,49264.6
+moorea_rob,excepted_endpoints,692
+moorea_rob,exceptions,22
+moorea_rob,hold_slack_ns,0.011055
+moorea_rob,max_delays_ns,33.5667
+moorea_rob,period_ns,1.0667
+moorea_rob,power_mw,68.5127
+moorea_rob,setup_slack_ns,0.042826
+moorea_rob,synth_cells,8658
+moorea_rob,timed_endpoints,26353
+moorea_rob,wire_length_um,162736
 rob_bank,bench_cycles,3140
 rob_bank,bench_dispatch_per_kcycle,1000
 rob_bank,bench_retire_latency_cycles,4
