@@ -176,9 +176,10 @@ covers it.
 Results of the layout runs
 --------------------------
 
-The layout cases were checked on the routed layouts of both levels (run
-records "Partition clock tree and routing" and "Top scan, clock tree and
-routing"). Figures are at SS for setup and FF for hold.
+The layout cases were checked on the routed layouts of both levels: the
+partition of commit ``8ff93e5`` and the top of commit ``e7480b4``, with the
+flow's final reports and the whole sign-off run of each level. Figures are
+at SS for setup and FF for hold.
 
 .. list-table::
    :header-rows: 1
@@ -186,19 +187,18 @@ routing"). Figures are at SS for setup and FF for hold.
    * - case
      - result
    * - 7
-     - ``flush_`` outputs +198 ps and ``freelist_`` outputs +155 ps of slack at
-       the top. Clock latency 249 ps in the partition with 19.8 ps of skew;
-       at the top the mean ``clk`` arrival is 340 ps, and the arrivals at the
-       registers, the partitions' own trees included, lie between 292 and
-       377 ps.
+     - ``flush_`` outputs +190.0 ps and ``freelist_`` outputs +130.9 ps of
+       slack at the top. Clock latency 249 ps in the partition with 19.8 ps
+       of skew. At the top the mean ``clk`` arrival is 343 ps, with 25.1 ps
+       of skew at the registers and 14.3 ps at the port registers.
    * - 8
      - The rising-edge top flop on each ``scan_out`` is in place. Shift-mode
-       timing of the top still misses hold on the AHB crossings (open, see the
-       pending list); the scan shift simulation results are in the run
-       records.
+       timing passes in the top's whole sign-off (setup +4.40 ns at SS, hold
+       +11.1 ps at FF), and the scan shift simulation passes through all
+       eight chains of both levels.
    * - 9
      - Partition segments of 243 and 244 flops; whole top chains of 1,256
        and 1,257 flops.
    * - 10
-     - Window-to-pointer paths from ``u_bank1`` +156 ps and from ``u_bank2``
-       +278 ps (``u_bank0`` +302 ps, ``u_bank3`` +264 ps).
+     - Window-to-pointer paths from ``u_bank1`` +163.0 ps and from
+       ``u_bank2`` +282.8 ps (``u_bank0`` +302.6 ps, ``u_bank3`` +264.4 ps).

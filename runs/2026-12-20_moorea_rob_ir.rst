@@ -81,3 +81,12 @@ builds of their own and read by ``signoff run --only ir``, and E shows that
 the denser M7 is worth 0.25 points on VDD. The flow's final report of D
 gives setup +43.4 ps at SS and hold +27.6 ps at FF (layout D: +43.0 and
 +33.3 ps), with no router markers.
+
+The whole sign-off of the top with this grid (layout F, commit ``e7480b4``)
+passes ``ir``::
+
+    PASS  ir           2 of 2 items passed
+    drop/VDD: 1.6607 % (at most 1.8), 11.6 mV at u_bank1 (193.05, 51.117)
+    drop/VSS: 1.5869 % (at most 1.8), 11.1 mV at u_bank2 (29.646, 169.047)
+
+Its DRC passes as well, on the 102 windows that the deck reads.

@@ -170,6 +170,46 @@ the cause and the fix.
      - 0
      - not finished (B)
      - n/a
+   * - top IR attempts D and E, own builds
+     - ``1484f60`` and the grid of ``e7480b4``
+     - ``moorea_rob``
+     - final, power and IR only (D: 1.66%, E: 1.91%)
+     - +43.4 (flow, D)
+     - 0
+     - +27.6 (flow, D)
+     - 0
+     - 0
+     - 2,061
+   * - partition utilization attempts A to C, own builds
+     - ``1484f60`` with the changes in the record
+     - ``rob_bank``
+     - final and views (routed 59.7%, 57.8%, 57.5%)
+     - +12.4, +22.9, +20.7 (flow)
+     - 0
+     - +1.2, +5.1, -1.4 (flow)
+     - 0
+     - 0
+     - 1,768, 1,788, 1,775
+   * - top whole sign-off on layout F (dense grid)
+     - ``e7480b4``
+     - ``moorea_rob``
+     - sign-off, PASS (recorded at ``80e7068``)
+     - +42.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,061
+   * - own checks on layout F
+     - ``80e7068``
+     - both
+     - final, own checks (targets miss utilization only)
+     - +44.8 flat
+     - 0
+     - +5.1 flat
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -181,6 +221,8 @@ Records:
 - Top scan, clock tree and routing: ``2026-12-20_moorea_rob_route.rst``
 - Own checks on the final files of both levels: ``2026-12-20_own_checks.rst``
 - Top static IR drop: ``2026-12-20_moorea_rob_ir.rst``
+- Partition utilization: ``2026-12-20_rob_bank_utilization.rst``
+- Own checks on the top with the dense grid: ``2026-12-20_own_checks_dense_grid.rst``
 - Sign-off verdict lines: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and

@@ -11,40 +11,43 @@ group PCs and the exception records.
 
 ![routed top: two partitions in each arm, top logic and SRAMs in the corner](runs/moorea_rob.png)
 
-**Status: not signed off.** The partition `rob_bank` has SIGNOFF PASS (commit
-`8ff93e5`). The top `moorea_rob` passes 28 checks of its whole sign-off on
-layout D (commit `5b80c57`) and fails one: static IR drop, 3.85% against
-its 1.8% share once each partition counts at its own 13.71 mW (the whole run
-read the partitions at 0 mW and reported 2.44% at an SRAM). Three attempts
-at the drop are in `runs/2026-12-20_moorea_rob_ir.rst`; the best, 3.33%,
-is not in the repository because its DRC was not seen to pass. `signoff/pending`
-lists what is open; `runs/` has the records. The RTL is frozen at commit
-`c358d98`.
+**Status: both levels signed off.** The partition `rob_bank` has SIGNOFF
+PASS (commit `8ff93e5`), and the top `moorea_rob` has SIGNOFF PASS on
+layout F with its dense power grid (commit `e7480b4`, recorded in
+`runs/signoff.csv` at `80e7068`). One target outside sign-off is open: the
+routed partition holds 59.6% of its core against the 52% utilization target,
+because hold repair at its input ports adds about 1,500 buffers; three
+attempts reached 57.5% at best (`runs/2026-12-20_rob_bank_utilization.rst`).
+`make signoff` has not yet finished from a clean checkout (a run of
+`80e7068` is under way). `signoff/pending` lists what is open and `runs/`
+has the records. The RTL is frozen at commit `c358d98`.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`.
 "Partition run" is the whole sign-off of `rob_bank` at `8ff93e5`
 (`runs/signoff_rob_bank.txt`), "top run" the whole sign-off of `moorea_rob`
-on layout D at `5b80c57` (`runs/signoff_moorea_rob.txt`), and "own checks"
-the project's scripts on the same final files (`runs/2026-12-20_own_checks.rst`).
+on layout F at `e7480b4` (`runs/signoff_moorea_rob.txt`), and "own checks"
+the project's scripts on the same final files (`runs/2026-12-20_own_checks.rst`
+for the partition, `runs/2026-12-20_own_checks_dense_grid.rst` for the top
+and flat timing).
 
 | target | specification | `rob_bank` | `moorea_rob` | run |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0667 ns, all four modes | setup +42.0 ps | setup +41.9 ps | partition run, top run |
-| hold, FF and SS | no violation | +12.6 ps (FF) | +9.3 ps (FF), shift included; +3.4 ps flat | partition run, top run, own checks |
+| clock at SS, 0.63 V, 100 C | 1.0667 ns, all four modes | setup +42.0 ps | setup +42.8 ps | partition run, top run |
+| hold, FF and SS | no violation | +12.6 ps (FF) | +11.1 ps (FF), shift included; +5.1 ps flat | partition run, top run, own checks |
 | throughput | 1 group drawn and 1 retired a cycle | 1000 and 1000 a kcycle | same bench | bench `+test=workload` |
 | completion to pointer copy | at most 6 cycles | 5 register stages; 4 cycles to `freelist_retire_valid` | | bench, specification |
-| gather loop (one cycle, far arm) | setup met at SS | | +217 ps from `u_bank1`, +297 ps from `u_bank2` | top run, flow report |
-| port budgets, uncertainty 32/10 ps | dispatch 430, writeback 530, free list 430, flush 580, AHB 1,125, TAP 10 ns, scan 5 ns | derived budgets, sdc and slack pass | sdc and slack pass; flush +220.7 ps, free list +111 ps | top run, flow report |
-| SLVT share | at most 28% of cells | 1.9% | 5.7% | own checks |
-| partition utilization | 52% | 52.1% floorplanned, 59.6% routed: **miss** | | own checks |
-| top channels | at most 12 um | | 6.2 um between partitions, 10.0 um along the notch | floorplan check |
+| gather loop (one cycle, far arm) | setup met at SS | | +163.0 ps from `u_bank1`, +282.8 ps from `u_bank2` | flow report of layout F |
+| port budgets, uncertainty 32/10 ps | dispatch 430, writeback 530, free list 430, flush 580, AHB 1,125, TAP 10 ns, scan 5 ns | derived budgets, sdc and slack pass | sdc and slack pass; flush +190.0 ps, free list +130.9 ps | top run, flow report of layout F |
+| SLVT share | at most 28% of cells | 1.9% | 4.9% | own checks |
+| partition utilization | 52% | 52.1% floorplanned, 59.6% routed: **miss** (57.5% at best in three attempts) | | own checks, utilization record |
+| top channels | at most 12 um | | 6.2 um between partitions, 9.5 to 10.0 um along the notch | floorplan check |
 | notch | a quarter of the box | | 25.0% | floorplan check |
 | chain lengths | within 8 flops a level | 243 and 244 | 1,256 and 1,257 | floorplan check |
-| scan hops | at most 25 um inside a level | 17.5 um | 20.7 um | own checks |
+| scan hops | at most 25 um inside a level | 17.5 um | 20.1 um | own checks |
 | scan shift, TAP, reset | every chain shifts; no control output unknown after reset | 8 of 8 chains | 8 of 8 chains; 74 of 74 outputs known | own checks |
-| static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41% | 3.85% with the partitions' power (2.44% in the top run, which read them at 0 mW): **miss** | partition run, top run, `--only power,ir` |
+| static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41% | 1.66% (VDD), 1.59% (VSS); 2.07% together | partition run, top run, own checks |
 | SRAM power in the drop analysis | at least 3 mW each | 4.96 mW each | 3 mW added to each | partition run, top run |
 | coverage | 90% of lines and branches | 100%, 100% | 99.1%, 98.6% | partition run, top run |
 | mutants | 26 of 30 and 14 of 20 | 26 and 18 | 27 and 16 | partition run, top run |
@@ -53,8 +56,30 @@ the project's scripts on the same final files (`runs/2026-12-20_own_checks.rst`)
 
 Flat timing across the hierarchy (`make flat-timing`, both final netlists
 with sign-off's parasitics, the partitions read per instance) passes in every
-mode: setup +41.9 ps at SS, hold +3.4 ps at FF, gather loop +218.7 ps from
-`u_bank1` and +310.1 ps from `u_bank2` (own checks record).
+mode on layout F: setup +44.8 ps at SS, hold +5.1 ps at FF, gather loop
++167.2 ps from `u_bank1` and +287.0 ps from `u_bank2` (own checks record of
+the dense grid).
+
+## Known limits
+
+- The SRAM macro has only a typical timing view and no layout, so timing,
+  power and IR figures that rest on it are estimates, and DRC and LVS take
+  it as its LEF pins.
+- Sign-off's DRC reads a random draw of windows of each layout (102 of the
+  top's 506), so the rest of the die is not checked by the deck.
+- Seven mutants survive the top's draw (the bars allow it). Four sit in
+  logic that no short test reaches or that inputs cannot switch: bit 20 of
+  the flush counter, the exception flag beside its recorded flag in
+  `rob_bank_window`, the engine's element register after its last element,
+  and the retire interlock of the walk in `rob_bank_release`. Three have no
+  better test yet: the core reset of the counters' enable synchronizer
+  (counting would start two cycles early), and the `busy` condition of the
+  MBIST result registers, where one mutant leaves the fail bits at 0, which
+  only a failing memory shows, and one sets the pass bit a cycle after the
+  done bit, which the synchronized status reads do not resolve.
+- `dispatch_valid` reaches the ring through a few gates before its
+  register, and the TAP's reset synchronizer sits inside `rob_tap` rather
+  than in its own wrapper.
 
 ## Repository
 
