@@ -65,18 +65,23 @@ the dense grid).
 - The SRAM macro has only a typical timing view and no layout, so timing,
   power and IR figures that rest on it are estimates, and DRC and LVS take
   it as its LEF pins.
-- Sign-off's DRC reads a random draw of windows of each layout (102 of the
-  top's 506), so the rest of the die is not checked by the deck.
-- Seven mutants survive the top's draw (the bars allow it). Four sit in
-  logic that no short test reaches or that inputs cannot switch: bit 20 of
-  the flush counter, the exception flag beside its recorded flag in
+- Sign-off's DRC reads a random draw of windows of each layout (36 of the
+  partition's 50, 102 of the top's 506), so the rest of each die is not
+  checked by the deck.
+- Seven mutants survive the top's draw (the bars allow it). Five sit in
+  logic that no short test reaches or that the inputs cannot switch: bit 20
+  of the flush counter, the exception flag beside its recorded flag in
   `rob_bank_window`, the engine's element register after its last element,
-  and the retire interlock of the walk in `rob_bank_release`. Three have no
-  better test yet: the core reset of the counters' enable synchronizer
-  (counting would start two cycles early), and the `busy` condition of the
-  MBIST result registers, where one mutant leaves the fail bits at 0, which
-  only a failing memory shows, and one sets the pass bit a cycle after the
-  done bit, which the synchronized status reads do not resolve.
+  the retire interlock of the walk in `rob_bank_release`, and the core
+  reset of the counters' enable synchronizer. For the last one we read
+  `DISPATCHED` and `STALLS` after a core reset with `dispatch_valid` held
+  high; both matched with and without the mutant, so the two cycles that
+  it changes after a core reset hold no event that the counters count. Two
+  have no
+  better test: the `busy` condition of the MBIST result registers, where
+  one mutant leaves the fail bits at 0, which only a failing memory shows,
+  and one sets the pass bit a cycle after the done bit, which the
+  synchronized status reads do not resolve.
 - `dispatch_valid` reaches the ring through a few gates before its
   register, and the TAP's reset synchronizer sits inside `rob_tap` rather
   than in its own wrapper.
