@@ -210,6 +210,16 @@ the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - ``make signoff`` from a clean checkout
+     - ``80e7068``
+     - both
+     - sign-off, PASS at both levels; own checks miss utilization only
+     - +42.0 / +42.8
+     - 0
+     - +12.6 / +11.1
+     - 0
+     - 0
+     - 1,790 / 2,061
 
 Records:
 
@@ -223,6 +233,7 @@ Records:
 - Top static IR drop: ``2026-12-20_moorea_rob_ir.rst``
 - Partition utilization: ``2026-12-20_rob_bank_utilization.rst``
 - Own checks on the top with the dense grid: ``2026-12-20_own_checks_dense_grid.rst``
+- ``make signoff`` from a clean checkout: ``2026-12-20_make_signoff.rst``
 - Sign-off verdict lines: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and

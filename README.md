@@ -18,9 +18,11 @@ layout F with its dense power grid (commit `e7480b4`, recorded in
 routed partition holds 59.6% of its core against the 52% utilization target,
 because hold repair at its input ports adds about 1,500 buffers; three
 attempts reached 57.5% at best (`runs/2026-12-20_rob_bank_utilization.rst`).
-`make signoff` has not yet finished from a clean checkout (a run of
-`80e7068` is under way). `signoff/pending` lists what is open and `runs/`
-has the records. The RTL is frozen at commit `c358d98`.
+`make signoff` rebuilt both levels from a clean checkout of `80e7068` in
+98 minutes with 4 threads; both sign-offs passed again and every own check
+but the utilization target passed (`runs/2026-12-20_make_signoff.rst`).
+`signoff/pending` lists what is open and `runs/` has the records. The RTL
+is frozen at commit `c358d98`.
 
 ## Targets and results
 
@@ -120,7 +122,7 @@ Test command, which CI runs from a clean checkout:
 | `make final-rob_bank` | partition from RTL to routed GDS, DEF, SPEF and timing views |
 | `make final-moorea_rob` | top from RTL to routed GDS merged with the partition's |
 | `make signoff-rob_bank`, `make signoff-moorea_rob` | whole sign-off of each level |
-| `make signoff` | both levels from RTL to GDS, their whole sign-off, then the project's own checks; not yet run end to end from a clean checkout (the levels were signed off stage by stage, see `runs/`) |
+| `make signoff` | both levels from RTL to GDS, their whole sign-off, then the project's own checks; 98 minutes with 4 threads from a clean checkout of `80e7068`, failing at the end on the partition utilization target alone |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC into `build/handoff/` |
 | `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks on the final files |
 | `make check-selftest` | each project check on its bad input, expecting the failure |
