@@ -118,7 +118,7 @@ Test command, which CI runs from a clean checkout:
 | target | what it does |
 |---|---|
 | `make lint` | Verilator lint of the RTL |
-| `make ci` | lint, model self-test, lock, design, bench and mutants of both levels, both levels through placement with their checks, equivalence of the placed partition, early sign-off of both levels |
+| `make ci` | lint, model self-test, lock, design, bench, coverage and mutants of both levels, both levels through placement with their checks, equivalence of the placed partition, early sign-off of both levels |
 | `make final-rob_bank` | partition from RTL to routed GDS, DEF, SPEF and timing views |
 | `make final-moorea_rob` | top from RTL to routed GDS merged with the partition's |
 | `make signoff-rob_bank`, `make signoff-moorea_rob` | whole sign-off of each level |
