@@ -78,9 +78,10 @@ signals, so attempt D gives each rail a 1.9 um strap every 10 um, the rails
 5 um apart and each bump still on a crossing of its own rail. It also halves
 the M7 pitch and keeps the SRAM grid of attempt A. D and E were routed in
 builds of their own and read by ``signoff run --only ir``, and E shows that
-the denser M7 is worth 0.25 points on VDD. The flow's final report of D
-gives setup +43.4 ps at SS and hold +27.6 ps at FF (layout D: +43.0 and
-+33.3 ps), with no router markers.
+the denser M7 is worth 0.25 points on VDD. The flow's final report of
+attempt D gives setup +43.4 ps at SS and hold +27.6 ps at FF, against
++43.0 and +33.3 ps on layout D, with no router markers. The top routed with
+attempt D's grid is called layout F below and in the README.
 
 The whole sign-off of the top with this grid (layout F, commit ``e7480b4``)
 passes ``ir``::

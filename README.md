@@ -79,8 +79,7 @@ the dense grid).
   `DISPATCHED` and `STALLS` after a core reset with `dispatch_valid` held
   high; both matched with and without the mutant, so the two cycles that
   it changes after a core reset hold no event that the counters count. Two
-  have no
-  better test: the `busy` condition of the MBIST result registers, where
+  have no better test: the `busy` condition of the MBIST result registers, where
   one mutant leaves the fail bits at 0, which only a failing memory shows,
   and one sets the pass bit a cycle after the done bit, which the
   synchronized status reads do not resolve.
