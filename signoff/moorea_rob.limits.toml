@@ -1,7 +1,7 @@
 # Top moorea_rob: sequence ring, retire, flush, AHB, TAP and MBIST control, with four rob_bank partitions.
 kind = "block"
 kit = "asap7"
-cells = 28000                  # twice the planned 14,000 of the top's own logic
+cells = 17400                  # twice the planned 8,700 of the top's own logic, corrected at the first synthesis with the ring at its full depth of 128
 
 [limits]
 ir_drop_pct = 1.8              # the top's share of 2.4% at the workload (3% at 1.25 times it)
@@ -83,3 +83,8 @@ min = 1000
 [[goal]]
 figure = "bench_retire_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: the L's bounding box around four partitions at 52% utilization, channels of at most 12 um and a notch of a quarter
+[[goal]]
+figure = "die_area_um2"
+max = 49300

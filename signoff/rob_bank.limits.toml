@@ -1,7 +1,7 @@
 # Partition rob_bank: one of the four cluster partitions of Moorea-ROB.
 kind = "block"
 kit = "asap7"
-cells = 44000                  # twice the planned 22,000
+cells = 20000                  # twice the planned 10,000, corrected at the first synthesis with the ring at its full depth of 128
 
 [limits]
 ir_drop_pct = 0.6              # the partition's share of 2.4% at the workload (3% at 1.25 times it)
@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # 100 MHz scan shift
 uncertainty_ns = [0.010, 0.032]
+
+# Outline at RTL freeze: the partition core at 52% utilization of its cells and two SRAMs, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 4240
