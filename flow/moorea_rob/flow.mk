@@ -89,7 +89,7 @@ cts-moorea_rob: stitch-moorea_rob
 	$(STAMP) $(TOP_CTS)/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE) $(TOP_SHIFT_HOLD_MARGIN)" \
 	  $(TOP_STITCH)/3_stitch.odb $(TOP_STITCH)/3_stitch.sdc $(TOP_SDC) $(BANK_SS_LIB) $(TOP_BANK_LIB_FAST) \
 	  $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/shift_hold.tcl \
-	  $(TOP_FLOW)/stage_report.tcl \
+	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl \
 	  -- $(MAKE) --no-print-directory run-cts-moorea_rob
 
 # Trees of clk, hclk and tck, then setup and hold repair at SS and FF, and hold in shift in a
@@ -111,7 +111,7 @@ run-cts-moorea_rob:
 
 route-moorea_rob: cts-moorea_rob
 	$(STAMP) $(TOP_ROUTE)/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE)" \
-	  $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/stage_report.tcl \
+	  $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl \
 	  -- $(MAKE) --no-print-directory run-route-moorea_rob
 
 # Global route with repair, detailed route and filler cells
@@ -127,7 +127,7 @@ run-route-moorea_rob:
 final-moorea_rob: route-moorea_rob
 	$(STAMP) $(TOP_FINAL)/stage.sha256 --word "$(PNR_VERSION)" \
 	  $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_BANK_GDS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/final_pre.tcl \
-	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/picture.tcl -- $(MAKE) --no-print-directory run-final-moorea_rob
+	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/picture.tcl -- $(MAKE) --no-print-directory run-final-moorea_rob
 
 # Final database, DEF, netlist and SPEF, the GDS merged with the partition's, and the figures
 run-final-moorea_rob:

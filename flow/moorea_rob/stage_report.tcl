@@ -1,19 +1,8 @@
 # Timing figures of a top stage at SS and FF
 
 set platform $::env(PLATFORM_DIR)
-set lib_dir $platform/lib/NLDM
-define_corners slow fast
-foreach {corner tag bank_lib} [list slow SS $::env(BANK_LIB_SLOW) fast FF $::env(BANK_LIB_FAST)] {
-  foreach vt {R L SL} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2*.lib*] {
-      if { ![string match "*_250407*" $lib] } {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  read_liberty -corner $corner $bank_lib
-  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
+read_top_libraries
 read_db $::env(STAGE_DB)
 
 set ::clock_tree_built 1
