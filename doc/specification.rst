@@ -783,6 +783,64 @@ the signal and from the route between the unit and the partition pin.
      - 300 ps in, 200 ps out
      - the lockup latch opens on the falling edge: 1,066.7 - 32 - 533 - 300
 
+The minimum input delays, which set the partition's hold repair, are
+derived from the shortest arrival at each partition pin that flat timing
+of both levels gives at FF with the early derate, counted from the mean
+clock arrival at that partition's registers. Flat timing prints it for
+each group (``FLAT func inputs``). An input that a top register launches
+arrives after the top's clock, that register's clock-to-output and its
+wire, and the top's registers are clocked about 10 ps after the
+partitions' at FF, so these groups arrive 50 ps or more after the
+partition's clock. A feed-through input keeps the top's own minimum of 0
+at the top port, and the top's port buffer and wire add only a few ps to
+it. Each budget is the shortest arrival of its group on the layout that
+flat timing read, less about 10 ps for the next layout. On that layout
+(the layout before commit ``6651039`` and the first layout after it) the
+shortest arrivals were the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - driven by
+     - shortest arrival at FF
+     - minimum input delay
+   * - dispatch, writeback
+     - the top's input ports, through the top's port buffers
+     - 2.8 ps and 0.1 ps; -1.4 ps for writeback on the second layout
+     - 0
+   * - ``exception_ack_*``
+     - the exception store's acknowledge register
+     - 48.2 ps; 53.3 ps
+     - 40 ps
+   * - ``retire_group``, ``walk_group``, ``walk_member``
+     - the retire and flush registers
+     - 69.6 ps; 59.4 ps
+     - 50 ps
+   * - ``retire_valid``, ``walk_valid``, ``flush_active``, ``mbist_start``
+     - the retire, flush and MBIST control registers
+     - 82.8 ps; 100.8 ps
+     - 75 ps
+   * - ``core_reset``
+     - the core reset synchronizer
+     - 138.9 ps; 152.8 ps
+     - 120 ps
+   * - ``scan_in``
+     - the top segment's lockup latch, open while the clock is low
+     - 561.7 ps at speed, 5,028 ps in shift
+     - 500 ps
+   * - ``scan_en``, ``test_mode``
+     - the top's input ports; held by case analysis in every mode
+     - not timed
+     - 0
+
+The partition repairs hold to 10 ps above the 10 ps hold uncertainty.
+Routing took 2.5 ps of hold from the global route's estimate with a 15 ps
+margin and 0.8 ps with 10 ps, and flat timing read the worst hold path
+inside each partition 1.2 ps better than the partition alone, so 10 ps
+leaves room for both. A 5 ps margin left flat hold at 0.8 ps and saved
+only 0.2 points of utilization, so it was not taken.
+
 Verification
 ------------
 

@@ -107,6 +107,77 @@ foreach report [glob $reports/${mode}_window_*.rpt $reports/${mode}_outputs_setu
   }
 }
 
+# Partition inputs at FF
+# For every input of each partition, the shortest arrival at its first cell
+# less the mean clock arrival at that partition's registers, the figure that
+# the partition's hold budgets rest on. Each group prints its least value.
+set sinks [::clock_arrival::sinks clk]
+if {![dict exists $sinks ff]} {
+  lappend failures "no clock arrival at FF"
+} else {
+  set latencies {}
+  dict for {pin time} [dict get $sinks ff] {
+    dict lappend latencies [lindex [split [get_full_name $pin] /] 0] $time
+  }
+  set groups {
+    dispatch {dispatch_*} writeback {writeback_p*} exception_ack {exception_ack_*}
+    retire_walk_fields {retire_group* walk_group* walk_member} strobes {retire_valid walk_valid flush_active mbist_start}
+    core_reset {core_reset} scan_in {scan_in*}
+  }
+  set least {}
+  set untimed {}
+  set channel [open $reports/${mode}_partition_inputs.rpt w]
+  puts $channel "instance port arrival_ps (FF, shortest, from the partition's mean clock arrival)"
+  foreach instance $partitions {
+    if {![dict exists $latencies $instance]} {
+      lappend failures "no registers found in $instance"
+      continue
+    }
+    set values [dict get $latencies $instance]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach pin [get_pins $instance/*] {
+      if {[get_property $pin direction] ne "input"} continue
+      set port [get_property $pin name]
+      set group ""
+      foreach {name patterns} $groups {
+        foreach pattern $patterns {
+          if {[string match $pattern $port]} { set group $name }
+        }
+      }
+      if {$group eq ""} continue
+      set net [get_nets -quiet $instance/[string map {\[ \\[ \] \\]} $port]]
+      set shortest ""
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        with_output_to_variable text { report_arrival -scene ff -digits 3 $load }
+        foreach {match time} [regexp -all -inline {\(clk [\^v]\) [rf] (-?[\d.]+):} $text] {
+          if {$shortest eq "" || $time < $shortest} { set shortest $time }
+        }
+      }
+      # A port held by case analysis in this mode has no arrival
+      if {$shortest eq ""} {
+        puts $channel "$instance $port untimed"
+        lappend untimed $instance/$port
+        continue
+      }
+      set arrival [expr {$shortest - $mean}]
+      puts $channel [format "%s %s %.1f" $instance $port $arrival]
+      if {![dict exists $least $group] || $arrival < [lindex [dict get $least $group] 0]} {
+        dict set least $group [list $arrival $instance/$port]
+      }
+    }
+  }
+  close $channel
+  foreach {name patterns} $groups {
+    if {[dict exists $least $name]} {
+      lassign [dict get $least $name] arrival pin
+      puts [format "FLAT %s inputs %s %.1f ps at %s" $mode $name $arrival $pin]
+    }
+  }
+  if {[llength $untimed]} {
+    puts "FLAT $mode inputs untimed [llength $untimed], first [lindex $untimed 0]"
+  }
+}
+
 if {[llength $failures]} {
   puts "FLAT $mode FAIL: [join $failures {; }]"
   exit 1

@@ -492,6 +492,8 @@ def main():
     chains = []
     start = 0
     longest = 0.0
+    # The stitch names each lockup latch by its chain and a count over the whole plan
+    lockups = 0
     for k in range(CHAINS):
         segment = path[start:start + sizes[k]]
         start += sizes[k]
@@ -500,8 +502,10 @@ def main():
         for element in segment:
             if previous is not None and previous["domain"] != element["domain"]:
                 # Midway between the two domains' flops, so that both hops stay short
-                ordered.append({"kind": "lockup", "clock": previous["domain"], "after": previous["name"],
+                ordered.append({"kind": "lockup", "name": f"scan_lockup_{k}_{lockups}", "clock": previous["domain"],
+                                "after": previous["name"],
                                 "x": (previous["x"] + element["x"]) / 2, "y": (previous["y"] + element["y"]) / 2})
+                lockups += 1
                 longest = max(longest, distance(previous, element) / 2)
             elif previous is not None:
                 longest = max(longest, distance(previous, element))
@@ -509,8 +513,9 @@ def main():
                             "edge": element["edge"], "inverted": True,
                             "scan_mux": element["master"].startswith("DFFASR")})
             previous = element
-        ordered.append({"kind": "lockup", "clock": previous["domain"], "after": previous["name"],
-                        "x": previous["x"], "y": previous["y"]})
+        ordered.append({"kind": "lockup", "name": f"scan_lockup_{k}_{lockups}", "clock": previous["domain"],
+                        "after": previous["name"], "x": previous["x"], "y": previous["y"]})
+        lockups += 1
         for partition_name in PARTITIONS:
             ordered.append({"kind": "partition", "instance": partition_name, "segment": k,
                             "length": partition[k]})

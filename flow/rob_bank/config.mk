@@ -55,9 +55,10 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
-# Sign-off extracts its own parasitics, and a block's hold reads a few ps
-# worse in flat timing, so hold is repaired to 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# Routing took under 3 ps of hold from the global route's estimate, and flat
+# timing reads the partition's own paths no worse than the partition alone,
+# so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_pre.tcl
