@@ -50,6 +50,20 @@ scan-sim-moorea_rob:
 	  --chains $(TOP_CHAINS) --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)' --model $(SRAM_MODEL) \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(CHECKS)/scan/moorea_rob --jobs $(TOOL_THREADS)
 
+# TAP access and MBIST through the TAP and AHB, on the final netlists of both levels
+TAP_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+TAP_BANK_NETLIST ?= $(BANK_FINAL_NETLIST)
+TAP_SRAM_MODEL ?= $(SRAM_MODEL)
+TAP_FOLDER ?= $(CHECKS)/tap
+.PHONY: tap-sim
+tap-sim:
+	mkdir -p $(TAP_FOLDER)
+	$(PYTHON) scripts/scan_shift_sim.py --models-only --top moorea_rob --netlist $(TAP_TOP_NETLIST) \
+	  --netlist $(TAP_BANK_NETLIST) --model $(TAP_SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(TAP_FOLDER)
+	printf '%s\n' $(TAP_FOLDER)/cells.v $(ROOT)/rtl/rob_pkg.sv $(abspath $(TAP_SRAM_MODEL)) $(abspath $(TAP_BANK_NETLIST)) \
+	  $(abspath $(TAP_TOP_NETLIST)) $(ROOT)/scripts/tap_final_tb.sv > $(TAP_FOLDER)/files.f
+	$(call checked_sim,$(TAP_FOLDER)/files.f,tap_final_tb,$(TAP_FOLDER)/tap.log,TAP)
+
 # Four-state reset of the RTL, then of the synthesized netlists with the kit's cells
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_FOLDER ?= $(CHECKS)/xcheck
@@ -115,6 +129,22 @@ check-selftest:
 	$(call expect_failure,scan_sim,FAIL chain 5,$(PYTHON) scripts/scan_shift_sim.py --top scan_toy \
 	  --netlist tests/cases/scan_broken_chain.v --chains tests/cases/scan_broken_chain.json \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SELFTEST)/scan --jobs $(TOOL_THREADS))
+	$(call expect_failure,scan_faults,FAIL chain 1: .* arrives after 3 cycles$$,$(PYTHON) scripts/scan_shift_sim.py \
+	  --top scan_faults --netlist tests/cases/scan_shift_faults.v --chains tests/cases/scan_shift_faults.json \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SELFTEST)/scan_faults --jobs $(TOOL_THREADS))
+	for reason in "FAIL chain 2: .* arrives after 2 cycles with the opposite parity" \
+	  "FAIL chain 3: chains.json states 3 flops, its element list gives 2" "FAIL chain 5: .* arrives after 1 cycle$$" \
+	  "PASS chain 6: 2 flops, inverted" "scan shift scan_faults: 4 passed, 4 failed"; do \
+	  grep -q -E "$$reason" $(SELFTEST)/scan_faults.log || { echo "selftest scan_faults: FAIL, no '$$reason'"; exit 1; }; \
+	  echo "selftest scan_faults: as it should: $$(grep -m1 -E "$$reason" $(SELFTEST)/scan_faults.log)"; \
+	done
+	patch -s -o $(SELFTEST)/fakeregfile_stuck_bit.sv $(SRAM_MODEL) < tests/faults/sram_stuck_bit.patch
+	$(call expect_failure,tap_mbist,TAP FAIL MBIST from the TAP: TAP reads 3ffa,$(MAKE) --no-print-directory tap-sim \
+	  TAP_SRAM_MODEL=$(SELFTEST)/fakeregfile_stuck_bit.sv TAP_FOLDER=$(SELFTEST)/tap_mbist)
+	sed -f tests/cases/tap_tdi_stuck.sed $(TOP_FINAL_NETLIST) > $(SELFTEST)/moorea_rob_tdi_stuck.v
+	test "$$(diff $(TOP_FINAL_NETLIST) $(SELFTEST)/moorea_rob_tdi_stuck.v | grep -c '^>')" = 1
+	$(call expect_failure,tap_bypass,TAP FAIL BYPASS 1111: a5c3 shifts out as 0000,$(MAKE) --no-print-directory tap-sim \
+	  TAP_TOP_NETLIST=$(SELFTEST)/moorea_rob_tdi_stuck.v TAP_FOLDER=$(SELFTEST)/tap_bypass)
 	cp $(XCHECK_RTL) $(SELFTEST)/xcheck/rtl/
 	sed -i -f tests/cases/xcheck_unreset_walk_busy.sed $(SELFTEST)/xcheck/rtl/rob_bank_walk.sv
 	! cmp -s rtl/rob_bank_walk.sv $(SELFTEST)/xcheck/rtl/rob_bank_walk.sv

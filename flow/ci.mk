@@ -56,7 +56,7 @@ handoff-moorea_rob: final-moorea_rob
 
 # Both levels from RTL to GDS, their whole sign-off, then the project's own checks.
 # Every step runs, and the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob xcheck flat-timing \
+SIGNOFF_STEPS := signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob tap-sim xcheck flat-timing \
   check-targets check-floorplan-routed
 .PHONY: signoff
 signoff:

@@ -96,9 +96,9 @@ def chain_inversion(chain):
 
 
 def element_kind(element):
-    """('flop', name), ('partition', instance, segment) or ('other', name)."""
+    """('flop', name, stated inversion), ('partition', instance, segment, stated length) or ('other', name, inverting)."""
     if isinstance(element, str):
-        return ("flop", element)
+        return ("flop", element, None)
     if not isinstance(element, dict):
         raise CheckError(f"chain element {element!r} is neither a name nor a table")
     if "partition" in element or element.get("kind") == "partition" or element.get("type") == "partition":
@@ -106,16 +106,20 @@ def element_kind(element):
         segment = next((element[key] for key in ("segment", "chain", "index") if key in element), None)
         if isinstance(segment, str):
             segment = int(re.search(r"(\d+)", segment).group(1))
-        return ("partition", instance, segment)
+        return ("partition", instance, segment, element.get("length"))
     name = next((element[key] for key in ("name", "instance", "flop", "cell") if key in element), None)
     kind = element.get("kind", element.get("type", "flop"))
     if kind in ("latch", "lockup", "buffer", "inverter"):
-        return ("other", name, element.get("inverting", False))
-    return ("flop", name)
+        return ("other", name, bool(element.get("inverting", element.get("inverted", kind == "inverter"))))
+    return ("flop", name, element.get("inverted"))
 
 
 def expected_chains(path, partition_paths, flop_inverts):
-    """Length and inversion of each chain: {index: (length, inverted)}."""
+    """Stated length and inversion of each chain: {index: (length, inverted, faults, notes)}.
+
+    A chain that states no inversion takes the parity of its elements, each as listed or,
+    for a bare flop name, from its cell.
+    """
     if not os.path.isfile(path):
         raise CheckError(f"{path} is missing")
     with open(path) as source:
@@ -127,24 +131,47 @@ def expected_chains(path, partition_paths, flop_inverts):
     expected = {}
     for position, chain in enumerate(chains):
         index = chain_index(chain, position)
-        length, inverted = 0, False
+        length, inverted, cell_inverted = 0, False, False
+        faults, notes = [], []
         for element in chain_elements(chain):
             kind = element_kind(element)
             if kind[0] == "flop":
                 length += 1
-                inverted ^= flop_inverts(kind[1])
+                by_cell = flop_inverts(kind[1])
+                stated = by_cell if kind[2] is None else bool(kind[2])
+                if stated != by_cell:
+                    notes.append(f"{kind[1]} is listed as {'inverting' if stated else 'not inverting'}, "
+                                 f"its cell {'inverts' if by_cell else 'does not'}")
+                inverted ^= stated
+                cell_inverted ^= by_cell
             elif kind[0] == "partition":
                 segments = next((table for pattern, table in partitions.items() if re.fullmatch(pattern, kind[1] or "")), None)
                 if segments is None or kind[2] not in segments:
                     raise CheckError(f"chain {index} passes {kind[1]} segment {kind[2]}, which no partition chains.json gives")
-                length += segments[kind[2]][0]
-                inverted ^= segments[kind[2]][1]
+                segment_length, segment_inverted = segments[kind[2]][:2]
+                if segments[kind[2]][2]:
+                    faults.append(f"{kind[1]} segment {kind[2]}: {segments[kind[2]][2][0]}")
+                if kind[3] is not None and kind[3] != segment_length:
+                    faults.append(f"chains.json gives {kind[1]} segment {kind[2]} {kind[3]} flops, "
+                                  f"the partition's chains.json {segment_length}")
+                length += segment_length
+                inverted ^= segment_inverted
+                cell_inverted ^= segment_inverted
             else:
-                inverted ^= bool(kind[2])
+                inverted ^= kind[2]
+                cell_inverted ^= kind[2]
+        stated_length = chain.get("length")
+        if isinstance(stated_length, int) and stated_length != length:
+            faults.append(f"chains.json states {stated_length} flops, its element list gives {length}")
+            length = stated_length
         stated = chain_inversion(chain)
-        if stated is not None and stated != inverted:
-            raise CheckError(f"chain {index}: chains.json says inversion {stated}, its elements give {inverted}")
-        expected[index] = (length, inverted)
+        if stated is not None:
+            # Repair may put inverters between the flops, which only the stated parity counts
+            if stated != cell_inverted:
+                notes.append(f"stated {'inverted' if stated else 'true'}, its flops alone give "
+                             f"{'inverted' if cell_inverted else 'true'} (inverters in the chain)")
+            inverted = stated
+        expected[index] = (length, inverted, faults, notes)
     if sorted(expected) != list(range(CHAIN_COUNT)):
         raise CheckError(f"{path} describes chains {sorted(expected)}, not 0 to {CHAIN_COUNT - 1}")
     return expected
@@ -328,7 +355,7 @@ def main():
 
         with open(os.path.join(args.folder, "cells.v"), "w") as target:
             target.write(cell_models(masters, args.cells))
-        cycles = max(length for length, _ in expected.values()) + MARGIN_CYCLES
+        cycles = max(length for length, *_ in expected.values()) + MARGIN_CYCLES
         ports = ports_of(bodies[args.top])
         names = {name for _, name, _ in ports}
         for needed in ("scan_in", "scan_out", "scan_en"):
@@ -370,22 +397,28 @@ def main():
 
     failures = 0
     for chain in range(CHAIN_COUNT):
-        length, inverted = expected[chain]
+        length, inverted, faults, notes = expected[chain]
         seen = [int(sample[CHAIN_COUNT - 1 - chain]) for sample in samples]
         delay = measured_delay(sent[chain], seen, int(inverted))
         other = measured_delay(sent[chain], seen, int(not inverted))
         parity = "inverted" if inverted else "true"
-        if delay == length:
-            print(f"PASS chain {chain}: {length} flops, {parity}, arrives after exactly {delay} shift cycles")
+        for note in notes:
+            print(f"note chain {chain}: {note}")
+        if delay == length and not faults:
+            print(f"PASS chain {chain}: {length} flops, {parity}, as chains.json states; "
+                  f"the pattern arrives after exactly {delay} shift cycles")
             continue
         failures += 1
         if delay is not None:
-            found = f"arrives after {delay} cycles"
+            found = f"arrives after {delay} cycle{'s' if delay != 1 else ''}"
         elif other is not None:
-            found = f"arrives after {other} cycles with the opposite parity"
+            found = f"arrives after {other} cycle{'s' if other != 1 else ''} with the opposite parity"
         else:
             found = "never arrives as sent"
-        print(f"FAIL chain {chain}: expected {length} flops, {parity}; the pattern {found}")
+        for fault in faults:
+            print(f"FAIL chain {chain}: {fault}")
+        if delay != length:
+            print(f"FAIL chain {chain}: chains.json states {length} flops, {parity}; the pattern {found}")
     print(f"scan shift {args.top}: {CHAIN_COUNT - failures} passed, {failures} failed "
           f"(build {built - started:.0f} s, {cycles} cycles at {1000 // PERIOD_NS} MHz in {time.time() - built:.0f} s)")
     return 1 if failures else 0

@@ -1,0 +1,61 @@
+// Bad input of the scan shift check against scan_shift_faults.json. Chain 1 holds a flop that the
+// description leaves out and chain 2 an inverter. Chain 3 is described one flop longer than its list.
+// Chain 5 skips its first flop through an inverter, so it shifts one cycle early with the right parity.
+// Chain 6 holds an inverter that the description counts, so it passes.
+module scan_faults (clk, scan_en, test_mode, scan_in, scan_out);
+ input clk;
+ input scan_en;
+ input test_mode;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+ wire chain0_0;
+ wire chain0_1;
+ wire chain1_0;
+ wire chain1_1;
+ wire chain2_0;
+ wire chain2_1;
+ wire chain3_0;
+ wire chain3_1;
+ wire chain4_0;
+ wire chain4_1;
+ wire chain5_0;
+ wire chain5_1;
+ wire chain6_0;
+ wire chain6_1;
+ wire chain7_0;
+ wire chain7_1;
+ wire chain1_extra;
+ wire chain1_extra_n;
+ wire chain2_0_n;
+ wire scan_in5_n;
+ wire chain6_0_n;
+ SDFHx1_ASAP7_75t_R flop0_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_0));
+ SDFHx1_ASAP7_75t_R flop0_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain0_0), .QN(chain0_1));
+ DLLx1_ASAP7_75t_R lockup0 (.CLK(clk), .D(chain0_1), .Q(scan_out[0]));
+ SDFHx1_ASAP7_75t_R flop1_extra (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_extra));
+ INVx1_ASAP7_75t_R inverter1_extra (.A(chain1_extra), .Y(chain1_extra_n));
+ SDFHx1_ASAP7_75t_R flop1_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain1_extra_n), .QN(chain1_0));
+ SDFHx1_ASAP7_75t_R flop1_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain1_0), .QN(chain1_1));
+ DLLx1_ASAP7_75t_R lockup1 (.CLK(clk), .D(chain1_1), .Q(scan_out[1]));
+ INVx1_ASAP7_75t_R inverter2 (.A(chain2_0), .Y(chain2_0_n));
+ SDFHx1_ASAP7_75t_R flop2_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_0));
+ SDFHx1_ASAP7_75t_R flop2_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain2_0_n), .QN(chain2_1));
+ DLLx1_ASAP7_75t_R lockup2 (.CLK(clk), .D(chain2_1), .Q(scan_out[2]));
+ SDFHx1_ASAP7_75t_R flop3_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_0));
+ SDFHx1_ASAP7_75t_R flop3_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain3_0), .QN(chain3_1));
+ DLLx1_ASAP7_75t_R lockup3 (.CLK(clk), .D(chain3_1), .Q(scan_out[3]));
+ SDFHx1_ASAP7_75t_R flop4_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_0));
+ SDFHx1_ASAP7_75t_R flop4_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain4_0), .QN(chain4_1));
+ DLLx1_ASAP7_75t_R lockup4 (.CLK(clk), .D(chain4_1), .Q(scan_out[4]));
+ SDFHx1_ASAP7_75t_R flop5_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_0));
+ INVx1_ASAP7_75t_R inverter5 (.A(scan_in[5]), .Y(scan_in5_n));
+ SDFHx1_ASAP7_75t_R flop5_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in5_n), .QN(chain5_1));
+ DLLx1_ASAP7_75t_R lockup5 (.CLK(clk), .D(chain5_1), .Q(scan_out[5]));
+ SDFHx1_ASAP7_75t_R flop6_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_0));
+ INVx1_ASAP7_75t_R inverter6 (.A(chain6_0), .Y(chain6_0_n));
+ SDFHx1_ASAP7_75t_R flop6_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain6_0_n), .QN(chain6_1));
+ DLLx1_ASAP7_75t_R lockup6 (.CLK(clk), .D(chain6_1), .Q(scan_out[6]));
+ SDFHx1_ASAP7_75t_R flop7_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_0));
+ SDFHx1_ASAP7_75t_R flop7_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain7_0), .QN(chain7_1));
+ DLLx1_ASAP7_75t_R lockup7 (.CLK(clk), .D(chain7_1), .Q(scan_out[7]));
+endmodule
