@@ -120,11 +120,11 @@ set scan_outputs [get_ports scan_out*]
 # wire add almost nothing. The inputs launched by the top's registers arrive
 # later by their clock-to-output and wire, and scan_in by half a cycle from
 # its lockup latch, so each group keeps the shortest arrival that flat timing
-# showed at FF, less about 10 ps for the next layout.
+# showed at FF over three layouts, less at least 10 ps.
 set_input_delay {*}$outside -min 0 [get_ports {dispatch_* writeback_p* scan_en test_mode}]
 set_input_delay {*}$outside -min 40 [get_ports exception_ack_*]
-set_input_delay {*}$outside -min 50 [get_ports {retire_group* walk_group* walk_member}]
-set_input_delay {*}$outside -min 75 [get_ports {retire_valid walk_valid flush_active mbist_start}]
+set_input_delay {*}$outside -min 40 [get_ports {retire_group* walk_group* walk_member}]
+set_input_delay {*}$outside -min 60 [get_ports {retire_valid walk_valid flush_active mbist_start}]
 set_input_delay {*}$outside -min 120 [get_ports core_reset]
 set_input_delay {*}$outside -min 500 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -793,46 +793,56 @@ wire, and the top's registers are clocked about 10 ps after the
 partitions' at FF, so these groups arrive 50 ps or more after the
 partition's clock. A feed-through input keeps the top's own minimum of 0
 at the top port, and the top's port buffer and wire add only a few ps to
-it. Each budget is the shortest arrival of its group on the layout that
-flat timing read, less about 10 ps for the next layout. On that layout
-(the layout before commit ``6651039`` and the first layout after it) the
-shortest arrivals were the following.
+it. Each budget is the shortest arrival of its group over three layouts
+of both levels, less at least 10 ps, because the top's placement moves
+these arrivals by up to 30 ps from one layout to the next. The three are
+layout F and the two layouts built while the budgets were derived
+(partition utilization record).
 
 .. list-table::
    :header-rows: 1
 
    * - inputs
      - driven by
-     - shortest arrival at FF
+     - shortest arrival at FF, three layouts
      - minimum input delay
-   * - dispatch, writeback
+   * - dispatch
      - the top's input ports, through the top's port buffers
-     - 2.8 ps and 0.1 ps; -1.4 ps for writeback on the second layout
+     - 2.8, 2.1 and 2.6 ps
+     - 0
+   * - writeback
+     - the top's input ports, through the top's port buffers
+     - 0.1, -1.4 and -3.0 ps
      - 0
    * - ``exception_ack_*``
      - the exception store's acknowledge register
-     - 48.2 ps; 53.3 ps
+     - 48.2, 53.3 and 51.1 ps
      - 40 ps
    * - ``retire_group``, ``walk_group``, ``walk_member``
      - the retire and flush registers
-     - 69.6 ps; 59.4 ps
-     - 50 ps
+     - 69.6, 59.4 and 52.0 ps
+     - 40 ps
    * - ``retire_valid``, ``walk_valid``, ``flush_active``, ``mbist_start``
      - the retire, flush and MBIST control registers
-     - 82.8 ps; 100.8 ps
-     - 75 ps
+     - 82.8, 100.8 and 73.6 ps
+     - 60 ps
    * - ``core_reset``
      - the core reset synchronizer
-     - 138.9 ps; 152.8 ps
+     - 138.9, 152.8 and 154.4 ps
      - 120 ps
    * - ``scan_in``
      - the top segment's lockup latch, open while the clock is low
-     - 561.7 ps at speed, 5,028 ps in shift
+     - 561.7, 565.3 and 572.6 ps at speed, over 5,000 ps in shift
      - 500 ps
    * - ``scan_en``, ``test_mode``
-     - the top's input ports; held by case analysis in every mode
+     - the top's input ports, held by case analysis in every mode
      - not timed
      - 0
+
+The writeback inputs arrive up to 3 ps before the partition's mean clock
+in flat timing, because flat timing counts the top's input budget from the
+mean over all registers of both levels. The partition's hold margin covers
+this.
 
 The partition repairs hold to 10 ps above the 10 ps hold uncertainty.
 Routing took 2.5 ps of hold from the global route's estimate with a 15 ps
