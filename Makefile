@@ -41,7 +41,8 @@ include tools/tools.mk
 .PHONY: help
 help:
 	@echo "targets: lint synth-rob_bank floorplan-rob_bank place-rob_bank stitch-rob_bank cts-rob_bank route-rob_bank"
-	@echo "         final-rob_bank abstract-rob_bank signoff-rob_bank handoff synth-moorea_rob ci-flow"
+	@echo "         final-rob_bank abstract-rob_bank signoff-rob_bank synth-moorea_rob ci-flow"
+	@echo "         handoff run-handoff handoff-readback"
 
 # Lint
 .PHONY: lint
@@ -214,18 +215,6 @@ run-abstract-rob_bank:
 signoff-rob_bank: final-rob_bank
 	signoff run signoff/rob_bank.toml -j 4 --out $(BUILD)/signoff/rob_bank
 
-# Copies for the next level: GDS, LEF, Liberty, netlist, parasitics and constraints
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: final-rob_bank
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
-	cp $(BANK_FINAL)/rob_bank.gds $(HANDOFF)/gds/
-	cp $(BANK)/abstract/rob_bank.lef $(HANDOFF)/lef/
-	cp $(foreach corner,$(ABSTRACT_CORNERS),$(BANK)/abstract/rob_bank_$(corner).lib) $(HANDOFF)/lib/
-	cp $(BANK_FINAL)/rob_bank.v $(HANDOFF)/netlist/
-	cp $(BANK_FINAL)/rob_bank.spef $(HANDOFF)/spef/
-	cp $(BANK_SDC) $(HANDOFF)/sdc/
-
 # Checks of the placed partition in every mode
 CHECK_MODES := flow func mbist shift capture
 .PHONY: check-rob_bank
@@ -263,3 +252,6 @@ run-synth-moorea_rob:
 # Project checks and continuous integration
 include flow/checks.mk
 include flow/ci.mk
+
+# Views for the chip and their read-back
+include flow/handoff.mk

@@ -11,41 +11,80 @@ chip must provide in return.
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout and collects them
-under ``build/handoff/``. Figures that come from a run, such as the size,
-the insertion delay and the power, are in the run records.
+``make handoff`` builds every view below from a clean checkout, after the
+layouts of both levels, and collects them under ``build/handoff/``. On
+layouts that are already built, ``make run-handoff`` writes the views alone,
+and ``make handoff-readback`` then reads each of them back once in a clean
+session. Figures that come from a run, such as the size, the insertion delay
+and the power, are in the run records.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
-     - location
    * - GDS
-     - the whole block, the four partitions merged in
-     - ``build/handoff/gds/``
+     - ``gds/moorea_rob.gds``, ``gds/rob_bank.gds``
+     - the whole block with the four partitions merged in, and the partition
+       alone
    * - LEF
-     - outline, pins and obstructions of ``moorea_rob``
-     - ``build/handoff/lef/``
+     - ``lef/moorea_rob.lef``, ``lef/rob_bank.lef``
+     - outline, pins and obstructions of each level
    * - Liberty
-     - timing of ``moorea_rob`` at the SS, TT and FF corners of the kit
-     - ``build/handoff/lib/``
+     - ``lib/moorea_rob_{SS,TT,FF}.lib``, ``lib/rob_bank_{SS,TT,FF}.lib``
+     - timing of each level at the SS, TT and FF corners of the kit
    * - netlist
-     - gate-level Verilog of the top and of ``rob_bank``
-     - ``build/handoff/netlist/``
+     - ``netlist/moorea_rob.v``, ``netlist/rob_bank.v``
+     - gate-level Verilog of the top, with the partitions as ``rob_bank``
+       instances, and of the partition
    * - SPEF
-     - extracted parasitics of the top and of ``rob_bank``
-     - ``build/handoff/spef/``
+     - ``spef/moorea_rob.spef``, ``spef/rob_bank.spef``
+     - extracted parasitics of each level's own nets
    * - SDC
-     - one file per mode (``func``, ``shift``, ``capture``, ``mbist``)
-     - ``build/handoff/sdc/``
+     - ``sdc/moorea_rob_{mode}.sdc``, ``sdc/rob_bank_{mode}.sdc``
+     - one file per level and mode (``func``, ``shift``, ``capture``,
+       ``mbist``)
    * - scan and TAP
-     - chains in order with their lengths and inversions, TAP instructions
-     - ``build/handoff/test/``
+     - ``test/moorea_rob_test.rst``, ``test/moorea_rob_scan_order.tsv``,
+       ``test/moorea_rob_scan.json``
+     - chains in cell order with lockup latches and inversion, mode
+       settings, TAP instructions and MBIST status
 
-The partition's abstract (LEF and Liberty per corner) is built by
-``make abstract-rob_bank`` into ``build/rob_bank/abstract/``. The chip
-needs it only to read the top's netlist hierarchically.
+The top's LEF gives the L. Its obstructions cover M1 to M9 over the two arms
+and leave the notch free, and nothing is obstructed above M9, so bumps can
+land on the block. The supply pins ``VDD`` and ``VSS`` are the M9 straps,
+where the bumps land, and the grid below them lies under the obstructions.
+Signal pins sit on their edges on M4 and M5, except that the pins on the two
+notch edges stop 0.08 um short of the edge, because the router takes the
+notch for wide metal. The chip's wires therefore reach 0.08 um into the
+outline there. The LEF has no OVERLAP outline of the L, because the kit's
+technology LEF defines no OVERLAP layer and a reader then drops the macro's
+obstructions altogether. A placer of the chip sees the bounding box as the
+size and must keep its own cells out of the notch by the obstructions alone.
+
+Each Liberty view is written from the routed database and its parasitics in
+a session of its own corner, with the partitions timed by their own views of
+that corner. The constraints are those of the layout (functional clocks,
+``scan_en`` and ``test_mode`` free) without port drivers. The model leaves
+out exceptions given with ``-to`` or ``-through``, which are the bounds of
+the clock crossings and their hold exceptions, so it can be tighter than the
+block for paths through a crossing. The partition's views are the abstract
+that the top was built with.
+
+Each SDC is the level's constraints read in its mode on the final netlist and
+written out again, so it needs neither the project's environment variables
+nor the script that the constraints source. Values that the constraints
+compute are written as they came out: port budgets count from a register
+that stands for the mean clock arrival (``-reference_pin``), and the port
+driver is named without its library, so the file reads with the libraries of
+any corner. Internal pins,
+such as the BIST select and the reference registers, are named as in the
+final netlist, so each file fits only the netlist it was written on.
+
+The scan and TAP description is generated from the final netlists, the chain
+files of stitching, the SDC files and the RTL. The Moorea-ROB test engineering
+page explains what it describes.
 
 The kit's SRAM macro has only a typical timing view and no layout. Its
 timing at SS and FF is derated from the typical view, so each figure that
@@ -136,8 +175,9 @@ and is shifted at 100 MHz. ``test_mode`` is held at 1 for the whole scan
 test, which holds the internal resets inactive and lets scan control all
 flops. ``scan_en`` is 1 while shifting and 0 for capture, which runs at the
 functional periods. ``scan_out`` changes right after the rising edge of the
-shift clock. The scan description in the hand-off gives each chain's length
-and whether it inverts the data.
+shift clock. The scan description in the hand-off gives each chain's cells
+in order and whether it inverts the data, and the Moorea-ROB test engineering
+page explains the chains, the TAP and MBIST.
 
 The TAP follows 1149.1, and ``tck`` may be stopped whenever the TAP is not
 in use. It can be the only TAP on its chip-level chain or sit in series with
@@ -155,4 +195,5 @@ From the TAP, load ``MBIST_START``, shift a 1 through Update-DR, then load
 ``MBIST_STATUS`` and capture it until the done bit is set. Over AHB, write 1
 to ``COMMAND`` and read ``MBIST_STATUS`` until done. In both views the pass
 bit gives the overall result, the fail bits name the SRAM, and the source
-bit says which port started the run.
+bit says which port started the run. The test engineering page gives the
+sequence bit by bit.

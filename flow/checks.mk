@@ -163,4 +163,17 @@ check-selftest:
 	  grep -q "$$reason" $(SELFTEST)/targets.log || { echo "selftest targets: FAIL, no '$$reason'"; exit 1; }; \
 	  echo "selftest targets: fails as it should: $$(grep -m1 "$$reason" $(SELFTEST)/targets.log)"; \
 	done
+	$(call expect_failure,handoff_sdc,FAIL .*port 'dispatch_vaild' not found,$(PYTHON) scripts/handoff_readback.py \
+	  --views $(BUILD)/handoff --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
+	  --only sdc --sdc moorea_rob_func=tests/cases/handoff_unmatched.sdc)
+	$(call expect_failure,handoff_lef,obstruction on M1 reaches .* outside the die,$(PYTHON) scripts/handoff_readback.py \
+	  --views $(BUILD)/handoff --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
+	  --only outline --lef tests/cases/handoff_rectangle.lef)
+	sed -f tests/cases/handoff_chains_renamed.sed $(TOP_CHAINS) > $(SELFTEST)/chains_renamed.json
+	! cmp -s $(TOP_CHAINS) $(SELFTEST)/chains_renamed.json
+	$(call expect_failure,test_description,FAIL .*chain 3: the netlist and the chain file part,$(PYTHON) \
+	  scripts/test_description.py --top-netlist $(BUILD)/handoff/netlist/moorea_rob.v \
+	  --partition-netlist $(BUILD)/handoff/netlist/rob_bank.v --chains $(SELFTEST)/chains_renamed.json \
+	  --partition-chains $(BANK_CHAINS) --stitch-log $(TOP)/stitch/stitch.log --partition-stitch-log $(BANK)/stitch/stitch.log \
+	  --sdc-dir $(BUILD)/handoff/sdc --rtl rtl --output $(SELFTEST)/test)
 	echo "check-selftest: every check failed on its bad input"

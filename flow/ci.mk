@@ -42,18 +42,6 @@ ci-early:
 	  > $(CI)/early_moorea_rob.log 2>&1 || { tail -40 $(CI)/early_moorea_rob.log; exit 1; }
 	tail -3 $(CI)/early_moorea_rob.log
 
-# Top views for the next level, beside the partition's
-.PHONY: handoff-moorea_rob
-handoff: handoff-moorea_rob
-handoff-moorea_rob: final-moorea_rob
-	mkdir -p $(addprefix $(HANDOFF)/,gds netlist spef sdc)
-	cp $(TOP)/final/6_final.gds $(HANDOFF)/gds/moorea_rob.gds
-	cp $(TOP)/final/6_final.v $(HANDOFF)/netlist/moorea_rob.v
-	cp $(TOP)/final/6_final.spef $(HANDOFF)/spef/moorea_rob.spef
-	cp $(TOP_SDC) $(HANDOFF)/sdc/
-	cp $(TOP)/scan/chains.json $(HANDOFF)/netlist/moorea_rob_chains.json
-	cp $(BANK)/scan/chains.json $(HANDOFF)/netlist/rob_bank_chains.json
-
 # Both levels from RTL to GDS, their whole sign-off, then the project's own checks.
 # Every step runs, and the target fails at the end if any did.
 SIGNOFF_STEPS := signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob tap-sim xcheck flat-timing \

@@ -1,0 +1,310 @@
+Moorea-ROB test engineering
+===========================
+
+Moorea-ROB is tested in three ways. Full scan over eight chains covers the
+logic of the top and of the four ``rob_bank`` partitions, an IEEE 1149.1 TAP
+gives access to the identification code and to memory test, and MBIST runs
+March C- on the ten SRAMs at ``clk`` speed. This page explains how these are
+built, so that a new colleague can set up patterns and read the results.
+Everything that depends on a particular layout, such as the cell order of each
+chain, is in the generated scan description that ``make handoff`` writes into
+``build/handoff/test/``. That description is traced from the final netlists
+and must agree with the chain files of stitching, or it is not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``moorea_rob_test.rst``
+     - chains, lockup latches, mode settings, cells outside the chains, TAP
+       instructions and MBIST status, as tables
+   * - ``moorea_rob_scan_order.tsv``
+     - every cell of every chain from scan-in to scan-out, with its clock and
+       the parity of the data at its scan input
+   * - ``moorea_rob_scan.json``
+     - the same facts in one file for tools
+
+Figures on this page come from the layout that the hand-off views and
+read-back run record describes.
+
+Scan chains
+-----------
+
+Every flop of the design is in a chain, except for the few listed in "Cells
+outside the chains" below. Scan is stitched at each level in placement
+order, so the chains follow the floorplan rather than the module hierarchy.
+Top chain k runs as follows:
+
+#. from ``scan_in[k]`` through top segment k, which starts at the outer
+   corner next to the scan ports,
+#. through a lockup latch on ``clk``,
+#. through segment k of ``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3``
+   in that order, each ending in the partition's own lockup latch,
+#. into ``scan_out_flop_k``, a rising-edge flop at the outer corner that
+   drives ``scan_out[k]``.
+
+Chain 0 also holds the TAP flops (``tck``) and the AHB flops (``hclk``) at its
+start, with a lockup latch at each change of clock, so that it reads
+``tck`` flops, latch, ``hclk`` flops, latch, ``clk`` flops, latch,
+partitions. The other seven chains hold ``clk`` flops only.
+
+Balance
+~~~~~~~
+
+A top chain holds four copies of the same partition segment, so each
+partition's eight segments are kept within one flop of each other, and the
+top segments make up the rest. In the recorded layout each partition holds
+1,950 flops, in six segments of 244 and two of 243, and the top holds 2,249
+flops in its eight segments. The chains come out at 1,256 flops (chains 0 to
+6) and 1,257 (chain 7), so a full load or unload takes 1,257 shift cycles. The
+specification allows a spread of 8 flops.
+
+Inversion
+~~~~~~~~~
+
+The kit's scan flop has only an inverting output (QN), so every flop inverts
+the shifted data, and a chain inverts when it holds an odd number of flops
+plus inverters. The scan description gives the parity of each chain and of
+each cell's scan input. A cell with parity 1 loads the complement of the bit
+that was applied at ``scan_in``, and a chain marked as inverting delivers the
+complement of what was shifted in. In the recorded layout only chain 7
+inverts.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+Each lockup latch is a DLL cell, which is open while its clock is low. It
+passes a bit launched on a rising edge only at the falling edge, half a cycle
+later, so the next element takes it on the following rising edge even when
+its clock arrives later than the launching one. We put one at every change of
+clock domain, wherever a chain leaves a top segment for a partition, and at
+the end of each partition segment, because the long runs between the arms
+carry the hold risk of shift at FF. The recorded layout has 10 latches at the
+top and 8 in each partition.
+
+Cells outside the chains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - why they stay out
+   * - the two stages of each reset synchronizer (``u_core_reset_sync``,
+       ``u_ahb_reset_sync``, ``u_mbist_control.u_tap_reset_sync``)
+     - they need an asynchronous clear, for which the kit has no scan flop,
+       and a scan multiplexer between the two stages would break the
+       synchronizer. ``test_mode`` holds them off in every test mode, so they
+       have nothing to capture.
+   * - ``u_tap.tdo``
+     - it launches on the falling edge of ``tck`` as 1149.1 requires. In a
+       chain it would take ``scan_in`` within half a shift cycle. ``tdo``
+       shows its value.
+   * - the clock gates (ICG cells)
+     - they are opened by ``scan_en`` in shift, see below
+   * - the ten SRAM macros
+     - they are tested by MBIST
+
+The TAP's state and instruction flops also need an asynchronous clear
+(``trst_n``). They are in chain 0 with an AO22 scan multiplexer in front of
+each, which selects the chain while ``scan_en`` is 1.
+
+Shift and capture
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``hclk``
+     - ``tck``
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - 10 ns
+   * - capture
+     - 0
+     - 1
+     - 1,066.7 ps
+     - 2,500 ps
+     - 20 ns
+
+All three clocks are pulsed together in shift, at 100 MHz with their rising
+edges aligned, and shift timing is closed for exactly this (at SS, with hold
+at FF as well).
+``scan_out`` changes right after the rising edge, because the last element of
+each chain is a rising-edge flop, so the tester strobes it before the next
+rising edge. Inputs are timed with half the shift period outside the block.
+
+Capture runs at the functional periods, which makes it an at-speed test of
+the paths inside each clock domain. Paths between clocks are timed in
+capture only as a maximum delay with no hold check, because in functional
+use every crossing goes through a synchronizer. We therefore pulse one clock
+per capture, or mask the flops that receive a crossing when two clocks pulse
+in the same capture.
+
+``test_mode`` is 1 for the whole test, shift and capture alike. It holds the
+synchronized core and AHB resets inactive, keeps the reset synchronizers from
+being cleared, and holds off the TAP's ``trst_n`` clears and the clear of its
+MBIST start request. Scan then controls every flop in the chains,
+and no pattern can reset the logic through the reset pins. The reset paths
+are therefore not covered by scan. In functional use ``scan_en`` and
+``test_mode`` are 0.
+
+Clock gating in test
+~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate is an ICG cell with its test enable (SE) on ``scan_en``. In
+shift all gated clocks therefore pulse on every shift edge and every flop
+behind them shifts. In capture the gates follow their functional enables,
+which come from scanned flops, so a pattern controls whether a gated flop
+captures. The recorded layout has 48 gates, 4 at the top and 11 in each
+partition.
+
+SRAMs in shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper gates the macro's read and write clocks with its own ICG
+cells, which pulse on every shift edge. The wrapper therefore holds both the
+read enable and the write enable off while ``scan_en`` is 1, so shifting
+never writes shifted data into an SRAM or reads one. In capture the enables
+follow the scanned logic, so a pattern may write or read an SRAM. The
+macros are not scanned and their contents are unknown to ATPG, so the flops
+that take SRAM read data should be masked unless the pattern has written the
+word first.
+
+TAP
+---
+
+The TAP is a 16-state 1149.1 controller with a 4-bit instruction register,
+which captures 0001. ``tms`` and ``tdi`` are sampled on the rising edge of
+``tck``, and ``tdo`` changes on the falling edge and is 0 outside Shift-IR and
+Shift-DR. ``trst_n`` puts the controller in Test-Logic-Reset without ``tck``,
+and IDCODE is then selected. The data registers shift least significant bit
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - instruction
+     - data register
+   * - 0001
+     - ``IDCODE``
+     - 32 bits, captures 0x14D52001
+   * - 1000
+     - ``MBIST_START``
+     - 1 bit; Update-DR with 1 requests an MBIST run
+   * - 1001
+     - ``MBIST_STATUS``
+     - 16 bits, captures the MBIST status word
+   * - any other
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+The TAP's MBIST start request leaves reset only on ``tck`` edges, two of them
+after ``trst_n`` and ``rst_n`` are both high. Give ``tck`` at least two cycles
+(for example in Run-Test/Idle) after either reset before the Update-DR of
+``MBIST_START``, or the request is dropped.
+
+MBIST
+-----
+
+One engine in each partition and one at the top run March C- on their two
+SRAMs each, one address per cycle, in six elements of 128 words. A run
+therefore takes 768 ``clk`` cycles plus a few to start and finish, under
+0.9 us at 937.5 MHz. Dispatch is held not ready while it runs, and all SRAM
+words are 0 at the end.
+
+A start is taken only while the ring is empty, no flush is running and no run
+is busy. Straight after a core reset that always holds, so the usual
+sequence is a core reset followed by the start. A start that arrives at
+another time is ignored. When both sources ask in the same ``clk`` cycle, one
+run starts and the AHB request owns it.
+
+Running from the TAP
+~~~~~~~~~~~~~~~~~~~~
+
+#. Reset the TAP, then clock ``tck`` for at least two cycles in
+   Run-Test/Idle.
+#. Shift 1000 (``MBIST_START``) into the instruction register. Bits go in
+   least significant first, so ``tdi`` carries 0, 0, 0, 1.
+#. In Shift-DR shift one bit of 1, and pass through Update-DR. This starts
+   the run.
+#. Shift 1001 (``MBIST_STATUS``) into the instruction register (``tdi`` 1,
+   0, 0, 1).
+#. Capture and shift out the 16-bit status until done is 1. The status is
+   synchronized into ``tck``, so it trails the core by a few ``tck`` cycles.
+
+For example, a run started from the TAP in which every SRAM passed reads
+0x000E: busy 0, done 1, pass 1 and source 1. On ``tdo`` that is 0, 1, 1, 1
+followed by twelve 0s.
+
+Running over AHB
+~~~~~~~~~~~~~~~~
+
+#. Write 1 to ``COMMAND`` (offset 0x008).
+#. Read ``MBIST_STATUS`` (offset 0x00C) until done is 1.
+
+Both registers are in the core domain, so each access costs a few wait
+states, and they answer ERROR while the core is in reset.
+
+Status word
+~~~~~~~~~~~
+
+The same 16-bit word is read from the TAP and over AHB (in bits 15:0 of the
+AHB word). It keeps its value until the next start or core reset, and a core
+reset clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - busy
+     - a run is in progress
+   * - 1
+     - done
+     - the run has ended
+   * - 2
+     - pass
+     - no SRAM failed; valid with done
+   * - 3
+     - source
+     - 0 for a run started over AHB, 1 for one started from the TAP
+   * - 13:4
+     - fail
+     - one bit per SRAM, as below
+   * - 15:14
+     - 0
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - status bit
+     - SRAM
+   * - 4, 5
+     - ``u_bank0``, slot 0 and slot 1 micro-op SRAM
+   * - 6, 7
+     - ``u_bank1``, slot 0 and slot 1
+   * - 8, 9
+     - ``u_bank2``, slot 0 and slot 1
+   * - 10, 11
+     - ``u_bank3``, slot 0 and slot 1
+   * - 12
+     - PC store (``u_pc_store``)
+   * - 13
+     - exception record store (``u_exception_sram``)
+
+A fail bit means that at least one read of that SRAM returned a word other
+than all 0s or all 1s as March C- expects. The engine does not record the
+address.
