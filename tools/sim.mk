@@ -18,3 +18,6 @@ define checked_sim
 	  if [ $$status -ne 0 ] || ! grep -q "^$(4) SUMMARY PASS" $(3); then \
 	    tail -5 $(3); echo "$(4) simulation: FAIL (exit $$status, see $(3))"; exit 1; fi
 endef
+
+# Builder of the scan shift bench, which takes Verilator's options
+SIMULATOR_BUILD = $(SIMULATOR_EXE) verilate
