@@ -43,12 +43,12 @@ run-equiv-rob_bank:
 .PHONY: scan-sim-rob_bank scan-sim-moorea_rob
 scan-sim-rob_bank:
 	$(PYTHON) scripts/scan_shift_sim.py --top rob_bank --netlist $(BANK_FINAL_NETLIST) --chains $(BANK_CHAINS) \
-	  --model $(SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(CHECKS)/scan/rob_bank --jobs $(TOOL_THREADS)
+	  --model $(SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(CHECKS)/scan/rob_bank --jobs $(TOOL_THREADS) --verilator "$(SIMULATOR_BUILD)"
 
 scan-sim-moorea_rob:
 	$(PYTHON) scripts/scan_shift_sim.py --top moorea_rob --netlist $(TOP_FINAL_NETLIST) --netlist $(BANK_FINAL_NETLIST) \
 	  --chains $(TOP_CHAINS) --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)' --model $(SRAM_MODEL) \
-	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(CHECKS)/scan/moorea_rob --jobs $(TOOL_THREADS)
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(CHECKS)/scan/moorea_rob --jobs $(TOOL_THREADS) --verilator "$(SIMULATOR_BUILD)"
 
 # TAP access and MBIST through the TAP and AHB, on the final netlists of both levels
 TAP_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
@@ -128,10 +128,10 @@ check-selftest:
 	  EQUIV_NETLIST=$(SELFTEST)/rob_bank_one_gate.v EQUIV_FOLDER=$(SELFTEST)/equiv)
 	$(call expect_failure,scan_sim,FAIL chain 5,$(PYTHON) scripts/scan_shift_sim.py --top scan_toy \
 	  --netlist tests/cases/scan_broken_chain.v --chains tests/cases/scan_broken_chain.json \
-	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SELFTEST)/scan --jobs $(TOOL_THREADS))
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SELFTEST)/scan --jobs $(TOOL_THREADS) --verilator "$(SIMULATOR_BUILD)")
 	$(call expect_failure,scan_faults,FAIL chain 1: .* arrives after 3 cycles$$,$(PYTHON) scripts/scan_shift_sim.py \
 	  --top scan_faults --netlist tests/cases/scan_shift_faults.v --chains tests/cases/scan_shift_faults.json \
-	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SELFTEST)/scan_faults --jobs $(TOOL_THREADS))
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SELFTEST)/scan_faults --jobs $(TOOL_THREADS) --verilator "$(SIMULATOR_BUILD)")
 	for reason in "FAIL chain 2: .* arrives after 2 cycles with the opposite parity" \
 	  "FAIL chain 3: chains.json states 3 flops, its element list gives 2" "FAIL chain 5: .* arrives after 1 cycle$$" \
 	  "PASS chain 6: 2 flops, inverted" "scan shift scan_faults: 4 passed, 4 failed"; do \

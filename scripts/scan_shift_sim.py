@@ -6,6 +6,7 @@ import json
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -305,7 +306,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="behavioural model of a macro")
     parser.add_argument("--cells", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/stdcell"))
     parser.add_argument("--folder", required=True)
-    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--verilator", default="verilator", help="command that builds the bench, with its words")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--models-only", action="store_true", help="write the cell models of the netlists and stop")
@@ -373,7 +374,7 @@ def main():
 
         # Build and run
         build = os.path.abspath(os.path.join(args.folder, "obj"))
-        command = [args.verilator, "--binary", "--timing", "-j", str(args.jobs), "--build-jobs", str(args.jobs),
+        command = shlex.split(args.verilator) + ["--binary", "--timing", "-j", str(args.jobs), "--build-jobs", str(args.jobs),
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN", "-Wno-NOLATCH",
                    "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1",
                    "--top-module", "scan_shift_tb", "-Mdir", build, "-o", "scan_shift",
