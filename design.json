@@ -4,6 +4,7 @@
     "rtl/rob_pkg.sv",
     "rtl/rob_sync.sv",
     "rtl/rob_reset_sync.sv",
+    "rtl/rob_release_sync.sv",
     "rtl/rob_clock_gate.sv",
     "rtl/rob_sram_128x64.sv",
     "rtl/rob_mbist_engine.sv",

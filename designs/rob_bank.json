@@ -37,6 +37,7 @@
       "rtl/rob_exception_store.sv",
       "rtl/rob_ahb.sv",
       "rtl/rob_counters.sv",
+      "rtl/rob_release_sync.sv",
       "rtl/rob_tap.sv",
       "rtl/rob_mbist_control.sv",
       "rtl/moorea_rob.sv",

@@ -11,11 +11,15 @@ in cycles of ``clk`` unless a port belongs to ``hclk`` or ``tck``.
 Conventions
 -----------
 
-Every port is registered at the level where it enters or leaves, so a change
-at an input is seen by the logic one edge later and an output changes right
-after an edge. A valid/ready transfer takes place on a rising edge of ``clk``
-where both are 1. Ready never depends on valid in the same cycle. Cycle 0 in
-the examples below is the cycle in which a value is present at a port.
+Every output leaves its level from a register, so it changes right after an
+edge, and no input reaches an output in the same cycle. A change at an input
+takes effect at the next rising edge of its clock. Most inputs go straight
+into a register where they enter, and those that pass through logic first
+are listed in Logic ahead of the input registers, with the budget that
+covers that logic. A valid/ready transfer takes place on a rising edge of
+``clk`` where both are 1. Ready never depends on valid in the same cycle.
+Cycle 0 in the examples below is the cycle in which a value is present at a
+port.
 
 Clocks and resets
 -----------------
@@ -374,6 +378,96 @@ cluster, named as at the top without ``_cN`` (``dispatch_valid``,
      - out
      - 2
      - slot 0 and slot 1 SRAM failed; valid with ``mbist_done``
+
+Logic ahead of the input registers
+----------------------------------
+
+The inputs below pass through logic before their first register, as found
+in the synthesized netlists of both levels (buffers and inverters aside).
+Each such path is timed within the budget in the last column, which the
+specification gives for the top's ports and the partition's constraints set
+for its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 38 26
+
+   * - level
+     - inputs
+     - logic before the first register
+     - budget
+   * - top
+     - ``dispatch_valid``
+     - the ring's group count, ready and next group number, the write of the
+       mask and PC stores, the stall flag that ``STALLS`` counts, and the MBIST
+       start check, which needs an empty ring
+     - 430 ps input delay of the ``dispatch_`` inputs
+   * - top
+     - ``hsel``, ``htrans[1]``, ``hready``, ``haddr[11:2]``, ``hwrite``,
+       ``hsize``
+     - address-phase decode into the slave's state, ``hreadyout``, ``hresp``,
+       read data and pending request
+     - 1,125 ps of the 2.5 ns ``hclk`` cycle
+   * - top
+     - ``hwdata[1:0]``
+     - the write multiplexer of ``CONTROL[0]`` and of the held command
+     - 1,125 ps of the 2.5 ns ``hclk`` cycle
+   * - top
+     - ``tms``, ``tdi``
+     - next state of the TAP controller, and the instruction and data shift
+       registers
+     - 10 ns of the 20 ns ``tck`` cycle
+   * - top
+     - ``rst_n``, ``hresetn``, ``trst_n``
+     - one gate each into the asynchronous clears: the ``test_mode`` hold-off,
+       and for the TAP's start request ``trst_n`` and ``rst_n`` together
+     - a maximum delay of one ``clk``, ``hclk`` or ``tck`` period, with no
+       hold check
+   * - top
+     - ``test_mode``
+     - forces the synchronized resets inactive, which reach many registers as
+       synchronous resets, and holds the asynchronous clears off
+     - held constant by case analysis in all four modes
+   * - top
+     - ``scan_en``
+     - read and write hold-off of the SRAM wrappers, through their clock gate
+       enables
+     - held constant by case analysis in all four modes
+   * - partition
+     - ``retire_valid``, ``retire_group``
+     - the next pointer copy, ``retire_group`` plus one modulo ``DEPTH``
+     - 300 ps input delay
+   * - partition
+     - ``core_reset``
+     - drops ``dispatch_ready`` on the raw reset
+     - 300 ps input delay
+   * - partition
+     - ``dispatch_valid``
+     - write valid, taken with ``dispatch_ready`` and the registered reset
+     - 600 ps input delay
+   * - partition
+     - bit 63 (valid) of ``writeback_p0`` to ``writeback_p3``
+     - the synchronous reset of the valid register, which is the registered
+       ``core_reset``
+     - 550 ps input delay
+   * - partition
+     - ``flush_active``, ``walk_valid``, ``exception_ack_valid``,
+       ``mbist_start``
+     - the same synchronous reset of their input registers
+     - 300 ps input delay
+   * - partition
+     - ``scan_en``
+     - read and write hold-off of the SRAM wrappers, through their clock gate
+       enables
+     - held constant by case analysis in all four modes
+
+Every other input that is read reaches a register or a clock gate enable
+directly. At the top these are ``dispatch_mask`` and ``dispatch_pc``. The
+micro-op write and writeback ports of each cluster, and ``scan_in``, pass
+through the top to the partitions without logic and are registered there. In
+the partition the valid bits of the micro-op write and the writebacks also
+enable the clock gates of their data registers, and once scan is stitched
+``scan_en`` and ``scan_in`` reach the scan flops directly.
 
 Completion path
 ---------------

@@ -94,6 +94,9 @@ field positions live in the package ``rob_pkg``.
    * - ``rob_sync``, ``rob_reset_sync``, ``rob_clock_gate``
      - both
      - synchronizer, reset synchronizer and ICG wrappers
+   * - ``rob_release_sync``
+     - top
+     - reset synchronizer of the TAP's start request, released on ``tck``
 
 Clocks and modes
 ----------------
@@ -168,9 +171,12 @@ end by the core reset or by the AHB reset synchronized into ``clk``.
 The TAP's MBIST start request needs one more step, because ``tck`` may be
 stopped when the core is reset. The ``tck`` side request flop is reset
 asynchronously by ``trst_n`` or ``rst_n`` and leaves reset only on a
-``tck`` edge, through a reset synchronizer in ``tck``. The ``clk`` side stays
-idle until that release, so a core reset that arrives after a TAP start with
-``tck`` stopped leaves no request behind.
+``tck`` edge, through the two-stage ``rob_release_sync`` in ``tck``. The
+``clk`` side stays idle until that release, so a core reset that arrives
+after a TAP start with ``tck`` stopped leaves no request behind.
+``rob_release_sync`` is cleared like ``rob_reset_sync``, but its output is
+the release itself and is not forced in test mode, so in capture the request
+gate and the status synchronizer's reset follow the scanned stage.
 
 Sequence ring and size
 ----------------------

@@ -51,7 +51,6 @@ module rob_tap
   logic [31:0] dr_shift;
   logic [15:0] status_tck;
   logic        request_reset_n;
-  logic        request_release;
   logic        request_ready;
   logic        tdo_next;
 
@@ -139,15 +138,12 @@ module rob_tap
   // Start request
   // Its reset is asserted at once by trst_n or rst_n and released on tck, so
   // a core reset while tck is stopped leaves no request standing.
-  always_ff @(posedge tck or negedge request_reset_n) begin
-    if (!request_reset_n) begin
-      request_release <= 1'b0;
-      request_ready <= 1'b0;
-    end else begin
-      request_release <= 1'b1;
-      request_ready <= request_release;
-    end
-  end
+  rob_release_sync u_request_sync (
+    .clk(tck),
+    .reset_n(trst_n && rst_n),
+    .test_mode(test_mode),
+    .released(request_ready)
+  );
 
   always_ff @(posedge tck or negedge request_reset_n) begin
     if (!request_reset_n) begin

@@ -117,10 +117,11 @@ reason = "synchronized resets of one domain that also clear the other end of eac
 # The TAP's state, instruction and request flops take trst_n (and the request flops rst_n)
 # as an asynchronous clear, because 1149.1 lets tck stop; the clear is released with tck
 # stopped or on a tck edge that test_mode and the TAP protocol keep away from the release.
+# The request flops include both stages of the request's release synchronizer.
 [[crossing]]
 scheme = "other"
 from = ["trst_n", "rst_n"]
-to = ["u_tap.*"]
+to = ["u_tap.*", "u_tap.u_request_sync.*"]
 reason = "asynchronous clear of the TAP's reset flops, as 1149.1 requires while tck may stop"
 
 # AHB inputs that the slave does not need: every register is a word (haddr[1:0]), htrans[1]
