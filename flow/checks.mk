@@ -177,3 +177,13 @@ check-selftest:
 	  --partition-chains $(BANK_CHAINS) --stitch-log $(TOP)/stitch/stitch.log --partition-stitch-log $(BANK)/stitch/stitch.log \
 	  --sdc-dir $(BUILD)/handoff/sdc --rtl rtl --output $(SELFTEST)/test)
 	echo "check-selftest: every check failed on its bad input"
+
+# Logic between each input port and its first register, for the interface page (a listing, no pass or fail)
+.PHONY: port-cones
+port-cones:
+	mkdir -p $(CHECKS)/port_cones
+	$(PYTHON) scripts/port_cones.py --top moorea_rob --netlist $(TOP)/synth/moorea_rob.v $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB) $(BANK_SS_LIB)) \
+	  > $(CHECKS)/port_cones/moorea_rob.txt
+	$(PYTHON) scripts/port_cones.py --top rob_bank --netlist $(BANK)/synth/rob_bank.v $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) \
+	  > $(CHECKS)/port_cones/rob_bank.txt
+	grep -h "LOGIC" $(CHECKS)/port_cones/*.txt
