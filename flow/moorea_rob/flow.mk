@@ -93,9 +93,10 @@ cts-moorea_rob: stitch-moorea_rob
 	  -- $(MAKE) --no-print-directory run-cts-moorea_rob
 
 # Trees of clk, hclk and tck, then setup and hold repair at SS and FF, and hold in shift in a
-# session of its own. A wider shift margin (50 ps) spent the repair's whole buffer budget on
-# the scan paths, so it stays at the flow's 10 ps.
-TOP_SHIFT_HOLD_MARGIN := 10
+# session of its own. Routing took up to 11 ps of shift hold from the placement estimate on the
+# TAP's start request into the clk domain, so shift is repaired to 20 ps. A 50 ps margin spent
+# the repair's whole buffer budget on the scan paths.
+TOP_SHIFT_HOLD_MARGIN := 20
 run-cts-moorea_rob:
 	rm -rf $(TOP_CTS)
 	mkdir -p $(TOP_CTS)
