@@ -240,10 +240,12 @@ in all four partitions. Each stage is set by what fits in one cycle at SS:
 3. The window register samples the 16 groups from the partition's pointer
    copy on.
 4. The top gathers the four windows against the group's cluster mask and
-   registers the new retire pointer. This is the gather loop below, and it
-   is the only path that enters a level without a register.
-5. Each partition registers ``retire_valid`` and ``retire_group`` on entry
-   and moves its pointer copy.
+   registers the new retire pointer. This is the gather loop below, the
+   one path of the pipeline that crosses a level boundary and closes in
+   the same cycle.
+5. Each partition takes ``retire_valid`` and ``retire_group`` into its
+   pointer copies, through up to 6 gates that compare and advance the copy
+   (interface page, Logic ahead of the input registers).
 
 Five stages leave one cycle of the required six in hand. The cycle numbers
 seen at the ports follow from these stages and are listed in the interface
