@@ -6,7 +6,8 @@ work began, by working concrete cases through it, recomputing its budgets
 and keeping only faults that could be shown with a failing case. Cases 1 to
 11 come from that review of the plan. Cases A to E come from a second review
 of the specification and the interface page, and their fixes are in the
-Moorea-ROB interface page. Every fix is part of the specification, and the
+Moorea-ROB interface page. Cases F to K come from a review of the
+signed-off design at commit ``d6b273d``. Every fix is part of the specification, and the
 last column names the testbench run (``+test=...``) or the layout run that
 covers it.
 
@@ -171,6 +172,61 @@ covers it.
        flush, and partitions accept writes during the walk. Only the drawing
        of new groups is held off.
      - ``backpressure``
+   * - F
+     - The specification keeps every synchronizer behind a wrapper, but the
+       ``tck`` side reset synchronizer of the MBIST start request was written
+       inline in ``rob_tap`` (``request_release``, ``request_ready``). Its
+       stages are then named unlike those of every other synchronizer, and a
+       review of the wrappers does not see it.
+     - low
+     - The two stages move into ``rob_release_sync``, which is cleared by
+       ``trst_n`` or ``rst_n`` at once and released on ``tck``. Unlike
+       ``rob_reset_sync`` its output is the release itself, with no
+       ``test_mode`` override, so the behaviour is the same cycle for cycle.
+       The old and new ``rob_tap`` were proved equal, and the synthesized top
+       differs from the old one only in the names of the two stages.
+     - ``reset_tap``, ``mbist_tap`` and ``tap``, and the four-state reset
+       check of the RTL and of the synthesized netlists
+   * - G
+     - The interface page said that every port is registered where it
+       enters. In the synthesized top, ``dispatch_valid`` passes up to 11
+       gates (the ring's count and ready, and the MBIST start check) before
+       its first register, and so do the AHB address phase, ``tms`` and
+       ``tdi``. In the partition, ``retire_valid`` and ``retire_group`` pass
+       up to 6 gates into the pointer copies. An integrator who takes the
+       page at its word could spend the whole cycle outside.
+     - low
+     - The page now states that every output leaves from a register and
+       lists each input that feeds logic before its first register, with the
+       budget that times it. The design is unchanged, because each of these
+       paths is timed within its port budget.
+     - the listing of input cones of the synthesized netlists of both
+       levels (``make port-cones``), and sign-off timing of both levels
+   * - J
+     - The top's stage-report and shift-hold scripts each read the kit's
+       three Vt flavors, the partition's view and the SRAM's view at both
+       corners in a copy of the same loop, so a change of library set had
+       to be made twice and could leave the two sessions timing different
+       cells.
+     - low
+     - One procedure in ``flow/moorea_rob/libraries.tcl`` reads the
+       libraries, and both scripts source it.
+     - the top's layout from the clock tree on, whose stage reports and
+       shift-hold repair ran with it (``runs/2026-12-21_rob_bank_hold_budgets.rst``)
+   * - K
+     - The routed partition held 59.6% of its core against the 52% target.
+       Every partition input had a minimum input delay of 0 from the mean
+       clock arrival and hold was repaired to 15 ps, so 2,109 hold buffers
+       went in, 1,215 of them behind input ports, also behind inputs that
+       top registers launch 50 ps or more after the partition's clock.
+     - medium
+     - Minimum input delays per input group from the shortest arrivals that
+       flat timing shows, and a repair margin of 10 ps from the hold that
+       routing takes. Utilization fell to 58.5% with 1,511 hold buffers, and
+       the target stays open: 900 buffers remain behind the feed-through
+       inputs, whose minimum of 0 is the top's own budget.
+     - flat timing in every mode (``make flat-timing``) and the hold-budget
+       record (``runs/2026-12-21_rob_bank_hold_budgets.rst``)
 
 
 Results of the layout runs
