@@ -121,12 +121,12 @@ set scan_outputs [get_ports scan_out*]
 # later by their clock-to-output and wire, and scan_in by half a cycle from
 # its lockup latch, so each group keeps the shortest arrival that flat timing
 # showed at FF over three layouts, less at least 10 ps.
-set_input_delay {*}$outside -min 0 [get_ports {dispatch_* writeback_p* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [concat $dispatch_inputs $writeback_inputs [get_ports {scan_en test_mode}]]
 set_input_delay {*}$outside -min 40 [get_ports exception_ack_*]
 set_input_delay {*}$outside -min 40 [get_ports {retire_group* walk_group* walk_member}]
 set_input_delay {*}$outside -min 60 [get_ports {retire_valid walk_valid flush_active mbist_start}]
 set_input_delay {*}$outside -min 120 [get_ports core_reset]
-set_input_delay {*}$outside -min 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 300 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 if {$mode eq "shift"} {

@@ -841,7 +841,7 @@ layout F and the two layouts built while the budgets were derived
    * - ``scan_in``
      - the top segment's lockup latch, open while the clock is low
      - 561.7, 565.3 and 572.6 ps at speed, over 5,000 ps in shift
-     - 500 ps
+     - 300 ps, its maximum outside shift
    * - ``scan_en``, ``test_mode``
      - the top's input ports, held by case analysis in every mode
      - not timed

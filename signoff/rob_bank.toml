@@ -24,11 +24,14 @@ sdc = ["constraints/rob_bank.sdc"]
 name = "mbist"
 sdc = ["constraints/rob_bank.sdc"]
 
-# Port budgets, derived in the plan from the top's budgets and the floorplan
+# Port budgets, derived in the plan from the top's budgets and the floorplan. The minimum
+# input delays come from the shortest arrivals at the partition's pins in flat timing of
+# both levels: "*" allows the largest (scan_in, which its lockup latch launches on the
+# falling edge), and each group below holds its own, down to 0 for the feed-through inputs.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.3, 5.0]
 output_ns = [0.0, 4.0]         # scan_out leaves the next level its wire before the rising edge
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
@@ -36,10 +39,51 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 0.300]
+input_ns = [0.3, 0.300]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+[[timing.port]]
+name = ["dispatch_valid", "dispatch_group*", "dispatch_uop_valid*", "dispatch_uop0*", "dispatch_uop1*", "writeback_p*",
+        "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["exception_ack_*", "retire_group*", "walk_group*", "walk_member"]
+modes = ["shift"]
+input_ns = [0.04, 5.0]
+
+[[timing.port]]
+name = ["retire_valid", "walk_valid", "flush_active", "mbist_start"]
+modes = ["shift"]
+input_ns = [0.06, 5.0]
+
+[[timing.port]]
+name = ["core_reset"]
+modes = ["shift"]
+input_ns = [0.12, 5.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["exception_ack_*", "retire_group*", "walk_group*", "walk_member"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.04, 0.300]
+
+[[timing.port]]
+name = ["retire_valid", "walk_valid", "flush_active", "mbist_start"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.06, 0.300]
+
+[[timing.port]]
+name = ["core_reset"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.12, 0.300]
 
 [[timing.port]]
 name = ["dispatch_valid", "dispatch_group*", "dispatch_uop_valid*", "dispatch_uop0*", "dispatch_uop1*"]

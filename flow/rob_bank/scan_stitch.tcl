@@ -70,7 +70,21 @@ for {set k 0} {$k < $segments} {incr k} {
     error "scan_stitch: segment $k would end on the synchronizer stage [lindex $names end]"
   }
 
-  set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+  # Input buffer
+  # The port meets a buffer beside its pin, as the placement step gave the
+  # other inputs, since the first flop's scan input may lie anywhere.
+  set in_net [[$block findBTerm "scan_in\[$k\]"] getNet]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$k]
+  set previous [odb::dbNet_create $block scan_in_${k}_buffered]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $previous
+  set pin [[$block findBTerm "scan_in\[$k\]"] getBBox]
+  $in_buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin yMin]))}]
+  [$in_buffer findITerm VDD] connect $vdd
+  [$in_buffer findITerm VSS] connect $vss
+  $in_buffer setPlacementStatus PLACED
+
   set longest 0.0
   set last_place {}
   foreach item $segment {
