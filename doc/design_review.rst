@@ -202,6 +202,24 @@ covers it.
        paths is timed within its port budget.
      - the listing of input cones of the synthesized netlists of both
        levels (``make port-cones``), and sign-off timing of both levels
+   * - H
+     - The planted SRAM faults change the model in all ten SRAMs at once, so
+       no run showed that MBIST names the SRAM that fails. Two fail bits
+       crossed in the wiring, or fail bits that never set while pass falls,
+       passed every run. The status was also read only well after the end of
+       a run, so a pass bit set one cycle after done went unseen. Both showed
+       as survivors of the top's mutant draw in the ``busy`` condition of the
+       MBIST result registers.
+     - medium
+     - No design change. The SRAM model has bench hooks, compiled only with
+       ``SRAM_FAULTS``, that flip one bit of one word on the write port or
+       the read port of a chosen instance and count its accesses. The fault
+       runs fail each SRAM in turn, start MBIST from AHB and from the TAP,
+       and read the status from both. They also check that every SRAM sees
+       640 writes and 640 reads in each run. The sweep reads the status from
+       both views at every ``clk`` cycle around the end of a run.
+     - ``mbist_faults`` (write and read side) and ``mbist_sweep``, in the
+       extra bench of both levels
    * - J
      - The top's stage-report and shift-hold scripts each read the kit's
        three Vt flavors, the partition's view and the SRAM's view at both

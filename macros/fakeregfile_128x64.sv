@@ -16,14 +16,37 @@ module fakeregfile_128x64 (
   // A read and a write of one address on the same edge return the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] ^ planted(1'b1, raddr_in);
     end
   end
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ planted(1'b0, waddr_in);
     end
   end
+
+  // Testbench hooks
+  // With SRAM_FAULTS defined, the bench's sram_faults package can flip one bit
+  // of one word on either port of a chosen instance, and counts every access.
+  // Without it, planted() is zero and the model is the plain macro.
+`ifdef SRAM_FAULTS
+  int number = -1;
+
+  initial number = sram_faults::attach($sformatf("%m"));
+
+  always @(posedge wclk) if (wen_in) sram_faults::count(number, 1'b0);
+  always @(posedge rclk) if (ren_in) sram_faults::count(number, 1'b1);
+
+  function automatic logic [63:0] planted(input logic read_port, input logic [6:0] address);
+    return sram_faults::flipped(number, read_port, address);
+  endfunction
+`else
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [63:0] planted(input logic read_port, input logic [6:0] address);
+    return '0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+`endif
 
 endmodule

@@ -141,6 +141,20 @@ macro_mw.fakeregfile_128x64 = 3.0
 sources.VDD = [["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 25.0, 175.0], ["M9", 75.0, 175.0]]
 sources.VSS = [["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 50.0, 200.0], ["M9", 100.0, 200.0]]
 
+# MBIST runs with a fault planted in one SRAM at a time, and the status sweep
+# around the end of a run. They need the register-file model's bench hooks.
+[[extra_bench]]
+top = "moorea_rob_tb"
+files = ["tb/sram_faults.sv", "tb/moorea_rob_tb.sv"]
+defines = ["SRAM_FAULTS"]
+plusargs = ["+test=mbist_faults +sram_fault_side=write", "+test=mbist_faults +sram_fault_side=read", "+test=mbist_sweep"]
+
+# Yosys would flatten the register-file model into the mutant draw and drop the
+# hooks that the fault runs plant their faults through
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "behavioral model of the register-file macro, simulated as written so that the fault runs can plant their faults in it; its own faults are the patches below"
+
 # Faults in the register-file model, which the mutant draw leaves out; the bench's MBIST runs report them
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"

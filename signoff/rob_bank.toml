@@ -136,6 +136,16 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "no synchronized reset inside the partition, so test_mode has no load"
 
+# MBIST runs with a fault planted in one SRAM at a time, and the status sweep
+# around the end of a run, through the top as the partition's own bench
+[[extra_bench]]
+top = "moorea_rob_tb"
+files = ["rtl/rob_retire.sv", "rtl/rob_ring.sv", "rtl/rob_flush.sv", "rtl/rob_exception_store.sv", "rtl/rob_ahb.sv",
+         "rtl/rob_counters.sv", "rtl/rob_release_sync.sv", "rtl/rob_tap.sv", "rtl/rob_mbist_control.sv", "rtl/moorea_rob.sv",
+         "macros/fakeregfile_128x64.sv", "tb/sram_faults.sv", "tb/moorea_rob_tb.sv"]
+defines = ["SRAM_FAULTS"]
+plusargs = ["+test=mbist_faults +sram_fault_side=write", "+test=mbist_faults +sram_fault_side=read", "+test=mbist_sweep"]
+
 # Faults in the register-file model, which the mutant draw leaves out; the bench's MBIST runs report them
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"

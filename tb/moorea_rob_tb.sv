@@ -196,12 +196,27 @@ module moorea_rob_tb;
   );
 
   // Clock generators
+  // hclk_extra and tck_extra lengthen the next low phase once, so that the
+  // status sweep can put an hclk or tck edge at an exact clk offset.
+  real hclk_extra = 0.0;
+  real tck_extra = 0.0;
   always #(clk_period / 2.0) clk = ~clk;
-  always #(hclk_period / 2.0) hclk = ~hclk;
+  always begin
+    #(hclk_period / 2.0);
+    hclk = ~hclk;
+    if (!hclk && hclk_extra > 0.0) begin
+      #(hclk_extra);
+      hclk_extra = 0.0;
+    end
+  end
   always begin
     #(tck_period / 2.0);
     if (tck_running) tck = ~tck;
     else tck = 1'b0;
+    if (!tck && tck_extra > 0.0) begin
+      #(tck_extra);
+      tck_extra = 0.0;
+    end
   end
 
   // Error reporting
@@ -2186,6 +2201,193 @@ module moorea_rob_tb;
     settle(8000);
   endtask
 
+  // Status sweep
+  // Each trial starts a run from AHB on an hclk edge placed mid-way between two
+  // clk edges, and launches one AHB and one TAP read of MBIST_STATUS a whole
+  // number of clk cycles later. The next trial launches both one cycle later,
+  // so the reads meet every cycle around the end of the run. The window is set
+  // for clk at 1.0667 ns.
+  localparam int SWEEP_TRIALS = 12;
+  localparam int SWEEP_AHB_LEAD = 13;
+  localparam int SWEEP_TAP_LEAD = 6;
+
+  real clk_rise = 0.0;
+  real clk_cycle = 1.0;
+  always @(posedge clk) begin
+    clk_cycle = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
+  // Lengthens one low phase of hclk so that a rising edge falls at time at
+  task automatic place_hclk_edge(input real at);
+    @(posedge hclk);
+    hclk_extra = at - $realtime - hclk_period;
+    if (hclk_extra < -0.001) fail($sformatf("hclk edge asked for %.3f ns, at %.3f ns", at, $realtime));
+    while (hclk_extra > hclk_period - 0.0005) hclk_extra -= hclk_period;
+  endtask
+
+  task automatic place_tck_edge(input real at);
+    @(posedge tck);
+    tck_extra = at - $realtime - tck_period;
+    if (tck_extra < tck_period - 0.001) fail($sformatf("tck edge asked for %.3f ns, at %.3f ns", at, $realtime));
+    while (tck_extra > tck_period - 0.0005) tck_extra -= tck_period;
+  endtask
+
+  // The transfer's address phase is driven after the hclk edge at time at
+  task automatic ahb_write_at(input real at, input logic [11:0] address, input logic [31:0] data);
+    place_hclk_edge(at);
+    #(at - $realtime - hclk_period / 2.0);
+    ahb_write(address, data);
+  endtask
+
+  task automatic ahb_status_at(input real at, output logic [15:0] status);
+    logic [31:0] data;
+    place_hclk_edge(at);
+    #(at - $realtime - hclk_period / 2.0);
+    ahb_read(REG_MBIST_STATUS, data);
+    status = data[15:0];
+  endtask
+
+  // A data scan whose first rising edge, out of Run-Test/Idle, falls at time at
+  task automatic tap_status_at(input real at, output logic [15:0] status);
+    logic [31:0] value;
+    place_tck_edge(at);
+    #(at - $realtime - 0.75 * tck_period);
+    tap_shift(1'b0, 16, 32'h0, value);
+    status = value[15:0];
+  endtask
+
+  // Starts a run from AHB on an hclk edge ten and a half clk cycles ahead, and returns its time
+  task automatic sweep_start(output real start);
+    @(posedge clk);
+    start = clk_rise + 10.5 * clk_cycle;
+    ahb_write_at(start, REG_COMMAND, 32'h1);
+  endtask
+
+  task automatic sweep_wait_end(input int runs);
+    int waited = 0;
+    while ((mbist_runs == runs || mbist_active || dispatch_ready !== 1'b1) && waited < 3000) begin
+      drive_cycle();
+      waited++;
+    end
+    if (waited == 3000) fail("MBIST run of the sweep did not end");
+  endtask
+
+  task automatic sweep_check(input string view, input logic [15:0] status [SWEEP_TRIALS]);
+    int first_done = SWEEP_TRIALS;
+    string shown = "";
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      shown = {shown, $sformatf(" %04h", status[trial])};
+      if (status[trial] !== 16'h0001 && status[trial] !== 16'h0006)
+        fail($sformatf("%s MBIST_STATUS %04h in sweep trial %0d: busy, or done with pass, expected", view, status[trial],
+                       trial));
+      if (status[trial] === 16'h0006 && first_done == SWEEP_TRIALS) first_done = trial;
+      if (status[trial] === 16'h0001 && first_done < SWEEP_TRIALS)
+        fail($sformatf("%s MBIST_STATUS busy again in sweep trial %0d", view, trial));
+    end
+    step($sformatf("%s reads%s", view, shown));
+    if (first_done < 3 || first_done > SWEEP_TRIALS - 3)
+      fail($sformatf("%s sweep turns to done at trial %0d, not inside the window", view, first_done));
+  endtask
+
+  task automatic run_mbist_sweep();
+    real start;
+    int runs;
+    int end_offset;
+    logic [15:0] ahb_status [SWEEP_TRIALS];
+    logic [15:0] tap_status [SWEEP_TRIALS];
+    tck_running = 1'b1;
+    tap_reset();
+    settle(2000);
+    mbist_permitted = 1'b1;
+    tap_instruction(IR_MBIST_STATUS);
+
+    // Reference run: the clk cycle at which dispatch_ready returns
+    runs = mbist_runs;
+    sweep_start(start);
+    sweep_wait_end(runs);
+    end_offset = $rtoi(($realtime - start) / clk_cycle);
+    step($sformatf("MBIST run from AHB ends %0d clk cycles after its start", end_offset));
+    wait_cycles(20);
+
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      runs = mbist_runs;
+      sweep_start(start);
+      fork
+        ahb_status_at(start + (end_offset - SWEEP_AHB_LEAD + trial) * clk_cycle, ahb_status[trial]);
+        tap_status_at(start + (end_offset - SWEEP_TAP_LEAD + trial) * clk_cycle, tap_status[trial]);
+      join
+      sweep_wait_end(runs);
+      wait_cycles(20);
+    end
+    sweep_check("AHB", ahb_status);
+    sweep_check("TAP", tap_status);
+    mbist_permitted = 1'b0;
+  endtask
+
+`ifdef SRAM_FAULTS
+  // Fault runs
+  // sram_faults plants one flipped bit in one SRAM instance, named here by a
+  // part of its path, in fail-bit order.
+  localparam int MARCH_ACCESSES = 5 * 128;
+  string sram_instance [SRAMS] = '{"u_bank0.u_sram0", "u_bank0.u_sram1", "u_bank1.u_sram0", "u_bank1.u_sram1",
+                                   "u_bank2.u_sram0", "u_bank2.u_sram1", "u_bank3.u_sram0", "u_bank3.u_sram1",
+                                   "u_pc_store", "u_exception_sram"};
+
+  // A run from AHB (source 0) or the TAP (source 1), read back in both views. March C- writes and
+  // reads every word five times on each SRAM, and nothing else may reach them meanwhile.
+  task automatic mbist_counted(input bit source, input logic [15:0] expected);
+    int unsigned writes_before [$] = sram_faults::writes_of;
+    int unsigned reads_before [$] = sram_faults::reads_of;
+    int runs = mbist_runs;
+    if (source) tap_mbist_start();
+    else ahb_write(REG_COMMAND, 32'h1);
+    wait_mbist(runs, source);
+    check_mbist_views(expected, 1'b1);
+    for (int number = 0; number < sram_faults::instances(); number++)
+      if (sram_faults::writes_of[number] - writes_before[number] != MARCH_ACCESSES ||
+          sram_faults::reads_of[number] - reads_before[number] != MARCH_ACCESSES)
+        fail($sformatf("%s saw %0d writes and %0d reads in one MBIST run, expected %0d each", sram_faults::path_of[number],
+                       sram_faults::writes_of[number] - writes_before[number],
+                       sram_faults::reads_of[number] - reads_before[number], MARCH_ACCESSES));
+  endtask
+
+  task automatic run_mbist_faults();
+    string pattern = "";
+    string side = "write";
+    int planted = 0;
+    void'($value$plusargs("sram_fault=%s", pattern));
+    void'($value$plusargs("sram_fault_side=%s", side));
+    tck_running = 1'b1;
+    tap_reset();
+    settle(2000);
+    if (sram_faults::instances() != SRAMS)
+      fail($sformatf("%0d instances of the SRAM model, expected %0d", sram_faults::instances(), SRAMS));
+    sram_faults::clear();
+    mbist_permitted = 1'b1;
+    mbist_counted(1'b0, mbist_passed(1'b0));
+
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      if (pattern != "" && !sram_faults::contains(sram_instance[sram], pattern)) continue;
+      for (int source = 0; source < 2; source++) begin
+        int hits = sram_faults::plant(sram_instance[sram], side == "read");
+        string start = "AHB";
+        if (source) start = "the TAP";
+        if (hits != 1) fail($sformatf("%s names %0d SRAM instances", sram_instance[sram], hits));
+        step($sformatf("%s fault in %s, start from %s", side, sram_instance[sram], start));
+        mbist_counted(1'(source), {2'b00, 10'(1 << sram), 1'(source), 3'b010});
+        sram_faults::clear();
+        planted++;
+      end
+    end
+    if (planted == 0) fail($sformatf("+sram_fault=%s names no SRAM", pattern));
+
+    // Fail bits clear at the next run
+    mbist_counted(1'b1, mbist_passed(1'b1));
+    mbist_permitted = 1'b0;
+  endtask
+`endif
+
   // Main sequence and watchdog
   initial begin
     real period;
@@ -2218,10 +2420,17 @@ module moorea_rob_tb;
       "mbist_tap": run_mbist_tap();
       "mbist_ahb": run_mbist_ahb();
       "scatter": run_scatter();
+      "mbist_sweep": run_mbist_sweep();
+`ifdef SRAM_FAULTS
+      "mbist_faults": run_mbist_faults();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle(4000);
     if (events_pending()) fail("registers still due at the end");
+`ifdef SRAM_FAULTS
+    sram_faults::report();
+`endif
     $display("summary: %0d groups drawn, %0d retires, %0d flushes, %0d MBIST runs", serial_count, total_retires,
              flush_count, mbist_runs);
     $display("FIGURE cycles %0d", cycle);
