@@ -33,13 +33,13 @@ so. The groups that top registers and lockup latches launch held 120.
 
    * - hold buffers behind
      - layout F
-     - final (D)
+     - final (E)
    * - dispatch (138 ports)
      - 435
-     - 393
+     - 390
    * - writeback (256 ports)
      - 659
-     - 507
+     - 504
    * - acknowledge, retire, walk, flush, MBIST start, core reset (29 ports)
      - 84
      - 16
@@ -48,10 +48,10 @@ so. The groups that top registers and lockup latches launch held 120.
      - 0
    * - inside the partition (scan hops, SRAM pins, register paths)
      - 894
-     - 595
+     - 567
    * - total
      - 2,109
-     - 1,511
+     - 1,477
 
 Each group's minimum input delay is now its shortest arrival over three
 layouts less at least 10 ps (the derivation is in the specification,
@@ -103,24 +103,56 @@ final stage report.
      - +10.4, +8.5 ps
      - 16,207, +126.1, +38.9 ps
      - +68.7, +5.9 ps
-   * - D (adopted)
+   * - D
      - 40, 40, 60, 120, 500; 10 ps
      - 1,298, 213
      - 12,632, 58.5%
      - +18.6, +9.0 ps
-     - see below
-     - see below
+     - 16,654, +58.4, +29.3 ps
+     - +50.0, -0.4 ps (shift)
+   * - E (final)
+     - 40, 40, 60, 120, 300; 10 ps
+     - 1,288, 189
+     - 12,605, 58.3%
+     - +20.3, +9.4 ps
+     - 17,101, +105.3, +30.8 ps
+     - +37.8, +11.4 ps
 
-A gave up to 20 ps of the budget on the retire fields and C showed the
-strobes 1.4 ps short of theirs (73.6 ps against 75), because the top's
-placement moves these arrivals by up to 30 ps from layout to layout. D sets
-each budget below the least of the three layouts. B saved 0.2 points more
-than A and left flat hold at 0.8 ps, so the margin stays at 10 ps.
+C showed the strobes 1.4 ps short of their budget (73.6 ps against 75),
+because the top's placement moves these arrivals by up to 30 ps from layout
+to layout, so D set each budget below the least of the three layouts. B
+saved 0.2 points more than A and left flat hold at 0.8 ps, so the margin
+stays at 10 ps.
+
+D's flat timing failed hold in shift by 0.4 ps on the top's own path from
+the TAP's start request into its ``clk`` synchronizer, which the top's
+shift repair had left at 10.5 ps before routing. The top now repairs shift
+hold to 20 ps. Sign-off of D's partition also showed that ``dispatch_*``
+named the output ``dispatch_ready`` in the minimum input delay, that
+``scan_in``'s minimum of 500 ps lay above its 300 ps maximum, and that
+without hold buffers ``scan_in`` met its first flop with no port buffer.
+E mends all three: the dispatch inputs are named by their list,
+``scan_in`` takes 300 ps, and the stitch puts a buffer beside each
+``scan_in`` pin. E also carries the RTL change of the TAP's start request
+(design review case F).
+
+On E the shortest arrivals (flat timing, FF) were 36.4 ps for the
+acknowledge group and 57.1 ps for the strobes, 3.6 and 2.9 ps below their
+budgets and inside the partition's 10 ps repair margin. The top's sign-off
+times these pins against the partition's timing views, which carry what is
+left of the partition's own hold margin, and flat hold is +11.4 ps in every
+mode::
+
+    FLAT func ff setup 302.8 ps hold 11.4 ps
+    FLAT func inputs exception_ack 36.4 ps at u_bank2/exception_ack_group[6]
+    FLAT func inputs retire_walk_fields 48.5 ps at u_bank3/retire_group[1]
+    FLAT func inputs strobes 57.1 ps at u_bank3/flush_active
+    FLAT shift ff setup 4689.5 ps hold 11.4 ps
 
 Where the area goes
 -------------------
 
-The routed partition of D, by the kind of cell (areas from the kit's LEF):
+The routed partition of E, by the kind of cell (areas from the kit's LEF):
 
 .. list-table::
    :header-rows: 1
@@ -129,25 +161,25 @@ The routed partition of D, by the kind of cell (areas from the kit's LEF):
      - count
      - um2
      - share of the core
-   * - netlist cells, sized
-     - 9,982
-     - 1,507.0
+   * - netlist cells, sized, and the scan port buffers
+     - 9,994
+     - 1,505.1
      - 38.2%
    * - SRAMs
      - 2
      - 561.8
      - 14.2%
    * - hold buffers
-     - 1,511
-     - 131.0
+     - 1,477
+     - 129.2
      - 3.3%
    * - setup repair
-     - 429
-     - 36.1
+     - 425
+     - 33.8
      - 0.9%
    * - input and output port buffers
      - 550
-     - 43.9
+     - 44.1
      - 1.1%
    * - clock tree
      - 159
@@ -155,19 +187,20 @@ The routed partition of D, by the kind of cell (areas from the kit's LEF):
      - 0.7%
 
 The netlist and the SRAMs alone hold 52.4% of the 3,943 um2 core, which is
-the floorplan's 52.1% with the sizing of repair. The port buffers and the
-tree add 1.8 points, which no budget changes, so even a partition with no
-hold buffer at all would route at about 54.5%. The 1,511 hold buffers add
-3.3 points, and 900 of them sit behind the 394 feed-through inputs, whose
-minimum of 0 is the top's locked budget.
+the floorplan's 52.1% with the sizing of repair. Setup repair, the port
+buffers and the tree add 2.7 points, which no hold budget changes, so even
+a partition with no hold buffer at all would route at about 55.1%, at the
+edge of the target's 3 points. The 1,477 hold buffers add 3.3 points, and
+894 of them sit behind the 394 feed-through inputs, whose minimum of 0 is
+the top's locked budget.
 
 Result
 ------
 
-Utilization fell from 59.6% to 58.5% (1.1 points), with 598 fewer hold
-buffers and 614 fewer cells, and it still misses the target of 52% within
+Utilization fell from 59.6% to 58.3% (1.3 points), with 632 fewer hold
+buffers and 641 fewer cells, and it still misses the target of 52% within
 3 points. The outline goal rules out a larger core. What limits it is the
 top's locked minimum input delay of 0 at the feed-through ports, which
 leaves about 900 hold buffers behind the dispatch and writeback inputs, and
 the partition's own port buffers and tree. The target stays in
-``signoff/pending`` with its best figure of 58.5%.
+``signoff/pending`` with its best figure of 58.3%.
