@@ -64,6 +64,49 @@ tap-sim:
 	  $(abspath $(TAP_TOP_NETLIST)) $(ROOT)/scripts/tap_final_tb.sv > $(TAP_FOLDER)/files.f
 	$(call checked_sim,$(TAP_FOLDER)/files.f,tap_final_tb,$(TAP_FOLDER)/tap.log,TAP)
 
+# MBIST fault runs of the bench on the final netlists of both levels
+# Every register and memory starts from a random state (seeds 1 to 3), then from all ones, as in
+# sign-off's gate-level runs. The detailed lines are shown for the first start only.
+MBIST_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+MBIST_BANK_NETLIST ?= $(BANK_FINAL_NETLIST)
+MBIST_FOLDER ?= $(CHECKS)/mbist_faults
+MBIST_STARTS ?= 1 2 3 ones
+MBIST_RUNS = write read sweep
+MBIST_SHOWN = ^(cycle [0-9]+: |STATUS .*[(](done|idle|unknown)|SRAM |ERROR |BENCH )
+.PHONY: mbist-faults-final
+mbist-faults-final:
+	mkdir -p $(MBIST_FOLDER)
+	$(PYTHON) scripts/scan_shift_sim.py --models-only --top moorea_rob --netlist $(MBIST_TOP_NETLIST) \
+	  --netlist $(MBIST_BANK_NETLIST) --model $(SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(MBIST_FOLDER)
+	# The bench has no timescale of its own and takes 1ns/1ps from cells.v, so that file stays first
+	printf '%s\n' $(MBIST_FOLDER)/cells.v $(ROOT)/rtl/rob_pkg.sv $(ROOT)/tb/sram_faults.sv $(SRAM_MODEL) \
+	  $(abspath $(MBIST_BANK_NETLIST)) $(abspath $(MBIST_TOP_NETLIST)) $(ROOT)/tb/moorea_rob_tb.sv \
+	  $(ROOT)/scripts/mbist_status_monitor.sv > $(MBIST_FOLDER)/files.f
+	rm -rf $(MBIST_FOLDER)/obj
+	$(SIMULATOR_BUILD) --binary --timing -j $(TOOL_THREADS) --build-jobs $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-NOLATCH --x-initial unique --x-assign unique -CFLAGS -O1 -DSRAM_FAULTS \
+	  --top-module moorea_rob_tb -Mdir $(MBIST_FOLDER)/obj -o moorea_rob_tb -f $(MBIST_FOLDER)/files.f \
+	  > $(MBIST_FOLDER)/build.log 2>&1 || { tail -20 $(MBIST_FOLDER)/build.log; echo "MBIST fault runs: FAIL (no build)"; exit 1; }
+	status=0; shown=1; \
+	for start in $(MBIST_STARTS); do \
+	  reset="+verilator+rand+reset+2 +verilator+seed+$$start"; \
+	  if [ $$start = ones ]; then reset=+verilator+rand+reset+1; fi; \
+	  for run in $(MBIST_RUNS); do \
+	    plusargs="+test=mbist_faults +sram_fault_side=$$run"; \
+	    if [ $$run = sweep ]; then plusargs=+test=mbist_sweep; fi; \
+	    log=$(MBIST_FOLDER)/$${run}_$$start.log; code=0; \
+	    timeout 600 $(MBIST_FOLDER)/obj/moorea_rob_tb $$reset $$plusargs > $$log 2>&1 || code=$$?; \
+	    if [ $$shown = 1 ]; then echo "== $$plusargs, start $$start"; grep -E "$(MBIST_SHOWN)" $$log || true; \
+	    else grep -E "^ERROR " $$log | head -5 || true; fi; \
+	    if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then \
+	      echo "MBIST $$run, start $$start: FAIL (exit $$code, see $$log)"; status=1; \
+	    else echo "MBIST $$run, start $$start: PASS"; fi; \
+	  done; \
+	  shown=0; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "MBIST fault runs on the final netlists: FAIL"; exit 1; fi; \
+	echo "MBIST fault runs on the final netlists: PASS"
+
 # Four-state reset of the RTL, then of the synthesized netlists with the kit's cells
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_FOLDER ?= $(CHECKS)/xcheck
@@ -145,6 +188,10 @@ check-selftest:
 	test "$$(diff $(TOP_FINAL_NETLIST) $(SELFTEST)/moorea_rob_tdi_stuck.v | grep -c '^>')" = 1
 	$(call expect_failure,tap_bypass,TAP FAIL BYPASS 1111: a5c3 shifts out as 0000,$(MAKE) --no-print-directory tap-sim \
 	  TAP_TOP_NETLIST=$(SELFTEST)/moorea_rob_tdi_stuck.v TAP_FOLDER=$(SELFTEST)/tap_bypass)
+	sed -f tests/cases/mbist_fail_tied.sed $(BANK_FINAL_NETLIST) > $(SELFTEST)/rob_bank_fail_tied.v
+	test "$$(diff $(BANK_FINAL_NETLIST) $(SELFTEST)/rob_bank_fail_tied.v | grep -c '^>')" = 1
+	$(call expect_failure,mbist_faults,ERROR cycle [0-9]+: MBIST_STATUS reads 6. expected 22$$,$(MAKE) --no-print-directory \
+	  mbist-faults-final MBIST_BANK_NETLIST=$(SELFTEST)/rob_bank_fail_tied.v MBIST_FOLDER=$(SELFTEST)/mbist_faults)
 	cp $(XCHECK_RTL) $(SELFTEST)/xcheck/rtl/
 	sed -i -f tests/cases/xcheck_unreset_walk_busy.sed $(SELFTEST)/xcheck/rtl/rob_bank_walk.sv
 	! cmp -s rtl/rob_bank_walk.sv $(SELFTEST)/xcheck/rtl/rob_bank_walk.sv
