@@ -220,6 +220,17 @@ covers it.
        both views at every ``clk`` cycle around the end of a run.
      - ``mbist_faults`` (write and read side) and ``mbist_sweep``, in the
        extra bench of both levels
+   * - I
+     - Sign-off's DRC read 36 of the partition's 50 windows and 102 of the
+       top's 506, so most of the top had never been checked by the deck.
+     - medium
+     - The drc check ran again on the final layouts with other seeds, each
+       with its own output folder, and the windows read were counted over
+       all runs. The partition reached 42 of 50. The top's draws repeat
+       most windows, so they read about half of its windows; the rest stays
+       open and is covered only by the router's and sign-off's routing
+       checks. No run found a marker, so the layout scripts did not change.
+     - DRC record (``runs/2026-12-21_drc_windows.rst``)
    * - J
      - The top's stage-report and shift-hold scripts each read the kit's
        three Vt flavors, the partition's view and the SRAM's view at both
@@ -250,10 +261,10 @@ covers it.
 Results of the layout runs
 --------------------------
 
-The layout cases were checked on the routed layouts of both levels: the
-partition of commit ``8ff93e5`` and the top of commit ``e7480b4``, with the
-flow's final reports and the whole sign-off run of each level. Figures are
-at SS for setup and FF for hold.
+The layout cases were checked on the final layouts of both levels (layout
+E, commit ``cb37d21``), with the flow's final reports and the whole
+sign-off run of each level in ``make signoff``. Figures are at SS for setup
+and FF for hold.
 
 .. list-table::
    :header-rows: 1
@@ -261,18 +272,18 @@ at SS for setup and FF for hold.
    * - case
      - result
    * - 7
-     - ``flush_`` outputs +190.0 ps and ``freelist_`` outputs +130.9 ps of
-       slack at the top. Clock latency 249 ps in the partition with 19.8 ps
-       of skew. At the top the mean ``clk`` arrival is 343 ps, with 25.1 ps
-       of skew at the registers and 14.3 ps at the port registers.
+     - ``flush_`` outputs +216.1 ps and ``freelist_`` outputs +124.2 ps of
+       slack at the top. Clock latency 250 ps in the partition with 17.5 ps
+       of skew. At the top the mean ``clk`` arrival is 259 ps, with 16.3 ps
+       of skew at the registers and 6.9 ps at the port registers.
    * - 8
      - The rising-edge top flop on each ``scan_out`` is in place. Shift-mode
-       timing passes in the top's whole sign-off (setup +4.40 ns at SS, hold
-       +11.1 ps at FF), and the scan shift simulation passes through all
+       timing passes in the top's whole sign-off (setup +4.47 ns at SS, hold
+       +15.1 ps at FF), and the scan shift simulation passes through all
        eight chains of both levels.
    * - 9
      - Partition segments of 243 and 244 flops; whole top chains of 1,256
        and 1,257 flops.
    * - 10
-     - Window-to-pointer paths from ``u_bank1`` +163.0 ps and from
-       ``u_bank2`` +282.8 ps (``u_bank0`` +302.6 ps, ``u_bank3`` +264.4 ps).
+     - Window-to-pointer paths from ``u_bank1`` +264.6 ps and from
+       ``u_bank2`` +226.3 ps (``u_bank0`` +191.1 ps, ``u_bank3`` +178.6 ps).

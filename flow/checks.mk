@@ -223,7 +223,13 @@ check-selftest:
 	  --partition-netlist $(BUILD)/handoff/netlist/rob_bank.v --chains $(SELFTEST)/chains_renamed.json \
 	  --partition-chains $(BANK_CHAINS) --stitch-log $(TOP)/stitch/stitch.log --partition-stitch-log $(BANK)/stitch/stitch.log \
 	  --sdc-dir $(BUILD)/handoff/sdc --rtl rtl --output $(SELFTEST)/test)
+	$(call expect_failure,drc_windows,holds no window GDS,$(PYTHON) scripts/drc_windows.py --total 50 tests/cases)
 	echo "check-selftest: every check failed on its bad input"
+
+# Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py --total $(DRC_WINDOWS) $(DRC_RUNS)
 
 # Logic between each input port and its first register, for the interface page (a listing, no pass or fail)
 .PHONY: port-cones

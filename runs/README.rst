@@ -220,6 +220,66 @@ the cause and the fix.
      - 0
      - 0
      - 1,790 / 2,061
+   * - partition hold budgets A to D, own builds
+     - ``6651039`` to ``e562d09`` with the changes in the record
+     - both
+     - final and flat timing (partition routed 58.4%, 58.2%, 58.4%, 58.5%)
+     - +10.9, +10.1, +10.4, +18.6 (partition, flow)
+     - 0
+     - +9.2, +6.8, +8.5, +9.0 (partition); +9.3, +0.8, +5.9, -0.4 flat
+     - 0
+     - 0
+     - see the record
+   * - layout E: partition with hold budgets, top with the TAP wrapper
+     - ``80134c5``
+     - both
+     - final, flat timing, own checks (routed 58.3%)
+     - +20.3 (partition, flow), +37.8 flat
+     - 0
+     - +9.4 (partition, flow), +11.4 flat
+     - 0
+     - 0
+     - 1,738 / 2,159
+   * - partition whole sign-off on layout E, recorded
+     - ``b6c19c5``
+     - ``rob_bank``
+     - sign-off, PASS
+     - +42.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,738
+   * - ``make signoff`` from a clean checkout
+     - ``cb37d21``
+     - both
+     - sign-off, PASS at both levels; own checks miss utilization only
+     - +42.1 / +105.1
+     - 0
+     - +9.5 / +14.3
+     - 0
+     - 0
+     - 1,738 / 2,159
+   * - release bars, both levels
+     - ``cb37d21``
+     - both
+     - sign-off with ``--release``, PASS at both levels
+     - +42.1 / +105.1
+     - 0
+     - +9.5 / +14.3
+     - 0
+     - 0
+     - 1,738 / 2,159
+   * - DRC draws with other seeds
+     - ``cb37d21``
+     - both
+     - DRC only, 0 markers; windows read in the DRC record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 Records:
 
@@ -234,7 +294,14 @@ Records:
 - Partition utilization: ``2026-12-20_rob_bank_utilization.rst``
 - Own checks on the top with the dense grid: ``2026-12-20_own_checks_dense_grid.rst``
 - ``make signoff`` from a clean checkout: ``2026-12-20_make_signoff.rst``
-- Sign-off verdict lines: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``
+- Partition hold budgets at their cause: ``2026-12-21_rob_bank_hold_budgets.rst``
+- MBIST fault runs, status sweep and mutant survivors: ``2026-12-21_mbist_faults.rst``
+- Scan, TAP and MBIST on the final netlists: ``2026-12-21_final_netlist_sims.rst``
+- Hand-off views and read-back: ``2026-12-21_handoff_views.rst``
+- DRC windows read over several draws: ``2026-12-21_drc_windows.rst``
+- ``make signoff`` on the final layouts: ``2026-12-21_make_signoff.rst``
+- Release bars: ``2026-12-21_release.rst``
+- Sign-off verdict lines of ``make signoff`` at ``cb37d21``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.

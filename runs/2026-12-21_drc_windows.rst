@@ -1,0 +1,81 @@
+DRC windows over several draws
+==============================
+
+Sign-off runs the flow's KLayout deck on a draw of 10 um windows of each
+die: 36 of the partition's 50 and 102 of the top's 506 (a fifth). The drc
+check was run again on the final layouts (layout E, commit ``cb37d21``)
+with other seeds, each with its own ``--out`` and 2 threads
+(``signoff run signoff/NAME.toml --only drc --seed N``), and
+``scripts/drc_windows.py`` (``make drc-windows``) counted the windows that
+the runs read together. A window is known by the extent of its clipped
+shapes on each layer, which is the same in every run that reads it. A few
+windows over the notch clip to the same sliver of the cell row at its
+edge, so the count is a lower bound.
+
+Every run passed with 0 markers outside the rules that stock blocks break
+too.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new
+     - read so far
+   * - default seed (whole sign-off)
+     - 36
+     - 36
+     - 36 of 50
+   * - seed 2
+     - 36
+     - 3
+     - 39 of 50
+   * - seed 3
+     - 36
+     - 3
+     - 42 of 50 (84%)
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new
+     - read so far
+   * - default seed (whole sign-off, and the release run, which drew the
+       same windows)
+     - 102
+     - 102
+     - 102 of 506
+   * - seed 2
+     - 102
+     - 33
+     - 135
+   * - seed 3
+     - 102
+     - 23
+     - 158
+   * - seed 4
+     - 102
+     - 22
+     - 180 (35.6%)
+
+Each draw repeats most of the windows read before, and the number of new
+windows falls with every draw, so the draws do not reach three quarters of
+the top's windows in any number of runs that fits a working day: the first
+three seeds added 33, 23 and 22, and each top draw takes about 30 minutes
+of DRC on 2 threads. The target of three quarters stays open for the top
+in ``signoff/pending``, with a ``tool:`` reason, since the draw is
+sign-off's. The windows that no draw read are checked only by the router's
+own rule check after detailed routing (``Number of violations = 0`` over
+the whole die at both levels) and by sign-off's routing check, which holds
+the technology LEF's rules on every net of the whole die (6 of 6 items).
+Neither runs the KLayout deck. A full-die run of the flow's deck outside
+sign-off had not finished the partition after 30 minutes with 8 threads
+and was stopped, so it was not tried on the top.
