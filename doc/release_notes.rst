@@ -81,7 +81,7 @@ Known limits and open items
   inputs, whose minimum input delay of 0 is the top's own budget, and the
   port buffers and the clock tree add another 1.8 points.
 * Sign-off's DRC reads a draw of windows of each die. Three draws read 42
-  of the partition's 50 windows; eight draws read about half of the top's
+  of the partition's 50 windows; nine draws read 248 of the top's
   506, because each draw repeats most of the windows read before. The
   rest of the top is checked by the router's own rule check and sign-off's
   routing check, which cover the whole die and report no violation.

@@ -679,7 +679,9 @@ straps. M7 carries a pair every 5.4 um, which keeps each partition pin
 within a few um of an M8 crossing. Each SRAM has its own M5 straps at
 1.08 um over its M4 rails. With one 1.6 um strap of each rail every 50 um
 on M8 and M9 and M7 pairs every 10.8 um, 27 mV (3.85%) fell between a bump
-and the nearest partition.
+and the nearest partition (top IR record). With the dense grid the top's
+drop on layout E is 11.6 mV (1.65%) on VDD and 1.58% on VSS, and the
+partition's 0.41% (whole sign-off of both levels in ``make signoff``).
 
 SRAMs
 -----

@@ -64,13 +64,33 @@ Top
    * - seed 4
      - 102
      - 22
-     - 180 (35.6%)
+     - 180
+   * - seed 5
+     - 102
+     - 18
+     - 198
+   * - seed 6
+     - 102
+     - 15
+     - 213
+   * - seed 7
+     - 102
+     - 14
+     - 227
+   * - seed 8
+     - 102
+     - 12
+     - 239
+   * - seed 9
+     - 102
+     - 9
+     - 248 (49.0%)
 
 Each draw repeats most of the windows read before, and the number of new
-windows falls with every draw, so the draws do not reach three quarters of
-the top's windows in any number of runs that fits a working day: the first
-three seeds added 33, 23 and 22, and each top draw takes about 30 minutes
-of DRC on 2 threads. The target of three quarters stays open for the top
+windows falls with every draw (33, 23 and 22 for the first three seeds, 9
+for the eighth), so nine draws read 248 of the top's 506 windows, and more
+draws would add fewer than 10 windows each. Each top draw takes 30 to 60
+minutes of DRC on 2 threads. The target of three quarters stays open for the top
 in ``signoff/pending``, with a ``tool:`` reason, since the draw is
 sign-off's. The windows that no draw read are checked only by the router's
 own rule check after detailed routing (``Number of violations = 0`` over

@@ -2,14 +2,17 @@ make signoff on the final layouts
 =================================
 
 ``make signoff`` ran from a clean clone of commit ``cb37d21`` with an empty
-HOME and 4 threads. It built both levels from RTL to GDS, ran the whole
+HOME and 4 threads, and again from a clean clone of ``a009b2e``, the
+release, which changed only records and a listing script. It built both levels from RTL to GDS, ran the whole
 sign-off of the partition and then of the top, and then every own check.
-It took 43 minutes (``real 43m18s``), against 98 minutes on ``80e7068``.
-The top's whole sign-off took 26 minutes of it, most of them in DRC and
-the mutant runs.
+It took 43 minutes (``real 43m18s``) on ``cb37d21``, against 98 minutes on
+``80e7068``; the top's whole sign-off took 26 minutes of it, most of them
+in DRC and the mutant runs. On ``a009b2e`` it took 54 minutes
+(``real 54m24s``), beside nine other sign-off runs on the same 15 cores,
+and gave the same verdicts, figures and own-check lines.
 
-The clean build gave the same final DEFs as the build in which layout E was
-made (``rob_bank.def`` ``2912e27a091f``, ``6_final.def`` ``b23b686ba776``,
+Both clean builds gave the same final DEFs as the build in which layout E
+was made (``rob_bank.def`` ``2912e27a091f``, ``6_final.def`` ``b23b686ba776``,
 first 12 digits of md5).
 
 .. list-table::
@@ -56,4 +59,4 @@ final layouts and ``make handoff-readback`` read all 18 back (2 minutes
 34 seconds for both).
 
 ``runs/signoff_rob_bank.txt`` and ``runs/signoff_moorea_rob.txt`` hold the
-check lines and figures of both sign-offs.
+check lines and figures of both sign-offs on ``a009b2e``.

@@ -3,8 +3,9 @@ Release bars
 
 ``signoff run --release`` applies the release bars, under which nothing may
 be open and an extra bench does not count toward coverage or mutants. Both
-levels ran it on the final layouts (layout E) at commit ``cb37d21``, each
-with 4 threads, in a build of its own.
+levels ran it on the final layouts (layout E) at commit ``cb37d21`` and
+again at ``a009b2e``, the release, each with 4 threads, in a build of its
+own. Both commits gave the same verdicts.
 
 .. list-table::
    :header-rows: 1

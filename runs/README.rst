@@ -270,6 +270,17 @@ the cause and the fix.
      - 0
      - 0
      - 1,738 / 2,159
+   * - ``make signoff`` and release bars, release 1.0
+     - ``a009b2e``
+     - both
+     - sign-off, PASS at both levels, with and without ``--release``; own
+       checks miss utilization only
+     - +42.1 / +105.1
+     - 0
+     - +9.5 / +14.3
+     - 0
+     - 0
+     - 1,738 / 2,159
    * - DRC draws with other seeds
      - ``cb37d21``
      - both

@@ -11,30 +11,32 @@ group PCs and the exception records.
 
 ![routed top: two partitions in each arm, top logic and SRAMs in the corner](runs/moorea_rob.png)
 
-**Status: release 1.0, both levels signed off.** On the final layouts
-(layout E, commit `cb37d21`) `make signoff` ran from a clean checkout in
-43 minutes with 4 threads: the partition `rob_bank` and the top
-`moorea_rob` both have SIGNOFF PASS, and every own check passes but the
-partition utilization target (`runs/2026-12-21_make_signoff.rst`). Both
-levels also pass sign-off's release bars (`signoff run --release`,
-`runs/2026-12-21_release.rst`). `make handoff` builds every view of the
-integration notes from a clean checkout, and each view was read back
-(`runs/2026-12-21_handoff_views.rst`). The RTL was frozen at `c358d98`; one
-change followed it, the TAP start request's synchronizer wrapper of design
-review case F.
+**Status: release 1.0 at commit `a009b2e`, both levels signed off.**
+`make signoff` ran from a clean checkout of `a009b2e` in 54 minutes with 4
+threads: both levels were rebuilt to the final layouts (layout E), the
+partition `rob_bank` and the top `moorea_rob` both have SIGNOFF PASS, and
+every own check passes but the partition utilization target
+(`runs/2026-12-21_make_signoff.rst`). The same run on `cb37d21`, the last
+commit that changed a build input, gave the same DEFs and figures in 43
+minutes. Both levels also pass sign-off's release bars on `a009b2e`
+(`signoff run --release`, `runs/2026-12-21_release.rst`). `make handoff`
+builds every view of the integration notes from a clean checkout, and each
+view was read back (`runs/2026-12-21_handoff_views.rst`). The RTL was
+frozen at `c358d98`; one change followed it, the TAP start request's
+synchronizer wrapper of design review case F.
 
 Open: the routed partition holds 58.3% of its core against the 52%
 utilization target (within 3 points), with hold budgets per input group
 taking it from 59.6% (`runs/2026-12-21_rob_bank_hold_budgets.rst`), and
 sign-off's sampled DRC read 84% of the partition's windows but only about
-half of the top's over eight draws, against the three quarters asked
+half of the top's (248 of 506) over nine draws, against the three quarters asked
 (`runs/2026-12-21_drc_windows.rst`). Both stand in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`.
 "Partition run" and "top run" are the whole sign-off of each level in
-`make signoff` at `cb37d21` (`runs/signoff_rob_bank.txt`,
+`make signoff` at `a009b2e` (`runs/signoff_rob_bank.txt`,
 `runs/signoff_moorea_rob.txt`), and "own checks" the project's scripts in
 the same run.
 
@@ -58,7 +60,7 @@ the same run.
 | SRAM power in the drop analysis | at least 3 mW each | 4.96 mW each | 3.13 mW at least | own checks |
 | coverage | 90% of lines and branches | 100%, 100% | 99.1%, 98.6% | partition run, top run |
 | mutants | 26 of 30 and 14 of 20 | 26 and 18 | 27 and 18 (27 and 16 at a release, where the extra bench does not count) | partition run, top run, release runs |
-| DRC, LVS, equivalence | clean | pass (DRC on 42 of 50 windows over three draws) | pass (DRC on about half of 506 windows over eight draws) | partition run, top run, DRC record |
+| DRC, LVS, equivalence | clean | pass (DRC on 42 of 50 windows over three draws) | pass (DRC on 248 of 506 windows over nine draws) | partition run, top run, DRC record |
 | cells | planned 10,000 and 8,700 (corrected) | 9,854 synthesized | 8,739 synthesized | partition run, top run |
 
 Flat timing across the hierarchy (`make flat-timing`, both final netlists
@@ -74,7 +76,7 @@ partition's hold budgets rest on.
   power and IR figures that rest on it are estimates, and DRC and LVS take
   it as its LEF pins.
 - Sign-off's DRC reads a draw of windows of each layout. Three draws read
-  42 of the partition's 50 windows, and eight draws read about half of the
+  42 of the partition's 50 windows, and nine draws read 248 of the
   top's 506, because each new draw repeats most of the windows read before
   (`runs/2026-12-21_drc_windows.rst`). The rest of the top is checked only
   by the router's own rule check and sign-off's routing check, both of
@@ -134,7 +136,7 @@ Test command, which CI runs from a clean checkout:
 | `make final-rob_bank` | partition from RTL to routed GDS, DEF, SPEF and timing views |
 | `make final-moorea_rob` | top from RTL to routed GDS merged with the partition's |
 | `make signoff-rob_bank`, `make signoff-moorea_rob` | whole sign-off of each level |
-| `make signoff` | both levels from RTL to GDS, their whole sign-off, then the project's own checks; 43 minutes with 4 threads from a clean checkout of `cb37d21`, failing at the end on the partition utilization target alone |
+| `make signoff` | both levels from RTL to GDS, their whole sign-off, then the project's own checks; 43 to 54 minutes with 4 threads from a clean checkout of `cb37d21` and `a009b2e`, failing at the end on the partition utilization target alone |
 | `make handoff` | every view of the integration notes into `build/handoff/`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per level and mode, scan and TAP description |
 | `make handoff-readback` | each hand-off view read back in a clean session |
 | `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks on the final files |
