@@ -50,9 +50,10 @@ The verdict lines::
     targets: 1 failed (utilization/partition)
     make signoff: failed: check-targets
 
-The lock check reads ``../shared/lock``, which the clone's folder does not
-have, so it printed N/A there. ``make ci`` and the working checkout run it
-(``signoff run --only lock``, LOCK PASS at both levels).
+The lock check compares the limits with the locked copies, which lie
+outside the clone's folder, so it printed N/A there (and its line is left
+out of the excerpts). The working checkout ran it (``signoff run --only
+lock``, LOCK PASS at both levels).
 
 In the same clean checkout, ``make handoff`` then built every view from the
 final layouts and ``make handoff-readback`` read all 18 back (2 minutes
