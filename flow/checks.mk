@@ -39,6 +39,15 @@ equiv-rob_bank-netlist:
 run-equiv-rob_bank:
 	$(call equivalence_check,rob_bank,$(EQUIV_NETLIST),$(EQUIV_FOLDER),$(BANK_RTL_FILES),$(SS_LIBS) $(SRAM_LIB),clk,scan_out,scan_en=0)
 
+# Cell models and the file list of a bench over both netlists of the design:
+# $(call netlist_bench_files,FOLDER,TOP_NETLIST,BANK_NETLIST,SRAM_MODEL,FILES_BEFORE_MODEL,BENCH_FILES,LIST)
+# cells.v stays first, because the benches take their timescale from it.
+define netlist_bench_files
+	$(PYTHON) scripts/scan_shift_sim.py --models-only --top moorea_rob --netlist $(2) --netlist $(3) --model $(4) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(1)
+	printf '%s\n' $(1)/cells.v $(ROOT)/rtl/rob_pkg.sv $(5) $(abspath $(4)) $(abspath $(3)) $(abspath $(2)) $(6) > $(7)
+endef
+
 # Scan shift through every chain of the final netlists
 .PHONY: scan-sim-rob_bank scan-sim-moorea_rob
 scan-sim-rob_bank:
@@ -58,10 +67,7 @@ TAP_FOLDER ?= $(CHECKS)/tap
 .PHONY: tap-sim
 tap-sim:
 	mkdir -p $(TAP_FOLDER)
-	$(PYTHON) scripts/scan_shift_sim.py --models-only --top moorea_rob --netlist $(TAP_TOP_NETLIST) \
-	  --netlist $(TAP_BANK_NETLIST) --model $(TAP_SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(TAP_FOLDER)
-	printf '%s\n' $(TAP_FOLDER)/cells.v $(ROOT)/rtl/rob_pkg.sv $(abspath $(TAP_SRAM_MODEL)) $(abspath $(TAP_BANK_NETLIST)) \
-	  $(abspath $(TAP_TOP_NETLIST)) $(ROOT)/scripts/tap_final_tb.sv > $(TAP_FOLDER)/files.f
+	$(call netlist_bench_files,$(TAP_FOLDER),$(TAP_TOP_NETLIST),$(TAP_BANK_NETLIST),$(TAP_SRAM_MODEL),,$(ROOT)/scripts/tap_final_tb.sv,$(TAP_FOLDER)/files.f)
 	$(call checked_sim,$(TAP_FOLDER)/files.f,tap_final_tb,$(TAP_FOLDER)/tap.log,TAP)
 
 # MBIST fault runs of the bench on the final netlists of both levels
@@ -76,12 +82,8 @@ MBIST_SHOWN = ^(cycle [0-9]+: |STATUS .*[(](done|idle|unknown)|SRAM |ERROR |BENC
 .PHONY: mbist-faults-final
 mbist-faults-final:
 	mkdir -p $(MBIST_FOLDER)
-	$(PYTHON) scripts/scan_shift_sim.py --models-only --top moorea_rob --netlist $(MBIST_TOP_NETLIST) \
-	  --netlist $(MBIST_BANK_NETLIST) --model $(SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(MBIST_FOLDER)
-	# The bench has no timescale of its own and takes 1ns/1ps from cells.v, so that file stays first
-	printf '%s\n' $(MBIST_FOLDER)/cells.v $(ROOT)/rtl/rob_pkg.sv $(ROOT)/tb/sram_faults.sv $(SRAM_MODEL) \
-	  $(abspath $(MBIST_BANK_NETLIST)) $(abspath $(MBIST_TOP_NETLIST)) $(ROOT)/tb/moorea_rob_tb.sv \
-	  $(ROOT)/scripts/mbist_status_monitor.sv > $(MBIST_FOLDER)/files.f
+	$(call netlist_bench_files,$(MBIST_FOLDER),$(MBIST_TOP_NETLIST),$(MBIST_BANK_NETLIST),$(SRAM_MODEL),$(ROOT)/tb/sram_faults.sv,\
+	  $(ROOT)/tb/moorea_rob_tb.sv $(ROOT)/scripts/mbist_status_monitor.sv,$(MBIST_FOLDER)/files.f)
 	rm -rf $(MBIST_FOLDER)/obj
 	$(SIMULATOR_BUILD) --binary --timing -j $(TOOL_THREADS) --build-jobs $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-NOLATCH --x-initial unique --x-assign unique -CFLAGS -O1 -DSRAM_FAULTS \
@@ -123,10 +125,8 @@ xcheck-rtl:
 
 xcheck-netlist:
 	mkdir -p $(XCHECK_FOLDER)/netlist
-	$(PYTHON) scripts/scan_shift_sim.py --models-only --top moorea_rob --netlist $(XCHECK_TOP_NETLIST) \
-	  --netlist $(XCHECK_BANK_NETLIST) --model $(SRAM_MODEL) --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(XCHECK_FOLDER)/netlist
-	printf '%s\n' $(XCHECK_FOLDER)/netlist/cells.v $(ROOT)/rtl/rob_pkg.sv $(SRAM_MODEL) $(abspath $(XCHECK_BANK_NETLIST)) \
-	  $(abspath $(XCHECK_TOP_NETLIST)) $(ROOT)/scripts/xcheck_reset.sv > $(XCHECK_FOLDER)/netlist.f
+	$(call netlist_bench_files,$(XCHECK_FOLDER)/netlist,$(XCHECK_TOP_NETLIST),$(XCHECK_BANK_NETLIST),$(SRAM_MODEL),,\
+	  $(ROOT)/scripts/xcheck_reset.sv,$(XCHECK_FOLDER)/netlist.f)
 	$(call four_state_sim,$(XCHECK_FOLDER)/netlist.f,xcheck_reset,$(XCHECK_FOLDER)/netlist.log)
 
 # Flat timing of the top with its partitions, every mode at SS and FF
