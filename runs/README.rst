@@ -263,7 +263,9 @@ the cause and the fix.
    * - release bars, both levels
      - ``cb37d21``
      - both
-     - sign-off with ``--release``, PASS at both levels
+     - sign-off with ``--release``, PASS at both levels (the partition's
+       first try failed its record check alone, before the new figures
+       were committed)
      - +42.1 / +105.1
      - 0
      - +9.5 / +14.3
