@@ -13,6 +13,26 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 PYTHON ?= python3
 STAMP := $(PYTHON) $(ROOT)/flow/stamp.py
 
+# Speed grade
+# GRADE is empty for the 937.5 MHz grade and 1066 for the 1,066.7 MHz grade. Each grade builds in
+# folders of its own (build/rob_bank, build/rob_bank_1066 and so on) and is signed off by
+# signoff/rob_bank$(GRADE_SUFFIX).toml and signoff/moorea_rob$(GRADE_SUFFIX).toml. Both SDCs
+# take the core clock's period from CLK_PERIOD_PS, which every step gets from here. Each SRAM
+# counts in the drop analysis with at least 3 mW at 937.5 MHz, scaled with the access rate.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX :=
+CLK_PERIOD_PS := 1066.7
+SRAM_MIN_MW := 3.0
+else ifeq ($(GRADE),1066)
+GRADE_SUFFIX := _1066
+CLK_PERIOD_PS := 937.5
+SRAM_MIN_MW := 3.41
+else
+$(error GRADE is empty (937.5 MHz) or 1066 (1,066.7 MHz), not '$(GRADE)')
+endif
+export CLK_PERIOD_PS
+
 # Sources
 # The partition's own list keeps a change of the top's RTL from redoing its layout.
 RTL_FILES ?= rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -51,7 +71,7 @@ lint:
 	  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v macros/fakeregfile_128x64.sv $(RTL_FILES)
 
 # rob_bank
-BANK := $(BUILD)/rob_bank
+BANK := $(BUILD)/rob_bank$(GRADE_SUFFIX)
 BANK_FLOW := $(ROOT)/flow/rob_bank
 BANK_SDC := $(ROOT)/constraints/rob_bank.sdc
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_FLOW)/config.mk \
@@ -62,7 +82,7 @@ BANK_FLOW_FILES := $(BANK_FLOW)/config.mk $(BANK_FLOW)/die_area.tcl $(BANK_FLOW)
 
 .PHONY: synth-rob_bank floorplan-rob_bank place-rob_bank abstract-rob_bank
 synth-rob_bank:
-	$(STAMP) $(BANK)/synth/stage.sha256 --word "$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE)" \
+	$(STAMP) $(BANK)/synth/stage.sha256 --word "$(SYNTHESIS_VERSION) $(CLK_PERIOD_PS) $(SYNTH_DONT_USE)" \
 	  $(BANK_RTL_FILES) $(BANK_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) -- $(MAKE) --no-print-directory run-synth-rob_bank
 
 .PHONY: run-synth-rob_bank
@@ -71,7 +91,7 @@ run-synth-rob_bank:
 	$(PYTHON) flow/cell_count.py $(BANK)/synth/rob_bank.v $(BANK)/synth/cell_usage.rpt | tee $(BANK)/synth/cell_count.txt
 
 floorplan-rob_bank: synth-rob_bank
-	$(STAMP) $(BANK)/floorplan/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE)" \
+	$(STAMP) $(BANK)/floorplan/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE)" \
 	  $(BANK)/synth/rob_bank.v $(BANK_SDC) $(BANK_FLOW_FILES) -- $(MAKE) --no-print-directory run-floorplan-rob_bank
 
 .PHONY: run-floorplan-rob_bank
@@ -87,7 +107,7 @@ run-floorplan-rob_bank:
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,$(BANK_FLOW)/write_def.tcl,$(BANK)/floorplan/write_def.log)
 
 place-rob_bank: floorplan-rob_bank
-	$(STAMP) $(BANK)/place/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE)" \
+	$(STAMP) $(BANK)/place/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE)" \
 	  $(BANK)/floorplan/2_floorplan.odb $(BANK)/floorplan/2_floorplan.sdc $(BANK_SDC) $(BANK_FLOW_FILES) $(BANK_FLOW)/report_placed.tcl \
 	  -- $(MAKE) --no-print-directory run-place-rob_bank
 
@@ -123,7 +143,7 @@ BANK_CORNERS := CORNERS="$(BANK_CORNER_NAMES)" DONT_USE_CELLS="$(LAYOUT_DONT_USE
 # Scan chains, stitched in placement order
 .PHONY: stitch-rob_bank run-stitch-rob_bank
 stitch-rob_bank: place-rob_bank
-	$(STAMP) $(BANK)/stitch/stage.sha256 --word "$(PNR_VERSION)" \
+	$(STAMP) $(BANK)/stitch/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
 	  $(BANK)/place/3_place.odb $(BANK_FLOW)/scan_stitch.tcl -- $(MAKE) --no-print-directory run-stitch-rob_bank
 
 run-stitch-rob_bank:
@@ -137,7 +157,7 @@ run-stitch-rob_bank:
 BANK_CTS_FILES := $(BANK_FLOW_FILES) $(BANK_FLOW)/cts_pre.tcl $(BANK_FLOW)/cts_post.tcl $(BANK_FLOW)/report_stage.tcl
 .PHONY: cts-rob_bank run-cts-rob_bank
 cts-rob_bank: stitch-rob_bank
-	$(STAMP) $(BANK)/cts/stage.sha256 --word "$(PNR_VERSION) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
+	$(STAMP) $(BANK)/cts/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
 	  $(BANK)/stitch/3_stitch.odb $(BANK)/place/3_place.sdc $(BANK_SDC) $(BANK_CTS_FILES) \
 	  -- $(MAKE) --no-print-directory run-cts-rob_bank
 
@@ -154,7 +174,7 @@ run-cts-rob_bank:
 # Global and detailed routing, filler cells
 .PHONY: route-rob_bank run-route-rob_bank
 route-rob_bank: cts-rob_bank
-	$(STAMP) $(BANK)/route/stage.sha256 --word "$(PNR_VERSION) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
+	$(STAMP) $(BANK)/route/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
 	  $(BANK)/cts/4_cts.odb $(BANK)/cts/4_cts.sdc $(BANK_CTS_FILES) $(BANK_FLOW)/sram_access.tcl $(BANK_FLOW)/global_route_pre.tcl \
 	  -- $(MAKE) --no-print-directory run-route-rob_bank
 
@@ -170,10 +190,10 @@ run-route-rob_bank:
 BANK_FINAL := $(BANK)/final
 .PHONY: final-rob_bank run-final-rob_bank
 final-rob_bank: route-rob_bank
-	$(STAMP) $(BANK_FINAL)/stage.sha256 --word "$(PNR_VERSION) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
+	$(STAMP) $(BANK_FINAL)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
 	  $(BANK)/route/5_route.odb $(BANK)/route/5_route.sdc $(BANK_FLOW)/config.mk $(BANK_FLOW)/report_stage.tcl \
 	  $(BANK_FLOW)/scan_trace.tcl -- $(MAKE) --no-print-directory run-final-rob_bank
-	$(STAMP) $(BANK)/abstract/stage.sha256 --word "$(PNR_VERSION)" \
+	$(STAMP) $(BANK)/abstract/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
 	  $(BANK_FINAL)/rob_bank.odb $(BANK_FINAL)/rob_bank.spef $(BANK_SDC) $(BANK_FLOW)/abstract.tcl \
 	  -- $(MAKE) --no-print-directory run-abstract-rob_bank
 
@@ -213,7 +233,7 @@ run-abstract-rob_bank:
 # Sign-off of the routed partition
 .PHONY: signoff-rob_bank
 signoff-rob_bank: final-rob_bank
-	signoff run signoff/rob_bank.toml -j 4 --out $(BUILD)/signoff/rob_bank
+	signoff run signoff/rob_bank$(GRADE_SUFFIX).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/rob_bank$(GRADE_SUFFIX)
 
 # Checks of the placed partition in every mode
 CHECK_MODES := flow func mbist shift capture
@@ -232,13 +252,13 @@ ci-flow: place-rob_bank
 	$(MAKE) --no-print-directory check-rob_bank
 
 # Top level, with rob_bank as a black box timed by its SS view
-TOP := $(BUILD)/moorea_rob
+TOP := $(BUILD)/moorea_rob$(GRADE_SUFFIX)
 TOP_SDC := $(ROOT)/constraints/moorea_rob.sdc
 BANK_SS_LIB := $(BANK)/abstract/rob_bank_SS.lib
 
 .PHONY: synth-moorea_rob
 synth-moorea_rob: abstract-rob_bank
-	$(STAMP) $(TOP)/synth/stage.sha256 --word "$(SYNTHESIS_VERSION) $(SYNTH_DONT_USE)" \
+	$(STAMP) $(TOP)/synth/stage.sha256 --word "$(SYNTHESIS_VERSION) $(CLK_PERIOD_PS) $(SYNTH_DONT_USE)" \
 	  $(RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(BANK_SS_LIB) -- $(MAKE) --no-print-directory run-synth-moorea_rob
 
 .PHONY: run-synth-moorea_rob

@@ -20,12 +20,18 @@ if {[info exists ::env(SDC_PORT_DRIVERS)]} {
 }
 
 # Clocks
+# The speed grade gives the core clock's period in CLK_PERIOD_PS: 1066.7 at
+# 937.5 MHz, 937.5 at 1,066.7 MHz. The build and each sign-off mode set it.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "moorea_rob.sdc: CLK_PERIOD_PS (the speed grade's core clock period in ps) is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
 # In shift the tester runs all three clocks at 10 ns in phase, so they are
 # timed as one synchronous set and the crossing bounds below stay out.
 if {$mode eq "shift"} {
   set periods {clk 10000 hclk 10000 tck 10000}
 } else {
-  set periods {clk 1066.7 hclk 2500 tck 20000}
+  set periods [list clk $clk_period hclk 2500 tck 20000]
 }
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
@@ -83,9 +89,18 @@ if {$port_drivers} {
 set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set hclk_outside [at_mean_arrival hclk]
-set tck_outside [at_mean_arrival tck]
+# Flat timing of both levels names the reference register of each clock in
+# ::top_reference, chosen among the top's own registers as here, since there
+# the partitions' registers are timed too.
+proc port_reference {clock} {
+  if {[info exists ::top_reference] && [dict exists $::top_reference $clock]} {
+    return [list -clock $clock -reference_pin [get_pins [dict get $::top_reference $clock]]]
+  }
+  return [at_mean_arrival $clock]
+}
+set clk_outside [port_reference clk]
+set hclk_outside [port_reference hclk]
+set tck_outside [port_reference tck]
 
 # Ports
 # Budgets are the specification's and count from the mean clock arrival at the
@@ -205,19 +220,19 @@ if {$mode eq "shift"} {
 # and has no hold check.
 if {$mode ne "shift"} {
   # AHB request toggle and its held address and data into clk
-  set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 1066.7
+  set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $clk_period
   # hclk to clk: synchronized, no hold check
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
   # Acknowledge toggle, read data and core reset state into hclk
-  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 1066.7
+  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $clk_period
   # clk to hclk: synchronized, no hold check
   set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
   # TAP MBIST start request into clk
-  set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 1066.7
+  set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $clk_period
   # tck to clk: synchronized, no hold check
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
   # MBIST status into tck
-  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 1066.7
+  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $clk_period
   # clk to tck: synchronized, no hold check
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }

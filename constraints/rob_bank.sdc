@@ -21,10 +21,16 @@ if {[info exists ::env(SDC_PORT_DRIVERS)]} {
 }
 
 # Clock clk
+# The speed grade gives the core clock's period in CLK_PERIOD_PS: 1066.7 at
+# 937.5 MHz, 937.5 at 1,066.7 MHz. The build and each sign-off mode set it.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "rob_bank.sdc: CLK_PERIOD_PS (the speed grade's core clock period in ps) is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 1066.7
+  set period $clk_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 32 [get_clocks clk]
@@ -102,10 +108,16 @@ set outside [at_mean_arrival clk]
 #     notch edge to u_bank2's far pins at 1.24 ps/um, rounded to 600
 #   writeback: top budget 530 + 12 um channel and the top's port buffer, 550
 #   window outputs: the gather loop leaves the partition 120 ps from its clock
-#     to the pin, so 1066.7 - 32 - 120 = 915
+#     to the pin, so the period less 32 and 120 (915 at 937.5 MHz, 786 at
+#     1,066.7 MHz)
 #   other top inputs: top register clock to output, 85 um of wire and the
 #     fan-out to four partitions, 300
-#   other top outputs: the partition keeps 300 ps, so 1066.7 - 32 - 300 = 735
+#   other top outputs: the partition keeps 300 ps, so the period less 32 and
+#     300 (735 and 606)
+# Budgets that follow the period are rounded to the ps.
+set window_budget [expr {round($clk_period - 32 - 120)}]
+set top_output_budget [expr {round($clk_period - 32 - 300)}]
+set scan_out_budget [expr {round($clk_period - 32 - $clk_period / 2.0 - 300)}]
 set dispatch_inputs [get_ports {dispatch_valid dispatch_group* dispatch_uop_valid* dispatch_uop0* dispatch_uop1*}]
 set dispatch_outputs [get_ports {dispatch_ready freelist_*}]
 set writeback_inputs [get_ports writeback_p*]
@@ -121,12 +133,18 @@ set scan_outputs [get_ports scan_out*]
 # later by their clock-to-output and wire, and scan_in by half a cycle from
 # its lockup latch, so each group keeps the shortest arrival that flat timing
 # showed at FF over three layouts, less at least 10 ps.
-set_input_delay {*}$outside -min 0 [concat $dispatch_inputs $writeback_inputs [get_ports {scan_en test_mode}]]
-set_input_delay {*}$outside -min 40 [get_ports exception_ack_*]
-set_input_delay {*}$outside -min 40 [get_ports {retire_group* walk_group* walk_member}]
-set_input_delay {*}$outside -min 60 [get_ports {retire_valid walk_valid flush_active mbist_start}]
-set_input_delay {*}$outside -min 120 [get_ports core_reset]
-set_input_delay {*}$outside -min 300 [get_ports scan_in*]
+# Flat timing holds the top's arrivals to these budgets (group, ports, ps).
+set hold_budgets {
+  feed_through {dispatch_valid dispatch_group* dispatch_uop_valid* dispatch_uop0* dispatch_uop1* writeback_p* scan_en test_mode} 0
+  exception_ack {exception_ack_*} 40
+  retire_walk_fields {retire_group* walk_group* walk_member} 40
+  strobes {retire_valid walk_valid flush_active mbist_start} 60
+  core_reset {core_reset} 120
+  scan_in {scan_in*} 300
+}
+foreach {group ports budget} $hold_budgets {
+  set_input_delay {*}$outside -min $budget [get_ports $ports]
+}
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 if {$mode eq "shift"} {
@@ -141,14 +159,15 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 600 $dispatch_inputs
   set_output_delay {*}$outside -max 600 $dispatch_outputs
   set_input_delay {*}$outside -max 550 $writeback_inputs
-  set_output_delay {*}$outside -max 915 $window_outputs
+  set_output_delay {*}$outside -max $window_budget $window_outputs
   set_input_delay {*}$outside -max 300 $top_inputs
-  set_output_delay {*}$outside -max 735 $top_outputs
+  set_output_delay {*}$outside -max $top_output_budget $top_outputs
 
   # The scan ports only switch in shift, and the tester strobes scan_out in
   # shift only. At speed scan_out still gets a budget: it leaves from a lockup
   # latch that opens on the falling edge, so the partition keeps half the
-  # cycle and 300 ps, and 1066.7 - 32 - 533 - 300 = 200 is left outside.
+  # cycle and 300 ps, and the period less 32, half the period and 300 is left
+  # outside (201 at 937.5 MHz, 137 at 1,066.7 MHz).
   set_input_delay {*}$outside -max 300 $scan_inputs
-  set_output_delay {*}$outside -max 200 $scan_outputs
+  set_output_delay {*}$outside -max $scan_out_budget $scan_outputs
 }

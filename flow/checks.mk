@@ -3,7 +3,7 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(CHECKS_ROOT)/tools/equiv.mk $(CHECKS_ROOT)/tools/sim.mk
 
-CHECKS = $(BUILD)/checks
+CHECKS = $(BUILD)/checks$(GRADE_SUFFIX)
 SELFTEST = $(CHECKS)/selftest
 FF_LIBS = $(filter-out %_250407.lib.gz,$(call corner_libs,FF))
 SRAM_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
@@ -129,8 +129,10 @@ xcheck-netlist:
 	  $(ROOT)/scripts/xcheck_reset.sv,$(XCHECK_FOLDER)/netlist.f)
 	$(call four_state_sim,$(XCHECK_FOLDER)/netlist.f,xcheck_reset,$(XCHECK_FOLDER)/netlist.log)
 
-# Flat timing of the top with its partitions, every mode at SS and FF
+# Flat timing of the top with its partitions, every mode at SS and FF, then the top's arrivals
+# at the partition pins against the partition's hold budgets (reported against a 5 ps margin)
 FLAT_FOLDER ?= $(CHECKS)/flat_timing
+HOLD_BUDGET_MARGIN ?= 5
 .PHONY: flat-timing
 flat-timing:
 	mkdir -p $(FLAT_FOLDER)
@@ -141,16 +143,24 @@ flat-timing:
 	  SIGNOFF_MODE=$$mode REPORTS=$(FLAT_FOLDER) SDC=$(TOP_SDC) SS_LIBS="$(SS_LIBS) $(SRAM_LIB)" FF_LIBS="$(FF_LIBS) $(SRAM_LIB)" \
 	    TOP_NETLIST=$(TOP_FINAL_NETLIST) PARTITION_NETLIST=$(BANK_FINAL_NETLIST) \
 	    TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) PARTITION_SPEF_SS=$(BANK_SPEF_SS) PARTITION_SPEF_FF=$(BANK_SPEF_FF) \
-	    $(PNR_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_FOLDER)/$$mode.log 2>&1 || status=1; \
+	    PARTITION_SDC=$(BANK_SDC) MOOREA_ROB_FLOW=$(TOP_FLOW) $(PNR_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_FOLDER)/$$mode.log 2>&1 || status=1; \
 	  grep -h "^FLAT" $(FLAT_FOLDER)/$$mode.log || { tail -5 $(FLAT_FOLDER)/$$mode.log; status=1; }; \
 	done; \
+	$(PYTHON) scripts/hold_contract.py --sdc $(BANK_SDC) --margin $(HOLD_BUDGET_MARGIN) \
+	  $(foreach mode,$(FLAT_MODES),$(FLAT_FOLDER)/$(mode)_partition_inputs.rpt) || status=1; \
 	exit $$status
 
 # Targets that sign-off does not measure
 .PHONY: check-targets
 check-targets:
 	$(PYTHON) scripts/check_targets.py --partition-def $(BANK_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
-	  --partition-chains $(BANK_CHAINS) --top-chains $(TOP_CHAINS) --lef '$(PLATFORM_DIR)/lef/*.lef'
+	  --partition-chains $(BANK_CHAINS) --top-chains $(TOP_CHAINS) --lef '$(PLATFORM_DIR)/lef/*.lef' \
+	  --partition-report $(BUILD)/signoff/rob_bank$(GRADE_SUFFIX)/report.json \
+	  --top-report $(BUILD)/signoff/moorea_rob$(GRADE_SUFFIX)/report.json \
+	  --partition-power $(BUILD)/signoff/rob_bank$(GRADE_SUFFIX)/power/instances.tsv \
+	  --top-power $(BUILD)/signoff/moorea_rob$(GRADE_SUFFIX)/power/instances.tsv \
+	  --partition-config signoff/rob_bank$(GRADE_SUFFIX).toml --top-config signoff/moorea_rob$(GRADE_SUFFIX).toml \
+	  --sram-min-mw $(SRAM_MIN_MW)
 
 # Every check on its bad input from tests/cases, each of which must fail for the stated reason
 # $(call expect_failure,NAME,REASON,COMMAND)
@@ -211,19 +221,25 @@ check-selftest:
 	  echo "selftest targets: fails as it should: $$(grep -m1 "$$reason" $(SELFTEST)/targets.log)"; \
 	done
 	$(call expect_failure,handoff_sdc,FAIL .*port 'dispatch_vaild' not found,$(PYTHON) scripts/handoff_readback.py \
-	  --views $(BUILD)/handoff --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
+	  --views $(HANDOFF) --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
 	  --only sdc --sdc moorea_rob_func=tests/cases/handoff_unmatched.sdc)
 	$(call expect_failure,handoff_lef,obstruction on M1 reaches .* outside the die,$(PYTHON) scripts/handoff_readback.py \
-	  --views $(BUILD)/handoff --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
+	  --views $(HANDOFF) --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
 	  --only outline --lef tests/cases/handoff_rectangle.lef)
 	sed -f tests/cases/handoff_chains_renamed.sed $(TOP_CHAINS) > $(SELFTEST)/chains_renamed.json
 	! cmp -s $(TOP_CHAINS) $(SELFTEST)/chains_renamed.json
 	$(call expect_failure,test_description,FAIL .*chain 3: the netlist and the chain file part,$(PYTHON) \
-	  scripts/test_description.py --top-netlist $(BUILD)/handoff/netlist/moorea_rob.v \
-	  --partition-netlist $(BUILD)/handoff/netlist/rob_bank.v --chains $(SELFTEST)/chains_renamed.json \
+	  scripts/test_description.py --top-netlist $(HANDOFF)/netlist/moorea_rob.v \
+	  --partition-netlist $(HANDOFF)/netlist/rob_bank.v --chains $(SELFTEST)/chains_renamed.json \
 	  --partition-chains $(BANK_CHAINS) --stitch-log $(TOP)/stitch/stitch.log --partition-stitch-log $(BANK)/stitch/stitch.log \
-	  --sdc-dir $(BUILD)/handoff/sdc --rtl rtl --output $(SELFTEST)/test)
+	  --sdc-dir $(HANDOFF)/sdc --rtl rtl --output $(SELFTEST)/test)
 	$(call expect_failure,drc_windows,holds no window GDS,$(PYTHON) scripts/drc_windows.py --total 50 tests/cases)
+	$(call expect_failure,hold_budgets,hold budget exception_ack: FAIL shortest arrival 36.4 ps,$(PYTHON) scripts/hold_contract.py \
+	  --sdc $(BANK_SDC) tests/cases/hold_budgets_layout_e_func_partition_inputs.rpt)
+	for reason in "hold budget feed_through: FAIL" "hold budget strobes: FAIL shortest arrival 57.1 ps" "hold budgets: FAIL .3 of 6"; do \
+	  grep -q -E "$$reason" $(SELFTEST)/hold_budgets.log || { echo "selftest hold_budgets: FAIL, no '$$reason'"; exit 1; }; \
+	  echo "selftest hold_budgets: fails as it should: $$(grep -m1 -E "$$reason" $(SELFTEST)/hold_budgets.log)"; \
+	done
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)

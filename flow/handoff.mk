@@ -1,6 +1,6 @@
 # Views for the chip and their read-back
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 TOP_FINAL_DIR := $(TOP)/final
 

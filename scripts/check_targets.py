@@ -187,7 +187,7 @@ def added_macro_mw(config_path):
     return float(config.get("power", {}).get("macro_mw", {}).get(SRAM_MASTER, 0.0))
 
 
-def check_sram_power(tables):
+def check_sram_power(tables, minimum=SRAM_MIN_MW):
     for level, (path, config) in tables.items():
         powers, error = load(path, sram_power, "power table")
         if powers is None:
@@ -197,10 +197,10 @@ def check_sram_power(tables):
             result(f"sram_power/{level}", False, f"{path} lists no {SRAM_MASTER}")
             continue
         added = added_macro_mw(config)
-        low = {name: 1e3 * watts + added for name, watts in powers.items() if 1e3 * watts + added < SRAM_MIN_MW}
+        low = {name: 1e3 * watts + added for name, watts in powers.items() if 1e3 * watts + added < minimum}
         least = min(1e3 * watts + added for watts in powers.values())
         result(f"sram_power/{level}", not low,
-               f"{len(powers)} SRAMs, the least at {least:.2f} mW (each at least {SRAM_MIN_MW} mW)"
+               f"{len(powers)} SRAMs, the least at {least:.2f} mW (each at least {minimum:g} mW)"
                + (f"; low: {', '.join(sorted(low)[:4])}" if low else ""))
 
 
@@ -275,6 +275,8 @@ def main():
     parser.add_argument("--top-power", default="build/signoff/moorea_rob/power/instances.tsv")
     parser.add_argument("--partition-config", default="signoff/rob_bank.toml")
     parser.add_argument("--top-config", default="signoff/moorea_rob.toml")
+    parser.add_argument("--sram-min-mw", type=float, default=SRAM_MIN_MW,
+                        help="least power of each SRAM in the drop analysis, at the speed grade's access rate")
     parser.add_argument("--lef", action="append", default=[], help="LEF files or patterns, for cell sizes")
     parser.add_argument("--only", action="append", choices=ITEMS, help="check these items alone")
     args = parser.parse_args()
@@ -292,7 +294,7 @@ def main():
                   "top": load(args.top_report, lambda path: json.load(open(path)), "sign-off report")})
     if "sram_power" in items:
         check_sram_power({"partition": (args.partition_power, args.partition_config),
-                          "top": (args.top_power, args.top_config)})
+                          "top": (args.top_power, args.top_config)}, args.sram_min_mw)
     if "chains" in items:
         partition_lengths = None
         for level, path, following in (("partition", args.partition_chains, None), ("top", args.top_chains, True)):

@@ -67,8 +67,43 @@ if {[llength $loaded_unannotated]} {
   lappend failures "[llength $loaded_unannotated] loaded drivers without parasitics (see annotation_$mode.rpt)"
 }
 
-# The tree is built, so the port budgets count from the mean clock arrival
+# Reference registers of the top's port budgets
+# The top's sign-off counts its port budgets from the register nearest the mean
+# clock arrival over the top's own registers, the partitions being macros there.
+# Here the partitions' registers are timed too and would pull that mean about
+# 7 ps earlier, so each clock's reference is chosen among the top's registers
+# alone, by the same rule, and the top SDC takes it from ::top_reference.
 set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+foreach {clock period} [list clk $::env(CLK_PERIOD_PS) hclk 2500 tck 20000] {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
+set_propagated_clock [all_clocks]
+set ::top_reference {}
+foreach clock {clk hclk tck} {
+  set own {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {pin time} $pins {
+      if {[lindex [split [get_full_name $pin] /] 0] in $partitions} continue
+      dict set own $corner $pin $time
+    }
+  }
+  if {![dict size $own]} {
+    lappend failures "no register of the top on $clock"
+    continue
+  }
+  set gaps {}
+  dict for {corner pins} $own {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    dict for {pin time} $pins { dict lappend gaps $pin [expr {abs($time - $mean)}] }
+  }
+  set ranked [lmap {pin values} $gaps { list [tcl::mathfunc::max {*}$values] [get_full_name $pin] }]
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  dict set ::top_reference $clock $chosen
+  puts "FLAT $mode reference $clock $chosen, nearest the mean over [dict size [lindex [dict values $own] 0]] top registers"
+}
+
+# The tree is built, so the port budgets count from the reference registers
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -107,6 +142,9 @@ foreach report [glob $reports/${mode}_window_*.rpt $reports/${mode}_outputs_setu
   }
 }
 
+# The partition SDC's hold budgets, as the top's layout reads them
+source $::env(MOOREA_ROB_FLOW)/partition_hold.tcl
+
 # Partition inputs at FF
 # For every input of each partition, the shortest arrival at its first cell
 # less the mean clock arrival at that partition's registers, the figure that
@@ -119,10 +157,13 @@ if {![dict exists $sinks ff]} {
   dict for {pin time} [dict get $sinks ff] {
     dict lappend latencies [lindex [split [get_full_name $pin] /] 0] $time
   }
-  set groups {
-    dispatch {dispatch_*} writeback {writeback_p*} exception_ack {exception_ack_*}
-    retire_walk_fields {retire_group* walk_group* walk_member} strobes {retire_valid walk_valid flush_active mbist_start}
-    core_reset {core_reset} scan_in {scan_in*}
+  # Groups and budgets of the partition's SDC (set hold_budgets), which
+  # scripts/hold_contract.py holds these arrivals to
+  set groups {}
+  set budget_of {}
+  foreach {name patterns budget} [partition_hold_budgets $::env(PARTITION_SDC)] {
+    lappend groups $name $patterns
+    dict set budget_of $name $budget
   }
   set least {}
   set untimed {}
@@ -170,7 +211,7 @@ if {![dict exists $sinks ff]} {
   foreach {name patterns} $groups {
     if {[dict exists $least $name]} {
       lassign [dict get $least $name] arrival pin
-      puts [format "FLAT %s inputs %s %.1f ps at %s" $mode $name $arrival $pin]
+      puts [format "FLAT %s inputs %s %.1f ps at %s, budget %s ps" $mode $name $arrival $pin [dict get $budget_of $name]]
     }
   }
   if {[llength $untimed]} {

@@ -9,9 +9,10 @@ export PLATFORM = asap7
 
 # Inputs
 # Synthesis runs before the flow, which starts from 1_2_yosys.v. The partition comes in as
-# its abstract, a LEF and the slow timing view.
-export BANK_LEF ?= $(PROJECT_ROOT)/build/rob_bank/abstract/rob_bank.lef
-export BANK_LIB_SLOW ?= $(PROJECT_ROOT)/build/rob_bank/abstract/rob_bank_SS.lib
+# its abstract: a LEF, the timing views at SS and FF and its GDS, all of the speed grade's
+# build, which the root Makefile names (BANK_LEF, BANK_LIB_SLOW, BANK_LIB_FAST, BANK_GDS).
+$(foreach name,BANK_LEF BANK_LIB_SLOW BANK_LIB_FAST BANK_GDS,$(if $($(name)),,$(error $(name) is not set: run the top's stages from the root Makefile)))
+export BANK_LEF BANK_LIB_SLOW BANK_LIB_FAST BANK_GDS
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/moorea_rob.sdc
 
 # Libraries: slow corner, every flavor that synthesis may use
@@ -63,7 +64,6 @@ export OR_SEED = 1
 # Corners
 # Repair after the tree times setup at SS and hold at FF in one session, each corner with the
 # partition's own view of it.
-export BANK_LIB_FAST ?= $(PROJECT_ROOT)/build/rob_bank/abstract/rob_bank_FF.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
@@ -86,5 +86,4 @@ export PRE_FINAL_REPORT_TCL = $(MOOREA_ROB_FLOW)/final_pre.tcl
 
 # Final GDS
 # The partition's GDS is merged in, so only the SRAMs, which ship none, may stay empty.
-export BANK_GDS ?= $(PROJECT_ROOT)/build/rob_bank/final/rob_bank.gds
 export ADDITIONAL_GDS = $(BANK_GDS)

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 source $::env(MOOREA_ROB_SDC)
 estimate_parasitics -placement
 
+# Partition hold budgets, with a margin for routing
+source $::env(MOOREA_ROB_FLOW)/partition_hold.tcl
+hold_partition_budgets $::env(BANK_SDC_FILE) $::env(BANK_CLOCK_MEAN_FF) $::env(BANK_HOLD_BUDGET_MARGIN)
+
 repair_timing_helper
 
 detailed_placement

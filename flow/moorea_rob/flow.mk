@@ -10,7 +10,8 @@ TOP_FLOW_FILES := $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/scan_
   $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/placed_report.tcl
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   $(ORFS_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" WORK_HOME=$(TOP_WORK) \
-  BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(BANK_SS_LIB) SDC_FILE=$(TOP_SDC)
+  BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) BANK_GDS=$(TOP_BANK_GDS) \
+  SDC_FILE=$(TOP_SDC)
 
 .PHONY: floorplan-moorea_rob place-moorea_rob run-floorplan-moorea_rob run-place-moorea_rob image-moorea_rob check-floorplan
 
@@ -18,7 +19,7 @@ floorplan-moorea_rob: synth-moorea_rob
 	$(MAKE) --no-print-directory run-floorplan-moorea_rob
 
 place-moorea_rob: synth-moorea_rob
-	$(STAMP) $(TOP)/place/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE)" \
+	$(STAMP) $(TOP)/place/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE)" \
 	  $(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(BANK_SS_LIB) $(TOP_FLOW_FILES) \
 	  -- $(MAKE) --no-print-directory run-place-moorea_rob
 
@@ -60,9 +61,15 @@ TOP_ROUTE := $(TOP)/route
 TOP_FINAL := $(TOP)/final
 TOP_BANK_LIB_FAST ?= $(BANK)/abstract/rob_bank_FF.lib
 TOP_BANK_GDS ?= $(BANK)/final/rob_bank.gds
+# The partition's mean clock arrival at its registers at FF from its timing-view session, and the margin over its hold budgets
+# that the top's repair asks for beyond its own hold margin (flow/moorea_rob/partition_hold.tcl)
+BANK_CLOCK_MEAN_FILE = $(BANK)/abstract/rob_bank_FF.clock_mean
+BANK_CLOCK_MEAN_FF = $(shell awk '$$1 == "clock_mean_ps" {print $$2}' $(BANK_CLOCK_MEAN_FILE))
+BANK_HOLD_BUDGET_MARGIN := 0
 # Segment lengths of the stitched partition, which the top segments make up for
 TOP_BANK_CHAINS ?= $(wildcard $(BANK)/scan/chains.json)
-TOP_STAGE = $(TOP_ORFS) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) BANK_GDS=$(TOP_BANK_GDS) MOOREA_ROB_SDC=$(TOP_SDC) \
+TOP_STAGE = $(TOP_ORFS) MOOREA_ROB_SDC=$(TOP_SDC) BANK_SDC_FILE=$(BANK_SDC) BANK_CLOCK_MEAN_FF=$(BANK_CLOCK_MEAN_FF) \
+  BANK_HOLD_BUDGET_MARGIN=$(BANK_HOLD_BUDGET_MARGIN) \
   RESULTS_DIR=$(1) LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 TOP_STAGE_REPORT = STAGE_DB=$(1) STAGE_SPEF=$(2) SDC=$(TOP_SDC) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
   PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,$(TOP_FLOW)/stage_report.tcl,$(3))
@@ -71,7 +78,7 @@ TOP_STAGE_REPORT = STAGE_DB=$(1) STAGE_SPEF=$(2) SDC=$(TOP_SDC) BANK_LIB_SLOW=$(
 .PHONY: run-stitch-moorea_rob run-cts-moorea_rob run-route-moorea_rob run-final-moorea_rob image-moorea_rob-routed
 
 stitch-moorea_rob: place-moorea_rob
-	$(STAMP) $(TOP_STITCH)/stage.sha256 --word "$(PNR_VERSION)" \
+	$(STAMP) $(TOP_STITCH)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_BANK_LEF) $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/scan_plan.py \
 	  $(TOP_FLOW)/outline.py $(TOP_BANK_CHAINS) -- $(MAKE) --no-print-directory run-stitch-moorea_rob
 
@@ -86,10 +93,10 @@ run-stitch-moorea_rob:
 	grep "^scan plan\|^stitch" $(TOP_STITCH)/stitch.log
 
 cts-moorea_rob: stitch-moorea_rob
-	$(STAMP) $(TOP_CTS)/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE) $(TOP_SHIFT_HOLD_MARGIN)" \
+	$(STAMP) $(TOP_CTS)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE) $(TOP_SHIFT_HOLD_MARGIN)" \
 	  $(TOP_STITCH)/3_stitch.odb $(TOP_STITCH)/3_stitch.sdc $(TOP_SDC) $(BANK_SS_LIB) $(TOP_BANK_LIB_FAST) \
 	  $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/shift_hold.tcl \
-	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl \
+	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/partition_hold.tcl $(BANK_SDC) $(BANK_CLOCK_MEAN_FILE) \
 	  -- $(MAKE) --no-print-directory run-cts-moorea_rob
 
 # Trees of clk, hclk and tck, then setup and hold repair at SS and FF, and hold in shift in a
@@ -111,7 +118,7 @@ run-cts-moorea_rob:
 	head -20 $(TOP_CTS)/timing.rpt
 
 route-moorea_rob: cts-moorea_rob
-	$(STAMP) $(TOP_ROUTE)/stage.sha256 --word "$(PNR_VERSION) $(DONT_USE)" \
+	$(STAMP) $(TOP_ROUTE)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE)" \
 	  $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl \
 	  -- $(MAKE) --no-print-directory run-route-moorea_rob
 
@@ -126,7 +133,7 @@ run-route-moorea_rob:
 	grep -h "DRT-0199\|Number of violations" $(TOP_ROUTE)/logs/5_2_route.log | tail -3
 
 final-moorea_rob: route-moorea_rob
-	$(STAMP) $(TOP_FINAL)/stage.sha256 --word "$(PNR_VERSION)" \
+	$(STAMP) $(TOP_FINAL)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
 	  $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_BANK_GDS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/final_pre.tcl \
 	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/picture.tcl -- $(MAKE) --no-print-directory run-final-moorea_rob
 
@@ -158,4 +165,4 @@ check-floorplan-routed:
 
 # Whole sign-off of the top, which needs the partition's own run to have passed first
 signoff-moorea_rob: final-moorea_rob
-	signoff run signoff/moorea_rob.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/moorea_rob
+	signoff run signoff/moorea_rob$(GRADE_SUFFIX).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/moorea_rob$(GRADE_SUFFIX)

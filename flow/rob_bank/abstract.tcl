@@ -18,3 +18,9 @@ write_timing_model -library_name rob_bank_$corner $::env(OUT)/rob_bank_$corner.l
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/rob_bank.lef
 }
+
+# Mean clock arrival at the registers from the clock pin, with no port driver, from which the
+# top counts the partition's hold budgets (flow/moorea_rob/partition_hold.tcl)
+set channel [open $::env(OUT)/rob_bank_$corner.clock_mean w]
+puts $channel [format "clock_mean_ps %.2f" [mean_clock_arrival clk]]
+close $channel
