@@ -21,3 +21,22 @@ endef
 
 # Builder of the scan shift bench, which takes Verilator's options
 SIMULATOR_BUILD = $(SIMULATOR_EXE) verilate
+
+# Simulation with SDF: $(call timed_sim,FILE_LIST,TOP,SDF,VALUE,SCOPE,LOG,CHECKS)
+# VALUE takes min or max of each SDF triple, SCOPE is the instance that the SDF describes. With
+# CHECKS=x a violation makes the flop's output unknown; with CHECKS=report it is only listed.
+# Negative limits act, and the wires to the scope's own ports are annotated too. The run starts
+# in the log's folder, where a bench finds its pattern files, and its exit status goes to LOG.status.
+# Every path must be absolute.
+define timed_sim
+	cd $(dir $(6)) && { status=0; $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
+	  --build-threads $(TOOL_THREADS) -neg_tchk -sdf_port_wires $(if $(filter x,$(7)),-tchk_xgen) -sdf $(strip $(4)):$(strip $(5))=$(strip $(3)) \
+	  -tchk_report $(6:.log=.violations) > $(6) 2>&1 || status=$$?; echo $$status > $(6).status; }
+endef
+
+# $(call timed_result,LOG,SDF,QUIET_BEFORE_PS,EXEMPT_INSTANCES)
+# Fails unless every cell, IOPATH and timing check of the SDF was applied, every INTERCONNECT
+# but those to the top's own output ports, and no violation is left after QUIET_BEFORE_PS
+# on an instance that EXEMPT_INSTANCES (a pattern) does not match.
+timed_result = $(PYTHON) $(TOOLS_DIR)/sdf_report.py --log $(1) --sdf $(2) --violations $(1:.log=.violations) \
+  --quiet-before $(3) $(if $(4),--exempt '$(4)')

@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""What poppy applied of an SDF file, and the timing check violations of its run."""
+
+import argparse
+import os
+import re
+import sys
+
+SUMMARY = re.compile(
+    r"^\[sdf\] .*?: cells (?P<cells_matched>\d+)/(?P<cells>\d+) matched \((?P<not_found>\d+) not found, "
+    r"(?P<type_mismatch>\d+) CELLTYPE mismatch\); IOPATH (?P<paths>\d+) \((?P<paths_applied>\d+) applied\); "
+    r"INTERCONNECT/PORT (?P<wires>\d+) \((?P<wires_applied>\d+) applied, (?P<unresolved>\d+) unresolved\); "
+    r"TIMINGCHECK (?P<checks>\d+) \((?P<checks_applied>\d+) applied\); "
+    r"empty selected delval components (?P<empty>\d+); negative delays clamped (?P<clamped>\d+); "
+    r"skipped constructs (?P<skipped>\d+); parse errors (?P<parse_errors>\d+);", re.M)
+CHECK_LINE = re.compile(r"^\[tchk\] timing checks \((?P<mode>.*)\): (?P<violations>\d+) violation", re.M)
+CHECK_KINDS = ("SETUP", "HOLD", "SETUPHOLD", "WIDTH", "PERIOD", "RECOVERY", "REMOVAL", "RECREM", "SKEW", "NOCHANGE")
+
+
+def sdf_counts(path):
+    """Entries of the SDF file by kind, counted here so that the simulator's totals can be checked."""
+    counts = dict(cells=0, paths=0, conditional_paths=0, wires=0, port_wires=0, checks=0)
+    condition = False
+    with open(path, errors="replace") as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            head = words[0].lstrip("(")
+            if head == "CELL":
+                counts["cells"] += 1
+            elif head == "COND" and "(IOPATH" not in line:
+                condition = True
+            elif head in ("COND", "IOPATH"):
+                counts["paths"] += 1
+                counts["conditional_paths"] += condition or head == "COND"
+                condition = False
+            elif head == "INTERCONNECT":
+                counts["wires"] += 1
+                if len(words) > 2 and "/" not in words[2]:
+                    counts["port_wires"] += 1
+            elif head in CHECK_KINDS:
+                counts["checks"] += 1
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--log", required=True, help="the simulator's output")
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--violations", required=True, help="the simulator's list of violations (-tchk_report)")
+    parser.add_argument("--quiet-before", type=float, default=0, help="violations before this time (ps) are not counted")
+    parser.add_argument("--exempt", default="", help="pattern of instances whose violations are not counted")
+    args = parser.parse_args()
+
+    name = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(args.log))), os.path.basename(args.log))
+    failures = []
+    for path in (args.log, args.sdf, args.violations):
+        if not os.path.isfile(path):
+            print(f"timed run {name}: FAIL ({path} is missing)")
+            return 1
+    with open(args.log, errors="replace") as source:
+        output = source.read()
+
+    # Annotation
+    summary = SUMMARY.search(output)
+    if not summary:
+        print(f"timed run {name}: FAIL (no SDF summary of the simulator in {args.log})")
+        return 1
+    value = {key: int(number) for key, number in summary.groupdict().items()}
+    counts = sdf_counts(args.sdf)
+    print(f"SDF {os.path.basename(args.sdf)}: {counts['cells']} cells, {counts['paths']} IOPATH "
+          f"({counts['conditional_paths']} under COND), {counts['wires']} INTERCONNECT "
+          f"({counts['port_wires']} to the top's ports), {counts['checks']} timing checks")
+    print(f"applied: cells {value['cells_matched']} of {value['cells']}, IOPATH {value['paths_applied']} of {value['paths']}, "
+          f"INTERCONNECT {value['wires_applied']} of {value['wires']}, timing checks {value['checks_applied']} of "
+          f"{value['checks']}; unresolved {value['unresolved']}, empty values {value['empty']}, "
+          f"clamped {value['clamped']}, skipped {value['skipped']}, parse errors {value['parse_errors']}")
+    for key in ("cells", "paths", "wires", "checks"):
+        if value[key] != counts[key]:
+            failures.append(f"the simulator read {value[key]} {key} where the file holds {counts[key]}")
+    if value["cells_matched"] != value["cells"] or value["not_found"] or value["type_mismatch"]:
+        failures.append(f"{value['cells'] - value['cells_matched']} cells not matched")
+    if value["paths_applied"] != value["paths"]:
+        failures.append(f"{value['paths'] - value['paths_applied']} IOPATH not applied")
+    if value["checks_applied"] != value["checks"]:
+        failures.append(f"{value['checks'] - value['checks_applied']} timing checks not applied")
+    # A wire from a cell to one of the top's own output ports reaches no flop of the design
+    if value["unresolved"] or value["wires"] - value["wires_applied"] > counts["port_wires"]:
+        failures.append(f"{value['wires'] - value['wires_applied']} INTERCONNECT not applied "
+                        f"({counts['port_wires']} end on the top's ports)")
+    for key, what in (("skipped", "constructs skipped"), ("parse_errors", "parse errors"), ("clamped", "negative delays clamped")):
+        if value[key]:
+            failures.append(f"{value[key]} {what}")
+
+    # Timing checks
+    checks = CHECK_LINE.search(output)
+    if not checks:
+        failures.append(f"no timing check summary in {args.log}")
+    else:
+        print(f"timing checks ({checks.group('mode')}): {checks.group('violations')} violations in all")
+    counted, quiet, exempt = [], 0, 0
+    with open(args.violations, errors="replace") as source:
+        rows = [line.rstrip("\n").split("\t") for line in source if line.strip()]
+    if not rows or rows[0][:2] != ["t", "instance"]:
+        failures.append(f"unparsed violation list {args.violations}")
+        rows = [[]]
+    for row in rows[1:]:
+        if len(row) < 8 or not row[0].isdigit():
+            failures.append(f"unparsed line in {args.violations}: {' '.join(row)}")
+            continue
+        if float(row[0]) < args.quiet_before:
+            quiet += 1
+        elif args.exempt and re.search(args.exempt, row[1]):
+            exempt += 1
+        else:
+            counted.append(row)
+    if checks and int(checks.group("violations")) != len(rows) - 1:
+        failures.append(f"{checks.group('violations')} violations reported, {len(rows) - 1} listed in {args.violations}")
+    if quiet or exempt:
+        print(f"not counted: {quiet} before {args.quiet_before / 1000:g} ns, {exempt} on instances matching '{args.exempt}'")
+    for row in counted[:10]:
+        print(f"violation at {int(row[0]) / 1000:.3f} ns: {row[3]} of {row[1]} ({row[2]}), "
+              f"limit {row[6]} ps, short by {row[7]} ps")
+    if counted:
+        failures.append(f"{len(counted)} timing check violations")
+
+    if failures:
+        print(f"timed run {name}: FAIL ({'; '.join(failures)})")
+        return 1
+    print(f"timed run {name}: SDF fully applied, no timing check violation counted")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
