@@ -19,15 +19,20 @@ STAMP := $(PYTHON) $(ROOT)/flow/stamp.py
 # signoff/rob_bank$(GRADE_SUFFIX).toml and signoff/moorea_rob$(GRADE_SUFFIX).toml. Both SDCs
 # take the core clock's period from CLK_PERIOD_PS, which every step gets from here. Each SRAM
 # counts in the drop analysis with at least 3 mW at 937.5 MHz, scaled with the access rate.
+# TOP_GRID is the top's M7 strap pitch and M8 and M9 strap width in um (flow/moorea_rob/pdn.tcl).
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_SUFFIX :=
 CLK_PERIOD_PS := 1066.7
+CLK_PERIOD_NS := 1.0667
 SRAM_MIN_MW := 3.0
+TOP_GRID := 5.4 1.9
 else ifeq ($(GRADE),1066)
 GRADE_SUFFIX := _1066
 CLK_PERIOD_PS := 937.5
+CLK_PERIOD_NS := 0.9375
 SRAM_MIN_MW := 3.41
+TOP_GRID := 2.7 2.0
 else
 $(error GRADE is empty (937.5 MHz) or 1066 (1,066.7 MHz), not '$(GRADE)')
 endif

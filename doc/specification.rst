@@ -139,6 +139,38 @@ modes together time both inputs of the BIST multiplexers.
      - 0
      - 1
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, outline, pins,
+floorplan slot and port budgets. They differ in the core clock's period,
+in the partition output budgets that follow the period, in the SRAM power
+that the drop analysis counts, and in the top's power grid. The SDCs take
+the period from ``CLK_PERIOD_PS``, which the build and each sign-off mode
+set from the grade; ``hclk`` (400 MHz), ``tck`` (50 MHz) and the shift clock
+(100 MHz) are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - levels
+     - builds and signs off with
+   * - 937.5 MHz
+     - 1.0667 ns
+     - ``rob_bank``, ``moorea_rob``
+     - ``make signoff``
+   * - 1,066.7 MHz
+     - 0.9375 ns, one eighth of the LPDDR5X-8533 data rate
+     - ``rob_bank_1066``, ``moorea_rob_1066``
+     - ``make signoff GRADE=1066``
+
+The cycle requirements are those of the 937.5 MHz grade: one group drawn
+and one retired per cycle, completion to the retire pointer within six
+cycles, and the gather and oldest-group decision in one cycle from the far
+arm. The bench runs each grade at its own period.
+
 Resets
 ------
 
@@ -575,23 +607,31 @@ about 1.24 ps/um.
    :header-rows: 1
 
    * - item
-     - ps
+     - ps at 937.5 MHz
+     - ps at 1,066.7 MHz
    * - period
      - 1,067
+     - 938
    * - setup uncertainty
+     - 32
      - 32
    * - 5% OCV on about 1 ns of data path
      - 50
+     - 45
    * - 5% OCV on the clock branches past the trunk (about 600 ps)
+     - 30
      - 30
    * - window register clock-to-output and pointer register setup
      - 145
+     - 145
    * - 85 um of buffered wire from ``u_bank1`` or ``u_bank2``
+     - 105
      - 105
    * - left for the window select, mask and decision
      - 705
+     - 581
 
-To keep the logic inside 705 ps, ``rob_retire`` holds the masks of the
+To keep the logic inside 705 ps (581 ps at 1,066.7 MHz), ``rob_retire`` holds the masks of the
 oldest group and the next one in registers. The loop then has only the
 window select (the pointer minus ``window_base``, then a 16-to-1 select), the
 AND with the mask across four clusters and the retire or flush decision.
@@ -683,6 +723,15 @@ and the nearest partition (top IR record). With the dense grid the top's
 drop on layout E is 11.6 mV (1.65%) on VDD and 1.58% on VSS, and the
 partition's 0.41% (whole sign-off of both levels in ``make signoff``).
 
+At 1,066.7 MHz the block draws about 14% more current, and the same grid
+read 1.88% on VDD at ``u_bank1``, at the east end of the bottom arm, where
+the last column of VDD bumps lies 49 um from the die edge (first sign-off
+run of the grade). The grade's top therefore has M7 pairs every 2.7 um and
+2 um straps on M8 and M9, at the same centres; the grid's drop then falls
+to 1.56% in the same analysis (IR record of the grade). Each SRAM counts at
+no less than 3 mW at 937.5 MHz and 3.41 mW at 1,066.7 MHz, its power
+scaled with its access rate.
+
 SRAMs
 -----
 
@@ -696,7 +745,13 @@ The macro ships only a typical Liberty view and no GDS. Its timing is
 derated by 10% from that view at the slow and fast corners, and the figures that rest on it are
 marked as estimates. Its shipped model has the wrong ports, so we write a
 behavioral model for it, in which a read of the address written in the same
-cycle returns the old word.
+cycle returns the old word. The model takes a write at the rising edge of
+``wclk`` and lands it in the array at the falling edge, because the clock
+tree brings ``rclk`` up to a ps after ``wclk`` at some SRAMs, and a model
+that wrote at the rising edge then returned the new word in the
+timing-annotated MBIST run. The macro that replaces it must give the old
+word for a read of a word written in the same cycle, with the two clocks
+up to a few ps apart.
 
 Targets
 -------
@@ -744,6 +799,8 @@ partition's budget is the top's budget from Targets plus the top-level route bet
 top pin and the partition pin, at the buffered wire rate above. For ports
 between the partition and a top unit, the split follows from who registers
 the signal and from the route between the unit and the partition pin.
+Budgets that follow the period are given at 937.5 MHz, with the 1,066.7 MHz
+figure in brackets, and are rounded to the ps.
 
 .. list-table::
    :header-rows: 1
@@ -766,16 +823,16 @@ the signal and from the route between the unit and the partition pin.
      - top budget 530 ps plus the 6 um gap to the die edge and the top's port buffer
    * - window out
      - output
-     - 915 ps
-     - the partition keeps 120 ps from clock to pin (1,066.7 - 32 - 120)
+     - 915 ps (786 ps)
+     - the partition keeps 120 ps from clock to pin: the period less 32 and 120
    * - retire, walk, flush window, acknowledge, MBIST start, core reset in
      - input
      - 300 ps
      - top register clock-to-output plus up to 85 um of route and the fan-out to four partitions
    * - walk, exception, MBIST out
      - output
-     - 735 ps
-     - the partition keeps 300 ps for a registered output
+     - 735 ps (606 ps)
+     - the partition keeps 300 ps for a registered output: the period less 32 and 300
    * - scan in, shift
      - input
      - 5,500 ps
@@ -790,8 +847,8 @@ the signal and from the route between the unit and the partition pin.
      - half the 10 ns shift cycle
    * - scan ports outside shift
      - both
-     - 300 ps in, 200 ps out
-     - the lockup latch opens on the falling edge: 1,066.7 - 32 - 533 - 300
+     - 300 ps in, 201 ps out (137 ps)
+     - the lockup latch opens on the falling edge: the period less 32, half the period and 300
 
 The minimum input delays, which set the partition's hold repair, are
 derived from the shortest arrival at each partition pin that flat timing
@@ -849,10 +906,30 @@ layout F and the two layouts built while the budgets were derived
      - not timed
      - 0
 
-The writeback inputs arrive up to 3 ps before the partition's mean clock
-in flat timing, because flat timing counts the top's input budget from the
-mean over all registers of both levels. The partition's hold margin covers
-this.
+The budgets are a contract that both levels keep, and the partition SDC
+lists them by group (``hold_budgets``), so that one list serves all three
+uses. The partition is signed off with them as its minimum input delays.
+The partition's timing view asks at each pin only for what the partition's
+own paths need, which can be less than the budget, so the top's hold repair
+alone would not keep the budget: on layout E the acknowledge and strobe
+groups arrived 3.6 and 2.9 ps early. The top's clock-tree stage therefore
+gives each partition pin of a group a minimum delay on top of the view's
+hold check, so that the check asks for the budget after the partition's
+mean register clock at FF (which the partition's timing-view session
+writes, without a port driver), and the top's repair, with its own 10 ps
+hold margin, meets it. Inputs launched on the falling edge (``scan_in``,
+from lockup latches) are left out there, because a minimum delay counts
+from the launching edge. Flat timing then prints each group's shortest
+arrival against its budget in every mode, and fails where one lies below
+(``scripts/hold_contract.py``).
+
+Flat timing counts the top's port budgets as the top's own sign-off does:
+from the register nearest the mean clock arrival over the top's registers
+alone. With the partitions' registers in the mean, which flat timing also
+reads, the reference moved: on layout E the feed-through inputs then read
+5.3 ps later (0.7 against -4.6 ps at ``u_bank1``) and the flush and free-list
+outputs 17.1 ps better (145.3 against 128.2 ps) than the top's sign-off
+counts them.
 
 The partition repairs hold to 10 ps above the 10 ps hold uncertainty.
 Routing took 2.5 ps of hold from the global route's estimate with a 15 ps

@@ -1,4 +1,4 @@
-# Own checks: equivalence, scan shift, four-state reset, flat timing and targets
+# Own checks: equivalence, scan shift, four-state reset, flat timing, timed simulation and targets
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(CHECKS_ROOT)/tools/equiv.mk $(CHECKS_ROOT)/tools/sim.mk
@@ -68,6 +68,7 @@ TAP_FOLDER ?= $(CHECKS)/tap
 tap-sim:
 	mkdir -p $(TAP_FOLDER)
 	$(call netlist_bench_files,$(TAP_FOLDER),$(TAP_TOP_NETLIST),$(TAP_BANK_NETLIST),$(TAP_SRAM_MODEL),,$(ROOT)/scripts/tap_final_tb.sv,$(TAP_FOLDER)/files.f)
+	echo "+clk_period_ns=$(CLK_PERIOD_NS)" >> $(TAP_FOLDER)/files.f
 	$(call checked_sim,$(TAP_FOLDER)/files.f,tap_final_tb,$(TAP_FOLDER)/tap.log,TAP)
 
 # MBIST fault runs of the bench on the final netlists of both levels
@@ -97,7 +98,7 @@ mbist-faults-final:
 	    plusargs="+test=mbist_faults +sram_fault_side=$$run"; \
 	    if [ $$run = sweep ]; then plusargs=+test=mbist_sweep; fi; \
 	    log=$(MBIST_FOLDER)/$${run}_$$start.log; code=0; \
-	    timeout 600 $(MBIST_FOLDER)/obj/moorea_rob_tb $$reset $$plusargs > $$log 2>&1 || code=$$?; \
+	    timeout 600 $(MBIST_FOLDER)/obj/moorea_rob_tb $$reset $$plusargs +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1 || code=$$?; \
 	    if [ $$shown = 1 ]; then echo "== $$plusargs, start $$start"; grep -E "$(MBIST_SHOWN)" $$log || true; \
 	    else grep -E "^ERROR " $$log | head -5 || true; fi; \
 	    if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then \
@@ -149,6 +150,88 @@ flat-timing:
 	$(PYTHON) scripts/hold_contract.py --sdc $(BANK_SDC) --margin $(HOLD_BUDGET_MARGIN) \
 	  $(foreach mode,$(FLAT_MODES),$(FLAT_FOLDER)/$(mode)_partition_inputs.rpt) || status=1; \
 	exit $$status
+
+# SDF of both levels' final netlists at SS and FF, from their signed-off parasitics
+# The top's file covers its partitions, each read with its own netlist and SPEF. The scan
+# shift runs take the shift mode's file, the TAP and MBIST run that of the mbist mode.
+SDF_FOLDER ?= $(CHECKS)/sdf
+SDF_PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3
+# $(call sdf_write,TOP,MODE,FILES)
+define sdf_write
+	SIGNOFF_MODE=$(2) SDF_TOP=$(1) REPORTS=$(SDF_FOLDER) SS_LIBS="$(SS_LIBS) $(SRAM_LIB)" FF_LIBS="$(FF_LIBS) $(SRAM_LIB)" \
+	  SDF_SS=$(SDF_FOLDER)/$(1)_$(2)_ss.sdf SDF_FF=$(SDF_FOLDER)/$(1)_$(2)_ff.sdf $(3) \
+	  $(PNR_RUN) $(ROOT)/scripts/sdf_write.tcl > $(SDF_FOLDER)/$(1)_$(2).log 2>&1 || { tail -20 $(SDF_FOLDER)/$(1)_$(2).log; exit 1; }
+	grep -h "^SDF" $(SDF_FOLDER)/$(1)_$(2).log
+endef
+SDF_BANK_FILES = NETLISTS=$(BANK_FINAL_NETLIST) SPEF_SS=$(BANK_SPEF_SS) SPEF_FF=$(BANK_SPEF_FF) SDC=$(BANK_SDC)
+SDF_TOP_FILES = NETLISTS="$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" SPEF_SS=$(TOP_SPEF_SS) SPEF_FF=$(TOP_SPEF_FF) SDC=$(TOP_SDC) \
+  PARTITIONS="$(SDF_PARTITIONS)" PARTITION_SPEF_SS=$(BANK_SPEF_SS) PARTITION_SPEF_FF=$(BANK_SPEF_FF)
+.PHONY: sdf-write
+sdf-write:
+	mkdir -p $(SDF_FOLDER)
+	$(call sdf_write,rob_bank,shift,$(SDF_BANK_FILES))
+	$(call sdf_write,moorea_rob,shift,$(SDF_TOP_FILES))
+	$(call sdf_write,moorea_rob,mbist,$(SDF_TOP_FILES))
+
+# Timed simulations of the final netlists on that SDF, at SS with the slow value of each
+# triple and at FF with the fast one: sdf-shift-LEVEL-CORNER shifts a pattern through every
+# chain with the three clocks in phase at 10 ns, and sdf-mbist-moorea_rob-CORNER runs the TAP
+# bench, whose MBIST runs start from the TAP and from AHB, at the functional periods.
+# A shift run fails on any timing check violation, which also makes the flop unknown. The
+# TAP bench starts every flop unknown and releases its resets at 60.3 ns, and the first
+# stages of the synchronizers sample other clocks, so there violations before 61.3 ns and
+# on those stages are listed, not counted, and no violation makes a flop unknown.
+# SDF_FILE replaces the run's SDF, for the bad input.
+SDF_SIM_FOLDER ?= $(CHECKS)/sdf_sim
+SDF_SRAM_MODEL ?= $(SRAM_MODEL)
+SDF_RUNS ?= shift-rob_bank-ss shift-rob_bank-ff shift-moorea_rob-ss shift-moorea_rob-ff mbist-moorea_rob-ss
+SDF_FILE ?=
+SDF_ASYNC_STAGES := _sync[.]stage1
+SDF_TAP_QUIET_PS := 61300
+SDF_SHIFT_rob_bank = --netlist $(BANK_FINAL_NETLIST) --chains $(BANK_CHAINS)
+SDF_SHIFT_moorea_rob = --netlist $(TOP_FINAL_NETLIST) --netlist $(BANK_FINAL_NETLIST) --chains $(TOP_CHAINS) \
+  --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)'
+sdf_level = $(firstword $(subst -, ,$(1)))
+sdf_corner = $(lastword $(subst -, ,$(1)))
+sdf_value = $(if $(filter ff,$(call sdf_corner,$(1))),min,max)
+sdf_file = $(or $(SDF_FILE),$(SDF_FOLDER)/$(call sdf_level,$(1))_$(2)_$(call sdf_corner,$(1)).sdf)
+
+.PHONY: sdf-sim
+sdf-sim:
+	status=0; for run in $(SDF_RUNS); do $(MAKE) --no-print-directory sdf-$$run || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "timed simulations: FAIL"; exit 1; fi; \
+	echo "timed simulations: PASS"
+
+sdf-shift-%:
+	rm -rf $(SDF_SIM_FOLDER)/shift-$*
+	$(PYTHON) scripts/sdf_sim.py shift --top $(call sdf_level,$*) $(SDF_SHIFT_$(call sdf_level,$*)) --model $(SRAM_MODEL) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SDF_SIM_FOLDER)/shift-$*
+	$(call timed_sim,$(SDF_SIM_FOLDER)/shift-$*/files.f,scan_shift_tb,$(call sdf_file,$*,shift),$(call sdf_value,$*),\
+	  scan_shift_tb.dut,$(SDF_SIM_FOLDER)/shift-$*/shift.log,x)
+	status=0; \
+	$(call timed_result,$(SDF_SIM_FOLDER)/shift-$*/shift.log,$(call sdf_file,$*,shift),0,) || status=1; \
+	$(PYTHON) scripts/sdf_sim.py check --folder $(SDF_SIM_FOLDER)/shift-$* --log $(SDF_SIM_FOLDER)/shift-$*/shift.log \
+	  --label "timed scan shift $*" || status=1; \
+	if [ $$status -ne 0 ]; then echo "timed scan shift $*: FAIL"; exit 1; fi; \
+	echo "timed scan shift $*: PASS"
+
+sdf-mbist-%:
+	rm -rf $(SDF_SIM_FOLDER)/mbist-$*
+	$(PYTHON) scripts/sdf_sim.py models --netlist $(TOP_FINAL_NETLIST) --netlist $(BANK_FINAL_NETLIST) --model $(SDF_SRAM_MODEL) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SDF_SIM_FOLDER)/mbist-$*
+	printf '%s\n' $(SDF_SIM_FOLDER)/mbist-$*/cells.v $(ROOT)/rtl/rob_pkg.sv $(abspath $(SDF_SRAM_MODEL) $(BANK_FINAL_NETLIST) \
+	  $(TOP_FINAL_NETLIST)) $(ROOT)/scripts/tap_final_tb.sv "+clk_period_ns=$(CLK_PERIOD_NS)" > $(SDF_SIM_FOLDER)/mbist-$*/files.f
+	$(call timed_sim,$(SDF_SIM_FOLDER)/mbist-$*/files.f,tap_final_tb,$(call sdf_file,$*,mbist),$(call sdf_value,$*),\
+	  tap_final_tb.dut,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,report)
+	grep -E "^TAP " $(SDF_SIM_FOLDER)/mbist-$*/tap.log || true
+	status=0; \
+	$(call timed_result,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,$(call sdf_file,$*,mbist),$(SDF_TAP_QUIET_PS),$(SDF_ASYNC_STAGES)) \
+	  || status=1; \
+	code=$$(cat $(SDF_SIM_FOLDER)/mbist-$*/tap.log.status); \
+	if [ "$$code" != 0 ] || ! grep -q "^TAP SUMMARY PASS" $(SDF_SIM_FOLDER)/mbist-$*/tap.log; then \
+	  echo "TAP bench on the SDF: FAIL (exit $$code, see $(SDF_SIM_FOLDER)/mbist-$*/tap.log)"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "timed TAP and MBIST run $*: FAIL"; exit 1; fi; \
+	echo "timed TAP and MBIST run $*: PASS"
 
 # Targets that sign-off does not measure
 .PHONY: check-targets
@@ -234,6 +317,11 @@ check-selftest:
 	  --partition-chains $(BANK_CHAINS) --stitch-log $(TOP)/stitch/stitch.log --partition-stitch-log $(BANK)/stitch/stitch.log \
 	  --sdc-dir $(HANDOFF)/sdc --rtl rtl --output $(SELFTEST)/test)
 	$(call expect_failure,drc_windows,holds no window GDS,$(PYTHON) scripts/drc_windows.py --total 50 tests/cases)
+	test -f $(SDF_FOLDER)/moorea_rob_shift_ff.sdf || $(MAKE) --no-print-directory sdf-write
+	sed -f tests/cases/sdf_lockup_skew.sed $(SDF_FOLDER)/moorea_rob_shift_ff.sdf > $(SELFTEST)/moorea_rob_lockup_skew.sdf
+	test "$$(diff $(SDF_FOLDER)/moorea_rob_shift_ff.sdf $(SELFTEST)/moorea_rob_lockup_skew.sdf | grep -c '^>')" = 2
+	$(call expect_failure,sdf_shift,FAIL chain 0: .* arrives after [0-9]+ cycles$$,$(MAKE) --no-print-directory \
+	  sdf-shift-moorea_rob-ff SDF_FILE=$(SELFTEST)/moorea_rob_lockup_skew.sdf SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
 	$(call expect_failure,hold_budgets,hold budget exception_ack: FAIL shortest arrival 36.4 ps,$(PYTHON) scripts/hold_contract.py \
 	  --sdc $(BANK_SDC) tests/cases/hold_budgets_layout_e_func_partition_inputs.rpt)
 	for reason in "hold budget feed_through: FAIL" "hold budget strobes: FAIL shortest arrival 57.1 ps" "hold budgets: FAIL .3 of 6"; do \

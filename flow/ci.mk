@@ -16,11 +16,13 @@ ci:
 	  cat $(CI)/function.log; \
 	  test "$$(cat $(CI)/function.rc)" = 0 && test $$layout = 0
 
-# Bench, mutants and the lock on each level
+# Bench, mutants and the lock on each level; the bench of the 1,066.7 MHz grade at its period
+GRADE_FUNCTION_CHECKS ?= lock,design,bench
 ci-function:
 	mkdir -p $(CI)
-	for level in rob_bank moorea_rob; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI)/function_$$level \
+	for level in rob_bank moorea_rob rob_bank_1066 moorea_rob_1066; do \
+	  checks=$(FUNCTION_CHECKS); case $$level in *_1066) checks=$(GRADE_FUNCTION_CHECKS);; esac; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only $$checks --out $(CI)/function_$$level \
 	    > $(CI)/function_$$level.log 2>&1 || { tail -40 $(CI)/function_$$level.log; exit 1; }; \
 	  tail -3 $(CI)/function_$$level.log; \
 	done
@@ -44,8 +46,8 @@ ci-early:
 
 # Both levels from RTL to GDS, their whole sign-off, then the project's own checks.
 # Every step runs, and the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob tap-sim mbist-faults-final xcheck flat-timing \
-  check-targets check-floorplan-routed
+SIGNOFF_STEPS := signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob tap-sim mbist-faults-final sdf-write \
+  sdf-sim xcheck flat-timing check-targets check-floorplan-routed
 .PHONY: signoff
 signoff:
 	failed=""; \

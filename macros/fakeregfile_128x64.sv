@@ -20,9 +20,24 @@ module fakeregfile_128x64 (
     end
   end
 
+  // The write is taken at the rising edge of wclk and lands in the array at its falling
+  // edge, so a read in the same cycle returns the old word even where the clock tree
+  // brings rclk a few ps after wclk
+  logic        write_pending;
+  logic [6:0]  write_address;
+  logic [63:0] write_word;
+
   always_ff @(posedge wclk) begin
+    write_pending <= wen_in;
     if (wen_in) begin
-      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ planted(1'b0, waddr_in);
+      write_address <= waddr_in;
+      write_word <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ planted(1'b0, waddr_in);
+    end
+  end
+
+  always_ff @(negedge wclk) begin
+    if (write_pending) begin
+      mem[write_address] <= write_word;
     end
   end
 

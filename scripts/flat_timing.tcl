@@ -70,9 +70,10 @@ if {[llength $loaded_unannotated]} {
 # Reference registers of the top's port budgets
 # The top's sign-off counts its port budgets from the register nearest the mean
 # clock arrival over the top's own registers, the partitions being macros there.
-# Here the partitions' registers are timed too and would pull that mean about
-# 7 ps earlier, so each clock's reference is chosen among the top's registers
-# alone, by the same rule, and the top SDC takes it from ::top_reference.
+# Here the partitions' registers are timed too and would move that reference
+# (on layout E the feed-through inputs read 5.3 ps later and the outputs
+# 17.1 ps better), so each clock's reference is chosen among the top's
+# registers alone, by the same rule, and the top SDC takes it from ::top_reference.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 foreach {clock period} [list clk $::env(CLK_PERIOD_PS) hclk 2500 tck 20000] {

@@ -178,6 +178,25 @@ def expected_chains(path, partition_paths, flop_inverts):
     return expected
 
 
+def netlist_chains(bodies, path, partition_chains):
+    """expected_chains() with each flop's inversion taken from its cell in the netlists."""
+    master_of = {}
+    for body in bodies.values():
+        for master, name in INSTANCE.findall(body):
+            master_of[name.replace("\\", "")] = master
+
+    # A flop inverts the chain when it shifts out of QN
+    def flop_inverts(name):
+        name = (name or "").replace("\\", "")
+        master = master_of.get(name) or master_of.get(name.replace("/", "."))
+        if master is None:
+            raise CheckError(f"chains.json names {name}, which no netlist holds")
+        return master.startswith(("SDFH", "SDFL", "DFFHQN", "DFFLQN", "DFFASRHQN"))
+
+    partition_paths = dict(item.split("=", 1) for item in partition_chains)
+    return expected_chains(path, partition_paths, flop_inverts)
+
+
 # Cell models
 
 def kit_modules(cell_folder):
@@ -297,6 +316,50 @@ def measured_delay(sent, seen, inverted):
     return None
 
 
+def write_pattern(folder, cycles, seed):
+    """Random bits for every chain, written for the bench's $readmemb, lowest chain in the last column."""
+    generator = random.Random(seed)
+    sent = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(CHAIN_COUNT)]
+    with open(os.path.join(folder, "pattern.mem"), "w") as target:
+        for cycle in range(cycles):
+            target.write("".join(str(sent[chain][cycle]) for chain in reversed(range(CHAIN_COUNT))) + "\n")
+    return sent
+
+
+def shifted_out(output):
+    return [line.split()[2] for line in output.splitlines() if line.startswith("SHIFT ") and line != "SHIFT END"]
+
+
+def compare_chains(expected, sent, samples):
+    """Prints each chain's PASS or FAIL lines, and returns the number of chains that failed."""
+    failures = 0
+    for chain in range(CHAIN_COUNT):
+        length, inverted, faults, notes = expected[chain]
+        # An unknown bit (x or z from a four-state run) matches nothing
+        seen = [int(bit) if bit in "01" else None for bit in (sample[CHAIN_COUNT - 1 - chain] for sample in samples)]
+        delay = measured_delay(sent[chain], seen, int(inverted))
+        other = measured_delay(sent[chain], seen, int(not inverted))
+        parity = "inverted" if inverted else "true"
+        for note in notes:
+            print(f"note chain {chain}: {note}")
+        if delay == length and not faults:
+            print(f"PASS chain {chain}: {length} flops, {parity}, as chains.json states; "
+                  f"the pattern arrives after exactly {delay} shift cycles")
+            continue
+        failures += 1
+        if delay is not None:
+            found = f"arrives after {delay} cycle{'s' if delay != 1 else ''}"
+        elif other is not None:
+            found = f"arrives after {other} cycle{'s' if other != 1 else ''} with the opposite parity"
+        else:
+            found = "never arrives as sent"
+        for fault in faults:
+            print(f"FAIL chain {chain}: {fault}")
+        if delay != length:
+            print(f"FAIL chain {chain}: chains.json states {length} flops, {parity}; the pattern {found}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -338,21 +401,7 @@ def main():
             print(f"cell models of {len(masters)} masters in {args.folder}/cells.v")
             return 0
 
-        # A flop inverts the chain when it shifts out of QN
-        master_of = {}
-        for body in bodies.values():
-            for master, name in INSTANCE.findall(body):
-                master_of[name.replace("\\", "")] = master
-
-        def flop_inverts(name):
-            name = (name or "").replace("\\", "")
-            master = master_of.get(name) or master_of.get(name.replace("/", "."))
-            if master is None:
-                raise CheckError(f"chains.json names {name}, which no netlist holds")
-            return master.startswith(("SDFH", "SDFL", "DFFHQN", "DFFLQN", "DFFASRHQN"))
-
-        partition_paths = dict(item.split("=", 1) for item in args.partition_chains)
-        expected = expected_chains(args.chains, partition_paths, flop_inverts)
+        expected = netlist_chains(bodies, args.chains, args.partition_chains)
 
         with open(os.path.join(args.folder, "cells.v"), "w") as target:
             target.write(cell_models(masters, args.cells))
@@ -366,11 +415,7 @@ def main():
         with open(os.path.join(args.folder, "scan_shift_tb.sv"), "w") as target:
             target.write(testbench(args.top, ports, cycles, clock_ports))
 
-        generator = random.Random(args.seed)
-        sent = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(CHAIN_COUNT)]
-        with open(os.path.join(args.folder, "pattern.mem"), "w") as target:
-            for cycle in range(cycles):
-                target.write("".join(str(sent[chain][cycle]) for chain in reversed(range(CHAIN_COUNT))) + "\n")
+        sent = write_pattern(args.folder, cycles, args.seed)
 
         # Build and run
         build = os.path.abspath(os.path.join(args.folder, "obj"))
@@ -389,37 +434,14 @@ def main():
                              cwd=args.folder, capture_output=True, text=True, timeout=1800)
         with open(os.path.join(args.folder, "run.log"), "w") as log:
             log.write(run.stdout + run.stderr)
-        samples = [line.split()[2] for line in run.stdout.splitlines() if line.startswith("SHIFT ") and line != "SHIFT END"]
+        samples = shifted_out(run.stdout)
         if run.returncode or "SHIFT END" not in run.stdout or len(samples) != cycles:
             raise CheckError(f"the simulation stopped early; see {args.folder}/run.log")
     except (CheckError, OSError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"FAIL scan shift {args.top}: {error}")
         return 1
 
-    failures = 0
-    for chain in range(CHAIN_COUNT):
-        length, inverted, faults, notes = expected[chain]
-        seen = [int(sample[CHAIN_COUNT - 1 - chain]) for sample in samples]
-        delay = measured_delay(sent[chain], seen, int(inverted))
-        other = measured_delay(sent[chain], seen, int(not inverted))
-        parity = "inverted" if inverted else "true"
-        for note in notes:
-            print(f"note chain {chain}: {note}")
-        if delay == length and not faults:
-            print(f"PASS chain {chain}: {length} flops, {parity}, as chains.json states; "
-                  f"the pattern arrives after exactly {delay} shift cycles")
-            continue
-        failures += 1
-        if delay is not None:
-            found = f"arrives after {delay} cycle{'s' if delay != 1 else ''}"
-        elif other is not None:
-            found = f"arrives after {other} cycle{'s' if other != 1 else ''} with the opposite parity"
-        else:
-            found = "never arrives as sent"
-        for fault in faults:
-            print(f"FAIL chain {chain}: {fault}")
-        if delay != length:
-            print(f"FAIL chain {chain}: chains.json states {length} flops, {parity}; the pattern {found}")
+    failures = compare_chains(expected, sent, samples)
     print(f"scan shift {args.top}: {CHAIN_COUNT - failures} passed, {failures} failed "
           f"(build {built - started:.0f} s, {cycles} cycles at {1000 // PERIOD_NS} MHz in {time.time() - built:.0f} s)")
     return 1 if failures else 0

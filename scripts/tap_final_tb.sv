@@ -42,7 +42,10 @@ module tap_final_tb;
   logic rst_n = 1'b1;
   logic hresetn = 1'b1;
   logic trst_n = 1'b1;
-  always #(1.0667 / 2.0) clk = !clk;
+  // The core clock runs at the speed grade's period (+clk_period_ns), 1.0667 ns by default
+  real clk_period = 1.0667;
+  initial void'($value$plusargs("clk_period_ns=%f", clk_period));
+  always #(clk_period / 2.0) clk = !clk;
   always #1.25 hclk = !hclk;
   always #10 tck = !tck;
 

@@ -11,7 +11,7 @@ TOP_FLOW_FILES := $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/scan_
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   $(ORFS_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" WORK_HOME=$(TOP_WORK) \
   BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) BANK_GDS=$(TOP_BANK_GDS) \
-  SDC_FILE=$(TOP_SDC)
+  SDC_FILE=$(TOP_SDC) TOP_GRID_M7_PITCH=$(word 1,$(TOP_GRID)) TOP_GRID_UPPER_WIDTH=$(word 2,$(TOP_GRID))
 
 .PHONY: floorplan-moorea_rob place-moorea_rob run-floorplan-moorea_rob run-place-moorea_rob image-moorea_rob check-floorplan
 
@@ -19,7 +19,7 @@ floorplan-moorea_rob: synth-moorea_rob
 	$(MAKE) --no-print-directory run-floorplan-moorea_rob
 
 place-moorea_rob: synth-moorea_rob
-	$(STAMP) $(TOP)/place/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE)" \
+	$(STAMP) $(TOP)/place/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE) $(TOP_GRID)" \
 	  $(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(BANK_SS_LIB) $(TOP_FLOW_FILES) \
 	  -- $(MAKE) --no-print-directory run-place-moorea_rob
 

@@ -20,9 +20,17 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 3.1 -pitch 10 -offset 3.92
-add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 3.1 -pitch 10 -offset 3.92
+# The speed grade sets the M7 pitch and the M8 and M9 width (TOP_GRID_M7_PITCH,
+# TOP_GRID_UPPER_WIDTH): 5.4 and 1.9 um at 937.5 MHz; 2.7 and 2.0 um at 1,066.7 MHz, whose
+# 14% more current read 1.88% of drop on the first pair. The strap centres stay put.
+set m7_pitch $::env(TOP_GRID_M7_PITCH)
+set upper_width $::env(TOP_GRID_UPPER_WIDTH)
+set m7_spacing [format %.3f [expr {$m7_pitch / 2.0 - 0.544}]]
+set upper_spacing [format %.3f [expr {5.0 - $upper_width}]]
+set upper_offset [format %.3f [expr {3.92 + (1.9 - $upper_width) / 2.0}]]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $upper_width -spacing $upper_spacing -pitch 10 -offset $upper_offset
+add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_spacing -pitch 10 -offset $upper_offset
 
 # Cut pitches keep the stacked vias of the wide straps at the spacing that the rules want
 add_pdn_connect -grid top -layers {M1 M2}
