@@ -15,7 +15,10 @@ Views
 layouts of both levels, and collects them under ``build/handoff/``. On
 layouts that are already built, ``make run-handoff`` writes the views alone,
 and ``make handoff-readback`` then reads each of them back once in a clean
-session. Figures that come from a run, such as the size, the insertion delay
+session. The block comes in two speed grades with the same outline, pins
+and port budgets (specification, Speed grades): the targets above build the
+937.5 MHz grade, and with ``GRADE=1066`` they build the 1,066.7 MHz grade's
+views under ``build/handoff_1066/``, with the same file names. Figures that come from a run, such as the size, the insertion delay
 and the power, are in the run records.
 
 .. list-table::
@@ -89,7 +92,12 @@ page explains what it describes.
 The kit's SRAM macro has only a typical timing view and no layout. Its
 timing at SS and FF is derated from the typical view, so each figure that
 depends on it is an estimate, and the GDS holds no drawn layout for the ten
-SRAMs.
+SRAMs. The block relies on one behaviour of the macro that no timing view
+states: a read of a word that is written in the same cycle returns the old
+word, with the read and write clocks up to a few ps apart as the tree
+leaves them. MBIST reads and writes a word on one edge in its read-and-write
+elements. The macro that replaces the kit's must keep this rule, or its
+clocks must be checked against each other.
 
 Clocks and resets
 -----------------

@@ -32,7 +32,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 937.5 MHz (1.0667 ns)
+     - core clock, 937.5 MHz (1.0667 ns), or 1,066.7 MHz (0.9375 ns) in the faster speed grade
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous to ``clk``; ``clk`` must run while it is low

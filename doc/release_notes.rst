@@ -1,6 +1,116 @@
 Moorea-ROB release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds a 1,066.7 MHz speed grade (``clk`` at 0.9375 ns, one
+eighth of the LPDDR5X-8533 data rate) to the 937.5 MHz grade, with the same
+RTL, outline, pins, floorplan slot and port budgets. Its levels are
+``rob_bank_1066`` and ``moorea_rob_1066``; ``make signoff GRADE=1066``
+rebuilds and signs them off from a clean checkout, and ``make handoff
+GRADE=1066`` builds their views under ``build/handoff_1066/``. Release 1.1
+and release 1.0.1 are built from the same commit, named in the README.
+
+What changed for the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both SDCs take the core clock's period from the grade, and the partition
+  output budgets that follow the period are formulas of it (window outputs
+  786 ps, other outputs toward the top 606 ps, scan out at speed 137 ps).
+* The sign-off configurations of each grade include their locked limits
+  and one shared part per level; each SRAM counts with 3.41 mW in the drop
+  analysis, its 3 mW scaled with the access rate.
+* The top's grid has M7 pairs every 2.7 um and 2 um straps on M8 and M9 at
+  this grade, because the 937.5 MHz grid read 1.88% of drop on VDD with the
+  grade's current against the top's 1.8% share.
+* No RTL change, no threshold-voltage change and no timing exception: the
+  placed trial showed no failing path that the tree and the flow's repair
+  did not close (``runs/2026-12-21_grade_1066.rst``).
+
+Figures of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+From ``make signoff GRADE=1066`` on a clean checkout (layouts G), recorded
+in the README and ``runs/2026-12-21_release_1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rob_bank_1066``
+     - ``moorea_rob_1066``
+   * - sign-off
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+   * - setup at SS, 0.9375 ns
+     - +33.1 ps
+     - +23.2 ps; flat +23.4 ps
+   * - hold at FF
+     - +10.0 ps
+     - +10.2 ps; flat +10.1 ps
+   * - static IR drop
+     - 0.46%
+     - 1.57%; 2.04% together
+   * - power at the workload, TT
+     - 15.5 mW
+     - 77.6 mW with the partitions
+   * - SLVT share
+     - 1.6%
+     - 3.0%
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the 937.5 MHz grade with the findings of the review of
+release 1.0 mended, on new layouts (layouts F).
+
+* The partition's hold budgets are a contract kept on both sides. The
+  partition SDC lists them by group; the top's clock-tree stage gives each
+  partition pin a minimum delay on top of the partition view's hold check,
+  so that the top's repair delivers the budget; and flat timing fails where
+  a group arrives earlier than its budget in any mode. On layout E the
+  acknowledge and strobe groups had arrived 3.6 and 2.9 ps early; on
+  layout F every group is at least 11.9 ps late enough.
+* Flat timing counts the top's port budgets from the top's own registers,
+  as the top's sign-off does, and no longer from the mean over both levels.
+* The top's final netlist is simulated on SDF from the signed-off
+  parasitics at SS and FF: every chain shifts with the routed delays and
+  every timing check applied, and the TAP bench's MBIST runs pass.
+* That run showed the register-file model returning the new word where the
+  tree brings the read clock a ps after the write clock; the model now lands
+  a write at the falling edge, as the specification's same-cycle rule needs,
+  and the integration notes state the rule for the real macro.
+* The README's figures name the clean run and the commit that made them.
+
+Figures at 937.5 MHz, from ``make signoff`` on a clean checkout (layouts F):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rob_bank``
+     - ``moorea_rob``
+   * - sign-off
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+   * - setup at SS, 1.0667 ns
+     - +43.5 ps
+     - +100.0 ps; flat +36.4 ps
+   * - hold at FF
+     - +10.3 ps
+     - +11.6 ps; flat +11.1 ps
+   * - static IR drop
+     - 0.41%
+     - 1.66%; 2.06% together
+   * - power at the workload, TT
+     - 13.6 mW
+     - 68.3 mW with the partitions
+
+Open items of both releases: the partition utilization target (58.4% against 52% at
+both grades) and the share of the top's DRC windows that sign-off's
+draws read, both in ``signoff/pending``.
+
 Release 1.0
 -----------
 

@@ -308,3 +308,28 @@ reset clears it.
 A fail bit means that at least one read of that SRAM returned a word other
 than all 0s or all 1s as March C- expects. The engine does not record the
 address.
+
+Timed simulation
+----------------
+
+``make sdf-write`` writes SDF of both levels' final netlists at SS and FF
+from their signed-off parasitics, the top's file covering its four
+partitions, and ``make sdf-sim`` runs on it: a pattern shifted through every
+chain of each level at SS and FF, with ``clk``, ``hclk`` and ``tck`` in phase
+at 10 ns, and the TAP bench with its MBIST runs from the TAP and over AHB at
+SS at the functional periods. Every cell delay, wire delay and timing check
+of the files is applied, but for six wires to the top's own output ports
+that the simulator leaves out without a reason. A timing check violation
+fails a shift run and makes the flop unknown. These runs show the lockup
+latches holding shift hold across the arms at FF with the routed delays,
+and that a lockup latch whose clock comes 3 ns late while the next flop's
+comes 4.5 ns late lets the data run through a flop (the check's bad input).
+What the simulator applied and left out, run by run, is in the timed
+simulation record.
+
+The kit's models check a scan flop's ``D`` and a clock gate's enable
+whatever the scan enable selects; the copies that these runs compile check
+them only while the scan enable is low, since in shift ``D`` is not
+sampled. Negative limits act, and the simulator does not say how it treats
+the checks whose shifted limits cannot all be met, so a check with a
+negative limit may pass a change that its limit alone would flag.

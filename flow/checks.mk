@@ -184,7 +184,7 @@ sdf-write:
 # SDF_FILE replaces the run's SDF, for the bad input.
 SDF_SIM_FOLDER ?= $(CHECKS)/sdf_sim
 SDF_SRAM_MODEL ?= $(SRAM_MODEL)
-SDF_RUNS ?= shift-rob_bank-ss shift-rob_bank-ff shift-moorea_rob-ss shift-moorea_rob-ff mbist-moorea_rob-ss
+SDF_RUNS ?= shift-rob_bank-ss shift-rob_bank-ff shift-moorea_rob-ss shift-moorea_rob-ff mbist-moorea_rob-ss mbist-moorea_rob-ff
 SDF_FILE ?=
 SDF_ASYNC_STAGES := _sync[.]stage1
 SDF_TAP_QUIET_PS := 61300

@@ -102,9 +102,10 @@ ps at SS and hold +30.5 ps at FF. Flat timing passes in every mode: setup
 
 The budgets were not changed, so the partition's own repair is the same:
 1,477 hold buffers and 58.3% utilization were recorded on layout E, and the
-rebuilt partition lies within 0.1 point of it in the flow's report (59.0%
-against 58.9%), the difference coming from the scan output's at-speed
-budget, now a formula of the period (201 ps where 200 ps was written).
+rebuilt partition reads 58.4% (own check on layout F; 59.0% against 58.9%
+in the flow's report), the difference coming from the scan output's
+at-speed budget, now a formula of the period (201 ps where 200 ps was
+written).
 
 The old reference read layout E's feed-through inputs 5.3 ps later (0.7
 against -4.6 ps at ``u_bank1``) and the flush and free-list outputs 17.1 ps

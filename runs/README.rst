@@ -293,6 +293,59 @@ the cause and the fix.
      - n/a
      - 0
      - n/a
+   * - layout E rebuilt, flat timing with the new budget check
+     - ``a009b2e``
+     - both
+     - routed (same DEFs as release 1.0); flat timing passes, the budget
+       check fails 3 of 6 groups
+     - +37.8 (flat)
+     - 0
+     - +11.4 (flat)
+     - n/a
+     - 0
+     - n/a
+   * - layout F: partition hold budgets held by the top, 937.5 MHz
+     - ``039ac65``
+     - both
+     - sign-off, PASS at the partition; the top failed only ``levels`` (the
+       SRAM model changed after the partition's run) and ``record``
+     - +43.5 / +100.0
+     - 0
+     - +10.3 / +11.6
+     - 2 (top)
+     - 0
+     - 1,740 / 2,154
+   * - placed trial at 0.9375 ns (grade 1,066.7 MHz)
+     - ``039ac65``
+     - both
+     - placement (top with ideal clocks against the partition's latency)
+     - +30.4 / -369.6
+     - 0 / -2,654
+     - n/a
+     - n/a
+     - n/a
+     - 1,568 / n/a
+   * - layout G0: 937.5 MHz flow at 0.9375 ns
+     - ``039ac65``
+     - both
+     - sign-off, PASS at the partition; the top failed ``ir`` (1.88% on
+       VDD), ``levels`` and ``record``
+     - +33.1 / +76.6
+     - 0
+     - +10.0 / +9.7
+     - 0 (top)
+     - 0
+     - 1,741 / 2,136
+   * - layout G: hold budgets and the grade's grid
+     - ``963ac83``
+     - both
+     - sign-off with ``--record``, PASS at both levels
+     - +33.1 / +23.2
+     - 0
+     - +10.0 / +10.2
+     - 1 (top)
+     - 0
+     - 1,741 / 2,188
 
 Records:
 
@@ -314,6 +367,10 @@ Records:
 - DRC windows read over several draws: ``2026-12-21_drc_windows.rst``
 - ``make signoff`` on the final layouts: ``2026-12-21_make_signoff.rst``
 - Release bars: ``2026-12-21_release.rst``
+- Partition hold budgets as a contract, flat timing's reference: ``2026-12-21_hold_budget_contract.rst``
+- Scan shift and MBIST on SDF: ``2026-12-21_sdf_sim.rst``
+- The 1,066.7 MHz grade: trial, layouts, grid and sign-off: ``2026-12-21_grade_1066.rst``
+- Releases 1.0.1 and 1.1: ``2026-12-21_release_1.1.rst``
 - Sign-off verdict lines of ``make signoff`` at ``cb37d21``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and

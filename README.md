@@ -11,76 +11,75 @@ group PCs and the exception records.
 
 ![routed top: two partitions in each arm, top logic and SRAMs in the corner](runs/moorea_rob.png)
 
-**Status: release 1.0 at commit `a009b2e`, both levels signed off.**
-`make signoff` ran from a clean checkout of `a009b2e` in 54 minutes with 4
-threads: both levels were rebuilt to the final layouts (layout E), the
-partition `rob_bank` and the top `moorea_rob` both have SIGNOFF PASS, and
-every own check passes but the partition utilization target
-(`runs/2026-12-21_make_signoff.rst`). The same run on `cb37d21`, the last
-commit that changed a build input, gave the same DEFs and figures in 43
-minutes. Both levels also pass sign-off's release bars on `a009b2e`
-(`signoff run --release`, `runs/2026-12-21_release.rst`). `make handoff`
-builds every view of the integration notes from a clean checkout, and each
-view was read back (`runs/2026-12-21_handoff_views.rst`). The RTL was
-frozen at `c358d98`; one change followed it, the TAP start request's
-synchronizer wrapper of design review case F.
+**Status: releases 1.1 and 1.0.1 in preparation; both speed grades signed
+off at both levels in the working tree.** Release 1.1 adds a 1,066.7 MHz
+speed grade (`rob_bank_1066`, `moorea_rob_1066`, 0.9375 ns) to the 937.5 MHz
+grade (`rob_bank`, `moorea_rob`, 1.0667 ns), with the same RTL, outline, pins
+and port budgets; release 1.0.1 is the 937.5 MHz grade with the findings of
+the review of release 1.0 mended. The figures below come from the whole
+sign-off of layouts F and G with `--record` on the build inputs of
+`963ac83` (`runs/2026-12-21_grade_1066.rst`), until the clean runs of the
+release commit replace them.
 
-Open: the routed partition holds 58.3% of its core against the 52%
-utilization target (within 3 points), with hold budgets per input group
-taking it from 59.6% (`runs/2026-12-21_rob_bank_hold_budgets.rst`), and
-sign-off's sampled DRC read 84% of the partition's windows but only about
-half of the top's (248 of 506) over nine draws, against the three quarters asked
+Open: the routed partition holds 58.4% of its core at both grades
+against the 52% utilization target (within 3 points)
+(`runs/2026-12-21_rob_bank_hold_budgets.rst`), and sign-off's sampled DRC
+read 84% of the partition's windows but only about half of the top's over
+several draws, against the three quarters asked
 (`runs/2026-12-21_drc_windows.rst`). Both stand in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`.
-"Partition run" and "top run" are the whole sign-off of each level in
-`make signoff` at `a009b2e` (`runs/signoff_rob_bank.txt`,
-`runs/signoff_moorea_rob.txt`), and "own checks" the project's scripts in
-the same run.
+"Sign-off" is the whole sign-off of each level with `--record` on the
+inputs of `963ac83`, "own checks" the project's scripts on the same
+layouts. Each cell gives the partition first, then the top.
 
-| target | specification | `rob_bank` | `moorea_rob` | run |
+| target | specification | 937.5 MHz (layouts F) | 1,066.7 MHz (layouts G) | run |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0667 ns, all four modes | setup +42.1 ps | setup +105.1 ps | partition run, top run |
-| hold, FF and SS | no violation | +9.5 ps (FF) | +14.3 ps (FF), shift included; +11.4 ps flat | partition run, top run, own checks |
-| throughput | 1 group drawn and 1 retired a cycle | 1000 and 1000 a kcycle | same bench | bench `+test=workload` |
-| completion to pointer copy | at most 6 cycles | 5 register stages; 4 cycles to `freelist_retire_valid` | | bench, specification |
-| gather loop (one cycle, far arm) | setup met at SS | | +264.6 ps from `u_bank1`, +226.3 ps from `u_bank2` | flow report of layout E |
-| port budgets, uncertainty 32/10 ps | dispatch 430, writeback 530, free list 430, flush 580, AHB 1,125, TAP 10 ns, scan 5 ns | derived budgets, sdc and slack pass | sdc and slack pass; flush +216.1 ps, free list +124.2 ps | top run, flow report of layout E |
-| SLVT share | at most 28% of cells | 1.4% | 3.7% | own checks |
-| partition utilization | 52% | 52.1% floorplanned, 58.3% routed: **miss** | | own checks, hold-budget record |
-| outline at RTL freeze | at most 4,240 and 49,300 um2 | 4,235 um2 | 49,265 um2 (224.15 x 219.78 um box) | partition run, top run |
-| top channels | at most 12 um | | 6.2 um between partitions, 9.5 to 10.0 um along the notch | floorplan check |
-| notch | a quarter of the box | | 25.0% | floorplan check |
-| chain lengths | within 8 flops a level | 243 and 244 | 1,256 and 1,257 | floorplan check |
-| scan hops | at most 25 um inside a level | 17.6 um | 23.7 um (lockup latches counted) | own checks |
-| scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains | 8 of 8 chains; TAP 35 of 35 checks; each SRAM named by its fail bit; 74 of 74 outputs known | own checks, final-netlist record |
-| static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41% | 1.65% (VDD), 1.58% (VSS); 2.06% together | partition run, top run, own checks |
-| SRAM power in the drop analysis | at least 3 mW each | 4.96 mW each | 3.13 mW at least | own checks |
-| coverage | 90% of lines and branches | 100%, 100% | 99.1%, 98.6% | partition run, top run |
-| mutants | 26 of 30 and 14 of 20 | 26 and 18 | 27 and 18 (27 and 16 at a release, where the extra bench does not count) | partition run, top run, release runs |
-| DRC, LVS, equivalence | clean | pass (DRC on 42 of 50 windows over three draws) | pass (DRC on 248 of 506 windows over nine draws) | partition run, top run, DRC record |
-| cells | planned 10,000 and 8,700 (corrected) | 9,854 synthesized | 8,739 synthesized | partition run, top run |
+| clock at SS, 0.63 V, 100 C | 1.0667 ns and 0.9375 ns, all four modes | setup +43.5 ps; +100.0 ps | setup +33.1 ps; +23.2 ps | sign-off |
+| hold, FF and SS | no violation | +10.3 ps; +11.6 ps (FF), shift included | +10.0 ps; +10.2 ps (FF) | sign-off |
+| flat timing, both levels | every mode, setup and hold | setup +36.4 ps at SS, hold +11.1 ps at FF | setup +23.4 ps, hold +10.1 ps | own checks |
+| partition hold budgets | the top's arrivals at or after them | every group met, the least by 11.9 ps (feed-through) | every group met, the least by 13.3 ps | own checks (flat timing) |
+| throughput | 1 group drawn and 1 retired a cycle | 1000 and 1000 a kcycle | 1000 and 1000 a kcycle | bench `+test=workload` |
+| completion to pointer copy | at most 6 cycles | 5 register stages; 4 cycles to `freelist_retire_valid` | the same RTL | bench, specification |
+| gather loop (one cycle, far arm) | setup met at SS | +152.2 ps from `u_bank1`, +277.3 ps from `u_bank2` | +85.3 ps from `u_bank1`, +84.5 ps from `u_bank2` | own checks (flat timing) |
+| port budgets, uncertainty 32/10 ps | dispatch 430, writeback 530, free list 430, flush 580, AHB 1,125, TAP 10 ns, scan 5 ns | sdc and slack pass at both levels | sdc and slack pass at both levels | sign-off |
+| SLVT share | at most 28% of cells | 1.5%; 4.7% | 1.6%; 3.0% | own checks |
+| partition utilization | 52% | 58.4% routed: **miss** | 58.4% routed: **miss** | own checks |
+| outline at RTL freeze | at most 4,240 and 49,300 um2 | 4,235 um2; 49,265 um2 | the same outline | sign-off |
+| top channels, notch | at most 12 um; a quarter of the box | 6.2 um between partitions, 9.5 to 10.0 um along the notch; 25.0% | the same floorplan | floorplan check |
+| chain lengths, scan hops | within 8 flops a level; at most 25 um | 243 and 244, 1,256 and 1,257; 17.6 um, 21.5 um | 243 and 244, 1,256 and 1,257; 15.4 um, 19.8 um | own checks |
+| scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains each level, zero-delay and on SDF at SS and FF; TAP 35 of 35 checks, also on SDF; each SRAM named by its fail bit; 74 of 74 outputs known | the same runs at 0.9375 ns | own checks, timed simulation record |
+| static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41%; 1.66% (VDD), 1.58% (VSS); 2.06% together | 0.46%; 1.57% (VDD), 1.43% (VSS); 2.04% together | sign-off, own checks |
+| SRAM power in the drop analysis | at least 3 mW each at 937.5 MHz, scaled with the access rate | 4.96 mW; 3.13 mW at least | 5.62 mW; 3.54 mW at least (floor 3.41 mW) | own checks |
+| power at the workload | (figure) | 13.6 mW; 68.3 mW with the partitions | 15.5 mW; 77.6 mW | sign-off |
+| coverage | 90% of lines and branches | 100%, 100%; 99.1%, 98.6% | 100%, 100%; 99.1%, 98.0% | sign-off |
+| mutants | 26 of 30 and 14 of 20 | 26 and 18; 27 and 18 | 26 and 18; 27 and 18 | sign-off |
+| DRC, LVS, equivalence | clean | pass (DRC on a draw of windows, see Open) | pass | sign-off, DRC record |
+| cells | planned 10,000 and 8,700 (corrected) | 9,854 and 8,753 synthesized | 9,803 and 8,907 synthesized | sign-off |
 
-Flat timing across the hierarchy (`make flat-timing`, both final netlists
-with the flow's parasitics, the partitions read per instance) passes in
-every mode on layout E: setup +37.8 ps at SS, hold +11.4 ps at FF, gather
-loop +267.4 ps from `u_bank1` and +229.2 ps from `u_bank2`. It also prints
-the shortest arrival at each group of partition inputs, which the
-partition's hold budgets rest on.
+The 1,066.7 MHz grade's placed trial, its two layouts, the grid change
+that its drop called for and its power are in
+`runs/2026-12-21_grade_1066.rst`; the partition hold budgets as a contract
+in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
+`runs/2026-12-21_sdf_sim.rst`.
 
 ## Known limits
 
 - The SRAM macro has only a typical timing view and no layout, so timing,
   power and IR figures that rest on it are estimates, and DRC and LVS take
-  it as its LEF pins.
+  it as its LEF pins. The block relies on the macro returning the old word
+  for a read of a word written in the same cycle; the project's model lands
+  a write at the falling edge of the write clock to keep that rule under the
+  tree's skew (integration notes).
 - Sign-off's DRC reads a draw of windows of each layout. Three draws read
-  42 of the partition's 50 windows, and nine draws read 248 of the
-  top's 506, because each new draw repeats most of the windows read before
+  42 of the 937.5 MHz partition's 50 windows, and nine draws read 248 of the
+  top's 506 on layout E, because each new draw repeats most of the windows read before
   (`runs/2026-12-21_drc_windows.rst`). The rest of the top is checked only
   by the router's own rule check and sign-off's routing check, both of
-  which cover the whole die and report no violation.
+  which cover the whole die and report no violation. The 1,066.7 MHz
+  grade's layouts were read on one draw each.
 - Five mutants survive the top's draw (the bars allow it). Bit 20 of the
   flush counter shows only after about a million flushes, which no bench
   run of a few microseconds reaches. No input sequence can show the other
@@ -94,10 +93,9 @@ partition's hold budgets rest on.
   enable synchronizer changes two cycles after a core reset that hold no
   counted event (we read `DISPATCHED` and `STALLS` with `dispatch_valid`
   held high, with and without the mutant).
-- The partition's minimum input budgets rest on the top's arrivals. On
-  layout E the acknowledge and strobe groups arrive 3.6 and 2.9 ps below
-  their budgets, inside the partition's 10 ps repair margin, and flat hold
-  is +11.4 ps.
+- The timed simulations shift one pattern from unknown flops and run the
+  TAP bench; capture was not simulated on SDF, and the simulator leaves six
+  wires to the top's output ports unannotated without a reason.
 - The top's timing view leaves out the exceptions given with `-to` or
   `-through` (the crossing bounds), so it may be tight for paths through a
   crossing.
@@ -113,7 +111,8 @@ partition's hold budgets rest on.
 | `constraints/` | SDC of each level, four modes (`func`, `shift`, `capture`, `mbist`) |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and report hooks of each level; check and CI targets |
 | `scripts/` | scan shift, TAP and MBIST simulations, four-state reset simulation, flat timing, floorplan and target checks, hand-off views and their read-back |
-| `signoff/` | sign-off configuration of each level (limits copied unchanged from the lock) and the open items |
+| `signoff/` | sign-off configuration of each level and grade (limits copied unchanged from the lock, `parts/` shared by both grades) and the open items |
+| `designs/` | design descriptions of the partition and of both levels of the 1,066.7 MHz grade (`design.json` is the 937.5 MHz top's) |
 | `runs/` | run table, run records, layout pictures and recorded sign-off figures |
 | `tools/` | tool commands, versions, synthesis script, and which tool runs each step |
 
@@ -132,13 +131,14 @@ Test command, which CI runs from a clean checkout:
 | target | what it does |
 |---|---|
 | `make lint` | Verilator lint of the RTL |
-| `make ci` | lint, model self-test, lock, design, bench, coverage and mutants of both levels, both levels through placement with their checks, equivalence of the placed partition, early sign-off of both levels |
+| `make ci` | lint, model self-test, lock, design, bench, coverage and mutants of both levels, lock, design and bench of the 1,066.7 MHz grade's levels, both levels through placement with their checks, equivalence of the placed partition, early sign-off of both levels |
 | `make final-rob_bank` | partition from RTL to routed GDS, DEF, SPEF and timing views |
 | `make final-moorea_rob` | top from RTL to routed GDS merged with the partition's |
 | `make signoff-rob_bank`, `make signoff-moorea_rob` | whole sign-off of each level |
-| `make signoff` | both levels from RTL to GDS, their whole sign-off, then the project's own checks; 43 to 54 minutes with 4 threads from a clean checkout of `cb37d21` and `a009b2e`, failing at the end on the partition utilization target alone |
-| `make handoff` | every view of the integration notes into `build/handoff/`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per level and mode, scan and TAP description |
+| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks, failing at the end on the partition utilization target alone |
+| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`) |
+| `make handoff` | every view of the integration notes into `build/handoff/` (`build/handoff_1066/` with `GRADE=1066`): GDS, LEF, Liberty per corner, netlists, SPEF, SDC per level and mode, scan and TAP description |
 | `make handoff-readback` | each hand-off view read back in a clean session |
-| `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks on the final files |
+| `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make sdf-write`, `make sdf-sim`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks on the final files (each takes `GRADE=1066`) |
 | `make port-cones`, `make drc-windows` | listings: logic ahead of each input's first register, windows read by sampled DRC runs |
 | `make check-selftest` | each project check on its bad input, expecting the failure |
