@@ -99,3 +99,38 @@ the technology LEF's rules on every net of the whole die (6 of 6 items).
 Neither runs the KLayout deck. A full-die run of the flow's deck outside
 sign-off had not finished the partition after 30 minutes with 8 threads
 and was stopped, so it was not tried on the top.
+
+Tried again with sign-off 1.6d
+------------------------------
+
+The draws were repeated with sign-off 1.6d on the 937.5 MHz top's layout F
+(commit ``963ac83``): the default draw of its whole sign-off, then seeds 10
+and 11 (``--only drc --seed N``, 2 threads, 27 and 29 minutes). Each draw
+again read 102 windows, with no marker outside the stock rules, and again
+repeated most of those read before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new
+     - read so far
+   * - default seed (whole sign-off)
+     - 102
+     - 102
+     - 102 of 506
+   * - seed 10
+     - 102
+     - 37
+     - 139
+   * - seed 11
+     - 102
+     - 26
+     - 165 (32.6%)
+
+The increments fall as they did on layout E (33, 23 for seeds 2 and 3), so
+the draw still favours the same windows, and the ``tool:`` row stays, with
+the router's rule check and sign-off's routing check over the whole die as
+stand-ins. The 1,066.7 MHz top (layout G) was read on its default draw
+only.

@@ -160,6 +160,44 @@ budget met (the feed-through inputs by 13.3 ps, the acknowledge by
 18.6 ps). The timed simulations pass as well: scan shift at SS and FF on
 every chain, and the TAP bench at the grade's period at SS and FF.
 
+Flat timing in each mode (``make flat-timing``, both final netlists with
+their parasitics, in the clean run of ``make signoff GRADE=1066`` at
+``d0326b2``, and of ``make signoff`` for the 937.5 MHz grade), worst slack
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS, 1,066.7 MHz
+     - hold at FF, 1,066.7 MHz
+     - setup at SS, 937.5 MHz
+     - hold at FF, 937.5 MHz
+   * - ``func``
+     - +23.4
+     - +10.1
+     - +36.4
+     - +11.1
+   * - ``shift`` (10 ns)
+     - +4,501.3
+     - +10.1
+     - +4,453.5
+     - +11.1
+   * - ``capture``
+     - +23.4
+     - +10.1
+     - +36.4
+     - +11.1
+   * - ``mbist``
+     - +23.4
+     - +10.1
+     - +36.4
+     - +11.1
+
+``make handoff GRADE=1066`` built the grade's views under
+``build/handoff_1066/`` from the same targets as at 937.5 MHz, and
+``make handoff-readback GRADE=1066`` read back 18 of 18.
+
 Power at the workload, from the same runs at both grades:
 
 .. list-table::

@@ -347,6 +347,39 @@ the cause and the fix.
      - 0
      - 1,741 / 2,188
 
+   * - DRC draws with seeds 10 and 11, sign-off 1.6d
+     - ``963ac83``
+     - top
+     - DRC only, 0 markers; 165 of 506 windows over three draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``make signoff``, releases 1.0.1 and 1.1, 937.5 MHz
+     - ``d0326b2``
+     - both
+     - sign-off, PASS at both levels, with and without ``--release``; own
+       checks miss utilization only
+     - +43.5 / +100.0
+     - 0
+     - +10.3 / +11.6
+     - 2 (top)
+     - 0
+     - 1,740 / 2,154
+   * - ``make signoff GRADE=1066``, release 1.1, 1,066.7 MHz
+     - ``d0326b2``
+     - both
+     - sign-off, PASS at both levels, with and without ``--release``; own
+       checks miss utilization only
+     - +33.1 / +23.2
+     - 0
+     - +10.0 / +10.2
+     - 1 (top)
+     - 0
+     - 1,741 / 2,188
+
 Records:
 
 - First synthesis and the ring depth: ``2026-12-20_first_synthesis.rst``

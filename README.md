@@ -11,15 +11,23 @@ group PCs and the exception records.
 
 ![routed top: two partitions in each arm, top logic and SRAMs in the corner](runs/moorea_rob.png)
 
-**Status: releases 1.1 and 1.0.1 in preparation; both speed grades signed
-off at both levels in the working tree.** Release 1.1 adds a 1,066.7 MHz
-speed grade (`rob_bank_1066`, `moorea_rob_1066`, 0.9375 ns) to the 937.5 MHz
-grade (`rob_bank`, `moorea_rob`, 1.0667 ns), with the same RTL, outline, pins
-and port budgets; release 1.0.1 is the 937.5 MHz grade with the findings of
-the review of release 1.0 mended. The figures below come from the whole
-sign-off of layouts F and G with `--record` on the build inputs of
-`963ac83` (`runs/2026-12-21_grade_1066.rst`), until the clean runs of the
-release commit replace them.
+**Status: release 1.1 and release 1.0.1 at commit `d0326b2`: both speed grades
+signed off at both levels.** Release 1.1 adds a 1,066.7 MHz speed grade
+(`rob_bank_1066`, `moorea_rob_1066`, 0.9375 ns) to the 937.5 MHz grade
+(`rob_bank`, `moorea_rob`, 1.0667 ns), with the same RTL, outline, pins and
+port budgets; release 1.0.1 is the 937.5 MHz grade with the findings of the
+review of release 1.0 mended (partition hold budgets held by the top and
+checked by flat timing, flat timing counted as sign-off counts, timed
+simulation on SDF, the SRAM model's same-cycle rule). Both are built from
+the same commit. The figures below come from two clean runs at `d0326b2`, each
+from a clean checkout with 4 threads: `make signoff` (937.5 MHz, layouts F,
+62 minutes) and `make signoff GRADE=1066` (1,066.7 MHz, layouts G, 62
+minutes, side by side), recorded in `runs/2026-12-21_release_1.1.rst`. Each gave SIGNOFF
+PASS at both levels and passed every own check but the partition
+utilization target. All four levels pass sign-off's release bars on `d0326b2`
+(`signoff run --release`). The RTL was frozen at `c358d98`; the TAP start
+request's synchronizer wrapper (design review case F) is the only RTL
+change since, and the grade changed none.
 
 Open: the routed partition holds 58.4% of its core at both grades
 against the 52% utilization target (within 3 points)
@@ -31,9 +39,9 @@ several draws, against the three quarters asked
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`.
-"Sign-off" is the whole sign-off of each level with `--record` on the
-inputs of `963ac83`, "own checks" the project's scripts on the same
-layouts. Each cell gives the partition first, then the top.
+"Sign-off" is the whole sign-off of each level in the clean run of its
+grade at `d0326b2` (`runs/signoff_*.txt`), "own checks" the project's scripts
+in the same run. Each cell gives the partition first, then the top.
 
 | target | specification | 937.5 MHz (layouts F) | 1,066.7 MHz (layouts G) | run |
 |---|---|---|---|---|
@@ -53,9 +61,9 @@ layouts. Each cell gives the partition first, then the top.
 | scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains each level, zero-delay and on SDF at SS and FF; TAP 35 of 35 checks, also on SDF; each SRAM named by its fail bit; 74 of 74 outputs known | the same runs at 0.9375 ns | own checks, timed simulation record |
 | static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41%; 1.66% (VDD), 1.58% (VSS); 2.06% together | 0.46%; 1.57% (VDD), 1.43% (VSS); 2.04% together | sign-off, own checks |
 | SRAM power in the drop analysis | at least 3 mW each at 937.5 MHz, scaled with the access rate | 4.96 mW; 3.13 mW at least | 5.62 mW; 3.54 mW at least (floor 3.41 mW) | own checks |
-| power at the workload | (figure) | 13.6 mW; 68.3 mW with the partitions | 15.5 mW; 77.6 mW | sign-off |
-| coverage | 90% of lines and branches | 100%, 100%; 99.1%, 98.6% | 100%, 100%; 99.1%, 98.0% | sign-off |
-| mutants | 26 of 30 and 14 of 20 | 26 and 18; 27 and 18 | 26 and 18; 27 and 18 | sign-off |
+| power at the workload, TT | no limit; SRAMs as above | 13.6 mW; 68.3 mW with the partitions | 15.5 mW; 77.6 mW | sign-off |
+| coverage | 90% of lines and branches | 100%, 100%; 99.1%, 98.3% | 100%, 100%; 99.1%, 98.0% | sign-off |
+| mutants | 26 of 30 and 14 of 20 | 26 and 18; 27 and 18 (27 and 16 under the release bars, where the extra bench does not count) | the same | sign-off, release runs |
 | DRC, LVS, equivalence | clean | pass (DRC on a draw of windows, see Open) | pass | sign-off, DRC record |
 | cells | planned 10,000 and 8,700 (corrected) | 9,854 and 8,753 synthesized | 9,803 and 8,907 synthesized | sign-off |
 
@@ -75,7 +83,7 @@ in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
   tree's skew (integration notes).
 - Sign-off's DRC reads a draw of windows of each layout. Three draws read
   42 of the 937.5 MHz partition's 50 windows, and nine draws read 248 of the
-  top's 506 on layout E, because each new draw repeats most of the windows read before
+  top's 506 on layout E (three draws with sign-off 1.6d read 165 on layout F), because each new draw repeats most of the windows read before
   (`runs/2026-12-21_drc_windows.rst`). The rest of the top is checked only
   by the router's own rule check and sign-off's routing check, both of
   which cover the whole die and report no violation. The 1,066.7 MHz
@@ -135,8 +143,8 @@ Test command, which CI runs from a clean checkout:
 | `make final-rob_bank` | partition from RTL to routed GDS, DEF, SPEF and timing views |
 | `make final-moorea_rob` | top from RTL to routed GDS merged with the partition's |
 | `make signoff-rob_bank`, `make signoff-moorea_rob` | whole sign-off of each level |
-| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks, failing at the end on the partition utilization target alone |
-| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`) |
+| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks; 62 minutes with 4 threads from a clean checkout of `d0326b2`, failing at the end on the partition utilization target alone |
+| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`); 62 minutes |
 | `make handoff` | every view of the integration notes into `build/handoff/` (`build/handoff_1066/` with `GRADE=1066`): GDS, LEF, Liberty per corner, netlists, SPEF, SDC per level and mode, scan and TAP description |
 | `make handoff-readback` | each hand-off view read back in a clean session |
 | `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make sdf-write`, `make sdf-sim`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks on the final files (each takes `GRADE=1066`) |
