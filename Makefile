@@ -68,6 +68,7 @@ help:
 	@echo "targets: lint synth-rob_bank floorplan-rob_bank place-rob_bank stitch-rob_bank cts-rob_bank route-rob_bank"
 	@echo "         final-rob_bank abstract-rob_bank signoff-rob_bank synth-moorea_rob ci-flow"
 	@echo "         handoff run-handoff handoff-readback"
+	@echo "         any of them with GRADE=1066 for the 1,066.7 MHz speed grade"
 
 # Lint
 .PHONY: lint
