@@ -925,8 +925,11 @@ arrival against its budget in every mode, and fails where one lies below
 
 Flat timing counts the top's port budgets as the top's own sign-off does:
 from the register nearest the mean clock arrival over the top's registers
-alone. With the partitions' registers in the mean, which flat timing also
-reads, the reference moved: on layout E the feed-through inputs then read
+alone. Sign-off picks that register at each corner in a session of its own,
+and flat timing one for both corners; on layout F it arrived within 0.1 ps
+of sign-off's SS and FF references at their corners (read in the router's
+session without the OCV derates). With the partitions' registers in the
+mean, which flat timing also reads, the reference moved: on layout E the feed-through inputs then read
 5.3 ps later (0.7 against -4.6 ps at ``u_bank1``) and the flush and free-list
 outputs 17.1 ps better (145.3 against 128.2 ps) than the top's sign-off
 counts them.

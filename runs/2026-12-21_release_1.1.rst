@@ -39,8 +39,9 @@ recorded the figures (md5, first 12 digits): ``rob_bank.def``
 and figures of the four whole sign-offs are in ``signoff_rob_bank.txt``,
 ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt`` and
 ``signoff_moorea_rob_1066.txt``. In a clone outside the project's parent
-folder sign-off reads no lock and prints the lock check as not applicable;
-the working checkout runs it (``signoff lock``: LOCK PASS).
+folder sign-off reads no lock and prints the lock check as not applicable
+(its line is left out of the excerpts); the working checkout runs it
+(``signoff lock``: LOCK PASS).
 
 Own checks of the clean runs:
 

@@ -6,35 +6,12 @@ set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
 set failures {}
 file mkdir $reports
 
-# Corners
-define_corners ss ff
-foreach lib $::env(SS_LIBS) { read_liberty -corner ss $lib }
-foreach lib $::env(FF_LIBS) { read_liberty -corner ff $lib }
+# Netlists and parasitics
+source [file join [file dirname [info script]] flat_design.tcl]
+lappend failures {*}[read_flat_design moorea_rob [list $::env(PARTITION_NETLIST) $::env(TOP_NETLIST)] \
+  [dict create ss $::env(TOP_SPEF_SS) ff $::env(TOP_SPEF_FF)] \
+  [dict create ss $::env(PARTITION_SPEF_SS) ff $::env(PARTITION_SPEF_FF)] $partitions]
 
-# Netlists
-# The partition's netlist is read as a module, so every register inside it is timed.
-read_verilog $::env(PARTITION_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design moorea_rob
-
-# Parasitics, the top's and one copy of the partition's for each instance
-foreach corner {ss ff} {
-  set top_spef $::env(TOP_SPEF_[string toupper $corner])
-  set partition_spef $::env(PARTITION_SPEF_[string toupper $corner])
-  foreach path [list $top_spef $partition_spef] {
-    if {![file exists $path] && "$path is missing" ni $failures} {
-      lappend failures "$path is missing"
-    }
-  }
-  if {[file exists $top_spef]} {
-    read_spef -corner $corner $top_spef
-  }
-  if {[file exists $partition_spef]} {
-    foreach instance $partitions {
-      read_spef -corner $corner -path $instance $partition_spef
-    }
-  }
-}
 # Every driver with a load needs parasitics. A driver with no load (an unread
 # input port, an unused adder carry) has nothing to annotate.
 report_parasitic_annotation -report_unannotated > $reports/annotation_$mode.rpt
@@ -74,6 +51,9 @@ if {[llength $loaded_unannotated]} {
 # (on layout E the feed-through inputs read 5.3 ps later and the outputs
 # 17.1 ps better), so each clock's reference is chosen among the top's
 # registers alone, by the same rule, and the top SDC takes it from ::top_reference.
+# Sign-off times one corner a session and picks a reference at each; this one
+# serves both corners, and on layout F it arrived within 0.1 ps of sign-off's
+# SS and FF references at their corners (read without the OCV derates).
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 foreach {clock period} [list clk $::env(CLK_PERIOD_PS) hclk 2500 tck 20000] {

@@ -360,6 +360,36 @@ def compare_chains(expected, sent, samples):
     return failures
 
 
+def read_netlists(netlists, models):
+    """Module bodies of the netlists, and the cell masters they instantiate other than macros with a model."""
+    for path in netlists + models:
+        if not os.path.isfile(path):
+            raise CheckError(f"{path} is missing")
+    bodies = {}
+    for path in netlists:
+        with open(path) as source:
+            bodies.update(module_bodies(source.read()))
+    macro_modules = set()
+    for path in models:
+        with open(path) as source:
+            macro_modules |= set(module_bodies(source.read()))
+    masters = set().union(*(masters_of(body) for body in bodies.values())) - set(bodies) - macro_modules
+    return bodies, masters
+
+
+def write_bench(folder, top, bodies, expected, seed, needed_ports=("scan_in", "scan_out", "scan_en")):
+    """The shift bench of the top and its pattern; returns the cycle count and the bits sent."""
+    cycles = max(length for length, *_ in expected.values()) + MARGIN_CYCLES
+    ports = ports_of(bodies[top])
+    names = {name for _, name, _ in ports}
+    for needed in needed_ports:
+        if needed not in names:
+            raise CheckError(f"{top} has no port {needed}")
+    with open(os.path.join(folder, "scan_shift_tb.sv"), "w") as target:
+        target.write(testbench(top, ports, cycles, [name for name in CLOCK_PORTS if name in names]))
+    return cycles, write_pattern(folder, cycles, seed)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -379,21 +409,10 @@ def main():
         parser.error("--chains is needed for the simulation")
     started = time.time()
     try:
-        for path in args.netlist + args.model:
-            if not os.path.isfile(path):
-                raise CheckError(f"{path} is missing")
+        bodies, masters = read_netlists(args.netlist, args.model)
         os.makedirs(args.folder, exist_ok=True)
-        bodies = {}
-        for path in args.netlist:
-            with open(path) as source:
-                bodies.update(module_bodies(source.read()))
         if args.top not in bodies:
             raise CheckError(f"no module {args.top} in {', '.join(args.netlist)}")
-        macro_modules = set()
-        for path in args.model:
-            with open(path) as source:
-                macro_modules |= set(module_bodies(source.read()))
-        masters = set().union(*(masters_of(body) for body in bodies.values())) - set(bodies) - macro_modules
 
         if args.models_only:
             with open(os.path.join(args.folder, "cells.v"), "w") as target:
@@ -405,17 +424,7 @@ def main():
 
         with open(os.path.join(args.folder, "cells.v"), "w") as target:
             target.write(cell_models(masters, args.cells))
-        cycles = max(length for length, *_ in expected.values()) + MARGIN_CYCLES
-        ports = ports_of(bodies[args.top])
-        names = {name for _, name, _ in ports}
-        for needed in ("scan_in", "scan_out", "scan_en"):
-            if needed not in names:
-                raise CheckError(f"{args.top} has no port {needed}")
-        clock_ports = [name for name in CLOCK_PORTS if name in names]
-        with open(os.path.join(args.folder, "scan_shift_tb.sv"), "w") as target:
-            target.write(testbench(args.top, ports, cycles, clock_ports))
-
-        sent = write_pattern(args.folder, cycles, args.seed)
+        cycles, sent = write_bench(args.folder, args.top, bodies, expected, args.seed)
 
         # Build and run
         build = os.path.abspath(os.path.join(args.folder, "obj"))

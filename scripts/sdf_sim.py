@@ -7,8 +7,8 @@ import os
 import re
 import sys
 
-from scan_shift_sim import (CHAIN_COUNT, CLOCK_PORTS, MARGIN_CYCLES, PHYSICAL_ONLY, CheckError, compare_chains,
-                            masters_of, module_bodies, netlist_chains, ports_of, shifted_out, testbench, write_pattern)
+from scan_shift_sim import (CHAIN_COUNT, PHYSICAL_ONLY, CheckError, compare_chains, netlist_chains, read_netlists,
+                            shifted_out, write_bench)
 
 KIT_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 
@@ -75,22 +75,6 @@ def timed_cell_models(masters, cell_folder):
     return "\n".join(header + texts) + "`endcelldefine\n"
 
 
-def read_netlists(netlists, models):
-    for path in netlists + models:
-        if not os.path.isfile(path):
-            raise CheckError(f"{path} is missing")
-    bodies = {}
-    for path in netlists:
-        with open(path) as source:
-            bodies.update(module_bodies(source.read()))
-    macro_modules = set()
-    for path in models:
-        with open(path) as source:
-            macro_modules |= set(module_bodies(source.read()))
-    masters = set().union(*(masters_of(body) for body in bodies.values())) - set(bodies) - macro_modules
-    return bodies, masters
-
-
 def write_models(args, masters):
     os.makedirs(args.folder, exist_ok=True)
     with open(os.path.join(args.folder, "cells.v"), "w") as target:
@@ -113,15 +97,8 @@ def shift(args):
     expected = netlist_chains(bodies, args.chains, args.partition_chains)
     write_models(args, masters)
 
-    cycles = max(length for length, *_ in expected.values()) + MARGIN_CYCLES
-    ports = ports_of(bodies[args.top])
-    names = {name for _, name, _ in ports}
-    for needed in ("scan_in", "scan_out", "scan_en", "test_mode"):
-        if needed not in names:
-            raise CheckError(f"{args.top} has no port {needed}")
-    with open(os.path.join(args.folder, "scan_shift_tb.sv"), "w") as target:
-        target.write(testbench(args.top, ports, cycles, [name for name in CLOCK_PORTS if name in names]))
-    sent = write_pattern(args.folder, cycles, args.seed)
+    cycles, sent = write_bench(args.folder, args.top, bodies, expected, args.seed,
+                               ("scan_in", "scan_out", "scan_en", "test_mode"))
     with open(os.path.join(args.folder, "expected.json"), "w") as target:
         json.dump({"top": args.top, "cycles": cycles, "chains": expected, "sent": sent}, target)
 

@@ -17,34 +17,19 @@ proc need_file {path} {
   }
 }
 
-# Corners
-define_corners ss ff
-foreach corner {ss ff} {
-  foreach lib $::env([string toupper $corner]_LIBS) {
-    need_file $lib
-    read_liberty -corner $corner $lib
-  }
-}
-
-# Netlists, the partitions' before the level's
+# Netlists, the partitions' before the level's, and parasitics
 foreach netlist $::env(NETLISTS) {
   need_file $netlist
-  read_verilog $netlist
 }
-link_design $top
-
-# Parasitics, one copy of the partition's for each of its instances
-foreach corner {ss ff} {
-  set spef $::env(SPEF_[string toupper $corner])
-  need_file $spef
-  read_spef -corner $corner $spef
-  if {[llength $partitions]} {
-    set partition_spef $::env(PARTITION_SPEF_[string toupper $corner])
-    need_file $partition_spef
-    foreach instance $partitions {
-      read_spef -corner $corner -path $instance $partition_spef
-    }
-  }
+set partition_spefs {}
+if {[llength $partitions]} {
+  set partition_spefs [dict create ss $::env(PARTITION_SPEF_SS) ff $::env(PARTITION_SPEF_FF)]
+}
+source [file join [file dirname [info script]] flat_design.tcl]
+set missing [read_flat_design $top $::env(NETLISTS) [dict create ss $::env(SPEF_SS) ff $::env(SPEF_FF)] $partition_spefs $partitions]
+if {[llength $missing]} {
+  puts "SDF $top FAIL: [join $missing {; }]"
+  exit 1
 }
 report_parasitic_annotation -report_unannotated > $reports/${top}_${mode}_annotation.rpt
 set annotation [read [open $reports/${top}_${mode}_annotation.rpt]]

@@ -19,7 +19,7 @@ proc partition_hold_budgets {path} {
 # partition pin of a group therefore gets a minimum delay on top of the view's hold check, so
 # that the check asks for the budget and a margin at the fast corner; hold repair then meets
 # the budgets. internal_latency is the mean clock arrival at the partition's registers from its
-# clock pin at FF (its own stage report).
+# clock pin at FF, as its FF timing-view session writes it (rob_bank_FF.clock_mean).
 proc hold_partition_budgets {sdc internal_latency margin {corner fast}} {
   set constrained 0
   set largest 0.0
