@@ -21,6 +21,7 @@ STAMP := $(PYTHON) $(ROOT)/flow/stamp.py
 # counts in the drop analysis with at least 3 mW at 937.5 MHz, scaled with the access rate.
 # TOP_GRID is the top's M7 strap pitch and M8 and M9 strap width in um (flow/moorea_rob/pdn.tcl).
 GRADE ?=
+GRADE_1066_PERIOD_NS := 0.9375
 ifeq ($(GRADE),)
 GRADE_SUFFIX :=
 CLK_PERIOD_PS := 1066.7
@@ -30,7 +31,7 @@ TOP_GRID := 5.4 1.9
 else ifeq ($(GRADE),1066)
 GRADE_SUFFIX := _1066
 CLK_PERIOD_PS := 937.5
-CLK_PERIOD_NS := 0.9375
+CLK_PERIOD_NS := $(GRADE_1066_PERIOD_NS)
 SRAM_MIN_MW := 3.41
 TOP_GRID := 2.7 2.0
 else

@@ -73,7 +73,11 @@ that corner. The constraints are those of the layout (functional clocks,
 out exceptions given with ``-to`` or ``-through``, which are the bounds of
 the clock crossings and their hold exceptions, so it can be tighter than the
 block for paths through a crossing. The partition's views are the abstract
-that the top was built with.
+that the top was built with. A view written with several corners loaded
+would take the slow corner's clock-to-output at FF and hide hold misses at
+the level above, so the read-back holds every clock-to-output arc of each
+level to be faster at TT than at SS and faster at FF than at TT (at FF
+the median arc is about 0.54 of its SS delay).
 
 Each SDC is the level's constraints read in its mode on the final netlist and
 written out again, so it needs neither the project's environment variables

@@ -309,6 +309,12 @@ check-selftest:
 	$(call expect_failure,handoff_lef,obstruction on M1 reaches .* outside the die,$(PYTHON) scripts/handoff_readback.py \
 	  --views $(HANDOFF) --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
 	  --only outline --lef tests/cases/handoff_rectangle.lef)
+	sed -f tests/cases/grade_design_lost_run.sed designs/moorea_rob_1066.json > $(SELFTEST)/moorea_rob_1066_lost_run.json
+	$(call expect_failure,grade_designs,FAIL .*differs from design.json,$(PYTHON) scripts/grade_designs.py \
+	  --grade 1066 --period-ns $(GRADE_1066_PERIOD_NS) --compare design.json $(SELFTEST)/moorea_rob_1066_lost_run.json)
+	$(call expect_failure,handoff_corners,FAIL .*arcs not faster at FF than at TT,$(PYTHON) scripts/handoff_readback.py \
+	  --views $(HANDOFF) --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
+	  --only corners --lib rob_bank_FF=$(HANDOFF)/lib/rob_bank_SS.lib)
 	sed -f tests/cases/handoff_chains_renamed.sed $(TOP_CHAINS) > $(SELFTEST)/chains_renamed.json
 	! cmp -s $(TOP_CHAINS) $(SELFTEST)/chains_renamed.json
 	$(call expect_failure,test_description,FAIL .*chain 3: the netlist and the chain file part,$(PYTHON) \

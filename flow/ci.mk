@@ -10,11 +10,19 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) --no-print-directory lint
 	$(PYTHON) -m model.selftest
+	$(MAKE) --no-print-directory check-grade-designs
 	mkdir -p $(CI)
 	{ $(MAKE) --no-print-directory ci-function > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.rc; } & \
 	  layout=0; $(MAKE) --no-print-directory ci-layout || layout=$$?; wait; \
 	  cat $(CI)/function.log; \
 	  test "$$(cat $(CI)/function.rc)" = 0 && test $$layout = 0
+
+# The grade's design descriptions against those of the 937.5 MHz grade
+.PHONY: check-grade-designs grade-designs
+check-grade-designs:
+	$(PYTHON) scripts/grade_designs.py --grade 1066 --period-ns $(GRADE_1066_PERIOD_NS)
+grade-designs:
+	$(PYTHON) scripts/grade_designs.py --grade 1066 --period-ns $(GRADE_1066_PERIOD_NS) --write
 
 # Bench, mutants and the lock on each level; the bench of the 1,066.7 MHz grade at its period
 GRADE_FUNCTION_CHECKS ?= lock,design,bench

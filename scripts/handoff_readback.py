@@ -165,6 +165,33 @@ class Readback:
                     faults.append("no clock")
                 self.record(f"sdc/{level}_{mode}", faults, f"clocks {' '.join(clocks)}")
 
+    # Each corner's Liberty from a session of its own: with several corners loaded, the fast
+    # view takes the slow clock-to-output and would hide hold misses at the level above
+    def corners(self):
+        for level in LEVELS:
+            views = {corner: self.args.lib.get(f"{level}_{corner}", self.view("lib", f"{level}_{corner}.lib"))
+                     for corner in CORNERS}
+            try:
+                arcs = {corner: clock_arcs(path) for corner, path in views.items()}
+            except (OSError, ValueError) as error:
+                self.record(f"lib corners/{level}", [str(error)], "")
+                continue
+            faults = []
+            shared = set.intersection(*(set(table) for table in arcs.values()))
+            if not shared:
+                faults.append("no clock-to-output arc in all three corners")
+            for slower, faster in zip(CORNERS, CORNERS[1:]):
+                out_of_order = sorted(arc for arc in shared if arcs[faster][arc] >= arcs[slower][arc])
+                if out_of_order:
+                    pin, kind = out_of_order[0]
+                    faults.append(f"{len(out_of_order)} of {len(shared)} arcs not faster at {faster} than at {slower}, "
+                                  f"such as {pin} {kind} {arcs[faster][(pin, kind)]:.1f} ps against "
+                                  f"{arcs[slower][(pin, kind)]:.1f} ps")
+            ratio = sorted(arcs["FF"][arc] / arcs["SS"][arc] for arc in shared) if shared else [0]
+            self.record(f"lib corners/{level}", faults,
+                        f"{len(shared)} clock-to-output arcs, each faster at TT than SS and at FF than TT, "
+                        f"FF at {ratio[len(ratio) // 2]:.2f} of SS (median)")
+
     # GDS of both levels in KLayout
     def gds(self):
         import klayout.db as kdb
@@ -199,6 +226,27 @@ class Readback:
                     faults.append(f"box {top.dbbox()} is not the die's")
                 detail += f", rob_bank merged {placed} times"
             self.record(f"gds/{level}", faults, detail)
+
+
+def clock_arcs(path):
+    """Smallest clock-to-output delay of each output pin and table kind in a timing view, in its units"""
+    text = open(path).read()
+    arcs = {}
+    for pin in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{(.*?)(?=^\s*pin\s*\(|\Z)', text, re.S | re.M):
+        if not re.search(r"direction\s*:\s*output", pin.group(2)):
+            continue
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{(.*?)(?=timing\s*\(\s*\)|\Z)", pin.group(2), re.S):
+            if not re.search(r"timing_type\s*:\s*(rising|falling)_edge", timing.group(1)):
+                continue
+            for kind, values in re.findall(r"(cell_rise|cell_fall)\s*\([^)]*\)\s*\{\s*values\s*\((.*?)\)\s*;",
+                                           timing.group(1), re.S):
+                numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", values)]
+                if not numbers:
+                    raise ValueError(f"{path}: {pin.group(1)} {kind} has no values")
+                arcs[(pin.group(1), kind)] = min(numbers + [arcs.get((pin.group(1), kind), float("inf"))])
+    if not arcs:
+        raise ValueError(f"{path}: no clock-to-output arc")
+    return arcs
 
 
 def annotation_faults(text):
@@ -291,20 +339,23 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--die-def", required=True, help="the top's final DEF, for the die polygon")
     parser.add_argument("--folder", required=True, help="folder for the sessions' logs")
-    parser.add_argument("--only", default="netlist,block,outline,sdc,gds", help="checks to run, comma-separated")
+    parser.add_argument("--only", default="netlist,block,outline,sdc,corners,gds", help="checks to run, comma-separated")
     parser.add_argument("--lef", help="a LEF of moorea_rob in place of the hand-off's")
     parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL_MODE=FILE",
                         help="constraints to read in place of the hand-off's, which are then left out, "
                              "such as moorea_rob_func=FILE")
+    parser.add_argument("--lib", action="append", default=[], metavar="LEVEL_CORNER=FILE",
+                        help="a timing view in place of the hand-off's, such as rob_bank_FF=FILE")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     args.sdc = dict(item.split("=", 1) for item in args.sdc)
+    args.lib = dict(item.split("=", 1) for item in args.lib)
     os.makedirs(args.folder, exist_ok=True)
 
     readback = Readback(args)
     checks = {"netlist": readback.netlists, "block": readback.block, "outline": readback.outline,
-              "sdc": readback.constraints, "gds": readback.gds}
+              "sdc": readback.constraints, "corners": readback.corners, "gds": readback.gds}
     for name in args.only.split(","):
         if name not in checks:
             sys.exit(f"handoff readback: no check named {name}")
