@@ -40,3 +40,10 @@ endef
 # on an instance that EXEMPT_INSTANCES (a pattern) does not match.
 timed_result = $(PYTHON) $(TOOLS_DIR)/sdf_report.py --log $(1) --sdf $(2) --violations $(1:.log=.violations) \
   --quiet-before $(3) $(if $(4),--exempt '$(4)')
+
+# A bench without SDF: $(call zero_delay_sim,FILE_LIST,TOP,LOG,PLUSARGS)
+# Paths and checks are off. The run starts in the log's folder and its exit status goes to LOG.status.
+define zero_delay_sim
+	cd $(dir $(3)) && { status=0; $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
+	  --build-threads $(TOOL_THREADS) -nospecify $(4) > $(3) 2>&1 || status=$$?; echo $$status > $(3).status; }
+endef
