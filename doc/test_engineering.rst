@@ -327,6 +327,23 @@ comes 4.5 ns late lets the data run through a flop (the check's bad input).
 What the simulator applied and left out, run by run, is in the timed
 simulation record.
 
+The capture runs take the top with its partitions on the capture mode's
+SDF. A random pattern is loaded at the shift timing, ``scan_en`` falls 5 ns
+after the last shift edge, and 10 ns later ``clk`` alone gives a launch and a
+capture pulse at the grade's period (cut to the whole picosecond, 1,066 ps
+or 937 ps). ``scan_en`` rises 10 ns after the capture pulse and the chains
+are unloaded for the longest chain plus 16 cycles, so that the unload also
+shows the chains shifting after the capture. ``hclk`` and ``tck`` stay low.
+The expected bits come from the same bench run zero-delay, and every bit
+unloaded must match them, unknown bits included, with no timing check
+violation. A path that misses the capture edge by more than the flop's hold
+limit raises no violation, and only the comparison catches it. The unknown
+bits come from SRAM read data that the pattern has not written. A run that
+changes no flop, or none at the capture edge (compared with a run without
+the capture pulse), fails. One random pattern exercises only the paths that
+it happens to toggle, so these runs add to static timing and do not replace
+it.
+
 The kit's models check a scan flop's ``D`` and a clock gate's enable
 whatever the scan enable selects; the copies that these runs compile check
 them only while the scan enable is low, since in shift ``D`` is not

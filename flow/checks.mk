@@ -153,7 +153,8 @@ flat-timing:
 
 # SDF of both levels' final netlists at SS and FF, from their signed-off parasitics
 # The top's file covers its partitions, each read with its own netlist and SPEF. The scan
-# shift runs take the shift mode's file, the TAP and MBIST run that of the mbist mode.
+# shift runs take the shift mode's file, the capture runs that of the capture mode and the
+# TAP and MBIST run that of the mbist mode.
 SDF_FOLDER ?= $(CHECKS)/sdf
 SDF_PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3
 # $(call sdf_write,TOP,MODE,FILES)
@@ -171,20 +172,28 @@ sdf-write:
 	mkdir -p $(SDF_FOLDER)
 	$(call sdf_write,rob_bank,shift,$(SDF_BANK_FILES))
 	$(call sdf_write,moorea_rob,shift,$(SDF_TOP_FILES))
+	$(call sdf_write,moorea_rob,capture,$(SDF_TOP_FILES))
 	$(call sdf_write,moorea_rob,mbist,$(SDF_TOP_FILES))
 
 # Timed simulations of the final netlists on that SDF, at SS with the slow value of each
 # triple and at FF with the fast one: sdf-shift-LEVEL-CORNER shifts a pattern through every
-# chain with the three clocks in phase at 10 ns, and sdf-mbist-moorea_rob-CORNER runs the TAP
-# bench, whose MBIST runs start from the TAP and from AHB, at the functional periods.
-# A shift run fails on any timing check violation, which also makes the flop unknown. The
-# TAP bench starts every flop unknown and releases its resets at 60.3 ns, and the first
-# stages of the synchronizers sample other clocks, so there violations before 61.3 ns and
-# on those stages are listed, not counted, and no violation makes a flop unknown.
+# chain with the three clocks in phase at 10 ns, sdf-capture-moorea_rob-CORNER loads every chain
+# the same way, gives clk alone a launch and a capture pulse at the grade's period and unloads,
+# and sdf-mbist-moorea_rob-CORNER runs the TAP bench, whose MBIST runs start from the TAP and
+# from AHB, at the functional periods.
+# A capture run compares every bit unloaded with those of the same bench run zero-delay,
+# unknown bits included. It fails when no flop changed value in capture, or when none took
+# at the capture edge a value other than at the launch edge (the zero-delay bench once more
+# without the capture pulse).
+# A shift or capture run fails on any timing check violation, which also makes the flop
+# unknown. The TAP bench starts every flop unknown and releases its resets at 60.3 ns, and
+# the first stages of the synchronizers sample other clocks, so there violations before
+# 61.3 ns and on those stages are listed, not counted, and no violation makes a flop unknown.
 # SDF_FILE replaces the run's SDF, for the bad input.
 SDF_SIM_FOLDER ?= $(CHECKS)/sdf_sim
 SDF_SRAM_MODEL ?= $(SRAM_MODEL)
-SDF_RUNS ?= shift-rob_bank-ss shift-rob_bank-ff shift-moorea_rob-ss shift-moorea_rob-ff mbist-moorea_rob-ss mbist-moorea_rob-ff
+SDF_RUNS ?= shift-rob_bank-ss shift-rob_bank-ff shift-moorea_rob-ss shift-moorea_rob-ff capture-moorea_rob-ss \
+  capture-moorea_rob-ff mbist-moorea_rob-ss mbist-moorea_rob-ff
 SDF_FILE ?=
 SDF_ASYNC_STAGES := _sync[.]stage1
 SDF_TAP_QUIET_PS := 61300
@@ -214,6 +223,23 @@ sdf-shift-%:
 	  --label "timed scan shift $*" || status=1; \
 	if [ $$status -ne 0 ]; then echo "timed scan shift $*: FAIL"; exit 1; fi; \
 	echo "timed scan shift $*: PASS"
+
+sdf-capture-%:
+	rm -rf $(SDF_SIM_FOLDER)/capture-$*
+	$(PYTHON) scripts/sdf_sim.py capture --top $(call sdf_level,$*) $(SDF_SHIFT_$(call sdf_level,$*)) --model $(SRAM_MODEL) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SDF_SIM_FOLDER)/capture-$* --period-ns $(CLK_PERIOD_NS)
+	$(call zero_delay_sim,$(SDF_SIM_FOLDER)/capture-$*/zero_delay.f,scan_capture_tb,$(SDF_SIM_FOLDER)/capture-$*/zero_delay.log,)
+	$(call zero_delay_sim,$(SDF_SIM_FOLDER)/capture-$*/zero_delay.f,scan_capture_tb,$(SDF_SIM_FOLDER)/capture-$*/launch_only.log,\
+	  +launch_only)
+	$(call timed_sim,$(SDF_SIM_FOLDER)/capture-$*/files.f,scan_capture_tb,$(call sdf_file,$*,capture),$(call sdf_value,$*),\
+	  scan_capture_tb.dut,$(SDF_SIM_FOLDER)/capture-$*/capture.log,x)
+	status=0; \
+	$(call timed_result,$(SDF_SIM_FOLDER)/capture-$*/capture.log,$(call sdf_file,$*,capture),0,) || status=1; \
+	$(PYTHON) scripts/sdf_sim.py compare --folder $(SDF_SIM_FOLDER)/capture-$* --timed $(SDF_SIM_FOLDER)/capture-$*/capture.log \
+	  --zero-delay $(SDF_SIM_FOLDER)/capture-$*/zero_delay.log --launch-only $(SDF_SIM_FOLDER)/capture-$*/launch_only.log \
+	  --label "timed scan capture $*" || status=1; \
+	if [ $$status -ne 0 ]; then echo "timed scan capture $*: FAIL"; exit 1; fi; \
+	echo "timed scan capture $*: PASS"
 
 sdf-mbist-%:
 	rm -rf $(SDF_SIM_FOLDER)/mbist-$*
@@ -328,6 +354,14 @@ check-selftest:
 	test "$$(diff $(SDF_FOLDER)/moorea_rob_shift_ff.sdf $(SELFTEST)/moorea_rob_lockup_skew.sdf | grep -c '^>')" = 2
 	$(call expect_failure,sdf_shift,FAIL chain 0: .* arrives after [0-9]+ cycles$$,$(MAKE) --no-print-directory \
 	  sdf-shift-moorea_rob-ff SDF_FILE=$(SELFTEST)/moorea_rob_lockup_skew.sdf SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
+	test -f $(SDF_FOLDER)/moorea_rob_capture_ss.sdf || $(MAKE) --no-print-directory sdf-write
+	sed -f tests/cases/sdf_capture_slow_path.sed $(SDF_FOLDER)/moorea_rob_capture_ss.sdf > $(SELFTEST)/moorea_rob_capture_slow.sdf
+	test "$$(diff $(SDF_FOLDER)/moorea_rob_capture_ss.sdf $(SELFTEST)/moorea_rob_capture_slow.sdf | grep -c '^>')" = 1
+	$(call expect_failure,sdf_capture,FAIL chain 6: unload cycle [0-9]+ .flop [0-9]+ from scan-in.: timed [01]. zero-delay [01]$$,\
+	  $(MAKE) --no-print-directory sdf-capture-moorea_rob-ss SDF_FILE=$(SELFTEST)/moorea_rob_capture_slow.sdf \
+	  SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
+	grep -q -E "capture moorea_rob-ss: [0-9]+ bits compared, 1 differ" $(SELFTEST)/sdf_capture.log \
+	  || { echo "selftest sdf_capture: FAIL, not exactly one bit differs"; exit 1; }
 	$(call expect_failure,hold_budgets,hold budget exception_ack: FAIL shortest arrival 36.4 ps,$(PYTHON) scripts/hold_contract.py \
 	  --sdc $(BANK_SDC) tests/cases/hold_budgets_layout_e_func_partition_inputs.rpt)
 	for reason in "hold budget feed_through: FAIL" "hold budget strobes: FAIL shortest arrival 57.1 ps" "hold budgets: FAIL .3 of 6"; do \

@@ -402,6 +402,7 @@ Records:
 - Release bars: ``2026-12-21_release.rst``
 - Partition hold budgets as a contract, flat timing's reference: ``2026-12-21_hold_budget_contract.rst``
 - Scan shift and MBIST on SDF: ``2026-12-21_sdf_sim.rst``
+- Scan capture at speed on SDF: ``2026-12-21_sdf_capture.rst``
 - The 1,066.7 MHz grade: trial, layouts, grid and sign-off: ``2026-12-21_grade_1066.rst``
 - Releases 1.0.1 and 1.1: ``2026-12-21_release_1.1.rst``
 - Sign-off verdict lines of ``make signoff`` at ``cb37d21``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``

@@ -264,14 +264,18 @@ def cell_models(masters, cell_folder):
 
 # Testbench
 
-def testbench(top, ports, cycles, clock_ports):
-    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", f"  localparam int CYCLES = {cycles};",
-             "  logic shift_clock = 1'b0;", f"  logic [{CHAIN_COUNT - 1}:0] pattern [CYCLES];"]
+def bench_head(bench, top, ports, cycles, clocks, signals=()):
+    """Declarations of a bench, the top's instance and the values of its held inputs.
+
+    clocks gives the expression that drives each clock port.
+    """
+    lines = ["`timescale 1ns/1ps", f"module {bench};", f"  localparam int CYCLES = {cycles};",
+             "  logic shift_clock = 1'b0;", *signals, f"  logic [{CHAIN_COUNT - 1}:0] pattern [CYCLES];"]
     connections, settings = [], []
     for direction, name, bits in ports:
         width = f"[{bits - 1}:0] " if bits > 1 else ""
-        if direction == "input" and name in clock_ports:
-            lines.append(f"  wire {name} = shift_clock;")
+        if direction == "input" and name in clocks:
+            lines.append(f"  wire {name} = {clocks[name]};")
         elif direction == "input":
             lines.append(f"  logic {width}{name};")
             if name in ("scan_en", "test_mode"):
@@ -286,6 +290,11 @@ def testbench(top, ports, cycles, clock_ports):
             lines.append(f"  wire {width}{name};")
         connections.append(f".{name}({name})")
     lines.append(f"  {top} dut ({', '.join(connections)});")
+    return lines, settings
+
+
+def testbench(top, ports, cycles, clock_ports):
+    lines, settings = bench_head("scan_shift_tb", top, ports, cycles, {name: "shift_clock" for name in clock_ports})
     lines += [
         "  initial begin",
         '    $readmemb("pattern.mem", pattern);',
@@ -377,16 +386,22 @@ def read_netlists(netlists, models):
     return bodies, masters
 
 
-def write_bench(folder, top, bodies, expected, seed, needed_ports=("scan_in", "scan_out", "scan_en")):
-    """The shift bench of the top and its pattern; returns the cycle count and the bits sent."""
-    cycles = max(length for length, *_ in expected.values()) + MARGIN_CYCLES
+def top_ports(bodies, top, needed_ports):
+    """Ports of the top, and those of its clock ports that it has."""
     ports = ports_of(bodies[top])
     names = {name for _, name, _ in ports}
     for needed in needed_ports:
         if needed not in names:
             raise CheckError(f"{top} has no port {needed}")
+    return ports, [name for name in CLOCK_PORTS if name in names]
+
+
+def write_bench(folder, top, bodies, expected, seed, needed_ports=("scan_in", "scan_out", "scan_en")):
+    """The shift bench of the top and its pattern; returns the cycle count and the bits sent."""
+    cycles = max(length for length, *_ in expected.values()) + MARGIN_CYCLES
+    ports, clock_ports = top_ports(bodies, top, needed_ports)
     with open(os.path.join(folder, "scan_shift_tb.sv"), "w") as target:
-        target.write(testbench(top, ports, cycles, [name for name in CLOCK_PORTS if name in names]))
+        target.write(testbench(top, ports, cycles, clock_ports))
     return cycles, write_pattern(folder, cycles, seed)
 
 

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Files of the SDF-annotated simulations of the final netlists, and the scan shift's result."""
+"""Files of the SDF-annotated simulations of the final netlists, and the results of scan shift and capture."""
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
 
-from scan_shift_sim import (CHAIN_COUNT, PHYSICAL_ONLY, CheckError, compare_chains, netlist_chains, read_netlists,
-                            shifted_out, write_bench)
+from scan_shift_sim import (CHAIN_COUNT, PHYSICAL_ONLY, CheckError, bench_head, cell_models, compare_chains, netlist_chains,
+                            read_netlists, shifted_out, top_ports, write_bench, write_pattern)
 
 KIT_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 
@@ -110,6 +111,167 @@ def shift(args):
           f"flops, in {args.folder}")
 
 
+# Capture
+# The bench loads every chain at the shift timing, drops scan_en, pulses clk alone twice at
+# the grade's period (launch and capture), raises scan_en and unloads. The unload runs past
+# the longest chain, so that the bits shifted in after the capture come out too. With
+# +launch_only the second pulse is left out, which shows the flops whose value at the
+# capture edge depends on the launch, that is the transitions tested at speed.
+DEAD_TIME_NS = 10
+UNLOAD_MARGIN = 16
+CAPTURE_BENCH = "scan_capture_tb"
+
+
+def capture_testbench(top, ports, clock_ports, load, unload, period_ps):
+    clocks = {name: "shift_clock" for name in clock_ports}
+    clocks["clk"] = "shift_clock | capture_clock"
+    lines, settings = bench_head(CAPTURE_BENCH, top, ports, load + unload, clocks, ["  logic capture_clock = 1'b0;"])
+    high, low = period_ps // 2 / 1000, (period_ps - period_ps // 2) / 1000
+    lines += [
+        f"  localparam int LOAD = {load};",
+        "  initial begin",
+        '    $readmemb("pattern.mem", pattern);',
+        *settings,
+        "    scan_in = '0;",
+        "    for (int cycle = 0; cycle < LOAD; cycle++) begin",
+        "      #1 scan_in = pattern[cycle];",
+        "      #4 shift_clock = 1'b1;",
+        "      #5 shift_clock = 1'b0;",
+        "    end",
+        "    #5 scan_en = 1'b0;",
+        f"    #{DEAD_TIME_NS} capture_clock = 1'b1;",
+        f"    #{high:.3f} capture_clock = 1'b0;",
+        '    if (!$test$plusargs("launch_only")) begin',
+        f"      #{low:.3f} capture_clock = 1'b1;",
+        f"      #{high:.3f} capture_clock = 1'b0;",
+        "    end",
+        f"    #{DEAD_TIME_NS} scan_en = 1'b1;",
+        "    for (int cycle = LOAD; cycle < CYCLES; cycle++) begin",
+        "      #1 scan_in = pattern[cycle];",
+        '      #3 $display("SHIFT %0d %b", cycle - LOAD, scan_out);',
+        "      #1 shift_clock = 1'b1;",
+        "      #5 shift_clock = 1'b0;",
+        "    end",
+        '    $display("SHIFT END");',
+        "    $finish;",
+        "  end",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def capture(args):
+    """Bench, pattern and both file lists of the capture run: one with the timed models, one zero-delay."""
+    bodies, masters = read_netlists(args.netlist, args.model)
+    if args.top not in bodies:
+        raise CheckError(f"no module {args.top} in {', '.join(args.netlist)}")
+    expected = netlist_chains(bodies, args.chains, args.partition_chains)
+    ports, clock_ports = top_ports(bodies, args.top, ("scan_in", "scan_out", "scan_en", "test_mode", "clk"))
+    write_models(args, masters)
+    # The zero-delay run takes the shift simulation's models, whose flops update after every
+    # clock edge of the time step, so that a zero-delay clock tree cannot race them
+    os.makedirs(os.path.join(args.folder, "zero_delay"), exist_ok=True)
+    with open(os.path.join(args.folder, "zero_delay", "cells.v"), "w") as target:
+        target.write(cell_models(masters, args.cells))
+
+    # The period is cut to the bench's whole ps, so that the capture is never slower than the grade's
+    period_ps = math.floor(args.period_ns * 1000 + 1e-6)
+    load = max(length for length, *_ in expected.values())
+    unload = load + UNLOAD_MARGIN
+    with open(os.path.join(args.folder, f"{CAPTURE_BENCH}.sv"), "w") as target:
+        target.write(capture_testbench(args.top, ports, clock_ports, load, unload, period_ps))
+    sent = write_pattern(args.folder, load + unload, args.seed)
+    with open(os.path.join(args.folder, "expected.json"), "w") as target:
+        json.dump({"top": args.top, "load": load, "unload": unload, "period_ps": period_ps, "chains": expected,
+                   "sent": sent}, target)
+
+    design = [*args.model, *args.netlist, os.path.join(args.folder, f"{CAPTURE_BENCH}.sv")]
+    for name, models_file in (("files.f", "cells.v"), ("zero_delay.f", "zero_delay/cells.v")):
+        with open(os.path.join(args.folder, name), "w") as target:
+            target.write("".join(os.path.abspath(path) + "\n" for path in [os.path.join(args.folder, models_file), *design]))
+    print(f"scan capture bench of {args.top}: {load} cycles in, clk twice at {period_ps} ps, {unload} cycles out, "
+          f"in {args.folder}")
+
+
+def unloaded(log, cycles):
+    """The bits of a capture run's unload, after its exit status and its end were checked."""
+    status_file = f"{log}.status"
+    if not os.path.isfile(log) or not os.path.isfile(status_file):
+        raise CheckError(f"{log} or its exit status is missing")
+    with open(status_file) as source:
+        status = source.read().strip()
+    with open(log, errors="replace") as source:
+        output = source.read()
+    samples = shifted_out(output)
+    if status != "0":
+        raise CheckError(f"the simulation exited with {status or 'no status'}; see {log}")
+    if "SHIFT END" not in output or len(samples) != cycles:
+        raise CheckError(f"the simulation stopped after {len(samples)} of {cycles} unload cycles; see {log}")
+    if any(len(sample) != CHAIN_COUNT or set(sample) - set("01xzXZ") for sample in samples):
+        raise CheckError(f"unparsed SHIFT line in {log}")
+    return [sample.lower() for sample in samples]
+
+
+def compare(args):
+    """Every bit of the timed run's unload against the zero-delay run's, unknown bits included.
+
+    A chain's unload starts with its flops, last first. Had nothing been captured, its bits would
+    be the loaded pattern n cycles on, and they must be that pattern after the flops. A flop that
+    captured a value other than the one loaded shows as a bit that differs from it.
+    """
+    with open(os.path.join(args.folder, "expected.json")) as source:
+        stored = json.load(source)
+    load, unload = stored["load"], stored["unload"]
+    timed = unloaded(args.timed, unload)
+    reference = unloaded(args.zero_delay, unload)
+    launched = unloaded(args.launch_only, unload)
+
+    failed, differing, changed, unknown, flops, at_speed = 0, 0, 0, 0, 0, 0
+    for chain in range(CHAIN_COUNT):
+        length, inverted = stored["chains"][str(chain)][:2]
+        column = CHAIN_COUNT - 1 - chain
+        sent = stored["sent"][chain]
+        held = [str(sent[load + cycle - length] ^ int(inverted)) for cycle in range(unload)]
+        seen = [sample[column] for sample in reference]
+        flops += length
+        chain_changed = sum(bit in "01" and bit != held[cycle] for cycle, bit in enumerate(seen[:length]))
+        chain_unknown = sum(bit not in "01" for bit in seen[:length])
+        chain_at_speed = sum(bit in "01" and sample[column] in "01" and bit != sample[column]
+                             for bit, sample in zip(seen[:length], launched))
+        at_speed += chain_at_speed
+        changed += chain_changed
+        unknown += chain_unknown
+        faults = []
+        if seen[length:] != held[length:]:
+            faults.append(f"the {unload - length} bits shifted in after the capture do not come out of the zero-delay run "
+                          f"as sent ({length} flops, {'inverted' if inverted else 'true'})")
+        misses = [cycle for cycle in range(unload) if timed[cycle][column] != seen[cycle]]
+        differing += len(misses)
+        for cycle in misses[:args.shown]:
+            place = (f"flop {length - 1 - cycle} from scan-in" if cycle < length
+                     else f"bit {cycle - length} shifted in after the capture")
+            faults.append(f"unload cycle {cycle} ({place}): timed {timed[cycle][column]}, zero-delay {seen[cycle]}")
+        if len(misses) > args.shown:
+            faults.append(f"{len(misses) - args.shown} more bits differ")
+        status = "FAIL" if faults else "PASS"
+        print(f"{status} chain {chain}: {length} flops, {chain_changed} changed in capture, {chain_at_speed} "
+              f"at the capture edge, {chain_unknown} unknown, {len(misses)} of {unload} bits differ")
+        for fault in faults:
+            print(f"FAIL chain {chain}: {fault}")
+        failed += bool(faults)
+    if not changed:
+        print("FAIL capture: no flop changed value in capture, so the capture took nothing")
+    if not at_speed:
+        print("FAIL capture: no flop took a value at the capture edge other than at the launch edge, "
+              "so no transition was tested at speed")
+    print(f"{args.label}: {unload * CHAIN_COUNT} bits compared, {differing} differ, "
+          f"{sum(bit not in '01' for sample in timed for bit in sample)} unknown in the timed run and "
+          f"{sum(bit not in '01' for sample in reference for bit in sample)} in the zero-delay run; "
+          f"{changed} of {flops} flops changed value in capture, {at_speed} at the capture edge (launched at speed), "
+          f"{unknown} unknown after it; {CHAIN_COUNT - failed} chains passed, {failed} failed")
+    return failed + (not changed) + (not at_speed)
+
+
 def check(args):
     """Every bit shifted out against the pattern shifted in."""
     with open(os.path.join(args.folder, "expected.json")) as source:
@@ -136,22 +298,31 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
-    for name in ("models", "shift"):
+    for name in ("models", "shift", "capture"):
         step = steps.add_parser(name)
         step.add_argument("--netlist", action="append", required=True, help="the level's netlist, then those of its partitions")
         step.add_argument("--model", action="append", default=[], help="behavioural model of a macro")
         step.add_argument("--cells", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/stdcell"))
         step.add_argument("--folder", required=True)
-        if name == "shift":
+        if name in ("shift", "capture"):
             step.add_argument("--top", required=True)
             step.add_argument("--chains", required=True, help="chains.json of the level")
             step.add_argument("--partition-chains", action="append", default=[],
                               help="INSTANCE_PATTERN=chains.json of a partition")
             step.add_argument("--seed", type=int, default=1)
+        if name == "capture":
+            step.add_argument("--period-ns", type=float, required=True, help="the core clock's period in capture")
     step = steps.add_parser("check")
     step.add_argument("--folder", required=True)
     step.add_argument("--log", required=True)
     step.add_argument("--label", default="timed scan shift")
+    step = steps.add_parser("compare")
+    step.add_argument("--folder", required=True)
+    step.add_argument("--timed", required=True, help="log of the run on SDF")
+    step.add_argument("--zero-delay", required=True, help="log of the same bench without SDF")
+    step.add_argument("--launch-only", required=True, help="log of the bench without SDF and without the capture pulse")
+    step.add_argument("--label", default="timed scan capture")
+    step.add_argument("--shown", type=int, default=8, help="differing bits listed a chain")
     args = parser.parse_args()
 
     try:
@@ -159,6 +330,11 @@ def main():
             models(args)
         elif args.step == "shift":
             shift(args)
+        elif args.step == "capture":
+            capture(args)
+        elif args.step == "compare":
+            if compare(args):
+                return 1
         elif check(args):
             return 1
     except (CheckError, OSError, ValueError, KeyError) as error:

@@ -58,7 +58,7 @@ in the same run. Each cell gives the partition first, then the top.
 | outline at RTL freeze | at most 4,240 and 49,300 um2 | 4,235 um2; 49,265 um2 | the same outline | sign-off |
 | top channels, notch | at most 12 um; a quarter of the box | 6.2 um between partitions, 9.5 to 10.0 um along the notch; 25.0% | the same floorplan | floorplan check |
 | chain lengths, scan hops | within 8 flops a level; at most 25 um | 243 and 244, 1,256 and 1,257; 17.6 um, 21.5 um | 243 and 244, 1,256 and 1,257; 15.4 um, 19.8 um | own checks |
-| scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains each level, zero-delay and on SDF at SS and FF; TAP 35 of 35 checks, also on SDF; each SRAM named by its fail bit; 74 of 74 outputs known | the same runs at 0.9375 ns | own checks, timed simulation record |
+| scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains each level, zero-delay and on SDF at SS and FF; capture at speed on SDF at SS and FF, 10,184 of 10,184 bits as zero-delay; TAP 35 of 35 checks, also on SDF; each SRAM named by its fail bit; 74 of 74 outputs known | the same runs at 0.9375 ns | own checks, timed simulation and capture records |
 | static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41%; 1.66% (VDD), 1.58% (VSS); 2.06% together | 0.46%; 1.57% (VDD), 1.43% (VSS); 2.04% together | sign-off, own checks |
 | SRAM power in the drop analysis | at least 3 mW each at 937.5 MHz, scaled with the access rate | 4.96 mW; 3.13 mW at least | 5.62 mW; 3.54 mW at least (floor 3.41 mW) | own checks |
 | power at the workload, TT | no limit; SRAMs as above | 13.6 mW; 68.3 mW with the partitions | 15.5 mW; 77.6 mW | sign-off |
@@ -71,7 +71,7 @@ The 1,066.7 MHz grade's placed trial, its two layouts, the grid change
 that its drop called for and its power are in
 `runs/2026-12-21_grade_1066.rst`; the partition hold budgets as a contract
 in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
-`runs/2026-12-21_sdf_sim.rst`.
+`runs/2026-12-21_sdf_sim.rst` and `runs/2026-12-21_sdf_capture.rst`.
 
 ## Known limits
 
