@@ -101,9 +101,12 @@ in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
   enable synchronizer changes two cycles after a core reset that hold no
   counted event (we read `DISPATCHED` and `STALLS` with `dispatch_valid`
   held high, with and without the mutant).
-- The timed simulations shift one pattern from unknown flops and run the
-  TAP bench; capture was not simulated on SDF, and the simulator leaves six
-  wires to the top's output ports unannotated without a reason.
+- The timed simulations shift one pattern from unknown flops, capture one
+  random pattern on `clk` at speed, and run the TAP bench. One pattern
+  toggles only 300 to 400 flops at the capture edge and not the critical
+  paths, capture on `hclk` and `tck` is not simulated, and the simulator
+  leaves 6 wires to the top's output ports unannotated without a reason
+  (16 on the 1,066.7 MHz layout).
 - The top's timing view leaves out the exceptions given with `-to` or
   `-through` (the crossing bounds), so it may be tight for paths through a
   crossing.
