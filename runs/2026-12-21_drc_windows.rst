@@ -134,3 +134,59 @@ the draw still favours the same windows, and the ``tool:`` row stays, with
 the router's rule check and sign-off's routing check over the whole die as
 stand-ins. The 1,066.7 MHz top (layout G) was read on its default draw
 only.
+
+Tried once more on layouts F and G
+----------------------------------
+
+The ``tool:`` row was tried again with sign-off 1.6d at ``d4e8292``, on the
+same layouts: four more seeds on the 937.5 MHz top (layout F) and the first
+two on the 1,066.7 MHz top (layout G), six draws side by side with 2
+threads each (42 to 50 minutes a draw). Every draw passed with no marker
+outside the stock rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new
+     - read so far
+   * - layout F, default seed and seeds 10 and 11 (above)
+     - 306
+     - 165
+     - 165 of 506
+   * - layout F, seed 12
+     - 102
+     - 13
+     - 178
+   * - layout F, seed 13
+     - 102
+     - 13
+     - 191
+   * - layout F, seed 14
+     - 102
+     - 13
+     - 204
+   * - layout F, seed 15
+     - 102
+     - 12
+     - 216 (42.7%)
+   * - layout G, default seed (whole sign-off)
+     - 102
+     - 102
+     - 102 of 506
+   * - layout G, seed 2
+     - 102
+     - 34
+     - 136
+   * - layout G, seed 3
+     - 102
+     - 21
+     - 157 (31.0%)
+
+Seven draws of layout F read 216 windows, and each of the last four added
+only 12 or 13. At that rate the three quarters (380 windows) would take
+more than a dozen further draws, or about ten hours of DRC on this machine,
+and the increments were still falling. Layout G's draws repeat in the
+same way. The row stays in ``signoff/pending`` with these figures.
+

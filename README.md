@@ -83,11 +83,13 @@ in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
   tree's skew (integration notes).
 - Sign-off's DRC reads a draw of windows of each layout. Three draws read
   42 of the 937.5 MHz partition's 50 windows, and nine draws read 248 of the
-  top's 506 on layout E (three draws with sign-off 1.6d read 165 on layout F), because each new draw repeats most of the windows read before
+  top's 506 on layout E (seven draws with sign-off 1.6d read 216 on layout F,
+  the last four adding 12 or 13 each, and three read 157 on layout G),
+  because each new draw repeats most of the windows read before
   (`runs/2026-12-21_drc_windows.rst`). The rest of the top is checked only
   by the router's own rule check and sign-off's routing check, both of
   which cover the whole die and report no violation. The 1,066.7 MHz
-  grade's layouts were read on one draw each.
+  grade's partition was read on one draw.
 - Five mutants survive the top's draw (the bars allow it). Bit 20 of the
   flush counter shows only after about a million flushes, which no bench
   run of a few microseconds reaches. No input sequence can show the other
