@@ -184,6 +184,30 @@ outside the stock rules.
      - 21
      - 157 (31.0%)
 
+The 1,066.7 MHz partition (layout G), read on its default draw only until
+then, reached the three quarters with seeds 2 and 3 (2 threads, about 14
+minutes a draw), with no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new
+     - read so far
+   * - default seed (whole sign-off)
+     - 36
+     - 36
+     - 36 of 50
+   * - seed 2
+     - 36
+     - 4
+     - 40 of 50
+   * - seed 3
+     - 36
+     - 2
+     - 42 of 50 (84%)
+
 Seven draws of layout F read 216 windows, and each of the last four added
 only 12 or 13. At that rate the three quarters (380 windows) would take
 more than a dozen further draws, or about ten hours of DRC on this machine,

@@ -32,8 +32,9 @@ change since, and the grade changed none.
 Open: the routed partition holds 58.4% of its core at both grades
 against the 52% utilization target (within 3 points)
 (`runs/2026-12-21_rob_bank_hold_budgets.rst`), and sign-off's sampled DRC
-read 84% of the partition's windows but only about half of the top's over
-several draws, against the three quarters asked
+read 84% of each grade's partition windows but under half of the top's
+over several draws (216 of 506 in seven draws on layout F), against the
+three quarters asked
 (`runs/2026-12-21_drc_windows.rst`). Both stand in `signoff/pending`.
 
 ## Targets and results
@@ -88,8 +89,8 @@ in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
   because each new draw repeats most of the windows read before
   (`runs/2026-12-21_drc_windows.rst`). The rest of the top is checked only
   by the router's own rule check and sign-off's routing check, both of
-  which cover the whole die and report no violation. The 1,066.7 MHz
-  grade's partition was read on one draw.
+  which cover the whole die and report no violation. Three draws read 42
+  of the 1,066.7 MHz partition's 50 windows too.
 - Five mutants survive the top's draw (the bars allow it). Bit 20 of the
   flush counter shows only after about a million flushes, which no bench
   run of a few microseconds reaches. No input sequence can show the other
