@@ -1,6 +1,24 @@
 Moorea-ROB release notes
 ========================
 
+After release 1.1
+-----------------
+
+No change to the RTL, constraints, layouts or views. The project's own
+checks grew:
+
+* At-speed capture on SDF of the top's final netlist at SS and FF
+  (``make sdf-sim``), compared bit for bit with the same bench run
+  zero-delay.
+* The hand-off read-back holds every clock-to-output arc of each level's
+  timing views to be faster at TT than at SS and at FF than at TT, which a
+  view written with several corners loaded would fail.
+* The grade's design descriptions are generated from the 937.5 MHz ones and
+  compared in CI.
+
+Clean runs of both grades at the later commit named in the README rebuilt
+the release's layouts bit for bit and signed them off again.
+
 Release 1.1
 -----------
 

@@ -83,6 +83,42 @@ Own checks of the clean runs:
      - PASS
      - PASS
 
+Clean runs again at ``19b582a``
+-------------------------------
+
+After the releases the project's own checks grew (at-speed capture on SDF
+in ``make sdf-sim``, the corner order of the timing views in the hand-off
+read-back, the grade's design descriptions generated and compared), with
+no change to the RTL, constraints or layout scripts. Two clean checkouts of
+``19b582a`` ran ``make signoff`` and ``make signoff GRADE=1066`` side by
+side, each with an empty HOME and 4 threads, in a folder beside the
+working checkout, so that sign-off's lock check ran in them too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - time
+     - result
+   * - ``make signoff``
+     - 56 min 44 s
+     - ``rob_bank`` and ``moorea_rob`` SIGNOFF PASS (30 and 31 checks, lock
+       included); every own check passes but ``check-targets`` on the
+       partition utilization (58.4%)
+   * - ``make signoff GRADE=1066``
+     - 58 min 19 s
+     - ``rob_bank_1066`` and ``moorea_rob_1066`` SIGNOFF PASS (30 and 31
+       checks); every own check passes but ``check-targets`` on the
+       partition utilization (58.4%)
+
+Both builds gave the release's final DEFs (``5b8de98017bb``,
+``778d21726da5``, ``c7444179335b``, ``6e6d88fcbd1a``), and every sign-off
+figure and every own-check figure in the table above came out the same.
+The capture runs on SDF, new in this run, passed at SS and FF on both
+grades (10,184 of 10,184 bits as zero-delay, no violation). The verdict
+lines and figures of these four sign-offs replace the earlier excerpts in
+``signoff_*.txt``.
+
 Release bars
 ------------
 

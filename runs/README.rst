@@ -379,6 +379,39 @@ the cause and the fix.
      - 1 (top)
      - 0
      - 1,741 / 2,188
+   * - DRC draws with seeds 12 to 15 (layout F) and 2 and 3 (layout G), sign-off 1.6d
+     - ``d4e8292``
+     - top, and the 1,066.7 MHz partition
+     - DRC only, 0 markers; top 216 of 506 windows over seven draws (F), 157
+       over three (G); partition G 42 of 50
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``make signoff``, 937.5 MHz, with capture on SDF
+     - ``19b582a``
+     - both
+     - sign-off, PASS at both levels, lock included; own checks miss
+       utilization only; DEFs as at ``d0326b2``
+     - +43.5 / +100.0
+     - 0
+     - +10.3 / +11.6
+     - 2 (top)
+     - 0
+     - 1,740 / 2,154
+   * - ``make signoff GRADE=1066``, 1,066.7 MHz, with capture on SDF
+     - ``19b582a``
+     - both
+     - sign-off, PASS at both levels, lock included; own checks miss
+       utilization only; DEFs as at ``d0326b2``
+     - +33.1 / +23.2
+     - 0
+     - +10.0 / +10.2
+     - 1 (top)
+     - 0
+     - 1,741 / 2,188
 
 Records:
 
@@ -405,7 +438,8 @@ Records:
 - Scan capture at speed on SDF: ``2026-12-21_sdf_capture.rst``
 - The 1,066.7 MHz grade: trial, layouts, grid and sign-off: ``2026-12-21_grade_1066.rst``
 - Releases 1.0.1 and 1.1: ``2026-12-21_release_1.1.rst``
-- Sign-off verdict lines of ``make signoff`` at ``cb37d21``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``
+- Timing views of each corner: ``2026-12-21_timing_view_corners.rst``
+- Sign-off verdict lines of ``make signoff`` of both grades at ``19b582a``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.

@@ -19,13 +19,18 @@ port budgets; release 1.0.1 is the 937.5 MHz grade with the findings of the
 review of release 1.0 mended (partition hold budgets held by the top and
 checked by flat timing, flat timing counted as sign-off counts, timed
 simulation on SDF, the SRAM model's same-cycle rule). Both are built from
-the same commit. The figures below come from two clean runs at `d0326b2`, each
-from a clean checkout with 4 threads: `make signoff` (937.5 MHz, layouts F,
-62 minutes) and `make signoff GRADE=1066` (1,066.7 MHz, layouts G, 62
-minutes, side by side), recorded in `runs/2026-12-21_release_1.1.rst`. Each gave SIGNOFF
-PASS at both levels and passed every own check but the partition
-utilization target. All four levels pass sign-off's release bars on `d0326b2`
-(`signoff run --release`). The RTL was frozen at `c358d98`; the TAP start
+the same commit, and two clean runs at `d0326b2` gave SIGNOFF PASS at all four
+levels. Since then only the project's own checks have grown (at-speed
+capture on SDF, the timing views' corner order in the hand-off read-back,
+the grade's design descriptions generated), and the layout sources are
+unchanged. The figures below come from two clean runs at `19b582a`, each
+from a clean checkout with 4 threads, side by side: `make signoff` (937.5
+MHz, layouts F, 57 minutes) and `make signoff GRADE=1066` (1,066.7 MHz,
+layouts G, 58 minutes). They rebuilt the release's final DEFs bit for bit,
+gave SIGNOFF PASS at all four levels (the lock check included) with the
+same sign-off figures, and passed every own check but the partition
+utilization target (`runs/2026-12-21_release_1.1.rst`). All four levels
+pass sign-off's release bars on `d0326b2` (`signoff run --release`). The RTL was frozen at `c358d98`; the TAP start
 request's synchronizer wrapper (design review case F) is the only RTL
 change since, and the grade changed none.
 
@@ -41,7 +46,7 @@ three quarters asked
 
 Each figure names the run that made it; the records are in `runs/`.
 "Sign-off" is the whole sign-off of each level in the clean run of its
-grade at `d0326b2` (`runs/signoff_*.txt`), "own checks" the project's scripts
+grade at `19b582a` (`runs/signoff_*.txt`), "own checks" the project's scripts
 in the same run. Each cell gives the partition first, then the top.
 
 | target | specification | 937.5 MHz (layouts F) | 1,066.7 MHz (layouts G) | run |
@@ -149,8 +154,8 @@ Test command, which CI runs from a clean checkout:
 | `make final-rob_bank` | partition from RTL to routed GDS, DEF, SPEF and timing views |
 | `make final-moorea_rob` | top from RTL to routed GDS merged with the partition's |
 | `make signoff-rob_bank`, `make signoff-moorea_rob` | whole sign-off of each level |
-| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks; 62 minutes with 4 threads from a clean checkout of `d0326b2`, failing at the end on the partition utilization target alone |
-| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`); 62 minutes |
+| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks; 57 minutes with 4 threads from a clean checkout of `19b582a`, failing at the end on the partition utilization target alone |
+| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`); 58 minutes |
 | `make handoff` | every view of the integration notes into `build/handoff/` (`build/handoff_1066/` with `GRADE=1066`): GDS, LEF, Liberty per corner, netlists, SPEF, SDC per level and mode, scan and TAP description |
 | `make handoff-readback` | each hand-off view read back in a clean session |
 | `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make sdf-write`, `make sdf-sim`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks on the final files (each takes `GRADE=1066`) |
