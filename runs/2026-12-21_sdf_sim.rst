@@ -213,8 +213,9 @@ notes state the rule for the macro that replaces the kit's.
 Not checked
 -----------
 
-* Capture (shift then one at-speed capture cycle) was not simulated; the
-  shift runs check shift only.
+* Capture (shift then one at-speed capture cycle) was not simulated in
+  these runs; the shift runs check shift only. The capture runs came later
+  (``2026-12-21_sdf_capture.rst``).
 * The six INTERCONNECT entries to top output ports that the simulator did
   not apply, and the negative-limit checks that it reports as infeasible
   or looser than their limit.
