@@ -15,24 +15,25 @@ group PCs and the exception records.
 signed off at both levels.** Release 1.1 adds a 1,066.7 MHz speed grade
 (`rob_bank_1066`, `moorea_rob_1066`, 0.9375 ns) to the 937.5 MHz grade
 (`rob_bank`, `moorea_rob`, 1.0667 ns), with the same RTL, outline, pins and
-port budgets; release 1.0.1 is the 937.5 MHz grade with the findings of the
+port budgets. Release 1.0.1 is the 937.5 MHz grade with the findings of the
 review of release 1.0 mended (partition hold budgets held by the top and
 checked by flat timing, flat timing counted as sign-off counts, timed
-simulation on SDF, the SRAM model's same-cycle rule). Both are built from
-the same commit, and two clean runs at `d0326b2` gave SIGNOFF PASS at all four
-levels. Since then only the project's own checks have grown (at-speed
-capture on SDF, the timing views' corner order in the hand-off read-back,
-the grade's design descriptions generated), and the layout sources are
-unchanged. The figures below come from two clean runs at `19b582a`, each
-from a clean checkout with 4 threads, side by side: `make signoff` (937.5
+simulation on SDF, the SRAM model's same-cycle rule). Both releases are
+built from the same commit, whose clean runs gave SIGNOFF PASS at all four
+levels, and all four pass sign-off's release bars there
+(`signoff run --release`).
+
+Since the releases only the project's own checks have grown (at-speed
+capture on SDF, the corner order of the timing views, the grade's design
+descriptions generated). The figures below come from two clean runs of
+commit `19b582a`, side by side with 4 threads each: `make signoff` (937.5
 MHz, layouts F, 57 minutes) and `make signoff GRADE=1066` (1,066.7 MHz,
-layouts G, 58 minutes). They rebuilt the release's final DEFs bit for bit,
-gave SIGNOFF PASS at all four levels (the lock check included) with the
-same sign-off figures, and passed every own check but the partition
-utilization target (`runs/2026-12-21_release_1.1.rst`). All four levels
-pass sign-off's release bars on `d0326b2` (`signoff run --release`). The RTL was frozen at `c358d98`; the TAP start
-request's synchronizer wrapper (design review case F) is the only RTL
-change since, and the grade changed none.
+layouts G, 58 minutes). Both rebuilt the release's final DEFs bit for bit,
+gave SIGNOFF PASS at all four levels with the lock check, and passed every
+own check but the partition utilization target
+(`runs/2026-12-21_release_1.1.rst`). The RTL was frozen at `c358d98`; the
+TAP start request's synchronizer wrapper (design review case F) is the only
+RTL change since, and the grade changed none.
 
 Open: the routed partition holds 58.4% of its core at both grades
 against the 52% utilization target (within 3 points)
@@ -114,7 +115,9 @@ in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
   toggles only 300 to 400 flops at the capture edge and not the critical
   paths, capture on `hclk` and `tck` is not simulated, and the simulator
   leaves 6 wires to the top's output ports unannotated without a reason
-  (16 on the 1,066.7 MHz layout).
+  (16 on the 1,066.7 MHz layout). It also calls about 9,900 of the
+  negative-limit checks infeasible in every run, without saying how it
+  treats them.
 - The top's timing view leaves out the exceptions given with `-to` or
   `-through` (the crossing bounds), so it may be tight for paths through a
   crossing.
