@@ -293,6 +293,22 @@ def bench_head(bench, top, ports, cycles, clocks, signals=()):
     return lines, settings
 
 
+def shift_loop(first, last, shown=None):
+    """Lines that shift pattern[first] up to pattern[last - 1] in at the shift timing.
+
+    With shown, an expression of cycle, each cycle prints scan_out before its edge as "SHIFT shown bits".
+    """
+    if shown is None:
+        edge = ["      #4 shift_clock = 1'b1;"]
+    else:
+        edge = [f'      #3 $display("SHIFT %0d %b", {shown}, scan_out);', "      #1 shift_clock = 1'b1;"]
+    return [f"    for (int cycle = {first}; cycle < {last}; cycle++) begin", "      #1 scan_in = pattern[cycle];", *edge,
+            f"      #{PERIOD_NS // 2} shift_clock = 1'b0;", "    end"]
+
+
+BENCH_END = ['    $display("SHIFT END");', "    $finish;", "  end", "endmodule"]
+
+
 def testbench(top, ports, cycles, clock_ports):
     lines, settings = bench_head("scan_shift_tb", top, ports, cycles, {name: "shift_clock" for name in clock_ports})
     lines += [
@@ -300,16 +316,8 @@ def testbench(top, ports, cycles, clock_ports):
         '    $readmemb("pattern.mem", pattern);',
         *settings,
         "    scan_in = '0;",
-        "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
-        "      #1 scan_in = pattern[cycle];",
-        '      #3 $display("SHIFT %0d %b", cycle, scan_out);',
-        f"      #1 shift_clock = 1'b1;",
-        f"      #{PERIOD_NS // 2} shift_clock = 1'b0;",
-        "    end",
-        '    $display("SHIFT END");',
-        "    $finish;",
-        "  end",
-        "endmodule",
+        *shift_loop(0, "CYCLES", "cycle"),
+        *BENCH_END,
     ]
     return "\n".join(lines) + "\n"
 

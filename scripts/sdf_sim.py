@@ -8,8 +8,8 @@ import os
 import re
 import sys
 
-from scan_shift_sim import (CHAIN_COUNT, PHYSICAL_ONLY, CheckError, bench_head, cell_models, compare_chains, netlist_chains,
-                            read_netlists, shifted_out, top_ports, write_bench, write_pattern)
+from scan_shift_sim import (BENCH_END, CHAIN_COUNT, PHYSICAL_ONLY, CheckError, bench_head, cell_models, compare_chains,
+                            netlist_chains, read_netlists, shift_loop, shifted_out, top_ports, write_bench, write_pattern)
 
 KIT_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 
@@ -133,11 +133,7 @@ def capture_testbench(top, ports, clock_ports, load, unload, period_ps):
         '    $readmemb("pattern.mem", pattern);',
         *settings,
         "    scan_in = '0;",
-        "    for (int cycle = 0; cycle < LOAD; cycle++) begin",
-        "      #1 scan_in = pattern[cycle];",
-        "      #4 shift_clock = 1'b1;",
-        "      #5 shift_clock = 1'b0;",
-        "    end",
+        *shift_loop(0, "LOAD"),
         "    #5 scan_en = 1'b0;",
         f"    #{DEAD_TIME_NS} capture_clock = 1'b1;",
         f"    #{high:.3f} capture_clock = 1'b0;",
@@ -146,16 +142,8 @@ def capture_testbench(top, ports, clock_ports, load, unload, period_ps):
         f"      #{high:.3f} capture_clock = 1'b0;",
         "    end",
         f"    #{DEAD_TIME_NS} scan_en = 1'b1;",
-        "    for (int cycle = LOAD; cycle < CYCLES; cycle++) begin",
-        "      #1 scan_in = pattern[cycle];",
-        '      #3 $display("SHIFT %0d %b", cycle - LOAD, scan_out);',
-        "      #1 shift_clock = 1'b1;",
-        "      #5 shift_clock = 1'b0;",
-        "    end",
-        '    $display("SHIFT END");',
-        "    $finish;",
-        "  end",
-        "endmodule",
+        *shift_loop("LOAD", "CYCLES", "cycle - LOAD"),
+        *BENCH_END,
     ]
     return "\n".join(lines) + "\n"
 
