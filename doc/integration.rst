@@ -103,6 +103,150 @@ leaves them. MBIST reads and writes a word on one edge in its read-and-write
 elements. The macro that replaces the kit's must keep this rule, or its
 clocks must be checked against each other.
 
+SRAM read and write clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM gets its read clock ``rclk`` and its write clock ``wclk`` from a
+clock gate of its own on ``clk``, so the two edges of one cycle reach the
+macro at slightly different times. The block relies on the macro in two
+cases. A word that is read and written on the same edge of ``clk`` must
+read as the old word, and a word that is read on the edge after the one that
+wrote it must read as the new word. The behavioural model takes a write at
+the rising edge of ``wclk`` and puts it into the array at the falling edge,
+so in the model both cases hold for any separation below half a period
+(468.75 ps at 1,066.7 MHz). A real macro will have a much tighter window.
+
+The block keeps the rising edge of ``rclk`` within 150 ps of that of
+``wclk``, either way, for every macro at every corner of both grades. The
+macro that replaces the kit's must therefore meet the following, with T the
+period of ``clk`` (937.5 ps at 1,066.7 MHz):
+
+* A read on the same edge as a write returns the old word for any ``rclk``
+  edge from 150 ps before to 150 ps after the ``wclk`` edge.
+* A read on the next edge returns the new word, for an ``rclk`` edge as
+  early as T less 150 ps after the ``wclk`` edge of the write (787.5 ps at
+  1,066.7 MHz).
+
+The worst separation measured on the final layouts is 55.3 ps (at
+``u_bank2/u_sram1.u_macro``, SS, 937.5 MHz). The bound of 150 ps keeps
+about 95 ps in hand for a change of either level's clock tree, which moves
+the two clocks of an SRAM against each other.
+
+``make sram-clocks`` times both levels flat with the partitions' netlists
+and parasitics in the mode ``func``, and takes the early and late arrival of
+the rising edge of ``clk`` at each macro's ``rclk`` and ``wclk`` with the
+SDC's OCV derates. TT is timed with the same parasitics as SS and FF,
+because the flow extracts one set. The separation of a macro runs from its
+earliest ``wclk`` less its latest ``rclk`` to its latest ``wclk`` less its
+earliest ``rclk``, and the check fails where it goes beyond 150 ps either
+way (``SRAM_CLOCK_BOUND_PS``). The derates act on the whole path from the
+``clk`` port, including the part that both clocks share, so each figure is
+mostly that spread. Midway between early and late, the two clocks of every
+macro lie within 3.3 ps of each other.
+
+The tables below come from layouts F (937.5 MHz) and G (1,066.7 MHz), the
+final layouts that commit 0127a33 builds, read by ``make sram-clocks`` and
+``make sram-clocks GRADE=1066``. Each run prints its grade's table in this
+form and writes it to ``sram_clocks/table.rst`` in the grade's checks folder
+(``build/checks/`` or ``build/checks_1066/``). A positive figure means that
+``wclk`` arrives after ``rclk``.
+
+.. list-table:: wclk less rclk at the 937.5 MHz grade (ps)
+   :header-rows: 1
+
+   * - macro
+     - SS
+     - TT
+     - FF
+   * - ``u_bank0/u_sram0.u_macro``
+     - -53.9 to 54.0
+     - -37.0 to 37.0
+     - -27.9 to 27.9
+   * - ``u_bank0/u_sram1.u_macro``
+     - -54.9 to 53.2
+     - -36.9 to 35.7
+     - -27.8 to 26.7
+   * - ``u_bank1/u_sram0.u_macro``
+     - -54.1 to 54.2
+     - -37.2 to 37.2
+     - -28.3 to 28.3
+   * - ``u_bank1/u_sram1.u_macro``
+     - -55.0 to 53.4
+     - -37.2 to 36.0
+     - -28.2 to 27.2
+   * - ``u_bank2/u_sram0.u_macro``
+     - -54.4 to 54.5
+     - -37.5 to 37.5
+     - -28.6 to 28.5
+   * - ``u_bank2/u_sram1.u_macro``
+     - -55.3 to 53.6
+     - -37.5 to 36.3
+     - -28.5 to 27.4
+   * - ``u_bank3/u_sram0.u_macro``
+     - -54.2 to 54.3
+     - -37.2 to 37.2
+     - -28.1 to 28.1
+   * - ``u_bank3/u_sram1.u_macro``
+     - -55.1 to 53.4
+     - -37.1 to 35.9
+     - -28.0 to 26.9
+   * - ``u_exception_sram.u_macro``
+     - -43.1 to 42.5
+     - -30.0 to 30.2
+     - -22.7 to 24.3
+   * - ``u_pc_store.u_macro``
+     - -42.7 to 45.5
+     - -28.4 to 33.3
+     - -20.5 to 27.2
+
+.. list-table:: wclk less rclk at the 1,066.7 MHz grade (ps)
+   :header-rows: 1
+
+   * - macro
+     - SS
+     - TT
+     - FF
+   * - ``u_bank0/u_sram0.u_macro``
+     - -53.1 to 54.1
+     - -35.8 to 36.4
+     - -26.4 to 26.8
+   * - ``u_bank0/u_sram1.u_macro``
+     - -53.4 to 53.4
+     - -35.8 to 35.8
+     - -26.3 to 26.4
+   * - ``u_bank1/u_sram0.u_macro``
+     - -53.3 to 54.3
+     - -36.1 to 36.7
+     - -26.7 to 27.1
+   * - ``u_bank1/u_sram1.u_macro``
+     - -53.5 to 53.6
+     - -36.1 to 36.1
+     - -26.6 to 26.7
+   * - ``u_bank2/u_sram0.u_macro``
+     - -53.2 to 54.2
+     - -36.0 to 36.6
+     - -26.6 to 27.1
+   * - ``u_bank2/u_sram1.u_macro``
+     - -53.5 to 53.5
+     - -36.0 to 36.1
+     - -26.6 to 26.6
+   * - ``u_bank3/u_sram0.u_macro``
+     - -53.6 to 54.6
+     - -35.8 to 36.4
+     - -26.1 to 26.6
+   * - ``u_bank3/u_sram1.u_macro``
+     - -53.8 to 53.9
+     - -35.8 to 35.9
+     - -26.1 to 26.1
+   * - ``u_exception_sram.u_macro``
+     - -50.7 to 47.7
+     - -34.1 to 32.5
+     - -25.4 to 24.5
+   * - ``u_pc_store.u_macro``
+     - -49.9 to 49.9
+     - -34.1 to 33.9
+     - -25.4 to 25.2
+
 Clocks and resets
 -----------------
 

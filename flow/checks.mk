@@ -151,6 +151,38 @@ flat-timing:
 	  $(foreach mode,$(FLAT_MODES),$(FLAT_FOLDER)/$(mode)_partition_inputs.rpt) || status=1; \
 	exit $$status
 
+# Read and write clocks of the ten SRAM macros in the functional mode, flat over both levels
+# at SS and FF (read with the flat timing's steps) and at TT (a session of its own), against
+# the separation that the integration notes let the macro ask for
+SRAM_CLOCKS_FOLDER ?= $(CHECKS)/sram_clocks
+SRAM_CLOCK_BOUND_PS ?= 150
+SRAM_MACROS := $(foreach bank,0 1 2 3,u_bank$(bank)/u_sram0.u_macro u_bank$(bank)/u_sram1.u_macro) \
+  u_exception_sram.u_macro u_pc_store.u_macro
+TT_LIBS = $(filter-out %_250407.lib.gz,$(call corner_libs,TT))
+TOP_SPEF_TT ?= $(TOP_SPEF_SS)
+BANK_SPEF_TT ?= $(BANK_SPEF_SS)
+.PHONY: sram-clocks
+sram-clocks:
+	mkdir -p $(SRAM_CLOCKS_FOLDER)
+	rm -f $(SRAM_CLOCKS_FOLDER)/arrivals_*.rpt
+	@for file in $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST); do \
+	  test -f $$file || { echo "SRAM clocks: FAIL ($$file is missing)"; exit 1; }; done
+	status=0; \
+	for corners in "ss ff" tt; do \
+	  log=$(SRAM_CLOCKS_FOLDER)/$${corners// /_}.log; \
+	  SIGNOFF_MODE=func SRAM_CORNERS="$$corners" REPORTS=$(SRAM_CLOCKS_FOLDER) SDC=$(TOP_SDC) \
+	    SS_LIBS="$(SS_LIBS) $(SRAM_LIB)" FF_LIBS="$(FF_LIBS) $(SRAM_LIB)" TT_LIBS="$(TT_LIBS) $(SRAM_LIB)" \
+	    TOP_NETLIST=$(TOP_FINAL_NETLIST) PARTITION_NETLIST=$(BANK_FINAL_NETLIST) \
+	    TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) TOP_SPEF_TT=$(TOP_SPEF_TT) \
+	    PARTITION_SPEF_SS=$(BANK_SPEF_SS) PARTITION_SPEF_FF=$(BANK_SPEF_FF) PARTITION_SPEF_TT=$(BANK_SPEF_TT) \
+	    $(PNR_RUN) $(ROOT)/scripts/sram_clocks.tcl > $$log 2>&1 || status=1; \
+	  grep -h "^SRAM_CLOCKS" $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	$(PYTHON) scripts/sram_clocks.py --macros "$(SRAM_MACROS)" --corners ss tt ff --bound-ps $(SRAM_CLOCK_BOUND_PS) \
+	  --period-ps $(CLK_PERIOD_PS) --table $(SRAM_CLOCKS_FOLDER)/table.rst \
+	  $(SRAM_CLOCKS_FOLDER)/arrivals_ss_ff.rpt $(SRAM_CLOCKS_FOLDER)/arrivals_tt.rpt || status=1; \
+	exit $$status
+
 # SDF of both levels' final netlists at SS and FF, from their signed-off parasitics
 # The top's file covers its partitions, each read with its own netlist and SPEF. The scan
 # shift runs take the shift mode's file, the capture runs that of the capture mode and the
@@ -368,6 +400,13 @@ check-selftest:
 	  grep -q -E "$$reason" $(SELFTEST)/hold_budgets.log || { echo "selftest hold_budgets: FAIL, no '$$reason'"; exit 1; }; \
 	  echo "selftest hold_budgets: fails as it should: $$(grep -m1 -E "$$reason" $(SELFTEST)/hold_budgets.log)"; \
 	done
+	$(call expect_failure,sram_clocks,SRAM clocks ss: FAIL wclk less rclk from .* bound 10 ps. 10 macros$$,$(MAKE) --no-print-directory \
+	  sram-clocks SRAM_CLOCK_BOUND_PS=10 SRAM_CLOCKS_FOLDER=$(SELFTEST)/sram_clocks)
+	sed -f tests/cases/sram_clocks_unclocked_wclk.sed $(SELFTEST)/sram_clocks/arrivals_ss_ff.rpt > $(SELFTEST)/sram_clocks_unclocked.rpt
+	test "$$(diff $(SELFTEST)/sram_clocks/arrivals_ss_ff.rpt $(SELFTEST)/sram_clocks_unclocked.rpt | grep -c '^>')" = 1
+	$(call expect_failure,sram_clocks_unclocked,FAIL u_pc_store.u_macro/wclk has no arrival of the rising clk at ff,$(PYTHON) \
+	  scripts/sram_clocks.py --macros "$(SRAM_MACROS)" --corners ss tt ff --bound-ps $(SRAM_CLOCK_BOUND_PS) \
+	  --period-ps $(CLK_PERIOD_PS) $(SELFTEST)/sram_clocks_unclocked.rpt $(SELFTEST)/sram_clocks/arrivals_tt.rpt)
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)

@@ -1,0 +1,90 @@
+# Clock arrivals at the read and write clocks of every SRAM macro, flat over both levels
+
+set reports $::env(REPORTS)
+set corners $::env(SRAM_CORNERS)
+set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
+set netlists [list $::env(PARTITION_NETLIST) $::env(TOP_NETLIST)]
+set label [join $corners _]
+set failures {}
+file mkdir $reports
+
+# Netlists and parasitics
+# read_flat_design names the corners ss and ff, so TT is read in a session of its own by the
+# same steps.
+source [file join [file dirname [info script]] flat_design.tcl]
+if {$corners eq "tt"} {
+  define_corners tt
+  foreach lib $::env(TT_LIBS) { read_liberty -corner tt $lib }
+  foreach netlist $netlists { read_verilog $netlist }
+  link_design moorea_rob
+  foreach spef [list $::env(TOP_SPEF_TT) $::env(PARTITION_SPEF_TT)] {
+    if {![file exists $spef]} { lappend failures "$spef is missing" }
+  }
+  if {![llength $failures]} {
+    read_spef -corner tt $::env(TOP_SPEF_TT)
+    foreach instance $partitions {
+      read_spef -corner tt -path $instance $::env(PARTITION_SPEF_TT)
+    }
+  }
+} elseif {$corners eq "ss ff"} {
+  lappend failures {*}[read_flat_design moorea_rob $netlists \
+    [dict create ss $::env(TOP_SPEF_SS) ff $::env(TOP_SPEF_FF)] \
+    [dict create ss $::env(PARTITION_SPEF_SS) ff $::env(PARTITION_SPEF_FF)] $partitions]
+} else {
+  error "SRAM_CORNERS is 'ss ff' or 'tt', not '$corners'"
+}
+
+# Functional mode with the OCV derates of the top SDC
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The tree's latency goes to the log, which also takes the warnings of the first timing
+# update, so that they stay out of the arrival report
+report_clock_latency -clocks clk -digits 1
+
+# Clock nets without parasitics
+report_parasitic_annotation -report_unannotated > $reports/annotation_$label.rpt
+set annotation [read [open $reports/annotation_$label.rpt]]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  lappend failures "no annotation summary (see annotation_$label.rpt)"
+}
+set clock_ports {clk hclk tck}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set driver [string trim $line]
+  if {$driver eq "" || [string match "Found *" $driver] || [string match "*:" $driver]} continue
+  set pin [get_pins -quiet $driver]
+  if {[llength $pin]} {
+    if {[sta::is_clock $pin]} { lappend unannotated $driver }
+  } elseif {[llength [get_ports -quiet $driver]]} {
+    if {$driver in $clock_ports} { lappend unannotated $driver }
+  } else {
+    lappend failures "unparsed line in annotation_$label.rpt: $driver"
+  }
+}
+if {[llength $unannotated]} {
+  lappend failures "[llength $unannotated] clock drivers without parasitics, first [lindex $unannotated 0]"
+}
+
+# The arrivals are written only when the design is read whole, so a failed session leaves no report
+if {[llength $failures]} {
+  puts "SRAM_CLOCKS $label FAIL: [join $failures {; }]"
+  exit 1
+}
+
+# Rising edge of clk at each macro's clock pins
+set macros [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"]
+set channel [open $reports/arrivals_$label.rpt w]
+foreach macro $macros {
+  set name [get_full_name $macro]
+  puts $channel "macro $name"
+  foreach clock_pin {rclk wclk} {
+    foreach corner $corners {
+      with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $name/$clock_pin] }
+      puts $channel "arrival $name/$clock_pin $corner"
+      puts $channel [string trim $text]
+    }
+  }
+}
+close $channel
+puts "SRAM_CLOCKS $label arrivals at [llength $macros] macros in arrivals_$label.rpt"
