@@ -147,7 +147,7 @@ flat-timing:
 	    PARTITION_SDC=$(BANK_SDC) MOOREA_ROB_FLOW=$(TOP_FLOW) $(PNR_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_FOLDER)/$$mode.log 2>&1 || status=1; \
 	  grep -h "^FLAT" $(FLAT_FOLDER)/$$mode.log || { tail -5 $(FLAT_FOLDER)/$$mode.log; status=1; }; \
 	done; \
-	$(PYTHON) scripts/hold_contract.py --sdc $(BANK_SDC) --margin $(HOLD_BUDGET_MARGIN) \
+	$(PYTHON) scripts/hold_contract.py --margin $(HOLD_BUDGET_MARGIN) \
 	  $(foreach mode,$(FLAT_MODES),$(FLAT_FOLDER)/$(mode)_partition_inputs.rpt) || status=1; \
 	exit $$status
 
@@ -394,12 +394,32 @@ check-selftest:
 	  SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
 	grep -q -E "capture moorea_rob-ss: [0-9]+ bits compared, 1 differ" $(SELFTEST)/sdf_capture.log \
 	  || { echo "selftest sdf_capture: FAIL, not exactly one bit differs"; exit 1; }
+	test -f $(SDF_SIM_FOLDER)/shift-rob_bank-ff/shift.log.status || $(MAKE) --no-print-directory sdf-shift-rob_bank-ff
+	mkdir -p $(SELFTEST)/sdf_shift_status
+	cp $(addprefix $(SDF_SIM_FOLDER)/shift-rob_bank-ff/,expected.json shift.log shift.log.status) $(SELFTEST)/sdf_shift_status/
+	$(PYTHON) scripts/sdf_sim.py check --folder $(SELFTEST)/sdf_shift_status --log $(SELFTEST)/sdf_shift_status/shift.log \
+	  > $(SELFTEST)/sdf_shift_status_real.log || { tail -3 $(SELFTEST)/sdf_shift_status_real.log; \
+	  echo "selftest sdf_shift_status: FAIL, the real run's log does not pass"; exit 1; }
+	sed -i -f tests/cases/sdf_shift_exit_error.sed $(SELFTEST)/sdf_shift_status/shift.log.status
+	! cmp -s $(SDF_SIM_FOLDER)/shift-rob_bank-ff/shift.log.status $(SELFTEST)/sdf_shift_status/shift.log.status
+	$(call expect_failure,sdf_shift_status,FAIL check: the simulation exited with 1; see .*shift.log$$,$(PYTHON) scripts/sdf_sim.py \
+	  check --folder $(SELFTEST)/sdf_shift_status --log $(SELFTEST)/sdf_shift_status/shift.log)
 	$(call expect_failure,hold_budgets,hold budget exception_ack: FAIL shortest arrival 36.4 ps,$(PYTHON) scripts/hold_contract.py \
-	  --sdc $(BANK_SDC) tests/cases/hold_budgets_layout_e_func_partition_inputs.rpt)
+	  tests/cases/hold_budgets_layout_e_func_partition_inputs.rpt)
 	for reason in "hold budget feed_through: FAIL" "hold budget strobes: FAIL shortest arrival 57.1 ps" "hold budgets: FAIL .3 of 6"; do \
 	  grep -q -E "$$reason" $(SELFTEST)/hold_budgets.log || { echo "selftest hold_budgets: FAIL, no '$$reason'"; exit 1; }; \
 	  echo "selftest hold_budgets: fails as it should: $$(grep -m1 -E "$$reason" $(SELFTEST)/hold_budgets.log)"; \
 	done
+	sed -f tests/cases/hold_budgets_lost_budget.sed tests/cases/hold_budgets_layout_e_func_partition_inputs.rpt \
+	  > $(SELFTEST)/hold_budgets_lost_budget_func_partition_inputs.rpt
+	test "$$(diff tests/cases/hold_budgets_layout_e_func_partition_inputs.rpt \
+	  $(SELFTEST)/hold_budgets_lost_budget_func_partition_inputs.rpt | grep -c '^<')" = 1
+	$(call expect_failure,hold_budgets_lost_budget,u_bank3/flush_active is in group strobes. which has no budget line,\
+	  $(PYTHON) scripts/hold_contract.py $(SELFTEST)/hold_budgets_lost_budget_func_partition_inputs.rpt)
+	$(call expect_failure,partition_hold,partition hold: 4 partition inputs have no hold check at fast. so no minimum delay: u_bank0/core_reset,\
+	  MOOREA_ROB_FLOW=$(TOP_FLOW) BANK_SDC_FILE=$(BANK_SDC) $(PNR_RUN) tests/cases/partition_hold_lost_check.tcl)
+	grep -q "partition hold: u_bank3/test_mode has no hold check at fast, as listed" $(SELFTEST)/partition_hold.log \
+	  || { echo "selftest partition_hold: FAIL, test_mode is not taken as listed"; exit 1; }
 	$(call expect_failure,sram_clocks,SRAM clocks ss: FAIL wclk less rclk from .* bound 10 ps. 10 macros$$,$(MAKE) --no-print-directory \
 	  sram-clocks SRAM_CLOCK_BOUND_PS=10 SRAM_CLOCKS_FOLDER=$(SELFTEST)/sram_clocks)
 	sed -f tests/cases/sram_clocks_unclocked_wclk.sed $(SELFTEST)/sram_clocks/arrivals_ss_ff.rpt > $(SELFTEST)/sram_clocks_unclocked.rpt

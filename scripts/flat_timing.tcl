@@ -138,8 +138,8 @@ if {![dict exists $sinks ff]} {
   dict for {pin time} [dict get $sinks ff] {
     dict lappend latencies [lindex [split [get_full_name $pin] /] 0] $time
   }
-  # Groups and budgets of the partition's SDC (set hold_budgets), which
-  # scripts/hold_contract.py holds these arrivals to
+  # Groups and budgets of the partition's SDC (set hold_budgets). The report
+  # carries the budgets, and scripts/hold_contract.py holds the arrivals to them.
   set groups {}
   set budget_of {}
   foreach {name patterns budget} [partition_hold_budgets $::env(PARTITION_SDC)] {
@@ -149,7 +149,10 @@ if {![dict exists $sinks ff]} {
   set least {}
   set untimed {}
   set channel [open $reports/${mode}_partition_inputs.rpt w]
-  puts $channel "instance port arrival_ps (FF, shortest, from the partition's mean clock arrival)"
+  puts $channel "instance port group arrival_ps (FF, shortest, from the partition's mean clock arrival); 'budget GROUP PS' lines give the partition SDC's budgets"
+  foreach {name patterns} $groups {
+    puts $channel "budget $name [dict get $budget_of $name]"
+  }
   foreach instance $partitions {
     if {![dict exists $latencies $instance]} {
       lappend failures "no registers found in $instance"
@@ -177,12 +180,12 @@ if {![dict exists $sinks ff]} {
       }
       # A port held by case analysis in this mode has no arrival
       if {$shortest eq ""} {
-        puts $channel "$instance $port untimed"
+        puts $channel "$instance $port $group untimed"
         lappend untimed $instance/$port
         continue
       }
       set arrival [expr {$shortest - $mean}]
-      puts $channel [format "%s %s %.1f" $instance $port $arrival]
+      puts $channel [format "%s %s %s %.1f" $instance $port $group $arrival]
       if {![dict exists $least $group] || $arrival < [lindex [dict get $least $group] 0]} {
         dict set least $group [list $arrival $instance/$port]
       }
@@ -193,6 +196,8 @@ if {![dict exists $sinks ff]} {
     if {[dict exists $least $name]} {
       lassign [dict get $least $name] arrival pin
       puts [format "FLAT %s inputs %s %.1f ps at %s, budget %s ps" $mode $name $arrival $pin [dict get $budget_of $name]]
+    } else {
+      puts "FLAT $mode inputs $name none timed, budget [dict get $budget_of $name] ps"
     }
   }
   if {[llength $untimed]} {

@@ -1,118 +1,85 @@
 #!/usr/bin/env python3
 """Partition hold budgets against the top's arrivals at the partition pins.
 
-Reads the partition SDC's hold_budgets list and the per-pin arrivals that flat
-timing writes for each mode (MODE_partition_inputs.rpt), and fails where a
-group's shortest arrival in any mode lies below its budget.
+Reads the per-pin arrivals and the budgets that flat timing writes for each mode
+(MODE_partition_inputs.rpt), and fails where a group's shortest arrival in any mode
+lies below its budget. Flat timing takes the budgets from the partition SDC.
 """
 
 import argparse
-import fnmatch
 import pathlib
-import re
 import sys
+
+HEADER = "instance port group arrival_ps"
 
 
 class CheckError(Exception):
     pass
 
 
-def tcl_words(text):
-    """Words of a Tcl list, with braces one level deep."""
-    words, depth, word = [], 0, ""
-    for char in text:
-        if char == "{":
-            if depth:
-                word += char
-            depth += 1
-        elif char == "}":
-            depth -= 1
-            if depth:
-                word += char
-            else:
-                words.append(word)
-                word = ""
-        elif char.isspace() and not depth:
-            if word:
-                words.append(word)
-                word = ""
-        else:
-            word += char
-    if depth:
-        raise CheckError("unbalanced braces in hold_budgets")
-    if word:
-        words.append(word)
-    return words
-
-
-def budgets_of(sdc):
-    match = re.search(r"^set hold_budgets \{\n(.*?)^\}", sdc.read_text(), re.M | re.S)
-    if not match:
-        raise CheckError(f"{sdc}: no 'set hold_budgets' list")
-    words = tcl_words(match.group(1))
-    if len(words) % 3:
-        raise CheckError(f"{sdc}: hold_budgets is not a list of group, ports and budget")
-    budgets = []
-    for group, ports, budget in zip(words[0::3], words[1::3], words[2::3]):
+def read_report(report):
+    """The budget of each group, in the report's order, and the pins as (instance, port, group, arrival or None)."""
+    if not report.exists():
+        raise CheckError(f"{report} is missing")
+    lines = report.read_text().splitlines()
+    if not lines or not lines[0].startswith(HEADER):
+        raise CheckError(f"{report}: no header line '{HEADER} ...'")
+    budgets, pins = {}, []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "budget":
+            _, group, budget = fields
+            if group in budgets:
+                raise CheckError(f"{report}:{number}: a second budget for {group}")
+            try:
+                budgets[group] = float(budget)
+            except ValueError:
+                raise CheckError(f"{report}:{number}: unparsed budget: {line}")
+            continue
+        if len(fields) != 4:
+            raise CheckError(f"{report}:{number}: unparsed line: {line}")
+        instance, port, group, arrival = fields
+        if group not in budgets:
+            raise CheckError(f"{report}:{number}: {instance}/{port} is in group {group}, which has no budget line")
+        if arrival == "untimed":
+            pins.append((instance, port, group, None))
+            continue
         try:
-            budgets.append((group, ports.split(), float(budget)))
+            pins.append((instance, port, group, float(arrival)))
         except ValueError:
-            raise CheckError(f"{sdc}: budget of {group} is not a number: {budget}")
-    return budgets
-
-
-def group_of(port, budgets):
-    found = None
-    for group, patterns, budget in budgets:
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
-            found = (group, budget)
-    return found
+            raise CheckError(f"{report}:{number}: unparsed arrival: {line}")
+    if not budgets:
+        raise CheckError(f"{report}: no budget line")
+    if not any(arrival is not None for *_, arrival in pins):
+        raise CheckError(f"{report}: no timed partition input")
+    return budgets, pins
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--sdc", required=True, type=pathlib.Path, help="partition SDC with the hold_budgets list")
     parser.add_argument("--margin", type=float, default=0.0, help="margin to report against, ps (the check fails below 0)")
     parser.add_argument("reports", nargs="+", type=pathlib.Path, help="MODE_partition_inputs.rpt of each mode")
     args = parser.parse_args()
     try:
-        budgets = budgets_of(args.sdc)
-        least = {}
+        budgets, least = None, {}
         for report in args.reports:
-            if not report.exists():
-                raise CheckError(f"{report} is missing")
             mode = report.name.split("_partition_inputs")[0]
-            lines = report.read_text().splitlines()
-            if not lines or not lines[0].startswith("instance port arrival_ps"):
-                raise CheckError(f"{report}: no header line")
-            timed = 0
-            for number, line in enumerate(lines[1:], 2):
-                fields = line.split()
-                if len(fields) != 3:
-                    raise CheckError(f"{report}:{number}: unparsed line: {line}")
-                instance, port, arrival = fields
-                found = group_of(port, budgets)
-                if found is None:
-                    raise CheckError(f"{report}:{number}: {port} is in no budget group")
-                if arrival == "untimed":
-                    continue
-                try:
-                    value = float(arrival)
-                except ValueError:
-                    raise CheckError(f"{report}:{number}: unparsed arrival: {line}")
-                timed += 1
-                group, budget = found
-                if group not in least or value < least[group][0]:
-                    least[group] = (value, f"{instance}/{port}", mode)
-            if not timed:
-                raise CheckError(f"{report}: no timed partition input")
+            report_budgets, pins = read_report(report)
+            # Every mode reads the same SDC, so a report with other budgets is not comparable
+            if budgets is None:
+                budgets, first = report_budgets, report
+            elif list(report_budgets.items()) != list(budgets.items()):
+                raise CheckError(f"{report}: its budget lines differ from those of {first}")
+            for instance, port, group, arrival in pins:
+                if arrival is not None and (group not in least or arrival < least[group][0]):
+                    least[group] = (arrival, f"{instance}/{port}", mode)
     except CheckError as error:
         print(f"hold budgets: FAIL ({error})")
         return 1
     failed = 0
-    for group, _, budget in budgets:
+    for group, budget in budgets.items():
         if group not in least:
-            print(f"hold budget {group}: FAIL (no arrival in any mode)")
+            print(f"hold budget {group}: FAIL (no arrival in any mode, budget {budget:g} ps)")
             failed += 1
             continue
         value, pin, mode = least[group]

@@ -9,7 +9,7 @@ import re
 import sys
 
 from scan_shift_sim import (BENCH_END, CHAIN_COUNT, PHYSICAL_ONLY, CheckError, bench_head, cell_models, compare_chains,
-                            netlist_chains, read_netlists, shift_loop, shifted_out, top_ports, write_bench, write_pattern)
+                            netlist_chains, read_netlists, shift_loop, top_ports, write_bench, write_pattern)
 
 KIT_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 
@@ -181,23 +181,41 @@ def capture(args):
           f"in {args.folder}")
 
 
-def unloaded(log, cycles):
-    """The bits of a capture run's unload, after its exit status and its end were checked."""
+SHIFT_LINE = re.compile(rf"SHIFT (\d+) ([01xzXZ]{{{CHAIN_COUNT}}})")
+
+
+def bench_output(log, cycles):
+    """The bits that a shift or capture bench shifted out, after its exit status, its end and every line were checked.
+
+    The bench prints one line a cycle, numbered from 0, and SHIFT END after the last.
+    """
     status_file = f"{log}.status"
     if not os.path.isfile(log) or not os.path.isfile(status_file):
         raise CheckError(f"{log} or its exit status is missing")
     with open(status_file) as source:
         status = source.read().strip()
     with open(log, errors="replace") as source:
-        output = source.read()
-    samples = shifted_out(output)
+        lines = source.read().splitlines()
     if status != "0":
         raise CheckError(f"the simulation exited with {status or 'no status'}; see {log}")
-    if "SHIFT END" not in output or len(samples) != cycles:
-        raise CheckError(f"the simulation stopped after {len(samples)} of {cycles} unload cycles; see {log}")
-    if any(len(sample) != CHAIN_COUNT or set(sample) - set("01xzXZ") for sample in samples):
-        raise CheckError(f"unparsed SHIFT line in {log}")
-    return [sample.lower() for sample in samples]
+    samples, ended = [], False
+    for line in lines:
+        if not line.startswith("SHIFT "):
+            continue
+        if line == "SHIFT END" and not ended:
+            ended = True
+            continue
+        if ended:
+            raise CheckError(f"a SHIFT line after SHIFT END in {log}: {line}")
+        match = SHIFT_LINE.fullmatch(line)
+        if match is None or int(match.group(1)) != len(samples):
+            raise CheckError(f"unparsed SHIFT line in {log}: {line}")
+        samples.append(match.group(2).lower())
+    if not ended:
+        raise CheckError(f"no SHIFT END after {len(samples)} of {cycles} cycles in {log}")
+    if len(samples) != cycles:
+        raise CheckError(f"the simulation stopped after {len(samples)} of {cycles} cycles; see {log}")
+    return samples
 
 
 def compare(args):
@@ -210,9 +228,9 @@ def compare(args):
     with open(os.path.join(args.folder, "expected.json")) as source:
         stored = json.load(source)
     load, unload = stored["load"], stored["unload"]
-    timed = unloaded(args.timed, unload)
-    reference = unloaded(args.zero_delay, unload)
-    launched = unloaded(args.launch_only, unload)
+    timed = bench_output(args.timed, unload)
+    reference = bench_output(args.zero_delay, unload)
+    launched = bench_output(args.launch_only, unload)
 
     failed, differing, changed, unknown, flops, at_speed = 0, 0, 0, 0, 0, 0
     for chain in range(CHAIN_COUNT):
@@ -264,15 +282,7 @@ def check(args):
     """Every bit shifted out against the pattern shifted in."""
     with open(os.path.join(args.folder, "expected.json")) as source:
         stored = json.load(source)
-    if not os.path.isfile(args.log):
-        raise CheckError(f"{args.log} is missing")
-    with open(args.log, errors="replace") as source:
-        output = source.read()
-    samples = shifted_out(output)
-    if "SHIFT END" not in output or len(samples) != stored["cycles"]:
-        raise CheckError(f"the simulation stopped after {len(samples)} of {stored['cycles']} cycles; see {args.log}")
-    if any(len(sample) != CHAIN_COUNT for sample in samples):
-        raise CheckError(f"unparsed SHIFT line in {args.log}")
+    samples = bench_output(args.log, stored["cycles"])
     expected = {int(index): tuple(value) for index, value in stored["chains"].items()}
     unknown = sum(bit not in "01" for sample in samples for bit in sample)
     if unknown:
@@ -302,7 +312,7 @@ def main():
             step.add_argument("--period-ns", type=float, required=True, help="the core clock's period in capture")
     step = steps.add_parser("check")
     step.add_argument("--folder", required=True)
-    step.add_argument("--log", required=True)
+    step.add_argument("--log", required=True, help="log of the run on SDF, with its exit status in LOG.status")
     step.add_argument("--label", default="timed scan shift")
     step = steps.add_parser("compare")
     step.add_argument("--folder", required=True)

@@ -1,16 +1,39 @@
 # Partition hold budgets at the top
 
 # The partition SDC's hold_budgets list: group, port patterns and budget in ps
+# Flat timing writes the budgets into its report for scripts/hold_contract.py, so this proc is
+# the list's only reader.
 proc partition_hold_budgets {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
   set command ""
-  foreach line [split [read [open $path]] "\n"] {
+  foreach line [split $text "\n"] {
     if {$command eq "" && ![string match "set hold_budgets *" $line]} continue
     append command $line "\n"
-    if {[info complete $command]} {
-      return [lindex $command 2]
+    if {[info complete $command]} break
+  }
+  if {$command eq "" || ![info complete $command]} {
+    error "$path: no complete 'set hold_budgets' list"
+  }
+  set budgets [lindex $command 2]
+  if {![llength $budgets] || [llength $budgets] % 3} {
+    error "$path: hold_budgets is not a list of group, port patterns and budget"
+  }
+  set groups {}
+  foreach {group patterns budget} $budgets {
+    if {$group in $groups} {
+      error "$path: hold_budgets names $group twice"
+    }
+    lappend groups $group
+    if {![llength $patterns]} {
+      error "$path: hold_budgets gives $group no ports"
+    }
+    if {![string is double -strict $budget]} {
+      error "$path: budget of $group is not a number: $budget"
     }
   }
-  error "$path: no complete 'set hold_budgets' list"
+  return $budgets
 }
 
 # The partition is signed off with each input group arriving no earlier than its budget after
@@ -21,12 +44,25 @@ proc partition_hold_budgets {path} {
 # the budgets. internal_latency is the mean clock arrival at the partition's registers from its
 # clock pin at FF, as its FF timing-view session writes it (rob_bank_FF.clock_mean).
 proc hold_partition_budgets {sdc internal_latency margin {corner fast}} {
+  set instances {u_bank0 u_bank1 u_bank2 u_bank3}
+  # Pins expected without a hold check. rob_bank reads no test_mode (the top holds core_reset
+  # off in test mode), and its timing views have no check there. Any other pin without a check
+  # would also go without its minimum delay, and fails the stage.
+  set unchecked_ports {test_mode}
+  set expected {}
+  foreach instance $instances {
+    foreach port $unchecked_ports {
+      lappend expected $instance/$port
+    }
+  }
+
   set constrained 0
   set largest 0.0
   set pins 0
   set falling 0
+  set unchecked {}
   foreach {group patterns budget} [partition_hold_budgets $sdc] {
-    foreach instance {u_bank0 u_bank1 u_bank2 u_bank3} {
+    foreach instance $instances {
       foreach pattern $patterns {
         foreach pin [get_pins -quiet $instance/$pattern] {
           if {[get_property $pin direction] ne "input"} continue
@@ -36,7 +72,12 @@ proc hold_partition_budgets {sdc internal_latency margin {corner fast}} {
             report_checks -path_delay min -corner $corner -to $pin -format full_clock_expanded -digits 3
           }
           if {![regexp {(-?[\d.]+)\s+data required time} $text -> required]} {
-            puts "partition hold: $name has no hold check at $corner"
+            if {$name in $expected} {
+              puts "partition hold: $name has no hold check at $corner, as listed"
+            } else {
+              puts "partition hold: $name has no hold check at $corner, and is not listed"
+            }
+            lappend unchecked $name
             continue
           }
           # A minimum delay counts from the launching edge. The scan inputs come from lockup
@@ -67,4 +108,19 @@ proc hold_partition_budgets {sdc internal_latency margin {corner fast}} {
   }
   puts [format "partition hold: %d of %d partition inputs get a minimum delay, at most %.1f ps; %d launched on the falling edge left out" \
     $constrained $pins $largest $falling]
+
+  set lost {}
+  foreach name $unchecked {
+    if {$name ni $expected} { lappend lost $name }
+  }
+  set checked {}
+  foreach name $expected {
+    if {$name ni $unchecked} { lappend checked $name }
+  }
+  if {[llength $lost]} {
+    error "partition hold: [llength $lost] partition inputs have no hold check at $corner, so no minimum delay: [join $lost {, }]"
+  }
+  if {[llength $checked]} {
+    error "partition hold: [join $checked {, }] listed as having no hold check, but checked at $corner or in no budget group"
+  }
 }
