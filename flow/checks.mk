@@ -291,6 +291,47 @@ sdf-mbist-%:
 	if [ $$status -ne 0 ]; then echo "timed TAP and MBIST run $*: FAIL"; exit 1; fi; \
 	echo "timed TAP and MBIST run $*: PASS"
 
+# Probe of the negative-limit checks that the simulator calls infeasible
+# Three scan flops on the probe's SDF: flop_pair has the two SE fall checks that no delay of SE can
+# meet together (a negative hold while D is high and SI low, a short setup while D is low and SI high),
+# as nearly every scan flop of the routed netlists has; flop_alone has the negative hold check alone, and
+# flop_full a routed flop's whole set. With D high, SE falls before the capture edge early, inside the
+# negative hold check's window near either end, and late; with D low, inside the short setup check's
+# window and before it. Each case runs at SS and FF values. The lines must be those of SDF_PROBE_EXPECT.
+SDF_PROBE_FOLDER ?= $(CHECKS)/sdf_probe
+SDF_PROBE_SDF ?= $(ROOT)/tests/cases/negative_limit_probe.sdf
+SDF_PROBE_EXPECT ?= $(ROOT)/tests/cases/negative_limit_probe.expect
+# $(call sdf_probe_run,CASE-CORNER,D,LEAD_PS)
+define sdf_probe_run
+	mkdir -p $(SDF_PROBE_FOLDER)/$(1)
+	printf '%s\n' $(SDF_PROBE_FOLDER)/cells.v $(ROOT)/tests/cases/negative_limit_probe.v \
+	  $(ROOT)/tests/cases/negative_limit_probe_tb.sv +d=$(2) +lead_ps=$(3) > $(SDF_PROBE_FOLDER)/$(1)/files.f
+	$(call timed_sim,$(SDF_PROBE_FOLDER)/$(1)/files.f,negative_limit_probe_tb,$(SDF_PROBE_SDF),$(call sdf_value,$(1)),\
+	  negative_limit_probe_tb.dut,$(SDF_PROBE_FOLDER)/$(1)/probe.log,x)
+	@{ $(call timed_probe,$(SDF_PROBE_FOLDER)/$(1)/probe.log,PROBE,$(1) (D $(2) and SE falling $(3) ps before CLK)); } \
+	  | tee -a $(SDF_PROBE_FOLDER)/lines.txt
+endef
+.PHONY: sdf-probe
+sdf-probe:
+	rm -rf $(SDF_PROBE_FOLDER)
+	$(PYTHON) scripts/sdf_sim.py models --netlist tests/cases/negative_limit_probe.v --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  --folder $(SDF_PROBE_FOLDER)
+	$(call sdf_probe_run,early-ss,1,70)
+	$(call sdf_probe_run,setup-ss,1,45)
+	$(call sdf_probe_run,hold-ss,1,39)
+	$(call sdf_probe_run,late-ss,1,30)
+	$(call sdf_probe_run,short-ss,0,8)
+	$(call sdf_probe_run,clear-ss,0,20)
+	$(call sdf_probe_run,early-ff,1,40)
+	$(call sdf_probe_run,setup-ff,1,25)
+	$(call sdf_probe_run,hold-ff,1,20)
+	$(call sdf_probe_run,late-ff,1,12)
+	$(call sdf_probe_run,short-ff,0,5)
+	$(call sdf_probe_run,clear-ff,0,12)
+	grep -v "^#" $(SDF_PROBE_EXPECT) | diff - $(SDF_PROBE_FOLDER)/lines.txt > $(SDF_PROBE_FOLDER)/lines.diff \
+	  || { cat $(SDF_PROBE_FOLDER)/lines.diff; echo "SDF probe: FAIL (lines differ from $(notdir $(SDF_PROBE_EXPECT)))"; exit 1; }
+	echo "SDF probe: PASS (every line as in $(notdir $(SDF_PROBE_EXPECT)))"
+
 # Targets that sign-off does not measure
 .PHONY: check-targets
 check-targets:

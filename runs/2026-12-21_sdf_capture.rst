@@ -94,11 +94,15 @@ partitions, fed from the micro-op SRAMs, and MBIST fail bits::
     timed scan capture moorea_rob-ss: 10184 bits compared, 0 differ, 214 unknown in the timed run and 214 in the zero-delay run; 3026 of 10049 flops changed value in capture, 298 at the capture edge (launched at speed), 214 unknown after it; 8 chains passed, 0 failed
 
 The simulator applied the capture mode's file as it did the shift mode's:
-every cell, IOPATH and timing check, and every INTERCONNECT but 6 of the 248
-to the top's ports (16 at 1,066.7 MHz, as in that grade's shift runs), with
-338 empty rise values on the clock gates' conditional arcs, 9,974 negative
-limit checks that it calls infeasible (9,910) and the SRAMs' 1,460 checks
-reported only.
+every cell and IOPATH, every INTERCONNECT but 6 of the 248 to the top's ports
+(16 at 1,066.7 MHz, as in that grade's shift runs), and every timing check,
+with 338 empty rise values on the clock gates' conditional arcs and the
+SRAMs' 1,460 checks reported only. The 9,974 negative-limit checks that it
+calls infeasible at SS (9,910 at 1,066.7 MHz, 9,878 at FF) are the holds of
+``SE`` falling under ``adacond2`` on the scan flops, which it applies with
+their hold at 0 instead of their negative limit (the record *Negative-limit
+checks that the simulator calls infeasible*). ``scan_en`` falls 10 ns from
+any clock edge here, so neither form of the check could fire.
 
 How close to the period
 -----------------------

@@ -81,7 +81,9 @@ SS and the fast one at FF. Its own summary of the top's file at SS reads::
        reason given; the 8 to ``scan_out`` are applied
    * - SETUP, HOLD, WIDTH, RECOVERY, REMOVAL, PERIOD, with and without COND
      - all 426,253
-     - none
+     - none dropped, but 9,974 (9,878 at FF) act with a changed limit: the
+       HOLD of ``SE`` falling under ``adacond2`` of each scan flop, which the
+       simulator calls infeasible, acts at 0 instead of its negative limit
    * - the SRAM macros (a behavioral model without a specify block)
      - IOPATH ``rclk`` to ``rdata_out`` and the wires at their pins
      - their 1,460 checks are reported only and never make data unknown
@@ -89,9 +91,15 @@ SS and the fast one at FF. Its own summary of the top's file at SS reads::
 Negative limits act (``-neg_tchk``) through delayed copies of the data and
 clock pins. The simulator reports that 56,096 of 127,306 shifted checks are
 looser than their own limit, since one delayed pin serves several checks,
-and that 9,974 cannot be met at all. It does not say what it does with
-those, so a negative-limit check may pass a change that the limit alone
-would flag. At 1 ps the kit's 10 ps precision no longer rounds the FF values.
+so such a check may pass a change that its limit alone would flag. It also
+reports that 9,974 cannot be met at all, without saying what it does with
+them. A later probe (the record *Negative-limit checks that the simulator
+calls infeasible*) found that each is the negative hold of ``SE`` falling
+under ``adacond2`` on one scan flop, and that the simulator applies it with
+its hold at 0, which widens its window to the clock edge. The same flop's
+unconditional check on ``SE`` falling, applied as written, already covers
+the added part, and no bench moves ``SE`` near an edge, so no result here
+changes. At 1 ps the kit's 10 ps precision no longer rounds the FF values.
 
 The kit's models check a scan flop's ``D`` and a clock gate's ``ENA`` whatever
 ``SE`` selects. In shift at SS this flagged two flops whose ``D`` changed 13 ps
@@ -217,8 +225,9 @@ Not checked
   these runs; the shift runs check shift only. The capture runs came later
   (``2026-12-21_sdf_capture.rst``).
 * The six INTERCONNECT entries to top output ports that the simulator did
-  not apply, and the negative-limit checks that it reports as infeasible
-  or looser than their limit.
+  not apply, and the negative-limit checks that it reports as looser than
+  their limit. The infeasible ones were probed later (the record
+  *Negative-limit checks that the simulator calls infeasible*).
 * The scan runs start from unknown flops and use one pattern (seed 1).
 * Recovery and removal at the release of the resets, which the TAP bench's
   start does not exercise with the checks counted.
