@@ -468,6 +468,9 @@ check-selftest:
 	$(call expect_failure,sram_clocks_unclocked,FAIL u_pc_store.u_macro/wclk has no arrival of the rising clk at ff,$(PYTHON) \
 	  scripts/sram_clocks.py --macros "$(SRAM_MACROS)" --corners ss tt ff --bound-ps $(SRAM_CLOCK_BOUND_PS) \
 	  --period-ps $(CLK_PERIOD_PS) $(SELFTEST)/sram_clocks_unclocked.rpt $(SELFTEST)/sram_clocks/arrivals_tt.rpt)
+	sed -f tests/cases/negative_limit_probe_feasible.sed tests/cases/negative_limit_probe.sdf > $(SELFTEST)/negative_limit_probe_feasible.sdf
+	$(call expect_failure,sdf_probe,late-ss .* flop_pair: no violation reported. QN 1. SI kept,$(MAKE) --no-print-directory sdf-probe \
+	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_feasible.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe)
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)
