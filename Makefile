@@ -61,6 +61,10 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
 # ICGs are instantiated by the RTL, never inferred.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE)
+# The partition takes the thin cells (*xp*) as well. The platform keeps them out to ease
+# congestion, but in the partition they route clean and take about 4 points of its core off
+# the netlist, which its utilization target needs (runs/2026-12-21_rob_bank_area.rst).
+BANK_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE))
 
 include tools/tools.mk
 
@@ -82,23 +86,24 @@ BANK := $(BUILD)/rob_bank$(GRADE_SUFFIX)
 BANK_FLOW := $(ROOT)/flow/rob_bank
 BANK_SDC := $(ROOT)/constraints/rob_bank.sdc
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_FLOW)/config.mk \
-  $(ORFS_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" WORK_HOME=$(BANK)/work \
+  $(ORFS_TOOL_VARS) DONT_USE_CELLS="$(BANK_DONT_USE)" WORK_HOME=$(BANK)/work \
   RESULTS_DIR=$(BANK)/$(1) LOG_DIR=$(BANK)/$(1)/logs REPORTS_DIR=$(BANK)/$(1)/reports OBJECTS_DIR=$(BANK)/work/objects
 BANK_FLOW_FILES := $(BANK_FLOW)/config.mk $(BANK_FLOW)/die_area.tcl $(BANK_FLOW)/scan_swap.tcl $(BANK_FLOW)/pins.tcl \
   $(BANK_FLOW)/macros.tcl $(BANK_FLOW)/tapcell.tcl $(BANK_FLOW)/pdn.tcl
 
 .PHONY: synth-rob_bank floorplan-rob_bank place-rob_bank abstract-rob_bank
 synth-rob_bank:
-	$(STAMP) $(BANK)/synth/stage.sha256 --word "$(SYNTHESIS_VERSION) $(CLK_PERIOD_PS) $(SYNTH_DONT_USE)" \
+	$(STAMP) $(BANK)/synth/stage.sha256 --word "$(SYNTHESIS_VERSION) $(CLK_PERIOD_PS) $(BANK_DONT_USE)" \
 	  $(BANK_RTL_FILES) $(BANK_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) -- $(MAKE) --no-print-directory run-synth-rob_bank
 
 .PHONY: run-synth-rob_bank
+run-synth-rob_bank: SYNTH_DONT_USE := $(BANK_DONT_USE)
 run-synth-rob_bank:
 	$(call synthesize,rob_bank,$(BANK)/synth,$(BANK_SDC),$(BANK_RTL_FILES),)
 	$(PYTHON) flow/cell_count.py $(BANK)/synth/rob_bank.v $(BANK)/synth/cell_usage.rpt | tee $(BANK)/synth/cell_count.txt
 
 floorplan-rob_bank: synth-rob_bank
-	$(STAMP) $(BANK)/floorplan/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE)" \
+	$(STAMP) $(BANK)/floorplan/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(BANK_DONT_USE)" \
 	  $(BANK)/synth/rob_bank.v $(BANK_SDC) $(BANK_FLOW_FILES) -- $(MAKE) --no-print-directory run-floorplan-rob_bank
 
 .PHONY: run-floorplan-rob_bank
@@ -114,7 +119,7 @@ run-floorplan-rob_bank:
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,$(BANK_FLOW)/write_def.tcl,$(BANK)/floorplan/write_def.log)
 
 place-rob_bank: floorplan-rob_bank
-	$(STAMP) $(BANK)/place/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE)" \
+	$(STAMP) $(BANK)/place/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(BANK_DONT_USE)" \
 	  $(BANK)/floorplan/2_floorplan.odb $(BANK)/floorplan/2_floorplan.sdc $(BANK_SDC) $(BANK_FLOW_FILES) $(BANK_FLOW)/report_placed.tcl \
 	  -- $(MAKE) --no-print-directory run-place-rob_bank
 
@@ -144,7 +149,7 @@ BANK_REPORT = WC_LIBS="$(call corner_lib_files,SS)" BC_LIBS="$(call corner_lib_f
 # From the clock tree on, every stage times SS and FF together.
 BANK_CORNER_NAMES := WC BC
 # Scan flops are in by then, so repair may size them, and no plain flop comes back.
-LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) DFF*
+LAYOUT_DONT_USE := $(filter-out SDF*,$(BANK_DONT_USE)) DFF*
 BANK_CORNERS := CORNERS="$(BANK_CORNER_NAMES)" DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 # Scan chains, stitched in placement order

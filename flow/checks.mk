@@ -402,6 +402,10 @@ check-selftest:
 	  grep -q "$$reason" $(SELFTEST)/targets.log || { echo "selftest targets: FAIL, no '$$reason'"; exit 1; }; \
 	  echo "selftest targets: fails as it should: $$(grep -m1 "$$reason" $(SELFTEST)/targets.log)"; \
 	done
+	$(call expect_failure,floorplan,FAIL partition utilization,$(PYTHON) scripts/check_floorplan.py --top-def $(TOP)/place/3_place.def \
+	  --partition-def tests/cases/targets_bad_partition.def --partition-floorplan-def tests/cases/targets_bad_partition.def \
+	  --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(TOP_BANK_LEF))
+	grep -q "FAIL partition core" $(SELFTEST)/floorplan.log || { echo "selftest floorplan: FAIL, no 'FAIL partition core'"; exit 1; }
 	$(call expect_failure,handoff_sdc,FAIL .*port 'dispatch_vaild' not found,$(PYTHON) scripts/handoff_readback.py \
 	  --views $(HANDOFF) --platform $(PLATFORM_DIR) --die-def $(TOP_FINAL_DEF) --folder $(SELFTEST)/handoff \
 	  --only sdc --sdc moorea_rob_func=tests/cases/handoff_unmatched.sdc)

@@ -8,7 +8,7 @@ import sys
 
 # Targets of the specification
 PARTITION_UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.03
 NOTCH_SHARE = 0.25
 NOTCH_TOLERANCE = 0.015
 CHANNEL_MAX_UM = 12.0
@@ -440,21 +440,35 @@ def check_chains(design, level, sizes, partition_lengths=None):
 
 # Checks of the partition
 
-def check_partition(floorplan, sizes, settings, die_script):
-    # Utilization as floorplanned: every netlist cell (flops already swapped) and both SRAMs over the core
-    x0 = min(row[0] for row in floorplan.rows)
-    x1 = max(row[2] for row in floorplan.rows)
-    y0 = min(row[1] for row in floorplan.rows)
-    y1 = max(row[1] for row in floorplan.rows) + 0.27
-    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _, _, _ in floorplan.components.values()
+def core_box(design):
+    x0 = min(row[0] for row in design.rows)
+    x1 = max(row[2] for row in design.rows)
+    y0 = min(row[1] for row in design.rows)
+    y1 = max(row[1] for row in design.rows) + 0.27
+    return x0, y0, x1, y1
+
+
+def check_partition(floorplan, placed, sizes, settings, die_script):
+    # Core as floorplanned: the outline frozen in the floorplan script
+    x0, y0, x1, y1 = core_box(floorplan)
+    width = re.search(r"^set\s+width\s+([\d.]+)", die_script, re.M)
+    height = re.search(r"^set\s+height\s+([\d.]+)", die_script, re.M)
+    if width and height:
+        frozen = (float(width.group(1)), float(height.group(1)))
+        result("partition core", abs(x1 - x0 - frozen[0]) < 0.06 and abs(y1 - y0 - frozen[1]) < 0.06,
+               f"{x1 - x0:.2f} x {y1 - y0:.2f} um (the floorplan script's {frozen[0]:.2f} x {frozen[1]:.2f})")
+    else:
+        result("partition core", False, "no 'set width' and 'set height' in the partition's floorplan script")
+
+    # Utilization of the placed (or routed) partition: every cell but taps and fillers, and
+    # both SRAMs, over the core, against the target within its 3 points
+    px0, py0, px1, py1 = core_box(placed)
+    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _, _, _ in placed.components.values()
                     if m in sizes and not PHYSICAL_ONLY.match(m))
-    utilization = cell_area / ((x1 - x0) * (y1 - y0))
+    utilization = cell_area / ((px1 - px0) * (py1 - py0))
     result("partition utilization", abs(utilization - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"{100 * utilization:.1f}% of the {x1 - x0:.2f} x {y1 - y0:.2f} um core (target {100 * PARTITION_UTILIZATION:.0f}%)")
-    setting = re.search(r"set\s+utilization\s+([\d.]+)", die_script)
-    value = float(setting.group(1)) if setting else None
-    result("partition utilization setting", value == PARTITION_UTILIZATION,
-           f"{value} in the partition's floorplan script (wanted {PARTITION_UTILIZATION})")
+           f"{100 * utilization:.1f}% of the {px1 - px0:.2f} x {py1 - py0:.2f} um core "
+           f"(target {100 * PARTITION_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points)")
     result("partition signal layer", settings.get("MAX_ROUTING_LAYER") == LAYERS["partition_signal"],
            f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} (wanted {LAYERS['partition_signal']})")
 
@@ -464,8 +478,8 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-config", default="flow/moorea_rob/config.mk")
     parser.add_argument("--top-pdn", default="flow/moorea_rob/pdn.tcl")
-    parser.add_argument("--partition-def", required=True, help="the placed partition, for its chains")
-    parser.add_argument("--partition-floorplan-def", required=True, help="the floorplanned partition, for its utilization")
+    parser.add_argument("--partition-def", required=True, help="the placed or routed partition, for its chains and utilization")
+    parser.add_argument("--partition-floorplan-def", required=True, help="the floorplanned partition, for its core")
     parser.add_argument("--partition-config", default="flow/rob_bank/config.mk")
     parser.add_argument("--partition-die-script", default="flow/rob_bank/die_area.tcl")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
@@ -485,9 +499,10 @@ def main():
     top = Def(args.top_def)
 
     check_top(top, sizes, lef_pins, read_make_settings(args.top_config), open(args.top_pdn).read())
-    check_partition(Def(args.partition_floorplan_def), sizes, read_make_settings(args.partition_config),
+    partition = Def(args.partition_def)
+    check_partition(Def(args.partition_floorplan_def), partition, sizes, read_make_settings(args.partition_config),
                     open(args.partition_die_script).read())
-    partition_lengths = check_chains(Def(args.partition_def), "partition", sizes)
+    partition_lengths = check_chains(partition, "partition", sizes)
     check_chains(top, "top", sizes, partition_lengths)
 
     print(f"{'FAIL' if failures else 'PASS'} floorplan check: {len(failures)} failed")

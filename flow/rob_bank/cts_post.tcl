@@ -1,41 +1,56 @@
-# Timing repair behind the clock tree of rob_bank, at SS and FF
+# SRAM clock gates and timing repair behind the clock tree of rob_bank, at SS and FF
 
-# SRAM clock pins back on their ICGs
-# A pin loads 25 fF, which an ICGx1 drives with a 400 ps edge, so a BUFx12f
-# beside it drives the pin. Each of these ICGs then moves one level up the
-# tree, which gives back about the delay of the ICG and the buffer, and the
-# SRAMs are clocked with the registers.
+# SRAM clock gates one level up
+# The tree builder balances each SRAM clock gate as a sink of the register tree, but
+# the gate and the buffer behind it come on top, so the SRAM clocks arrive about 20 ps
+# after the registers that write them, and the 50 ps hold of the SRAM's pins took
+# two or three buffers at every write data pin. Each gate therefore moves from its
+# leaf net to the net that drives that leaf buffer.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set gates {}
-foreach item $::sram_clock_pins {
-  lassign $item iterm net
-  $iterm connect $net
-  set inst [$iterm getInst]
-  set pin_name [[$iterm getMTerm] getName]
-  set box [$iterm getBBox]
-  set x [expr {double([$box xMin]) / $dbu - 1.5}]
-  set y [expr {double([$box yMin]) / $dbu}]
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$inst getName]/$pin_name] \
-    -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock]
-  set_dont_touch $buffer
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      lappend gates [$driver getInst]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {wclk rclk}} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set source ""
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set source [$driver getInst]
+        }
+      }
+      if {$source eq ""} {
+        error "clock tree: no clock gate drives [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      if {[string match ICG* [[$source getMaster] getName]]} {
+        lappend gates $source
+        break
+      }
+      set net [[$source findITerm A] getNet]
     }
   }
 }
 foreach gate [lsort -unique $gates] {
   set clock_pin [$gate findITerm CLK]
   set leaf_net [$clock_pin getNet]
+  set leaf ""
   foreach driver [$leaf_net getITerms] {
     if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set branch_net [[[$driver getInst] findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $branch_net
-      puts "clock tree: [$gate getName] moved from [$leaf_net getName] to [$branch_net getName]"
+      set leaf [$driver getInst]
     }
   }
+  if {$leaf eq ""} {
+    error "clock tree: [$gate getName] is not behind a tree buffer"
+  }
+  set branch_net [[$leaf findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $branch_net
+  puts "clock tree: [$gate getName] moved from [$leaf_net getName] to [$branch_net getName]"
 }
 
 # Constraints again

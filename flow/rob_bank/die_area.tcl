@@ -31,25 +31,23 @@ foreach inst [$block getInsts] {
 }
 
 # Core
-# The SRAMs count in the 52% as in the plan's 60 x 120 um. The core is twice as
-# tall as it is wide, rounded up to whole rows (0.27 um) and sites (0.054 um).
-set utilization 0.52
-set aspect 2.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row 0.270
-set site 0.054
-set width [expr {ceil(sqrt($core_area / $aspect) / $site) * $site}]
-set height [expr {ceil($width * $aspect / $row) * $row}]
+# The outline was frozen with the RTL, when the netlist (flops at their scan twin's size)
+# and the two SRAMs filled 52% of it, twice as tall as wide in whole rows and sites. It stays
+# at that size, and the top is floorplanned around it. Since the partition took the thin
+# cells, its netlist fills less of it, and layout brings it to about the target.
+set width 44.388
+set height 88.830
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 
 # Die
-# A margin of four rows leaves room for the pins and the row ends.
-set margin [expr {4 * $row}]
+# A margin of four rows (0.27 um) leaves room for the pins and the row ends.
+set margin [expr {4 * 0.270}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 
 set out [open $::env(DIE_MK) w]
-puts $out "# cells [format %.1f $cell_area] um2, SRAMs [format %.1f $macro_area] um2, utilization $utilization"
+puts $out "# cells [format %.1f $cell_area] um2, SRAMs [format %.1f $macro_area] um2, utilization [format %.3f $utilization]"
 puts $out "export CORE_AREA = [format {%.3f %.3f %.3f %.3f} $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]"
 puts $out "export DIE_AREA = 0 0 [format {%.3f %.3f} $die_width $die_height]"
 close $out
-puts "core [format %.2f $width] x [format %.2f $height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
+puts "core [format %.2f $width] x [format %.2f $height] um, die [format %.2f $die_width] x [format %.2f $die_height] um, netlist and SRAMs [format %.1f [expr {100 * $utilization}]]%"
