@@ -72,7 +72,8 @@ for {set k 0} {$k < $segments} {incr k} {
 
   # Input buffer
   # The port meets a buffer beside its pin, as the placement step gave the
-  # other inputs, since the first flop's scan input may lie anywhere.
+  # other inputs, since the first flop's scan input may lie anywhere. Repair
+  # must leave it in place: at 1,066.7 MHz setup repair once took all eight out.
   set in_net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$k]
   set previous [odb::dbNet_create $block scan_in_${k}_buffered]
@@ -84,6 +85,7 @@ for {set k 0} {$k < $segments} {incr k} {
   [$in_buffer findITerm VDD] connect $vdd
   [$in_buffer findITerm VSS] connect $vss
   $in_buffer setPlacementStatus PLACED
+  $in_buffer setDoNotTouch 1
 
   set longest 0.0
   set last_place {}
