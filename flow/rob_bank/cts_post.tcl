@@ -51,6 +51,13 @@ foreach gate [lsort -unique $gates] {
   $clock_pin disconnect
   $clock_pin connect $branch_net
   puts "clock tree: [$gate getName] moved from [$leaf_net getName] to [$branch_net getName]"
+
+  # A leaf that drove SRAM gates alone now drives nothing, and goes.
+  if {[llength [$leaf_net getITerms]] == 1} {
+    puts "clock tree: [$leaf getName] drives nothing now and is removed"
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
 }
 
 # Constraints again
