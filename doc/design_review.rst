@@ -252,10 +252,13 @@ covers it.
      - Minimum input delays per input group from the shortest arrivals that
        flat timing shows, and a repair margin of 10 ps from the hold that
        routing takes. Utilization fell to 58.5% with 1,511 hold buffers, and
-       the target stays open: 900 buffers remain behind the feed-through
-       inputs, whose minimum of 0 is the top's own budget.
-     - flat timing in every mode (``make flat-timing``) and the hold-budget
-       record (``runs/2026-12-21_rob_bank_hold_budgets.rst``)
+       the target stayed open, with 900 buffers behind the feed-through
+       inputs, whose minimum of 0 is the top's own budget. Release 1.2 gave
+       the partition the kit's thin cells and clocked its SRAMs with the
+       registers that write them, which brought it within the target.
+     - flat timing in every mode (``make flat-timing``), the hold-budget
+       record (``runs/2026-12-21_rob_bank_hold_budgets.rst``) and the
+       partition area record (``runs/2026-12-21_rob_bank_area.rst``)
 
 
 Results of the layout runs

@@ -98,10 +98,9 @@ timing at SS and FF is derated from the typical view, so each figure that
 depends on it is an estimate, and the GDS holds no drawn layout for the ten
 SRAMs. The block relies on one behaviour of the macro that no timing view
 states: a read of a word that is written in the same cycle returns the old
-word, with the read and write clocks up to a few ps apart as the tree
-leaves them. MBIST reads and writes a word on one edge in its read-and-write
-elements. The macro that replaces the kit's must keep this rule, or its
-clocks must be checked against each other.
+word. MBIST reads and writes a word on one edge in its read-and-write
+elements. The macro that replaces the kit's must keep this rule over the
+separation of its clocks given below.
 
 SRAM read and write clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -479,12 +479,16 @@ bottom arm holds ``u_bank0`` next to the corner and ``u_bank1`` at the far
 end, and the left arm holds ``u_bank2`` on the outer side and ``u_bank3`` on
 the notch side.
 
-The partition size follows from its netlist and SRAMs at 52% utilization.
-The floorplan script counts each flop at the area of its scan cell, which
-gives about 1,640 um2 of standard cells, and the two SRAMs of
-8.36 x 33.6 um take 562 um2. At 52% that needs about 4,235 um2, and with a
-1:2 aspect the partition is 46.55 x 90.99 um. (The first plan's 22,000
-cells at 0.145 um2 a cell gave 60 x 120 um.) Each arm holds its two
+The partition's outline was sized at RTL freeze from its netlist and SRAMs
+at 52% utilization. The floorplan script counted each flop at the area of
+its scan cell, which gave about 1,640 um2 of standard cells, and the two
+SRAMs of 8.36 x 33.6 um take 562 um2. At 52% that needed about 4,235 um2,
+and with a 1:2 aspect the partition is 46.55 x 90.99 um. (The first plan's
+22,000 cells at 0.145 um2 a cell gave 60 x 120 um.) The outline is frozen
+at that size. The partition has since taken the kit's thin cells, so its
+netlist fills about 48% of the core as floorplanned, and the clock tree,
+port buffers and repair bring it to about 53% routed (partition area
+record). Each arm holds its two
 partitions side by side with a 6.2 um channel between them, a channel of
 about 10 um along their pin edge, which lies under the notch edge in the
 bottom arm and above the corner in the left arm, and 6 um of rows between
@@ -646,6 +650,12 @@ against them with each partition's insertion delay taken from its timing
 view. The short trunk keeps the clock OCV and the spread between the levels
 small.
 
+Inside a partition the tree is built of BUFx8 and BUFx12f, with 24
+registers a leaf within 12 um. The clock gates of the two SRAMs hang one
+level above the leaves, so that the SRAM clocks, which pass the gate and a
+buffer after it, arrive with the registers that write them, against the
+SRAM's 50 ps hold.
+
 Port budgets count from the mean clock arrival at the registers, not from
 the clock port. The registers whose skew matters are those at the partition
 boundary, the window registers and the pointer copies, because the gather
@@ -751,7 +761,7 @@ tree brings ``rclk`` up to a ps after ``wclk`` at some SRAMs, and a model
 that wrote at the rising edge then returned the new word in the
 timing-annotated MBIST run. The macro that replaces it must give the old
 word for a read of a word written in the same cycle, with the two clocks
-up to a few ps apart.
+as far apart as the integration notes allow (150 ps).
 
 Targets
 -------
@@ -919,9 +929,13 @@ mean register clock at FF (which the partition's timing-view session
 writes, without a port driver), and the top's repair, with its own 10 ps
 hold margin, meets it. Inputs launched on the falling edge (``scan_in``,
 from lockup latches) are left out there, because a minimum delay counts
-from the launching edge. Flat timing then prints each group's shortest
-arrival against its budget in every mode, and fails where one lies below
-(``scripts/hold_contract.py``).
+from the launching edge. The four ``test_mode`` pins are the only partition
+pins expected without a hold check, since the partition reads no
+``test_mode`` (the top holds ``core_reset`` off in test mode). Any other pin
+of a group without a check stops the stage, because it would go without its
+minimum delay. Flat timing then prints each group's shortest arrival
+against its budget in every mode, with the budget read from the same list,
+and fails where one lies below (``scripts/hold_contract.py``).
 
 Flat timing counts the top's port budgets as the top's own sign-off does:
 from the register nearest the mean clock arrival over the top's registers

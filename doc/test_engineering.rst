@@ -319,8 +319,14 @@ chain of each level at SS and FF, with ``clk``, ``hclk`` and ``tck`` in phase
 at 10 ns, and the TAP bench with its MBIST runs from the TAP and over AHB at
 SS at the functional periods. Every cell delay, wire delay and timing check
 of the files is applied, but for six wires to the top's own output ports
-that the simulator leaves out without a reason. A timing check violation
-fails a shift run and makes the flop unknown. These runs show the lockup
+that the simulator leaves out without a reason. The simulator applies the
+negative hold of ``SE`` falling on the scan flops as 0, which widens that
+window toward the clock edge; no bench moves ``SE`` near an edge, so no
+result depends on it (``make sdf-probe``). A timing check violation
+fails a shift run and makes the flop unknown. Shift and capture runs are
+read by the same rules: a run passes only when the simulator exited with
+status 0 and printed one line a cycle, numbered from 0, with a bit for each
+chain, and then its end line. These runs show the lockup
 latches holding shift hold across the arms at FF with the routed delays,
 and that a lockup latch whose clock comes 3 ns late while the next flop's
 comes 4.5 ns late lets the data run through a flop (the check's bad input).

@@ -214,3 +214,12 @@ more than a dozen further draws, or about ten hours of DRC on this machine,
 and the increments were still falling. Layout G's draws repeat in the
 same way. The row stays in ``signoff/pending`` with these figures.
 
+
+Partitions of release 1.2
+-------------------------
+
+The partitions of release 1.2 (layouts H and I, with the thin cells) were
+read again on their default draw in the recording sign-off runs and with
+seeds 2 and 3 (2 threads each). Both reached 42 of 50 windows (84%): 36 in
+the default draw, then 3 and 3 new ones. No draw found a marker beyond the
+rule classes that stock blocks break too.

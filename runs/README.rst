@@ -412,6 +412,146 @@ the cause and the fix.
      - 1 (top)
      - 0
      - 1,741 / 2,188
+   * - B1: gates of the feed-through capture registers one level up
+     - ``0127a33`` and the trial's settings
+     - partition
+     - clock tree
+     - -9.1
+     - -316.0
+     - +9.2
+     - n/a
+     - n/a
+     - 1,692
+   * - B2: the same two levels up
+     - ``0127a33`` and the trial's settings
+     - partition
+     - clock tree
+     - -16.0
+     - -584.5
+     - +9.3
+     - n/a
+     - n/a
+     - 1,704
+   * - S1: SRAM clock pins left on the tree
+     - ``0127a33`` and the trial's settings
+     - partition
+     - clock tree
+     - +20.2
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 1,707
+   * - S2: tree skew limit 8 ps
+     - ``0127a33`` and the trial's settings
+     - partition
+     - clock tree
+     - +8.9
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - 1,723
+   * - A1: feed-through budget 30 ps
+     - ``0127a33`` and the trial's settings
+     - partition
+     - clock tree
+     - +10.0
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 1,657
+   * - C40: S1 with a feed-through budget of 40 ps (20 and 30 ps: 1,661 and 1,648)
+     - ``0127a33`` and the trial's settings
+     - partition
+     - clock tree
+     - +20.2
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 1,633
+   * - P0: C40 placed without timing-driven repair
+     - ``0127a33`` and the trial's settings
+     - partition
+     - clock tree
+     - +19.3
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 1,626
+   * - D1: C40 with the SRAM gates one level up
+     - ``0127a33`` and the trial's settings
+     - partition
+     - final, 56.1%
+     - +19.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,651
+   * - E1: D1 with a tree without BUFx4
+     - ``0127a33`` and the trial's settings
+     - partition
+     - final, 55.9%
+     - +10.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 1,642
+   * - E2: D1 with clusters of 32 within 15 um
+     - ``0127a33`` and the trial's settings
+     - partition
+     - final, 56.2%
+     - +13.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,655
+   * - G2: E1 with the thin cells
+     - ``0127a33`` and the trial's settings
+     - partition
+     - final, 52.6%
+     - +24.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 1,511
+   * - T40: the top around G2, hold held to 50 ps at the feed-through pins
+     - ``0127a33`` and the trial's settings
+     - top
+     - global route failed: congestion at u_bank3, 2,778 hold buffers at the tree
+     - n/a
+     - n/a
+     - n/a
+     - failed
+     - n/a
+     - n/a
+   * - X0: G2 with the feed-through budget back at 0
+     - ``0127a33`` and the trial's settings
+     - partition
+     - final, 53.4%
+     - +24.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,543
+   * - X0g: X0 at 1,066.7 MHz
+     - ``0127a33`` and the trial's settings
+     - partition
+     - final, 52.8%
+     - +14.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 1,520
 
 Records:
 
@@ -438,6 +578,8 @@ Records:
 - Scan capture at speed on SDF: ``2026-12-21_sdf_capture.rst``
 - The 1,066.7 MHz grade: trial, layouts, grid and sign-off: ``2026-12-21_grade_1066.rst``
 - Releases 1.0.1 and 1.1: ``2026-12-21_release_1.1.rst``
+- Partition area at its utilization target: ``2026-12-21_rob_bank_area.rst``
+- Negative-limit checks of the simulator: ``2026-12-21_negative_limit_checks.rst``
 - Timing views of each corner: ``2026-12-21_timing_view_corners.rst``
 - Sign-off verdict lines of ``make signoff`` of both grades at ``19b582a``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 

@@ -3,65 +3,65 @@ moorea_rob,bench_cycles,3140
 moorea_rob,bench_dispatch_per_kcycle,1000
 moorea_rob,bench_retire_latency_cycles,4
 moorea_rob,bench_retire_per_kcycle,1000
-moorea_rob,cell_area_um2,2154.06
+moorea_rob,cell_area_um2,2125.43
 moorea_rob,core_area_um2,48310.3
 moorea_rob,die_area_um2,49264.6
-moorea_rob,excepted_endpoints,710
+moorea_rob,excepted_endpoints,692
 moorea_rob,exceptions,22
-moorea_rob,hold_slack_ns,0.011623
+moorea_rob,hold_slack_ns,0.008375
 moorea_rob,max_delays_ns,33.5667
 moorea_rob,period_ns,1.0667
-moorea_rob,power_mw,68.3404
-moorea_rob,setup_slack_ns,0.099978
-moorea_rob,synth_cells,8753
-moorea_rob,timed_endpoints,26357
-moorea_rob,wire_length_um,166298
+moorea_rob,power_mw,67.7104
+moorea_rob,setup_slack_ns,0.102779
+moorea_rob,synth_cells,8770
+moorea_rob,timed_endpoints,26353
+moorea_rob,wire_length_um,166230
 moorea_rob_1066,bench_cycles,3144
 moorea_rob_1066,bench_dispatch_per_kcycle,1000
 moorea_rob_1066,bench_retire_latency_cycles,4
 moorea_rob_1066,bench_retire_per_kcycle,1000
-moorea_rob_1066,cell_area_um2,2187.83
+moorea_rob_1066,cell_area_um2,2257.99
 moorea_rob_1066,core_area_um2,48310.3
 moorea_rob_1066,die_area_um2,49264.6
-moorea_rob_1066,excepted_endpoints,692
+moorea_rob_1066,excepted_endpoints,710
 moorea_rob_1066,exceptions,22
-moorea_rob_1066,hold_slack_ns,0.010217
+moorea_rob_1066,hold_slack_ns,0.01239
 moorea_rob_1066,max_delays_ns,33.4375
 moorea_rob_1066,period_ns,0.9375
-moorea_rob_1066,power_mw,77.603
-moorea_rob_1066,setup_slack_ns,0.023229
-moorea_rob_1066,synth_cells,8907
-moorea_rob_1066,timed_endpoints,26353
-moorea_rob_1066,wire_length_um,164965
+moorea_rob_1066,power_mw,76.4928
+moorea_rob_1066,setup_slack_ns,0.041396
+moorea_rob_1066,synth_cells,8687
+moorea_rob_1066,timed_endpoints,26357
+moorea_rob_1066,wire_length_um,167410
 rob_bank,bench_cycles,3140
 rob_bank,bench_dispatch_per_kcycle,1000
 rob_bank,bench_retire_latency_cycles,4
 rob_bank,bench_retire_per_kcycle,1000
-rob_bank,cell_area_um2,1740.05
+rob_bank,cell_area_um2,1540.33
 rob_bank,core_area_um2,3942.99
 rob_bank,die_area_um2,4235.4
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,6
-rob_bank,hold_slack_ns,0.010299
+rob_bank,hold_slack_ns,0.01037
 rob_bank,period_ns,1.0667
-rob_bank,power_mw,13.6414
-rob_bank,setup_slack_ns,0.043465
-rob_bank,synth_cells,9854
+rob_bank,power_mw,13.4785
+rob_bank,setup_slack_ns,0.040986
+rob_bank,synth_cells,9401
 rob_bank,timed_endpoints,15656
-rob_bank,wire_length_um,93840.8
+rob_bank,wire_length_um,77844.9
 rob_bank_1066,bench_cycles,3144
 rob_bank_1066,bench_dispatch_per_kcycle,1000
 rob_bank_1066,bench_retire_latency_cycles,4
 rob_bank_1066,bench_retire_per_kcycle,1000
-rob_bank_1066,cell_area_um2,1741.48
+rob_bank_1066,cell_area_um2,1522.98
 rob_bank_1066,core_area_um2,3942.99
 rob_bank_1066,die_area_um2,4235.4
 rob_bank_1066,excepted_endpoints,0
 rob_bank_1066,exceptions,6
-rob_bank_1066,hold_slack_ns,0.010048
+rob_bank_1066,hold_slack_ns,0.009786
 rob_bank_1066,period_ns,0.9375
-rob_bank_1066,power_mw,15.5029
-rob_bank_1066,setup_slack_ns,0.03309
-rob_bank_1066,synth_cells,9803
+rob_bank_1066,power_mw,15.1902
+rob_bank_1066,setup_slack_ns,0.048002
+rob_bank_1066,synth_cells,9437
 rob_bank_1066,timed_endpoints,15656
-rob_bank_1066,wire_length_um,85474.4
+rob_bank_1066,wire_length_um,81918.2
