@@ -357,19 +357,32 @@ def keep_first_stages_inside(path, ends):
 
 
 def bridge_long_hops(path, ends):
-    """A flop behind a hop over the limit moves to the middle between the flops before and
-    after it, so that the gap is crossed in two hops. Only the bottom arm needs this, where
-    the flush stage sits beyond u_bank1 with no other flop of the notch channel near it."""
+    """Flops behind a hop over the limit move onto the line toward the flop after them,
+    evenly spaced, so that the gap is crossed in hops under the limit: one flop for a gap of
+    up to twice the limit, more for a longer one. Only the bottom arm needs this, where the
+    flush stage sits beyond u_bank1 with no other flop of the notch channel near it."""
     moves = []
-    for index in range(1, len(path) - 1):
-        before, element, after = path[index - 1], path[index], path[index + 1]
-        if index - 1 in ends or index in ends or distance(before, element) <= HOP_MAX_UM:
+    index = 1
+    while index < len(path) - 1:
+        before = path[index - 1]
+        if index - 1 in ends or distance(before, path[index]) <= HOP_MAX_UM:
+            index += 1
             continue
-        if len({before["domain"], element["domain"], after["domain"]}) > 1:
-            continue
-        element["x"] = (before["x"] + after["x"]) / 2
-        element["y"] = (before["y"] + after["y"]) / 2
-        moves.append(element)
+        for count in range(1, 5):
+            last = index + count
+            if last >= len(path) or any(hop in ends for hop in range(index, last)):
+                break
+            if len({element["domain"] for element in path[index - 1:last + 1]}) > 1:
+                break
+            after = path[last]
+            if distance(before, after) <= (count + 1) * HOP_MAX_UM:
+                for step, element in enumerate(path[index:last], 1):
+                    element["x"] = before["x"] + (after["x"] - before["x"]) * step / (count + 1)
+                    element["y"] = before["y"] + (after["y"] - before["y"]) * step / (count + 1)
+                    moves.append(element)
+                index = last - 1
+                break
+        index += 1
     return moves
 
 
