@@ -20,19 +20,19 @@ moorea_rob_1066,bench_cycles,3144
 moorea_rob_1066,bench_dispatch_per_kcycle,1000
 moorea_rob_1066,bench_retire_latency_cycles,4
 moorea_rob_1066,bench_retire_per_kcycle,1000
-moorea_rob_1066,cell_area_um2,2257.99
+moorea_rob_1066,cell_area_um2,2158.5
 moorea_rob_1066,core_area_um2,48310.3
 moorea_rob_1066,die_area_um2,49264.6
 moorea_rob_1066,excepted_endpoints,710
 moorea_rob_1066,exceptions,22
-moorea_rob_1066,hold_slack_ns,0.01239
+moorea_rob_1066,hold_slack_ns,0.011319
 moorea_rob_1066,max_delays_ns,33.4375
 moorea_rob_1066,period_ns,0.9375
-moorea_rob_1066,power_mw,76.4928
-moorea_rob_1066,setup_slack_ns,0.041396
+moorea_rob_1066,power_mw,76.2972
+moorea_rob_1066,setup_slack_ns,0.046509
 moorea_rob_1066,synth_cells,8687
 moorea_rob_1066,timed_endpoints,26357
-moorea_rob_1066,wire_length_um,167410
+moorea_rob_1066,wire_length_um,165354
 rob_bank,bench_cycles,3140
 rob_bank,bench_dispatch_per_kcycle,1000
 rob_bank,bench_retire_latency_cycles,4
