@@ -126,9 +126,9 @@ period of ``clk`` (937.5 ps at 1,066.7 MHz):
   early as T less 150 ps after the ``wclk`` edge of the write (787.5 ps at
   1,066.7 MHz).
 
-The worst separation measured on the final layouts is 55.3 ps (at
-``u_bank2/u_sram1.u_macro``, SS, 937.5 MHz). The bound of 150 ps keeps
-about 95 ps in hand for a change of either level's clock tree, which moves
+The worst separation measured on the final layouts is 43.7 ps (at
+``u_exception_sram.u_macro``, SS, 937.5 MHz). The bound of 150 ps keeps
+about 105 ps in hand for a change of either level's clock tree, which moves
 the two clocks of an SRAM against each other.
 
 ``make sram-clocks`` times both levels flat with the partitions' netlists
@@ -141,10 +141,10 @@ earliest ``rclk``, and the check fails where it goes beyond 150 ps either
 way (``SRAM_CLOCK_BOUND_PS``). The derates act on the whole path from the
 ``clk`` port, including the part that both clocks share, so each figure is
 mostly that spread. Midway between early and late, the two clocks of every
-macro lie within 3.3 ps of each other.
+macro lie within 5.3 ps of each other.
 
-The tables below come from layouts F (937.5 MHz) and G (1,066.7 MHz), the
-final layouts that commit 0127a33 builds, read by ``make sram-clocks`` and
+The tables below come from layouts H (937.5 MHz) and I (1,066.7 MHz), the
+final layouts that commit 5e3848c builds, read by ``make sram-clocks`` and
 ``make sram-clocks GRADE=1066``. Each run prints its grade's table in this
 form and writes it to ``sram_clocks/table.rst`` in the grade's checks folder
 (``build/checks/`` or ``build/checks_1066/``). A positive figure means that
@@ -158,45 +158,45 @@ form and writes it to ``sram_clocks/table.rst`` in the grade's checks folder
      - TT
      - FF
    * - ``u_bank0/u_sram0.u_macro``
-     - -53.9 to 54.0
-     - -37.0 to 37.0
-     - -27.9 to 27.9
+     - -42.9 to 38.6
+     - -28.8 to 25.9
+     - -21.6 to 19.4
    * - ``u_bank0/u_sram1.u_macro``
-     - -54.9 to 53.2
-     - -36.9 to 35.7
-     - -27.8 to 26.7
+     - -42.0 to 40.5
+     - -30.3 to 25.8
+     - -24.5 to 18.3
    * - ``u_bank1/u_sram0.u_macro``
-     - -54.1 to 54.2
-     - -37.2 to 37.2
-     - -28.3 to 28.3
+     - -43.0 to 38.6
+     - -28.9 to 26.0
+     - -21.7 to 19.5
    * - ``u_bank1/u_sram1.u_macro``
-     - -55.0 to 53.4
-     - -37.2 to 36.0
-     - -28.2 to 27.2
+     - -42.1 to 40.6
+     - -30.4 to 26.0
+     - -24.6 to 18.4
    * - ``u_bank2/u_sram0.u_macro``
-     - -54.4 to 54.5
-     - -37.5 to 37.5
-     - -28.6 to 28.5
+     - -43.3 to 38.9
+     - -29.1 to 26.3
+     - -22.0 to 19.8
    * - ``u_bank2/u_sram1.u_macro``
-     - -55.3 to 53.6
-     - -37.5 to 36.3
-     - -28.5 to 27.4
+     - -42.4 to 40.9
+     - -30.7 to 26.2
+     - -24.9 to 18.7
    * - ``u_bank3/u_sram0.u_macro``
-     - -54.2 to 54.3
-     - -37.2 to 37.2
-     - -28.1 to 28.1
+     - -43.2 to 38.9
+     - -28.8 to 26.0
+     - -21.6 to 19.4
    * - ``u_bank3/u_sram1.u_macro``
-     - -55.1 to 53.4
-     - -37.1 to 35.9
-     - -28.0 to 26.9
+     - -42.3 to 40.9
+     - -30.4 to 25.9
+     - -24.5 to 18.3
    * - ``u_exception_sram.u_macro``
-     - -43.1 to 42.5
-     - -30.0 to 30.2
-     - -22.7 to 24.3
+     - -33.1 to 43.7
+     - -24.4 to 31.1
+     - -19.5 to 23.7
    * - ``u_pc_store.u_macro``
-     - -42.7 to 45.5
-     - -28.4 to 33.3
-     - -20.5 to 27.2
+     - -40.0 to 38.0
+     - -28.2 to 27.2
+     - -21.9 to 21.4
 
 .. list-table:: wclk less rclk at the 1,066.7 MHz grade (ps)
    :header-rows: 1
@@ -206,45 +206,45 @@ form and writes it to ``sram_clocks/table.rst`` in the grade's checks folder
      - TT
      - FF
    * - ``u_bank0/u_sram0.u_macro``
-     - -53.1 to 54.1
-     - -35.8 to 36.4
-     - -26.4 to 26.8
+     - -39.9 to 40.2
+     - -26.8 to 27.2
+     - -20.4 to 20.8
    * - ``u_bank0/u_sram1.u_macro``
-     - -53.4 to 53.4
-     - -35.8 to 35.8
-     - -26.3 to 26.4
+     - -39.8 to 38.5
+     - -26.7 to 25.7
+     - -20.2 to 19.2
    * - ``u_bank1/u_sram0.u_macro``
-     - -53.3 to 54.3
-     - -36.1 to 36.7
-     - -26.7 to 27.1
+     - -40.0 to 40.3
+     - -26.9 to 27.3
+     - -20.4 to 20.9
    * - ``u_bank1/u_sram1.u_macro``
-     - -53.5 to 53.6
-     - -36.1 to 36.1
-     - -26.6 to 26.7
+     - -39.9 to 38.6
+     - -26.8 to 25.8
+     - -20.2 to 19.3
    * - ``u_bank2/u_sram0.u_macro``
-     - -53.2 to 54.2
-     - -36.0 to 36.6
-     - -26.6 to 27.1
+     - -40.4 to 40.7
+     - -27.3 to 27.7
+     - -20.8 to 21.2
    * - ``u_bank2/u_sram1.u_macro``
-     - -53.5 to 53.5
-     - -36.0 to 36.1
-     - -26.6 to 26.6
+     - -40.4 to 39.1
+     - -27.2 to 26.2
+     - -20.6 to 19.6
    * - ``u_bank3/u_sram0.u_macro``
-     - -53.6 to 54.6
-     - -35.8 to 36.4
-     - -26.1 to 26.6
+     - -40.2 to 40.5
+     - -27.1 to 27.5
+     - -20.6 to 21.0
    * - ``u_bank3/u_sram1.u_macro``
-     - -53.8 to 53.9
-     - -35.8 to 35.9
-     - -26.1 to 26.1
+     - -40.2 to 38.9
+     - -27.0 to 26.0
+     - -20.4 to 19.5
    * - ``u_exception_sram.u_macro``
-     - -50.7 to 47.7
-     - -34.1 to 32.5
-     - -25.4 to 24.5
+     - -37.6 to 36.9
+     - -26.5 to 25.9
+     - -20.3 to 19.8
    * - ``u_pc_store.u_macro``
-     - -49.9 to 49.9
-     - -34.1 to 33.9
-     - -25.4 to 25.2
+     - -38.8 to 35.7
+     - -27.2 to 25.2
+     - -20.8 to 19.3
 
 Clocks and resets
 -----------------

@@ -1,6 +1,87 @@
 Moorea-ROB release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 brings the routed partition within its utilization target at
+both speed grades, in the same outline and with the same pins, port budgets,
+RTL and timing margins, and mends the findings of the review of release 1.1.
+Its commit and the commands that rebuild it are in the README, and the
+record of its runs is ``runs/2026-12-21_release_1.2.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* The partition takes the kit's thin cells in synthesis and layout. The
+  platform keeps them out to ease congestion; in the partition they route
+  with no router violation and take the synthesized netlist from 1,894.8 to
+  1,732.2 um2 with its SRAMs. The routed partition holds 53.3% of its core at
+  937.5 MHz and 52.9% at 1,066.7 MHz, against 58.4% before and the target of
+  52% within 3 points (``runs/2026-12-21_rob_bank_area.rst``).
+* The partition's SRAM clock pins stay on the register tree, each SRAM clock
+  gate hangs one level above the leaves, a leaf left without a sink goes,
+  and the tree is built of BUFx8 and BUFx12f. The SRAM clocks no longer
+  arrive after the registers that write them.
+* The core is the outline frozen with the RTL, which the floorplan script
+  now writes as it is. The floorplan check holds the core to it, and the
+  placed and routed partition to 52% within 3 points.
+* The partition's ``scan_in`` port buffers are kept from repair, and the
+  top's scan plan bridges a long gap with several flops.
+* The feed-through hold budget stays 0. Raising it to 40 ps took the
+  partition to 52.6% but put 2,778 hold buffers into the top, whose global
+  route then failed at ``u_bank3``.
+
+Findings of the review of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The timed shift check reads the simulator's exit status, as the capture
+  check does, through one reader of the bench's output.
+* ``make sdf-probe`` shows that the simulator keeps the negative-limit
+  checks it calls infeasible and applies their negative hold as 0; no result
+  of the timed runs depends on it.
+* The top's partition-hold stage names the four ``test_mode`` pins as the
+  only pins without a hold check and stops on any other, and the hold
+  budgets have one reader, whose values flat timing writes for the contract
+  check.
+* The integration notes state the separation that the block keeps between
+  each SRAM's read and write clocks (150 ps), and ``make sram-clocks``
+  measures it at every macro, corner and grade.
+
+Figures
+~~~~~~~
+
+From the clean runs named in the README (layouts H and I):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rob_bank``
+     - ``moorea_rob``
+     - ``rob_bank_1066``
+     - ``moorea_rob_1066``
+   * - sign-off
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+   * - setup at SS, hold at FF
+     - +41.0, +10.4 ps
+     - +102.8, +8.4 ps
+     - +48.0, +9.8 ps
+     - +46.5, +11.3 ps
+   * - routed partition utilization
+     - 53.3%
+     -
+     - 52.9%
+     -
+   * - power at the workload, TT
+     - 13.5 mW
+     - 67.7 mW with the partitions
+     - 15.2 mW
+     - 76.3 mW with the partitions
+
 After release 1.1
 -----------------
 

@@ -114,8 +114,9 @@ budgets are unchanged. The core stays at the outline frozen with the RTL
 (44.388 x 88.830 um), which the floorplan script now writes as it is, and
 the floorplan check holds the core to it and the placed and routed
 partition to 52% within 3 points. The new layouts are H (937.5 MHz) and I
-(1,066.7 MHz), from ``make final-moorea_rob`` at ``d3e4166`` and its grade,
-which the clean runs of the release rebuilt bit for bit.
+(1,066.7 MHz), from ``make final-moorea_rob`` at ``d3e4166`` and, with the
+top's scan plan mended, ``make final-moorea_rob GRADE=1066`` at ``cf5302c``.
+The clean runs of the release rebuilt them.
 
 .. list-table:: Routed partition by kind of cell (count, um2; the core is 3,943 um2)
    :header-rows: 1
@@ -187,14 +188,15 @@ of them the kit's smallest delay cell, and the input port buffers are that
 cell too. Hold buffers went down by 40 to 54% and are mostly delay cells
 now. The partition's timing view changed with the tree: its clock tree
 paths now run from 97 to 133 ps at FF (113 to 165 on layout F) around a mean
-register arrival of 117.6 ps (120.3), and the top's tree, which balances the
-partitions by those paths, clocks them a little later against its own
-registers than before. The top's hold repair then pads the feed-through
-pins more at one grade and less at the other: its hold buffers went from
-1,523 to 940 at 937.5 MHz and from 1,290 to 2,398 at 1,066.7 MHz, most of
-the new ones at the writeback pins, and its cells from 17,063 to 16,709 and
-from 17,278 to 18,260. The top's worst setup at 1,066.7 MHz, the writeback
-feed-through to ``u_bank2``, did not get longer (@@TOPSETUP1066@@ against +23.2 ps).
+register arrival of 117.6 ps (120.3), and the top's tree balances the
+partitions by those paths. The top's hold repair pads the feed-through pins
+by what the new views ask, and its count of hold buffers moves from layout
+to layout. On H and I the top holds 940 and 1,156 hold buffers (1,523 and
+1,290 on F and G) and 16,709 and 16,977 cells (17,063 and 17,278). An
+earlier build of the same partitions, before the scan plan and the dead
+clock leaves were mended, gave the top 2,987 and 2,398 hold buffers, most of
+the extra ones at the writeback pins. The top's worst setup at 1,066.7 MHz
+did not get longer (+46.5 ps against +23.2 ps on G).
 Flat timing shows the feed-through inputs arriving at least 8.4 ps
-(937.5 MHz) and 9.3 ps (1,066.7 MHz) after the partition's mean register
+(937.5 MHz) and 4.6 ps (1,066.7 MHz) after the partition's mean register
 clock, against their budget of 0.
