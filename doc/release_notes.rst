@@ -82,6 +82,12 @@ From the clean runs named in the README (layouts H and I):
      - 15.2 mW
      - 76.3 mW with the partitions
 
+Open items of release 1.2: the share of the top's DRC windows that
+sign-off's draws read, and the timed simulations on SDF, whose runs shift,
+capture and run MBIST correctly at both grades but fail their own rules on
+a few timing check violations and clamped negative delays. Both are in
+``signoff/pending``, so the release is not signed off as a whole.
+
 After release 1.1
 -----------------
 

@@ -552,6 +552,46 @@ the cause and the fix.
      - 0
      - 0
      - 1,520
+   * - whole sign-off with ``--record``, layouts H and I
+     - ``d3e4166``, ``cf5302c``
+     - all four
+     - sign-off, PASS at all four levels, figures recorded
+     - +41.0 / +102.8; +48.0 / +46.5
+     - 0
+     - +10.4 / +8.4; +9.8 / +11.3
+     - 0
+     - 0
+     - 1,540 / 2,125; 1,523 / 2,158
+   * - ``make signoff``, 937.5 MHz, release 1.2
+     - ``5e3848c``
+     - both
+     - sign-off, PASS at both levels, lock and record included; own checks miss the timed simulations only; DEFs as recorded
+     - +41.0 / +102.8
+     - 0
+     - +10.4 / +8.4
+     - 0
+     - 0
+     - 1,540 / 2,125
+   * - ``make signoff GRADE=1066``, 1,066.7 MHz, release 1.2
+     - ``5e3848c``
+     - both
+     - sign-off, PASS at both levels; own checks miss the timed simulations only; DEFs as recorded
+     - +48.0 / +46.5
+     - 0
+     - +9.8 / +11.3
+     - 0
+     - 0
+     - 1,523 / 2,158
+   * - release bars, release 1.2
+     - ``5e3848c``
+     - all four
+     - SIGNOFF PASS at all four levels
+     - as recorded
+     - 0
+     - as recorded
+     - n/a
+     - 0
+     - as recorded
 
 Records:
 
@@ -580,8 +620,9 @@ Records:
 - Releases 1.0.1 and 1.1: ``2026-12-21_release_1.1.rst``
 - Partition area at its utilization target: ``2026-12-21_rob_bank_area.rst``
 - Negative-limit checks of the simulator: ``2026-12-21_negative_limit_checks.rst``
+- Release 1.2: ``2026-12-21_release_1.2.rst``
 - Timing views of each corner: ``2026-12-21_timing_view_corners.rst``
-- Sign-off verdict lines of ``make signoff`` of both grades at ``19b582a``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
+- Sign-off verdict lines of ``make signoff`` of both grades at ``5e3848c``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.

@@ -11,68 +11,87 @@ group PCs and the exception records.
 
 ![routed top: two partitions in each arm, top logic and SRAMs in the corner](runs/moorea_rob.png)
 
-**Status: release 1.1 and release 1.0.1 at commit `d0326b2`: both speed grades
-signed off at both levels.** Release 1.1 adds a 1,066.7 MHz speed grade
-(`rob_bank_1066`, `moorea_rob_1066`, 0.9375 ns) to the 937.5 MHz grade
-(`rob_bank`, `moorea_rob`, 1.0667 ns), with the same RTL, outline, pins and
-port budgets. Release 1.0.1 is the 937.5 MHz grade with the findings of the
-review of release 1.0 mended (partition hold budgets held by the top and
-checked by flat timing, flat timing counted as sign-off counts, timed
-simulation on SDF, the SRAM model's same-cycle rule). Both releases are
-built from the same commit, whose clean runs gave SIGNOFF PASS at all four
-levels, and all four pass sign-off's release bars there
-(`signoff run --release`).
+**Status: release 1.2 at commit `5e3848c`: SIGNOFF PASS at both levels of
+both speed grades, and the partition within its utilization target. The
+release is not signed off as a whole, because the timed simulations on SDF
+miss their own rules (see Open).** Release
+1.2 brings the routed partition from 58.4% of its core to 53.3% (937.5 MHz)
+and 52.9% (1,066.7 MHz) against the target of 52% within 3 points, in the
+same outline and with the same pins, port budgets and RTL. The partition now
+takes the kit's thin cells in synthesis and layout, keeps its SRAM clock
+pins on the register tree with each SRAM clock gate one level up, and builds
+its tree of BUFx8 and BUFx12f (`runs/2026-12-21_rob_bank_area.rst`). The
+release also mends the findings of the review of release 1.1: the timed
+shift check reads the simulator's exit status; a probe shows what the
+simulator does with the negative-limit checks it calls infeasible
+(`runs/2026-12-21_negative_limit_checks.rst`); the top's partition-hold stage
+stops on any partition pin without a hold check but the four listed
+`test_mode` pins, and the hold budgets have one reader; and the integration
+notes state the separation between each SRAM's read and write clocks that
+the block keeps (150 ps) with its measured figures (`make sram-clocks`).
 
-Since the releases only the project's own checks have grown (at-speed
-capture on SDF, the corner order of the timing views, the grade's design
-descriptions generated). The figures below come from two clean runs of
-commit `19b582a`, side by side with 4 threads each: `make signoff` (937.5
-MHz, layouts F, 57 minutes) and `make signoff GRADE=1066` (1,066.7 MHz,
-layouts G, 58 minutes). Both rebuilt the release's final DEFs bit for bit,
-gave SIGNOFF PASS at all four levels with the lock check, and passed every
-own check but the partition utilization target
-(`runs/2026-12-21_release_1.1.rst`). The RTL was frozen at `c358d98`; the
-TAP start request's synchronizer wrapper (design review case F) is the only
-RTL change since, and the grade changed none.
+The figures below come from two clean runs of commit `5e3848c`, side by
+side with 4 threads each: `make signoff` (937.5 MHz, layouts H, 46
+minutes) and `make signoff GRADE=1066` (1,066.7 MHz, layouts I, 46
+minutes). Both rebuilt the DEFs on which the figures were recorded bit for
+bit and gave SIGNOFF PASS at all four levels with the lock check, and all
+four levels pass sign-off's release bars (`signoff run --release`,
+`runs/2026-12-21_release_1.2.rst`). Every own check passed but the timed
+simulations on SDF, which fail their own rules at both grades (see Open).
+The RTL is as frozen at `c358d98` with the TAP start request's synchronizer wrapper
+(design review case F).
 
-Open: the routed partition holds 58.4% of its core at both grades
-against the 52% utilization target (within 3 points)
-(`runs/2026-12-21_rob_bank_hold_budgets.rst`), and sign-off's sampled DRC
-read 84% of each grade's partition windows but under half of the top's
-over several draws (216 of 506 in seven draws on layout F), against the
-three quarters asked
-(`runs/2026-12-21_drc_windows.rst`). Both stand in `signoff/pending`.
+Releases 1.0.1 and 1.1 are built from commit `d0326b2`: check it out, then
+`make signoff` rebuilds release 1.0.1 (937.5 MHz, layouts F) and
+`make signoff GRADE=1066` release 1.1 (1,066.7 MHz, layouts G), each from a
+clean checkout.
+
+Open, both in `signoff/pending`:
+
+- Sign-off's sampled DRC reads 42 of 50 (84%) of each grade's partition
+  windows over three draws, but under half of the top's over several draws
+  (216 of 506 in seven draws on layout F), against the three quarters asked
+  (`runs/2026-12-21_drc_windows.rst`).
+- The timed simulations on SDF shift every chain, capture every bit at
+  speed and run MBIST correctly at both grades, but fail their own rules.
+  At 937.5 MHz the TAP bench's run counts one or two setup and hold
+  violations at `u_ahb.response_data[29]` during its AHB reads, whose cause
+  was not found. At 1,066.7 MHz the simulator clamps six negative delays of
+  two thin cells (at most 0.68 ps) to 0 at FF, and the TAP's `tdo` flop
+  shows a hold violation 29 to 59 ps after time 0, while the benches'
+  inputs still settle (`runs/2026-12-21_release_1.2.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`.
 "Sign-off" is the whole sign-off of each level in the clean run of its
-grade at `19b582a` (`runs/signoff_*.txt`), "own checks" the project's scripts
-in the same run. Each cell gives the partition first, then the top.
+grade at `5e3848c` (`runs/signoff_*.txt`), "own checks" the project's
+scripts in the same run. Each cell gives the partition first, then the top.
 
-| target | specification | 937.5 MHz (layouts F) | 1,066.7 MHz (layouts G) | run |
+| target | specification | 937.5 MHz (layouts H) | 1,066.7 MHz (layouts I) | run |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0667 ns and 0.9375 ns, all four modes | setup +43.5 ps; +100.0 ps | setup +33.1 ps; +23.2 ps | sign-off |
-| hold, FF and SS | no violation | +10.3 ps; +11.6 ps (FF), shift included | +10.0 ps; +10.2 ps (FF) | sign-off |
-| flat timing, both levels | every mode, setup and hold | setup +36.4 ps at SS, hold +11.1 ps at FF | setup +23.4 ps, hold +10.1 ps | own checks |
-| partition hold budgets | the top's arrivals at or after them | every group met, the least by 11.9 ps (feed-through) | every group met, the least by 13.3 ps | own checks (flat timing) |
+| clock at SS, 0.63 V, 100 C | 1.0667 ns and 0.9375 ns, all four modes | setup +41.0 ps; +102.8 ps | setup +48.0 ps; +46.5 ps | sign-off |
+| hold, FF and SS | no violation | +10.4 ps; +8.4 ps (FF), shift included | +9.8 ps; +11.3 ps (FF) | sign-off |
+| flat timing, both levels | every mode, setup and hold | setup +69.2 ps at SS, hold +10.5 ps at FF | setup +37.3 ps, hold +10.0 ps | own checks |
+| partition hold budgets | the top's arrivals at or after them | every group met, the least by 8.4 ps (feed-through) | every group met, the least by 4.6 ps | own checks (flat timing) |
 | throughput | 1 group drawn and 1 retired a cycle | 1000 and 1000 a kcycle | 1000 and 1000 a kcycle | bench `+test=workload` |
 | completion to pointer copy | at most 6 cycles | 5 register stages; 4 cycles to `freelist_retire_valid` | the same RTL | bench, specification |
-| gather loop (one cycle, far arm) | setup met at SS | +152.2 ps from `u_bank1`, +277.3 ps from `u_bank2` | +85.3 ps from `u_bank1`, +84.5 ps from `u_bank2` | own checks (flat timing) |
+| gather loop (one cycle, far arm) | setup met at SS | +176.0 ps from `u_bank1`, +227.7 ps from `u_bank2` | +139.3 ps from `u_bank1`, +147.5 ps from `u_bank2` | own checks (flat timing) |
 | port budgets, uncertainty 32/10 ps | dispatch 430, writeback 530, free list 430, flush 580, AHB 1,125, TAP 10 ns, scan 5 ns | sdc and slack pass at both levels | sdc and slack pass at both levels | sign-off |
-| SLVT share | at most 28% of cells | 1.5%; 4.7% | 1.6%; 3.0% | own checks |
-| partition utilization | 52% | 58.4% routed: **miss** | 58.4% routed: **miss** | own checks |
+| SLVT share | at most 28% of cells | 4.1%; 6.6% | 3.5%; 8.4% | own checks |
+| partition utilization | 52% within 3 points | 53.3% routed | 52.9% routed | own checks |
 | outline at RTL freeze | at most 4,240 and 49,300 um2 | 4,235 um2; 49,265 um2 | the same outline | sign-off |
 | top channels, notch | at most 12 um; a quarter of the box | 6.2 um between partitions, 9.5 to 10.0 um along the notch; 25.0% | the same floorplan | floorplan check |
-| chain lengths, scan hops | within 8 flops a level; at most 25 um | 243 and 244, 1,256 and 1,257; 17.6 um, 21.5 um | 243 and 244, 1,256 and 1,257; 15.4 um, 19.8 um | own checks |
-| scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains each level, zero-delay and on SDF at SS and FF; capture at speed on SDF at SS and FF, 10,184 of 10,184 bits as zero-delay; TAP 35 of 35 checks, also on SDF; each SRAM named by its fail bit; 74 of 74 outputs known | the same runs at 0.9375 ns | own checks, timed simulation and capture records |
-| static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41%; 1.66% (VDD), 1.58% (VSS); 2.06% together | 0.46%; 1.57% (VDD), 1.43% (VSS); 2.04% together | sign-off, own checks |
-| SRAM power in the drop analysis | at least 3 mW each at 937.5 MHz, scaled with the access rate | 4.96 mW; 3.13 mW at least | 5.62 mW; 3.54 mW at least (floor 3.41 mW) | own checks |
-| power at the workload, TT | no limit; SRAMs as above | 13.6 mW; 68.3 mW with the partitions | 15.5 mW; 77.6 mW | sign-off |
+| chain lengths, scan hops | within 8 flops a level; at most 25 um | 243 and 244, 1,256 and 1,257; 18.3 um, 21.2 um | 243 and 244, 1,256 and 1,257; 18.8 um, 21.9 um | own checks |
+| scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains each level, zero-delay and on SDF at SS and FF; capture at speed on SDF at SS and FF, 10,184 of 10,184 bits as zero-delay; TAP 35 of 35 checks, also on SDF, where 1 and 2 violations count at `u_ahb.response_data[29]` (**open**); each SRAM named by its fail bit; 74 of 74 outputs known | the same runs at 0.9375 ns, with the same results; on SDF the runs fail on six clamped negative delays at FF and one hold violation of `tdo` at time 0 (**open**) | own checks, timed simulation and capture records |
+| static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41%; 1.63%; 2.04% together | 0.46%; 1.66%; 2.12% together | sign-off, own checks |
+| SRAM power in the drop analysis | at least 3 mW each at 937.5 MHz, scaled with the access rate | 4.96 mW; 3.13 mW at least | 5.61 mW; 3.54 mW at least (floor 3.41 mW) | own checks |
+| SRAM read and write clocks | within 150 ps of each other (integration notes) | 43.7 ps at most (SS) | 40.7 ps at most (SS) | own checks (`make sram-clocks`) |
+| power at the workload, TT | no limit; SRAMs as above | 13.5 mW; 67.7 mW with the partitions | 15.2 mW; 76.3 mW with the partitions | sign-off |
 | coverage | 90% of lines and branches | 100%, 100%; 99.1%, 98.3% | 100%, 100%; 99.1%, 98.0% | sign-off |
-| mutants | 26 of 30 and 14 of 20 | 26 and 18; 27 and 18 (27 and 16 under the release bars, where the extra bench does not count) | the same | sign-off, release runs |
+| mutants | 26 of 30 and 14 of 20 | 26 and 18; 27 and 18 | the same | sign-off |
 | DRC, LVS, equivalence | clean | pass (DRC on a draw of windows, see Open) | pass | sign-off, DRC record |
-| cells | planned 10,000 and 8,700 (corrected) | 9,854 and 8,753 synthesized | 9,803 and 8,907 synthesized | sign-off |
+| cells | planned 10,000 and 8,700 (corrected) | 9,401 and 8,770 synthesized | 9,437 and 8,687 synthesized | sign-off |
 
 The 1,066.7 MHz grade's placed trial, its two layouts, the grid change
 that its drop called for and its power are in
@@ -85,18 +104,17 @@ in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
 - The SRAM macro has only a typical timing view and no layout, so timing,
   power and IR figures that rest on it are estimates, and DRC and LVS take
   it as its LEF pins. The block relies on the macro returning the old word
-  for a read of a word written in the same cycle; the project's model lands
-  a write at the falling edge of the write clock to keep that rule under the
-  tree's skew (integration notes).
+  for a read of a word written in the same cycle, with its read and write
+  clocks up to 150 ps apart (43.7 ps at most measured); the project's model lands a
+  write at the falling edge of the write clock (integration notes).
 - Sign-off's DRC reads a draw of windows of each layout. Three draws read
-  42 of the 937.5 MHz partition's 50 windows, and nine draws read 248 of the
-  top's 506 on layout E (seven draws with sign-off 1.6d read 216 on layout F,
-  the last four adding 12 or 13 each, and three read 157 on layout G),
-  because each new draw repeats most of the windows read before
-  (`runs/2026-12-21_drc_windows.rst`). The rest of the top is checked only
-  by the router's own rule check and sign-off's routing check, both of
-  which cover the whole die and report no violation. Three draws read 42
-  of the 1,066.7 MHz partition's 50 windows too.
+  42 of each grade's partition's 50 windows on layouts H and I, and nine
+  draws read 248 of the top's 506 on layout E (seven draws with sign-off
+  1.6d read 216 on layout F, the last four adding 12 or 13 each, and three
+  read 157 on layout G), because each new draw repeats most of the windows
+  read before (`runs/2026-12-21_drc_windows.rst`). The rest of the top is
+  checked only by the router's own rule check and sign-off's routing check,
+  both of which cover the whole die and report no violation.
 - Five mutants survive the top's draw (the bars allow it). Bit 20 of the
   flush counter shows only after about a million flushes, which no bench
   run of a few microseconds reaches. No input sequence can show the other
@@ -115,9 +133,14 @@ in `runs/2026-12-21_hold_budget_contract.rst`; the timed simulations in
   toggles only 300 to 400 flops at the capture edge and not the critical
   paths, capture on `hclk` and `tck` is not simulated, and the simulator
   leaves 6 wires to the top's output ports unannotated without a reason
-  (16 on the 1,066.7 MHz layout). It also calls about 9,900 of the
-  negative-limit checks infeasible in every run, without saying how it
-  treats them.
+  (16 on the 1,066.7 MHz layout). It also calls about 9,900
+  negative-limit checks infeasible in every run. These are the negative
+  holds of `SE` falling on the scan flops, which it applies as 0, so their
+  windows reach the clock edge; each flop's unconditional `SE` check already
+  covers that window and no bench moves `SE` near an edge, so no result
+  changes (`runs/2026-12-21_negative_limit_checks.rst`). Sign-off's modes
+  hold `scan_en` by case analysis, so the `SE` pins are timed statically only
+  in the layout flow, where `scan_en` is free.
 - The top's timing view leaves out the exceptions given with `-to` or
   `-through` (the crossing bounds), so it may be tight for paths through a
   crossing.
@@ -157,10 +180,11 @@ Test command, which CI runs from a clean checkout:
 | `make final-rob_bank` | partition from RTL to routed GDS, DEF, SPEF and timing views |
 | `make final-moorea_rob` | top from RTL to routed GDS merged with the partition's |
 | `make signoff-rob_bank`, `make signoff-moorea_rob` | whole sign-off of each level |
-| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks; 57 minutes with 4 threads from a clean checkout of `19b582a`, failing at the end on the partition utilization target alone |
-| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`); 58 minutes |
+| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks; 46 minutes with 4 threads from a clean checkout of `5e3848c`, failing at the end on the timed simulations alone |
+| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`); 46 minutes, failing at the end on the timed simulations alone |
 | `make handoff` | every view of the integration notes into `build/handoff/` (`build/handoff_1066/` with `GRADE=1066`): GDS, LEF, Liberty per corner, netlists, SPEF, SDC per level and mode, scan and TAP description |
 | `make handoff-readback` | each hand-off view read back in a clean session |
-| `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make sdf-write`, `make sdf-sim`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks on the final files (each takes `GRADE=1066`) |
+| `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make sdf-write`, `make sdf-sim`, `make xcheck`, `make flat-timing`, `make sram-clocks`, `make check-targets` | the project's own checks on the final files (each takes `GRADE=1066`) |
+| `make sdf-probe` | the simulator's treatment of negative-limit timing checks, on three scan flops |
 | `make port-cones`, `make drc-windows` | listings: logic ahead of each input's first register, windows read by sampled DRC runs |
 | `make check-selftest` | each project check on its bad input, expecting the failure |
