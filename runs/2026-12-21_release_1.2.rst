@@ -89,10 +89,15 @@ Own checks of the clean runs:
      - PASS
 
 The timed runs' misses stand in ``signoff/pending`` (``sdf_sim``). At
-937.5 MHz the register ``u_ahb.response_data[29]`` is loaded in the ``clk``
-domain from the AHB read multiplexer, whose address comes from ``hclk``;
-the bench reads the right values, and the cause of the check was not found
-in this release. At 1,066.7 MHz the clamped delays are the fast falling
+937.5 MHz the checks that fire are the unconditional ``SI`` setup and hold
+checks of ``u_ahb.response_data[29]`` (limits 12 ps at SS, as in the SDF's
+``(SETUP (negedge SI) (posedge CLK) ...)``). That flop is the first ``clk``
+flop of chain 0 after the lockup latch out of the ``hclk`` segment, whose
+last flop is ``u_ahb.state[0]``. During the bench's AHB reads that flop
+changes, the latch passes it, and ``SI`` moves near a ``clk`` edge while
+``scan_en`` is 0, so the flop does not use it; the cell's checks of ``SI``
+that are conditioned on ``SE`` do not fire. The bench reads the right
+values. At 1,066.7 MHz the clamped delays are the fast falling
 ``C1`` to ``Y`` arcs of AOI322xp5 and OAI322xp33 cells, up to 0.68 ps below
 0, and the ``tdo`` flop's check fires while the netlist settles from
 unknown at time 0, before the benches' first stimulus at 1 ns. Neither was

@@ -54,9 +54,10 @@ Open, both in `signoff/pending`:
   (`runs/2026-12-21_drc_windows.rst`).
 - The timed simulations on SDF shift every chain, capture every bit at
   speed and run MBIST correctly at both grades, but fail their own rules.
-  At 937.5 MHz the TAP bench's run counts one or two setup and hold
-  violations at `u_ahb.response_data[29]` during its AHB reads, whose cause
-  was not found. At 1,066.7 MHz the simulator clamps six negative delays of
+  At 937.5 MHz the TAP bench's run counts one or two violations of the
+  unconditional `SI` checks of `u_ahb.response_data[29]`, the first `clk`
+  flop of chain 0 after the lockup latch out of the `hclk` segment, whose
+  `SI` follows `u_ahb.state[0]` during the AHB reads while `scan_en` is 0. At 1,066.7 MHz the simulator clamps six negative delays of
   two thin cells (at most 0.68 ps) to 0 at FF, and the TAP's `tdo` flop
   shows a hold violation 29 to 59 ps after time 0, while the benches'
   inputs still settle (`runs/2026-12-21_release_1.2.rst`).
@@ -83,7 +84,7 @@ scripts in the same run. Each cell gives the partition first, then the top.
 | outline at RTL freeze | at most 4,240 and 49,300 um2 | 4,235 um2; 49,265 um2 | the same outline | sign-off |
 | top channels, notch | at most 12 um; a quarter of the box | 6.2 um between partitions, 9.5 to 10.0 um along the notch; 25.0% | the same floorplan | floorplan check |
 | chain lengths, scan hops | within 8 flops a level; at most 25 um | 243 and 244, 1,256 and 1,257; 18.3 um, 21.2 um | 243 and 244, 1,256 and 1,257; 18.8 um, 21.9 um | own checks |
-| scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains each level, zero-delay and on SDF at SS and FF; capture at speed on SDF at SS and FF, 10,184 of 10,184 bits as zero-delay; TAP 35 of 35 checks, also on SDF, where 1 and 2 violations count at `u_ahb.response_data[29]` (**open**); each SRAM named by its fail bit; 74 of 74 outputs known | the same runs at 0.9375 ns, with the same results; on SDF the runs fail on six clamped negative delays at FF and one hold violation of `tdo` at time 0 (**open**) | own checks, timed simulation and capture records |
+| scan shift, TAP, MBIST, reset | every chain shifts; TAP and MBIST work; no control output unknown after reset | 8 of 8 chains each level, zero-delay and on SDF at SS and FF; capture at speed on SDF at SS and FF, 10,184 of 10,184 bits as zero-delay; TAP 35 of 35 checks, also on SDF, where 1 and 2 violations of an unconditional `SI` check count at `u_ahb.response_data[29]` (**open**); each SRAM named by its fail bit; 74 of 74 outputs known | the same runs at 0.9375 ns, with the same results; on SDF the runs fail on six clamped negative delays at FF and one hold violation of `tdo` at time 0 (**open**) | own checks, timed simulation and capture records |
 | static IR drop at the workload | 0.6% partition, 1.8% top, 2.4% together | 0.41%; 1.63%; 2.04% together | 0.46%; 1.66%; 2.12% together | sign-off, own checks |
 | SRAM power in the drop analysis | at least 3 mW each at 937.5 MHz, scaled with the access rate | 4.96 mW; 3.13 mW at least | 5.61 mW; 3.54 mW at least (floor 3.41 mW) | own checks |
 | SRAM read and write clocks | within 150 ps of each other (integration notes) | 43.7 ps at most (SS) | 40.7 ps at most (SS) | own checks (`make sram-clocks`) |
