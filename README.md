@@ -57,8 +57,9 @@ Open, both in `signoff/pending`:
   At 937.5 MHz the TAP bench's run counts one or two violations of the
   unconditional `SI` checks of `u_ahb.response_data[29]`, the first `clk`
   flop of chain 0 after the lockup latch out of the `hclk` segment, whose
-  `SI` follows `u_ahb.state[0]` during the AHB reads while `scan_en` is 0. At 1,066.7 MHz the simulator clamps six negative delays of
-  two thin cells (at most 0.68 ps) to 0 at FF, and the TAP's `tdo` flop
+  `SI` follows `u_ahb.state[0]` during the AHB reads while `scan_en` is 0.
+  At 1,066.7 MHz the simulator clamps six negative delays of two thin
+  cells (at most 0.68 ps) to 0 at FF, and the TAP's `tdo` flop
   shows a hold violation 29 to 59 ps after time 0, while the benches'
   inputs still settle (`runs/2026-12-21_release_1.2.rst`).
 
