@@ -4,9 +4,8 @@ Partition area at its utilization target
 The routed partition held 58.4% of its core at both grades (layouts F and
 G) against the 52% target within 3 points, so at most 55.0% with the same
 outline, pins and floorplan slot. We counted its cells by kind on the final
-DEFs (instance names of each repair step, areas from the kit's LEF):
-
-The table under Result gives them beside the new layouts.
+DEFs (instance names of each repair step, areas from the kit's LEF); the
+table under Result gives them beside the new layouts.
 
 Reading what each hold buffer served (the cell ahead of its chain and the
 pin at its end) split the 1,472 of layout F into 886 behind the dispatch and
