@@ -7,8 +7,10 @@ Release 1.2
 Release 1.2 brings the routed partition within its utilization target at
 both speed grades, in the same outline and with the same pins, port budgets,
 RTL and timing margins, and mends the findings of the review of release 1.1.
-Its commit and the commands that rebuild it are in the README, and the
-record of its runs is ``runs/2026-12-21_release_1.2.rst``.
+It is built from commit ``5e3848c``: ``make signoff`` and ``make signoff
+GRADE=1066`` rebuild and sign off its two grades from a clean checkout.
+Releases 1.0.1 and 1.1 are rebuilt the same way from commit ``d0326b2``.
+The record of its runs is ``runs/2026-12-21_release_1.2.rst``.
 
 What changed
 ~~~~~~~~~~~~
