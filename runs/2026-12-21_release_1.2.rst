@@ -125,6 +125,15 @@ the same layouts, each in a build folder of its own with 4 threads:
    * - ``moorea_rob_1066``
      - SIGNOFF PASS, 31 checks; mutants as at 937.5 MHz
 
+Bad inputs
+----------
+
+``make check-selftest`` ran in the 937.5 MHz clean build after ``make
+handoff`` there, and every check failed on its bad input. The capture
+check's bad input had named ``u_flush.hold_in[3]``, which takes no new
+value at the capture edge on layout H, so it first passed; it now names
+``u_flush.hold_in[2]`` and fails chain 6 on that one bit.
+
 Hand-off views
 --------------
 
