@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""What poppy applied of an SDF file, and the timing check violations of its run."""
+"""What poppy applied of an SDF file, and the timing check violations of its run.
+
+With --probe, the plain lines of a short probe run instead: its count of timing checks
+applied and of those it calls infeasible, then the violations of each instance that the
+bench names on a line "WORD INSTANCE TEXT".
+"""
 
 import argparse
 import os
@@ -44,14 +49,57 @@ def sdf_counts(path):
     return counts
 
 
+def violation_rows(path):
+    """The rows of the simulator's list of violations, or None where its header is missing."""
+    with open(path, errors="replace") as source:
+        rows = [line.rstrip("\n").split("\t") for line in source if line.strip()]
+    if not rows or rows[0][:2] != ["t", "instance"]:
+        return None
+    return rows[1:]
+
+
+def probe(args):
+    status, output = "none", ""
+    if os.path.isfile(f"{args.log}.status"):
+        with open(f"{args.log}.status") as source:
+            status = source.read().strip()
+    if os.path.isfile(args.log):
+        with open(args.log, errors="replace") as source:
+            output = source.read()
+    applied = re.search(r"TIMINGCHECK \d+ \(\d+ applied\)", output)
+    infeasible = re.search(r"\d+ infeasible", output)
+    lines = [line for line in output.splitlines() if line.startswith(args.probe + " ")]
+    rows = violation_rows(args.violations) if os.path.isfile(args.violations) else None
+    if (status != "0" or not applied or not infeasible or not re.search(r"^\[tchk\] timing checks", output, re.M)
+            or not lines or rows is None):
+        print("\n".join(output.splitlines()[-5:]))
+        print(f"{args.label}: FAIL (exit {status}, or the SDF summary, check summary, violation list or bench lines missing)")
+        return 1
+    print(f"{args.label}: {applied.group(0)}, {infeasible.group(0)}")
+    for line in lines:
+        words = line.split(None, 2)
+        instance, text = words[1], (words[2].strip() if len(words) > 2 else "")
+        found = [row for row in rows if len(row) > 6 and row[1].endswith("." + instance)]
+        kinds = ", ".join(dict.fromkeys(f"{row[3]} {row[6]} ps" for row in found))
+        count = "1 violation" if len(found) == 1 else f"{len(found)} violations"
+        print(f"{args.label} {instance}: " + (f"{count} reported ({kinds})" if found else "no violation reported") + f", {text}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True, help="the simulator's output")
-    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--sdf")
     parser.add_argument("--violations", required=True, help="the simulator's list of violations (-tchk_report)")
     parser.add_argument("--quiet-before", type=float, default=0, help="violations before this time (ps) are not counted")
     parser.add_argument("--exempt", default="", help="pattern of instances whose violations are not counted")
+    parser.add_argument("--probe", metavar="WORD", help="print a probe run's lines for the bench lines that start with WORD")
+    parser.add_argument("--label", default="probe", help="the probe run's name in its lines")
     args = parser.parse_args()
+    if args.probe:
+        return probe(args)
+    if not args.sdf:
+        parser.error("--sdf is required")
 
     name = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(args.log))), os.path.basename(args.log))
     failures = []
@@ -100,12 +148,11 @@ def main():
     else:
         print(f"timing checks ({checks.group('mode')}): {checks.group('violations')} violations in all")
     counted, quiet, exempt = [], 0, 0
-    with open(args.violations, errors="replace") as source:
-        rows = [line.rstrip("\n").split("\t") for line in source if line.strip()]
-    if not rows or rows[0][:2] != ["t", "instance"]:
+    rows = violation_rows(args.violations)
+    if rows is None:
         failures.append(f"unparsed violation list {args.violations}")
-        rows = [[]]
-    for row in rows[1:]:
+        rows = []
+    for row in rows:
         if len(row) < 8 or not row[0].isdigit():
             failures.append(f"unparsed line in {args.violations}: {' '.join(row)}")
             continue
@@ -115,8 +162,8 @@ def main():
             exempt += 1
         else:
             counted.append(row)
-    if checks and int(checks.group("violations")) != len(rows) - 1:
-        failures.append(f"{checks.group('violations')} violations reported, {len(rows) - 1} listed in {args.violations}")
+    if checks and int(checks.group("violations")) != len(rows):
+        failures.append(f"{checks.group('violations')} violations reported, {len(rows)} listed in {args.violations}")
     if quiet or exempt:
         print(f"not counted: {quiet} before {args.quiet_before / 1000:g} ns, {exempt} on instances matching '{args.exempt}'")
     for row in counted[:10]:

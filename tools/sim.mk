@@ -52,22 +52,4 @@ endef
 # Plain lines of a short timed run: the SDF's timing checks applied and those with negative limits
 # that the simulator calls infeasible, then for each bench line "WORD INSTANCE TEXT" the instance's
 # violations and TEXT. Fails when the run failed or a line it reads is missing.
-define timed_probe
-	status=$$(cat $(1).status 2>/dev/null || echo none); \
-	applied=$$(grep -o -E "TIMINGCHECK [0-9]+ \([0-9]+ applied\)" $(1) | head -1 || true); \
-	infeasible=$$(grep -o -E "[0-9]+ infeasible" $(1) | head -1 || true); \
-	if [ "$$status" != 0 ] || [ -z "$$applied" ] || [ -z "$$infeasible" ] || ! grep -q "^\[tchk\] timing checks" $(1) \
-	  || ! grep -q "^$(2) " $(1) || ! head -1 $(1:.log=.violations) 2>/dev/null | grep -q "^t.instance"; then \
-	  tail -5 $(1) 2>/dev/null || true; \
-	  echo "$(3): FAIL (exit $$status, or the SDF summary, check summary, violation list or bench lines missing)"; exit 1; fi; \
-	echo "$(3): $$applied, $$infeasible"; \
-	grep "^$(2) " $(1) | while read -r word instance text; do \
-	  awk -F '\t' -v instance="$$instance" -v text="$$text" -v label="$(3)" ' \
-	    NR > 1 && $$2 ~ ("[.]" instance "$$") { \
-	      rows++; kind = $$4 " " $$7 " ps"; \
-	      if (!(kind in seen)) { seen[kind] = 1; kinds = kinds (kinds == "" ? "" : ", ") kind } } \
-	    END { found = rows == 1 ? "1 violation" : rows " violations"; \
-	      print label " " instance ": " (rows ? found " reported (" kinds ")" : "no violation reported") ", " text }' \
-	    $(1:.log=.violations); \
-	done
-endef
+timed_probe = $(PYTHON) $(TOOLS_DIR)/sdf_report.py --log $(1) --violations $(1:.log=.violations) --probe $(2) --label '$(3)'
