@@ -1,20 +1,23 @@
-# Both levels' final netlists in one session, for flat timing and the SDF
+# Both levels' final netlists in one session, for flat timing, the SDF and the SRAM clocks
 
-# The Liberty of SS and FF (SS_LIBS, FF_LIBS), the netlists with the partition's first, so that
-# every register inside it is timed, and the parasitics: the level's own, and one copy of the
-# partition's for each partition instance. spefs and partition_spefs give a file for ss and ff.
+# The Liberty of each corner (SS_LIBS, FF_LIBS, TT_LIBS), the netlists with the partition's first,
+# so that every register inside it is timed, and the parasitics: the level's own, and one copy of
+# the partition's for each partition instance. spefs and partition_spefs give a file for each
+# corner (ss, ff or tt), and their keys name the session's corners in order.
 # Returns the parasitics files that are missing, which the caller fails on.
 proc read_flat_design {top netlists spefs partition_spefs partitions} {
-  define_corners ss ff
-  foreach lib $::env(SS_LIBS) { read_liberty -corner ss $lib }
-  foreach lib $::env(FF_LIBS) { read_liberty -corner ff $lib }
+  set corners [dict keys $spefs]
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) { read_liberty -corner $corner $lib }
+  }
   foreach netlist $netlists {
     read_verilog $netlist
   }
   link_design $top
 
   set missing {}
-  foreach corner {ss ff} {
+  foreach corner $corners {
     set spef [dict get $spefs $corner]
     if {[file exists $spef]} {
       read_spef -corner $corner $spef

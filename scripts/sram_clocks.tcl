@@ -9,30 +9,18 @@ set failures {}
 file mkdir $reports
 
 # Netlists and parasitics
-# read_flat_design names the corners ss and ff, so TT is read in a session of its own by the
-# same steps.
-source [file join [file dirname [info script]] flat_design.tcl]
-if {$corners eq "tt"} {
-  define_corners tt
-  foreach lib $::env(TT_LIBS) { read_liberty -corner tt $lib }
-  foreach netlist $netlists { read_verilog $netlist }
-  link_design moorea_rob
-  foreach spef [list $::env(TOP_SPEF_TT) $::env(PARTITION_SPEF_TT)] {
-    if {![file exists $spef]} { lappend failures "$spef is missing" }
-  }
-  if {![llength $failures]} {
-    read_spef -corner tt $::env(TOP_SPEF_TT)
-    foreach instance $partitions {
-      read_spef -corner tt -path $instance $::env(PARTITION_SPEF_TT)
-    }
-  }
-} elseif {$corners eq "ss ff"} {
-  lappend failures {*}[read_flat_design moorea_rob $netlists \
-    [dict create ss $::env(TOP_SPEF_SS) ff $::env(TOP_SPEF_FF)] \
-    [dict create ss $::env(PARTITION_SPEF_SS) ff $::env(PARTITION_SPEF_FF)] $partitions]
-} else {
+# SS and FF are read together, as flat timing reads them, and TT in a session of its own.
+if {$corners ni {{ss ff} tt}} {
   error "SRAM_CORNERS is 'ss ff' or 'tt', not '$corners'"
 }
+source [file join [file dirname [info script]] flat_design.tcl]
+set top_spefs {}
+set partition_spefs {}
+foreach corner $corners {
+  dict set top_spefs $corner $::env(TOP_SPEF_[string toupper $corner])
+  dict set partition_spefs $corner $::env(PARTITION_SPEF_[string toupper $corner])
+}
+lappend failures {*}[read_flat_design moorea_rob $netlists $top_spefs $partition_spefs $partitions]
 
 # Functional mode with the OCV derates of the top SDC
 read_sdc $::env(SDC)
