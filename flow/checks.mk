@@ -491,3 +491,42 @@ port-cones:
 	$(PYTHON) scripts/port_cones.py --top rob_bank --netlist $(BANK)/synth/rob_bank.v $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) \
 	  > $(CHECKS)/port_cones/rob_bank.txt
 	grep -h "LOGIC" $(CHECKS)/port_cones/*.txt
+
+# Negative delays: the cells whose delay tables go below 0 at SS, TT or FF, with the input slew from
+# which they do, the cells of that list that each level may use, and the path delays of the timed
+# runs' SDF, which the simulator clamps at 0. A negative path delay in any of those files fails.
+# With NEGATIVE_DELAY_MAX_SLEW (such as FF=100 SS=200, in ps), a level also fails when it may use
+# a cell whose table goes below 0 at or under that input slew.
+NEGATIVE_DELAY_LIBS = $(SS_LIBS) $(FF_LIBS) $(filter-out %_250407.lib.gz,$(call corner_libs,TT))
+NEGATIVE_DELAY_RUNS := rob_bank_shift moorea_rob_shift moorea_rob_capture moorea_rob_mbist
+NEGATIVE_DELAY_SDF ?= $(foreach run,$(NEGATIVE_DELAY_RUNS),$(SDF_FOLDER)/$(run)_ss.sdf $(SDF_FOLDER)/$(run)_ff.sdf)
+NEGATIVE_DELAY_MAX_SLEW ?=
+NEGATIVE_DELAY_FOLDER ?= $(CHECKS)/negative_delays
+.PHONY: negative-delays negative-delays-selftest
+negative-delays:
+	mkdir -p $(NEGATIVE_DELAY_FOLDER)
+	status=0; $(PYTHON) scripts/negative_delay_cells.py $(NEGATIVE_DELAY_LIBS) --jobs $(TOOL_THREADS) \
+	  --dont-use 'moorea_rob=$(DONT_USE)' --dont-use 'rob_bank=$(BANK_DONT_USE)' --dont-use 'rob_bank layout=$(LAYOUT_DONT_USE)' \
+	  $(addprefix --max-slew ,$(NEGATIVE_DELAY_MAX_SLEW)) $(addprefix --sdf ,$(NEGATIVE_DELAY_SDF)) \
+	  > $(NEGATIVE_DELAY_FOLDER)/report.txt || status=1; \
+	grep -E "FAIL|^lowest|^cells with| may use |negative delay" $(NEGATIVE_DELAY_FOLDER)/report.txt | cut -c1-400; \
+	echo "full list: $(NEGATIVE_DELAY_FOLDER)/report.txt"; exit $$status
+
+# Its bad inputs: a cell with one negative entry, inside and outside the slew bound, the same file
+# with a brace lost, a file that is missing, and three path entries of a routed AOI322xp5
+negative-delays-selftest:
+	mkdir -p $(SELFTEST)
+	$(call expect_failure,negative_delay_table,negative delays rob_bank: FAIL 1 usable cells go below 0,$(PYTHON) \
+	  scripts/negative_delay_cells.py tests/cases/negative_delay_FF_cell.lib --dont-use 'rob_bank=$(BANK_DONT_USE)' --max-slew FF=130)
+	$(PYTHON) scripts/negative_delay_cells.py tests/cases/negative_delay_FF_cell.lib --dont-use 'rob_bank=$(BANK_DONT_USE)' \
+	  --max-slew FF=120 > $(SELFTEST)/negative_delay_table_bound.log \
+	  || { cat $(SELFTEST)/negative_delay_table_bound.log; echo "selftest negative_delay_table: FAIL under the bound"; exit 1; }
+	sed -f tests/cases/negative_delay_unclosed.sed tests/cases/negative_delay_FF_cell.lib > $(SELFTEST)/negative_delay_unclosed_FF.lib
+	test "$$(diff tests/cases/negative_delay_FF_cell.lib $(SELFTEST)/negative_delay_unclosed_FF.lib | grep -c '^<')" = 1
+	$(call expect_failure,negative_delay_unclosed,FAIL .*is never closed,$(PYTHON) scripts/negative_delay_cells.py \
+	  $(SELFTEST)/negative_delay_unclosed_FF.lib)
+	$(call expect_failure,negative_delay_missing,FAIL .*cannot read,$(PYTHON) scripts/negative_delay_cells.py \
+	  tests/cases/negative_delay_FF_cell.lib $(SELFTEST)/no_such_FF.lib.gz)
+	$(call expect_failure,negative_delay_path,FAIL 2 negative path delays,$(PYTHON) scripts/negative_delay_cells.py \
+	  tests/cases/negative_delay_FF_cell.lib --sdf tests/cases/negative_delay_path.sdf)
+	echo "negative-delays-selftest: every bad input failed"
