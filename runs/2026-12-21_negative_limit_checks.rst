@@ -44,6 +44,19 @@ the eight runs when a flop's ``SETUP`` and ``HOLD`` entries of one pin and
 edge form one set, each limit is rounded to 1 ps, and a set is infeasible
 when its largest negated hold exceeds its smallest setup. Every infeasible
 set is this pair, and the ``adacond2`` hold is its only negative limit.
+``scripts/negative_limit_pairs.py`` makes this count. Given each SDF file
+with the log of the run on it, it also reads the simulator's figure from
+the annotation summary and fails where the two differ::
+
+    python3 scripts/negative_limit_pairs.py \
+      build/checks/sdf/rob_bank_shift_ss.sdf=build/checks/sdf_sim/shift-rob_bank-ss/shift.log ...
+
+    rob_bank_shift_ss.sdf: 1935 infeasible of 12048 sets
+      by cell: 1755 SDFHx1_R, 145 SDFHx2_R, 24 SDFHx4_SL, 7 SDFHx1_L, 2 SDFHx2_L, 1 SDFHx2_SL, 1 SDFHx3_R (of 1950 scan flops)
+      1935 sets on SE negedge against CLK posedge, negative holds under adacond2
+      negative holds of these sets from -46 to -14 ps
+      sets whose window, widened to the edge, the unconditional check does not cover: 0
+      the simulator's figure: 1935, the same
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +79,10 @@ set is this pair, and the ``adacond2`` hold is its only negative limit.
      - 9,878 each
      - the same without the ``SDFHx4_SL``
 
-The 1,066.7 MHz grade's files (shift and mbist) count the same way, with the
-same pair in every case: 1,919 and 1,911 in the partition's at SS and FF,
-9,910 and 9,878 in the top's.
+The table is the script's output over the eight files of the runs at
+``0127a33``. The 1,066.7 MHz grade's files (shift and mbist, layout G at
+``963ac83``) count the same way, with the same pair in every case: 1,919
+and 1,911 in the partition's at SS and FF, 9,910 and 9,878 in the top's.
 
 Probe
 -----
@@ -181,7 +195,9 @@ This changes no result of the runs. Each of those flops also has the
 unconditional check on ``SE`` falling, which is applied as written and whose
 window (54 ps before the edge to 13 ps after it for the flop above) holds
 the part that the widening adds. The count confirmed this for every flop in
-all eight files and in the other grade's, and ``flop_full`` shows it. Besides, no bench moves ``SE``
+all eight files and in the other grade's (the script's line on sets that the
+unconditional check does not cover reads 0 for each), and ``flop_full``
+shows it. Besides, no bench moves ``SE``
 near a clock edge. The shift runs hold ``scan_en`` at 1 and the TAP bench at
 0 from their start, and the capture bench drops it 10 ns after the last load
 edge and 10 ns before the launch edge, so no check on ``SE`` falling could
@@ -219,6 +235,11 @@ Not checked
   the sweep covered.
 * ``SE`` falling at speed, close to a clock edge, in any timed run, and the
   ``SE`` pins in any sign-off mode, where case analysis holds them.
-* The count over the SDF files was made by a short script written for this
-  record, which is not kept in the repository.
+* The rule is not the simulator's own in every case. On the release 1.2
+  layouts at 1,066.7 MHz (the clean run's FF files) it counts 2 sets more
+  than the simulator in the partition's file (1,913 against 1,911) and 8
+  more in the top's (9,886 against 9,878), all on ``SE`` rising, where the
+  ``adacond2`` hold and the ``adacond3`` setup lie within 0.4 ps of each
+  other before rounding (-14.855 and 14.464 ps). The script fails on those
+  files, and these sets were not probed.
 * ``check-selftest`` does not yet run the probe's bad input.
