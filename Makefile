@@ -64,7 +64,11 @@ SYNTH_DONT_USE := $(DONT_USE)
 # The partition takes the thin cells (*xp*) as well. The platform keeps them out to ease
 # congestion, but in the partition they route clean and take about 4 points of its core off
 # the netlist, which its utilization target needs (runs/2026-12-21_rob_bank_area.rst).
-BANK_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE))
+# The thin AOI3 and OAI3 cells stay out. Synthesis ties two of their pins to one net, which the
+# router's timer takes as switching together, and their early delay at FF then goes below 0,
+# which the simulator clamps (runs/2026-12-21_negative_delays.rst).
+NEGATIVE_DELAY_DONT_USE := AOI3*xp*_ASAP7* OAI3*xp*_ASAP7*
+BANK_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(NEGATIVE_DELAY_DONT_USE)
 
 include tools/tools.mk
 
