@@ -269,7 +269,7 @@ def main():
         for (cell, related, pin, table, corner), arc in arcs.items():
             if any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns):
                 continue
-            if corner in bounds and arc["onset"] > bounds[corner]:
+            if bounds and (corner not in bounds or arc["onset"] > bounds[corner]):
                 continue
             usable[(cell, corner)] = min(usable.get((cell, corner), arc["onset"]), arc["onset"])
         listed = " ".join(f"{cell} ({corner} {slew:.0f} ps)" for (cell, corner), slew in sorted(usable.items()))
