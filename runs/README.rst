@@ -592,6 +592,26 @@ the cause and the fix.
      - n/a
      - 0
      - as recorded
+   * - thin AOI3 and OAI3 cells kept out of the partition, 937.5 MHz
+     - ``ed6c50c``
+     - partition
+     - final, 53.6%, no negative path delay at FF
+     - +25.5
+     - 0
+     - +11.1
+     - 1
+     - 0
+     - 1,551
+   * - the same at 1,066.7 MHz
+     - ``ed6c50c``
+     - partition
+     - final, 54.4%, no negative path delay at FF
+     - +24.2
+     - 0
+     - +10.6
+     - 4
+     - 0
+     - 1,582
 
 Records:
 
@@ -622,6 +642,7 @@ Records:
 - Negative-limit checks of the simulator: ``2026-12-21_negative_limit_checks.rst``
 - Release 1.2: ``2026-12-21_release_1.2.rst``
 - Timing views of each corner: ``2026-12-21_timing_view_corners.rst``
+- Negative path delays at FF: ``2026-12-21_negative_delays.rst``
 - Sign-off verdict lines of ``make signoff`` of both grades at ``5e3848c``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
