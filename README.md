@@ -188,5 +188,6 @@ Test command, which CI runs from a clean checkout:
 | `make handoff-readback` | each hand-off view read back in a clean session |
 | `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make sdf-write`, `make sdf-sim`, `make xcheck`, `make flat-timing`, `make sram-clocks`, `make check-targets` | the project's own checks on the final files (each takes `GRADE=1066`) |
 | `make sdf-probe` | the simulator's treatment of negative-limit timing checks, on three scan flops |
+| `make negative-delays`, `make negative-delays-selftest` | the cells whose delay tables go below 0 at SS, TT and FF and those each level may use, and a failure on any negative path delay in the timed runs' SDF; its bad inputs |
 | `make port-cones`, `make drc-windows` | listings: logic ahead of each input's first register, windows read by sampled DRC runs |
 | `make check-selftest` | each project check on its bad input, expecting the failure |
