@@ -54,8 +54,9 @@ def timed_cell_models(masters, cell_folder):
     """The kit's models with their specify blocks and timing checks.
 
     The kit has RVT models only, which serve the LVT and SLVT cells under their own names.
-    The kit's files set a precision of 10 ps; 1 ps is taken here, so that the SDF's
-    values at FF are not rounded to the nearest 10 ps.
+    The kit's files set a precision of 10 ps. The SDF gives 1 fs, and 1 fs is taken here: at
+    1 ps the simulator leaves unannotated the wires to a port whose delays all round to 0,
+    and rounds a negative delay above -0.5 ps to 0 without counting it as clamped.
     """
     modules, primitives = kit_text(cell_folder)
     texts, missing, needed = [], [], set()
@@ -72,7 +73,7 @@ def timed_cell_models(masters, cell_folder):
         needed |= {name for name in re.findall(r"^\s*(\w+)\s+\w*\s*\(", kit, re.M) if name in primitives}
     if missing:
         raise CheckError(f"no simulation model for {', '.join(missing[:8])}")
-    header = ["`timescale 1ns/1ps", "`celldefine"] + [primitives[name] + "\n" for name in sorted(needed)]
+    header = ["`timescale 1ns/1fs", "`celldefine"] + [primitives[name] + "\n" for name in sorted(needed)]
     return "\n".join(header + texts) + "`endcelldefine\n"
 
 
