@@ -22,10 +22,21 @@ CHECK_LINE = re.compile(r"^\[tchk\] timing checks \((?P<mode>.*)\): (?P<violatio
 CHECK_KINDS = ("SETUP", "HOLD", "SETUPHOLD", "WIDTH", "PERIOD", "RECOVERY", "REMOVAL", "RECREM", "SKEW", "NOCHANGE")
 
 
-def sdf_counts(path):
-    """Entries of the SDF file by kind, counted here so that the simulator's totals can be checked."""
-    counts = dict(cells=0, paths=0, conditional_paths=0, wires=0, port_wires=0, checks=0)
-    condition = False
+TRIPLE = re.compile(r"\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)")
+INSTANCE = re.compile(r"^\s*\(INSTANCE\s+(.*?)\)\s*$")
+# A data pin's setup and hold limits: (SETUP|HOLD [(COND c] (edge D)[)] [(COND c] (edge CLK)[)] (triple))
+DATA_CHECK = re.compile(r"^\s*\((SETUP|HOLD) (?:\(COND \w+ )?\((?:posedge|negedge) (\w+)\)\)? .*?(\([-0-9.:]*\))\)\s*$")
+
+
+def sdf_counts(path, value, exempt):
+    """Entries of the SDF file by kind, counted here so that the simulator's totals can be checked.
+
+    Also the delays below 0 in the triple element that the run takes (value: min or max), and
+    the setup and hold limits of the data pin D of each instance that exempt matches.
+    """
+    counts = dict(cells=0, paths=0, conditional_paths=0, wires=0, port_wires=0, checks=0, negative=0)
+    column = 0 if value == "min" else 2
+    condition, instance, negative, pins = False, "", [], {}
     with open(path, errors="replace") as source:
         for line in source:
             words = line.split()
@@ -34,19 +45,32 @@ def sdf_counts(path):
             head = words[0].lstrip("(")
             if head == "CELL":
                 counts["cells"] += 1
+            elif head == "INSTANCE":
+                match = INSTANCE.match(line)
+                instance = match.group(1).replace("\\", "") if match else ""
             elif head == "COND" and "(IOPATH" not in line:
                 condition = True
-            elif head in ("COND", "IOPATH"):
-                counts["paths"] += 1
-                counts["conditional_paths"] += condition or head == "COND"
-                condition = False
-            elif head == "INTERCONNECT":
-                counts["wires"] += 1
-                if len(words) > 2 and "/" not in words[2]:
-                    counts["port_wires"] += 1
+            elif head in ("COND", "IOPATH", "INTERCONNECT"):
+                if head == "INTERCONNECT":
+                    counts["wires"] += 1
+                    counts["port_wires"] += len(words) > 2 and "/" not in words[2]
+                else:
+                    counts["paths"] += 1
+                    counts["conditional_paths"] += condition or head == "COND"
+                    condition = False
+                for triple in TRIPLE.findall(line):
+                    if triple[column] and float(triple[column]) < 0:
+                        counts["negative"] += 1
+                        where = "" if head == "INTERCONNECT" else f"{instance} "
+                        negative.append(f"{where}{line.strip().lstrip('(')}")
             elif head in CHECK_KINDS:
                 counts["checks"] += 1
-    return counts
+                match = DATA_CHECK.match(line)
+                if match and match.group(2) == "D" and exempt and re.search(exempt, instance):
+                    triple = TRIPLE.search(match.group(3))
+                    if triple and triple.group(column + 1):
+                        pins.setdefault(instance, set()).add((match.group(1), float(triple.group(column + 1))))
+    return counts, negative, pins
 
 
 def violation_rows(path):
@@ -76,11 +100,12 @@ def probe(args):
         print(f"{args.label}: FAIL (exit {status}, or the SDF summary, check summary, violation list or bench lines missing)")
         return 1
     print(f"{args.label}: {applied.group(0)}, {infeasible.group(0)}")
+    scale = 0.001 if re.search(r"^\[tchk\] .*unit 1fs\b", output, re.M) else 1.0
     for line in lines:
         words = line.split(None, 2)
         instance, text = words[1], (words[2].strip() if len(words) > 2 else "")
         found = [row for row in rows if len(row) > 6 and row[1].endswith("." + instance)]
-        kinds = ", ".join(dict.fromkeys(f"{row[3]} {row[6]} ps" for row in found))
+        kinds = ", ".join(dict.fromkeys(f"{row[3]} {round(int(row[6]) * scale)} ps" for row in found))
         count = "1 violation" if len(found) == 1 else f"{len(found)} violations"
         print(f"{args.label} {instance}: " + (f"{count} reported ({kinds})" if found else "no violation reported") + f", {text}")
     return 0
@@ -91,8 +116,9 @@ def main():
     parser.add_argument("--log", required=True, help="the simulator's output")
     parser.add_argument("--sdf")
     parser.add_argument("--violations", required=True, help="the simulator's list of violations (-tchk_report)")
-    parser.add_argument("--quiet-before", type=float, default=0, help="violations before this time (ps) are not counted")
-    parser.add_argument("--exempt", default="", help="pattern of instances whose violations are not counted")
+    parser.add_argument("--value", choices=("min", "max"), default="max", help="the element of each SDF triple that the run takes")
+    parser.add_argument("--exempt", default="", help="pattern of the synchronizers' first stages, whose setup and hold "
+                        "violations of their data pin D are not counted")
     parser.add_argument("--probe", metavar="WORD", help="print a probe run's lines for the bench lines that start with WORD")
     parser.add_argument("--label", default="probe", help="the probe run's name in its lines")
     args = parser.parse_args()
@@ -116,14 +142,18 @@ def main():
         print(f"timed run {name}: FAIL (no SDF summary of the simulator in {args.log})")
         return 1
     value = {key: int(number) for key, number in summary.groupdict().items()}
-    counts = sdf_counts(args.sdf)
+    counts, negative, pins = sdf_counts(args.sdf, args.value, args.exempt)
     print(f"SDF {os.path.basename(args.sdf)}: {counts['cells']} cells, {counts['paths']} IOPATH "
           f"({counts['conditional_paths']} under COND), {counts['wires']} INTERCONNECT "
           f"({counts['port_wires']} to the top's ports), {counts['checks']} timing checks")
     print(f"applied: cells {value['cells_matched']} of {value['cells']}, IOPATH {value['paths_applied']} of {value['paths']}, "
           f"INTERCONNECT {value['wires_applied']} of {value['wires']}, timing checks {value['checks_applied']} of "
           f"{value['checks']}; unresolved {value['unresolved']}, empty values {value['empty']}, "
-          f"clamped {value['clamped']}, skipped {value['skipped']}, parse errors {value['parse_errors']}")
+          f"skipped {value['skipped']}, parse errors {value['parse_errors']}")
+    print(f"negative delays: {counts['negative']} in the file's {args.value} values, {value['clamped']} clamped to 0 "
+          f"by the simulator")
+    for entry in negative[:10]:
+        print(f"negative delay: {entry}")
     for key in ("cells", "paths", "wires", "checks"):
         if value[key] != counts[key]:
             failures.append(f"the simulator read {value[key]} {key} where the file holds {counts[key]}")
@@ -133,42 +163,49 @@ def main():
         failures.append(f"{value['paths'] - value['paths_applied']} IOPATH not applied")
     if value["checks_applied"] != value["checks"]:
         failures.append(f"{value['checks'] - value['checks_applied']} timing checks not applied")
-    # A wire from a cell to one of the top's own output ports reaches no flop of the design
-    if value["unresolved"] or value["wires"] - value["wires_applied"] > counts["port_wires"]:
+    if value["unresolved"] or value["wires_applied"] != value["wires"]:
         failures.append(f"{value['wires'] - value['wires_applied']} INTERCONNECT not applied "
-                        f"({counts['port_wires']} end on the top's ports)")
+                        f"({counts['port_wires']} end on the top's ports), {value['unresolved']} unresolved")
     for key, what in (("skipped", "constructs skipped"), ("parse_errors", "parse errors"), ("clamped", "negative delays clamped")):
         if value[key]:
             failures.append(f"{value[key]} {what}")
+    if counts["negative"] != value["clamped"]:
+        failures.append(f"{counts['negative']} negative delays in the file, {value['clamped']} clamped")
 
     # Timing checks
     checks = CHECK_LINE.search(output)
-    if not checks:
-        failures.append(f"no timing check summary in {args.log}")
+    unit = re.search(r"unit 1(fs|ps)\b", checks.group("mode")) if checks else None
+    if not checks or not unit:
+        failures.append(f"no timing check summary with its unit in {args.log}")
     else:
         print(f"timing checks ({checks.group('mode')}): {checks.group('violations')} violations in all")
-    counted, quiet, exempt = [], 0, 0
+    scale = 0.001 if unit and unit.group(1) == "fs" else 1.0
+    counted, exempt = [], []
     rows = violation_rows(args.violations)
     if rows is None:
         failures.append(f"unparsed violation list {args.violations}")
         rows = []
     for row in rows:
-        if len(row) < 8 or not row[0].isdigit():
+        if len(row) < 8 or not row[0].isdigit() or not re.fullmatch(r"-?\d+", row[6]):
             failures.append(f"unparsed line in {args.violations}: {' '.join(row)}")
             continue
-        if float(row[0]) < args.quiet_before:
-            quiet += 1
-        elif args.exempt and re.search(args.exempt, row[1]):
-            exempt += 1
+        # A first stage is let off only where the limit is one of its D pin's, so that its
+        # other pins' checks, and the removal that the kit's model reports as $hold, count
+        limit = int(row[6]) * scale
+        stage = next((instance for instance in pins if row[1].endswith("." + instance.replace("/", "."))), None)
+        if stage and any(kind == row[3].lstrip("$").upper() and abs(limit - own) < scale / 2 + 1e-6
+                         for kind, own in pins[stage]):
+            exempt.append(row)
         else:
             counted.append(row)
     if checks and int(checks.group("violations")) != len(rows):
         failures.append(f"{checks.group('violations')} violations reported, {len(rows)} listed in {args.violations}")
-    if quiet or exempt:
-        print(f"not counted: {quiet} before {args.quiet_before / 1000:g} ns, {exempt} on instances matching '{args.exempt}'")
+    if exempt:
+        stages = ", ".join(sorted({row[1].split(".", 2)[-1] for row in exempt}))
+        print(f"not counted: {len(exempt)} setup and hold violations of D on synchronizer first stages ({stages})")
     for row in counted[:10]:
-        print(f"violation at {int(row[0]) / 1000:.3f} ns: {row[3]} of {row[1]} ({row[2]}), "
-              f"limit {row[6]} ps, short by {row[7]} ps")
+        print(f"violation at {int(row[0]) * scale / 1000:.3f} ns: {row[3]} of {row[1]} ({row[2]}), "
+              f"limit {int(row[6]) * scale:g} ps, short by {int(row[7]) * scale:g} ps")
     if counted:
         failures.append(f"{len(counted)} timing check violations")
 

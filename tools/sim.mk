@@ -34,12 +34,12 @@ define timed_sim
 	  -tchk_report $(6:.log=.violations) > $(6) 2>&1 || status=$$?; echo $$status > $(6).status; }
 endef
 
-# $(call timed_result,LOG,SDF,QUIET_BEFORE_PS,EXEMPT_INSTANCES)
-# Fails unless every cell, IOPATH and timing check of the SDF was applied, every INTERCONNECT
-# but those to the top's own output ports, and no violation is left after QUIET_BEFORE_PS
-# on an instance that EXEMPT_INSTANCES (a pattern) does not match.
+# $(call timed_result,LOG,SDF,VALUE,FIRST_STAGES)
+# Fails unless every cell, IOPATH, INTERCONNECT and timing check of the SDF was applied, no
+# delay of the VALUE taken is negative, and no violation is left but the setup and hold of the
+# D pin on an instance that FIRST_STAGES (a pattern) matches.
 timed_result = $(PYTHON) $(TOOLS_DIR)/sdf_report.py --log $(1) --sdf $(2) --violations $(1:.log=.violations) \
-  --quiet-before $(3) $(if $(4),--exempt '$(4)')
+  --value $(3) $(if $(4),--exempt '$(4)')
 
 # A bench without SDF: $(call zero_delay_sim,FILE_LIST,TOP,LOG,PLUSARGS)
 # Paths and checks are off. The run starts in the log's folder and its exit status goes to LOG.status.
