@@ -217,10 +217,11 @@ sdf-write:
 # unknown bits included. It fails when no flop changed value in capture, or when none took
 # at the capture edge a value other than at the launch edge (the zero-delay bench once more
 # without the capture pulse).
-# A shift or capture run fails on any timing check violation, which also makes the flop
-# unknown. The TAP bench starts every flop unknown and releases its resets at 60.3 ns, and
-# the first stages of the synchronizers sample other clocks, so there violations before
-# 61.3 ns and on those stages are listed, not counted, and no violation makes a flop unknown.
+# Every run fails on any timing check violation, which in a shift or capture run also makes
+# the flop unknown. The benches set their inputs first and start the clocks a period later.
+# In the TAP bench the first stages of the synchronizers sample other clocks, so there the
+# setup and hold violations of their D pin are listed, not counted, and no violation makes a
+# flop unknown.
 # SDF_FILE replaces the run's SDF, for the bad input.
 SDF_SIM_FOLDER ?= $(CHECKS)/sdf_sim
 SDF_SRAM_MODEL ?= $(SRAM_MODEL)
@@ -228,7 +229,6 @@ SDF_RUNS ?= shift-rob_bank-ss shift-rob_bank-ff shift-moorea_rob-ss shift-moorea
   capture-moorea_rob-ff mbist-moorea_rob-ss mbist-moorea_rob-ff
 SDF_FILE ?=
 SDF_ASYNC_STAGES := _sync[.]stage1
-SDF_TAP_QUIET_PS := 61300
 SDF_SHIFT_rob_bank = --netlist $(BANK_FINAL_NETLIST) --chains $(BANK_CHAINS)
 SDF_SHIFT_moorea_rob = --netlist $(TOP_FINAL_NETLIST) --netlist $(BANK_FINAL_NETLIST) --chains $(TOP_CHAINS) \
   --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)'
@@ -250,7 +250,7 @@ sdf-shift-%:
 	$(call timed_sim,$(SDF_SIM_FOLDER)/shift-$*/files.f,scan_shift_tb,$(call sdf_file,$*,shift),$(call sdf_value,$*),\
 	  scan_shift_tb.dut,$(SDF_SIM_FOLDER)/shift-$*/shift.log,x)
 	status=0; \
-	$(call timed_result,$(SDF_SIM_FOLDER)/shift-$*/shift.log,$(call sdf_file,$*,shift),0,) || status=1; \
+	$(call timed_result,$(SDF_SIM_FOLDER)/shift-$*/shift.log,$(call sdf_file,$*,shift),$(call sdf_value,$*),) || status=1; \
 	$(PYTHON) scripts/sdf_sim.py check --folder $(SDF_SIM_FOLDER)/shift-$* --log $(SDF_SIM_FOLDER)/shift-$*/shift.log \
 	  --label "timed scan shift $*" || status=1; \
 	if [ $$status -ne 0 ]; then echo "timed scan shift $*: FAIL"; exit 1; fi; \
@@ -266,7 +266,8 @@ sdf-capture-%:
 	$(call timed_sim,$(SDF_SIM_FOLDER)/capture-$*/files.f,scan_capture_tb,$(call sdf_file,$*,capture),$(call sdf_value,$*),\
 	  scan_capture_tb.dut,$(SDF_SIM_FOLDER)/capture-$*/capture.log,x)
 	status=0; \
-	$(call timed_result,$(SDF_SIM_FOLDER)/capture-$*/capture.log,$(call sdf_file,$*,capture),0,) || status=1; \
+	$(call timed_result,$(SDF_SIM_FOLDER)/capture-$*/capture.log,$(call sdf_file,$*,capture),$(call sdf_value,$*),) \
+	  || status=1; \
 	$(PYTHON) scripts/sdf_sim.py compare --folder $(SDF_SIM_FOLDER)/capture-$* --timed $(SDF_SIM_FOLDER)/capture-$*/capture.log \
 	  --zero-delay $(SDF_SIM_FOLDER)/capture-$*/zero_delay.log --launch-only $(SDF_SIM_FOLDER)/capture-$*/launch_only.log \
 	  --label "timed scan capture $*" || status=1; \
@@ -283,7 +284,7 @@ sdf-mbist-%:
 	  tap_final_tb.dut,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,report)
 	grep -E "^TAP " $(SDF_SIM_FOLDER)/mbist-$*/tap.log || true
 	status=0; \
-	$(call timed_result,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,$(call sdf_file,$*,mbist),$(SDF_TAP_QUIET_PS),$(SDF_ASYNC_STAGES)) \
+	$(call timed_result,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,$(call sdf_file,$*,mbist),$(call sdf_value,$*),$(SDF_ASYNC_STAGES)) \
 	  || status=1; \
 	code=$$(cat $(SDF_SIM_FOLDER)/mbist-$*/tap.log.status); \
 	if [ "$$code" != 0 ] || ! grep -q "^TAP SUMMARY PASS" $(SDF_SIM_FOLDER)/mbist-$*/tap.log; then \
