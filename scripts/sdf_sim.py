@@ -35,19 +35,28 @@ def kit_text(cell_folder):
 # is high, D and ENA are not captured, and a change there close to the clock is no fault,
 # so their unconditional checks are made to act only while SE is low. The SDF's checks
 # without COND still annotate them.
-SE_SELECTED = {"SDFH": "D", "SDFL": "D", "ICG": "ENA"}
+# The flop's SI has the converse fault. Its conditioned checks (adacond4, D & SE, and
+# adacond5, !D & SE) need their condition at both events, so an SI change followed by a
+# change of D before the edge escapes both, and only the unconditional pair catches it.
+# That pair is made to act while SE is high, whatever D does, and keeps the SDF's
+# unconditional limits, which cover both conditions. In functional mode SI moves
+# with its own launching clock, which at a lockup crossing is another clock, and the
+# flop does not read it.
+SE_SELECTED = {"SDFH": (("D", "SE__bar"), ("SI", "SE")), "SDFL": (("D", "SE__bar"), ("SI", "SE")),
+               "ICG": (("ENA", "SE__bar"),)}
 
 
 def gate_by_scan_enable(master, text):
     family = next((name for name in SE_SELECTED if master.startswith(name)), None)
     if family is None:
         return text
-    pattern = re.compile(rf"\$setuphold \((\w+edge CLK), (\w+edge {SE_SELECTED[family]}),")
-    gated, count = pattern.subn(r"$setuphold (\1 &&& SE__bar, \2 &&& SE__bar,", text)
-    if count != 2 or "not (SE__bar, SE);" not in text:
-        raise CheckError(f"the kit's model of {master} no longer has the two unconditional "
-                         f"{SE_SELECTED[family]} checks and SE__bar that the SDF runs rely on")
-    return gated
+    for pin, condition in SE_SELECTED[family]:
+        pattern = re.compile(rf"\$setuphold \((\w+edge CLK), (\w+edge {pin}),")
+        text, count = pattern.subn(rf"$setuphold (\1 &&& {condition}, \2 &&& {condition},", text)
+        if count != 2 or "not (SE__bar, SE);" not in text:
+            raise CheckError(f"the kit's model of {master} no longer has the two unconditional "
+                             f"{pin} checks and SE__bar that the SDF runs rely on")
+    return text
 
 
 def timed_cell_models(masters, cell_folder):
