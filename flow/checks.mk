@@ -312,6 +312,17 @@ define sdf_probe_run
 	@{ $(call timed_probe,$(SDF_PROBE_FOLDER)/$(1)/probe.log,PROBE,$(1) (D $(2) and SE falling $(3) ps before CLK)); } \
 	  | tee -a $(SDF_PROBE_FOLDER)/lines.txt
 endef
+# $(call sdf_probe_si_run,CASE-CORNER,SE,SI_LEAD_PS,D_LEAD_PS)
+define sdf_probe_si_run
+	mkdir -p $(SDF_PROBE_FOLDER)/$(1)
+	printf '%s\n' $(SDF_PROBE_FOLDER)/cells.v $(ROOT)/tests/cases/negative_limit_probe.v \
+	  $(ROOT)/tests/cases/negative_limit_probe_si_tb.sv +se=$(2) +si_lead_ps=$(3) +d_lead_ps=$(4) > $(SDF_PROBE_FOLDER)/$(1)/files.f
+	$(call timed_sim,$(SDF_PROBE_FOLDER)/$(1)/files.f,negative_limit_probe_si_tb,$(SDF_PROBE_SDF),$(call sdf_value,$(1)),\
+	  negative_limit_probe_si_tb.dut,$(SDF_PROBE_FOLDER)/$(1)/probe.log,x)
+	@{ $(call timed_probe,$(SDF_PROBE_FOLDER)/$(1)/probe.log,PROBE,$(1) (SE $(2)$(COMMA) SI rising $(3) ps $(if $(filter 0,$(4)),before CLK$(COMMA) D steady,and D falling $(4) ps before CLK))); } \
+	  | tee -a $(SDF_PROBE_FOLDER)/lines.txt
+endef
+COMMA := ,
 .PHONY: sdf-probe
 sdf-probe:
 	rm -rf $(SDF_PROBE_FOLDER)
@@ -329,6 +340,12 @@ sdf-probe:
 	$(call sdf_probe_run,late-ff,1,12)
 	$(call sdf_probe_run,short-ff,0,5)
 	$(call sdf_probe_run,clear-ff,0,12)
+	$(call sdf_probe_si_run,si-shift-ss,1,20,0)
+	$(call sdf_probe_si_run,si-d-moves-ss,1,20,10)
+	$(call sdf_probe_si_run,si-functional-ss,0,20,0)
+	$(call sdf_probe_si_run,si-shift-ff,1,8,0)
+	$(call sdf_probe_si_run,si-d-moves-ff,1,8,1)
+	$(call sdf_probe_si_run,si-functional-ff,0,8,0)
 	grep -v "^#" $(SDF_PROBE_EXPECT) | diff - $(SDF_PROBE_FOLDER)/lines.txt > $(SDF_PROBE_FOLDER)/lines.diff \
 	  || { cat $(SDF_PROBE_FOLDER)/lines.diff; echo "SDF probe: FAIL (lines differ from $(notdir $(SDF_PROBE_EXPECT)))"; exit 1; }
 	echo "SDF probe: PASS (every line as in $(notdir $(SDF_PROBE_EXPECT)))"
