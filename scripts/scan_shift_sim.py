@@ -270,7 +270,7 @@ def bench_head(bench, top, ports, cycles, clocks, signals=()):
     clocks gives the expression that drives each clock port.
     """
     lines = ["`timescale 1ns/1ps", f"module {bench};", f"  localparam int CYCLES = {cycles};",
-             "  logic shift_clock = 1'b0;", *signals, f"  logic [{CHAIN_COUNT - 1}:0] pattern [CYCLES];"]
+             "  logic shift_clock;", *signals, f"  logic [{CHAIN_COUNT - 1}:0] pattern [CYCLES];"]
     connections, settings = [], []
     for direction, name, bits in ports:
         width = f"[{bits - 1}:0] " if bits > 1 else ""
@@ -306,6 +306,9 @@ def shift_loop(first, last, shown=None):
             f"      #{PERIOD_NS // 2} shift_clock = 1'b0;", "    end"]
 
 
+# The clocks leave unknown a shift period after the inputs are set. A clock that leaves unknown
+# at time 0 gives falling-edge flops an edge while their data still settle from unknown.
+CLOCK_START = [f"    #{PERIOD_NS} shift_clock = 1'b0;"]
 BENCH_END = ['    $display("SHIFT END");', "    $finish;", "  end", "endmodule"]
 
 
@@ -316,6 +319,7 @@ def testbench(top, ports, cycles, clock_ports):
         '    $readmemb("pattern.mem", pattern);',
         *settings,
         "    scan_in = '0;",
+        *CLOCK_START,
         *shift_loop(0, "CYCLES", "cycle"),
         *BENCH_END,
     ]

@@ -8,8 +8,8 @@ import os
 import re
 import sys
 
-from scan_shift_sim import (BENCH_END, CHAIN_COUNT, PHYSICAL_ONLY, CheckError, bench_head, cell_models, compare_chains,
-                            netlist_chains, read_netlists, shift_loop, top_ports, write_bench, write_pattern)
+from scan_shift_sim import (BENCH_END, CHAIN_COUNT, CLOCK_START, PHYSICAL_ONLY, CheckError, bench_head, cell_models,
+                            compare_chains, netlist_chains, read_netlists, shift_loop, top_ports, write_bench, write_pattern)
 
 KIT_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 
@@ -143,6 +143,7 @@ def capture_testbench(top, ports, clock_ports, load, unload, period_ps):
         '    $readmemb("pattern.mem", pattern);',
         *settings,
         "    scan_in = '0;",
+        *CLOCK_START,
         *shift_loop(0, "LOAD"),
         "    #5 scan_en = 1'b0;",
         f"    #{DEAD_TIME_NS} capture_clock = 1'b1;",

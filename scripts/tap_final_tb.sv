@@ -36,18 +36,30 @@ module tap_final_tb;
   localparam int READS_PER_RUN = 5 * 128;
 
   // Clocks and resets
-  logic clk = 1'b0;
-  logic hclk = 1'b0;
-  logic tck = 1'b0;
+  // The clocks stay unknown for a tck period, while the inputs and the asserted resets settle.
+  // A clock that left unknown at time 0 would give the falling-edge flops an edge then.
+  localparam real CLOCK_START = 20.0;
+  logic clk;
+  logic hclk;
+  logic tck;
   logic rst_n = 1'b1;
   logic hresetn = 1'b1;
   logic trst_n = 1'b1;
   // The core clock runs at the speed grade's period (+clk_period_ns), 1.0667 ns by default
   real clk_period = 1.0667;
-  initial void'($value$plusargs("clk_period_ns=%f", clk_period));
-  always #(clk_period / 2.0) clk = !clk;
-  always #1.25 hclk = !hclk;
-  always #10 tck = !tck;
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_period));
+    #CLOCK_START clk = 1'b0;
+    forever #(clk_period / 2.0) clk = !clk;
+  end
+  initial begin
+    #CLOCK_START hclk = 1'b0;
+    forever #1.25 hclk = !hclk;
+  end
+  initial begin
+    #CLOCK_START tck = 1'b0;
+    forever #10 tck = !tck;
+  end
 
   // Ports, every input other than the TAP's and the AHB's at its idle value
   wire                   dispatch_ready;
@@ -237,14 +249,17 @@ module tap_final_tb;
     bit error;
     int bypass_failures;
 
-    // The resets fall after time 0, so that flops with an asynchronous reset see an edge
+    // The resets fall after time 0, so that flops with an asynchronous reset see an edge.
+    // Each is released on a falling edge of the clock whose rising edge its synchronizer
+    // samples on, half a period from it, and midway between two edges of tck.
     #0.3;
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
-    #60;
+    #(CLOCK_START + 44 - 0.3);
+    @(negedge hclk) hresetn = 1'b1;
+    @(negedge clk);
     rst_n = 1'b1;
-    hresetn = 1'b1;
     trst_n = 1'b1;
     repeat (40) @(posedge clk);
 
@@ -303,8 +318,8 @@ module tap_final_tb;
     @(negedge tck);
     #3;
     trst_n = 1'b0;
-    #15;
-    trst_n = 1'b1;
+    #14;
+    @(negedge clk) trst_n = 1'b1;
     tap_steps(1, 1'b0);
     read_idcode(value);
     check(out[7:0] === 8'hFE && value === EXPECTED_IDCODE, "trst_n with BYPASS selected",
