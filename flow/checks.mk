@@ -450,13 +450,23 @@ check-selftest:
 	$(call expect_failure,sdf_shift,FAIL chain 0: .* arrives after [0-9]+ cycles$$,$(MAKE) --no-print-directory \
 	  sdf-shift-moorea_rob-ff SDF_FILE=$(SELFTEST)/moorea_rob_lockup_skew.sdf SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
 	test -f $(SDF_FOLDER)/moorea_rob_capture_ss.sdf || $(MAKE) --no-print-directory sdf-write
-	sed -f tests/cases/sdf_capture_slow_path.sed $(SDF_FOLDER)/moorea_rob_capture_ss.sdf > $(SELFTEST)/moorea_rob_capture_slow.sdf
+	$(MAKE) --no-print-directory sdf-capture-moorea_rob-ss SDF_SIM_FOLDER=$(SELFTEST)/sdf_reference > $(SELFTEST)/sdf_capture_real.log \
+	  || { tail -3 $(SELFTEST)/sdf_capture_real.log; echo "selftest sdf_capture: FAIL, the real run does not pass"; exit 1; }
+	$(PYTHON) scripts/sdf_sim.py slow-path --folder $(SELFTEST)/sdf_reference/capture-moorea_rob-ss \
+	  --zero-delay $(SELFTEST)/sdf_reference/capture-moorea_rob-ss/zero_delay.log \
+	  --launch-only $(SELFTEST)/sdf_reference/capture-moorea_rob-ss/launch_only.log --chains $(TOP_CHAINS) \
+	  --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)' --sdf $(SDF_FOLDER)/moorea_rob_capture_ss.sdf \
+	  --output $(SELFTEST)/moorea_rob_capture_slow.sdf > $(SELFTEST)/sdf_capture_slow_path.txt \
+	  || { cat $(SELFTEST)/sdf_capture_slow_path.txt; exit 1; }
+	cat $(SELFTEST)/sdf_capture_slow_path.txt
 	test "$$(diff $(SDF_FOLDER)/moorea_rob_capture_ss.sdf $(SELFTEST)/moorea_rob_capture_slow.sdf | grep -c '^>')" = 1
-	$(call expect_failure,sdf_capture,FAIL chain 6: unload cycle [0-9]+ .flop [0-9]+ from scan-in.: timed [01]. zero-delay [01]$$,\
+	$(call expect_failure,sdf_capture,FAIL chain [0-7]: unload cycle [0-9]+ .flop [0-9]+ from scan-in.: timed [01]. zero-delay [01]$$,\
 	  $(MAKE) --no-print-directory sdf-capture-moorea_rob-ss SDF_FILE=$(SELFTEST)/moorea_rob_capture_slow.sdf \
 	  SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
-	grep -q -E "capture moorea_rob-ss: [0-9]+ bits compared, 1 differ" $(SELFTEST)/sdf_capture.log \
-	  || { echo "selftest sdf_capture: FAIL, not exactly one bit differs"; exit 1; }
+	expected="$$(sed -n 's/^slow path: .*, so expect //p' $(SELFTEST)/sdf_capture_slow_path.txt)"; \
+	test -n "$$expected" && grep -q -F "$$expected" $(SELFTEST)/sdf_capture.log \
+	  && grep -q -E "capture moorea_rob-ss: [0-9]+ bits compared, 1 differ" $(SELFTEST)/sdf_capture.log \
+	  || { echo "selftest sdf_capture: FAIL, not exactly the bit behind the slow wire differs"; exit 1; }
 	test -f $(SDF_SIM_FOLDER)/shift-rob_bank-ff/shift.log.status || $(MAKE) --no-print-directory sdf-shift-rob_bank-ff
 	mkdir -p $(SELFTEST)/sdf_shift_status
 	cp $(addprefix $(SDF_SIM_FOLDER)/shift-rob_bank-ff/,expected.json shift.log shift.log.status) $(SELFTEST)/sdf_shift_status/

@@ -9,7 +9,8 @@ import re
 import sys
 
 from scan_shift_sim import (BENCH_END, CHAIN_COUNT, CLOCK_START, PHYSICAL_ONLY, CheckError, bench_head, cell_models,
-                            compare_chains, netlist_chains, read_netlists, shift_loop, top_ports, write_bench, write_pattern)
+                            chain_elements, chain_index, chain_list, compare_chains, element_kind, netlist_chains,
+                            read_netlists, shift_loop, top_ports, write_bench, write_pattern)
 
 KIT_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 
@@ -289,6 +290,71 @@ def compare(args):
     return failed + (not changed) + (not at_speed)
 
 
+# Bad input of the capture check
+
+def chain_flops(path, partition_paths):
+    """The flops of each chain from scan-in, by instance path with / below a partition."""
+    with open(path) as source:
+        chains = chain_list(json.load(source))
+    partitions = {pattern: chain_flops(partition_path, {}) for pattern, partition_path in partition_paths.items()}
+    flops = {}
+    for position, chain in enumerate(chains):
+        names = []
+        for element in chain_elements(chain):
+            kind = element_kind(element)
+            if kind[0] == "flop":
+                names.append(kind[1].replace("\\", ""))
+            elif kind[0] == "partition":
+                segments = next((table for pattern, table in partitions.items() if re.fullmatch(pattern, kind[1])), {})
+                if kind[2] not in segments:
+                    raise CheckError(f"chain {position} passes {kind[1]} segment {kind[2]}, which no partition chains.json gives")
+                names += [f"{kind[1]}/{name}" for name in segments[kind[2]]]
+        flops[chain_index(chain, position)] = names
+    return flops
+
+
+def sdf_name(path):
+    return "/".join(re.sub(r"(\W)", r"\\\1", part) for part in path.split("/"))
+
+
+def slow_path(args):
+    """The capture run's SDF with the wire into D of one flop that takes a new value at the
+    capture edge made longer than the period, and the unload bit that must then differ.
+
+    The flop is the first, by chain and unload cycle, whose bit differs between the zero-delay
+    runs with and without the capture pulse, so the bad input fails on any layout where the
+    capture check passes.
+    """
+    with open(os.path.join(args.folder, "expected.json")) as source:
+        stored = json.load(source)
+    unload = stored["unload"]
+    reference = bench_output(args.zero_delay, unload)
+    launched = bench_output(args.launch_only, unload)
+    flops = chain_flops(args.chains, dict(item.split("=", 1) for item in args.partition_chains))
+    delay = f"{1.5 * stored['period_ps']:.3f}"
+    with open(args.sdf, errors="replace") as source:
+        lines = source.readlines()
+    wires = {line.split()[2]: index for index, line in enumerate(lines) if line.lstrip().startswith("(INTERCONNECT")}
+    for chain in range(CHAIN_COUNT):
+        length, column = stored["chains"][str(chain)][0], CHAIN_COUNT - 1 - chain
+        if len(flops[chain]) != length:
+            raise CheckError(f"chain {chain}: {len(flops[chain])} flops in the chain files, {length} expected")
+        for cycle in range(length):
+            bit, other = reference[cycle][column], launched[cycle][column]
+            pin = sdf_name(flops[chain][length - 1 - cycle]) + "/D"
+            if bit not in "01" or other not in "01" or bit == other or pin not in wires:
+                continue
+            index = wires[pin]
+            lines[index] = re.sub(r"\([-0-9.:]*\)", f"({delay}::{delay})", lines[index])
+            with open(args.output, "w") as target:
+                target.writelines(lines)
+            print(f"slow path: the wire into {pin} takes {delay} ps, so expect "
+                  f"FAIL chain {chain}: unload cycle {cycle} (flop {length - 1 - cycle} from scan-in): "
+                  f"timed {other}, zero-delay {bit}")
+            return 0
+    raise CheckError("no flop with a wire into D took a new value at the capture edge")
+
+
 def check(args):
     """Every bit shifted out against the pattern shifted in."""
     with open(os.path.join(args.folder, "expected.json")) as source:
@@ -332,6 +398,14 @@ def main():
     step.add_argument("--launch-only", required=True, help="log of the bench without SDF and without the capture pulse")
     step.add_argument("--label", default="timed scan capture")
     step.add_argument("--shown", type=int, default=8, help="differing bits listed a chain")
+    step = steps.add_parser("slow-path")
+    step.add_argument("--folder", required=True, help="a capture run's folder")
+    step.add_argument("--zero-delay", required=True)
+    step.add_argument("--launch-only", required=True)
+    step.add_argument("--chains", required=True)
+    step.add_argument("--partition-chains", action="append", default=[])
+    step.add_argument("--sdf", required=True, help="the capture run's SDF")
+    step.add_argument("--output", required=True, help="the SDF with the slow wire")
     args = parser.parse_args()
 
     try:
@@ -344,6 +418,8 @@ def main():
         elif args.step == "compare":
             if compare(args):
                 return 1
+        elif args.step == "slow-path":
+            slow_path(args)
         elif check(args):
             return 1
     except (CheckError, OSError, ValueError, KeyError) as error:
