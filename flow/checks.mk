@@ -467,6 +467,12 @@ check-selftest:
 	test -n "$$expected" && grep -q -F "$$expected" $(SELFTEST)/sdf_capture.log \
 	  && grep -q -E "capture moorea_rob-ss: [0-9]+ bits compared, 1 differ" $(SELFTEST)/sdf_capture.log \
 	  || { echo "selftest sdf_capture: FAIL, not exactly the bit behind the slow wire differs"; exit 1; }
+	sed -f tests/cases/sdf_negative_delay.sed $(SDF_FOLDER)/rob_bank_shift_ff.sdf > $(SELFTEST)/rob_bank_negative_delay.sdf
+	test "$$(diff $(SDF_FOLDER)/rob_bank_shift_ff.sdf $(SELFTEST)/rob_bank_negative_delay.sdf | grep -c '^>')" = 1
+	$(call expect_failure,sdf_negative_delay,negative delay: .*IOPATH A Y .-0.250::,$(MAKE) --no-print-directory \
+	  sdf-shift-rob_bank-ff SDF_FILE=$(SELFTEST)/rob_bank_negative_delay.sdf SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
+	grep -q -E "^timed run .*FAIL .*[0-9]+ negative delays clamped" $(SELFTEST)/sdf_negative_delay.log \
+	  || { echo "selftest sdf_negative_delay: FAIL, the clamped delay does not fail the run"; exit 1; }
 	test -f $(SDF_SIM_FOLDER)/shift-rob_bank-ff/shift.log.status || $(MAKE) --no-print-directory sdf-shift-rob_bank-ff
 	mkdir -p $(SELFTEST)/sdf_shift_status
 	cp $(addprefix $(SDF_SIM_FOLDER)/shift-rob_bank-ff/,expected.json shift.log shift.log.status) $(SELFTEST)/sdf_shift_status/
@@ -503,6 +509,10 @@ check-selftest:
 	sed -f tests/cases/negative_limit_probe_feasible.sed tests/cases/negative_limit_probe.sdf > $(SELFTEST)/negative_limit_probe_feasible.sdf
 	$(call expect_failure,sdf_probe,late-ss .* flop_pair: no violation reported. QN 1. SI kept,$(MAKE) --no-print-directory sdf-probe \
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_feasible.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe)
+	sed -f tests/cases/negative_limit_probe_no_si_check.sed tests/cases/negative_limit_probe.sdf > $(SELFTEST)/negative_limit_probe_no_si_check.sdf
+	test "$$(diff tests/cases/negative_limit_probe.sdf $(SELFTEST)/negative_limit_probe_no_si_check.sdf | grep -c '^<')" = 4
+	$(call expect_failure,sdf_probe_si,si-d-moves-ff .* flop_full: no violation reported,$(MAKE) --no-print-directory sdf-probe \
+	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_no_si_check.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe_si)
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)
