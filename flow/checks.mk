@@ -445,10 +445,16 @@ check-selftest:
 	  --sdc-dir $(HANDOFF)/sdc --rtl rtl --output $(SELFTEST)/test)
 	$(call expect_failure,drc_windows,holds no window GDS,$(PYTHON) scripts/drc_windows.py --total 50 tests/cases)
 	test -f $(SDF_FOLDER)/moorea_rob_shift_ff.sdf || $(MAKE) --no-print-directory sdf-write
-	sed -f tests/cases/sdf_lockup_skew.sed $(SDF_FOLDER)/moorea_rob_shift_ff.sdf > $(SELFTEST)/moorea_rob_lockup_skew.sdf
+	$(PYTHON) scripts/sdf_sim.py lockup-skew --chains $(TOP_CHAINS) --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)' \
+	  --sdf $(SDF_FOLDER)/moorea_rob_shift_ff.sdf --output $(SELFTEST)/moorea_rob_lockup_skew.sdf > $(SELFTEST)/sdf_lockup_skew.txt \
+	  || { cat $(SELFTEST)/sdf_lockup_skew.txt; exit 1; }
+	cat $(SELFTEST)/sdf_lockup_skew.txt
 	test "$$(diff $(SDF_FOLDER)/moorea_rob_shift_ff.sdf $(SELFTEST)/moorea_rob_lockup_skew.sdf | grep -c '^>')" = 2
 	$(call expect_failure,sdf_shift,FAIL chain 0: .* arrives after [0-9]+ cycles$$,$(MAKE) --no-print-directory \
 	  sdf-shift-moorea_rob-ff SDF_FILE=$(SELFTEST)/moorea_rob_lockup_skew.sdf SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
+	cycles="$$(sed -n 's/.* to arrive after \([0-9]*\) cycles$$/\1/p' $(SELFTEST)/sdf_lockup_skew.txt)"; \
+	test -n "$$cycles" && grep -q -E "^FAIL chain 0: .* arrives after $$cycles cycles$$" $(SELFTEST)/sdf_shift.log \
+	  || { echo "selftest sdf_shift: FAIL, chain 0 does not arrive one cycle early"; exit 1; }
 	test -f $(SDF_FOLDER)/moorea_rob_capture_ss.sdf || $(MAKE) --no-print-directory sdf-write
 	$(MAKE) --no-print-directory sdf-capture-moorea_rob-ss SDF_SIM_FOLDER=$(SELFTEST)/sdf_reference > $(SELFTEST)/sdf_capture_real.log \
 	  || { tail -3 $(SELFTEST)/sdf_capture_real.log; echo "selftest sdf_capture: FAIL, the real run does not pass"; exit 1; }

@@ -290,31 +290,73 @@ def compare(args):
     return failed + (not changed) + (not at_speed)
 
 
-# Bad input of the capture check
+# Bad inputs of the shift and capture checks, made from the layout at hand
 
-def chain_flops(path, partition_paths):
-    """The flops of each chain from scan-in, by instance path with / below a partition."""
+def chain_order(path, partition_paths):
+    """The flops and lockup latches of each chain from scan-in, by instance path with / below a partition."""
     with open(path) as source:
         chains = chain_list(json.load(source))
-    partitions = {pattern: chain_flops(partition_path, {}) for pattern, partition_path in partition_paths.items()}
-    flops = {}
+    partitions = {pattern: chain_order(partition_path, {}) for pattern, partition_path in partition_paths.items()}
+    order = {}
     for position, chain in enumerate(chains):
-        names = []
+        elements = []
         for element in chain_elements(chain):
             kind = element_kind(element)
             if kind[0] == "flop":
-                names.append(kind[1].replace("\\", ""))
+                elements.append(("flop", kind[1].replace("\\", "")))
             elif kind[0] == "partition":
                 segments = next((table for pattern, table in partitions.items() if re.fullmatch(pattern, kind[1])), {})
                 if kind[2] not in segments:
                     raise CheckError(f"chain {position} passes {kind[1]} segment {kind[2]}, which no partition chains.json gives")
-                names += [f"{kind[1]}/{name}" for name in segments[kind[2]]]
-        flops[chain_index(chain, position)] = names
-    return flops
+                elements += [("flop", f"{kind[1]}/{name}") for kind_below, name in segments[kind[2]] if kind_below == "flop"]
+            else:
+                elements.append(("latch", (kind[1] or "").replace("\\", "")))
+        order[chain_index(chain, position)] = elements
+    return order
 
 
 def sdf_name(path):
     return "/".join(re.sub(r"(\W)", r"\\\1", part) for part in path.split("/"))
+
+
+def wire_ends(sdf):
+    with open(sdf, errors="replace") as source:
+        return {line.split()[2] for line in source if line.lstrip().startswith("(INTERCONNECT")}
+
+
+def write_slow_wires(sdf, output, delays):
+    """A copy of the SDF in which each wire into a pin of delays takes that delay (ps)."""
+    found = set()
+    with open(sdf, errors="replace") as source, open(output, "w") as target:
+        for line in source:
+            words = line.split()
+            if len(words) > 2 and words[0] == "(INTERCONNECT" and words[2] in delays:
+                value = f"{delays[words[2]]:.3f}"
+                line = re.sub(r"\([-0-9.:]*\)", f"({value}::{value})", line)
+                found.add(words[2])
+            target.write(line)
+    if found != set(delays):
+        raise CheckError(f"no wire into {', '.join(sorted(set(delays) - found))} in {sdf}")
+
+
+# The latch's clock comes 3 ns late, so that it is still open at the next rising edge, and the
+# next flop's 4.5 ns late, so that it takes what the latch passes in the same cycle
+LATCH_SKEW_PS = 3000
+FLOP_SKEW_PS = 4500
+
+
+def lockup_skew(args):
+    """The shift run's SDF with the clocks of chain 0's first lockup latch and of the flop after it late."""
+    order = chain_order(args.chains, dict(item.split("=", 1) for item in args.partition_chains))[0]
+    pair = next(((latch, flop) for (kind, latch), (next_kind, flop) in zip(order, order[1:])
+                 if kind == "latch" and next_kind == "flop"), None)
+    if pair is None:
+        raise CheckError("chain 0 has no lockup latch followed by a flop")
+    delays = {sdf_name(pair[0]) + "/CLK": LATCH_SKEW_PS, sdf_name(pair[1]) + "/CLK": FLOP_SKEW_PS}
+    write_slow_wires(args.sdf, args.output, delays)
+    flops = sum(kind == "flop" for kind, _ in order)
+    print(f"lockup skew: the clock of {pair[0]} comes {LATCH_SKEW_PS} ps late and that of {pair[1]} {FLOP_SKEW_PS} ps, "
+          f"so expect chain 0 of {flops} flops to arrive after {flops - 1} cycles")
 
 
 def slow_path(args):
@@ -330,28 +372,24 @@ def slow_path(args):
     unload = stored["unload"]
     reference = bench_output(args.zero_delay, unload)
     launched = bench_output(args.launch_only, unload)
-    flops = chain_flops(args.chains, dict(item.split("=", 1) for item in args.partition_chains))
-    delay = f"{1.5 * stored['period_ps']:.3f}"
-    with open(args.sdf, errors="replace") as source:
-        lines = source.readlines()
-    wires = {line.split()[2]: index for index, line in enumerate(lines) if line.lstrip().startswith("(INTERCONNECT")}
+    order = chain_order(args.chains, dict(item.split("=", 1) for item in args.partition_chains))
+    ends = wire_ends(args.sdf)
     for chain in range(CHAIN_COUNT):
+        flops = [name for kind, name in order[chain] if kind == "flop"]
         length, column = stored["chains"][str(chain)][0], CHAIN_COUNT - 1 - chain
-        if len(flops[chain]) != length:
-            raise CheckError(f"chain {chain}: {len(flops[chain])} flops in the chain files, {length} expected")
+        if len(flops) != length:
+            raise CheckError(f"chain {chain}: {len(flops)} flops in the chain files, {length} expected")
         for cycle in range(length):
             bit, other = reference[cycle][column], launched[cycle][column]
-            pin = sdf_name(flops[chain][length - 1 - cycle]) + "/D"
-            if bit not in "01" or other not in "01" or bit == other or pin not in wires:
+            pin = sdf_name(flops[length - 1 - cycle]) + "/D"
+            if bit not in "01" or other not in "01" or bit == other or pin not in ends:
                 continue
-            index = wires[pin]
-            lines[index] = re.sub(r"\([-0-9.:]*\)", f"({delay}::{delay})", lines[index])
-            with open(args.output, "w") as target:
-                target.writelines(lines)
-            print(f"slow path: the wire into {pin} takes {delay} ps, so expect "
+            delay = 1.5 * stored["period_ps"]
+            write_slow_wires(args.sdf, args.output, {pin: delay})
+            print(f"slow path: the wire into {pin} takes {delay:.3f} ps, so expect "
                   f"FAIL chain {chain}: unload cycle {cycle} (flop {length - 1 - cycle} from scan-in): "
                   f"timed {other}, zero-delay {bit}")
-            return 0
+            return
     raise CheckError("no flop with a wire into D took a new value at the capture edge")
 
 
@@ -398,14 +436,16 @@ def main():
     step.add_argument("--launch-only", required=True, help="log of the bench without SDF and without the capture pulse")
     step.add_argument("--label", default="timed scan capture")
     step.add_argument("--shown", type=int, default=8, help="differing bits listed a chain")
-    step = steps.add_parser("slow-path")
-    step.add_argument("--folder", required=True, help="a capture run's folder")
-    step.add_argument("--zero-delay", required=True)
-    step.add_argument("--launch-only", required=True)
-    step.add_argument("--chains", required=True)
-    step.add_argument("--partition-chains", action="append", default=[])
-    step.add_argument("--sdf", required=True, help="the capture run's SDF")
-    step.add_argument("--output", required=True, help="the SDF with the slow wire")
+    for name in ("lockup-skew", "slow-path"):
+        step = steps.add_parser(name)
+        if name == "slow-path":
+            step.add_argument("--folder", required=True, help="a capture run's folder")
+            step.add_argument("--zero-delay", required=True)
+            step.add_argument("--launch-only", required=True)
+        step.add_argument("--chains", required=True)
+        step.add_argument("--partition-chains", action="append", default=[])
+        step.add_argument("--sdf", required=True, help="the run's SDF")
+        step.add_argument("--output", required=True, help="the SDF with the slow wires")
     args = parser.parse_args()
 
     try:
@@ -420,6 +460,8 @@ def main():
                 return 1
         elif args.step == "slow-path":
             slow_path(args)
+        elif args.step == "lockup-skew":
+            lockup_skew(args)
         elif check(args):
             return 1
     except (CheckError, OSError, ValueError, KeyError) as error:
