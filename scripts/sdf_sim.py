@@ -40,7 +40,7 @@ def kit_text(cell_folder):
 # adacond5, !D & SE) need their condition at both events, so an SI change followed by a
 # change of D before the edge escapes both, and only the unconditional pair catches it.
 # That pair is made to act while SE is high, whatever D does, and keeps the SDF's
-# unconditional limits, which cover both conditions. In functional mode SI moves
+# unconditional limits. In functional mode SI moves
 # with its own launching clock, which at a lockup crossing is another clock, and the
 # flop does not read it.
 SE_SELECTED = {"SDFH": (("D", "SE__bar"), ("SI", "SE")), "SDFL": (("D", "SE__bar"), ("SI", "SE")),
