@@ -317,21 +317,33 @@ from their signed-off parasitics, the top's file covering its four
 partitions, and ``make sdf-sim`` runs on it: a pattern shifted through every
 chain of each level at SS and FF, with ``clk``, ``hclk`` and ``tck`` in phase
 at 10 ns, and the TAP bench with its MBIST runs from the TAP and over AHB at
-SS at the functional periods. Every cell delay, wire delay and timing check
-of the files is applied, but for six wires to the top's own output ports
-that the simulator leaves out without a reason. The simulator applies the
-negative hold of ``SE`` falling on the scan flops as 0, which widens that
-window toward the clock edge; no bench moves ``SE`` near an edge, so no
-result depends on it (``make sdf-probe``). A timing check violation
-fails a shift run and makes the flop unknown. Shift and capture runs are
+the functional periods. The cell models are compiled at 1 fs, the SDF's own
+precision, and every cell delay, wire delay and timing check of the files
+must be applied as written. A negative delay, which the simulator clamps to
+0, fails the run. The simulator applies the negative hold of ``SE`` falling
+on the scan flops as 0, which widens that window toward the clock edge; no
+bench moves ``SE`` near an edge, so no result depends on it (``make
+sdf-probe``).
+
+Every bench sets its inputs at time 0 and gives the clocks their first level
+one period later (10 ns in shift and capture, 20 ns in the TAP bench), so
+that no clock leaves unknown while the data it samples settle. The TAP bench
+asserts the resets at 0.3 ns and releases each on a falling edge of the
+clock that its synchronizer samples, half a period from the sampling edge and
+midway between two ``tck`` edges, and their recovery and removal checks count
+like any other. A timing
+check violation fails every run, counted from time 0, and in a shift or
+capture run it also makes the flop unknown. The one exception is the first
+stage of a synchronizer (an instance named ``*_sync.stage1``) in the TAP
+bench, whose ``D`` samples another clock; only its setup and hold
+violations of ``D`` are listed and not counted. Shift and capture runs are
 read by the same rules: a run passes only when the simulator exited with
 status 0 and printed one line a cycle, numbered from 0, with a bit for each
 chain, and then its end line. These runs show the lockup
 latches holding shift hold across the arms at FF with the routed delays,
 and that a lockup latch whose clock comes 3 ns late while the next flop's
 comes 4.5 ns late lets the data run through a flop (the check's bad input).
-What the simulator applied and left out, run by run, is in the timed
-simulation record.
+What the simulator applied, run by run, is in the timed simulation record.
 
 The capture runs take the top with its partitions on the capture mode's
 SDF. A random pattern is loaded at the shift timing, ``scan_en`` falls 5 ns
@@ -348,11 +360,17 @@ bits come from SRAM read data that the pattern has not written. A run that
 changes no flop, or none at the capture edge (compared with a run without
 the capture pulse), fails. One random pattern exercises only the paths that
 it happens to toggle, so these runs add to static timing and do not replace
-it.
+it. The check's bad input is made from the layout at hand: the wire into
+``D`` of the first flop that takes a new value at the capture edge is given
+1.5 periods, and exactly that flop's bit must then differ.
 
 The kit's models check a scan flop's ``D`` and a clock gate's enable
 whatever the scan enable selects; the copies that these runs compile check
 them only while the scan enable is low, since in shift ``D`` is not
-sampled. Negative limits act, and the simulator does not say how it treats
+sampled. For the same reason the flop's unconditional ``SI`` checks act only
+while the scan enable is high. Its ``SI`` checks under a condition on ``D``
+need that condition at both events and may miss an ``SI`` change followed by
+a change of ``D``, so the unconditional pair stays, with the SDF's
+unconditional limits. Negative limits act, and the simulator does not say how it treats
 the checks whose shifted limits cannot all be met, so a check with a
 negative limit may pass a change that its limit alone would flag.
