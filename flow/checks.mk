@@ -217,10 +217,11 @@ sdf-write:
 # unknown bits included. It fails when no flop changed value in capture, or when none took
 # at the capture edge a value other than at the launch edge (the zero-delay bench once more
 # without the capture pulse).
-# A shift or capture run fails on any timing check violation, which also makes the flop
-# unknown. The TAP bench starts every flop unknown and releases its resets at 60.3 ns, and
-# the first stages of the synchronizers sample other clocks, so there violations before
-# 61.3 ns and on those stages are listed, not counted, and no violation makes a flop unknown.
+# Every run fails on any timing check violation, which in a shift or capture run also makes
+# the flop unknown. The benches set their inputs first and start the clocks a period later.
+# In the TAP bench the first stages of the synchronizers sample other clocks, so there the
+# setup and hold violations of their D pin are listed, not counted, and no violation makes a
+# flop unknown.
 # SDF_FILE replaces the run's SDF, for the bad input.
 SDF_SIM_FOLDER ?= $(CHECKS)/sdf_sim
 SDF_SRAM_MODEL ?= $(SRAM_MODEL)
@@ -228,7 +229,6 @@ SDF_RUNS ?= shift-rob_bank-ss shift-rob_bank-ff shift-moorea_rob-ss shift-moorea
   capture-moorea_rob-ff mbist-moorea_rob-ss mbist-moorea_rob-ff
 SDF_FILE ?=
 SDF_ASYNC_STAGES := _sync[.]stage1
-SDF_TAP_QUIET_PS := 61300
 SDF_SHIFT_rob_bank = --netlist $(BANK_FINAL_NETLIST) --chains $(BANK_CHAINS)
 SDF_SHIFT_moorea_rob = --netlist $(TOP_FINAL_NETLIST) --netlist $(BANK_FINAL_NETLIST) --chains $(TOP_CHAINS) \
   --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)'
@@ -250,7 +250,7 @@ sdf-shift-%:
 	$(call timed_sim,$(SDF_SIM_FOLDER)/shift-$*/files.f,scan_shift_tb,$(call sdf_file,$*,shift),$(call sdf_value,$*),\
 	  scan_shift_tb.dut,$(SDF_SIM_FOLDER)/shift-$*/shift.log,x)
 	status=0; \
-	$(call timed_result,$(SDF_SIM_FOLDER)/shift-$*/shift.log,$(call sdf_file,$*,shift),0,) || status=1; \
+	$(call timed_result,$(SDF_SIM_FOLDER)/shift-$*/shift.log,$(call sdf_file,$*,shift),$(call sdf_value,$*),) || status=1; \
 	$(PYTHON) scripts/sdf_sim.py check --folder $(SDF_SIM_FOLDER)/shift-$* --log $(SDF_SIM_FOLDER)/shift-$*/shift.log \
 	  --label "timed scan shift $*" || status=1; \
 	if [ $$status -ne 0 ]; then echo "timed scan shift $*: FAIL"; exit 1; fi; \
@@ -266,7 +266,8 @@ sdf-capture-%:
 	$(call timed_sim,$(SDF_SIM_FOLDER)/capture-$*/files.f,scan_capture_tb,$(call sdf_file,$*,capture),$(call sdf_value,$*),\
 	  scan_capture_tb.dut,$(SDF_SIM_FOLDER)/capture-$*/capture.log,x)
 	status=0; \
-	$(call timed_result,$(SDF_SIM_FOLDER)/capture-$*/capture.log,$(call sdf_file,$*,capture),0,) || status=1; \
+	$(call timed_result,$(SDF_SIM_FOLDER)/capture-$*/capture.log,$(call sdf_file,$*,capture),$(call sdf_value,$*),) \
+	  || status=1; \
 	$(PYTHON) scripts/sdf_sim.py compare --folder $(SDF_SIM_FOLDER)/capture-$* --timed $(SDF_SIM_FOLDER)/capture-$*/capture.log \
 	  --zero-delay $(SDF_SIM_FOLDER)/capture-$*/zero_delay.log --launch-only $(SDF_SIM_FOLDER)/capture-$*/launch_only.log \
 	  --label "timed scan capture $*" || status=1; \
@@ -283,7 +284,7 @@ sdf-mbist-%:
 	  tap_final_tb.dut,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,report)
 	grep -E "^TAP " $(SDF_SIM_FOLDER)/mbist-$*/tap.log || true
 	status=0; \
-	$(call timed_result,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,$(call sdf_file,$*,mbist),$(SDF_TAP_QUIET_PS),$(SDF_ASYNC_STAGES)) \
+	$(call timed_result,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,$(call sdf_file,$*,mbist),$(call sdf_value,$*),$(SDF_ASYNC_STAGES)) \
 	  || status=1; \
 	code=$$(cat $(SDF_SIM_FOLDER)/mbist-$*/tap.log.status); \
 	if [ "$$code" != 0 ] || ! grep -q "^TAP SUMMARY PASS" $(SDF_SIM_FOLDER)/mbist-$*/tap.log; then \
@@ -311,6 +312,17 @@ define sdf_probe_run
 	@{ $(call timed_probe,$(SDF_PROBE_FOLDER)/$(1)/probe.log,PROBE,$(1) (D $(2) and SE falling $(3) ps before CLK)); } \
 	  | tee -a $(SDF_PROBE_FOLDER)/lines.txt
 endef
+# $(call sdf_probe_si_run,CASE-CORNER,SE,SI_LEAD_PS,D_LEAD_PS)
+define sdf_probe_si_run
+	mkdir -p $(SDF_PROBE_FOLDER)/$(1)
+	printf '%s\n' $(SDF_PROBE_FOLDER)/cells.v $(ROOT)/tests/cases/negative_limit_probe.v \
+	  $(ROOT)/tests/cases/negative_limit_probe_si_tb.sv +se=$(2) +si_lead_ps=$(3) +d_lead_ps=$(4) > $(SDF_PROBE_FOLDER)/$(1)/files.f
+	$(call timed_sim,$(SDF_PROBE_FOLDER)/$(1)/files.f,negative_limit_probe_si_tb,$(SDF_PROBE_SDF),$(call sdf_value,$(1)),\
+	  negative_limit_probe_si_tb.dut,$(SDF_PROBE_FOLDER)/$(1)/probe.log,x)
+	@{ $(call timed_probe,$(SDF_PROBE_FOLDER)/$(1)/probe.log,PROBE,$(1) (SE $(2)$(COMMA) SI rising $(3) ps $(if $(filter 0,$(4)),before CLK$(COMMA) D steady,and D falling $(4) ps before CLK))); } \
+	  | tee -a $(SDF_PROBE_FOLDER)/lines.txt
+endef
+COMMA := ,
 .PHONY: sdf-probe
 sdf-probe:
 	rm -rf $(SDF_PROBE_FOLDER)
@@ -328,6 +340,12 @@ sdf-probe:
 	$(call sdf_probe_run,late-ff,1,12)
 	$(call sdf_probe_run,short-ff,0,5)
 	$(call sdf_probe_run,clear-ff,0,12)
+	$(call sdf_probe_si_run,si-shift-ss,1,20,0)
+	$(call sdf_probe_si_run,si-d-moves-ss,1,20,10)
+	$(call sdf_probe_si_run,si-functional-ss,0,20,0)
+	$(call sdf_probe_si_run,si-shift-ff,1,8,0)
+	$(call sdf_probe_si_run,si-d-moves-ff,1,8,1)
+	$(call sdf_probe_si_run,si-functional-ff,0,8,0)
 	grep -v "^#" $(SDF_PROBE_EXPECT) | diff - $(SDF_PROBE_FOLDER)/lines.txt > $(SDF_PROBE_FOLDER)/lines.diff \
 	  || { cat $(SDF_PROBE_FOLDER)/lines.diff; echo "SDF probe: FAIL (lines differ from $(notdir $(SDF_PROBE_EXPECT)))"; exit 1; }
 	echo "SDF probe: PASS (every line as in $(notdir $(SDF_PROBE_EXPECT)))"
@@ -427,18 +445,40 @@ check-selftest:
 	  --sdc-dir $(HANDOFF)/sdc --rtl rtl --output $(SELFTEST)/test)
 	$(call expect_failure,drc_windows,holds no window GDS,$(PYTHON) scripts/drc_windows.py --total 50 tests/cases)
 	test -f $(SDF_FOLDER)/moorea_rob_shift_ff.sdf || $(MAKE) --no-print-directory sdf-write
-	sed -f tests/cases/sdf_lockup_skew.sed $(SDF_FOLDER)/moorea_rob_shift_ff.sdf > $(SELFTEST)/moorea_rob_lockup_skew.sdf
+	$(PYTHON) scripts/sdf_sim.py lockup-skew --chains $(TOP_CHAINS) --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)' \
+	  --sdf $(SDF_FOLDER)/moorea_rob_shift_ff.sdf --output $(SELFTEST)/moorea_rob_lockup_skew.sdf > $(SELFTEST)/sdf_lockup_skew.txt \
+	  || { cat $(SELFTEST)/sdf_lockup_skew.txt; exit 1; }
+	cat $(SELFTEST)/sdf_lockup_skew.txt
 	test "$$(diff $(SDF_FOLDER)/moorea_rob_shift_ff.sdf $(SELFTEST)/moorea_rob_lockup_skew.sdf | grep -c '^>')" = 2
 	$(call expect_failure,sdf_shift,FAIL chain 0: .* arrives after [0-9]+ cycles$$,$(MAKE) --no-print-directory \
 	  sdf-shift-moorea_rob-ff SDF_FILE=$(SELFTEST)/moorea_rob_lockup_skew.sdf SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
+	cycles="$$(sed -n 's/.* to arrive after \([0-9]*\) cycles$$/\1/p' $(SELFTEST)/sdf_lockup_skew.txt)"; \
+	test -n "$$cycles" && grep -q -E "^FAIL chain 0: .* arrives after $$cycles cycles$$" $(SELFTEST)/sdf_shift.log \
+	  || { echo "selftest sdf_shift: FAIL, chain 0 does not arrive one cycle early"; exit 1; }
 	test -f $(SDF_FOLDER)/moorea_rob_capture_ss.sdf || $(MAKE) --no-print-directory sdf-write
-	sed -f tests/cases/sdf_capture_slow_path.sed $(SDF_FOLDER)/moorea_rob_capture_ss.sdf > $(SELFTEST)/moorea_rob_capture_slow.sdf
+	$(MAKE) --no-print-directory sdf-capture-moorea_rob-ss SDF_SIM_FOLDER=$(SELFTEST)/sdf_reference > $(SELFTEST)/sdf_capture_real.log \
+	  || { tail -3 $(SELFTEST)/sdf_capture_real.log; echo "selftest sdf_capture: FAIL, the real run does not pass"; exit 1; }
+	$(PYTHON) scripts/sdf_sim.py slow-path --folder $(SELFTEST)/sdf_reference/capture-moorea_rob-ss \
+	  --zero-delay $(SELFTEST)/sdf_reference/capture-moorea_rob-ss/zero_delay.log \
+	  --launch-only $(SELFTEST)/sdf_reference/capture-moorea_rob-ss/launch_only.log --chains $(TOP_CHAINS) \
+	  --partition-chains 'u_bank[0-3]=$(BANK_CHAINS)' --sdf $(SDF_FOLDER)/moorea_rob_capture_ss.sdf \
+	  --output $(SELFTEST)/moorea_rob_capture_slow.sdf > $(SELFTEST)/sdf_capture_slow_path.txt \
+	  || { cat $(SELFTEST)/sdf_capture_slow_path.txt; exit 1; }
+	cat $(SELFTEST)/sdf_capture_slow_path.txt
 	test "$$(diff $(SDF_FOLDER)/moorea_rob_capture_ss.sdf $(SELFTEST)/moorea_rob_capture_slow.sdf | grep -c '^>')" = 1
-	$(call expect_failure,sdf_capture,FAIL chain 6: unload cycle [0-9]+ .flop [0-9]+ from scan-in.: timed [01]. zero-delay [01]$$,\
+	$(call expect_failure,sdf_capture,FAIL chain [0-7]: unload cycle [0-9]+ .flop [0-9]+ from scan-in.: timed [01]. zero-delay [01]$$,\
 	  $(MAKE) --no-print-directory sdf-capture-moorea_rob-ss SDF_FILE=$(SELFTEST)/moorea_rob_capture_slow.sdf \
 	  SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
-	grep -q -E "capture moorea_rob-ss: [0-9]+ bits compared, 1 differ" $(SELFTEST)/sdf_capture.log \
-	  || { echo "selftest sdf_capture: FAIL, not exactly one bit differs"; exit 1; }
+	expected="$$(sed -n 's/^slow path: .*, so expect //p' $(SELFTEST)/sdf_capture_slow_path.txt)"; \
+	test -n "$$expected" && grep -q -F "$$expected" $(SELFTEST)/sdf_capture.log \
+	  && grep -q -E "capture moorea_rob-ss: [0-9]+ bits compared, 1 differ" $(SELFTEST)/sdf_capture.log \
+	  || { echo "selftest sdf_capture: FAIL, not exactly the bit behind the slow wire differs"; exit 1; }
+	sed -f tests/cases/sdf_negative_delay.sed $(SDF_FOLDER)/rob_bank_shift_ff.sdf > $(SELFTEST)/rob_bank_negative_delay.sdf
+	test "$$(diff $(SDF_FOLDER)/rob_bank_shift_ff.sdf $(SELFTEST)/rob_bank_negative_delay.sdf | grep -c '^>')" = 1
+	$(call expect_failure,sdf_negative_delay,negative delay: .*IOPATH A Y .-0.250::,$(MAKE) --no-print-directory \
+	  sdf-shift-rob_bank-ff SDF_FILE=$(SELFTEST)/rob_bank_negative_delay.sdf SDF_SIM_FOLDER=$(SELFTEST)/sdf_sim)
+	grep -q -E "^timed run .*FAIL .*[0-9]+ negative delays clamped" $(SELFTEST)/sdf_negative_delay.log \
+	  || { echo "selftest sdf_negative_delay: FAIL, the clamped delay does not fail the run"; exit 1; }
 	test -f $(SDF_SIM_FOLDER)/shift-rob_bank-ff/shift.log.status || $(MAKE) --no-print-directory sdf-shift-rob_bank-ff
 	mkdir -p $(SELFTEST)/sdf_shift_status
 	cp $(addprefix $(SDF_SIM_FOLDER)/shift-rob_bank-ff/,expected.json shift.log shift.log.status) $(SELFTEST)/sdf_shift_status/
@@ -475,6 +515,10 @@ check-selftest:
 	sed -f tests/cases/negative_limit_probe_feasible.sed tests/cases/negative_limit_probe.sdf > $(SELFTEST)/negative_limit_probe_feasible.sdf
 	$(call expect_failure,sdf_probe,late-ss .* flop_pair: no violation reported. QN 1. SI kept,$(MAKE) --no-print-directory sdf-probe \
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_feasible.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe)
+	sed -f tests/cases/negative_limit_probe_no_si_check.sed tests/cases/negative_limit_probe.sdf > $(SELFTEST)/negative_limit_probe_no_si_check.sdf
+	test "$$(diff tests/cases/negative_limit_probe.sdf $(SELFTEST)/negative_limit_probe_no_si_check.sdf | grep -c '^<')" = 4
+	$(call expect_failure,sdf_probe_si,si-d-moves-ff .* flop_full: no violation reported,$(MAKE) --no-print-directory sdf-probe \
+	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_no_si_check.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe_si)
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)

@@ -8,8 +8,9 @@ import os
 import re
 import sys
 
-from scan_shift_sim import (BENCH_END, CHAIN_COUNT, PHYSICAL_ONLY, CheckError, bench_head, cell_models, compare_chains,
-                            netlist_chains, read_netlists, shift_loop, top_ports, write_bench, write_pattern)
+from scan_shift_sim import (BENCH_END, CHAIN_COUNT, CLOCK_START, PHYSICAL_ONLY, CheckError, bench_head, cell_models,
+                            chain_elements, chain_index, chain_list, compare_chains, element_kind, netlist_chains,
+                            read_netlists, shift_loop, top_ports, write_bench, write_pattern)
 
 KIT_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 
@@ -35,27 +36,37 @@ def kit_text(cell_folder):
 # is high, D and ENA are not captured, and a change there close to the clock is no fault,
 # so their unconditional checks are made to act only while SE is low. The SDF's checks
 # without COND still annotate them.
-SE_SELECTED = {"SDFH": "D", "SDFL": "D", "ICG": "ENA"}
+# The flop's SI has the converse fault. Its conditioned checks (adacond4, D & SE, and
+# adacond5, !D & SE) need their condition at both events, so an SI change followed by a
+# change of D before the edge escapes both, and only the unconditional pair catches it.
+# That pair is made to act while SE is high, whatever D does, and keeps the SDF's
+# unconditional limits. In functional mode SI moves
+# with its own launching clock, which at a lockup crossing is another clock, and the
+# flop does not read it.
+SE_SELECTED = {"SDFH": (("D", "SE__bar"), ("SI", "SE")), "SDFL": (("D", "SE__bar"), ("SI", "SE")),
+               "ICG": (("ENA", "SE__bar"),)}
 
 
 def gate_by_scan_enable(master, text):
     family = next((name for name in SE_SELECTED if master.startswith(name)), None)
     if family is None:
         return text
-    pattern = re.compile(rf"\$setuphold \((\w+edge CLK), (\w+edge {SE_SELECTED[family]}),")
-    gated, count = pattern.subn(r"$setuphold (\1 &&& SE__bar, \2 &&& SE__bar,", text)
-    if count != 2 or "not (SE__bar, SE);" not in text:
-        raise CheckError(f"the kit's model of {master} no longer has the two unconditional "
-                         f"{SE_SELECTED[family]} checks and SE__bar that the SDF runs rely on")
-    return gated
+    for pin, condition in SE_SELECTED[family]:
+        pattern = re.compile(rf"\$setuphold \((\w+edge CLK), (\w+edge {pin}),")
+        text, count = pattern.subn(rf"$setuphold (\1 &&& {condition}, \2 &&& {condition},", text)
+        if count != 2 or "not (SE__bar, SE);" not in text:
+            raise CheckError(f"the kit's model of {master} no longer has the two unconditional "
+                             f"{pin} checks and SE__bar that the SDF runs rely on")
+    return text
 
 
 def timed_cell_models(masters, cell_folder):
     """The kit's models with their specify blocks and timing checks.
 
     The kit has RVT models only, which serve the LVT and SLVT cells under their own names.
-    The kit's files set a precision of 10 ps; 1 ps is taken here, so that the SDF's
-    values at FF are not rounded to the nearest 10 ps.
+    The kit's files set a precision of 10 ps. The SDF gives 1 fs, and 1 fs is taken here: at
+    1 ps the simulator leaves unannotated the wires to a port whose delays all round to 0,
+    and rounds a negative delay above -0.5 ps to 0 without counting it as clamped.
     """
     modules, primitives = kit_text(cell_folder)
     texts, missing, needed = [], [], set()
@@ -72,7 +83,7 @@ def timed_cell_models(masters, cell_folder):
         needed |= {name for name in re.findall(r"^\s*(\w+)\s+\w*\s*\(", kit, re.M) if name in primitives}
     if missing:
         raise CheckError(f"no simulation model for {', '.join(missing[:8])}")
-    header = ["`timescale 1ns/1ps", "`celldefine"] + [primitives[name] + "\n" for name in sorted(needed)]
+    header = ["`timescale 1ns/1fs", "`celldefine"] + [primitives[name] + "\n" for name in sorted(needed)]
     return "\n".join(header + texts) + "`endcelldefine\n"
 
 
@@ -133,6 +144,7 @@ def capture_testbench(top, ports, clock_ports, load, unload, period_ps):
         '    $readmemb("pattern.mem", pattern);',
         *settings,
         "    scan_in = '0;",
+        *CLOCK_START,
         *shift_loop(0, "LOAD"),
         "    #5 scan_en = 1'b0;",
         f"    #{DEAD_TIME_NS} capture_clock = 1'b1;",
@@ -278,6 +290,109 @@ def compare(args):
     return failed + (not changed) + (not at_speed)
 
 
+# Bad inputs of the shift and capture checks, made from the layout at hand
+
+def chain_order(path, partition_paths):
+    """The flops and lockup latches of each chain from scan-in, by instance path with / below a partition."""
+    with open(path) as source:
+        chains = chain_list(json.load(source))
+    partitions = {pattern: chain_order(partition_path, {}) for pattern, partition_path in partition_paths.items()}
+    order = {}
+    for position, chain in enumerate(chains):
+        elements = []
+        for element in chain_elements(chain):
+            kind = element_kind(element)
+            if kind[0] == "flop":
+                elements.append(("flop", kind[1].replace("\\", "")))
+            elif kind[0] == "partition":
+                segments = next((table for pattern, table in partitions.items() if re.fullmatch(pattern, kind[1])), {})
+                if kind[2] not in segments:
+                    raise CheckError(f"chain {position} passes {kind[1]} segment {kind[2]}, which no partition chains.json gives")
+                elements += [("flop", f"{kind[1]}/{name}") for kind_below, name in segments[kind[2]] if kind_below == "flop"]
+            else:
+                elements.append(("latch", (kind[1] or "").replace("\\", "")))
+        order[chain_index(chain, position)] = elements
+    return order
+
+
+def sdf_name(path):
+    return "/".join(re.sub(r"(\W)", r"\\\1", part) for part in path.split("/"))
+
+
+def wire_ends(sdf):
+    with open(sdf, errors="replace") as source:
+        return {line.split()[2] for line in source if line.lstrip().startswith("(INTERCONNECT")}
+
+
+def write_slow_wires(sdf, output, delays):
+    """A copy of the SDF in which each wire into a pin of delays takes that delay (ps)."""
+    found = set()
+    with open(sdf, errors="replace") as source, open(output, "w") as target:
+        for line in source:
+            words = line.split()
+            if len(words) > 2 and words[0] == "(INTERCONNECT" and words[2] in delays:
+                value = f"{delays[words[2]]:.3f}"
+                line = re.sub(r"\([-0-9.:]*\)", f"({value}::{value})", line)
+                found.add(words[2])
+            target.write(line)
+    if found != set(delays):
+        raise CheckError(f"no wire into {', '.join(sorted(set(delays) - found))} in {sdf}")
+
+
+# The latch's clock comes 3 ns late, so that it is still open at the next rising edge, and the
+# next flop's 4.5 ns late, so that it takes what the latch passes in the same cycle
+LATCH_SKEW_PS = 3000
+FLOP_SKEW_PS = 4500
+
+
+def lockup_skew(args):
+    """The shift run's SDF with the clocks of chain 0's first lockup latch and of the flop after it late."""
+    order = chain_order(args.chains, dict(item.split("=", 1) for item in args.partition_chains))[0]
+    pair = next(((latch, flop) for (kind, latch), (next_kind, flop) in zip(order, order[1:])
+                 if kind == "latch" and next_kind == "flop"), None)
+    if pair is None:
+        raise CheckError("chain 0 has no lockup latch followed by a flop")
+    delays = {sdf_name(pair[0]) + "/CLK": LATCH_SKEW_PS, sdf_name(pair[1]) + "/CLK": FLOP_SKEW_PS}
+    write_slow_wires(args.sdf, args.output, delays)
+    flops = sum(kind == "flop" for kind, _ in order)
+    print(f"lockup skew: the clock of {pair[0]} comes {LATCH_SKEW_PS} ps late and that of {pair[1]} {FLOP_SKEW_PS} ps, "
+          f"so expect chain 0 of {flops} flops to arrive after {flops - 1} cycles")
+
+
+def slow_path(args):
+    """The capture run's SDF with the wire into D of one flop that takes a new value at the
+    capture edge made longer than the period, and the unload bit that must then differ.
+
+    The flop is the first, by chain and unload cycle, whose bit differs between the zero-delay
+    runs with and without the capture pulse, so the bad input fails on any layout where the
+    capture check passes.
+    """
+    with open(os.path.join(args.folder, "expected.json")) as source:
+        stored = json.load(source)
+    unload = stored["unload"]
+    reference = bench_output(args.zero_delay, unload)
+    launched = bench_output(args.launch_only, unload)
+    order = chain_order(args.chains, dict(item.split("=", 1) for item in args.partition_chains))
+    ends = wire_ends(args.sdf)
+    for chain in range(CHAIN_COUNT):
+        flops = [name for kind, name in order[chain] if kind == "flop"]
+        length, column = stored["chains"][str(chain)][0], CHAIN_COUNT - 1 - chain
+        if len(flops) != length:
+            raise CheckError(f"chain {chain}: {len(flops)} flops in the chain files, {length} expected")
+        for cycle in range(length):
+            bit, other = reference[cycle][column], launched[cycle][column]
+            pin = sdf_name(flops[length - 1 - cycle]) + "/D"
+            if bit not in "01" or other not in "01" or bit == other or pin not in ends:
+                continue
+            delay = 1.5 * stored["period_ps"]
+            write_slow_wires(args.sdf, args.output, {pin: delay})
+            print(f"slow path: the wire into {pin} takes {delay:.3f} ps, so expect "
+                  f"FAIL chain {chain}: unload cycle {cycle} (flop {length - 1 - cycle} from scan-in): "
+                  f"timed {other}, zero-delay {bit}")
+            return
+    raise CheckError("no flop with a wire into D took a new value at the capture edge")
+
+
 def check(args):
     """Every bit shifted out against the pattern shifted in."""
     with open(os.path.join(args.folder, "expected.json")) as source:
@@ -321,6 +436,16 @@ def main():
     step.add_argument("--launch-only", required=True, help="log of the bench without SDF and without the capture pulse")
     step.add_argument("--label", default="timed scan capture")
     step.add_argument("--shown", type=int, default=8, help="differing bits listed a chain")
+    for name in ("lockup-skew", "slow-path"):
+        step = steps.add_parser(name)
+        if name == "slow-path":
+            step.add_argument("--folder", required=True, help="a capture run's folder")
+            step.add_argument("--zero-delay", required=True)
+            step.add_argument("--launch-only", required=True)
+        step.add_argument("--chains", required=True)
+        step.add_argument("--partition-chains", action="append", default=[])
+        step.add_argument("--sdf", required=True, help="the run's SDF")
+        step.add_argument("--output", required=True, help="the SDF with the slow wires")
     args = parser.parse_args()
 
     try:
@@ -333,6 +458,10 @@ def main():
         elif args.step == "compare":
             if compare(args):
                 return 1
+        elif args.step == "slow-path":
+            slow_path(args)
+        elif args.step == "lockup-skew":
+            lockup_skew(args)
         elif check(args):
             return 1
     except (CheckError, OSError, ValueError, KeyError) as error:
