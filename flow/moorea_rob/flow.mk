@@ -61,10 +61,12 @@ TOP_ROUTE := $(TOP)/route
 TOP_FINAL := $(TOP)/final
 TOP_BANK_LIB_FAST ?= $(BANK)/abstract/rob_bank_FF.lib
 TOP_BANK_GDS ?= $(BANK)/final/rob_bank.gds
-# The partition's mean clock arrival at its registers at FF from its timing-view session, and the margin over its hold budgets
-# that the top's repair asks for beyond its own hold margin (flow/moorea_rob/partition_hold.tcl)
+# The partition's mean clock arrival at its registers at FF from its timing-view session, as transition:mean pairs by the
+# transition at its clock pin, and the margin over its hold budgets that the top's repair asks for beyond its own hold
+# margin (flow/moorea_rob/partition_hold.tcl)
 BANK_CLOCK_MEAN_FILE = $(BANK)/abstract/rob_bank_FF.clock_mean
-BANK_CLOCK_MEAN_FF = $(shell awk '$$1 == "clock_mean_ps" {print $$2}' $(BANK_CLOCK_MEAN_FILE))
+BANK_CLOCK_MEAN_FF = $(shell awk '$$1 == "clock_mean_at_transition_ps" {printf "%s%s:%s", sep, $$2, $$3; sep = ","}' \
+  $(BANK_CLOCK_MEAN_FILE))
 BANK_HOLD_BUDGET_MARGIN := 0
 # Segment lengths of the stitched partition, which the top segments make up for
 TOP_BANK_CHAINS ?= $(wildcard $(BANK)/scan/chains.json)

@@ -36,14 +36,41 @@ proc partition_hold_budgets {path} {
   return $budgets
 }
 
+# Mean clock arrival at the partition's registers after its clock pin, at a transition there, from
+# the pairs "transition:mean,..." (ps) that its FF timing-view session writes (rob_bank_FF.clock_mean)
+proc partition_clock_mean {means transition} {
+  set points {}
+  foreach pair [split $means ,] {
+    lassign [split $pair :] at mean
+    if {[llength [split $pair :]] != 2 || ![string is double -strict $at] || ![string is double -strict $mean]} {
+      error "partition hold: clock means are not transition:mean pairs: '$means'"
+    }
+    if {[llength $points] && $at <= [lindex $points end-1]} {
+      error "partition hold: clock mean transitions do not rise: '$means'"
+    }
+    lappend points $at $mean
+  }
+  if {[llength $points] < 4} {
+    error "partition hold: fewer than two clock means: '$means'"
+  }
+  if {$transition < [lindex $points 0] || $transition > [lindex $points end-1]} {
+    error "partition hold: clock pin transition $transition ps lies outside the clock means' [lindex $points 0] to [lindex $points end-1] ps"
+  }
+  foreach {at mean} [lrange $points 0 end-2] {next_at next_mean} [lrange $points 2 end] {
+    if {$transition <= $next_at} {
+      return [expr {$mean + ($next_mean - $mean) * ($transition - $at) / ($next_at - $at)}]
+    }
+  }
+}
+
 # The partition is signed off with each input group arriving no earlier than its budget after
 # the mean clock arrival at its registers. Its timing view asks only for what its own paths
 # need, which can be less, so the top's hold repair alone would not keep the budgets. Each
 # partition pin of a group therefore gets a minimum delay on top of the view's hold check, so
 # that the check asks for the budget and a margin at the fast corner; hold repair then meets
-# the budgets. internal_latency is the mean clock arrival at the partition's registers from its
-# clock pin at FF, as its FF timing-view session writes it (rob_bank_FF.clock_mean).
-proc hold_partition_budgets {sdc internal_latency margin {corner fast}} {
+# the budgets. clock_means gives the mean clock arrival at the partition's registers after its
+# clock pin at FF, by the transition at that pin.
+proc hold_partition_budgets {sdc clock_means margin {corner fast}} {
   set instances {u_bank0 u_bank1 u_bank2 u_bank3}
   # Pins expected without a hold check. rob_bank reads no test_mode (the top holds core_reset
   # off in test mode), and its timing views have no check there. Any other pin without a check
@@ -54,6 +81,29 @@ proc hold_partition_budgets {sdc internal_latency margin {corner fast}} {
     foreach port $unchecked_ports {
       lappend expected $instance/$port
     }
+  }
+
+  # Registers behind each clock pin
+  # The view's check counts from the late arrival at the clock pin, and flat timing counts the
+  # budgets from the registers' arrival midway between early and late. The mean behind the pin
+  # is taken at the pin's own transition, since the view session drives the pin with none.
+  set behind {}
+  foreach instance $instances {
+    set pin [get_pins $instance/clk]
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+      error "partition hold: no rising clk arrival at $instance/clk at $corner"
+    }
+    with_output_to_variable text { report_slews -scene $corner $pin }
+    if {![regexp {\^ ([\d.]+):([\d.]+)} $text -> early_transition late_transition]} {
+      error "partition hold: no rising transition at $instance/clk at $corner"
+    }
+    set transition [expr {($early_transition + $late_transition) / 2}]
+    set mean [partition_clock_mean $clock_means $transition]
+    dict set behind $instance late $late
+    dict set behind $instance offset [expr {$mean - ($late - $early) / 2}]
+    puts [format "partition hold: %s/clk arrives at %.1f to %.1f ps with a %.1f ps transition, its registers %.1f ps later on average" \
+      $instance $early $late $transition $mean]
   }
 
   set constrained 0
@@ -91,9 +141,12 @@ proc hold_partition_budgets {sdc internal_latency margin {corner fast}} {
           if {![regexp -line "^\\s*-?\[\\d.\]+\\s+(-?\[\\d.\]+) \[\\^v\] $clock_pin " $text -> clock_arrival]} {
             error "partition hold: no arrival of $instance/clk in the hold check of $name"
           }
+          if {abs($clock_arrival - [dict get $behind $instance late]) > 0.01} {
+            error "partition hold: the hold check of $name has $instance/clk at $clock_arrival ps, not at its late arrival"
+          }
           # The view's check asks for required - clock_arrival after the clock pin; the
-          # budget asks for internal_latency + budget + margin.
-          set extra [expr {$internal_latency + $budget + $margin - ($required - $clock_arrival)}]
+          # budget asks for the registers' mean arrival, the budget and the margin.
+          set extra [expr {[dict get $behind $instance offset] + $budget + $margin - ($required - $clock_arrival)}]
           if {$extra > 0} {
             set_min_delay [format %.1f $extra] -to $pin
             incr constrained
