@@ -118,10 +118,31 @@ proc hold_partition_budgets {sdc clock_means margin {corner fast}} {
           if {[get_property $pin direction] ne "input"} continue
           incr pins
           set name [get_full_name $pin]
-          with_output_to_variable text {
-            report_checks -path_delay min -corner $corner -to $pin -format full_clock_expanded -digits 3
+          # The view's hold checks of a rising and a falling input differ by up to 14 ps, so each
+          # edge gets its own minimum delay, and neither edge is held short of the budget.
+          set checks {}
+          set launch_falls 0
+          foreach edge {rise fall} {
+            with_output_to_variable text {
+              report_checks -path_delay min -corner $corner -${edge}_to $pin -format full_clock_expanded -digits 3
+            }
+            if {![regexp {(-?[\d.]+)\s+data required time} $text -> required]} continue
+            # A minimum delay counts from the launching edge. The scan inputs come from lockup
+            # latches that open on the falling edge, half a cycle after the edge that the budgets
+            # count from, so they are left to flat timing's check.
+            if {[regexp {Startpoint:.*?data arrival time} $text launch] && [string match "*(fall edge)*" $launch]} {
+              set launch_falls 1
+            }
+            set clock_pin [string map {. \\.} $instance/clk]
+            if {![regexp -line "^\\s*-?\[\\d.\]+\\s+(-?\[\\d.\]+) \[\\^v\] $clock_pin " $text -> clock_arrival]} {
+              error "partition hold: no arrival of $instance/clk in the hold check of $name"
+            }
+            if {abs($clock_arrival - [dict get $behind $instance late]) > 0.01} {
+              error "partition hold: the hold check of $name has $instance/clk at $clock_arrival ps, not at its late arrival"
+            }
+            dict set checks $edge [expr {$required - $clock_arrival}]
           }
-          if {![regexp {(-?[\d.]+)\s+data required time} $text -> required]} {
+          if {![dict size $checks]} {
             if {$name in $expected} {
               puts "partition hold: $name has no hold check at $corner, as listed"
             } else {
@@ -130,28 +151,22 @@ proc hold_partition_budgets {sdc clock_means margin {corner fast}} {
             lappend unchecked $name
             continue
           }
-          # A minimum delay counts from the launching edge. The scan inputs come from lockup
-          # latches that open on the falling edge, half a cycle after the edge that the budgets
-          # count from, so they are left to flat timing's check.
-          if {[regexp {Startpoint:.*?data arrival time} $text launch] && [string match "*(fall edge)*" $launch]} {
+          if {$launch_falls} {
             incr falling
             continue
           }
-          set clock_pin [string map {. \\.} $instance/clk]
-          if {![regexp -line "^\\s*-?\[\\d.\]+\\s+(-?\[\\d.\]+) \[\\^v\] $clock_pin " $text -> clock_arrival]} {
-            error "partition hold: no arrival of $instance/clk in the hold check of $name"
-          }
-          if {abs($clock_arrival - [dict get $behind $instance late]) > 0.01} {
-            error "partition hold: the hold check of $name has $instance/clk at $clock_arrival ps, not at its late arrival"
-          }
           # The view's check asks for required - clock_arrival after the clock pin; the
           # budget asks for the registers' mean arrival, the budget and the margin.
-          set extra [expr {[dict get $behind $instance offset] + $budget + $margin - ($required - $clock_arrival)}]
-          if {$extra > 0} {
-            set_min_delay [format %.1f $extra] -to $pin
-            incr constrained
-            set largest [expr {max($largest, $extra)}]
+          set held 0
+          dict for {edge check} $checks {
+            set extra [expr {[dict get $behind $instance offset] + $budget + $margin - $check}]
+            if {$extra > 0} {
+              set_min_delay [format %.1f $extra] -${edge}_to $pin
+              set held 1
+              set largest [expr {max($largest, $extra)}]
+            }
           }
+          incr constrained $held
         }
       }
     }
