@@ -1,0 +1,226 @@
+Feed-through hold: the partition view against flat timing
+=========================================================
+
+The top's clock-tree stage gives every partition pin of a hold-budget group
+a minimum delay on top of the partition view's hold check, so that the check
+asks for the group's budget after the mean clock arrival at the partition's
+registers, and the top's repair meets it with its 10 ps hold margin. Flat
+timing then read the feed-through inputs only 8.4 ps (layout H, 937.5 MHz)
+and 4.6 ps (layout I, 1,066.7 MHz) over their budget of 0. We counted both
+figures pin by pin on the same final databases, at FF, with the same
+derates and parasitics, to see where the difference comes from.
+
+The view-based figure is the stage's own count redone on the top's final
+database in a session of the FF corner alone, with the final parasitics
+and the port reference that the layout's SDC carries: the shortest arrival
+at the partition pin less the clock arrival at the partition's clock pin
+and the mean register arrival behind it, less the budget. Flat timing's
+figure is the shortest arrival at the first cell inside the partition less
+the mean register clock arrival there (``FLAT func inputs``).
+
+Cause
+-----
+
+At the pin where flat timing reads the least, the two counts part as
+follows (ps, a positive entry makes the view-based figure larger than
+flat timing's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - H, ``u_bank2/writeback_p1[51]``
+     - I, ``u_bank0/writeback_p2[63]``
+   * - view-based figure as the stage counted it
+     - 10.1
+     - 7.9
+   * - mean register arrival taken with no transition at the clock pin
+     - +3.4
+     - +4.5
+   * - late instead of midway clock arrival at the pin
+     - -2.7
+     - -2.7
+   * - arrival of the edge whose check sets the delay, not the earlier edge
+     - +0.5
+     - +0.2
+   * - port reference register chosen at the clock tree, not at the end
+     - +1.1
+     - +2.1
+   * - rest: the tree inside against the view session's, and the wire
+       from the pin to the first cell
+     - -0.6
+     - -0.7
+   * - flat timing
+     - 8.4
+     - 4.6
+
+The view session drives the clock pin with no transition, and its mean
+register arrival (113.7 ps at FF on H, 104.5 ps on I) is the figure the
+stage counted from. At the top the pin sees 18 to 22 ps, and at the
+transitions of these two pins the same session gives 117.2 and 109.0 ps.
+The view's own clock-tree arcs do grow with the transition, but they run
+from 91 to 124 ps around the mean, so neither bound stands for it. The
+stage also counted from the late arrival at the clock pin, where flat
+timing takes every register's arrival midway between early and late; on
+the 34 to 45 ps branch to the clock pin that is 2.7 ps, and it hid most of
+the first term. The derates are not a cause. Both sides apply 0.95 and
+1.05 everywhere, and with none the view session's mean moves by 0.2 ps.
+
+The view's hold check of a rising input lies up to 14 ps under that of a
+falling one, and the stage gave each pin one minimum delay, from the edge
+with the least slack. Where that was the falling edge, the rising edge was
+held short of the budget by the difference of the two checks. On H and I
+the rising edge arrived within 0.5 ps of the falling one, so this cost
+only 0.2 to 0.5 ps, but nothing held it there.
+
+The top's SDC picks its port reference register when the clock-tree stage
+reads it, and the stages after keep that register. With the routed
+parasitics it launches the feed-through inputs 1.1 ps (H) and 2.1 ps (I)
+later at FF than the register that flat timing picks at the end (1.5 and
+2.1 ps later than the top's sign-off pick at FF).
+
+On I, the view-based figure itself had also fallen from the repair's 10 ps
+to 7.9 ps between the global route's estimate and the final parasitics.
+
+Fix
+---
+
+- The partition's timing-view session writes its mean register arrival at
+  each transition of the view's tables (0, 5, 10, 20, 40 and 80 ps) as well,
+  and the top's flow settings hand the pairs to the clock-tree stage.
+- The stage reads each partition clock pin's early and late arrival and its
+  transition, takes the mean at that transition, and counts the budget from
+  the pin's midway arrival plus that mean, as flat timing does.
+- Each edge of a partition pin gets its own minimum delay from its own hold
+  check.
+
+At the clock-tree stage the pins see 25 to 31 ps with the placement
+estimate, so the stage counts 118.0 to 118.7 ps behind them on H (117.1 to
+117.5 ps with the final parasitics). The stage fails on clock means that
+are missing, not pairs or not rising, or that do not span the pin's
+transition. Each of these was seen to stop it on the stand-in top of the
+stage's bad input, which still fails on its lost hold check.
+
+Figures
+-------
+
+Both grades were rebuilt from the clock tree to the end with the same
+partitions (the views came out the same, byte for byte), and flat timing
+and the contract check run on them. View-based figure against flat timing's
+at each group's least pin, over the budget, in ps; the largest difference
+at any one pin follows in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (budget)
+     - H before
+     - H after
+     - I before
+     - I after
+   * - feed-through (0)
+     - 10.1 / 8.4 (2.9)
+     - 7.7 / 8.2 (1.1)
+     - 7.9 / 4.6 (5.4)
+     - 6.8 / 5.0 (2.0)
+   * - ``exception_ack`` (40)
+     - 19.2 / 19.5 (1.6)
+     - 17.6 / 18.6 (1.8)
+     - 18.7 / 17.9 (3.3)
+     - 15.4 / 16.2 (1.7)
+   * - retire and walk fields (40)
+     - 22.8 / 22.9 (1.5)
+     - 24.3 / 25.3 (2.2)
+     - 25.7 / 26.1 (2.6)
+     - 23.2 / 24.1 (2.2)
+   * - strobes (60)
+     - 40.7 / 41.3 (3.5)
+     - 35.9 / 37.0 (1.1)
+     - 20.5 / 20.3 (5.2)
+     - 19.4 / 20.2 (1.3)
+   * - ``core_reset`` (120)
+     - 49.2 / 46.9 (4.0)
+     - 60.2 / 61.2 (1.0)
+     - 57.1 / 56.0 (2.9)
+     - 53.2 / 53.6 (0.6)
+
+Every group now agrees within 1.1 ps on H and 1.8 ps on I. The view-based
+figure is the lower one everywhere except I's feed-through pins, where the
+port reference register still gives the top 2.1 ps that flat timing does
+not. The differences left at single pins (up to 2.2 ps, the view-based
+figure lower) are the wire from the pin to the partition's first cell,
+which flat timing counts and the view does not, and about 0.5 ps between
+the partition's tree as the top drives it and the view session's at the
+same transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - H before
+     - H after
+     - I before
+     - I after
+   * - top hold buffers (tree, shift, global route)
+     - 940
+     - 890 (187, 475, 228)
+     - 1,156
+     - 1,166 (151, 619, 396)
+   * - top cells
+     - 16,709
+     - 16,646
+     - 16,977
+     - 17,017
+   * - top's final report: SS setup, FF hold
+     - +87.0, +31.6 ps
+     - +98.2, +37.4 ps
+     - +49.1, +32.7 ps
+     - +32.8, +22.5 ps
+   * - flat timing: SS setup, FF hold
+     - +69.2, +10.5 ps
+     - +69.2, +10.5 ps
+     - +37.3, +10.0 ps
+     - +32.3, +10.0 ps
+
+The contract check passes on both, and no group comes under its 5 ps note::
+
+    hold budget feed_through: PASS shortest arrival 8.2 ps at u_bank3/writeback_p0[48] in func, budget 0 ps, slack +8.2 ps
+    hold budget feed_through: PASS shortest arrival 5.0 ps at u_bank2/writeback_p1[16] in func, budget 0 ps, slack +5.0 ps
+
+Open
+----
+
+The fix makes the two counts agree. It does not raise what the top
+delivers, which stays near 8 and 5 ps, because the repair's 10 ps is
+counted at the clock tree and global route. With the final parasitics the
+minimum-delay checks at the feed-through pins read +5.6 ps (H) and +7.0 ps
+(I), and the reference register chosen at the clock tree costs I another
+2.1 ps. A margin in ``BANK_HOLD_BUDGET_MARGIN`` covers the first, at a
+price. A trial with 3 ps on both grades (not kept) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - H: hold buffers, flat feed-through
+     - I: hold buffers, flat feed-through, flat SS setup
+   * - 0 ps
+     - 890, 8.2 ps
+     - 1,166, 5.0 ps, +32.3 ps
+   * - 3 ps
+     - 1,215, 9.2 ps
+     - 1,991, 8.6 ps, +25.9 ps
+
+On H, 698 of the feed-through pins lie within 3 ps of the least and 1,190
+within 6 ps, so each ps of the target moves hundreds of hold buffers, and
+the top's count follows small changes of the target from build to build.
+The margin
+is also not among the clock-tree stage's stamped inputs, so a change of it
+alone does not redo the stage. The 1,066.7 MHz top's worst SS setup path
+is now ``dispatch_valid`` to the ring's ``dispatch_ready`` register (+32.8
+ps, where the worst was +49.1 ps on another path), through a port buffer
+that repair left at BUFx2 this time and a hold buffer ahead of the fork to
+the top's own logic; the same path read +94.0 ps on I. Sign-off was not
+run on the rebuilt tops. The 2,987 hold buffers of the earlier build were not
+reproduced here; the three builds of H took 940, 923 (the clock count alone)
+and 890.
