@@ -95,7 +95,7 @@ run-stitch-moorea_rob:
 	grep "^scan plan\|^stitch" $(TOP_STITCH)/stitch.log
 
 cts-moorea_rob: stitch-moorea_rob
-	$(STAMP) $(TOP_CTS)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE) $(TOP_SHIFT_HOLD_MARGIN)" \
+	$(STAMP) $(TOP_CTS)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE) $(TOP_SHIFT_HOLD_MARGIN) $(BANK_HOLD_BUDGET_MARGIN)" \
 	  $(TOP_STITCH)/3_stitch.odb $(TOP_STITCH)/3_stitch.sdc $(TOP_SDC) $(BANK_SS_LIB) $(TOP_BANK_LIB_FAST) \
 	  $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/shift_hold.tcl \
 	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/partition_hold.tcl $(BANK_SDC) $(BANK_CLOCK_MEAN_FILE) \
