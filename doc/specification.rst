@@ -924,10 +924,14 @@ own paths need, which can be less than the budget, so the top's hold repair
 alone would not keep the budget: on layout E the acknowledge and strobe
 groups arrived 3.6 and 2.9 ps early. The top's clock-tree stage therefore
 gives each partition pin of a group a minimum delay on top of the view's
-hold check, so that the check asks for the budget after the partition's
-mean register clock at FF (which the partition's timing-view session
-writes, without a port driver), and the top's repair, with its own 10 ps
-hold margin, meets it. Inputs launched on the falling edge (``scan_in``,
+hold check, one for each edge, so that the check asks for the budget after
+the partition's mean register clock at FF, and the top's repair, with its
+own 10 ps hold margin, meets it. The partition's timing-view session writes
+that mean, without a port driver, at each clock-pin transition of the
+view's tables, and the stage takes it at the transition that the pin has at
+the top and counts from the midway clock arrival at the pin, as flat timing
+does; the two then agree within 2 ps at every group
+(``runs/2026-12-21_feedthrough_hold.rst``). Inputs launched on the falling edge (``scan_in``,
 from lockup latches) are left out there, because a minimum delay counts
 from the launching edge. The four ``test_mode`` pins are the only partition
 pins expected without a hold check, since the partition reads no
