@@ -643,6 +643,8 @@ Records:
 - Release 1.2: ``2026-12-21_release_1.2.rst``
 - Timing views of each corner: ``2026-12-21_timing_view_corners.rst``
 - Negative path delays at FF: ``2026-12-21_negative_delays.rst``
+- Timed simulations, each failing line at its cause: ``2026-12-21_timed_sim_causes.rst``
+- Partition-pin hold target against flat timing: ``2026-12-21_feedthrough_hold.rst``
 - Sign-off verdict lines of ``make signoff`` of both grades at ``5e3848c``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
