@@ -519,6 +519,7 @@ check-selftest:
 	test "$$(diff tests/cases/negative_limit_probe.sdf $(SELFTEST)/negative_limit_probe_no_si_check.sdf | grep -c '^<')" = 4
 	$(call expect_failure,sdf_probe_si,si-d-moves-ff .* flop_full: no violation reported,$(MAKE) --no-print-directory sdf-probe \
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_no_si_check.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe_si)
+	$(MAKE) --no-print-directory negative-delays-selftest
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)

@@ -55,7 +55,7 @@ ci-early:
 # Both levels from RTL to GDS, their whole sign-off, then the project's own checks.
 # Every step runs, and the target fails at the end if any did.
 SIGNOFF_STEPS := signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob tap-sim mbist-faults-final sdf-write \
-  sdf-sim xcheck flat-timing sram-clocks check-targets check-floorplan-routed
+  sdf-sim negative-delays xcheck flat-timing sram-clocks check-targets check-floorplan-routed
 .PHONY: signoff
 signoff:
 	failed=""; \
