@@ -152,16 +152,40 @@ BANK_CORNER_NAMES := WC BC
 LAYOUT_DONT_USE := $(filter-out SDF*,$(BANK_DONT_USE)) DFF*
 BANK_CORNERS := CORNERS="$(BANK_CORNER_NAMES)" DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
+# Spare cell sets, placed among the logic before the chains and the tree
+# Each set reaches every synthesized cell within SPARE_RADIUS um of its farthest cell, which leaves
+# 1.5 um of the 15 um that the ECOs may ask for to legalization. The likeliest ECO logic is
+# reached by two sets: here the completion window, the writeback registers and the exception logic.
+SPARE_FILES := $(ROOT)/flow/spares_plan.py $(ROOT)/flow/spares.tcl
+SPARE_RADIUS := 13.5
+SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef
+BANK_SPARE_PRIORITY := u_window g_writeback writeback_valid u_exception
+.PHONY: spares-rob_bank run-spares-rob_bank
+spares-rob_bank: place-rob_bank
+	$(STAMP) $(BANK)/spares/stage.sha256 --word "$(PNR_VERSION) $(SPARE_RADIUS) $(BANK_SPARE_PRIORITY)" \
+	  $(BANK)/place/3_place.odb $(BANK)/place/3_place.def $(BANK)/synth/rob_bank.v $(SPARE_FILES) \
+	  -- $(MAKE) --no-print-directory run-spares-rob_bank
+
+run-spares-rob_bank:
+	rm -rf $(BANK)/spares
+	mkdir -p $(BANK)/spares
+	$(PYTHON) flow/spares_plan.py --def $(BANK)/place/3_place.def --netlist $(BANK)/synth/rob_bank.v --level rob_bank \
+	  --lef "$(SPARE_LEFS)" $(addprefix --priority ,$(BANK_SPARE_PRIORITY)) --radius $(SPARE_RADIUS) \
+	  --plan $(BANK)/spares/plan.tsv | tee $(BANK)/spares/plan.log
+	STAGE_DB=$(BANK)/place/3_place.odb SPARE_PLAN=$(BANK)/spares/plan.tsv STAGE_DB_OUT=$(BANK)/spares/3_spares.odb \
+	  STAGE_DEF_OUT=$(BANK)/spares/3_spares.def $(call pnr_script,$(ROOT)/flow/spares.tcl,$(BANK)/spares/spares.log)
+	grep "^spares: [0-9w]" $(BANK)/spares/spares.log
+
 # Scan chains, stitched in placement order
 .PHONY: stitch-rob_bank run-stitch-rob_bank
-stitch-rob_bank: place-rob_bank
+stitch-rob_bank: spares-rob_bank
 	$(STAMP) $(BANK)/stitch/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
-	  $(BANK)/place/3_place.odb $(BANK_FLOW)/scan_stitch.tcl -- $(MAKE) --no-print-directory run-stitch-rob_bank
+	  $(BANK)/spares/3_spares.odb $(BANK_FLOW)/scan_stitch.tcl -- $(MAKE) --no-print-directory run-stitch-rob_bank
 
 run-stitch-rob_bank:
 	rm -rf $(BANK)/stitch $(BANK)/scan
 	mkdir -p $(BANK)/stitch
-	STAGE_DB=$(BANK)/place/3_place.odb STAGE_DB_OUT=$(BANK)/stitch/3_stitch.odb STAGE_DEF_OUT=$(BANK)/stitch/3_stitch.def \
+	STAGE_DB=$(BANK)/spares/3_spares.odb STAGE_DB_OUT=$(BANK)/stitch/3_stitch.odb STAGE_DEF_OUT=$(BANK)/stitch/3_stitch.def \
 	  CHAINS_JSON=$(BANK)/scan/chains.json $(call pnr_script,$(BANK_FLOW)/scan_stitch.tcl,$(BANK)/stitch/stitch.log)
 	grep -E "^segment|^scan_stitch" $(BANK)/stitch/stitch.log
 
