@@ -77,9 +77,30 @@ TOP_STAGE_REPORT = STAGE_DB=$(1) STAGE_SPEF=$(2) SDC=$(TOP_SDC) BANK_LIB_SLOW=$(
 .PHONY: stitch-moorea_rob cts-moorea_rob route-moorea_rob final-moorea_rob signoff-moorea_rob
 .PHONY: run-stitch-moorea_rob run-cts-moorea_rob run-route-moorea_rob run-final-moorea_rob image-moorea_rob-routed
 
-stitch-moorea_rob: place-moorea_rob
+# Spare cell sets among the top's logic, before the chains and the tree (see the partition's
+# stage in the root Makefile). The gather and retire logic, the counters and the AHB registers
+# are covered twice.
+TOP_SPARES := $(TOP)/spares
+TOP_SPARE_PRIORITY := u_retire u_counters u_ahb
+.PHONY: spares-moorea_rob run-spares-moorea_rob
+spares-moorea_rob: place-moorea_rob
+	$(STAMP) $(TOP_SPARES)/stage.sha256 --word "$(PNR_VERSION) $(SPARE_RADIUS) $(TOP_SPARE_PRIORITY)" \
+	  $(TOP_RESULTS)/3_place.odb $(TOP)/place/3_place.def $(TOP_NETLIST) $(SPARE_FILES) \
+	  -- $(MAKE) --no-print-directory run-spares-moorea_rob
+
+run-spares-moorea_rob:
+	rm -rf $(TOP_SPARES)
+	mkdir -p $(TOP_SPARES)
+	$(PYTHON) flow/spares_plan.py --def $(TOP)/place/3_place.def --netlist $(TOP_NETLIST) --level moorea_rob \
+	  --lef "$(SPARE_LEFS)" $(addprefix --priority ,$(TOP_SPARE_PRIORITY)) --radius $(SPARE_RADIUS) \
+	  --plan $(TOP_SPARES)/plan.tsv | tee $(TOP_SPARES)/plan.log
+	STAGE_DB=$(TOP_RESULTS)/3_place.odb SPARE_PLAN=$(TOP_SPARES)/plan.tsv STAGE_DB_OUT=$(TOP_SPARES)/3_spares.odb \
+	  STAGE_DEF_OUT=$(TOP_SPARES)/3_spares.def $(call pnr_script,$(ROOT)/flow/spares.tcl,$(TOP_SPARES)/spares.log)
+	grep "^spares: [0-9w]" $(TOP_SPARES)/spares.log
+
+stitch-moorea_rob: spares-moorea_rob
 	$(STAMP) $(TOP_STITCH)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
-	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_BANK_LEF) $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/scan_plan.py \
+	  $(TOP_SPARES)/3_spares.odb $(TOP_RESULTS)/3_place.sdc $(TOP_BANK_LEF) $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/scan_plan.py \
 	  $(TOP_FLOW)/outline.py $(TOP_BANK_CHAINS) -- $(MAKE) --no-print-directory run-stitch-moorea_rob
 
 # Chains by placement after global placement, lockup latches and scan_out flops, and chains.json
@@ -87,7 +108,7 @@ stitch-moorea_rob: place-moorea_rob
 run-stitch-moorea_rob:
 	rm -rf $(TOP_STITCH) $(TOP)/scan
 	mkdir -p $(TOP_STITCH) $(TOP)/scan
-	PLACED_DB=$(TOP_RESULTS)/3_place.odb STITCH_DIR=$(TOP_STITCH) CHAINS_JSON=$(TOP)/scan/chains.json PARTITION_CHAINS=$(TOP_BANK_CHAINS) \
+	PLACED_DB=$(TOP_SPARES)/3_spares.odb STITCH_DIR=$(TOP_STITCH) CHAINS_JSON=$(TOP)/scan/chains.json PARTITION_CHAINS=$(TOP_BANK_CHAINS) \
 	  MOOREA_ROB_FLOW=$(TOP_FLOW) BANK_LEF=$(TOP_BANK_LEF) $(call pnr_script,$(TOP_FLOW)/stitch.tcl,$(TOP_STITCH)/stitch.log)
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_STITCH)/3_stitch.sdc
 	grep "^scan plan\|^stitch" $(TOP_STITCH)/stitch.log
