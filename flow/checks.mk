@@ -475,6 +475,14 @@ check-selftest:
 	sed -f tests/cases/negative_limit_probe_feasible.sed tests/cases/negative_limit_probe.sdf > $(SELFTEST)/negative_limit_probe_feasible.sdf
 	$(call expect_failure,sdf_probe,late-ss .* flop_pair: no violation reported. QN 1. SI kept,$(MAKE) --no-print-directory sdf-probe \
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_feasible.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe)
+	sed -f tests/cases/spares_one_set.sed $(BANK_FINAL_DEF) > $(SELFTEST)/rob_bank_one_set.def
+	test "$$(diff $(BANK_FINAL_DEF) $(SELFTEST)/rob_bank_one_set.def | grep -c '^<')" = 16
+	$(call expect_failure,spares_distance,FAIL largest distance to a whole set [0-9.]+ um,\
+	  $(call check_spares,rob_bank,$(SELFTEST)/rob_bank_one_set.def,$(BANK)/synth/rob_bank.v,$(SELFTEST)/spares_one_set.tsv))
+	sed -f tests/cases/spares_open_input.sed $(TOP_FINAL_DEF) > $(SELFTEST)/moorea_rob_open_input.def
+	test "$$(diff $(TOP_FINAL_DEF) $(SELFTEST)/moorea_rob_open_input.def | grep -c '^>')" = 1
+	$(call expect_failure,spares_tie,FAIL spare_03: spare_03_nand3/C is open,\
+	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_open_input.def,$(TOP)/synth/moorea_rob.v,$(SELFTEST)/spares_open_input.tsv))
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)
@@ -491,3 +499,23 @@ port-cones:
 	$(PYTHON) scripts/port_cones.py --top rob_bank --netlist $(BANK)/synth/rob_bank.v $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) \
 	  > $(CHECKS)/port_cones/rob_bank.txt
 	grep -h "LOGIC" $(CHECKS)/port_cones/*.txt
+
+# Spare cell sets of both routed levels: each set whole, its inputs on its own ties and its gates'
+# outputs open, and every cell of the synthesized netlist within SPARE_LIMIT_UM of the farthest
+# cell of a whole set. The listings go to the hand-off views.
+SPARE_LIMIT_UM := 15.0
+SPARES_FOLDER ?= $(CHECKS)/spares
+BANK_SPARES_DEF ?= $(BANK_FINAL_DEF)
+TOP_SPARES_DEF ?= $(TOP_FINAL_DEF)
+# $(call check_spares,LEVEL,DEF,SYNTHESIZED_NETLIST,LISTING)
+define check_spares
+	$(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --netlist $(3) --lef "$(SPARE_LEFS)" --limit $(SPARE_LIMIT_UM) \
+	  --listing $(4)
+endef
+.PHONY: check-spares
+check-spares:
+	mkdir -p $(SPARES_FOLDER)
+	status=0; \
+	$(call check_spares,rob_bank,$(BANK_SPARES_DEF),$(BANK)/synth/rob_bank.v,$(SPARES_FOLDER)/rob_bank_spares.tsv) || status=1; \
+	$(call check_spares,moorea_rob,$(TOP_SPARES_DEF),$(TOP)/synth/moorea_rob.v,$(SPARES_FOLDER)/moorea_rob_spares.tsv) || status=1; \
+	exit $$status
