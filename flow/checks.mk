@@ -512,10 +512,22 @@ define check_spares
 	$(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --netlist $(3) --lef "$(SPARE_LEFS)" --limit $(SPARE_LIMIT_UM) \
 	  --listing $(4)
 endef
-.PHONY: check-spares
+.PHONY: check-spares spares-pictures
 check-spares:
 	mkdir -p $(SPARES_FOLDER)
 	status=0; \
 	$(call check_spares,rob_bank,$(BANK_SPARES_DEF),$(BANK)/synth/rob_bank.v,$(SPARES_FOLDER)/rob_bank_spares.tsv) || status=1; \
 	$(call check_spares,moorea_rob,$(TOP_SPARES_DEF),$(TOP)/synth/moorea_rob.v,$(SPARES_FOLDER)/moorea_rob_spares.tsv) || status=1; \
 	exit $$status
+
+# Pictures of both routed levels with the spare cells marked, for the run record
+spares-pictures:
+	cd $(BANK_FINAL) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BANK_FINAL_DEF) \
+	  PICTURE_PNG=$(BANK)/rob_bank_spares.png PICTURE_RESOLUTION=0.06 openroad -no_init -exit $(ROOT)/flow/spares_picture.tcl \
+	  > $(BANK)/rob_bank_spares.log 2>&1 || { tail -20 $(BANK)/rob_bank_spares.log; exit 1; }
+	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TOP_FINAL_DEF) BANK_LEF=$(TOP_BANK_LEF) \
+	  PICTURE_PNG=$(TOP)/moorea_rob_spares.png PICTURE_RESOLUTION=0.1 openroad -no_init -exit $(ROOT)/flow/spares_picture.tcl \
+	  > $(TOP)/moorea_rob_spares.log 2>&1 || { tail -20 $(TOP)/moorea_rob_spares.log; exit 1; }
+	grep -h "^picture" $(BANK)/rob_bank_spares.log $(TOP)/moorea_rob_spares.log
+	convert $(BANK)/rob_bank_spares.png -resize 300x -colors 32 PNG8:$(BANK)/rob_bank_spares.png
+	convert $(TOP)/moorea_rob_spares.png -resize 600x600 -colors 32 PNG8:$(TOP)/moorea_rob_spares.png
