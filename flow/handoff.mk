@@ -4,7 +4,7 @@ HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 TOP_FINAL_DIR := $(TOP)/final
 
-.PHONY: handoff run-handoff handoff-copies handoff-lef handoff-lib handoff-sdc handoff-test handoff-readback
+.PHONY: handoff run-handoff handoff-copies handoff-lef handoff-lib handoff-sdc handoff-test handoff-spares handoff-readback
 
 # From a clean checkout: both layouts and the partition's abstract first
 handoff: final-moorea_rob abstract-rob_bank
@@ -13,13 +13,14 @@ handoff: final-moorea_rob abstract-rob_bank
 # The views alone, from the final layouts as they stand
 run-handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc test work)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc test spares work)
 	$(MAKE) --no-print-directory handoff-copies
 	$(MAKE) --no-print-directory handoff-lef
 	$(MAKE) --no-print-directory handoff-lib
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-test
-	cd $(HANDOFF) && find gds lef lib netlist spef sdc test -type f | sort
+	$(MAKE) --no-print-directory handoff-spares
+	cd $(HANDOFF) && find gds lef lib netlist spef sdc test spares -type f | sort
 
 # Views that the layouts give as they are
 HANDOFF_CORNERS := $(ABSTRACT_CORNERS)
@@ -76,6 +77,11 @@ handoff-test:
 	  --partition-netlist $(HANDOFF)/netlist/rob_bank.v --chains $(TOP_CHAINS) --partition-chains $(BANK_CHAINS) \
 	  --stitch-log $(TOP)/stitch/stitch.log --partition-stitch-log $(BANK)/stitch/stitch.log --sdc-dir $(HANDOFF)/sdc \
 	  --rtl rtl --modes $(HANDOFF_MODES) --output $(HANDOFF)/test
+
+# Spare cells of both levels for ECO planning: instance, cell, place of its lower left corner in
+# the level's own coordinates, orientation, tie net, and the clock net of each spare flop
+handoff-spares:
+	$(MAKE) --no-print-directory check-spares SPARES_FOLDER=$(HANDOFF)/spares
 
 # Every view read back once in a clean session
 READBACK_FOLDER ?= $(HANDOFF)/readback
