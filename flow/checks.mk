@@ -520,6 +520,14 @@ check-selftest:
 	$(call expect_failure,sdf_probe_si,si-d-moves-ff .* flop_full: no violation reported,$(MAKE) --no-print-directory sdf-probe \
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_no_si_check.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe_si)
 	$(MAKE) --no-print-directory negative-delays-selftest
+	sed -f tests/cases/spares_one_set.sed $(BANK_FINAL_DEF) > $(SELFTEST)/rob_bank_one_set.def
+	test "$$(diff $(BANK_FINAL_DEF) $(SELFTEST)/rob_bank_one_set.def | grep -c '^<')" = 16
+	$(call expect_failure,spares_distance,FAIL largest distance to a whole set [0-9.]+ um,\
+	  $(call check_spares,rob_bank,$(SELFTEST)/rob_bank_one_set.def,$(BANK)/synth/rob_bank.v,$(SELFTEST)/spares_one_set.tsv))
+	sed -f tests/cases/spares_open_input.sed $(TOP_FINAL_DEF) > $(SELFTEST)/moorea_rob_open_input.def
+	test "$$(diff $(TOP_FINAL_DEF) $(SELFTEST)/moorea_rob_open_input.def | grep -c '^>')" = 1
+	$(call expect_failure,spares_tie,FAIL spare_03: spare_03_nand3/C is open,\
+	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_open_input.def,$(TOP)/synth/moorea_rob.v,$(SELFTEST)/spares_open_input.tsv))
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)
@@ -575,3 +583,35 @@ negative-delays-selftest:
 	$(call expect_failure,negative_delay_path,FAIL 2 negative path delays,$(PYTHON) scripts/negative_delay_cells.py \
 	  tests/cases/negative_delay_FF_cell.lib --sdf tests/cases/negative_delay_path.sdf)
 	echo "negative-delays-selftest: every bad input failed"
+
+# Spare cell sets of both routed levels: each set whole, its inputs on its own ties and its gates'
+# outputs open, and every cell of the synthesized netlist within SPARE_LIMIT_UM of the farthest
+# cell of a whole set. The listings go to the hand-off views.
+SPARE_LIMIT_UM := 15.0
+SPARES_FOLDER ?= $(CHECKS)/spares
+BANK_SPARES_DEF ?= $(BANK_FINAL_DEF)
+TOP_SPARES_DEF ?= $(TOP_FINAL_DEF)
+# $(call check_spares,LEVEL,DEF,SYNTHESIZED_NETLIST,LISTING)
+define check_spares
+	$(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --netlist $(3) --lef "$(SPARE_LEFS)" --limit $(SPARE_LIMIT_UM) \
+	  --listing $(4)
+endef
+.PHONY: check-spares spares-pictures
+check-spares:
+	mkdir -p $(SPARES_FOLDER)
+	status=0; \
+	$(call check_spares,rob_bank,$(BANK_SPARES_DEF),$(BANK)/synth/rob_bank.v,$(SPARES_FOLDER)/rob_bank_spares.tsv) || status=1; \
+	$(call check_spares,moorea_rob,$(TOP_SPARES_DEF),$(TOP)/synth/moorea_rob.v,$(SPARES_FOLDER)/moorea_rob_spares.tsv) || status=1; \
+	exit $$status
+
+# Pictures of both routed levels with the spare cells marked, for the run record
+spares-pictures:
+	cd $(BANK_FINAL) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BANK_FINAL_DEF) \
+	  PICTURE_PNG=$(BANK)/rob_bank_spares.png PICTURE_RESOLUTION=0.06 openroad -no_init -exit $(ROOT)/flow/spares_picture.tcl \
+	  > $(BANK)/rob_bank_spares.log 2>&1 || { tail -20 $(BANK)/rob_bank_spares.log; exit 1; }
+	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TOP_FINAL_DEF) BANK_LEF=$(TOP_BANK_LEF) \
+	  PICTURE_PNG=$(TOP)/moorea_rob_spares.png PICTURE_RESOLUTION=0.1 openroad -no_init -exit $(ROOT)/flow/spares_picture.tcl \
+	  > $(TOP)/moorea_rob_spares.log 2>&1 || { tail -20 $(TOP)/moorea_rob_spares.log; exit 1; }
+	grep -h "^picture" $(BANK)/rob_bank_spares.log $(TOP)/moorea_rob_spares.log
+	convert $(BANK)/rob_bank_spares.png -resize 300x -colors 32 PNG8:$(BANK)/rob_bank_spares.png
+	convert $(TOP)/moorea_rob_spares.png -resize 600x600 -colors 32 PNG8:$(TOP)/moorea_rob_spares.png
