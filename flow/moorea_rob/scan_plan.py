@@ -29,6 +29,11 @@ def distance(a, b):
     return abs(a["x"] - b["x"]) + abs(a["y"] - b["y"])
 
 
+def spare(element):
+    """A spare flop stays beside the rest of its set, where the spare cell stage put it"""
+    return element["name"].startswith("spare_")
+
+
 def first_stage(element):
     return "stage1" in element["name"].split("$")[0]
 
@@ -231,7 +236,7 @@ def gather_strays(elements, reach=HOP_MAX_UM - 5.0, small=3):
         # Targets first, from the places as they are, so that two strays do not meet
         targets = []
         for element in members:
-            if len(members) <= small or size_of[element["name"]] > small:
+            if len(members) <= small or size_of[element["name"]] > small or spare(element):
                 continue
             outside = [other for other in members if size_of[other["name"]] > small]
             target = min(outside, key=lambda other: distance(element, other))
@@ -368,11 +373,19 @@ def bridge_long_hops(path, ends):
         if index - 1 in ends or distance(before, path[index]) <= HOP_MAX_UM:
             index += 1
             continue
+        # A spare flop at the far side of the gap swaps places in the chain with the flop after
+        # it, which then crosses the gap in its stead
+        if spare(path[index]) and index not in ends and index + 1 < len(path) - 1 and not spare(path[index + 1]) \
+                and path[index + 1]["domain"] == path[index]["domain"]:
+            path[index], path[index + 1] = path[index + 1], path[index]
+        if spare(path[index]):
+            index += 1
+            continue
         for count in range(1, 5):
             last = index + count
             if last >= len(path) or any(hop in ends for hop in range(index, last)):
                 break
-            if len({element["domain"] for element in path[index - 1:last + 1]}) > 1:
+            if len({element["domain"] for element in path[index - 1:last + 1]}) > 1 or any(spare(element) for element in path[index:last]):
                 break
             after = path[last]
             if distance(before, after) <= (count + 1) * HOP_MAX_UM:
