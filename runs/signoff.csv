@@ -37,31 +37,31 @@ rob_bank,bench_cycles,3140
 rob_bank,bench_dispatch_per_kcycle,1000
 rob_bank,bench_retire_latency_cycles,4
 rob_bank,bench_retire_per_kcycle,1000
-rob_bank,cell_area_um2,1540.33
+rob_bank,cell_area_um2,1596.23
 rob_bank,core_area_um2,3942.99
 rob_bank,die_area_um2,4235.4
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,6
-rob_bank,hold_slack_ns,0.01037
+rob_bank,hold_slack_ns,0.010305
 rob_bank,period_ns,1.0667
-rob_bank,power_mw,13.4785
-rob_bank,setup_slack_ns,0.040986
-rob_bank,synth_cells,9401
-rob_bank,timed_endpoints,15656
-rob_bank,wire_length_um,77844.9
+rob_bank,power_mw,13.4393
+rob_bank,setup_slack_ns,0.039821
+rob_bank,synth_cells,9953
+rob_bank,timed_endpoints,15720
+rob_bank,wire_length_um,75489.9
 rob_bank_1066,bench_cycles,3144
 rob_bank_1066,bench_dispatch_per_kcycle,1000
 rob_bank_1066,bench_retire_latency_cycles,4
 rob_bank_1066,bench_retire_per_kcycle,1000
-rob_bank_1066,cell_area_um2,1522.98
+rob_bank_1066,cell_area_um2,1593.51
 rob_bank_1066,core_area_um2,3942.99
 rob_bank_1066,die_area_um2,4235.4
 rob_bank_1066,excepted_endpoints,0
 rob_bank_1066,exceptions,6
-rob_bank_1066,hold_slack_ns,0.009786
+rob_bank_1066,hold_slack_ns,0.008978
 rob_bank_1066,period_ns,0.9375
-rob_bank_1066,power_mw,15.1902
-rob_bank_1066,setup_slack_ns,0.048002
-rob_bank_1066,synth_cells,9437
-rob_bank_1066,timed_endpoints,15656
-rob_bank_1066,wire_length_um,81918.2
+rob_bank_1066,power_mw,15.2202
+rob_bank_1066,setup_slack_ns,0.02358
+rob_bank_1066,synth_cells,10018
+rob_bank_1066,timed_endpoints,15724
+rob_bank_1066,wire_length_um,81754.8
