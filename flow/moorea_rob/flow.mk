@@ -81,22 +81,28 @@ TOP_STAGE_REPORT = STAGE_DB=$(1) STAGE_SPEF=$(2) SDC=$(TOP_SDC) BANK_LIB_SLOW=$(
 
 # Spare cell sets among the top's logic, before the chains and the tree (see the partition's
 # stage in the root Makefile). The gather and retire logic, the counters and the AHB registers
-# are covered twice.
+# are covered twice. The scan plan moves a flop or two across the long hop beyond u_bank1, so
+# its moves are made first and the sets are planned around the flops where they end up.
 TOP_SPARES := $(TOP)/spares
 TOP_SPARE_PRIORITY := u_retire u_counters u_ahb
 .PHONY: spares-moorea_rob run-spares-moorea_rob
 spares-moorea_rob: place-moorea_rob
 	$(STAMP) $(TOP_SPARES)/stage.sha256 --word "$(PNR_VERSION) $(SPARE_RADIUS) $(TOP_SPARE_PRIORITY)" \
-	  $(TOP_RESULTS)/3_place.odb $(TOP)/place/3_place.def $(TOP_NETLIST) $(SPARE_FILES) \
-	  -- $(MAKE) --no-print-directory run-spares-moorea_rob
+	  $(TOP_RESULTS)/3_place.odb $(TOP)/place/3_place.def $(TOP_NETLIST) $(SPARE_FILES) $(TOP_BANK_LEF) $(TOP_FLOW)/stitch.tcl \
+	  $(TOP_FLOW)/scan_plan.py $(TOP_FLOW)/outline.py $(TOP_BANK_CHAINS) -- $(MAKE) --no-print-directory run-spares-moorea_rob
 
 run-spares-moorea_rob:
 	rm -rf $(TOP_SPARES)
 	mkdir -p $(TOP_SPARES)
-	$(PYTHON) flow/spares_plan.py --def $(TOP)/place/3_place.def --netlist $(TOP_NETLIST) --level moorea_rob \
+	mkdir -p $(TOP_SPARES)/moves
+	PLACED_DB=$(TOP_RESULTS)/3_place.odb STITCH_DIR=$(TOP_SPARES)/moves CHAINS_JSON=$(TOP_SPARES)/moves/chains.json \
+	  PARTITION_CHAINS=$(TOP_BANK_CHAINS) MOOREA_ROB_FLOW=$(TOP_FLOW) BANK_LEF=$(TOP_BANK_LEF) STITCH_MOVES_ONLY=1 \
+	  $(call pnr_script,$(TOP_FLOW)/stitch.tcl,$(TOP_SPARES)/moves/stitch.log)
+	grep "^-	move" $(TOP_SPARES)/moves/plan.tsv || true
+	$(PYTHON) flow/spares_plan.py --def $(TOP_SPARES)/moves/3_moved.def --netlist $(TOP_NETLIST) --level moorea_rob \
 	  --lef "$(SPARE_LEFS)" $(addprefix --priority ,$(TOP_SPARE_PRIORITY)) --radius $(SPARE_RADIUS) \
 	  --plan $(TOP_SPARES)/plan.tsv | tee $(TOP_SPARES)/plan.log
-	STAGE_DB=$(TOP_RESULTS)/3_place.odb SPARE_PLAN=$(TOP_SPARES)/plan.tsv STAGE_DB_OUT=$(TOP_SPARES)/3_spares.odb \
+	STAGE_DB=$(TOP_SPARES)/moves/3_moved.odb SPARE_PLAN=$(TOP_SPARES)/plan.tsv STAGE_DB_OUT=$(TOP_SPARES)/3_spares.odb \
 	  STAGE_DEF_OUT=$(TOP_SPARES)/3_spares.def $(call pnr_script,$(ROOT)/flow/spares.tcl,$(TOP_SPARES)/spares.log)
 	grep "^spares: [0-9w]" $(TOP_SPARES)/spares.log
 

@@ -138,6 +138,9 @@ set muxes 0
 set port_buffers {}
 set plan [open $stitch_dir/plan.tsv]
 set previous_chain -1
+# With STITCH_MOVES_ONLY the plan's moves are made and nothing is stitched, so that the spare
+# cell stage sees the flops where the chains will want them
+set moves_only [expr { [info exists ::env(STITCH_MOVES_ONLY)] && $::env(STITCH_MOVES_ONLY) }]
 while { [gets $plan line] >= 0 } {
   lassign [split $line "\t"] chain kind name x y
 
@@ -151,6 +154,9 @@ while { [gets $plan line] >= 0 } {
       $region removeInst $inst
     }
     $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    continue
+  }
+  if { $moves_only } {
     continue
   }
 
@@ -254,6 +260,14 @@ while { [gets $plan line] >= 0 } {
   set last_inst $inst
 }
 close $plan
+if { $moves_only } {
+  detailed_placement
+  check_placement -verbose
+  write_db $stitch_dir/3_moved.odb
+  write_def $stitch_dir/3_moved.def
+  puts "stitch: moves only, written to $stitch_dir/3_moved.odb"
+  exit
+}
 
 # Flops whose SI still loops to their own output are outside every chain
 set unstitched 0
