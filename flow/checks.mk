@@ -151,6 +151,44 @@ flat-timing:
 	  $(foreach mode,$(FLAT_MODES),$(FLAT_FOLDER)/$(mode)_partition_inputs.rpt) || status=1; \
 	exit $$status
 
+# Partition hold budgets as the top's clock-tree stage counts them, redone on the final database
+# at FF alone with the final parasitics and the layout's port references, against flat timing's
+# figures in the functional mode (run flat-timing first). A group's least figure may differ by
+# HOLD_VIEW_LIMIT_PS. The largest difference at one pin is listed too, without a limit.
+# The scan_in group launches on the falling edge, and the stage leaves it to flat timing.
+HOLD_VIEW_FOLDER ?= $(CHECKS)/hold_view_compare
+HOLD_VIEW_LIMIT_PS ?= 2.0
+HOLD_VIEW_FALLING := scan_in
+TOP_FINAL_DB ?= $(TOP_FINAL)/6_final.odb
+TOP_FINAL_SDC ?= $(TOP_FINAL)/6_final.sdc
+# $(call hold_view_compare,VIEW_LOG,FLAT_LOG,OPTIONS)
+hold_view_compare = $(PYTHON) scripts/partition_hold_compare.py --view $(1) --flat $(2) --limit $(HOLD_VIEW_LIMIT_PS) \
+  --falling $(HOLD_VIEW_FALLING) $(3)
+.PHONY: hold-view-compare hold-view-compare-selftest
+hold-view-compare:
+	mkdir -p $(HOLD_VIEW_FOLDER)
+	@for file in $(TOP_FINAL_DB) $(TOP_FINAL_SDC) $(TOP_SPEF_FF) $(TOP_BANK_LIB_FAST) $(BANK_CLOCK_MEAN_FILE) \
+	  $(FLAT_FOLDER)/func.log $(FLAT_FOLDER)/func_partition_inputs.rpt; do \
+	  test -f $$file || { echo "hold view compare: FAIL ($$file is missing)"; exit 1; }; done
+	REPORTS=$(HOLD_VIEW_FOLDER) FF_LIBS="$(FF_LIBS) $(SRAM_LIB) $(TOP_BANK_LIB_FAST)" TOP_DB=$(TOP_FINAL_DB) \
+	  TOP_SPEF=$(TOP_SPEF_FF) LAYOUT_SDC=$(TOP_FINAL_SDC) SDC=$(TOP_SDC) BANK_SDC_FILE=$(BANK_SDC) \
+	  BANK_CLOCK_MEAN_FF=$(BANK_CLOCK_MEAN_FF) MOOREA_ROB_FLOW=$(TOP_FLOW) \
+	  $(call pnr_script,$(ROOT)/scripts/partition_hold_compare.tcl,$(HOLD_VIEW_FOLDER)/view.log)
+	grep -h "^VIEW" $(HOLD_VIEW_FOLDER)/view.log
+	$(call hold_view_compare,$(HOLD_VIEW_FOLDER)/view.log,$(FLAT_FOLDER)/func.log,--view-pins \
+	  $(HOLD_VIEW_FOLDER)/view_partition_inputs.rpt --flat-pins $(FLAT_FOLDER)/func_partition_inputs.rpt) | tee $(HOLD_VIEW_FOLDER)/compare.txt
+
+# Its bad input: layout H's figures, which agree, with flat timing's feed-through figure moved by 3 ps
+hold-view-compare-selftest:
+	mkdir -p $(SELFTEST)
+	$(call hold_view_compare,tests/cases/hold_view_layout_h.log,tests/cases/hold_view_layout_h_flat_func.log) \
+	  > $(SELFTEST)/hold_view_compare_real.log || { cat $(SELFTEST)/hold_view_compare_real.log; \
+	  echo "selftest hold_view_compare: FAIL, layout H's figures do not pass"; exit 1; }
+	sed -f tests/cases/hold_view_moved_figure.sed tests/cases/hold_view_layout_h_flat_func.log > $(SELFTEST)/hold_view_moved_figure.log
+	test "$$(diff tests/cases/hold_view_layout_h_flat_func.log $(SELFTEST)/hold_view_moved_figure.log | grep -c '^>')" = 1
+	$(call expect_failure,hold_view_compare,hold view compare: feed_through differs by -3.5 ps,\
+	  $(call hold_view_compare,tests/cases/hold_view_layout_h.log,$(SELFTEST)/hold_view_moved_figure.log))
+
 # Read and write clocks of the ten SRAM macros in the functional mode, flat over both levels
 # at SS and FF (read with the flat timing's steps) and at TT (a session of its own), against
 # the separation that the integration notes let the macro ask for
@@ -520,6 +558,7 @@ check-selftest:
 	$(call expect_failure,sdf_probe_si,si-d-moves-ff .* flop_full: no violation reported,$(MAKE) --no-print-directory sdf-probe \
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_no_si_check.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe_si)
 	$(MAKE) --no-print-directory negative-delays-selftest
+	$(MAKE) --no-print-directory hold-view-compare-selftest
 	sed -f tests/cases/spares_one_set.sed $(BANK_FINAL_DEF) > $(SELFTEST)/rob_bank_one_set.def
 	test "$$(diff $(BANK_FINAL_DEF) $(SELFTEST)/rob_bank_one_set.def | grep -c '^<')" = 16
 	$(call expect_failure,spares_distance,FAIL largest distance to a whole set [0-9.]+ um,\
