@@ -16,7 +16,11 @@ and the port reference that the layout's SDC carries: the shortest arrival
 at the partition pin less the clock arrival at the partition's clock pin
 and the mean register arrival behind it, less the budget. Flat timing's
 figure is the shortest arrival at the first cell inside the partition less
-the mean register clock arrival there (``FLAT func inputs``).
+the mean register clock arrival there (``FLAT func inputs``). The view-based
+figures are made by ``scripts/partition_hold_compare.tcl``, which takes the
+stage's budget reader and its mean at the pin's transition from
+``flow/moorea_rob/partition_hold.tcl``. ``make hold-view-compare`` runs it
+and sets its figures against flat timing's.
 
 Cause
 -----
@@ -108,7 +112,10 @@ Both grades were rebuilt from the clock tree to the end with the same
 partitions (the views came out the same, byte for byte), and flat timing
 and the contract check run on them. View-based figure against flat timing's
 at each group's least pin, over the budget, in ps; the largest difference
-at any one pin follows in parentheses.
+at any one pin follows in parentheses. ``make hold-view-compare`` gives the
+"after" columns to 0.1 ps on H and I. The "before" columns were counted the
+same way on the databases that the rebuild replaced, with the stage's
+earlier count, so they cannot be redone.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +193,64 @@ The contract check passes on both, and no group comes under its 5 ps note::
 
     hold budget feed_through: PASS shortest arrival 8.2 ps at u_bank3/writeback_p0[48] in func, budget 0 ps, slack +8.2 ps
     hold budget feed_through: PASS shortest arrival 5.0 ps at u_bank2/writeback_p1[16] in func, budget 0 ps, slack +5.0 ps
+
+Layouts J and K
+---------------
+
+``make hold-view-compare`` (``GRADE=1066`` for the faster grade) fails
+where a group's figures differ by more than 2.0 ps, and where a group or
+a figure is missing or a line cannot be parsed. The ``scan_in`` group
+launches on the falling edge, so the stage leaves it to flat timing and the
+check lists it without a view-based figure. Its bad input in check-selftest
+is layout H's figures with flat timing's feed-through figure moved from 8.2
+to 11.2 ps, and it fails there with ``feed_through differs by -3.5 ps``.
+
+On the current final layouts, J (937.5 MHz) and K (1,066.7 MHz), the check
+fails at both grades. View-based figure against flat timing's, over the
+budget, in ps, with the difference and, in parentheses, the largest
+difference at one pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (budget)
+     - J
+     - J difference
+     - K
+     - K difference
+   * - feed-through (0)
+     - 4.5 / 5.5
+     - -1.0 (-2.1)
+     - 0.3 / 4.6
+     - -4.3 (-5.7), fails
+   * - ``exception_ack`` (40)
+     - 26.7 / 29.5
+     - -2.8 (-4.0), fails
+     - 20.3 / 21.2
+     - -0.9 (-2.6)
+   * - retire and walk fields (40)
+     - 10.1 / 12.5
+     - -2.4 (-2.7), fails
+     - 16.4 / 17.6
+     - -1.2 (-2.2)
+   * - strobes (60)
+     - 30.1 / 32.3
+     - -2.2 (-2.4), fails
+     - 12.4 / 14.8
+     - -2.4 (-2.4), fails
+   * - ``core_reset`` (120)
+     - 27.5 / 30.0
+     - -2.5 (-2.5), fails
+     - 6.4 / 8.4
+     - -2.0 (-2.0)
+
+Both counts find the same least pin in every group, and the view-based
+figure is the lower one everywhere. On J the groups launched from the
+top's registers are 2.2 to 2.8 ps apart, where H had 1.0 to 1.1 ps. On K
+the feed-through pins differ most, and the stage's own count leaves them
+only 0.3 ps over their budget. The clock pins of J see 13.0 to 15.0 ps of
+transition, against 18.6 to 20.4 ps on H. Where the extra difference comes
+from was not taken apart in this run, and sign-off was not run.
 
 Open
 ----
