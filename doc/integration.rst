@@ -53,6 +53,10 @@ and the power, are in the run records.
        ``test/moorea_rob_scan.json``
      - chains in cell order with lockup latches and inversion, mode
        settings, TAP instructions and MBIST status
+   * - spare cells
+     - ``spares/moorea_rob_spares.tsv``, ``spares/rob_bank_spares.tsv``
+     - every spare cell of each level with its cell, place, orientation,
+       tie net and, for a flop, its clock net (see Spare cells)
 
 The top's LEF gives the L. Its obstructions cover M1 to M9 over the two arms
 and leave the notch free, and nothing is obstructed above M9, so bumps can
@@ -245,6 +249,78 @@ form and writes it to ``sram_clocks/table.rst`` in the grade's checks folder
      - -38.8 to 35.7
      - -27.2 to 25.2
      - -20.8 to 19.3
+
+Spare cells
+-----------
+
+Both levels carry sets of spare cells, so that a small functional change
+(a gate term or two, an inverted condition, one more register bit) can be
+made later in metal only, next to the logic that it changes. A set is
+placed as one group of cells in two rows. The partition's set holds 14 kit
+cells and the top's 11, each with one ``TIEHIx1`` and one ``TIELOx1`` of
+its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - ``rob_bank``
+     - ``moorea_rob``
+   * - inversion
+     - 2 ``INVx1``
+     - 2 ``INVx1``
+   * - NAND
+     - 2 ``NAND2xp5``, 1 ``NAND3xp33``
+     - 1 ``NAND2xp5``, 1 ``NAND3xp33``
+   * - NOR
+     - 2 ``NOR2xp33``, 1 ``NOR3xp33``
+     - 1 ``NOR2xp33``, 1 ``NOR3xp33``
+   * - AND-OR and OR-AND
+     - ``AOI22xp5``, ``OAI22xp5``, ``OAI21xp5``
+     - ``AO21x1``, ``OA21x2``
+   * - XOR
+     - ``XOR2xp5``
+     - ``XOR2xp5``
+   * - buffer
+     - ``BUFx4``
+     - ``BUFx4``
+   * - flop
+     - ``SDFHx1``
+     - ``SDFHx1``
+
+The complex gates follow what each level's synthesized netlist uses most:
+inverting AOI and OAI terms in the partition, AO and OA terms at the top.
+Every cell is RVT. Each instance is named ``spare_<set>_<kind>`` (for
+example ``spare_07_nand3``), and the tie nets of a set are
+``spare_<set>_one`` and ``spare_<set>_zero``.
+
+Each gate input is tied to the value that leaves it without effect when
+an ECO uses only part of the gate: NAND and OAI inputs to 1, and NOR, AOI,
+AO, OA, XOR, inverter and buffer inputs to 0. A NAND3 can therefore serve
+as a NAND2 by moving two of its inputs, with the third left on its tie. The
+gates' outputs are open. The gates, the tie cells and the tie nets are
+dont_touch in the layout database, so that timing repair leaves them alone,
+and an ECO script must clear that attribute on what it rewires.
+
+The spare flop of a set is a scan flop on the clock of the register nearest
+to it, taken at the clock's ungated root (``clk``, ``hclk`` or ``tck``), and
+the clock tree was built with it as a sink. Its ``D`` is tied to 0, and it is
+stitched into the scan chains like any other flop, so an ECO that uses it
+rewires ``D`` and adds loads to ``QN`` and needs no new clock or scan wiring.
+The flop is not dont_touch, because the tree builder stops on such a sink,
+so repair may resize it.
+
+Sets are spread over each level's logic so that every cell of the
+synthesized netlist lies within 15 um of every cell of some whole set, and
+the logic where changes are likeliest is reached by two sets: the
+completion window, the writeback registers and the exception logic in the
+partition, and the retire logic, the counters and the AHB registers in the
+top's corner. Channels and rows that hold only buffers have none. The sets
+take under 2% of each level's standard-cell area. ``make check-spares``
+measures the distance on the final DEFs and checks every set's cells, ties
+and open outputs; it writes the spare-cell listings of the hand-off. The
+spare cell run record gives the counts, distances and pictures of both
+grades.
 
 Clocks and resets
 -----------------

@@ -110,6 +110,27 @@ The TAP's state and instruction flops also need an asynchronous clear
 (``trst_n``). They are in chain 0 with an AO22 scan multiplexer in front of
 each, which selects the chain while ``scan_en`` is 1.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry sets of spare cells for later metal-only changes (the
+integration notes list them). The spare flop of each set
+(``spare_<set>_flop``) is on the chains. It is placed and clocked before
+stitching, so the stitching takes it in placement order like any other flop
+of its clock, and the chains stay balanced and within the hop limit with
+it. Its ``D`` is tied to 0, so capture loads a 0 into it and shift tests its
+scan path. We keep it on the chains because a flop that an ECO later takes
+into use is then already controllable and observable, with no change to the
+chains or to the pattern set's chain lengths. The generated scan description
+counts the spare flops of each level in its "Spare flops" table, and the
+scan order file shows where each one sits.
+
+The spare gates have their inputs tied and their outputs open, so their
+faults cannot be detected and ATPG should class them as untestable (unused
+logic) rather than count them as lost coverage. Once an ECO connects a
+spare gate, it becomes ordinary logic between scanned flops and is covered
+like the rest.
+
 Shift and capture
 -----------------
 
