@@ -47,7 +47,12 @@ switch $::env(CHECK) {
       incr unannotated
       set pin [get_pins -quiet $name]
       if { [llength $pin] == 1 } {
-        set net [get_nets -quiet -of_objects $pin]
+        # A spare gate's output has no net at all
+        set net [$pin net]
+        if { $net eq "NULL" } {
+          incr unloaded
+          continue
+        }
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
         if { [llength $loads] + [llength $outputs] == 0 } {
