@@ -612,6 +612,26 @@ the cause and the fix.
      - 4
      - 0
      - 1,582
+   * - spare cells alone (thin AOI3 and OAI3 cells still in), 937.5 MHz, trial
+     - ``6491023``
+     - both
+     - sign-off; 15 and 29 spare sets, every synthesized cell within 13.3 and 14.7 um of one
+     - +39.6 / +107.4
+     - 0
+     - +9.1 / +13.2
+     - 0
+     - 0
+     - 1,553 / 2,321
+   * - the same at 1,066.7 MHz, trial
+     - ``6491023``
+     - both
+     - sign-off; 18 and 37 spare sets, every synthesized cell within 13.9 and 13.8 um of one
+     - +38.8 / +43.1
+     - 0
+     - +9.9 / +1.8
+     - 0
+     - 0
+     - 1,562 / 2,423
 
 Records:
 
@@ -645,6 +665,7 @@ Records:
 - Negative path delays at FF: ``2026-12-21_negative_delays.rst``
 - Timed simulations, each failing line at its cause: ``2026-12-21_timed_sim_causes.rst``
 - Partition-pin hold target against flat timing: ``2026-12-21_feedthrough_hold.rst``
+- Spare cells at both levels: ``2026-12-21_spare_cells.rst``
 - Sign-off verdict lines of ``make signoff`` of both grades at ``5e3848c``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
