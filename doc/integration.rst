@@ -318,9 +318,9 @@ partition, and the retire logic, the counters and the AHB registers in the
 top's corner. Channels and rows that hold only buffers have none. The sets
 take under 2% of each level's standard-cell area. ``make check-spares``
 measures the distance on the final DEFs and checks every set's cells, ties
-and open outputs; it writes the spare-cell listings of the hand-off. The
-spare cell run record gives the counts, distances and pictures of both
-grades.
+and open outputs, and it writes the spare-cell listings of the hand-off.
+The run record "Spare cells at both levels" gives the counts, distances and
+pictures of both grades.
 
 Clocks and resets
 -----------------

@@ -113,8 +113,8 @@ each, which selects the chain while ``scan_en`` is 1.
 Spare cells
 ~~~~~~~~~~~
 
-Both levels carry sets of spare cells for later metal-only changes (the
-integration notes list them). The spare flop of each set
+Both levels carry sets of spare cells for later metal-only changes
+(Moorea-ROB integration notes, Spare cells). The spare flop of each set
 (``spare_<set>_flop``) is on the chains. It is placed and clocked before
 stitching, so the stitching takes it in placement order like any other flop
 of its clock, and the chains stay balanced and within the hop limit with
