@@ -178,6 +178,38 @@ hold-view-compare:
 	$(call hold_view_compare,$(HOLD_VIEW_FOLDER)/view.log,$(FLAT_FOLDER)/func.log,--view-pins \
 	  $(HOLD_VIEW_FOLDER)/view_partition_inputs.rpt --flat-pins $(FLAT_FOLDER)/func_partition_inputs.rpt) | tee $(HOLD_VIEW_FOLDER)/compare.txt
 
+# Terms between the two counts at each group's least pin and at the pin where they differ most
+# (run hold-view-compare first): the leaf driver, wire and tree of each partition clock pin, the
+# table, the port reference and the data arrival, from the top session, the partition's view
+# session and flat timing's session (a listing, no pass or fail)
+HOLD_TERMS_FOLDER ?= $(CHECKS)/hold_view_terms
+.PHONY: hold-view-terms
+hold-view-terms:
+	mkdir -p $(HOLD_TERMS_FOLDER)
+	@for file in $(HOLD_VIEW_FOLDER)/compare.txt $(HOLD_VIEW_FOLDER)/view.log $(FLAT_FOLDER)/func.log \
+	  $(BANK_FINAL)/rob_bank.odb $(BANK_CLOCK_MEAN_FILE); do \
+	  test -f $$file || { echo "hold view terms: FAIL ($$file is missing)"; exit 1; }; done
+	pins="$$(awk '$$3 ~ /^-?[0-9.]+$$/ && $$5 ~ /^-?[0-9.]+$$/ {sub(/,$$/, "", $$6); print $$6} \
+	  /largest difference at one pin/ {print $$NF}' $(HOLD_VIEW_FOLDER)/compare.txt | sort -u)"; \
+	layout="$$(awk '$$1 == "VIEW" && $$2 == "reference" && $$3 == "clk" {print $$4}' $(HOLD_VIEW_FOLDER)/view.log)"; \
+	flat="$$(awk '$$1 == "FLAT" && $$3 == "reference" && $$4 == "clk" {sub(/,$$/, "", $$5); print $$5}' $(FLAT_FOLDER)/func.log)"; \
+	test -n "$$pins" -a -n "$$layout" -a -n "$$flat" || { echo "hold view terms: FAIL (no least pins or port references)"; exit 1; }; \
+	export PINS="$$pins" REPORTS=$(HOLD_TERMS_FOLDER) SDC=$(TOP_SDC); \
+	for side in "top:$$layout:top" "flat_reference:$$flat:top"; do \
+	  TERMS_SIDE=$${side##*:} REFERENCE=$$(echo $$side | cut -d: -f2) FF_LIBS="$(FF_LIBS) $(SRAM_LIB) $(TOP_BANK_LIB_FAST)" \
+	    TOP_DB=$(TOP_FINAL_DB) TOP_SPEF=$(TOP_SPEF_FF) $(PNR_RUN) $(ROOT)/scripts/partition_hold_terms.tcl \
+	    > $(HOLD_TERMS_FOLDER)/$${side%%:*}.log 2>&1 || { tail -5 $(HOLD_TERMS_FOLDER)/$${side%%:*}.log; exit 1; }; \
+	done; \
+	TERMS_SIDE=view LIBS="$(FF_LIBS) $(SRAM_LIB)" STAGE_DB=$(BANK_FINAL)/rob_bank.odb SPEF=$(BANK_SPEF_FF) SDC=$(BANK_SDC) \
+	  SDC_PORT_DRIVERS=0 $(PNR_RUN) $(ROOT)/scripts/partition_hold_terms.tcl > $(HOLD_TERMS_FOLDER)/view.log 2>&1 \
+	  || { tail -5 $(HOLD_TERMS_FOLDER)/view.log; exit 1; }; \
+	TERMS_SIDE=flat REFERENCE=$$flat FF_LIBS="$(FF_LIBS) $(SRAM_LIB)" TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	  PARTITION_NETLIST=$(BANK_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF_FF) PARTITION_SPEF=$(BANK_SPEF_FF) \
+	  $(PNR_RUN) $(ROOT)/scripts/partition_hold_terms.tcl > $(HOLD_TERMS_FOLDER)/flat.log 2>&1 \
+	  || { tail -5 $(HOLD_TERMS_FOLDER)/flat.log; exit 1; }; \
+	$(PYTHON) scripts/partition_hold_terms.py --folder $(HOLD_TERMS_FOLDER) --clock-mean $(BANK_CLOCK_MEAN_FILE) \
+	  --pins $$pins | tee $(HOLD_TERMS_FOLDER)/terms.txt
+
 # Its bad input: layout H's figures, which agree, with flat timing's feed-through figure moved by 3 ps
 hold-view-compare-selftest:
 	mkdir -p $(SELFTEST)
