@@ -252,6 +252,167 @@ only 0.3 ps over their budget. The clock pins of J see 13.0 to 15.0 ps of
 transition, against 18.6 to 20.4 ps on H. Where the extra difference comes
 from was not taken apart in this run, and sign-off was not run.
 
+Cause on layouts J and K
+------------------------
+
+``make hold-view-terms`` (after ``make hold-view-compare``, ``GRADE=1066``
+for the faster grade) takes the two counts apart at each group's least pin
+and at the pin where they differ most.
+It times each partition clock pin's leaf driver, the wire to the
+partition's first clock buffer and the tree behind it in three sessions:
+the top as the stage reads it, the partition's FF view session swept from
+0 to 40 ps at its clock port, and flat timing's session.
+``scripts/partition_hold_terms.tcl`` writes the arrivals and
+``scripts/partition_hold_terms.py`` the terms. At the least pin of each
+failing group they come out as follows (ps, over the budget, a positive
+entry makes the view-based figure larger than flat timing's, rounded to
+0.1 ps each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - J ``exception_ack``, ``u_bank3/exception_ack_group[3]``
+     - J retire and walk, ``u_bank0/retire_group[0]``
+     - J strobes, ``u_bank0/flush_active``
+     - J ``core_reset``, ``u_bank3/core_reset``
+     - K feed-through, ``u_bank3/writeback_p0[56]``
+     - K strobes, ``u_bank3/flush_active``
+   * - view-based figure as the stage counts it
+     - 26.7
+     - 10.1
+     - 30.1
+     - 27.5
+     - 0.3
+     - 12.4
+   * - leaf driver of the clock pin timed against the view's clock pin
+       capacitance
+     - -2.1
+     - -2.1
+     - -2.1
+     - -2.1
+     - -1.6
+     - -1.6
+   * - wire from the clock pin to the partition's first clock buffer
+     - +0.9
+     - +0.9
+     - +0.9
+     - +0.9
+     - +0.7
+     - +0.7
+   * - tree behind that buffer at the view session's transition there
+     - -1.0
+     - -1.0
+     - -1.0
+     - -1.0
+     - -0.8
+     - -0.8
+   * - clock means table between its transitions
+     - +0.1
+     - +0.1
+     - +0.1
+     - +0.1
+     - 0.0
+     - 0.0
+   * - registers counted behind the pin
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - port reference register of the layout's SDC, not flat timing's
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - -2.1
+     - 0.0
+   * - data arrival at the pin against the partition's first cell
+     - -0.1
+     - -0.1
+     - -0.2
+     - -0.2
+     - -0.5
+     - -0.2
+   * - flat timing reads the rising data edge alone
+     - -0.7
+     - -0.3
+     - 0.0
+     - -0.3
+     - 0.0
+     - -0.6
+   * - flat timing
+     - 29.5
+     - 12.5
+     - 32.3
+     - 30.0
+     - 4.6
+     - 14.8
+
+The register means are not the cause. Both sessions count the same
+registers behind each pin (1,968 on J, 1,969 on K) by the same rule, so
+clock gates and the SRAM clock pins are left out on both sides and the 16
+and 17 spare flops are in on both. Both take every register midway between
+early and late. Once the transition at the first clock buffer is the same,
+the tree behind it gives the same mean to 0.01 ps, and the spare flops
+arrive with the rest. The table, read between its transitions, lies 0.1
+ps or less from the view session at the pin's own transition.
+
+The clock terms come from the partition's clock input. Its route runs from
+the clock pin at the die edge across the partition to the root buffer, and
+the view gives the top that route as a lumped pin capacitance of 12.8 fF
+(J) on the clock pin. The top's leaf buffer in front of the pin is timed
+against all of it, where flat timing sees the route's resistance shield
+most of it, so the top's pin arrives 1.7 to 2.1 ps late on J. The view
+session then drives its clock port with a ramp of the pin's transition and
+adds the whole route to it. It puts the pin 0.7 to 0.9 ps nearer the first
+buffer than flat timing does, but 4 to 5 ps more transition on that buffer
+(38.4 against 33.3 ps at ``u_bank0`` on J), which costs the tree behind it
+0.8 to 1.0 ps. Together the partition's registers lie 2.0 ps later behind
+J's clock pins in the stage's count than in flat timing (1.7 ps at
+``u_bank2``), 1.7 ps at K's ``u_bank3`` and 0.5 to 0.6 ps at K's
+``u_bank0`` and ``u_bank2``.
+
+This is what changed from H and I. The same scripts on the databases that
+the rebuild of H and I replaced (whose clock means file had no table yet,
+so the view session's own sweep stood in for it) give 0.5 ps for the leaf
+driver at every pin except H's ``u_bank3`` (1.1 ps), and 0.5 to 1.0 ps for
+the three clock terms together. The top's clock tree of J drives the four
+clock pins with RVT ``BUFx10`` and ``BUFx12f`` leaf buffers of 20 to 24 ps,
+1.4 to 1.8 ps of wire from the pins, where H had SLVT ``BUFx12f`` buffers
+of 12 ps behind 4.2 to 4.8 ps of wire (a ``BUFx6f`` of 13 ps at
+``u_bank3``). The slower buffer's delay grows more with the
+overstated load. On K the pins of ``u_bank0`` to ``u_bank2`` hang on SLVT
+``BUFx12f`` and ``BUFx16f`` buffers (0.3 to 0.4 ps), and ``u_bank3`` on an
+SLVT ``BUFx5`` of 18 ps (1.6 ps).
+
+Two terms lie outside the clock. The layout's SDC keeps the port reference
+register that the clock-tree stage picked, and at K's end the top's
+registers arrive 2.3 ps after it on average (0.8 ps before it on J), so
+the feed-through pins count 2.1 ps short. Flat timing's partition input
+figure also reads only the first edge that ``report_arrival`` lists for
+each launching clock edge, which is the rising data edge where both are
+timed, so a falling edge that arrives earlier is missed. That costs 0.3 to
+0.7 ps at the least pins above and 2.2 ps at J's
+``u_bank2/exception_ack_valid``, where the two counts differ most (-4.0 ps).
+
+Neither a change to the view session nor one to the stage's target brings
+both layouts within 2 ps. Counting the feed-through pins from the mean
+arrival of the top's registers, as flat timing's reference stands for,
+moves K's feed-through difference from -4.3 to -2.0 ps and J's from -1.0
+to -1.8 ps. Reading both data edges in flat timing moves J's register-
+launched groups to -2.1 to -2.2 ps and K's strobes to -1.9 ps. What is
+left on J is the 2.0 ps of the clock input, which neither the view's
+table nor the stage's target can see, because it lies in how the top
+times its leaf buffer into the view's pin. Each figure here is at the
+least pin of a group, where flat timing's own least can only fall further
+once both edges are read. The clock terms keep the view-based figure
+below flat timing's, so the stage's target errs on the safe side. Nothing
+was rebuilt, and a view whose clock pin carries less capacitance, a
+partition root buffer at the clock pin or SLVT leaf buffers at the top
+were not tried.
+
 Open
 ----
 
