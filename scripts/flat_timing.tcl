@@ -173,9 +173,14 @@ if {![dict exists $sinks ff]} {
       set net [get_nets -quiet $instance/[string map {\[ \\[ \] \\]} $port]]
       set shortest ""
       foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        # Each launching clock edge lists a rising and a falling data arrival, and either can be
+        # the earlier
         with_output_to_variable text { report_arrival -scene ff -digits 3 $load }
-        foreach {match time} [regexp -all -inline {\(clk [\^v]\) [rf] (-?[\d.]+):} $text] {
-          if {$shortest eq "" || $time < $shortest} { set shortest $time }
+        foreach line [split $text "\n"] {
+          if {![regexp {^\(clk [\^v]\) (.*)$} $line -> entries]} continue
+          foreach {match time} [regexp -all -inline {[rf] (-?[\d.]+):} $entries] {
+            if {$shortest eq "" || $time < $shortest} { set shortest $time }
+          }
         }
       }
       # A port held by case analysis in this mode has no arrival
