@@ -450,3 +450,62 @@ the top's own logic; the same path read +94.0 ps on I. Sign-off was not
 run on the rebuilt tops. The 2,987 hold buffers of the earlier build were not
 reproduced here; the three builds of H took 940, 923 (the clock count alone)
 and 890.
+
+Flat timing reading both edges
+------------------------------
+
+Flat timing now reads every data edge that ``report_arrival`` lists for
+each launching clock edge at a partition pin (``scripts/flat_timing.tcl``).
+``make flat-timing`` and ``make hold-view-compare`` were run again at both
+grades on layouts J and K with it. The hold contract still passes at every
+group, and the comparison reads (ps over budget, view-based against flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (budget)
+     - J
+     - J difference
+     - K
+     - K difference
+   * - feed-through (0)
+     - 4.5 / 5.5
+     - -1.0
+     - 0.3 / 4.6
+     - **-4.3**
+   * - exception_ack (40)
+     - 26.7 / 28.8
+     - **-2.1**
+     - 20.3 / 21.0
+     - -0.7
+   * - retire/walk fields (40)
+     - 10.1 / 12.2
+     - **-2.1**
+     - 16.4 / 17.1
+     - -0.7
+   * - strobes (60)
+     - 30.1 / 32.3
+     - **-2.2**
+     - 12.4 / 14.2
+     - -1.8
+   * - core_reset (120)
+     - 27.5 / 29.8
+     - **-2.3**
+     - 6.4 / 8.1
+     - -1.7
+
+So the two counts agree within 2 ps at every group of H and I but not of J
+and K, where they part by at most 2.3 ps on J and 4.3 ps at K's
+feed-through pins. The cause is the partition's clock input (about 2 ps on
+J, from the top's leaf buffer timed against the view's lumped clock pin and
+the view session's ramp over the whole clock route) and, at K's
+feed-through pins, the port reference register that the layout's SDC
+keeps from the clock-tree stage (2.1 ps). In every group the view-based
+figure is the lower, so the top's repair asks for more than flat timing
+needs, and the contract holds. The three attempts were the clock means at
+the pin's transition with the midway arrival and a delay for each edge
+(within 2 ps on H and I), flat timing's reading of both edges (J's groups
+from 2.8 to 2.3 ps at most, K's strobes within), and the terms above,
+which show that neither the view session nor the stage's target alone can
+close the clock-input term. ``make hold-view-compare`` stays as it is and
+fails at both grades; the item is open in ``signoff/pending``.
