@@ -3,36 +3,36 @@ moorea_rob,bench_cycles,3140
 moorea_rob,bench_dispatch_per_kcycle,1000
 moorea_rob,bench_retire_latency_cycles,4
 moorea_rob,bench_retire_per_kcycle,1000
-moorea_rob,cell_area_um2,2125.43
+moorea_rob,cell_area_um2,2353.34
 moorea_rob,core_area_um2,48310.3
 moorea_rob,die_area_um2,49264.6
 moorea_rob,excepted_endpoints,692
 moorea_rob,exceptions,22
-moorea_rob,hold_slack_ns,0.008375
+moorea_rob,hold_slack_ns,0.008255
 moorea_rob,max_delays_ns,33.5667
 moorea_rob,period_ns,1.0667
-moorea_rob,power_mw,67.7104
-moorea_rob,setup_slack_ns,0.102779
-moorea_rob,synth_cells,8770
-moorea_rob,timed_endpoints,26353
-moorea_rob,wire_length_um,166230
+moorea_rob,power_mw,67.8606
+moorea_rob,setup_slack_ns,0.100149
+moorea_rob,synth_cells,8765
+moorea_rob,timed_endpoints,26477
+moorea_rob,wire_length_um,170440
 moorea_rob_1066,bench_cycles,3144
 moorea_rob_1066,bench_dispatch_per_kcycle,1000
 moorea_rob_1066,bench_retire_latency_cycles,4
 moorea_rob_1066,bench_retire_per_kcycle,1000
-moorea_rob_1066,cell_area_um2,2158.5
+moorea_rob_1066,cell_area_um2,2311.35
 moorea_rob_1066,core_area_um2,48310.3
 moorea_rob_1066,die_area_um2,49264.6
 moorea_rob_1066,excepted_endpoints,710
 moorea_rob_1066,exceptions,22
-moorea_rob_1066,hold_slack_ns,0.011319
+moorea_rob_1066,hold_slack_ns,0.004918
 moorea_rob_1066,max_delays_ns,33.4375
 moorea_rob_1066,period_ns,0.9375
-moorea_rob_1066,power_mw,76.2972
-moorea_rob_1066,setup_slack_ns,0.046509
-moorea_rob_1066,synth_cells,8687
-moorea_rob_1066,timed_endpoints,26357
-moorea_rob_1066,wire_length_um,165354
+moorea_rob_1066,power_mw,76.6179
+moorea_rob_1066,setup_slack_ns,0.037001
+moorea_rob_1066,synth_cells,8591
+moorea_rob_1066,timed_endpoints,26469
+moorea_rob_1066,wire_length_um,168524
 rob_bank,bench_cycles,3140
 rob_bank,bench_dispatch_per_kcycle,1000
 rob_bank,bench_retire_latency_cycles,4
