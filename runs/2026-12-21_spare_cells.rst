@@ -8,8 +8,13 @@ placement and scan stitching (``spares-rob_bank``, ``spares-moorea_rob``)
 plans the sets on the placed DEF and the synthesized netlist
 (``flow/spares_plan.py``), places them with their tie cells and clocks
 (``flow/spares.tcl``, shared by both levels), legalizes, and saves
-``spares/3_spares.odb``, from which stitching and the tree start. The new
-layouts are J (937.5 MHz) and K (1,066.7 MHz). All runs used 4 threads.
+``spares/3_spares.odb``, from which stitching and the tree start. The
+first sections describe trial builds with the spares alone. The layouts of
+release 1.3, J (937.5 MHz) and K (1,066.7 MHz), also keep the thin AOI3 and
+OAI3 cells out of the partition (``2026-12-21_negative_delays.rst``) and
+take the top's new partition-pin hold target
+(``2026-12-21_feedthrough_hold.rst``); their figures are in the section
+"Layouts J and K". All runs used 4 threads.
 
 Mix
 ---
@@ -162,9 +167,9 @@ reports, sign-off figures its slack and placement checks.
 
    * - figure
      - H, 937.5 MHz
-     - J, 937.5 MHz
+     - trial, 937.5 MHz
      - I, 1,066.7 MHz
-     - K, 1,066.7 MHz
+     - trial, 1,066.7 MHz
    * - partition routed (floorplan check)
      - 53.3%
      - 53.6%
@@ -248,7 +253,7 @@ The top's cells grew by 196 and 265 um2, of which the spares are 36 and
 found 1,406 hold misses at FF (224 on layout H), nearly all on the
 feed-through inputs, whose budget is 0 ps. To see whether the top's own
 spares cause them, the 937.5 MHz top was built once more from the same
-partition (J) without its spare stage: its tree stage put in 1,430 hold
+partition (the trial's) without its spare stage: its tree stage put in 1,430 hold
 buffers and the top ended at 2,292.7 um2 with 9,606 buffers, against
 2,321.0 um2 and 9,485 with its spares. The growth therefore comes with the
 rebuilt partition. Its tree took the spare flops as 15 more sinks and came
@@ -266,7 +271,7 @@ the count is worth reading again with the partition pins' new hold target.
 Checks
 ------
 
-All on layouts J and K, each grade's final files:
+All on the trial layouts, each grade's final files:
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +328,8 @@ Sign-off's structure, equivalence, RTL comparison and gate simulation
 passed with the spares in at both levels, with no entry for them. Its record
 check compares the main figures with ``runs/signoff.csv``, and the cell
 areas moved by more than 2%, so each level was run once more with
-``--record`` (``SIGNOFF PASS`` at all four) and the file holds layouts J
-and K now.
+``--record`` (``SIGNOFF PASS`` at all four). The recorded figures were
+later replaced by those of layouts J and K.
 
 At 937.5 MHz the timed TAP bench no longer counts the ``SI`` violations at
 ``u_ahb.response_data[29]`` that stand open for layout H, because the
@@ -336,7 +341,7 @@ simulator clamps negative delays of two thin cells of the partition
 0.53 ps) to 0, and ``u_tap.tdo`` shows a hold violation 16 to 31 ps after
 time 0. No spare cell has a negative delay.
 
-The capture bad input of ``check-selftest`` no longer failed on layout J,
+The capture bad input of ``check-selftest`` no longer failed on the trial layout,
 since ``u_flush.hold_in[2]`` no longer takes a new value at the capture edge
 there. It now slows the wire into ``u_exception_store.take_address[17]``,
 which does, and fails chain 6 on that one bit.
@@ -372,3 +377,127 @@ Not checked: the release bars, and sign-off's DRC beyond its draw of
 windows, as before. The next job's checks (sign-off's frozen check with
 base layers, the equivalence against changed RTL and the GDS compared layer
 by layer) need a change to make and were not tried.
+
+Layouts J and K
+---------------
+
+The release's layouts were built at ``14b5e14`` (``make final-moorea_rob``
+at both grades) and signed off with ``--record`` at all four levels
+(``SIGNOFF PASS``). On them the top's spare stage first makes the scan
+plan's moves (stitching with ``STITCH_MOVES_ONLY``) and plans the sets
+around the flops where the chains want them, and the scan plan keeps every
+spare flop beside its set. Both were added after the trials: on the first
+build of K the bridge over the long hop beyond ``u_bank1`` had carried
+``flush_port_pc[17]`` 19.9 um from the nearest set, and on the first build
+of J it had carried ``spare_04``'s flop 9.5 um from the rest of its set.
+``make check-spares`` on the final DEFs::
+
+    PASS largest distance to a whole set 13.45 um, from u_status.written[19]$_SDFFE_PP0P_ at (16.50, 47.92) to spare_04 (limit 15.0 um)
+    NOTE 16 sets, 16 whole, 256 cells of 16 kinds, 22.39 um2, 1.40% of 1596.2 um2 of standard cells; 9910 synthesized cells measured
+    PASS largest distance to a whole set 13.60 um, from _15495_ at (71.17, 57.10) to spare_15 (limit 15.0 um)
+    NOTE 31 sets, 31 whole, 403 cells of 13 kinds, 37.97 um2, 1.61% of 2353.3 um2 of standard cells; 8664 synthesized cells measured
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and grade
+     - sets
+     - cells (gates, flops, ties)
+     - area
+     - share of the level's cells
+     - largest distance
+   * - ``rob_bank``, 937.5 MHz (J)
+     - 16
+     - 256 (208, 16, 32)
+     - 22.39 um2
+     - 1.40%
+     - 13.45 um
+   * - ``rob_bank``, 1,066.7 MHz (K)
+     - 17
+     - 272 (221, 17, 34)
+     - 23.79 um2
+     - 1.49%
+     - 13.37 um
+   * - ``moorea_rob``, 937.5 MHz (J)
+     - 31
+     - 403 (310, 31, 62)
+     - 37.97 um2
+     - 1.61%
+     - 13.60 um
+   * - ``moorea_rob``, 1,066.7 MHz (K)
+     - 28
+     - 364 (280, 28, 56)
+     - 34.29 um2
+     - 1.48%
+     - 14.12 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - H (release 1.2)
+     - J
+     - I (release 1.2)
+     - K
+   * - partition routed (floorplan check)
+     - 53.3%
+     - 54.7%
+     - 52.9%
+     - 54.7%
+   * - partition cell area (sign-off)
+     - 1,540.3 um2
+     - 1,596.2 um2
+     - 1,523.0 um2
+     - 1,593.5 um2
+   * - partition setup, hold (sign-off)
+     - +41.0, +10.4 ps
+     - +39.8, +10.3 ps
+     - +48.0, +9.8 ps
+     - +23.6, +9.0 ps
+   * - top cells, cell area (sign-off)
+     - 16,709, 2,125.4 um2
+     - 18,837, 2,353.3 um2
+     - 16,977, 2,158.5 um2
+     - 19,072, 2,311.4 um2
+   * - top hold buffers (J and K: instances ``hold*`` of the final DEF; H and I: the release 1.2 record)
+     - 940
+     - 2,622
+     - 1,156
+     - 3,334
+   * - top setup, hold (sign-off)
+     - +102.8, +8.4 ps
+     - +100.1, +8.3 ps (shift)
+     - +46.5, +11.3 ps
+     - +37.0, +4.9 ps (shift; +16.1 in func)
+   * - least hold budget margin, flat timing (feed-through)
+     - 8.4 ps
+     - 5.5 ps
+     - 4.6 ps
+     - 4.6 ps
+   * - chains: partition, top
+     - 243 to 244, 1,256 to 1,257
+     - 245 to 246, 1,268
+     - 243 to 244, 1,256 to 1,257
+     - 245 to 246, 1,268 to 1,269
+   * - longest scan hop, partition and top
+     - 18.3, 21.2 um
+     - 20.3, 22.6 um
+     - 18.8, 21.9 um
+     - 16.4, 24.9 um
+
+The routed partition stays under 55.0% at both grades, with the spares
+(1.40% and 1.49% of its cells) and the thin AOI3 and OAI3 cells kept out
+(about 1.5% more synthesized area). The top's hold buffers grew as in the
+trials: the rebuilt partition's tree moved its clock arrival, and the
+feed-through inputs, whose budget is 0 ps, crossed their hold limit at
+about a thousand pins. The top still routes with no violation and keeps
+every hold budget in flat timing. The top's longest hop at 1,066.7 MHz,
+24.9 um, ends at ``spare_18_flop``.
+
+On J and K every own check passes at both grades: scan shift, TAP, MBIST
+fault runs, four-state reset, flat timing and the hold contract, the timed
+simulations (all eight runs of each grade), the negative path delay check,
+the SRAM clocks, the targets, the floorplan and the spare check. The
+hand-off views hold the listing ``spares/rob_bank_spares.tsv`` and
+``spares/moorea_rob_spares.tsv``, and the read-back passes 20 of 20 at both
+grades.
