@@ -632,6 +632,26 @@ the cause and the fix.
      - 0
      - 0
      - 1,562 / 2,423
+   * - layouts J (937.5 MHz) of release 1.3: spare cells, thin AOI3 and OAI3 cells out, partition-pin hold target per edge and transition
+     - ``14b5e14``
+     - both
+     - sign-off with ``--record``, SIGNOFF PASS; partition 54.7%; 16 and 31 spare sets, 13.45 and 13.60 um
+     - +39.8 / +100.1
+     - 0
+     - +10.3 / +8.3
+     - 0
+     - 0
+     - 1,596 / 2,353
+   * - layouts K (1,066.7 MHz) of release 1.3, the same
+     - ``14b5e14``
+     - both
+     - sign-off with ``--record``, SIGNOFF PASS; partition 54.7%; 17 and 28 spare sets, 13.37 and 14.12 um
+     - +23.6 / +37.0
+     - 0
+     - +9.0 / +4.9
+     - 0
+     - 0
+     - 1,594 / 2,311
 
 Records:
 
