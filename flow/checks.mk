@@ -591,10 +591,10 @@ check-selftest:
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_no_si_check.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe_si)
 	$(MAKE) --no-print-directory negative-delays-selftest
 	$(MAKE) --no-print-directory hold-view-compare-selftest
-	sed -f tests/cases/spares_one_set.sed $(BANK_FINAL_DEF) > $(SELFTEST)/rob_bank_one_set.def
-	test "$$(diff $(BANK_FINAL_DEF) $(SELFTEST)/rob_bank_one_set.def | grep -c '^<')" = 16
+	sed -f tests/cases/spares_one_set_left.sed $(BANK_FINAL_DEF) > $(SELFTEST)/rob_bank_one_set_left.def
+	test "$$(diff $(BANK_FINAL_DEF) $(SELFTEST)/rob_bank_one_set_left.def | grep -c '^<')" -ge 160
 	$(call expect_failure,spares_distance,FAIL largest distance to a whole set [0-9.]+ um,\
-	  $(call check_spares,rob_bank,$(SELFTEST)/rob_bank_one_set.def,$(BANK)/synth/rob_bank.v,$(SELFTEST)/spares_one_set.tsv))
+	  $(call check_spares,rob_bank,$(SELFTEST)/rob_bank_one_set_left.def,$(BANK)/synth/rob_bank.v,$(SELFTEST)/spares_one_set_left.tsv))
 	sed -f tests/cases/spares_open_input.sed $(TOP_FINAL_DEF) > $(SELFTEST)/moorea_rob_open_input.def
 	test "$$(diff $(TOP_FINAL_DEF) $(SELFTEST)/moorea_rob_open_input.def | grep -c '^>')" = 1
 	$(call expect_failure,spares_tie,FAIL spare_03: spare_03_nand3/C is open,\
