@@ -1,6 +1,112 @@
 Moorea-ROB release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 closes the timed simulations on SDF at their cause, puts spare
+cells into both levels of both grades for later changes in metal only, and
+mends the findings of the review of release 1.2. It is built from commit
+``14b5e14``: ``make signoff`` and ``make signoff GRADE=1066`` rebuild and
+sign off its two grades from a clean checkout, and both now pass as a
+whole. Release 1.2 is rebuilt the same way from commit ``5e3848c``, and
+releases 1.0.1 and 1.1 from commit ``d0326b2``. The record of its runs is
+``runs/2026-12-21_release_1.3.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells. Each level carries sets of two inverters, NAND2, NAND3,
+  NOR2, NOR3, two complex gates (AOI22, OAI22 and OAI21 in the partition,
+  AO21 and OA21 at the top), XOR2, BUFx4 and a scan flop, with a tie-high
+  and a tie-low cell of their own. A stage between placement and scan
+  stitching plans the sets over the synthesized cells, with the completion
+  window, writeback and exception logic of the partition and the retire
+  logic, counters and AHB registers of the top reached twice. The gates and
+  ties are kept from repair, their inputs tied and their outputs open; the
+  flops take the clock of their nearest register and join the scan chains.
+  ``make check-spares`` holds every synthesized cell within 15 um of a whole
+  set (13.45 and 13.60 um at 937.5 MHz, 13.37 and 14.12 um at
+  1,066.7 MHz), and the hand-off views list every spare cell with its place
+  and tie net (``runs/2026-12-21_spare_cells.rst``).
+* The partition keeps the thin AOI3 and OAI3 cells out. Synthesis ties two
+  of their pins to one net, the router's timer takes those as switching
+  together, and the early delay at FF went below 0, which the simulator
+  clamps (``runs/2026-12-21_negative_delays.rst``). The routed partition
+  holds 54.7% of its core at both grades, spares included.
+* Timed simulations: the scan flops' unconditional ``SI`` checks act only
+  while ``SE`` is 1, the cell models run at 1 fs so that every wire and
+  delay of the SDF applies, the benches start their clocks a period after
+  their inputs, and every violation counts from time 0 but for the data
+  checks of the synchronizers' first stages
+  (``runs/2026-12-21_timed_sim_causes.rst``).
+* The top's clock-tree stage counts each partition pin's hold budget from
+  the partition's mean register arrival at the pin's own clock transition
+  and from the midway clock arrival, with a minimum delay for each edge,
+  and the scan plan's moves are made ahead of the spare sets.
+* Flat timing reads both data edges at each partition pin.
+
+Findings of the review of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The capture check's bad input is taken from the layout at hand: a flop
+  that takes a new value at the capture edge in that layout's reference
+  run.
+* The partition's view and flat timing at the partition pins:
+  ``make hold-view-compare`` sets the two counts side by side, and ``make
+  hold-view-terms`` takes them apart. They agree within 2 ps on layouts H
+  and I but not on J and K (up to 2.3 and 4.3 ps), which stays open.
+* The count of infeasible checks in the negative-limit record comes from a
+  committed script (``scripts/negative_limit_pairs.py``).
+
+Figures
+~~~~~~~
+
+From the clean runs named in the README (layouts J and K):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rob_bank``
+     - ``moorea_rob``
+     - ``rob_bank_1066``
+     - ``moorea_rob_1066``
+   * - sign-off
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+   * - setup at SS, hold at FF
+     - +39.8, +10.3 ps
+     - +100.1, +8.3 ps
+     - +23.6, +9.0 ps
+     - +37.0, +4.9 ps
+   * - routed partition utilization
+     - 54.7%
+     -
+     - 54.7%
+     -
+   * - spare sets, share of the cell area
+     - 16, 1.40%
+     - 31, 1.61%
+     - 17, 1.49%
+     - 28, 1.48%
+   * - timed simulations on SDF
+     - pass
+     - pass
+     - pass
+     - pass
+   * - power at the workload, TT
+     - 13.4 mW
+     - 67.9 mW with the partitions
+     - 15.2 mW
+     - 76.6 mW with the partitions
+
+Open items of release 1.3: the share of the top's DRC windows that
+sign-off's draws read, and the partition-pin hold comparison. Both are in
+``signoff/pending``.
+
 Release 1.2
 -----------
 

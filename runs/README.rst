@@ -686,7 +686,8 @@ Records:
 - Timed simulations, each failing line at its cause: ``2026-12-21_timed_sim_causes.rst``
 - Partition-pin hold target against flat timing: ``2026-12-21_feedthrough_hold.rst``
 - Spare cells at both levels: ``2026-12-21_spare_cells.rst``
-- Sign-off verdict lines of ``make signoff`` of both grades at ``5e3848c``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
+- Release 1.3: ``2026-12-21_release_1.3.rst``
+- Sign-off verdict lines of ``make signoff`` of both grades at ``14b5e14``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.
