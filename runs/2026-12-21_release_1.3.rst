@@ -149,7 +149,8 @@ every set but ``spare_00`` (``57e20c0``), which changes no build input, and
 fails at both grades (61.4 and 61.7 um). The capture check's bad input is
 built from each layout's reference run, and the timed shift check's from the
 layout's lockup latches. ``.ci/run`` on a clean clone of ``57e20c0`` with an
-empty HOME passed in 727 s.
+empty HOME passed in 727 s, and on ``53e1c13``, which adds the release's
+documents, in 556 s.
 
 Hand-off views
 --------------
