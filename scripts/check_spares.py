@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
-from spares_plan import MIXES, SUFFIX, TIES  # noqa: E402
+from spares_plan import MIXES, SUFFIX, TIES, read_netlist_names  # noqa: E402
 
 SPARE = re.compile(r"^(spare_\d+)_(\w+)$")
 OUTPUTS = {"Y", "QN", "H", "L", "CON", "SN"}
@@ -77,18 +77,6 @@ def read_def(path):
     return components, nets
 
 
-def read_netlist_names(path):
-    names = set()
-    pattern = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\(")
-    for line in open(path):
-        match = pattern.match(line)
-        if match and match.group(1) not in ("module", "input", "output", "wire", "inout"):
-            names.add(match.group(2).lstrip("\\"))
-    if not names:
-        sys.exit(f"FAIL no instances in {path}")
-    return names
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -102,6 +90,8 @@ def main():
     sizes, inputs = read_lefs(arguments.lef)
     components, nets = read_def(arguments.def_file)
     synthesized = read_netlist_names(arguments.netlist)
+    if not synthesized:
+        sys.exit(f"FAIL no instances in {arguments.netlist}")
     failures = []
 
     # Pins of every instance, from the nets
