@@ -372,26 +372,21 @@ sdf-mbist-%:
 SDF_PROBE_FOLDER ?= $(CHECKS)/sdf_probe
 SDF_PROBE_SDF ?= $(ROOT)/tests/cases/negative_limit_probe.sdf
 SDF_PROBE_EXPECT ?= $(ROOT)/tests/cases/negative_limit_probe.expect
+# $(call sdf_probe_case,CASE-CORNER,BENCH,PLUSARGS,LABEL)
+define sdf_probe_case
+	mkdir -p $(SDF_PROBE_FOLDER)/$(1)
+	printf '%s\n' $(SDF_PROBE_FOLDER)/cells.v $(ROOT)/tests/cases/negative_limit_probe.v \
+	  $(ROOT)/tests/cases/$(2).sv $(3) > $(SDF_PROBE_FOLDER)/$(1)/files.f
+	$(call timed_sim,$(SDF_PROBE_FOLDER)/$(1)/files.f,$(2),$(SDF_PROBE_SDF),$(call sdf_value,$(1)),\
+	  $(2).dut,$(SDF_PROBE_FOLDER)/$(1)/probe.log,x)
+	@{ $(call timed_probe,$(SDF_PROBE_FOLDER)/$(1)/probe.log,PROBE,$(1) ($(4))); } \
+	  | tee -a $(SDF_PROBE_FOLDER)/lines.txt
+endef
 # $(call sdf_probe_run,CASE-CORNER,D,LEAD_PS)
-define sdf_probe_run
-	mkdir -p $(SDF_PROBE_FOLDER)/$(1)
-	printf '%s\n' $(SDF_PROBE_FOLDER)/cells.v $(ROOT)/tests/cases/negative_limit_probe.v \
-	  $(ROOT)/tests/cases/negative_limit_probe_tb.sv +d=$(2) +lead_ps=$(3) > $(SDF_PROBE_FOLDER)/$(1)/files.f
-	$(call timed_sim,$(SDF_PROBE_FOLDER)/$(1)/files.f,negative_limit_probe_tb,$(SDF_PROBE_SDF),$(call sdf_value,$(1)),\
-	  negative_limit_probe_tb.dut,$(SDF_PROBE_FOLDER)/$(1)/probe.log,x)
-	@{ $(call timed_probe,$(SDF_PROBE_FOLDER)/$(1)/probe.log,PROBE,$(1) (D $(2) and SE falling $(3) ps before CLK)); } \
-	  | tee -a $(SDF_PROBE_FOLDER)/lines.txt
-endef
+sdf_probe_run = $(call sdf_probe_case,$(1),negative_limit_probe_tb,+d=$(2) +lead_ps=$(3),D $(2) and SE falling $(3) ps before CLK)
 # $(call sdf_probe_si_run,CASE-CORNER,SE,SI_LEAD_PS,D_LEAD_PS)
-define sdf_probe_si_run
-	mkdir -p $(SDF_PROBE_FOLDER)/$(1)
-	printf '%s\n' $(SDF_PROBE_FOLDER)/cells.v $(ROOT)/tests/cases/negative_limit_probe.v \
-	  $(ROOT)/tests/cases/negative_limit_probe_si_tb.sv +se=$(2) +si_lead_ps=$(3) +d_lead_ps=$(4) > $(SDF_PROBE_FOLDER)/$(1)/files.f
-	$(call timed_sim,$(SDF_PROBE_FOLDER)/$(1)/files.f,negative_limit_probe_si_tb,$(SDF_PROBE_SDF),$(call sdf_value,$(1)),\
-	  negative_limit_probe_si_tb.dut,$(SDF_PROBE_FOLDER)/$(1)/probe.log,x)
-	@{ $(call timed_probe,$(SDF_PROBE_FOLDER)/$(1)/probe.log,PROBE,$(1) (SE $(2)$(COMMA) SI rising $(3) ps $(if $(filter 0,$(4)),before CLK$(COMMA) D steady,and D falling $(4) ps before CLK))); } \
-	  | tee -a $(SDF_PROBE_FOLDER)/lines.txt
-endef
+sdf_probe_si_label = SE $(1)$(COMMA) SI rising $(2) ps $(if $(filter 0,$(3)),before CLK$(COMMA) D steady,and D falling $(3) ps before CLK)
+sdf_probe_si_run = $(call sdf_probe_case,$(1),negative_limit_probe_si_tb,+se=$(2) +si_lead_ps=$(3) +d_lead_ps=$(4),$(call sdf_probe_si_label,$(2),$(3),$(4)))
 COMMA := ,
 .PHONY: sdf-probe
 sdf-probe:
