@@ -213,13 +213,13 @@ hold-view-terms:
 # Its bad input: layout H's figures, which agree, with flat timing's feed-through figure moved by 3 ps
 hold-view-compare-selftest:
 	mkdir -p $(SELFTEST)
-	$(call hold_view_compare,tests/cases/hold_view_layout_h.log,tests/cases/hold_view_layout_h_flat_func.log) \
+	$(call hold_view_compare,tests/cases/hold_view_layout_h.rpt,tests/cases/hold_view_layout_h_flat_func.rpt) \
 	  > $(SELFTEST)/hold_view_compare_real.log || { cat $(SELFTEST)/hold_view_compare_real.log; \
 	  echo "selftest hold_view_compare: FAIL, layout H's figures do not pass"; exit 1; }
-	sed -f tests/cases/hold_view_moved_figure.sed tests/cases/hold_view_layout_h_flat_func.log > $(SELFTEST)/hold_view_moved_figure.log
-	test "$$(diff tests/cases/hold_view_layout_h_flat_func.log $(SELFTEST)/hold_view_moved_figure.log | grep -c '^>')" = 1
+	sed -f tests/cases/hold_view_moved_figure.sed tests/cases/hold_view_layout_h_flat_func.rpt > $(SELFTEST)/hold_view_moved_figure.log
+	test "$$(diff tests/cases/hold_view_layout_h_flat_func.rpt $(SELFTEST)/hold_view_moved_figure.log | grep -c '^>')" = 1
 	$(call expect_failure,hold_view_compare,hold view compare: feed_through differs by -3.5 ps,\
-	  $(call hold_view_compare,tests/cases/hold_view_layout_h.log,$(SELFTEST)/hold_view_moved_figure.log))
+	  $(call hold_view_compare,tests/cases/hold_view_layout_h.rpt,$(SELFTEST)/hold_view_moved_figure.log))
 
 # Read and write clocks of the ten SRAM macros in the functional mode, flat over both levels
 # at SS and FF (read with the flat timing's steps) and at TT (a session of its own), against
