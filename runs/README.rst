@@ -632,6 +632,26 @@ the cause and the fix.
      - 0
      - 0
      - 1,562 / 2,423
+   * - first build of both grades with the spare cells, the cell change and the hold target
+     - ``bf50c39``
+     - top
+     - final; ``make check-spares`` FAIL: 21.19 um (937.5 MHz, the scan bridge moved ``spare_04``'s flop from its set) and 53.30 um (1,066.7 MHz)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - the same with spare flops kept beside their sets in the scan plan
+     - ``1f5bdf4``
+     - top
+     - final; 937.5 MHz PASS (13.60 um); 1,066.7 MHz FAIL 19.87 um (the bridge moved ``flush_port_pc[17]`` after the sets were planned)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
    * - layouts J (937.5 MHz) of release 1.3: spare cells, thin AOI3 and OAI3 cells out, partition-pin hold target per edge and transition
      - ``14b5e14``
      - both
