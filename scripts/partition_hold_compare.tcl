@@ -42,23 +42,13 @@ set_propagated_clock [all_clocks]
 source $::env(MOOREA_ROB_FLOW)/partition_hold.tcl
 
 # Registers behind each clock pin, at the pin's own transition
-set behind {}
-foreach instance $instances {
-  set pin [get_pins $instance/clk]
-  with_output_to_variable text { report_arrival -scene fast -digits 3 $pin }
-  if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-    error "no rising clk arrival at $instance/clk"
+set behind [partition_clock_pins $instances $::env(BANK_CLOCK_MEAN_FF) fast]
+dict for {instance clock} $behind {
+  dict with clock {
+    dict set behind $instance reference [expr {($early + $late) / 2 + $mean}]
+    puts [format "VIEW %s/clk at %.1f to %.1f ps, transition %.1f ps, registers %.1f ps later" \
+      $instance $early $late $transition $mean]
   }
-  with_output_to_variable text { report_slews -scene fast $pin }
-  if {![regexp {\^ ([\d.]+):([\d.]+)} $text -> early_transition late_transition]} {
-    error "no rising transition at $instance/clk"
-  }
-  set transition [expr {($early_transition + $late_transition) / 2}]
-  set mean [partition_clock_mean $::env(BANK_CLOCK_MEAN_FF) $transition]
-  dict set behind $instance late $late
-  dict set behind $instance reference [expr {($early + $late) / 2 + $mean}]
-  puts [format "VIEW %s/clk at %.1f to %.1f ps, transition %.1f ps, registers %.1f ps later" \
-    $instance $early $late $transition $mean]
 }
 
 # Partition pins

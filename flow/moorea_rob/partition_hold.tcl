@@ -63,6 +63,28 @@ proc partition_clock_mean {means transition} {
   }
 }
 
+# Rising clk arrival (early, late) and transition at each partition's clock pin, and the mean
+# register arrival behind it at that transition. The mean is taken at the pin's own transition,
+# since the view session drives the pin with none.
+proc partition_clock_pins {instances clock_means corner} {
+  set pins {}
+  foreach instance $instances {
+    set pin [get_pins $instance/clk]
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+      error "partition hold: no rising clk arrival at $instance/clk at $corner"
+    }
+    with_output_to_variable text { report_slews -scene $corner $pin }
+    if {![regexp {\^ ([\d.]+):([\d.]+)} $text -> early_transition late_transition]} {
+      error "partition hold: no rising transition at $instance/clk at $corner"
+    }
+    set transition [expr {($early_transition + $late_transition) / 2}]
+    dict set pins $instance [dict create early $early late $late transition $transition \
+      mean [partition_clock_mean $clock_means $transition]]
+  }
+  return $pins
+}
+
 # The partition is signed off with each input group arriving no earlier than its budget after
 # the mean clock arrival at its registers. Its timing view asks only for what its own paths
 # need, which can be less, so the top's hold repair alone would not keep the budgets. Each
@@ -85,25 +107,14 @@ proc hold_partition_budgets {sdc clock_means margin {corner fast}} {
 
   # Registers behind each clock pin
   # The view's check counts from the late arrival at the clock pin, and flat timing counts the
-  # budgets from the registers' arrival midway between early and late. The mean behind the pin
-  # is taken at the pin's own transition, since the view session drives the pin with none.
-  set behind {}
-  foreach instance $instances {
-    set pin [get_pins $instance/clk]
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-      error "partition hold: no rising clk arrival at $instance/clk at $corner"
+  # budgets from the registers' arrival midway between early and late.
+  set behind [partition_clock_pins $instances $clock_means $corner]
+  dict for {instance clock} $behind {
+    dict with clock {
+      dict set behind $instance offset [expr {$mean - ($late - $early) / 2}]
+      puts [format "partition hold: %s/clk arrives at %.1f to %.1f ps with a %.1f ps transition, its registers %.1f ps later on average" \
+        $instance $early $late $transition $mean]
     }
-    with_output_to_variable text { report_slews -scene $corner $pin }
-    if {![regexp {\^ ([\d.]+):([\d.]+)} $text -> early_transition late_transition]} {
-      error "partition hold: no rising transition at $instance/clk at $corner"
-    }
-    set transition [expr {($early_transition + $late_transition) / 2}]
-    set mean [partition_clock_mean $clock_means $transition]
-    dict set behind $instance late $late
-    dict set behind $instance offset [expr {$mean - ($late - $early) / 2}]
-    puts [format "partition hold: %s/clk arrives at %.1f to %.1f ps with a %.1f ps transition, its registers %.1f ps later on average" \
-      $instance $early $late $transition $mean]
   }
 
   set constrained 0
