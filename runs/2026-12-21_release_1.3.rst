@@ -152,6 +152,18 @@ layout's lockup latches. ``.ci/run`` on a clean clone of ``57e20c0`` with an
 empty HOME passed in 727 s, and on ``53e1c13``, which adds the release's
 documents, in 556 s.
 
+Changes after the release
+-------------------------
+
+After the release, the clock-tree stage's reading of each partition clock
+pin became one proc that the stage and ``make hold-view-compare`` share
+(``681e205``), the simulator probe's two case definitions became one, and
+the spare check took the planner's netlist reader. The tops of both grades
+rebuilt from ``681e205`` in the working checkout from their clock-tree
+stage on gave the same final DEFs (``d9ae0d6420c1``, ``99340c58e239``),
+``make sdf-probe`` gave its 72 expected lines, and ``check-selftest`` passed
+at 937.5 MHz.
+
 Hand-off views
 --------------
 
