@@ -93,7 +93,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   $(ORFS_TOOL_VARS) DONT_USE_CELLS="$(BANK_DONT_USE)" WORK_HOME=$(BANK)/work \
   RESULTS_DIR=$(BANK)/$(1) LOG_DIR=$(BANK)/$(1)/logs REPORTS_DIR=$(BANK)/$(1)/reports OBJECTS_DIR=$(BANK)/work/objects
 BANK_FLOW_FILES := $(BANK_FLOW)/config.mk $(BANK_FLOW)/die_area.tcl $(BANK_FLOW)/scan_swap.tcl $(BANK_FLOW)/pins.tcl \
-  $(BANK_FLOW)/macros.tcl $(BANK_FLOW)/tapcell.tcl $(BANK_FLOW)/pdn.tcl
+  $(BANK_FLOW)/macros.tcl $(BANK_FLOW)/tapcell.tcl $(BANK_FLOW)/pdn.tcl $(ROOT)/flow/floorplan_dont_use.tcl
 
 .PHONY: synth-rob_bank floorplan-rob_bank place-rob_bank abstract-rob_bank
 synth-rob_bank:

@@ -26,6 +26,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # The outline is an L around the rename block's notch, sized from the partition abstract
 export DIE_AREA := $(shell python3 $(MOOREA_ROB_FLOW)/outline.py die --lef $(BANK_LEF))
 export CORE_AREA := $(shell python3 $(MOOREA_ROB_FLOW)/outline.py core --lef $(BANK_LEF))
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_dont_use.tcl
 export POST_FLOORPLAN_TCL = $(MOOREA_ROB_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MOOREA_ROB_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(MOOREA_ROB_FLOW)/pins.tcl

@@ -7,7 +7,7 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/moorea_rob/base
 TOP_NETLIST ?= $(TOP)/synth/moorea_rob.v
 TOP_BANK_LEF ?= $(BANK)/abstract/rob_bank.lef
 TOP_FLOW_FILES := $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/macro_place.tcl \
-  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/placed_report.tcl
+  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/placed_report.tcl $(ROOT)/flow/floorplan_dont_use.tcl
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   $(ORFS_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" WORK_HOME=$(TOP_WORK) \
   BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) BANK_GDS=$(TOP_BANK_GDS) \
