@@ -60,6 +60,21 @@ foreach gate [lsort -unique $gates] {
   }
 }
 
+# Clock input buffer
+# The tree's root lies deep inside the partition, so the clock pin would carry the whole route
+# to it (about 11 fF). The top times its leaf buffer against that load lumped at the pin, where
+# the route's resistance hides most of it, so the partition's clock comes about 2 ps later in the
+# top's count than in flat timing. A buffer at the pin keeps the route inside the partition's
+# view and leaves the top one input pin.
+set clock_port [$block findBTerm clk]
+set pin_box [$clock_port getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -net clk -buffer_name clock_input -net_name clock_input \
+  -location [list [expr {[$pin_box xMin] / double($dbu) + 0.4}] [expr {[$pin_box yMin] / double($dbu) - 1.5}]]]
+set_dont_touch $clock_buffer
+detailed_placement
+puts "clock tree: [get_full_name $clock_buffer] drives the tree from the clock pin"
+
 # Constraints again
 # The port budgets count from the mean clock arrival at the registers, which
 # only exists once the tree is built.
