@@ -594,6 +594,8 @@ check-selftest:
 	test "$$(diff $(TOP_FINAL_DEF) $(SELFTEST)/moorea_rob_open_input.def | grep -c '^>')" = 1
 	$(call expect_failure,spares_tie,FAIL spare_03: spare_03_nand3/C is open,\
 	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_open_input.def,$(TOP)/synth/moorea_rob.v,$(SELFTEST)/spares_open_input.tsv))
+	$(call expect_failure,hold_buffers,hold buffers: FAIL .*no_such_4_1_cts.odb is missing,$(MAKE) --no-print-directory hold-buffers \
+	  HOLD_BUFFER_STAGES="$(HOLD_BUFFER_STAGES_MISSING)" HOLD_BUFFERS_FOLDER=$(SELFTEST)/hold_buffers)
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)
@@ -681,3 +683,32 @@ spares-pictures:
 	grep -h "^picture" $(BANK)/rob_bank_spares.log $(TOP)/moorea_rob_spares.log
 	convert $(BANK)/rob_bank_spares.png -resize 300x -colors 32 PNG8:$(BANK)/rob_bank_spares.png
 	convert $(TOP)/moorea_rob_spares.png -resize 600x600 -colors 32 PNG8:$(TOP)/moorea_rob_spares.png
+
+# Hold buffers of the top (hold<N>) by the stage that added them, by name against the stage
+# before, and by where their chains end in the final DEF: the budget group of a partition input,
+# the partition output that a chain starts from, top registers, SRAM pins, top outputs or other
+# cells (a listing, no pass or fail). A buffer whose sinks fall in several groups counts under
+# the group of most sinks. Each stage's copy in the next stage's folder must hold the same buffers.
+HOLD_BUFFERS_FOLDER ?= $(CHECKS)/hold_buffers
+HOLD_BUFFER_STAGES ?= place=$(TOP_CTS)/3_place.odb cts=$(TOP_CTS)/4_1_cts.odb shift_hold=$(TOP_CTS)/4_cts.odb \
+  global_route=$(TOP_ROUTE)/5_1_grt.odb route=$(TOP_ROUTE)/5_route.odb final=$(TOP_FINAL_DB)
+HOLD_BUFFER_COPIES ?= shift_hold=$(TOP_ROUTE)/4_cts.odb route=$(TOP_FINAL)/5_route.odb
+# Its bad input: the clock-tree stage's database missing
+HOLD_BUFFER_STAGES_MISSING = $(patsubst cts=%,cts=$(SELFTEST)/no_such_4_1_cts.odb,$(HOLD_BUFFER_STAGES))
+hold_buffer_labels = $(foreach entry,$(1),$(firstword $(subst =, ,$(entry))))
+.PHONY: hold-buffers
+hold-buffers:
+	rm -rf $(HOLD_BUFFERS_FOLDER)
+	mkdir -p $(HOLD_BUFFERS_FOLDER)
+	@for file in $(foreach entry,$(HOLD_BUFFER_STAGES) $(HOLD_BUFFER_COPIES),$(lastword $(subst =, ,$(entry)))) \
+	  $(TOP_FINAL_DEF) $(BANK_SDC); do \
+	  test -f $$file || { echo "hold buffers: FAIL ($$file is missing)"; exit 1; }; done
+	for entry in $(HOLD_BUFFER_STAGES) $(addprefix copy_,$(HOLD_BUFFER_COPIES)); do \
+	  label=$${entry%%=*}; \
+	  STAGE_DB=$${entry#*=} HOLD_DUMP=$(HOLD_BUFFERS_FOLDER)/$$label.tsv BANK_SDC_FILE=$(BANK_SDC) MOOREA_ROB_FLOW=$(TOP_FLOW) \
+	    $(PNR_RUN) $(ROOT)/scripts/hold_buffers.tcl > $(HOLD_BUFFERS_FOLDER)/$$label.log 2>&1 \
+	    || { tail -5 $(HOLD_BUFFERS_FOLDER)/$$label.log; echo "hold buffers: FAIL (no dump of $${entry#*=})"; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_buffers.py --folder $(HOLD_BUFFERS_FOLDER) --stages $(call hold_buffer_labels,$(HOLD_BUFFER_STAGES)) \
+	  --copies $(call hold_buffer_labels,$(HOLD_BUFFER_COPIES)) --def $(TOP_FINAL_DEF) --title $(notdir $(TOP)) \
+	  --table $(HOLD_BUFFERS_FOLDER)/hold_buffers.tsv
