@@ -634,7 +634,8 @@ negative-delays:
 	echo "full list: $(NEGATIVE_DELAY_FOLDER)/report.txt"; exit $$status
 
 # Its bad inputs: a cell with one negative entry, inside and outside the slew bound, the same file
-# with a brace lost, a file that is missing, and three path entries of a routed AOI322xp5
+# with a brace lost, a file that is missing, three path entries of a routed AOI322xp5, and those
+# entries with the first one cut short
 negative-delays-selftest:
 	mkdir -p $(SELFTEST)
 	$(call expect_failure,negative_delay_table,negative delays rob_bank: FAIL 1 usable cells go below 0,$(PYTHON) \
@@ -650,6 +651,10 @@ negative-delays-selftest:
 	  tests/cases/negative_delay_FF_cell.lib $(SELFTEST)/no_such_FF.lib.gz)
 	$(call expect_failure,negative_delay_path,FAIL 2 negative path delays,$(PYTHON) scripts/negative_delay_cells.py \
 	  tests/cases/negative_delay_FF_cell.lib --sdf tests/cases/negative_delay_path.sdf)
+	sed -f tests/cases/sdf_cut_path.sed tests/cases/negative_delay_path.sdf > $(SELFTEST)/negative_delay_path_cut.sdf
+	test "$$(diff tests/cases/negative_delay_path.sdf $(SELFTEST)/negative_delay_path_cut.sdf | grep -c '^>')" = 1
+	$(call expect_failure,negative_delay_path_cut,FAIL line 12: cannot read '.IOPATH B1 Y .9.332::'$$,$(PYTHON) \
+	  scripts/negative_delay_cells.py tests/cases/negative_delay_FF_cell.lib --sdf $(SELFTEST)/negative_delay_path_cut.sdf)
 	echo "negative-delays-selftest: every bad input failed"
 
 # Spare cell sets of both routed levels: each set whole, its inputs on its own ties and its gates'

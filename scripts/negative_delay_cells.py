@@ -8,6 +8,8 @@ import re
 import sys
 from concurrent.futures import ProcessPoolExecutor
 
+from sdf_delays import SdfError, negative_delays
+
 DELAY_TABLES = ("cell_rise", "cell_fall", "rise_propagation", "fall_propagation")
 CORNER = re.compile(r"_(SS|FF|TT)_")
 
@@ -18,7 +20,6 @@ STATEMENT = re.compile(
     r'(?::\s*(?P<value>"[^"]*"|[^;\n{}]*?)\s*(?:;|(?=\n))'
     r'|\(\s*(?P<args>(?:"[^"]*"|[^"(){};])*)\)\s*(?P<end>\{|;)?))')
 COMMENT = re.compile(r"/\*.*?\*/", re.S)
-SDF_PATH = re.compile(r"IOPATH\s+(?:\((?:posedge|negedge)\s+)?([^()\s]+)\)?\s+([^()\s]+)\s+\(([^)]*)\)(?:\s+\(([^)]*)\))?")
 
 
 class LibertyError(Exception):
@@ -174,30 +175,19 @@ def span(values):
 
 
 def sdf_negative_paths(path):
-    """Negative IOPATH values of an SDF file, as (cell, arc) -> [count, worst, an instance]."""
-    found = {}
-    cell = instance = None
-    paths = 0
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(path, "rt", errors="replace") as source:
-        for line in source:
-            if "(CELLTYPE" in line:
-                cell = line.split('"')[1]
-            elif "(INSTANCE" in line:
-                instance = line.split("INSTANCE", 1)[1].strip().rstrip(")").strip()
-            elif "(IOPATH" in line:
-                paths += 1
-                match = SDF_PATH.search(line)
-                if not match:
-                    raise LibertyError(f"cannot read the path '{line.strip()}'")
-                values = [float(item) for triple in match.group(3, 4) if triple
-                          for item in triple.split(":") if item.strip()]
-                if values and min(values) < 0:
-                    entry = found.setdefault((cell, f"{match.group(1)} to {match.group(2)}"), [0, 0.0, instance])
-                    entry[0] += 1
-                    entry[1] = min(entry[1], min(values))
-    if paths == 0:
-        raise LibertyError("no IOPATH entry")
+    """Negative IOPATH values of an SDF file, as (cell, arc) -> [path entries, worst, an instance]."""
+    entries, counts = negative_delays(path)
+    if counts["IOPATH"] == 0:
+        raise SdfError("no IOPATH entry")
+    found, lines = {}, set()
+    for entry in entries:
+        if entry.kind != "IOPATH":
+            continue
+        record = found.setdefault((entry.cell, f"{entry.ports[0]} to {entry.ports[1]}"), [0, 0.0, entry.instance])
+        if entry.line not in lines:
+            lines.add(entry.line)
+            record[0] += 1
+        record[1] = min(record[1], entry.value)
     return found
 
 
@@ -288,7 +278,7 @@ def main():
     for path in args.sdf:
         try:
             found = sdf_negative_paths(path)
-        except (OSError, EOFError, LibertyError) as error:
+        except (OSError, EOFError, SdfError) as error:
             print(f"negative delays {os.path.basename(path)}: FAIL {error}")
             failed = True
             continue
