@@ -8,8 +8,12 @@ bench names on a line "WORD INSTANCE TEXT".
 
 import argparse
 import os
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
+from sdf_delays import SdfError, negative_delays  # noqa: E402
 
 SUMMARY = re.compile(
     r"^\[sdf\] .*?: cells (?P<cells_matched>\d+)/(?P<cells>\d+) matched \((?P<not_found>\d+) not found, "
@@ -31,12 +35,12 @@ DATA_CHECK = re.compile(r"^\s*\((SETUP|HOLD) (?:\(COND \w+ )?\((?:posedge|negedg
 def sdf_counts(path, value, exempt):
     """Entries of the SDF file by kind, counted here so that the simulator's totals can be checked.
 
-    Also the delays below 0 in the triple element that the run takes (value: min or max), and
-    the setup and hold limits of the data pin D of each instance that exempt matches.
+    Also the setup and hold limits of the data pin D of each instance that exempt matches, in the
+    triple element that the run takes (value: min or max).
     """
-    counts = dict(cells=0, paths=0, conditional_paths=0, wires=0, port_wires=0, checks=0, negative=0)
+    counts = dict(cells=0, paths=0, conditional_paths=0, wires=0, port_wires=0, checks=0)
     column = 0 if value == "min" else 2
-    condition, instance, negative, pins = False, "", [], {}
+    condition, instance, pins = False, "", {}
     with open(path, errors="replace") as source:
         for line in source:
             words = line.split()
@@ -58,11 +62,6 @@ def sdf_counts(path, value, exempt):
                     counts["paths"] += 1
                     counts["conditional_paths"] += condition or head == "COND"
                     condition = False
-                for triple in TRIPLE.findall(line):
-                    if triple[column] and float(triple[column]) < 0:
-                        counts["negative"] += 1
-                        where = "" if head == "INTERCONNECT" else f"{instance} "
-                        negative.append(f"{where}{line.strip().lstrip('(')}")
             elif head in CHECK_KINDS:
                 counts["checks"] += 1
                 match = DATA_CHECK.match(line)
@@ -70,7 +69,7 @@ def sdf_counts(path, value, exempt):
                     triple = TRIPLE.search(match.group(3))
                     if triple and triple.group(column + 1):
                         pins.setdefault(instance, set()).add((match.group(1), float(triple.group(column + 1))))
-    return counts, negative, pins
+    return counts, pins
 
 
 def violation_rows(path):
@@ -142,7 +141,13 @@ def main():
         print(f"timed run {name}: FAIL (no SDF summary of the simulator in {args.log})")
         return 1
     value = {key: int(number) for key, number in summary.groupdict().items()}
-    counts, negative, pins = sdf_counts(args.sdf, args.value, args.exempt)
+    counts, pins = sdf_counts(args.sdf, args.value, args.exempt)
+    try:
+        entries, _ = negative_delays(args.sdf)
+    except (OSError, SdfError) as error:
+        print(f"timed run {name}: FAIL ({args.sdf}: {error})")
+        return 1
+    negative = [entry for entry in entries if entry.element == args.value]
     print(f"SDF {os.path.basename(args.sdf)}: {counts['cells']} cells, {counts['paths']} IOPATH "
           f"({counts['conditional_paths']} under COND), {counts['wires']} INTERCONNECT "
           f"({counts['port_wires']} to the top's ports), {counts['checks']} timing checks")
@@ -150,10 +155,11 @@ def main():
           f"INTERCONNECT {value['wires_applied']} of {value['wires']}, timing checks {value['checks_applied']} of "
           f"{value['checks']}; unresolved {value['unresolved']}, empty values {value['empty']}, "
           f"skipped {value['skipped']}, parse errors {value['parse_errors']}")
-    print(f"negative delays: {counts['negative']} in the file's {args.value} values, {value['clamped']} clamped to 0 "
+    print(f"negative delays: {len(negative)} in the file's {args.value} values, {value['clamped']} clamped to 0 "
           f"by the simulator")
     for entry in negative[:10]:
-        print(f"negative delay: {entry}")
+        where = "" if entry.kind == "INTERCONNECT" else (entry.instance or "").replace("\\", "") + " "
+        print(f"negative delay: {where}{entry.text.lstrip('(')}")
     for key in ("cells", "paths", "wires", "checks"):
         if value[key] != counts[key]:
             failures.append(f"the simulator read {value[key]} {key} where the file holds {counts[key]}")
@@ -169,8 +175,8 @@ def main():
     for key, what in (("skipped", "constructs skipped"), ("parse_errors", "parse errors"), ("clamped", "negative delays clamped")):
         if value[key]:
             failures.append(f"{value[key]} {what}")
-    if counts["negative"] != value["clamped"]:
-        failures.append(f"{counts['negative']} negative delays in the file, {value['clamped']} clamped")
+    if len(negative) != value["clamped"]:
+        failures.append(f"{len(negative)} negative delays in the file, {value['clamped']} clamped")
 
     # Timing checks
     checks = CHECK_LINE.search(output)
