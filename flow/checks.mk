@@ -545,6 +545,10 @@ check-selftest:
 	grep -q -E "^timed run .*FAIL .*[0-9]+ negative delays clamped" $(SELFTEST)/sdf_negative_delay.log \
 	  || { echo "selftest sdf_negative_delay: FAIL, the clamped delay does not fail the run"; exit 1; }
 	test -f $(SDF_SIM_FOLDER)/shift-rob_bank-ff/shift.log.status || $(MAKE) --no-print-directory sdf-shift-rob_bank-ff
+	sed -f tests/cases/sdf_cut_path.sed $(SDF_FOLDER)/rob_bank_shift_ff.sdf > $(SELFTEST)/rob_bank_cut_path.sdf
+	test "$$(diff $(SDF_FOLDER)/rob_bank_shift_ff.sdf $(SELFTEST)/rob_bank_cut_path.sdf | grep -c '^>')" = 1
+	$(call expect_failure,sdf_cut_path,^timed run .*FAIL .*rob_bank_cut_path.sdf: line [0-9]+: cannot read '.IOPATH [^']*::',\
+	  $(call timed_result,$(SDF_SIM_FOLDER)/shift-rob_bank-ff/shift.log,$(SELFTEST)/rob_bank_cut_path.sdf,min,))
 	mkdir -p $(SELFTEST)/sdf_shift_status
 	cp $(addprefix $(SDF_SIM_FOLDER)/shift-rob_bank-ff/,expected.json shift.log shift.log.status) $(SELFTEST)/sdf_shift_status/
 	$(PYTHON) scripts/sdf_sim.py check --folder $(SELFTEST)/sdf_shift_status --log $(SELFTEST)/sdf_shift_status/shift.log \
