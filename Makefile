@@ -93,7 +93,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   $(ORFS_TOOL_VARS) DONT_USE_CELLS="$(BANK_DONT_USE)" WORK_HOME=$(BANK)/work \
   RESULTS_DIR=$(BANK)/$(1) LOG_DIR=$(BANK)/$(1)/logs REPORTS_DIR=$(BANK)/$(1)/reports OBJECTS_DIR=$(BANK)/work/objects
 BANK_FLOW_FILES := $(BANK_FLOW)/config.mk $(BANK_FLOW)/die_area.tcl $(BANK_FLOW)/scan_swap.tcl $(BANK_FLOW)/pins.tcl \
-  $(BANK_FLOW)/macros.tcl $(BANK_FLOW)/tapcell.tcl $(BANK_FLOW)/pdn.tcl $(ROOT)/flow/floorplan_dont_use.tcl
+  $(BANK_FLOW)/macros.tcl $(BANK_FLOW)/tapcell.tcl $(BANK_FLOW)/pdn.tcl $(ROOT)/flow/floorplan_dont_use.tcl $(ROOT)/flow/parasitics.tcl
 
 .PHONY: synth-rob_bank floorplan-rob_bank place-rob_bank abstract-rob_bank
 synth-rob_bank:
@@ -231,7 +231,7 @@ BANK_FINAL := $(BANK)/final
 .PHONY: final-rob_bank run-final-rob_bank
 final-rob_bank: route-rob_bank
 	$(STAMP) $(BANK_FINAL)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(LAYOUT_DONT_USE) $(BANK_CORNER_NAMES)" \
-	  $(BANK)/route/5_route.odb $(BANK)/route/5_route.sdc $(BANK_FLOW)/config.mk $(BANK_FLOW)/report_stage.tcl \
+	  $(BANK)/route/5_route.odb $(BANK)/route/5_route.sdc $(BANK_FLOW)/config.mk $(ROOT)/flow/parasitics.tcl $(BANK_FLOW)/report_stage.tcl \
 	  $(BANK_FLOW)/scan_trace.tcl -- $(MAKE) --no-print-directory run-final-rob_bank
 	$(STAMP) $(BANK)/abstract/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
 	  $(BANK_FINAL)/rob_bank.odb $(BANK_FINAL)/rob_bank.spef $(BANK_SDC) $(BANK_FLOW)/abstract.tcl \

@@ -26,6 +26,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # The outline is an L around the rename block's notch, sized from the partition abstract
 export DIE_AREA := $(shell python3 $(MOOREA_ROB_FLOW)/outline.py die --lef $(BANK_LEF))
 export CORE_AREA := $(shell python3 $(MOOREA_ROB_FLOW)/outline.py core --lef $(BANK_LEF))
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_dont_use.tcl
 export POST_FLOORPLAN_TCL = $(MOOREA_ROB_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MOOREA_ROB_FLOW)/macro_place.tcl
@@ -73,11 +74,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST) $(FLOW_HOME)/platf
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again once
 # the tree stands, and repair runs after that in POST_CTS_TCL.
 export MOOREA_ROB_SDC = $(SDC_FILE)
-export PRE_CTS_TCL = $(MOOREA_ROB_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(MOOREA_ROB_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
-export SETUP_SLACK_MARGIN = 10
+# The schedule of the partition clocks takes setup from the paths into the partitions at SS,
+# and the sign-off floor is 15 ps, so repair aims 20 ps above every setup check.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

@@ -6,7 +6,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/moorea_rob/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/moorea_rob/base
 TOP_NETLIST ?= $(TOP)/synth/moorea_rob.v
 TOP_BANK_LEF ?= $(BANK)/abstract/rob_bank.lef
-TOP_FLOW_FILES := $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/macro_place.tcl \
+TOP_FLOW_FILES := $(TOP_FLOW)/config.mk $(ROOT)/flow/parasitics.tcl $(TOP_FLOW)/outline.py $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/macro_place.tcl \
   $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/placed_report.tcl $(ROOT)/flow/floorplan_dont_use.tcl
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   $(ORFS_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" WORK_HOME=$(TOP_WORK) \
@@ -148,7 +148,7 @@ run-cts-moorea_rob:
 
 route-moorea_rob: cts-moorea_rob
 	$(STAMP) $(TOP_ROUTE)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE)" \
-	  $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl \
+	  $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_FLOW)/config.mk $(ROOT)/flow/parasitics.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl \
 	  -- $(MAKE) --no-print-directory run-route-moorea_rob
 
 # Global route with repair, detailed route and filler cells

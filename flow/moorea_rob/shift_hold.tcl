@@ -12,8 +12,7 @@ read_db $::env(STAGE_DB)
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] .. parasitics.tcl]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE)
 

@@ -7,7 +7,7 @@ read_db $::env(STAGE_DB)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. parasitics.tcl]
 if { $::env(STAGE_SPEF) ne "" } {
   read_spef $::env(STAGE_SPEF)
 } else {

@@ -20,6 +20,7 @@ export SDC_FILE = $(abspath $(FLOW_DIR)../../constraints/rob_bank.sdc)
 # Floorplan
 # DIE_AREA and CORE_AREA come from die_area.tcl, which sizes the core from the netlist.
 -include $(RESULTS_DIR)/die.mk
+export LAYER_PARASITICS_FILE = $(abspath $(FLOW_DIR)../parasitics.tcl)
 export PRE_FLOORPLAN_TCL = $(abspath $(FLOW_DIR)../floorplan_dont_use.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl

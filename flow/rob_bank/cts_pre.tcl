@@ -1,9 +1,4 @@
-# Clock tree setup of rob_bank: wire values and tree size
-
-# Clock wires
-# The tree is routed on M4 to M6, and M5 stands for all of it. The platform's
-# default clock wire (51 ohm/um) is well above M5's 19.
-set_wire_rc -clock -layer M5
+# Clock tree setup of rob_bank: tree size
 
 # Tree size
 # Leaves drive 24 sinks within a 12 um cluster, which a BUFx8 at SS holds

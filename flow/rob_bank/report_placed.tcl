@@ -5,7 +5,7 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(STAGE_DB)
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. parasitics.tcl]
 estimate_parasitics -placement
 set reports $::env(REPORTS)
 file mkdir $reports

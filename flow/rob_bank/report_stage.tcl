@@ -7,8 +7,7 @@ foreach corner {WC BC} {
   }
 }
 read_db $::env(STAGE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] .. parasitics.tcl]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
