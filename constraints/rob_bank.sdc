@@ -115,6 +115,13 @@ set outside [at_mean_arrival clk]
 #   other top outputs: the partition keeps 300 ps, so the period less 32 and
 #     300 (735 and 606)
 # Budgets that follow the period are rounded to the ps.
+#
+# The top's tree clocks the partitions' registers clock_schedule ps ahead of
+# its own reference register at FF, so that the feed-through inputs reach them
+# with room for hold. The top launches and captures that much later, so every
+# at-speed maximum input delay rises by it and every maximum output delay
+# falls by it. The top's clock-tree stage reads this value as its target.
+set clock_schedule 20
 set window_budget [expr {round($clk_period - 32 - 120)}]
 set top_output_budget [expr {round($clk_period - 32 - 300)}]
 set scan_out_budget [expr {round($clk_period - 32 - $clk_period / 2.0 - 300)}]
@@ -156,18 +163,18 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 5000 [delete_from_list [all_outputs] $scan_outputs]
   set_output_delay {*}$outside -max 4000 $scan_outputs
 } else {
-  set_input_delay {*}$outside -max 600 $dispatch_inputs
-  set_output_delay {*}$outside -max 600 $dispatch_outputs
-  set_input_delay {*}$outside -max 550 $writeback_inputs
-  set_output_delay {*}$outside -max $window_budget $window_outputs
-  set_input_delay {*}$outside -max 300 $top_inputs
-  set_output_delay {*}$outside -max $top_output_budget $top_outputs
+  set_input_delay {*}$outside -max [expr {600 + $clock_schedule}] $dispatch_inputs
+  set_output_delay {*}$outside -max [expr {600 - $clock_schedule}] $dispatch_outputs
+  set_input_delay {*}$outside -max [expr {550 + $clock_schedule}] $writeback_inputs
+  set_output_delay {*}$outside -max [expr {$window_budget - $clock_schedule}] $window_outputs
+  set_input_delay {*}$outside -max [expr {300 + $clock_schedule}] $top_inputs
+  set_output_delay {*}$outside -max [expr {$top_output_budget - $clock_schedule}] $top_outputs
 
   # The scan ports only switch in shift, and the tester strobes scan_out in
   # shift only. At speed scan_out still gets a budget: it leaves from a lockup
   # latch that opens on the falling edge, so the partition keeps half the
   # cycle and 300 ps, and the period less 32, half the period and 300 is left
   # outside (201 at 937.5 MHz, 137 at 1,066.7 MHz).
-  set_input_delay {*}$outside -max 300 $scan_inputs
-  set_output_delay {*}$outside -max $scan_out_budget $scan_outputs
+  set_input_delay {*}$outside -max [expr {300 + $clock_schedule}] $scan_inputs
+  set_output_delay {*}$outside -max [expr {$scan_out_budget - $clock_schedule}] $scan_outputs
 }

@@ -6,8 +6,19 @@ set ::clock_tree_built 1
 source $::env(MOOREA_ROB_SDC)
 estimate_parasitics -placement
 
-# Partition hold budgets, with a margin for routing
+# Clock schedule
 source $::env(MOOREA_ROB_FLOW)/partition_hold.tcl
+source $::env(MOOREA_ROB_FLOW)/clock_schedule.tcl
+set instances {u_bank0 u_bank1 u_bank2 u_bank3}
+set clock_means [dict create slow $::env(BANK_CLOCK_MEAN_SS) fast $::env(BANK_CLOCK_MEAN_FF)]
+schedule_partition_clocks $instances $clock_means [expr {$::env(CLOCK_SCHEDULE) + $::env(CLOCK_SCHEDULE_SHIFT)}]
+
+# The top's registers moved, and the reference register with them
+source $::env(MOOREA_ROB_SDC)
+estimate_parasitics -placement
+print_clock_offsets [partition_clock_offsets $instances $clock_means]
+
+# Partition hold budgets, with a margin for routing
 hold_partition_budgets $::env(BANK_SDC_FILE) $::env(BANK_CLOCK_MEAN_FF) $::env(BANK_HOLD_BUDGET_MARGIN)
 
 repair_timing_helper

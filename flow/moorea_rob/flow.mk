@@ -68,12 +68,17 @@ BANK_CLOCK_MEAN_FILE = $(BANK)/abstract/rob_bank_FF.clock_mean
 BANK_CLOCK_MEAN_FF = $(shell awk '$$1 == "clock_mean_at_transition_ps" {printf "%s%s:%s", sep, $$2, $$3; sep = ","}' \
   $(BANK_CLOCK_MEAN_FILE))
 BANK_HOLD_BUDGET_MARGIN := 0
+BANK_CLOCK_MEAN_SS_FILE = $(BANK)/abstract/rob_bank_SS.clock_mean
+BANK_CLOCK_MEAN_SS = $(shell awk '$$1 == "clock_mean_at_transition_ps" {printf "%s%s:%s", sep, $$2, $$3; sep = ","}' \
+  $(BANK_CLOCK_MEAN_SS_FILE))
 # Segment lengths of the stitched partition, which the top segments make up for
 TOP_BANK_CHAINS ?= $(wildcard $(BANK)/scan/chains.json)
 TOP_STAGE = $(TOP_ORFS) MOOREA_ROB_SDC=$(TOP_SDC) BANK_SDC_FILE=$(BANK_SDC) BANK_CLOCK_MEAN_FF=$(BANK_CLOCK_MEAN_FF) \
+  BANK_CLOCK_MEAN_SS=$(BANK_CLOCK_MEAN_SS) \
   BANK_HOLD_BUDGET_MARGIN=$(BANK_HOLD_BUDGET_MARGIN) \
   RESULTS_DIR=$(1) LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 TOP_STAGE_REPORT = STAGE_DB=$(1) STAGE_SPEF=$(2) SDC=$(TOP_SDC) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
+  BANK_CLOCK_MEAN_SS=$(BANK_CLOCK_MEAN_SS) BANK_CLOCK_MEAN_FF=$(BANK_CLOCK_MEAN_FF) \
   PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,$(TOP_FLOW)/stage_report.tcl,$(3))
 
 .PHONY: stitch-moorea_rob cts-moorea_rob route-moorea_rob final-moorea_rob signoff-moorea_rob
@@ -122,11 +127,20 @@ run-stitch-moorea_rob:
 	grep "^scan plan\|^stitch" $(TOP_STITCH)/stitch.log
 
 cts-moorea_rob: stitch-moorea_rob
-	$(STAMP) $(TOP_CTS)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE) $(TOP_SHIFT_HOLD_MARGIN) $(BANK_HOLD_BUDGET_MARGIN)" \
+	$(STAMP) $(TOP_CTS)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS) $(DONT_USE) $(TOP_SHIFT_HOLD_MARGIN) $(BANK_HOLD_BUDGET_MARGIN) $(TOP_SCHEDULE_SHIFT)" \
 	  $(TOP_STITCH)/3_stitch.odb $(TOP_STITCH)/3_stitch.sdc $(TOP_SDC) $(BANK_SS_LIB) $(TOP_BANK_LIB_FAST) \
-	  $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/shift_hold.tcl \
+	  $(TOP_FLOW)/config.mk $(ROOT)/flow/parasitics.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/shift_hold.tcl \
 	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/partition_hold.tcl $(BANK_SDC) $(BANK_CLOCK_MEAN_FILE) \
+	  $(BANK_CLOCK_MEAN_SS_FILE) $(TOP_FLOW)/clock_schedule.tcl \
 	  -- $(MAKE) --no-print-directory run-cts-moorea_rob
+
+# Clock schedule
+# The partition SDC's clock_schedule is the offset at FF of the partitions' registers ahead of the
+# top's reference register, which the stage sets with delay buffers on the tree's branches
+# (flow/moorea_rob/clock_schedule.tcl). TOP_SCHEDULE_SHIFT moves the target, to see how the
+# hold repair takes a tree that lands off it.
+TOP_CLOCK_SCHEDULE = $(shell awk '$$1 == "set" && $$2 == "clock_schedule" {print $$3}' $(BANK_SDC))
+TOP_SCHEDULE_SHIFT ?= 0
 
 # Trees of clk, hclk and tck, then setup and hold repair at SS and FF, and hold in shift in a
 # session of its own. Routing took up to 11 ps of shift hold from the placement estimate on the
@@ -138,8 +152,10 @@ run-cts-moorea_rob:
 	mkdir -p $(TOP_CTS)
 	cp $(TOP_STITCH)/3_stitch.odb $(TOP_CTS)/3_place.odb
 	cp $(TOP_STITCH)/3_stitch.sdc $(TOP_CTS)/3_place.sdc
-	/usr/bin/time -f "%e s" -o $(TOP_CTS)/run.time $(call TOP_STAGE,$(TOP_CTS)) do-cts > $(TOP_CTS)/cts.log 2>&1 \
-	  || { tail -30 $(TOP_CTS)/cts.log; exit 1; }
+	test -n "$(TOP_CLOCK_SCHEDULE)" || { echo "clock schedule: FAIL (no clock_schedule in $(BANK_SDC))"; exit 1; }
+	/usr/bin/time -f "%e s" -o $(TOP_CTS)/run.time $(call TOP_STAGE,$(TOP_CTS)) do-cts CLOCK_SCHEDULE=$(TOP_CLOCK_SCHEDULE) \
+	  CLOCK_SCHEDULE_SHIFT=$(TOP_SCHEDULE_SHIFT) > $(TOP_CTS)/cts.log 2>&1 || { tail -30 $(TOP_CTS)/cts.log; exit 1; }
+	grep "^clock schedule" $(TOP_CTS)/cts.log
 	STAGE_DB=$(TOP_CTS)/4_cts.odb SDC=$(TOP_SDC) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)" HOLD_SLACK_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) \
 	  $(call pnr_script,$(TOP_FLOW)/shift_hold.tcl,$(TOP_CTS)/shift_hold.log)
@@ -163,8 +179,9 @@ run-route-moorea_rob:
 
 final-moorea_rob: route-moorea_rob
 	$(STAMP) $(TOP_FINAL)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
-	  $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_BANK_GDS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/final_pre.tcl \
-	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/picture.tcl -- $(MAKE) --no-print-directory run-final-moorea_rob
+	  $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_BANK_GDS) $(TOP_FLOW)/config.mk $(ROOT)/flow/parasitics.tcl $(TOP_FLOW)/final_pre.tcl \
+	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/clock_schedule.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/final_reference.tcl \
+	  -- $(MAKE) --no-print-directory run-final-moorea_rob
 
 # Final database, DEF, netlist and SPEF, the GDS merged with the partition's, and the figures
 run-final-moorea_rob:
@@ -173,6 +190,10 @@ run-final-moorea_rob:
 	cp $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_FINAL)/
 	/usr/bin/time -f "%e s" -o $(TOP_FINAL)/run.time $(call TOP_STAGE,$(TOP_FINAL)) do-finish do-gds > $(TOP_FINAL)/final.log 2>&1 \
 	  || { tail -30 $(TOP_FINAL)/final.log; exit 1; }
+	STAGE_DB=$(TOP_FINAL)/6_final.odb STAGE_SPEF=$(TOP_FINAL)/6_final.spef STAGE_SDC=$(TOP_FINAL)/6_final.sdc \
+	  BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,$(TOP_FLOW)/final_reference.tcl,$(TOP_FINAL)/final_reference.log)
+	grep "^final reference" $(TOP_FINAL)/final_reference.log
 	$(call TOP_STAGE_REPORT,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef,$(TOP_FINAL)/timing.rpt)
 	head -20 $(TOP_FINAL)/timing.rpt
 	$(MAKE) --no-print-directory image-moorea_rob-routed

@@ -203,3 +203,4 @@ proc hold_partition_budgets {sdc clock_means margin {corner fast}} {
     error "partition hold: [join $checked {, }] listed as having no hold check, but checked at $corner or in no budget group"
   }
 }
+

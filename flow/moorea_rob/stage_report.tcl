@@ -46,6 +46,12 @@ foreach corner {slow fast} {
   }
 }
 
+# Clock schedule at the partitions
+source [file join [file dirname [info script]] partition_hold.tcl]
+source [file join [file dirname [info script]] clock_schedule.tcl]
+print_clock_offsets [partition_clock_offsets {u_bank0 u_bank1 u_bank2 u_bank3} \
+  [dict create slow $::env(BANK_CLOCK_MEAN_SS) fast $::env(BANK_CLOCK_MEAN_FF)]]
+
 # Cells of the top, without fill, decap and taps
 set cells 0
 set buffers 0
