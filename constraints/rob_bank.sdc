@@ -37,7 +37,8 @@ set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # OCV
-set_timing_derate -early 0.95
+set early_derate 0.95
+set_timing_derate -early $early_derate
 set_timing_derate -late 1.05
 # The SRAM has a typical view only, so its arcs take 10% each way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
@@ -163,12 +164,24 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 5000 [delete_from_list [all_outputs] $scan_outputs]
   set_output_delay {*}$outside -max 4000 $scan_outputs
 } else {
+  # Output budgets in the layout
+  # The layout's reference register may be one of the registers that launch the
+  # outputs, and the timer then takes back the derates of their common clock path
+  # (37.8 ps at window_base[0] on layout K). The top's capture register shares no
+  # buffer with them, so after the tree the layout counts the output budgets from
+  # the mean arrival at SS as a number, early-derated as a capture clock would be.
+  set outside_max $outside
+  set capture_mean 0
+  if {$mode eq "flow" && [llength $outside] > 2} {
+    set outside_max [list -clock clk]
+    set capture_mean [expr {$early_derate * [mean_clock_arrival clk WC]}]
+  }
   set_input_delay {*}$outside -max [expr {600 + $clock_schedule}] $dispatch_inputs
-  set_output_delay {*}$outside -max [expr {600 - $clock_schedule}] $dispatch_outputs
+  set_output_delay {*}$outside_max -max [expr {600 - $clock_schedule - $capture_mean}] $dispatch_outputs
   set_input_delay {*}$outside -max [expr {550 + $clock_schedule}] $writeback_inputs
-  set_output_delay {*}$outside -max [expr {$window_budget - $clock_schedule}] $window_outputs
+  set_output_delay {*}$outside_max -max [expr {$window_budget - $clock_schedule - $capture_mean}] $window_outputs
   set_input_delay {*}$outside -max [expr {300 + $clock_schedule}] $top_inputs
-  set_output_delay {*}$outside -max [expr {$top_output_budget - $clock_schedule}] $top_outputs
+  set_output_delay {*}$outside_max -max [expr {$top_output_budget - $clock_schedule - $capture_mean}] $top_outputs
 
   # The scan ports only switch in shift, and the tester strobes scan_out in
   # shift only. At speed scan_out still gets a budget: it leaves from a lockup
