@@ -55,7 +55,8 @@ ci-early:
 # Both levels from RTL to GDS, their whole sign-off, then the project's own checks.
 # Every step runs, and the target fails at the end if any did.
 SIGNOFF_STEPS := signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob tap-sim mbist-faults-final sdf-write \
-  sdf-sim negative-delays xcheck flat-timing sram-clocks check-targets check-floorplan-routed check-spares
+  sdf-sim negative-delays xcheck flat-timing hold-view-compare hold-buffers sram-clocks check-targets check-floorplan-routed \
+  check-spares
 .PHONY: signoff
 signoff:
 	failed=""; \
