@@ -271,16 +271,16 @@ its own:
      - 2 ``INVx1``
    * - NAND
      - 2 ``NAND2xp5``, 1 ``NAND3xp33``
-     - 1 ``NAND2xp5``, 1 ``NAND3xp33``
+     - 1 ``NAND2x1``, 1 ``NAND3x1``
    * - NOR
      - 2 ``NOR2xp33``, 1 ``NOR3xp33``
-     - 1 ``NOR2xp33``, 1 ``NOR3xp33``
+     - 1 ``NOR2x1``, 1 ``NOR3x1``
    * - AND-OR and OR-AND
      - ``AOI22xp5``, ``OAI22xp5``, ``OAI21xp5``
      - ``AO21x1``, ``OA21x2``
    * - XOR
      - ``XOR2xp5``
-     - ``XOR2xp5``
+     - ``XOR2x1``
    * - buffer
      - ``BUFx4``
      - ``BUFx4``
@@ -290,7 +290,8 @@ its own:
 
 The complex gates follow what each level's synthesized netlist uses most:
 inverting AOI and OAI terms in the partition, AO and OA terms at the top.
-Every cell is RVT. Each instance is named ``spare_<set>_<kind>`` (for
+Every cell is RVT, and each set keeps to the cells that its level's
+synthesis and repair may use, so the top's set has no thin (``xp``) cells. Each instance is named ``spare_<set>_<kind>`` (for
 example ``spare_07_nand3``), and the tie nets of a set are
 ``spare_<set>_one`` and ``spare_<set>_zero``.
 

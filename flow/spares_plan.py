@@ -9,6 +9,8 @@ import sys
 import numpy
 
 # Cells of a set, by level: (kind, master, value of the tied inputs)
+# Each level's set keeps to the cells that its synthesis and repair may use, so the top's has
+# no thin (*xp*) cells.
 # Inputs are tied to the value that leaves them without effect when an ECO uses part of a gate:
 # 1 on NAND and OAI inputs, 0 on NOR, AOI, AO and OA inputs. The flop's D and SI take 0.
 MIXES = {
@@ -21,9 +23,9 @@ MIXES = {
     ],
     "moorea_rob": [
         ("inv_a", "INVx1", 0), ("inv_b", "INVx1", 0),
-        ("nand2", "NAND2xp5", 1), ("nand3", "NAND3xp33", 1), ("nor2", "NOR2xp33", 0), ("nor3", "NOR3xp33", 0),
+        ("nand2", "NAND2x1", 1), ("nand3", "NAND3x1", 1), ("nor2", "NOR2x1", 0), ("nor3", "NOR3x1", 0),
         ("ao21", "AO21x1", 0), ("oa21", "OA21x2", 0),
-        ("xor2", "XOR2xp5", 0), ("buf", "BUFx4", 0), ("flop", "SDFHx1", 0),
+        ("xor2", "XOR2x1", 0), ("buf", "BUFx4", 0), ("flop", "SDFHx1", 0),
     ],
 }
 TIES = [("tiehi", "TIEHIx1"), ("tielo", "TIELOx1")]
