@@ -3,65 +3,65 @@ moorea_rob,bench_cycles,3140
 moorea_rob,bench_dispatch_per_kcycle,1000
 moorea_rob,bench_retire_latency_cycles,4
 moorea_rob,bench_retire_per_kcycle,1000
-moorea_rob,cell_area_um2,2353.34
+moorea_rob,cell_area_um2,2097.77
 moorea_rob,core_area_um2,48310.3
 moorea_rob,die_area_um2,49264.6
 moorea_rob,excepted_endpoints,692
 moorea_rob,exceptions,22
-moorea_rob,hold_slack_ns,0.008255
+moorea_rob,hold_slack_ns,0.01406
 moorea_rob,max_delays_ns,33.5667
 moorea_rob,period_ns,1.0667
-moorea_rob,power_mw,67.8606
-moorea_rob,setup_slack_ns,0.100149
-moorea_rob,synth_cells,8765
-moorea_rob,timed_endpoints,26477
-moorea_rob,wire_length_um,170440
+moorea_rob,power_mw,67.157
+moorea_rob,setup_slack_ns,0.095781
+moorea_rob,synth_cells,8816
+moorea_rob,timed_endpoints,26465
+moorea_rob,wire_length_um,169640
 moorea_rob_1066,bench_cycles,3144
 moorea_rob_1066,bench_dispatch_per_kcycle,1000
 moorea_rob_1066,bench_retire_latency_cycles,4
 moorea_rob_1066,bench_retire_per_kcycle,1000
-moorea_rob_1066,cell_area_um2,2311.35
+moorea_rob_1066,cell_area_um2,2100.96
 moorea_rob_1066,core_area_um2,48310.3
 moorea_rob_1066,die_area_um2,49264.6
 moorea_rob_1066,excepted_endpoints,710
 moorea_rob_1066,exceptions,22
-moorea_rob_1066,hold_slack_ns,0.004918
+moorea_rob_1066,hold_slack_ns,0.014352
 moorea_rob_1066,max_delays_ns,33.4375
 moorea_rob_1066,period_ns,0.9375
-moorea_rob_1066,power_mw,76.6179
-moorea_rob_1066,setup_slack_ns,0.037001
-moorea_rob_1066,synth_cells,8591
-moorea_rob_1066,timed_endpoints,26469
-moorea_rob_1066,wire_length_um,168524
+moorea_rob_1066,power_mw,76.3222
+moorea_rob_1066,setup_slack_ns,0.033821
+moorea_rob_1066,synth_cells,8717
+moorea_rob_1066,timed_endpoints,26477
+moorea_rob_1066,wire_length_um,166216
 rob_bank,bench_cycles,3140
 rob_bank,bench_dispatch_per_kcycle,1000
 rob_bank,bench_retire_latency_cycles,4
 rob_bank,bench_retire_per_kcycle,1000
-rob_bank,cell_area_um2,1596.23
+rob_bank,cell_area_um2,1573.47
 rob_bank,core_area_um2,3942.99
 rob_bank,die_area_um2,4235.4
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,6
-rob_bank,hold_slack_ns,0.010305
+rob_bank,hold_slack_ns,0.010737
 rob_bank,period_ns,1.0667
-rob_bank,power_mw,13.4393
-rob_bank,setup_slack_ns,0.039821
-rob_bank,synth_cells,9953
-rob_bank,timed_endpoints,15720
-rob_bank,wire_length_um,75489.9
+rob_bank,power_mw,13.4119
+rob_bank,setup_slack_ns,0.054443
+rob_bank,synth_cells,9988
+rob_bank,timed_endpoints,15724
+rob_bank,wire_length_um,78078.1
 rob_bank_1066,bench_cycles,3144
 rob_bank_1066,bench_dispatch_per_kcycle,1000
 rob_bank_1066,bench_retire_latency_cycles,4
 rob_bank_1066,bench_retire_per_kcycle,1000
-rob_bank_1066,cell_area_um2,1593.51
+rob_bank_1066,cell_area_um2,1577.98
 rob_bank_1066,core_area_um2,3942.99
 rob_bank_1066,die_area_um2,4235.4
 rob_bank_1066,excepted_endpoints,0
 rob_bank_1066,exceptions,6
-rob_bank_1066,hold_slack_ns,0.008978
+rob_bank_1066,hold_slack_ns,0.010661
 rob_bank_1066,period_ns,0.9375
-rob_bank_1066,power_mw,15.2202
-rob_bank_1066,setup_slack_ns,0.02358
-rob_bank_1066,synth_cells,10018
+rob_bank_1066,power_mw,15.2223
+rob_bank_1066,setup_slack_ns,0.053816
+rob_bank_1066,synth_cells,9987
 rob_bank_1066,timed_endpoints,15724
-rob_bank_1066,wire_length_um,81754.8
+rob_bank_1066,wire_length_um,76947.7
