@@ -7,7 +7,8 @@ and keeping only faults that could be shown with a failing case. Cases 1 to
 11 come from that review of the plan. Cases A to E come from a second review
 of the specification and the interface page, and their fixes are in the
 Moorea-ROB interface page. Cases F to K come from a review of the
-signed-off design at commit ``d6b273d``. Every fix is part of the specification, and the
+signed-off design at commit ``d6b273d``, and cases L to P from a review of
+release 1.3 (commit ``ba08187``). Every fix is part of the specification, and the
 last column names the testbench run (``+test=...``) or the layout run that
 covers it.
 
@@ -259,6 +260,69 @@ covers it.
      - flat timing in every mode (``make flat-timing``), the hold-budget
        record (``runs/2026-12-21_rob_bank_hold_budgets.rst``) and the
        partition area record (``runs/2026-12-21_rob_bank_area.rst``)
+   * - L
+     - The top's clock-tree stage counts each partition pin's hold budget
+       from the partition's timing view. On layouts J and K that count lay
+       2.1 to 2.3 ps under flat timing's at four groups of J and 4.3 ps
+       under it at K's feed-through pins, against the 2 ps that the two
+       counts may differ. The top timed its leaf buffer against the
+       partition's whole clock route lumped at the clock pin (12.8 fF), and
+       the top's SDC kept the port reference register that the clock-tree
+       stage picked, which launched K's feed-through inputs 2.1 ps late.
+     - medium
+     - Each partition drives its tree from a BUFx8 at the clock pin, which
+       loads the top with 1.2 fF. The final stage picks the port reference
+       registers again on the routed parasitics. Every layout session
+       loads the extraction rules, so that its estimates of the clock tree
+       match extraction.
+     - ``make hold-view-compare``, part of ``make signoff`` at both grades
+       (clock-schedule record, ``runs/2026-12-22_clock_schedule.rst``)
+   * - M
+     - The top's tree balanced the partitions' registers against its own,
+       and the 1,584 feed-through inputs, with a hold budget of 0 and a
+       port buffer of a few ps, sat on the edge of their hold check. Where
+       two balanced trees landed decided the count: 940 and 1,156 hold
+       buffers on layouts H and I, 2,622 and 3,334 on J and K, 1,809 and
+       2,528 of them at feed-through pins.
+     - high
+     - A clock schedule: the top's clock-tree stage puts delay buffers in
+       front of its own branches until the partitions' registers lie
+       ``clock_schedule`` (20 ps at FF) ahead of the top's reference
+       register, and the partition's maximum budgets carry the term.
+     - ``make hold-buffers`` and flat timing's hold contract at both grades,
+       and the layouts with the schedule moved 8 ps either way (clock-schedule
+       record)
+   * - N
+     - The partition's sign-off setup at 1,066.7 MHz fell from +48.0 ps
+       (layout I) to +23.6 ps (layout K) at the window outputs. The
+       layout's port reference register was ``window_base[0]``, one of the
+       registers that launch them, so the timer took back the derates of
+       their common clock path, saw 37.8 ps too much slack and sized the
+       output cells down after global routing.
+     - medium
+     - In the layout (not in sign-off) the partition counts its output
+       budgets after the tree from the SS mean clock arrival as a number,
+       early-derated as a capture clock would be.
+     - partition setup record (``runs/2026-12-22_setup_1066.rst``) and the
+       partition's sign-off at both grades
+   * - O
+     - The top's synthesis kept thin (``*xp*``) cells out, but the floorplan
+       stage sized cells before any stage set the list, and 454 thin INV,
+       NAND2 and NOR2 cells were in the 1,066.7 MHz top after placement. The
+       top's spare sets were made of thin cells too.
+     - low
+     - Each level sets its list before the floorplan stage's repair, so
+       synthesis and every repair stage read one list, and the top's spare
+       sets keep to it.
+     - the cell list of the routed tops (clock-schedule record)
+   * - P
+     - ``make negative-delays`` and the timed simulations' SDF report each
+       read negative delays from the SDF with a reader of their own.
+     - low
+     - One reader (``scripts/sdf_delays.py``) serves both, and fails on an
+       IOPATH or INTERCONNECT entry that it cannot read.
+     - ``make negative-delays``, ``make sdf-sim`` and their bad inputs in
+       ``make check-selftest``
 
 
 Results of the layout runs

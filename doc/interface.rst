@@ -436,25 +436,25 @@ for its own.
    * - partition
      - ``retire_valid``, ``retire_group``
      - the next pointer copy, ``retire_group`` plus one modulo ``DEPTH``
-     - 300 ps input delay
+     - 320 ps input delay
    * - partition
      - ``core_reset``
      - drops ``dispatch_ready`` on the raw reset
-     - 300 ps input delay
+     - 320 ps input delay
    * - partition
      - ``dispatch_valid``
      - write valid, taken with ``dispatch_ready`` and the registered reset
-     - 600 ps input delay
+     - 620 ps input delay
    * - partition
      - bit 63 (valid) of ``writeback_p0`` to ``writeback_p3``
      - the synchronous reset of the valid register, which is the registered
        ``core_reset``
-     - 550 ps input delay
+     - 570 ps input delay
    * - partition
      - ``flush_active``, ``walk_valid``, ``exception_ack_valid``,
        ``mbist_start``
      - the same synchronous reset of their input registers
-     - 300 ps input delay
+     - 320 ps input delay
    * - partition
      - ``scan_en``
      - read and write hold-off of the SRAM wrappers, through their clock gate

@@ -1,6 +1,61 @@
 Moorea-ROB release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 gives the boundary between the top and the partitions a stated
+clock offset, so that the top's hold repair no longer depends on where two
+balanced trees land, and mends the findings of the review of release 1.3.
+It is built from commit ``bdbf993``: ``make signoff`` and ``make
+signoff GRADE=1066`` rebuild and sign off its two grades (layouts L and M)
+from a clean checkout. Release 1.3 is rebuilt the same way from commit
+``14b5e14``, release 1.2 from ``5e3848c``, and releases 1.0.1 and 1.1 from
+``d0326b2``. The record of its runs is ``runs/2026-12-22_release_1.4.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* Clock schedule. The partitions' registers lie ``clock_schedule`` (20 ps
+  at FF) ahead of the top's reference register. The top's clock-tree stage
+  measures the offsets after the tree and puts SLVT delay buffers in front
+  of the top's ``clk`` branches and of the ``hclk`` and ``tck`` trees until
+  the mean lies within 3 ps of it. The partition's at-speed maximum input
+  delays rise by 20 ps and its maximum output delays fall by 20 ps. The
+  top's hold buffers fell from 2,622 and 3,334 (layouts J and K) to
+  737 and 900 (layouts L and M), 142 and 167 of them at partition pins
+  (``runs/2026-12-22_clock_schedule.rst``).
+* Each partition drives its tree from a BUFx8 at its clock pin, which
+  loads the top with 1.2 fF in place of 12.8 fF.
+* Every layout session of both levels loads the platform's extraction
+  rules, so that its estimates of the clock tree and the wires match
+  extraction within about 1 ps, where the wire values alone had the top's
+  clock trunk 14 ps (placement) and 26 ps (global route) slow at FF.
+* The final stage of the top picks each clock's port reference register
+  again on the routed parasitics.
+* The top repairs setup to 20 ps, and the buffers of the shift-mode hold
+  repair are kept from later repairs.
+* ``make signoff`` runs ``make hold-view-compare`` and lists the top's hold
+  buffers by stage and group (``make hold-buffers``).
+
+Findings of the review of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The view-based count of the partition pins' hold budgets and flat
+  timing's agree within 0.4 ps at every group of both grades, from 2.3 and
+  4.3 ps on J and K (design review case L).
+* The partition's setup at 1,066.7 MHz fell from layout I to K because the
+  layout's port reference register launched the window outputs and the
+  timer took back the derates of their common clock path. The layout now
+  counts the output budgets from the SS mean clock arrival as a number, and
+  the partition's sign-off setup is +53.8 ps on M against +23.6 ps on K
+  and +48.0 ps on I (``runs/2026-12-22_setup_1066.rst``).
+* Each level sets its list of kept-out cells before the floorplan stage's
+  repair, which had brought 454 thin cells into the 1,066.7 MHz top, and
+  the top's spare sets keep to the top's list.
+* One reader of negative delays in SDF files serves ``make
+  negative-delays`` and the timed simulations' report.
+
 Release 1.3
 -----------
 

@@ -645,10 +645,88 @@ Clocking
 
 ``clk`` enters at the inner corner, which is the trunk point of the tree.
 The four partition clock pins, at the left end of each partition's top
-edge, lie within about 85 um of it, and the top registers are balanced
-against them with each partition's insertion delay taken from its timing
-view. The short trunk keeps the clock OCV and the spread between the levels
-small.
+edge, lie within about 85 um of it. The short trunk keeps the clock OCV and
+the spread between the levels small. Each partition drives its tree from a
+BUFx8 at its clock pin, so the pin loads the top's tree with about 1.2 fF
+and the route to the partition's root stays inside the partition's timing
+view.
+
+The top's tree does not balance the partitions' registers against its own.
+It clocks them a stated offset ahead of the top's reference register, the
+clock schedule, which is 20 ps at FF (``clock_schedule`` in the partition
+SDC). The offset is there for the feed-through inputs, the dispatch and
+writeback ports that pass through the top to the partitions without a
+register. Each leaves its top port at the reference register's clock, with
+the top's minimum input delay of 0, and reaches its partition pin through
+one port buffer a few ps later. The partition is signed off with these
+inputs arriving no earlier than its mean register clock (a hold budget of
+0), and the top repairs its hold checks to 10 ps above what they ask. The
+terms of one such input at FF are as follows, with the figures of the
+1,066.7 MHz top before the schedule (layout K):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - figure at FF
+     - where it is counted
+   * - reference register's clock at the top, R
+     - about 160 ps after the clock port
+     - the top's port budgets
+   * - minimum input delay at the top port
+     - 0
+     - the top's SDC
+   * - port buffer and wire to the partition pin, d
+     - 0 to 10 ps after R, in the top's count of the pin's budget
+     - the top's layout
+   * - top's branch to the partition clock pin
+     - 34 to 45 ps
+     - the top's tree
+   * - partition's tree behind the pin, mean register arrival M
+     - 105 to 117 ps after the pin (134 to 139 ps with the BUFx8 at the pin)
+     - the partition's timing view, at the pin's transition
+   * - hold budget
+     - 0 after M
+     - the partition SDC's ``hold_budgets``
+   * - hold uncertainty, 10 ps
+     - inside the partition's own hold checks from the budget
+     - the partition's sign-off; at the top the check asks for M plus the
+       budget and no more
+   * - repair margin, 10 ps at each level
+     - on the partition's own paths, and at the top over M plus the budget
+     - each level's hold repair
+
+The top's repair therefore asks R + d >= M + 10. With the schedule the
+registers lie X ahead, M = R - X, and the condition becomes X + d >= 10.
+A balanced tree (X near 0) leaves it to buffers at almost every one of the
+1,584 feed-through pins, and how many depends on where two balanced trees
+happen to land, which moved by 8 to 10 ps between builds of the same RTL.
+With X = 20 ps the condition holds at d = 0 with 10 ps to spare, so a tree
+that lands 8 ps off the schedule still needs no buffers there.
+
+The schedule costs the other directions the same offset. At the top, the
+paths from the top ports into the partitions lose it at SS, and the outputs
+that leave the partitions for top registers and for top ports with a
+minimum output delay of 0 lose it in hold. The partition's at-speed maximum
+input delays rise by ``clock_schedule`` and its maximum output delays fall
+by it, so the two levels still split each cycle as the budgets below say.
+At SS the offset is larger than at FF, about 40 to 60 ps, because the delay
+buffers and the top's tree slow down more from FF to SS than the
+partition's tree does. The budgets count the FF figure, so the partition's
+input paths carry the difference against their margins, and the top's
+sign-off and flat timing of both levels time the offset as built.
+
+The top's clock-tree stage keeps the schedule. After the tree is built it
+measures the offset of each partition, the reference register's midway
+arrival less the clock pin's midway arrival and the mean register arrival
+behind it, which the partition's view session writes for each pin
+transition. It then puts SLVT delay buffers in front of the top's branches
+of the tree, and of the ``hclk`` and ``tck`` trees, which run in phase with
+``clk`` in shift, until the mean offset at FF lies within 3 ps of the
+schedule. The tree builder itself cannot be held to an offset: it balances
+the pins against the view's clock-tree delay only within its skew limit,
+and raising that delay by a few ps moved the partitions by anything from
+-30 to +20 ps.
 
 Inside a partition the tree is built of BUFx8 and BUFx12f, with 24
 registers a leaf within 12 um. The clock gates of the two SRAMs hang one
@@ -810,7 +888,10 @@ top pin and the partition pin, at the buffered wire rate above. For ports
 between the partition and a top unit, the split follows from who registers
 the signal and from the route between the unit and the partition pin.
 Budgets that follow the period are given at 937.5 MHz, with the 1,066.7 MHz
-figure in brackets, and are rounded to the ps.
+figure in brackets, and are rounded to the ps. The top captures the
+partition's outputs and launches its inputs ``clock_schedule`` (20 ps)
+after the partition's registers (Clocking), so every at-speed maximum
+budget carries that term once.
 
 .. list-table::
    :header-rows: 1
@@ -821,28 +902,28 @@ figure in brackets, and are rounded to the ps.
      - method
    * - dispatch in
      - input
-     - 600 ps
-     - top budget 430 ps plus up to 130 um from the notch pins to ``u_bank2``'s far pins
+     - 620 ps
+     - top budget 430 ps plus up to 130 um from the notch pins to ``u_bank2``'s far pins, plus the clock schedule
    * - ``dispatch_ready``, free list out
      - output
-     - 600 ps
-     - top budget 430 ps plus the same route
+     - 580 ps
+     - top budget 430 ps plus the same route, less the clock schedule
    * - writeback in
      - input
-     - 550 ps
-     - top budget 530 ps plus the 6 um gap to the die edge and the top's port buffer
+     - 570 ps
+     - top budget 530 ps plus the 6 um gap to the die edge and the top's port buffer, plus the clock schedule
    * - window out
      - output
-     - 915 ps (786 ps)
-     - the partition keeps 120 ps from clock to pin: the period less 32 and 120
+     - 895 ps (766 ps)
+     - the partition keeps 120 ps from clock to pin: the period less 32 and 120, less the clock schedule
    * - retire, walk, flush window, acknowledge, MBIST start, core reset in
      - input
-     - 300 ps
-     - top register clock-to-output plus up to 85 um of route and the fan-out to four partitions
+     - 320 ps
+     - top register clock-to-output plus up to 85 um of route and the fan-out to four partitions, plus the clock schedule
    * - walk, exception, MBIST out
      - output
-     - 735 ps (606 ps)
-     - the partition keeps 300 ps for a registered output: the period less 32 and 300
+     - 715 ps (586 ps)
+     - the partition keeps 300 ps for a registered output: the period less 32 and 300, less the clock schedule
    * - scan in, shift
      - input
      - 5,500 ps
@@ -857,8 +938,8 @@ figure in brackets, and are rounded to the ps.
      - half the 10 ns shift cycle
    * - scan ports outside shift
      - both
-     - 300 ps in, 201 ps out (137 ps)
-     - the lockup latch opens on the falling edge: the period less 32, half the period and 300
+     - 320 ps in, 181 ps out (117 ps)
+     - the lockup latch opens on the falling edge: the period less 32, half the period and 300, with the clock schedule
 
 The minimum input delays, which set the partition's hold repair, are
 derived from the shortest arrival at each partition pin that flat timing
@@ -866,9 +947,9 @@ of both levels gives at FF with the early derate, counted from the mean
 clock arrival at that partition's registers. Flat timing prints it for
 each group (``FLAT func inputs``). An input that a top register launches
 arrives after the top's clock, that register's clock-to-output and its
-wire, and the top's registers are clocked about 10 ps after the
-partitions' at FF, so these groups arrive 50 ps or more after the
-partition's clock. A feed-through input keeps the top's own minimum of 0
+wire, and the top's registers are clocked after the partitions' (by
+about 10 ps on layout F, by the 20 ps clock schedule since release 1.4),
+so these groups arrive 50 ps or more after the partition's clock. A feed-through input keeps the top's own minimum of 0
 at the top port, and the top's port buffer and wire add only a few ps to
 it. Each budget is the shortest arrival of its group over three layouts
 of both levels, less at least 10 ps, because the top's placement moves
