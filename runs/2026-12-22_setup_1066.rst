@@ -215,3 +215,43 @@ Not checked
   the repair sizes paths that meet for area. It still lies 20 ps above the
   outputs.
 * Clocking the window registers earlier was not tried.
+
+On the layouts of release 1.4
+-----------------------------
+
+The fix went into release 1.4 together with the clock schedule (clock
+schedule record), and the setup of both levels was measured again on its
+layouts, L (937.5 MHz) and M (1,066.7 MHz), at commit ``bdbf993``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off or flat timing at SS)
+     - I
+     - K
+     - M
+   * - partition sign-off setup
+     - +48.0 ps
+     - +23.6 ps
+     - +53.8 ps
+   * - top sign-off setup
+     - +46.5 ps
+     - +37.0 ps
+     - +33.8 ps
+   * - gather loop from ``u_bank1``, ``u_bank2`` (flat timing)
+     - +139.3, +147.5 ps
+     - +85.6, +78.7 ps
+     - +123.9, +166.9 ps
+
+The partition is recovered, and more. The schedule puts its window
+registers 20 ps ahead of the top's retire registers, and the gather loop
+gains from it, but the loop from ``u_bank1`` stays 15 ps under I's. Its
+worst path on M runs from ``window_base[0]`` through 20 gates of the top's
+window select and mask logic, LVT and RVT, with no spare cell and no hold
+buffer on it, so neither candidate of the review lies on it; we did not take
+it apart further. The top's worst setup on M is no longer at the boundary
+but in its own 32-bit event counters (``u_flush.walk_valid`` into
+``u_counters.walked_count[31]``, +33.8 ps), a path that none of the
+changes of releases 1.3 and 1.4 touches. The writeback inputs into
+``u_bank2``, K's worst, are not among the worst paths of M's sign-off
+report. Both figures keep the 15 ps floor.

@@ -672,6 +672,76 @@ the cause and the fix.
      - 0
      - 0
      - 1,594 / 2,311
+   * - clock schedule, attempt 1: tree against a raised copy of the view, raise picked by trial offsets (both grades)
+     - work tree after ``cea9868``
+     - top
+     - final; offsets at FF after routing -0.1 to 2.7 and 7.5 to 8.6 ps
+     - n/a
+     - 0
+     - flat feed-through +2.0 / +6.2
+     - 0
+     - n/a
+     - 1,188 / 1,217 hold buffers
+   * - clock schedule, attempt 2: attempt 1 with the extraction rules in every estimate
+     - ``bb377e2`` with the trial search
+     - both
+     - final; offsets 4.1 to 9.3 and 0.4 to 7.0 ps
+     - n/a
+     - 0
+     - flat feed-through +13.3 / +10.1
+     - 0
+     - n/a
+     - 1,968 / 1,956 hold buffers
+   * - clock schedule, attempt 3: delay buffers after the tree, clk only
+     - work tree before ``8db7c1a``
+     - top
+     - final; offsets 23.2 to 27.2 and 15.8 to 24.0 ps; flat shift hold -26.8 ps at 1,066.7 MHz
+     - flat +38.6 / +16.3
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 1,085 / 1,026 hold buffers
+   * - clock schedule, attempt 4: SLVT delay buffers on all three trees
+     - ``93358bd``
+     - both
+     - final; offsets 15.2 to 20.3 and 22.5 to 26.2 ps
+     - flat +42.1 / +42.7
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 844 / 1,076 hold buffers
+   * - schedule moved +8 and -8 ps, both grades, same placement
+     - ``56c5034``
+     - top
+     - final and flat timing; partition-pin hold buffers 431 and 322 (937.5 MHz), 293 and 44 (1,066.7 MHz)
+     - n/a
+     - 0
+     - contract met, least 12.6 ps over budget
+     - 0
+     - n/a
+     - 1,064, 901, 1,050, 777 hold buffers
+   * - layouts L (937.5 MHz) of release 1.4: clock schedule, buffered partition clock pins, estimates from the extraction rules
+     - ``bdbf993``
+     - both
+     - sign-off with ``--record``, SIGNOFF PASS; partition 54.2%; 17 and 28 spare sets, 13.64 and 14.10 um; 737 hold buffers
+     - +54.4 / +95.8
+     - 0
+     - +10.7 / +14.1
+     - 0
+     - 0
+     - 1,574 / 2,098
+   * - layouts M (1,066.7 MHz) of release 1.4, the same
+     - ``bdbf993``
+     - both
+     - sign-off with ``--record``, SIGNOFF PASS; partition 54.3%; 17 and 30 spare sets, 13.47 and 14.04 um; 900 hold buffers
+     - +53.8 / +33.8
+     - 0
+     - +10.7 / +14.4
+     - 0
+     - 0
+     - 1,578 / 2,101
 
 Records:
 
@@ -707,7 +777,10 @@ Records:
 - Partition-pin hold target against flat timing: ``2026-12-21_feedthrough_hold.rst``
 - Spare cells at both levels: ``2026-12-21_spare_cells.rst``
 - Release 1.3: ``2026-12-21_release_1.3.rst``
-- Sign-off verdict lines of ``make signoff`` of both grades at ``14b5e14``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
+- Partition setup at 1,066.7 MHz, layouts I and K: ``2026-12-22_setup_1066.rst``
+- Clock schedule at the partition boundary: ``2026-12-22_clock_schedule.rst``
+- Release 1.4: ``2026-12-22_release_1.4.rst``
+- Sign-off verdict lines of ``make signoff`` of both grades at ``bdbf993``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.
