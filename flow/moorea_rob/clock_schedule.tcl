@@ -9,10 +9,7 @@ proc partition_clock_offsets {instances clock_means} {
   }
   set offsets {}
   dict for {corner means} $clock_means {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $reference }
-    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-      error "clock schedule: no rising clk arrival at [get_full_name $reference] at $corner"
-    }
+    lassign [rising_clk_arrival $reference $corner "clock schedule"] early late
     set reference_arrival [expr {($early + $late) / 2}]
     dict for {instance clock} [partition_clock_pins $instances $means $corner] {
       dict with clock {
@@ -156,5 +153,4 @@ proc schedule_partition_clocks {instances clock_means target} {
     set_dont_touch $buffer
   }
   estimate_parasitics -placement
-  return $offsets
 }

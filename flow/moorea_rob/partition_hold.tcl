@@ -63,6 +63,15 @@ proc partition_clock_mean {means transition} {
   }
 }
 
+# Early and late arrival of clk's rising edge at a pin (ps)
+proc rising_clk_arrival {pin corner context} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "$context: no rising clk arrival at [get_full_name $pin] at $corner"
+  }
+  return [list $early $late]
+}
+
 # Rising clk arrival (early, late) and transition at each partition's clock pin, and the mean
 # register arrival behind it at that transition. The mean is taken at the pin's own transition,
 # since the view session drives the pin with none.
@@ -70,10 +79,7 @@ proc partition_clock_pins {instances clock_means corner} {
   set pins {}
   foreach instance $instances {
     set pin [get_pins $instance/clk]
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-      error "partition hold: no rising clk arrival at $instance/clk at $corner"
-    }
+    lassign [rising_clk_arrival $pin $corner "partition hold"] early late
     with_output_to_variable text { report_slews -scene $corner $pin }
     if {![regexp {\^ ([\d.]+):([\d.]+)} $text -> early_transition late_transition]} {
       error "partition hold: no rising transition at $instance/clk at $corner"
