@@ -672,6 +672,26 @@ the cause and the fix.
      - 0
      - 0
      - 1,594 / 2,311
+   * - partition setup at 1,066.7 MHz: K rebuilt without spares, with thin AOI3 and OAI3 cells, with both undone, and with sign-off's reference register
+     - ``ba08187`` with one change each
+     - partition
+     - sign-off slack; the layout's reference register decides (``window_base[0]`` on K)
+     - +47.1, +38.8, +48.0, +40.9 (K +23.6)
+     - 0
+     - +8.9, +9.9, +9.8, +8.6
+     - 0
+     - n/a
+     - routed 54.4%, 53.9%, 52.9%, 54.8%
+   * - partition setup fix (output budgets from the mean arrival), both grades
+     - ``4bc7e65`` on ``ba08187``
+     - partition
+     - sign-off slack, electrical, clocks, constrained and sdc groups pass
+     - +43.6 / +41.4
+     - 0
+     - +9.1 / +8.6
+     - 0
+     - n/a
+     - routed 54.7%
    * - clock schedule, attempt 1: tree against a raised copy of the view, raise picked by trial offsets (both grades)
      - work tree after ``cea9868``
      - top
