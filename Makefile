@@ -315,3 +315,6 @@ include flow/ci.mk
 
 # Views for the chip and their read-back
 include flow/handoff.mk
+
+# Revision 2 of the top by a metal-only change
+include flow/eco.mk
