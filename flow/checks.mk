@@ -9,6 +9,8 @@ FF_LIBS = $(filter-out %_250407.lib.gz,$(call corner_libs,FF))
 SRAM_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
 SRAM_MODEL = $(ROOT)/macros/fakeregfile_128x64.sv
 FLAT_MODES = func shift capture mbist
+# Test sources that the checks compile: the repository's own, or revision 2's patched copy
+TEST_SOURCES ?= $(ROOT)
 
 # Final files of both levels
 BANK_FINAL_NETLIST ?= $(BANK)/final/rob_bank.v
@@ -45,7 +47,7 @@ run-equiv-rob_bank:
 define netlist_bench_files
 	$(PYTHON) scripts/scan_shift_sim.py --models-only --top moorea_rob --netlist $(2) --netlist $(3) --model $(4) \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(1)
-	printf '%s\n' $(1)/cells.v $(ROOT)/rtl/rob_pkg.sv $(5) $(abspath $(4)) $(abspath $(3)) $(abspath $(2)) $(6) > $(7)
+	printf '%s\n' $(1)/cells.v $(TEST_SOURCES)/rtl/rob_pkg.sv $(5) $(abspath $(4)) $(abspath $(3)) $(abspath $(2)) $(6) > $(7)
 endef
 
 # Scan shift through every chain of the final netlists
@@ -67,7 +69,7 @@ TAP_FOLDER ?= $(CHECKS)/tap
 .PHONY: tap-sim
 tap-sim:
 	mkdir -p $(TAP_FOLDER)
-	$(call netlist_bench_files,$(TAP_FOLDER),$(TAP_TOP_NETLIST),$(TAP_BANK_NETLIST),$(TAP_SRAM_MODEL),,$(ROOT)/scripts/tap_final_tb.sv,$(TAP_FOLDER)/files.f)
+	$(call netlist_bench_files,$(TAP_FOLDER),$(TAP_TOP_NETLIST),$(TAP_BANK_NETLIST),$(TAP_SRAM_MODEL),,$(TEST_SOURCES)/scripts/tap_final_tb.sv,$(TAP_FOLDER)/files.f)
 	echo "+clk_period_ns=$(CLK_PERIOD_NS)" >> $(TAP_FOLDER)/files.f
 	$(call checked_sim,$(TAP_FOLDER)/files.f,tap_final_tb,$(TAP_FOLDER)/tap.log,TAP)
 
@@ -83,8 +85,8 @@ MBIST_SHOWN = ^(cycle [0-9]+: |STATUS .*[(](done|idle|unknown)|SRAM |ERROR |BENC
 .PHONY: mbist-faults-final
 mbist-faults-final:
 	mkdir -p $(MBIST_FOLDER)
-	$(call netlist_bench_files,$(MBIST_FOLDER),$(MBIST_TOP_NETLIST),$(MBIST_BANK_NETLIST),$(SRAM_MODEL),$(ROOT)/tb/sram_faults.sv,\
-	  $(ROOT)/tb/moorea_rob_tb.sv $(ROOT)/scripts/mbist_status_monitor.sv,$(MBIST_FOLDER)/files.f)
+	$(call netlist_bench_files,$(MBIST_FOLDER),$(MBIST_TOP_NETLIST),$(MBIST_BANK_NETLIST),$(SRAM_MODEL),$(TEST_SOURCES)/tb/sram_faults.sv,\
+	  $(TEST_SOURCES)/tb/moorea_rob_tb.sv $(TEST_SOURCES)/scripts/mbist_status_monitor.sv,$(MBIST_FOLDER)/files.f)
 	rm -rf $(MBIST_FOLDER)/obj
 	$(SIMULATOR_BUILD) --binary --timing -j $(TOOL_THREADS) --build-jobs $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-NOLATCH --x-initial unique --x-assign unique -CFLAGS -O1 -DSRAM_FAULTS \
@@ -121,13 +123,13 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	mkdir -p $(XCHECK_FOLDER)
 	printf '%s\n' $(abspath $(XCHECK_RTL)) $(SRAM_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(ROOT)/scripts/xcheck_reset.sv > $(XCHECK_FOLDER)/rtl.f
+	  $(TEST_SOURCES)/scripts/xcheck_reset.sv > $(XCHECK_FOLDER)/rtl.f
 	$(call four_state_sim,$(XCHECK_FOLDER)/rtl.f,xcheck_reset,$(XCHECK_FOLDER)/rtl.log)
 
 xcheck-netlist:
 	mkdir -p $(XCHECK_FOLDER)/netlist
 	$(call netlist_bench_files,$(XCHECK_FOLDER)/netlist,$(XCHECK_TOP_NETLIST),$(XCHECK_BANK_NETLIST),$(SRAM_MODEL),,\
-	  $(ROOT)/scripts/xcheck_reset.sv,$(XCHECK_FOLDER)/netlist.f)
+	  $(TEST_SOURCES)/scripts/xcheck_reset.sv,$(XCHECK_FOLDER)/netlist.f)
 	$(call four_state_sim,$(XCHECK_FOLDER)/netlist.f,xcheck_reset,$(XCHECK_FOLDER)/netlist.log)
 
 # Flat timing of the top with its partitions, every mode at SS and FF, then the top's arrivals
@@ -348,8 +350,8 @@ sdf-mbist-%:
 	rm -rf $(SDF_SIM_FOLDER)/mbist-$*
 	$(PYTHON) scripts/sdf_sim.py models --netlist $(TOP_FINAL_NETLIST) --netlist $(BANK_FINAL_NETLIST) --model $(SDF_SRAM_MODEL) \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SDF_SIM_FOLDER)/mbist-$*
-	printf '%s\n' $(SDF_SIM_FOLDER)/mbist-$*/cells.v $(ROOT)/rtl/rob_pkg.sv $(abspath $(SDF_SRAM_MODEL) $(BANK_FINAL_NETLIST) \
-	  $(TOP_FINAL_NETLIST)) $(ROOT)/scripts/tap_final_tb.sv "+clk_period_ns=$(CLK_PERIOD_NS)" > $(SDF_SIM_FOLDER)/mbist-$*/files.f
+	printf '%s\n' $(SDF_SIM_FOLDER)/mbist-$*/cells.v $(TEST_SOURCES)/rtl/rob_pkg.sv $(abspath $(SDF_SRAM_MODEL) $(BANK_FINAL_NETLIST) \
+	  $(TOP_FINAL_NETLIST)) $(TEST_SOURCES)/scripts/tap_final_tb.sv "+clk_period_ns=$(CLK_PERIOD_NS)" > $(SDF_SIM_FOLDER)/mbist-$*/files.f
 	$(call timed_sim,$(SDF_SIM_FOLDER)/mbist-$*/files.f,tap_final_tb,$(call sdf_file,$*,mbist),$(call sdf_value,$*),\
 	  tap_final_tb.dut,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,report)
 	grep -E "^TAP " $(SDF_SIM_FOLDER)/mbist-$*/tap.log || true
@@ -415,16 +417,17 @@ sdf-probe:
 	  || { cat $(SDF_PROBE_FOLDER)/lines.diff; echo "SDF probe: FAIL (lines differ from $(notdir $(SDF_PROBE_EXPECT)))"; exit 1; }
 	echo "SDF probe: PASS (every line as in $(notdir $(SDF_PROBE_EXPECT)))"
 
-# Targets that sign-off does not measure
+# Targets that sign-off does not measure, with the top's sign-off level (revision 2 has its own)
+TOP_LEVEL ?= moorea_rob$(GRADE_SUFFIX)
 .PHONY: check-targets
 check-targets:
 	$(PYTHON) scripts/check_targets.py --partition-def $(BANK_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
 	  --partition-chains $(BANK_CHAINS) --top-chains $(TOP_CHAINS) --lef '$(PLATFORM_DIR)/lef/*.lef' \
 	  --partition-report $(BUILD)/signoff/rob_bank$(GRADE_SUFFIX)/report.json \
-	  --top-report $(BUILD)/signoff/moorea_rob$(GRADE_SUFFIX)/report.json \
+	  --top-report $(BUILD)/signoff/$(TOP_LEVEL)/report.json \
 	  --partition-power $(BUILD)/signoff/rob_bank$(GRADE_SUFFIX)/power/instances.tsv \
-	  --top-power $(BUILD)/signoff/moorea_rob$(GRADE_SUFFIX)/power/instances.tsv \
-	  --partition-config signoff/rob_bank$(GRADE_SUFFIX).toml --top-config signoff/moorea_rob$(GRADE_SUFFIX).toml \
+	  --top-power $(BUILD)/signoff/$(TOP_LEVEL)/power/instances.tsv \
+	  --partition-config signoff/rob_bank$(GRADE_SUFFIX).toml --top-config signoff/$(TOP_LEVEL).toml \
 	  --sram-min-mw $(SRAM_MIN_MW)
 
 # Every check on its bad input from tests/cases, each of which must fail for the stated reason

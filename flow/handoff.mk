@@ -73,10 +73,10 @@ handoff-sdc:
 
 # Scan, TAP and MBIST description from the chain files, the netlists, the constraints and the RTL
 handoff-test:
-	$(PYTHON) scripts/test_description.py --top-netlist $(HANDOFF)/netlist/moorea_rob.v \
+	$(PYTHON) $(TEST_SOURCES)/scripts/test_description.py --top-netlist $(HANDOFF)/netlist/moorea_rob.v \
 	  --partition-netlist $(HANDOFF)/netlist/rob_bank.v --chains $(TOP_CHAINS) --partition-chains $(BANK_CHAINS) \
 	  --stitch-log $(TOP)/stitch/stitch.log --partition-stitch-log $(BANK)/stitch/stitch.log --sdc-dir $(HANDOFF)/sdc \
-	  --rtl rtl --modes $(HANDOFF_MODES) --output $(HANDOFF)/test
+	  --rtl $(TEST_SOURCES)/rtl --modes $(HANDOFF_MODES) --output $(HANDOFF)/test
 
 # Spare cells of both levels for ECO planning: instance, cell, place of its lower left corner in
 # the level's own coordinates, orientation, tie net, and the clock net of each spare flop

@@ -74,4 +74,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 99
+max = 34
