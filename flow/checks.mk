@@ -664,21 +664,26 @@ negative-delays-selftest:
 # Spare cell sets of both routed levels: each set whole, its inputs on its own ties and its gates'
 # outputs open, and every cell of the synthesized netlist within SPARE_LIMIT_UM of the farthest
 # cell of a whole set. The listings go to the hand-off views.
+# SPARE_RECORD names the ECO record of a revised top (instance, pin, from_net, to_net, note). The
+# top's spare cells in it must then be wired as recorded, every other spare cell as before, and the
+# distance to a whole unused set is given as a figure with no limit. The listing marks the used cells.
 SPARE_LIMIT_UM := 15.0
 SPARES_FOLDER ?= $(CHECKS)/spares
 BANK_SPARES_DEF ?= $(BANK_FINAL_DEF)
 TOP_SPARES_DEF ?= $(TOP_FINAL_DEF)
-# $(call check_spares,LEVEL,DEF,SYNTHESIZED_NETLIST,LISTING)
+SPARE_RECORD ?=
+# $(call check_spares,LEVEL,DEF,SYNTHESIZED_NETLIST,LISTING[,RECORD])
 define check_spares
 	$(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --netlist $(3) --lef "$(SPARE_LEFS)" --limit $(SPARE_LIMIT_UM) \
-	  --listing $(4)
+	  --listing $(4) $(if $(5),--record $(5))
 endef
 .PHONY: check-spares spares-pictures
 check-spares:
 	mkdir -p $(SPARES_FOLDER)
 	status=0; \
 	$(call check_spares,rob_bank,$(BANK_SPARES_DEF),$(BANK)/synth/rob_bank.v,$(SPARES_FOLDER)/rob_bank_spares.tsv) || status=1; \
-	$(call check_spares,moorea_rob,$(TOP_SPARES_DEF),$(TOP)/synth/moorea_rob.v,$(SPARES_FOLDER)/moorea_rob_spares.tsv) || status=1; \
+	$(call check_spares,moorea_rob,$(TOP_SPARES_DEF),$(TOP)/synth/moorea_rob.v,$(SPARES_FOLDER)/moorea_rob_spares.tsv,$(SPARE_RECORD)) \
+	  || status=1; \
 	exit $$status
 
 # Pictures of both routed levels with the spare cells marked, for the run record

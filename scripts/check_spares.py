@@ -12,6 +12,7 @@ from spares_plan import MIXES, SUFFIX, TIES, read_netlist_names  # noqa: E402
 
 SPARE = re.compile(r"^(spare_\d+)_(\w+)$")
 OUTPUTS = {"Y", "QN", "H", "L", "CON", "SN"}
+RECORD_HEADER = ["instance", "pin", "from_net", "to_net", "note"]
 
 
 def read_lefs(patterns):
@@ -77,6 +78,32 @@ def read_def(path):
     return components, nets
 
 
+def read_record(path):
+    """Pins that an ECO record moves: (instance, pin): (from_net, to_net), with - for open"""
+    rows = {}
+    header = False
+    for number, line in enumerate(open(path), 1):
+        text = line.rstrip("\r\n")
+        if not text.strip() or text.startswith("#"):
+            continue
+        fields = text.split("\t")
+        if not header:
+            if fields != RECORD_HEADER:
+                sys.exit(f"FAIL {path} line {number}: the header is not {' '.join(RECORD_HEADER)}")
+            header = True
+            continue
+        names = [field.strip().replace("\\", "") for field in fields[:4]]
+        if len(fields) not in (4, 5) or not all(names):
+            sys.exit(f"FAIL {path} line {number}: cannot read '{text}'")
+        instance, pin, from_net, to_net = names
+        if (instance, pin) in rows:
+            sys.exit(f"FAIL {path} line {number}: {instance}/{pin} is listed twice")
+        rows[(instance, pin)] = (from_net, to_net)
+    if not rows:
+        sys.exit(f"FAIL no rows in {path}")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -85,6 +112,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limit", type=float, default=15.0)
     parser.add_argument("--listing", help="write the spare cells as a table")
+    parser.add_argument("--record", help="ECO record of a revision (instance, pin, from_net, to_net, note): its spare "
+                        "cells are checked as recorded, the rest as before, and the distance is a figure without limit")
     arguments = parser.parse_args()
 
     sizes, inputs = read_lefs(arguments.lef)
@@ -92,6 +121,7 @@ def main():
     synthesized = read_netlist_names(arguments.netlist)
     if not synthesized:
         sys.exit(f"FAIL no instances in {arguments.netlist}")
+    record = read_record(arguments.record) if arguments.record else {}
     failures = []
 
     # Pins of every instance, from the nets
@@ -99,6 +129,21 @@ def main():
     for net, pins in nets.items():
         for inst, pin in pins:
             pin_nets.setdefault(inst, {})[pin] = net
+
+    # Every recorded pin on its new net
+    used = set()
+    for (inst, pin), (from_net, to_net) in sorted(record.items()):
+        if SPARE.match(inst):
+            used.add(inst)
+        if inst not in components:
+            failures.append(f"record: no instance {inst} in the DEF")
+            continue
+        net = pin_nets.get(inst, {}).get(pin)
+        if net != (None if to_net == "-" else to_net):
+            failures.append(f"{inst}/{pin} is on {net or 'no net'}, not {to_net} as recorded")
+
+    def recorded(inst, pin, net):
+        return record.get((inst, pin), (None, None))[1] == net
 
     def chain_stray(net, driver):
         """The first pin behind a spare flop's output that is neither a scan input nor reached
@@ -110,7 +155,7 @@ def main():
                 continue
             seen.add(net)
             for owner, pin in nets.get(net, []):
-                if owner == driver or owner == "PIN":
+                if owner == driver or owner == "PIN" or recorded(owner, pin, net):
                     continue
                 master = components.get(owner, ("",))[0]
                 if pin == "SI" or owner.startswith("scan_"):
@@ -150,18 +195,33 @@ def main():
                 bad.append(f"{inst} is a {master}")
                 continue
             inst_pins = pin_nets.get(inst, {})
+            mark = "used" if inst in used else ""
             if kind in ("tiehi", "tielo"):
-                net = inst_pins.get("H" if kind == "tiehi" else "L")
-                if net != f"{set_name}_{'one' if kind == 'tiehi' else 'zero'}":
+                pin = "H" if kind == "tiehi" else "L"
+                net = inst_pins.get(pin)
+                if net != f"{set_name}_{'one' if kind == 'tiehi' else 'zero'}" and (inst, pin) not in record:
                     bad.append(f"{inst} drives {net}")
-                listing.append((inst, master, components[inst][1], components[inst][2], components[inst][3], net, ""))
+                listing.append((inst, master, components[inst][1], components[inst][2], components[inst][3], net, "", mark))
                 continue
             tie_net = f"{set_name}_{'one' if ties[kind] else 'zero'}"
+
+            # The record starts from the set's own wiring: ties on the inputs (and D), outputs open
+            for (owner, pin), (from_net, _) in sorted(record.items()):
+                if owner != inst or (kind == "flop" and pin in ("CLK", "SE", "SI", "QN")):
+                    continue
+                start = "-" if pin in OUTPUTS else tie_net
+                if from_net != start:
+                    bad.append(f"{inst}/{pin} comes from {from_net} in the record, but a spare {kind} has it on {start}")
+
             for pin in sorted(inputs.get(master, set()) - set(inst_pins)):
-                bad.append(f"{inst}/{pin} is open")
+                if (inst, pin) not in record:
+                    bad.append(f"{inst}/{pin} is open")
             clock = ""
             for pin, net in inst_pins.items():
                 if pin in ("VDD", "VSS"):
+                    continue
+                if (inst, pin) in record:
+                    clock = net if pin == "CLK" else clock
                     continue
                 if pin in OUTPUTS:
                     if kind != "flop":
@@ -181,17 +241,18 @@ def main():
             if kind == "flop" and not clock:
                 bad.append(f"{inst} has no clock")
             x, y = components[inst][1], components[inst][2]
-            listing.append((inst, components[inst][0], x, y, components[inst][3], tie_net, clock))
+            listing.append((inst, components[inst][0], x, y, components[inst][3], tie_net, clock, mark))
         for value in ("one", "zero"):
             net = f"{set_name}_{value}"
             if net not in nets:
                 bad.append(f"no tie net {net}")
                 continue
-            strangers = [owner for owner, _ in nets[net] if not owner.startswith(set_name + "_")]
+            strangers = [owner for owner, pin in nets[net]
+                         if not owner.startswith(set_name + "_") and not recorded(owner, pin, net)]
             if strangers:
                 bad.append(f"{net} reaches {strangers[0]}")
         failures.extend(f"{set_name}: {text}" for text in bad)
-        if not missing and not bad:
+        if not missing and not bad and not used & set(members.values()):
             complete[set_name] = [members[kind] for kind in wanted]
 
     # Distance from each synthesized cell to the farthest cell of its nearest whole set
@@ -215,7 +276,18 @@ def main():
                 nearest, nearest_set = reach, set_name
         if nearest > largest:
             largest, where = nearest, (name, cx, cy, nearest_set)
-    if where:
+    if record:
+        # A revision uses up sets, so the reach of those left is a figure for the next change
+        sets_used = sorted({SPARE.match(inst).group(1) for inst in used})
+        print(f"NOTE record {arguments.record}: {len(record)} pins moved, {len(used)} spare cells used "
+              f"in {', '.join(sets_used) or 'no set'}")
+        if where:
+            cell, cx, cy, nearest_set = where
+            print(f"NOTE largest distance to a whole unused set {largest:.2f} um, from {cell} at ({cx:.2f}, {cy:.2f}) "
+                  f"to {nearest_set} (a figure, no limit)")
+        else:
+            print("NOTE no whole unused set is left")
+    elif where:
         cell, cx, cy, nearest_set = where
         text = (f"largest distance to a whole set {largest:.2f} um, from {cell} at ({cx:.2f}, {cy:.2f}) "
                 f"to {nearest_set} (limit {arguments.limit:.1f} um)")
@@ -230,15 +302,18 @@ def main():
                     if master in sizes and re.search(r"_ASAP7_75t_(R|L|SL)$", master)
                     and not re.match(r"(TAPCELL|FILLER|DECAP)", master))
     if cell_area:
-        print(f"NOTE {len(sets)} sets, {len(complete)} whole, {len(listing)} cells of {len(wanted)} kinds, {area:.2f} um2, "
+        print(f"NOTE {len(sets)} sets, {len(complete)} whole{' and unused' if record else ''}, {len(listing)} cells of {len(wanted)} kinds, {area:.2f} um2, "
               f"{100 * area / cell_area:.2f}% of {cell_area:.1f} um2 of standard cells; "
               f"{len(cells)} synthesized cells measured")
 
     if arguments.listing:
         with open(arguments.listing, "w") as out:
-            out.write("instance\tcell\tx_um\ty_um\torientation\ttie_net\tclock_net\n")
+            out.write("instance\tcell\tx_um\ty_um\torientation\ttie_net\tclock_net" + ("\tused\n" if record else "\n"))
             for row in listing:
-                out.write("%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\n" % row)
+                if record:
+                    out.write("%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\t%s\n" % row)
+                else:
+                    out.write("%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\n" % row[:7])
 
     for text in failures:
         print(f"FAIL {text}")
