@@ -590,14 +590,7 @@ check-selftest:
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_no_si_check.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe_si)
 	$(MAKE) --no-print-directory negative-delays-selftest
 	$(MAKE) --no-print-directory hold-view-compare-selftest
-	sed -f tests/cases/spares_one_set_left.sed $(BANK_FINAL_DEF) > $(SELFTEST)/rob_bank_one_set_left.def
-	test "$$(diff $(BANK_FINAL_DEF) $(SELFTEST)/rob_bank_one_set_left.def | grep -c '^<')" -ge 160
-	$(call expect_failure,spares_distance,FAIL largest distance to a whole set [0-9.]+ um,\
-	  $(call check_spares,rob_bank,$(SELFTEST)/rob_bank_one_set_left.def,$(BANK)/synth/rob_bank.v,$(SELFTEST)/spares_one_set_left.tsv))
-	sed -f tests/cases/spares_open_input.sed $(TOP_FINAL_DEF) > $(SELFTEST)/moorea_rob_open_input.def
-	test "$$(diff $(TOP_FINAL_DEF) $(SELFTEST)/moorea_rob_open_input.def | grep -c '^>')" = 1
-	$(call expect_failure,spares_tie,FAIL spare_03: spare_03_nand3/C is open,\
-	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_open_input.def,$(TOP)/synth/moorea_rob.v,$(SELFTEST)/spares_open_input.tsv))
+	$(MAKE) --no-print-directory spares-selftest
 	$(call expect_failure,hold_buffers,hold buffers: FAIL .*no_such_4_1_cts.odb is missing,$(MAKE) --no-print-directory hold-buffers \
 	  HOLD_BUFFER_STAGES="$(HOLD_BUFFER_STAGES_MISSING)" HOLD_BUFFERS_FOLDER=$(SELFTEST)/hold_buffers)
 	echo "check-selftest: every check failed on its bad input"
@@ -685,6 +678,35 @@ check-spares:
 	$(call check_spares,moorea_rob,$(TOP_SPARES_DEF),$(TOP)/synth/moorea_rob.v,$(SPARES_FOLDER)/moorea_rob_spares.tsv,$(SPARE_RECORD)) \
 	  || status=1; \
 	exit $$status
+
+# Its bad inputs: the partition without all sets but one, the top with a tie lost, and an example
+# record applied to the 937.5 MHz top (at either grade, since the record names its nets), which
+# must pass, then with the NOR2's inputs swapped
+SPARE_RECORD_CASE_DEF ?= $(BUILD)/moorea_rob/final/6_final.def
+SPARE_RECORD_CASE_NETLIST ?= $(BUILD)/moorea_rob/synth/moorea_rob.v
+.PHONY: spares-selftest
+spares-selftest:
+	mkdir -p $(SELFTEST)
+	sed -f tests/cases/spares_one_set_left.sed $(BANK_FINAL_DEF) > $(SELFTEST)/rob_bank_one_set_left.def
+	test "$$(diff $(BANK_FINAL_DEF) $(SELFTEST)/rob_bank_one_set_left.def | grep -c '^<')" -ge 160
+	$(call expect_failure,spares_distance,FAIL largest distance to a whole set [0-9.]+ um,\
+	  $(call check_spares,rob_bank,$(SELFTEST)/rob_bank_one_set_left.def,$(BANK)/synth/rob_bank.v,$(SELFTEST)/spares_one_set_left.tsv))
+	sed -f tests/cases/spares_open_input.sed $(TOP_FINAL_DEF) > $(SELFTEST)/moorea_rob_open_input.def
+	test "$$(diff $(TOP_FINAL_DEF) $(SELFTEST)/moorea_rob_open_input.def | grep -c '^>')" = 1
+	$(call expect_failure,spares_tie,FAIL spare_03: spare_03_nand3/C is open,\
+	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_open_input.def,$(TOP)/synth/moorea_rob.v,$(SELFTEST)/spares_open_input.tsv))
+	sed -f tests/cases/spares_record_example.sed $(SPARE_RECORD_CASE_DEF) > $(SELFTEST)/moorea_rob_record_example.def
+	test "$$(diff $(SPARE_RECORD_CASE_DEF) $(SELFTEST)/moorea_rob_record_example.def | grep -c '^>')" = 7
+	$(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_record_example.def,$(SPARE_RECORD_CASE_NETLIST),\
+	  $(SELFTEST)/spares_record_example.tsv,tests/cases/spares_record_example.tsv) > $(SELFTEST)/spares_record_example.log \
+	  || { cat $(SELFTEST)/spares_record_example.log; echo "selftest spares_record: FAIL, the example's own wiring does not pass"; exit 1; }
+	test "$$(awk -F'\t' 'NR > 1 && $$8 == "used" { print $$1 }' $(SELFTEST)/spares_record_example.tsv | xargs)" = "spare_05_flop spare_05_nor2"
+	echo "selftest spares_record: the example's own wiring passes: $$(grep -m1 'unused set' $(SELFTEST)/spares_record_example.log)"
+	sed -f tests/cases/spares_record_swapped.sed $(SELFTEST)/moorea_rob_record_example.def > $(SELFTEST)/moorea_rob_record_swapped.def
+	test "$$(diff $(SELFTEST)/moorea_rob_record_example.def $(SELFTEST)/moorea_rob_record_swapped.def | grep -c '^>')" = 2
+	$(call expect_failure,spares_record,FAIL spare_05_nor2/A is on _01414_. not _01405_ as recorded,\
+	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_record_swapped.def,$(SPARE_RECORD_CASE_NETLIST),\
+	  $(SELFTEST)/spares_record_swapped.tsv,tests/cases/spares_record_example.tsv))
 
 # Pictures of both routed levels with the spare cells marked, for the run record
 spares-pictures:
