@@ -316,5 +316,6 @@ include flow/ci.mk
 # Views for the chip and their read-back
 include flow/handoff.mk
 
-# Revision 2 of the top by a metal-only change
+# Revision 2 of the top by a metal-only change, and its masks against the release
 include flow/eco.mk
+include flow/masks.mk

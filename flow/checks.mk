@@ -591,6 +591,7 @@ check-selftest:
 	$(MAKE) --no-print-directory negative-delays-selftest
 	$(MAKE) --no-print-directory hold-view-compare-selftest
 	$(MAKE) --no-print-directory spares-selftest
+	$(MAKE) --no-print-directory masks-selftest
 	$(call expect_failure,hold_buffers,hold buffers: FAIL .*no_such_4_1_cts.odb is missing,$(MAKE) --no-print-directory hold-buffers \
 	  HOLD_BUFFER_STAGES="$(HOLD_BUFFER_STAGES_MISSING)" HOLD_BUFFERS_FOLDER=$(SELFTEST)/hold_buffers)
 	echo "check-selftest: every check failed on its bad input"
