@@ -302,7 +302,8 @@ def main():
                     if master in sizes and re.search(r"_ASAP7_75t_(R|L|SL)$", master)
                     and not re.match(r"(TAPCELL|FILLER|DECAP)", master))
     if cell_area:
-        print(f"NOTE {len(sets)} sets, {len(complete)} whole{' and unused' if record else ''}, {len(listing)} cells of {len(wanted)} kinds, {area:.2f} um2, "
+        whole = "whole and unused" if record else "whole"
+        print(f"NOTE {len(sets)} sets, {len(complete)} {whole}, {len(listing)} cells of {len(wanted)} kinds, {area:.2f} um2, "
               f"{100 * area / cell_area:.2f}% of {cell_area:.1f} um2 of standard cells; "
               f"{len(cells)} synthesized cells measured")
 

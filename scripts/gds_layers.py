@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Two GDS files compared layer by layer, cell by cell without flattening: the shapes of every cell
-and the instances that every cell places. An instance that is added, removed or moved counts on
-every layer of the placed cell's content, so a moved standard cell shows on its own base layers."""
+"""Layers of two GDS files compared cell by cell, each cell's shapes and the instances it places."""
 import argparse
 import collections
 import re
@@ -11,8 +9,8 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-# Interconnect from M1 up; every other layer of the map lies below M1 or belongs to the cells'
-# implant and outline layers, and counts as base
+# Metals and vias from M1 up. Every other layer of the map lies below M1 or is an implant or
+# outline layer of the cells, and counts as base.
 INTERCONNECT = re.compile(r"^[MV][1-9][0-9]*$", re.I)
 
 
@@ -152,7 +150,9 @@ def main():
     instances_before = {name: instance_keys(before, cell) for name, cell in cells_before.items()}
     instances_after = {name: instance_keys(after, cell) for name, cell in cells_after.items()}
 
-    # Changes of each layer: own shapes of a cell in both files, and instances that differ
+    # Changes of each layer
+    # An instance placed, removed or moved counts on every layer of the placed cell's content, so a
+    # moved standard cell shows on its base layers and not only at the top's own shapes.
     where = collections.defaultdict(list)
     memo_before, memo_after = {}, {}
     for name in sorted(set(cells_before) & set(cells_after)):
