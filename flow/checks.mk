@@ -131,7 +131,9 @@ xcheck-netlist:
 	$(call four_state_sim,$(XCHECK_FOLDER)/netlist.f,xcheck_reset,$(XCHECK_FOLDER)/netlist.log)
 
 # Flat timing of the top with its partitions, every mode at SS and FF, then the top's arrivals
-# at the partition pins against the partition's hold budgets (reported against a 5 ps margin)
+# at the partition pins against the partition's hold budgets (reported against a 5 ps margin),
+# each partition's clock offset at both corners and the SS setup slack through its pins by the
+# partition SDC's input and output groups
 FLAT_FOLDER ?= $(CHECKS)/flat_timing
 HOLD_BUDGET_MARGIN ?= 5
 .PHONY: flat-timing
@@ -475,6 +477,10 @@ check-selftest:
 	$(call expect_failure,flat_timing,drivers without parasitics,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func \
 	  FLAT_FOLDER=$(SELFTEST)/flat_timing TOP_FINAL_NETLIST=$(TOP)/synth/moorea_rob.v BANK_FINAL_NETLIST=$(BANK)/synth/rob_bank.v \
 	  BANK_SPEF_SS=tests/cases/flat_timing_wrong.spef TOP_SPEF_SS=tests/cases/flat_timing_wrong.spef)
+	sed -f tests/cases/flat_timing_no_window_group.sed $(BANK_SDC) > $(SELFTEST)/rob_bank_no_window_group.sdc
+	test "$$(diff $(BANK_SDC) $(SELFTEST)/rob_bank_no_window_group.sdc | grep -c '^<')" = 1
+	$(call expect_failure,flat_timing_groups,FAIL: 156 partition pins in no setup group,$(MAKE) --no-print-directory \
+	  flat-timing FLAT_MODES=func FLAT_FOLDER=$(SELFTEST)/flat_timing_groups BANK_SDC=$(SELFTEST)/rob_bank_no_window_group.sdc)
 	$(call expect_failure,targets,FAIL ir/total,$(PYTHON) scripts/check_targets.py \
 	  --partition-def tests/cases/targets_bad_partition.def --top-def tests/cases/targets_bad_partition.def \
 	  --partition-chains tests/cases/targets_bad_chains.json --top-chains tests/cases/targets_bad_chains.json \

@@ -210,6 +210,125 @@ if {![dict exists $sinks ff]} {
   }
 }
 
+# Clock schedule at SS and FF
+# Each partition's offset is the reference register's arrival less the mean
+# arrival at the partition's registers, so a positive figure means that the
+# partition is clocked ahead. The partition SDC counts clock_schedule, the FF
+# figure, into its at-speed budgets.
+set reference_clk [dict get $::top_reference clk]
+set offsets {}
+foreach corner {ss ff} {
+  if {![dict exists $sinks $corner]} {
+    lappend failures "no clock arrival at [string toupper $corner]"
+    continue
+  }
+  set arrivals {}
+  dict for {pin time} [dict get $sinks $corner] {
+    dict lappend arrivals [lindex [split [get_full_name $pin] /] 0] $time
+  }
+  lassign [rising_clk_arrival [get_pins [string map {\[ \\[ \] \\]} $reference_clk]] $corner "flat timing"] early late
+  set reference_time [expr {($early + $late) / 2}]
+  foreach instance $partitions {
+    if {![dict exists $arrivals $instance]} {
+      lappend failures "no registers found in $instance at [string toupper $corner]"
+      continue
+    }
+    set values [dict get $arrivals $instance]
+    dict set offsets $instance $corner [expr {$reference_time - [tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+foreach instance $partitions {
+  if {[dict exists $offsets $instance ss] && [dict exists $offsets $instance ff]} {
+    puts [format "FLAT %s schedule %s ss %.1f ps ff %.1f ps ahead of %s" $mode $instance \
+      [dict get $offsets $instance ss] [dict get $offsets $instance ff] $reference_clk]
+  }
+}
+
+# Setup through the partition pins at SS
+# The groups are the partition SDC's own (set NAME [get_ports ...] for its
+# inputs and outputs), and each pin keeps the slack of its worst path at SS.
+set setup_groups {}
+set channel [open $::env(PARTITION_SDC)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^set (\w+_(inputs|outputs)) \[get_ports \{?([^\}\]]+)\}?\]$} $line -> name side patterns]} {
+    dict set setup_groups $side $name $patterns
+  }
+}
+close $channel
+foreach side {inputs outputs} {
+  if {![dict exists $setup_groups $side]} {
+    lappend failures "no $side groups in $::env(PARTITION_SDC)"
+    dict set setup_groups $side {}
+  }
+}
+
+set least {}
+set counts {}
+set ungrouped {}
+set channel [open $reports/${mode}_partition_setup.rpt w]
+puts $channel "instance port group slack_ps (SS, worst path through the pin) startpoint endpoint"
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    set port [get_property $pin name]
+    if {$port eq "clk"} continue
+    set side [expr {[get_property $pin direction] eq "input" ? "inputs" : "outputs"}]
+    set group ""
+    dict for {name patterns} [dict get $setup_groups $side] {
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} { set group $name }
+      }
+    }
+    if {$group eq ""} {
+      lappend ungrouped $instance/$port
+      continue
+    }
+
+    # A port that no cell reads on one side (test_mode, the top's unused
+    # window_base bits) has no path through it. Outside, a scan segment's
+    # scan_out may go straight to the next partition's scan_in.
+    set inner [get_nets -quiet $instance/[string map {\[ \\[ \] \\]} $port]]
+    set outer [get_nets -quiet -of_objects $pin]
+    set inner_cells [get_pins -quiet -of_objects $inner -filter "is_hierarchical == 0"]
+    set outer_cells [concat [get_ports -quiet -of_objects $outer] \
+      [lsearch -all -inline -not -exact [get_pins -quiet -of_objects $outer] $pin]]
+    if {![llength $inner_cells] || ![llength $outer_cells]} {
+      puts $channel "$instance $port $group unconnected"
+      dict lappend counts unconnected $instance/$port
+      continue
+    }
+    set paths [find_timing_paths -through $pin -path_delay max -corner ss]
+    if {![llength $paths]} {
+      puts $channel "$instance $port $group untimed"
+      dict lappend counts untimed $instance/$port
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts $channel [format "%s %s %s %.1f %s %s" $instance $port $group $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {![dict exists $least $side $group] || $slack < [lindex [dict get $least $side $group] 0]} {
+      dict set least $side $group [list $slack $instance/$port]
+    }
+  }
+}
+close $channel
+foreach side {inputs outputs} {
+  dict for {name patterns} [dict get $setup_groups $side] {
+    if {[dict exists $least $side $name]} {
+      lassign [dict get $least $side $name] slack pin
+      puts [format "FLAT %s setup_%s %s %.1f ps at %s" $mode $side $name $slack $pin]
+    } else {
+      puts "FLAT $mode setup_$side $name none timed"
+    }
+  }
+}
+dict for {kind pins} $counts {
+  puts "FLAT $mode setup $kind [llength $pins], first [lindex $pins 0]"
+}
+if {[llength $ungrouped]} {
+  lappend failures "[llength $ungrouped] partition pins in no setup group of the partition SDC, first [lindex $ungrouped 0]"
+}
+
 if {[llength $failures]} {
   puts "FLAT $mode FAIL: [join $failures {; }]"
   exit 1
