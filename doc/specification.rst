@@ -705,16 +705,153 @@ With X = 20 ps the condition holds at d = 0 with 10 ps to spare, so a tree
 that lands 8 ps off the schedule still needs no buffers there.
 
 The schedule costs the other directions the same offset. At the top, the
-paths from the top ports into the partitions lose it at SS, and the outputs
-that leave the partitions for top registers and for top ports with a
-minimum output delay of 0 lose it in hold. The partition's at-speed maximum
-input delays rise by ``clock_schedule`` and its maximum output delays fall
-by it, so the two levels still split each cycle as the budgets below say.
-At SS the offset is larger than at FF, about 40 to 60 ps, because the delay
-buffers and the top's tree slow down more from FF to SS than the
-partition's tree does. The budgets count the FF figure, so the partition's
-input paths carry the difference against their margins, and the top's
-sign-off and flat timing of both levels time the offset as built.
+paths from top ports and top registers into the partitions lose it at SS,
+and the outputs that leave the partitions for top registers and for top
+ports with a minimum output delay of 0 lose it in hold. The partition's
+at-speed maximum input delays rise by ``clock_schedule`` and its maximum
+output delays fall by it, so the two levels still split each cycle as the
+budgets below say.
+
+The built trees hold the schedule only to a few ps, and they give a little
+more at SS, where setup is timed, because the clock path to the top's
+registers, through the delay buffers, slows down somewhat more from FF to
+SS than the path to the partitions' registers does. Flat timing prints each partition's offset at both corners
+(``FLAT <mode> schedule``), the top reference register's midway clock
+arrival less the mean midway arrival at the partition's registers. In flat
+timing of layouts L and M at ``bdbf993`` it reads as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - L (937.5 MHz), FF
+     - L, SS
+     - M (1,066.7 MHz), FF
+     - M, SS
+   * - ``u_bank0``
+     - 20.6 ps
+     - 24.2 ps
+     - 25.2 ps
+     - 26.6 ps
+   * - ``u_bank1``
+     - 17.3 ps
+     - 20.8 ps
+     - 21.6 ps
+     - 22.7 ps
+   * - ``u_bank2``
+     - 16.6 ps
+     - 20.0 ps
+     - 21.6 ps
+     - 22.7 ps
+   * - ``u_bank3``
+     - 20.3 ps
+     - 23.9 ps
+     - 25.0 ps
+     - 26.3 ps
+
+The offset grows by 3.4 to 3.6 ps from FF to SS on L and by 1.1 to 1.4 ps
+on M. The partition's maximum budgets count the FF figure, 20 ps, and not
+what the trees give at SS. The offset is there for hold at FF, and 20 ps is
+the figure that the top's clock-tree stage sets and measures. The SS offset
+is whatever a build of the top's tree gives, and the partition is signed
+off before that tree exists, so its budgets cannot follow it. The paths
+into a partition therefore carry the difference, its SS offset less 20 ps,
+against their own margin, and the paths out of it gain the same amount.
+The top's sign-off and flat timing of both levels time the offset as built.
+
+Flat timing times every path through the partition pins at SS and prints
+the least slack of each input and output group of the partition SDC
+(``FLAT <mode> setup_inputs`` and ``setup_outputs``). The functional,
+capture and MBIST modes give the same figures, and shift keeps more than
+4.4 ns. In flat timing of layouts L and M at ``bdbf993`` the groups keep
+the following, where the last column is the SS offset of the pin's
+partition less 20 ps, taken from the inputs and given to the outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - group
+     - least SS setup slack
+     - pin
+     - difference
+   * - 937.5 MHz (L)
+     - dispatch in
+     - 152.3 ps
+     - ``u_bank2/dispatch_valid``
+     - 0.0 ps taken
+   * - 937.5 MHz (L)
+     - writeback in
+     - 96.6 ps
+     - ``u_bank2/writeback_p0[45]``
+     - 0.0 ps taken
+   * - 937.5 MHz (L)
+     - retire, walk, flush window, acknowledge, MBIST start, core reset in
+     - 108.9 ps
+     - ``u_bank2/retire_group[2]``
+     - 0.0 ps taken
+   * - 937.5 MHz (L)
+     - ``dispatch_ready``, free list out
+     - 99.4 ps
+     - ``u_bank2/freelist_preg1[6]``
+     - 0.0 ps given
+   * - 937.5 MHz (L)
+     - window out
+     - 219.2 ps
+     - ``u_bank0/window_base[0]``
+     - 4.2 ps given
+   * - 937.5 MHz (L)
+     - walk, exception, MBIST out
+     - 463.6 ps
+     - ``u_bank1/exception_address[0]``
+     - 0.8 ps given
+   * - 937.5 MHz (L)
+     - scan in and out at speed
+     - 96.8 ps
+     - ``u_bank1/scan_out[0]`` to ``u_bank2/scan_in[0]``
+     - none, both ends in partitions
+   * - 1,066.7 MHz (M)
+     - dispatch in
+     - 67.4 ps
+     - ``u_bank2/dispatch_uop1[62]``
+     - 2.7 ps taken
+   * - 1,066.7 MHz (M)
+     - writeback in
+     - 48.8 ps
+     - ``u_bank2/writeback_p2[63]``
+     - 2.7 ps taken
+   * - 1,066.7 MHz (M)
+     - retire, walk, flush window, acknowledge, MBIST start, core reset in
+     - 57.5 ps
+     - ``u_bank2/retire_group[1]``
+     - 2.7 ps taken
+   * - 1,066.7 MHz (M)
+     - ``dispatch_ready``, free list out
+     - 49.2 ps
+     - ``u_bank2/freelist_preg0[4]``
+     - 2.7 ps given
+   * - 1,066.7 MHz (M)
+     - window out
+     - 123.9 ps
+     - ``u_bank1/window_base[0]``
+     - 2.7 ps given
+   * - 1,066.7 MHz (M)
+     - walk, exception, MBIST out
+     - 210.6 ps
+     - ``u_bank1/mbist_done``
+     - 2.7 ps given
+   * - 1,066.7 MHz (M)
+     - scan in and out at speed
+     - 68.8 ps
+     - ``u_bank1/scan_out[3]`` to ``u_bank2/scan_in[3]``
+     - none, both ends in partitions
+
+The least input path of every group ends in ``u_bank2``, which lies least
+ahead. The largest difference is at ``u_bank0`` (4.2 ps on L, 6.6 ps on M),
+whose least input path keeps 139.1 ps on L (``scan_in[0]`` from the top's
+lockup latch) and 56.3 ps on M (``writeback_p1[63]``). The difference thus
+takes at most 7 ps from input paths that keep 48.8 ps or more at SS, and
+the budgets stay with the FF figure.
 
 The top's clock-tree stage keeps the schedule. After the tree is built it
 measures the offset of each partition, the reference register's midway
