@@ -800,6 +800,7 @@ Records:
 - Partition setup at 1,066.7 MHz, layouts I and K: ``2026-12-22_setup_1066.rst``
 - Clock schedule at the partition boundary: ``2026-12-22_clock_schedule.rst``
 - Release 1.4: ``2026-12-22_release_1.4.rst``
+- Clock schedule at SS, and the setup that the partition pins keep: ``2026-12-22_schedule_at_ss.rst``
 - Sign-off verdict lines of ``make signoff`` of both grades at ``bdbf993``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
