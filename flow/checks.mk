@@ -137,6 +137,10 @@ xcheck-netlist:
 # each partition's clock offset at both corners and the SS setup slack through its pins by the
 # partition SDC's input and output groups
 FLAT_FOLDER ?= $(CHECKS)/flat_timing
+# The nets of an ECO, whose paths flat timing names (revision 2)
+FLAT_CHANGED_NETS ?=
+# Least setup slack at SS in every mode (revision 2 asks for 15 ps)
+FLAT_SETUP_FLOOR_PS ?= 0
 HOLD_BUDGET_MARGIN ?= 5
 .PHONY: flat-timing
 flat-timing:
@@ -148,7 +152,8 @@ flat-timing:
 	  SIGNOFF_MODE=$$mode REPORTS=$(FLAT_FOLDER) SDC=$(TOP_SDC) SS_LIBS="$(SS_LIBS) $(SRAM_LIB)" FF_LIBS="$(FF_LIBS) $(SRAM_LIB)" \
 	    TOP_NETLIST=$(TOP_FINAL_NETLIST) PARTITION_NETLIST=$(BANK_FINAL_NETLIST) \
 	    TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) PARTITION_SPEF_SS=$(BANK_SPEF_SS) PARTITION_SPEF_FF=$(BANK_SPEF_FF) \
-	    PARTITION_SDC=$(BANK_SDC) MOOREA_ROB_FLOW=$(TOP_FLOW) $(PNR_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_FOLDER)/$$mode.log 2>&1 || status=1; \
+	    PARTITION_SDC=$(BANK_SDC) MOOREA_ROB_FLOW=$(TOP_FLOW) CHANGED_NETS=$(FLAT_CHANGED_NETS) \
+	    SETUP_FLOOR_PS=$(FLAT_SETUP_FLOOR_PS) $(PNR_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_FOLDER)/$$mode.log 2>&1 || status=1; \
 	  grep -h "^FLAT" $(FLAT_FOLDER)/$$mode.log || { tail -5 $(FLAT_FOLDER)/$$mode.log; status=1; }; \
 	done; \
 	$(PYTHON) scripts/hold_contract.py --margin $(HOLD_BUDGET_MARGIN) \
@@ -720,10 +725,11 @@ spares-selftest:
 
 # Pictures of both routed levels with the spare cells marked, for the run record
 spares-pictures:
-	cd $(BANK_FINAL) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BANK_FINAL_DEF) \
+	cd $(BANK_FINAL) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BANK_FINAL_DEF) SPARE_RECORD= \
 	  PICTURE_PNG=$(BANK)/rob_bank_spares.png PICTURE_RESOLUTION=0.06 openroad -no_init -exit $(ROOT)/flow/spares_picture.tcl \
 	  > $(BANK)/rob_bank_spares.log 2>&1 || { tail -20 $(BANK)/rob_bank_spares.log; exit 1; }
 	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TOP_FINAL_DEF) BANK_LEF=$(TOP_BANK_LEF) \
+	  SPARE_RECORD=$(SPARE_RECORD) \
 	  PICTURE_PNG=$(TOP)/moorea_rob_spares.png PICTURE_RESOLUTION=0.1 openroad -no_init -exit $(ROOT)/flow/spares_picture.tcl \
 	  > $(TOP)/moorea_rob_spares.log 2>&1 || { tail -20 $(TOP)/moorea_rob_spares.log; exit 1; }
 	grep -h "^picture" $(BANK)/rob_bank_spares.log $(TOP)/moorea_rob_spares.log

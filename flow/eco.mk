@@ -110,6 +110,7 @@ REV2_HOLD_STAGES := $(HOLD_BUFFER_STAGES) eco=$(REV2_FINAL)/6_final.odb
 REV2_HOLD_COPIES := $(HOLD_BUFFER_COPIES)
 REV2_CHECK_VARS = TOP=$(REV2_TOP) CHECKS=$(REV2_CHECKS) TEST_SOURCES=$(REV2_SOURCES) TOP_LEVEL=moorea_rob$(GRADE_SUFFIX)_rev2 \
   HANDOFF=$(BUILD)/handoff$(GRADE_SUFFIX)_rev2 XCHECK_RTL="$(REV2_RTL_FILES)" SPARE_RECORD=$(REV2_RECORD) \
+  FLAT_CHANGED_NETS=$(REV2_ECO)/changed_nets.txt FLAT_SETUP_FLOOR_PS=15 \
   HOLD_BUFFER_STAGES="$(REV2_HOLD_STAGES)" HOLD_BUFFER_COPIES="$(REV2_HOLD_COPIES)" \
   SDF_RUNS="shift-moorea_rob-ss shift-moorea_rob-ff capture-moorea_rob-ss capture-moorea_rob-ff mbist-moorea_rob-ss mbist-moorea_rob-ff"
 rev2-%:

@@ -60,3 +60,25 @@ dict for {set_name boxes} $sets {
 exec convert $::env(PICTURE_PNG) -fill {rgba(255,0,255,0.9)} -stroke none -draw $cells \
   -fill none -stroke magenta -strokewidth [expr { max(2, round(0.3 / $resolution)) }] -draw $frames $::env(PICTURE_PNG)
 puts "picture: $count spare cells in [dict size $sets] sets marked"
+
+# Spare cells that an ECO record uses, in green with a 3 um frame each
+if { [info exists ::env(SPARE_RECORD)] && $::env(SPARE_RECORD) ne "" } {
+  set record [open $::env(SPARE_RECORD)]
+  set used {}
+  foreach line [split [read $record] "\n"] {
+    set name [lindex [split $line "\t"] 0]
+    if { [string match "spare_*" $name] && $name ni $used } {
+      lappend used $name
+    }
+  }
+  close $record
+  set marks ""
+  set margin [expr { 3 * $dbu }]
+  foreach name $used {
+    set box [[$block findInst $name] getBBox]
+    append marks [pixels [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+      [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+  }
+  exec convert $::env(PICTURE_PNG) -fill {rgba(0,200,0,0.9)} -stroke none -draw $marks $::env(PICTURE_PNG)
+  puts "picture: [llength $used] spare cells used by the record marked"
+}

@@ -95,7 +95,8 @@ foreach corner {ss ff} {
   dict set slack $corner hold [worst_slack -min -corner $corner]
   puts [format "FLAT %s %s setup %.1f ps hold %.1f ps" $mode $corner [dict get $slack $corner setup] [dict get $slack $corner hold]]
 }
-if {[dict get $slack ss setup] < 0} { lappend failures "setup at SS" }
+set setup_floor [expr {[info exists ::env(SETUP_FLOOR_PS)] ? $::env(SETUP_FLOOR_PS) : 0}]
+if {[dict get $slack ss setup] < $setup_floor} { lappend failures "setup at SS under $setup_floor ps" }
 if {[dict get $slack ss hold] < 0} { lappend failures "hold at SS" }
 if {[dict get $slack ff hold] < 0} { lappend failures "hold at FF" }
 
@@ -327,6 +328,39 @@ dict for {kind pins} $counts {
 }
 if {[llength $ungrouped]} {
   lappend failures "[llength $ungrouped] partition pins in no setup group of the partition SDC, first [lindex $ungrouped 0]"
+}
+
+# Paths through the nets of an ECO
+# Each changed net's worst setup path at SS and hold path at FF, with their end points in
+# <mode>_changed_nets.txt and the whole paths in <mode>_changed_nets.rpt. A net with no timed
+# path through it is listed as such.
+if {[info exists ::env(CHANGED_NETS)] && $::env(CHANGED_NETS) ne ""} {
+  set list [open $::env(CHANGED_NETS)]
+  set names [split [string trim [read $list]] "\n"]
+  close $list
+  set channel [open $reports/${mode}_changed_nets.txt w]
+  file delete $reports/${mode}_changed_nets.rpt
+  foreach name $names {
+    set net [get_nets -quiet [string map {\[ \\[ \] \\]} $name]]
+    if {![llength $net]} {
+      lappend failures "changed net $name is not in the netlist"
+      continue
+    }
+    set figures {}
+    foreach {corner delay} {ss max ff min} {
+      set paths [find_timing_paths -through $net -path_delay $delay -corner $corner]
+      if {![llength $paths]} {
+        lappend figures "untimed"
+        continue
+      }
+      set path [lindex $paths 0]
+      lappend figures [format "%.1f" [get_property $path slack]]
+      puts $channel "$name $corner $delay [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+      report_checks -through $net -path_delay $delay -corner $corner -digits 1 >> $reports/${mode}_changed_nets.rpt
+    }
+    puts [format "FLAT %s changed %s setup_ss %s hold_ff %s" $mode $name {*}$figures]
+  }
+  close $channel
 }
 
 if {[llength $failures]} {
