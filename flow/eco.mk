@@ -51,7 +51,7 @@ REV2_ECO := $(REV2_TOP)/eco
 REV2_FINAL := $(REV2_TOP)/final
 REV2_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
   DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
-REV2_ECO_FILES := $(REV2_RECORD) $(TOP_FLOW)/eco_connect.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_final.tcl $(ROOT)/scripts/eco_splice.py \
+REV2_ECO_FILES := $(REV2_RECORD) $(TOP_FLOW)/eco_connect.tcl $(TOP_FLOW)/eco_estimate.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_final.tcl $(ROOT)/scripts/eco_splice.py \
   $(TOP_FLOW)/fastroute.tcl
 .PHONY: eco-moorea_rob run-eco-moorea_rob
 eco-moorea_rob: final-moorea_rob
@@ -68,6 +68,10 @@ run-eco-moorea_rob:
 	  OUT_DB=$(REV2_ECO)/connected.odb OUT_DEF=$(REV2_ECO)/connected.def \
 	  $(call pnr_script,$(TOP_FLOW)/eco_connect.tcl,$(REV2_ECO)/connect.log)
 	grep "^eco: [0-9]" $(REV2_ECO)/connect.log
+	ECO_DB=$(REV2_ECO)/connected.odb CHANGED_NETS=$(REV2_ECO)/changed_nets.txt SDC=$(TOP_SDC) BANK_LIB_SLOW=$(BANK_SS_LIB) \
+	  BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,$(TOP_FLOW)/eco_estimate.tcl,$(REV2_ECO)/estimate.log)
+	grep "^eco estimate" $(REV2_ECO)/estimate.log
 	ECO_DB=$(REV2_ECO)/connected.odb CHANGED_NETS=$(REV2_ECO)/changed_nets.txt ECO_REPORTS=$(REV2_ECO)/reports \
 	  OUT_DEF=$(REV2_ECO)/routed.def MOOREA_ROB_FLOW=$(TOP_FLOW) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 OR_SEED=1 \
 	  $(call pnr_script,$(TOP_FLOW)/eco_route.tcl,$(REV2_ECO)/route.log)
@@ -115,3 +119,9 @@ REV2_CHECK_VARS = TOP=$(REV2_TOP) CHECKS=$(REV2_CHECKS) TEST_SOURCES=$(REV2_SOUR
   SDF_RUNS="shift-moorea_rob-ss shift-moorea_rob-ff capture-moorea_rob-ss capture-moorea_rob-ff mbist-moorea_rob-ss mbist-moorea_rob-ff"
 rev2-%:
 	$(MAKE) --no-print-directory $* $(REV2_CHECK_VARS)
+
+# Revision 2's own checks in make signoff, and the masks against release 1.4's GDS
+REV2_SIGNOFF_CHECKS := rev2-scan-sim-moorea_rob rev2-tap-sim rev2-mbist-faults-final rev2-sdf-write rev2-sdf-sim \
+  rev2-negative-delays rev2-xcheck rev2-flat-timing rev2-hold-view-compare rev2-hold-buffers rev2-sram-clocks \
+  rev2-check-targets rev2-check-floorplan-routed rev2-check-spares rev2-gds-compare
+REV2_CHECK_VARS += GDS_BEFORE=$(TOP_FINAL)/6_final.gds GDS_AFTER=$(REV2_FINAL)/6_final.gds
