@@ -8,7 +8,9 @@ and keeping only faults that could be shown with a failing case. Cases 1 to
 of the specification and the interface page, and their fixes are in the
 Moorea-ROB interface page. Cases F to K come from a review of the
 signed-off design at commit ``d6b273d``, and cases L to P from a review of
-release 1.3 (commit ``ba08187``). Every fix is part of the specification, and the
+release 1.3 (commit ``ba08187``). Cases 17 to 23 come from a review of the
+plan for revision 2, a metal-only change of the top, and case Q from a
+review of release 1.4 (commit ``ba1df37``). Every fix is part of the specification, and the
 last column names the testbench run (``+test=...``) or the layout run that
 covers it.
 
@@ -323,6 +325,96 @@ covers it.
        IOPATH or INTERCONNECT entry that it cannot read.
      - ``make negative-delays``, ``make sdf-sim`` and their bad inputs in
        ``make check-selftest``
+   * - 17
+     - A start taken in cycle t raises ``busy`` from t+1 to e,
+       ``dispatch_ready`` is low from t+1 to e+1 and the ring's registered
+       stall from t+2 to e+2, so a term "stall and not busy" at the counter
+       still counts cycles e+1 and e+2. A bench case with ``dispatch_valid``
+       high before the start cannot start a run at all, because every cycle
+       draws a group and the start is refused.
+     - high
+     - The interface page states the cycles left out against
+       ``dispatch_ready`` (t+1 to e+1). The ring's stall register takes the
+       term on its D side, from ``busy`` and ``busy`` a cycle late, which
+       revision 2 keeps in a spare flop. The bench raises
+       ``dispatch_valid`` only after the start is taken.
+     - ``+test=mbist_ahb`` and ``+test=mbist_tap`` of revision 2's bench:
+       ``STALLS`` across a run, with a stall just before and just after it
+   * - 18
+     - The 1,066.7 MHz top's worst flat path is ``u_ring.stall`` into the
+       stall counter (+29.2 ps on layout M). An RVT x1 spare gate up to
+       15 um away on that path, with no cell resized or added, leaves little
+       of the 14 ps above the +15 ps floor.
+     - high
+     - The term goes on the stall register's D side, and the gate-level
+       record gives the slack of every new path, the flag's D input through
+       ``accept`` included, before routing.
+     - the gate-level record and flat timing of the revision-2 tops
+       (``runs/2026-12-22_revision_2.rst``)
+   * - 19
+     - The TAP bench of ``make tap-sim`` and of the timed MBIST runs
+       expects IDCODE 0x14D52001, and the hand-off's test description reads
+       the frozen RTL, so on the revision-2 top the TAP check fails and the
+       hand-off states the old IDCODE.
+     - high
+     - ``eco/rev2.patch`` covers every test source that the revision's
+       checks compile, and the revision-2 checks and hand-off read the
+       patched copy (``TEST_SOURCES``).
+     - ``make rev2-tap-sim``, the timed TAP runs of ``make rev2-sdf-sim``
+       and ``make rev2-handoff-readback`` at both grades
+   * - 20
+     - The spare check fails a set whose gate output drives a net, whose
+       inputs leave the set's tie nets or whose flop's QN reaches more than
+       a scan input, so every set the ECO uses fails ``make check-spares``
+       and the hand-off listing.
+     - medium
+     - A revision-2 form of the spare check takes the used cells from the
+       gate-level record, checks that they are wired as recorded, holds
+       every other set to the present rules and reports the distance to a
+       whole unused set as a figure.
+     - ``make rev2-check-spares`` at both grades, and its bad input (a used
+       cell wired otherwise than recorded) in ``make check-selftest``
+   * - 21
+     - Incremental routing on a routed block also moves neighbouring wires
+       and clock trunks, and the frozen clock-tree item compares only the
+       tree's cells, places and sinks, so a moved ``clk`` trunk passes it
+       while shifting the partitions' schedule, which the 937.5 MHz top
+       tolerates by less than 16 ps and no hold buffer can now mend.
+     - medium
+     - Only the changed nets are routed, in a session in which every other
+       net is held as special wiring, and only their wiring is carried back.
+       ``nets_rerouted`` is bounded by the record's count, and the schedule
+       is measured again.
+     - sign-off's frozen figures of both revision-2 levels, and the final
+       stage's schedule lines against release 1.4's
+   * - 22
+     - Merging the two readers of the port reference changes
+       ``final_reference.tcl``, an input of the top's final stage, so the
+       base would no longer rebuild bit for bit.
+     - low
+     - The merge waits for the next base layout. No base-layout script
+       changes with revision 2.
+     - the base DEF checksums in the clean runs of release 1.5
+   * - 23
+     - A change that cannot be made from the spares but stays in the patched
+       RTL fails equivalence, the RTL comparison and the bench on the
+       netlist, and ``--release`` allows nothing open.
+     - low
+     - Such a change is taken out of the patch, the model, the bench and
+       the interface page before sign-off, and listed. Revision 2 needed
+       none: every change was made from the spares.
+     - the gate-level record; equivalence, RTL comparison and the bench on
+       the netlist in the sign-off of both revision-2 levels
+   * - Q
+     - The partition's maximum budgets count the clock schedule's 20 ps at
+       FF, while the same trees put the partitions 20 to 27 ps ahead at SS,
+       where setup is timed.
+     - medium
+     - The specification's Clocking section gives the schedule at both
+       corners, says that the budgets count the FF figure and why, and
+       shows from flat timing at SS what the paths into the partitions keep
+       after the difference (at most 2.7 ps of the least pins' slack).
+     - flat timing of layouts L and M (``runs/2026-12-22_schedule_at_ss.rst``)
 
 
 Results of the layout runs
