@@ -6,7 +6,9 @@ This page gives everything that can be seen at the ports and registers of
 cycle timing, registers and the outcome wherever two requests can meet on one
 resource. Sizes come from ``rob_pkg``. ``DEPTH`` is the ring depth (128 as
 built), and group numbers run from 0 to ``DEPTH - 1`` and wrap. All times are
-in cycles of ``clk`` unless a port belongs to ``hclk`` or ``tck``.
+in cycles of ``clk`` unless a port belongs to ``hclk`` or ``tck``. The page
+describes revision 1 (release 1.4). Revision 2 differs only as its section
+at the end states.
 
 Conventions
 -----------
@@ -620,3 +622,95 @@ which the AHB request owns. A run draws ``dispatch_ready`` and every
 ``dispatch_cN_ready`` low, runs March C- on all ten SRAMs at ``clk`` speed,
 then clears the partition flags and sets done, pass and the fail bits.
 ``MBIST_STATUS`` keeps them until the next start or core reset.
+
+Revision 2
+----------
+
+Revision 2 changes the identification values, adds one bit to the AHB view
+of ``MBIST_STATUS`` and leaves MBIST runs out of ``STALLS``. Ports, timing
+and every other register are as in revision 1.
+
+Identification
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 1
+     - revision 2
+   * - ``ID`` (AHB, 0x000)
+     - 0x524F0180
+     - 0x524F0280, version [15:8] 0x02
+   * - ``IDCODE`` (TAP, 0b0001)
+     - 0x14D52001
+     - 0x24D52001, version [31:28] 0x2
+
+Start ignored (``MBIST_STATUS`` bit 16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start request reaches the start logic in one ``clk`` cycle: a ``COMMAND``
+write with bit 0 set gives one such cycle at the ``clk`` end of its
+handshake, and an Update-DR of ``MBIST_START`` with 1 gives one after the
+request has passed its synchronizer into ``clk``. In that cycle the request
+is taken or refused by the rule of MBIST above (refused while the ring is
+not empty, a flush is in progress or a run is busy). The flag is a ``clk``
+register, so a value decided in cycle c is seen from cycle c + 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - in cycle c
+     - flag from cycle c + 1
+   * - a start is taken, from either source or both
+     - 0
+   * - a request from either source or both, and no start is taken
+     - 1
+   * - core reset
+     - 0
+   * - none of these
+     - unchanged
+
+Requests from both sources in one cycle are taken together, and the flag
+then clears. If they are refused together it sets. A request from one
+source while a run started by the other in the same cycle is taken does
+not count as refused. Two requests in different cycles are two events: the
+later one is refused because the first made the run busy, so the flag
+reads 1 while that run goes on and after it ends.
+
+The flag is read only over AHB, as bit 16 of ``MBIST_STATUS``, with busy,
+done, pass, source and the fail bits unchanged in bits 15:0. Bits 31:17
+read 0. The TAP's ``MBIST_STATUS`` register keeps its 16 bits and does not
+show the flag, and writes to ``MBIST_STATUS`` still change nothing.
+
+Like every ``clk`` register the flag is cleared synchronously by the core
+reset. The reset synchronizer asserts the core reset as soon as ``rst_n``
+falls, so the flag is 0 from the first rising edge of ``clk`` after the fall
+of ``rst_n`` and stays 0 until a request is refused after the reset. The
+core registers answer ERROR while the core is in reset, so the first read
+that shows it is one made from the third cycle after ``rst_n`` rises.
+``hresetn`` and ``trst_n`` leave the flag as it is.
+
+An AHB read of a core register takes the register's value at one ``clk``
+edge inside the read's wait states, and all 32 bits come from that edge.
+A read whose wait states span the edge at which the flag changes therefore
+returns either the value before or the value after, together with bits 15:0
+of the same edge, and every read that starts after that read's response
+returns the new value.
+
+Stall count
+~~~~~~~~~~~
+
+``STALLS`` counts the cycles with ``dispatch_valid`` high and
+``dispatch_ready`` low, except those in which an MBIST run holds
+``dispatch_ready`` low. If a start is taken in cycle t and the run's busy
+bit is 1 in cycles t + 1 to e, ``dispatch_ready`` is 0 in cycles t + 1 to
+e + 1 because of the run, and exactly these cycles are left out. A cycle
+with ``dispatch_valid`` high and ``dispatch_ready`` low before t + 1 or
+after e + 1 counts as in revision 1, and so does a cycle in which a refused
+request arrives. A start is taken only with the ring empty and no flush in
+progress, so ``dispatch_ready`` is 1 in cycle t unless a run ended in cycle
+t - 1 (cycle t is then that run's e + 1), and with nothing else holding it
+``dispatch_ready`` is 1 again in cycle e + 2. A group drawn in cycle t makes
+the ring not empty, so a master that keeps ``dispatch_valid`` high across a
+start will have it refused.

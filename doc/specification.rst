@@ -1052,3 +1052,55 @@ gives the activity for power), ``reset_core``, ``reset_ahb``, ``reset_tap``,
 ``backpressure``, ``exceptions``, ``ring``, ``ahb``, ``tap``, ``mbist_tap``
 and ``mbist_ahb``. The design review page lists which run covers each
 failing case found in review.
+
+Revision 2
+----------
+
+Revision 2 changes three things that software sees at the top and leaves
+the partitions alone. Everything else on this page describes revision 1
+(release 1.4), which stays in use and is rebuilt from the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - revision 1
+     - revision 2
+   * - ``MBIST_STATUS`` bit 16 over AHB
+     - always 0
+     - start ignored: 1 once a start request has been refused, until the
+       next start is taken or a core reset
+   * - ``STALLS``
+     - every cycle with ``dispatch_valid`` high and ``dispatch_ready`` low
+     - the same, less the cycles in which an MBIST run holds
+       ``dispatch_ready`` low
+   * - version in ``ID`` and ``IDCODE``
+     - 0x01 and 0x1
+     - 0x02 and 0x2
+
+In revision 1 a refused start leaves ``MBIST_STATUS`` as it was, so
+software that polls for busy cannot tell a refused start from one that has
+not reached the core yet. The new flag answers that, and it is read only
+over AHB because the TAP's status register keeps its 16 bits. ``STALLS``
+is meant to measure how often the ring and the flush hold up rename, and a
+test run says nothing about that. The exact cycle rules are in the
+interface page (Revision 2).
+
+The change is made in metal only on release 1.4's routed top of each
+grade. The base layers of that release stay as they are: no cell is added,
+removed, moved or resized, the clock tree and the pins keep their places,
+and only the nets of the change are routed again. Two registers are new,
+the flag in ``rob_mbist_control`` and a one-cycle copy of the MBIST busy
+bit in ``rob_ring``. Both are ordinary ``clk`` registers with a synchronous
+clear, which is what the spare flops of the top's sets are (a scan flop on
+``clk`` with no reset pin), and the few gate terms come from spare gates
+near the MBIST control, the ring and the AHB registers (Moorea-ROB
+integration notes, Spare cells).
+
+Release 1.4's sources stay frozen. The RTL, model and test sources of
+revision 2 are kept as one patch against them, ``eco/rev2.patch``, and
+``make rev2-sources`` applies it to a copy in ``build/rev2/src``. Revision 2
+is signed off by ``signoff/moorea_rob_rev2.toml`` and
+``signoff/moorea_rob_1066_rev2.toml``, whose design descriptions
+(``designs/moorea_rob_rev2.json`` and ``designs/moorea_rob_1066_rev2.json``)
+are generated from those of revision 1 by ``scripts/revision_designs.py``.
