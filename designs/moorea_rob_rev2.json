@@ -64,7 +64,7 @@
   "bench": {
     "top": "moorea_rob_tb",
     "files": [
-      "tb/moorea_rob_tb.sv"
+      "build/rev2/src/tb/moorea_rob_tb.sv"
     ],
     "inc": [],
     "data": [
