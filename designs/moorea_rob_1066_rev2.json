@@ -107,7 +107,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/rob_model.py",
+  "model": "build/rev2/src/model/rob_model.py",
   "macros": [
     "rob_bank",
     "fakeregfile_128x64"

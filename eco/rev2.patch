@@ -1,3 +1,129 @@
+diff -ruN a/model/rob_model.py b/model/rob_model.py
+--- a/model/rob_model.py
++++ b/model/rob_model.py
+@@ -31,6 +31,15 @@
+ COUNTER_NAMES = ("DISPATCHED", "RETIRED", "FLUSHES", "WALKED")
+ 
+ 
++def id_word():
++    """ID over AHB: tag, version and ring depth"""
++    return SIZES["AHB_ID_TAG"] << 16 | SIZES["VERSION"] << 8 | (DEPTH & 0xFF)
++
++
++def idcode():
++    return SIZES["IDCODE"]
++
++
+ class CaseError(Exception):
+     """The operation list asks for something whose outcome the interface leaves to timing."""
+ 
+@@ -98,7 +107,7 @@
+ 
+ 
+ class RobModel:
+-    """Ring, completion, retire, flush and walk, free list, counters and MBIST status."""
++    """Ring, completion, retire, flush and walk, free list, counters, MBIST status and the start-ignored flag."""
+ 
+     def __init__(self, depth=DEPTH):
+         self.depth = depth
+@@ -111,6 +120,10 @@
+         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+         self.counting = True
+         self.mbist = {"busy": 0, "done": 0, "pass": 0, "source": 0, "fail": 0}
++        self.start_ignored = False
++
++    def core_reset(self):
++        self.__init__(self.depth)
+ 
+     # Dispatch
+     def draw(self, mask, pc):
+@@ -208,16 +221,25 @@
+     def clear_counters(self):
+         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+ 
+-    def mbist_request(self, ahb, tap):
+-        if not (ahb or tap) or self.ring or self.mbist["busy"]:
++    # Requests of one clk cycle; both sources together are taken or refused together
++    def mbist_request(self, ahb, tap, flushing=False):
++        if not (ahb or tap):
++            return False
++        if self.ring or self.mbist["busy"] or flushing:
++            self.start_ignored = True
+             return False
+         self.mbist = {"busy": 1, "done": 0, "pass": 0, "source": 0 if ahb else 1, "fail": 0}
++        self.start_ignored = False
+         return True
+ 
+     def mbist_finish(self, fail_bits=0):
+         self.mbist.update(busy=0, done=1, fail=fail_bits, **{"pass": int(fail_bits == 0)})
+ 
+     def mbist_status(self):
++        """The 16-bit status, as the TAP reads it"""
+         status = self.mbist
+         return (status["busy"] | status["done"] << 1 | status["pass"] << 2 | status["source"] << 3
+                 | (status["fail"] & 0x3FF) << 4)
++
++    def ahb_mbist_status(self):
++        return int(self.start_ignored) << 16 | self.mbist_status()
+diff -ruN a/model/selftest.py b/model/selftest.py
+--- a/model/selftest.py
++++ b/model/selftest.py
+@@ -3,7 +3,7 @@
+ import sys
+ 
+ from model import cases
+-from model.rob_model import DEPTH, CaseError, MicroOp, RobModel
++from model.rob_model import DEPTH, CaseError, MicroOp, RobModel, id_word, idcode
+ 
+ failures = []
+ 
+@@ -90,6 +90,37 @@
+     expect("disabled counters hold", model.counters["DISPATCHED"], 0)
+ 
+ 
++def start_ignored():
++    model = RobModel()
++    model.draw(0b0001, 0)
++    model.mbist_request(ahb=False, tap=True)
++    expect("refused TAP start sets the flag", model.ahb_mbist_status(), 0x10000)
++    expect("TAP view has no flag", model.mbist_status(), 0)
++    model.core_reset()
++    expect("core reset clears the flag", model.ahb_mbist_status(), 0)
++    expect("AHB start taken", model.mbist_request(ahb=True, tap=False), True)
++    model.mbist_request(ahb=True, tap=False)
++    expect("AHB start while busy sets the flag", model.ahb_mbist_status(), 0x10001)
++    model.mbist_finish()
++    expect("flag outlives the run", model.ahb_mbist_status(), 0x10006)
++    expect("TAP start taken", model.mbist_request(ahb=False, tap=True), True)
++    expect("taken start clears the flag", model.ahb_mbist_status(), 0x00009)
++    model.mbist_finish()
++    model.mbist_request(ahb=True, tap=False, flushing=True)
++    expect("start during a flush sets the flag", model.ahb_mbist_status(), 0x1000E)
++    model.mbist_request(ahb=True, tap=True)
++    model.mbist_finish()
++    expect("both sources taken in one cycle", model.ahb_mbist_status(), 0x00006)
++    model.draw(0b0010, 0)
++    expect("both sources refused in one cycle", model.mbist_request(ahb=True, tap=True), False)
++    expect("flag after both refused", model.ahb_mbist_status(), 0x10006)
++
++
++def identification():
++    expect("ID of revision 2", id_word(), 0x524F0280)
++    expect("IDCODE of revision 2", idcode(), 0x24D52001)
++
++
+ def stored_cases():
+     files = cases.build_all()
+     for name, text in sorted(files.items()):
+@@ -109,6 +140,8 @@
+     retire_in_order(wrong)
+     flush_and_walk()
+     rules()
++    start_ignored()
++    identification()
+     stored_cases()
+     for failure in failures:
+         print("FAIL", failure)
 diff -ruN a/rtl/moorea_rob.sv b/rtl/moorea_rob.sv
 --- a/rtl/moorea_rob.sv
 +++ b/rtl/moorea_rob.sv
