@@ -240,6 +240,172 @@ diff -ruN a/rtl/rob_ring.sv b/rtl/rob_ring.sv
      end
      mask_write_group <= dispatch_group;
      mask_write_mask <= dispatch_mask;
+diff -ruN a/scripts/mbist_status_monitor.sv b/scripts/mbist_status_monitor.sv
+--- a/scripts/mbist_status_monitor.sv
++++ b/scripts/mbist_status_monitor.sv
+@@ -40,7 +40,8 @@
+     if (!hresetn) data_phase = 1'b0;
+     else if (data_phase && hreadyout === 1'b1) begin
+       if (!data_write && data_address == REG_MBIST_STATUS && hresp === 1'b0)
+-        $display("STATUS cycle %0d: AHB reads %04h (%s)", cycle, hrdata[15:0], decoded(hrdata[15:0]));
++        $display("STATUS cycle %0d: AHB reads %05h (%s%s)", cycle, hrdata[16:0], decoded(hrdata[15:0]),
++                 hrdata[16] === 1'b1 ? ", a start was ignored" : "");
+       data_phase = 1'b0;
+     end
+     if (hresetn && hsel === 1'b1 && htrans === 2'b10 && hreadyout === 1'b1) begin
+diff -ruN a/scripts/tap_final_tb.sv b/scripts/tap_final_tb.sv
+--- a/scripts/tap_final_tb.sv
++++ b/scripts/tap_final_tb.sv
+@@ -20,11 +20,13 @@
+   import rob_pkg::*;
+ 
+   // Values of the interface page
+-  localparam logic [31:0] EXPECTED_IDCODE = 32'h14D5_2001;
++  localparam logic [31:0] EXPECTED_IDCODE = 32'h24D5_2001;
++  localparam logic [31:0] EXPECTED_ID = 32'h524F_0280;
+   localparam logic [3:0] EXPECTED_IR_CAPTURE = 4'b0001;
+   localparam logic [3:0] IR_IDCODE = 4'b0001;
+   localparam logic [3:0] IR_MBIST_START = 4'b1000;
+   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
++  localparam logic [11:0] REG_ID = 12'h000;
+   localparam logic [11:0] REG_COMMAND = 12'h008;
+   localparam logic [11:0] REG_MBIST_STATUS = 12'h00C;
+   localparam int SRAM_COUNT = 10;
+@@ -269,6 +271,9 @@
+     check(value === EXPECTED_IDCODE, "trst_n reset",
+           $sformatf("data register scan without an instruction scan reads %08h, expected %08h", value, EXPECTED_IDCODE));
+ 
++    ahb_transfer(REG_ID, 1'b0, '0, value, error);
++    check(!error && value === EXPECTED_ID, "ID over AHB", $sformatf("%08h, expected %08h", value, EXPECTED_ID));
++
+     // Instruction capture and BYPASS on every code without a data register of its own
+     load_instruction(4'b1111, captured);
+     check(captured === EXPECTED_IR_CAPTURE, "instruction capture",
+@@ -343,6 +348,20 @@
+     tap_status(status);
+     check(status === 16'h0006, "MBIST_STATUS through the TAP after the AHB run", $sformatf("%04h", status));
+ 
++    // An AHB start while a TAP run is busy is refused and sets bit 16, which the TAP does not show
++    load_instruction(IR_MBIST_START, captured);
++    tap_scan(1'b0, 1, 32'h1, out);
++    repeat (40) @(posedge clk);
++    ahb_transfer(REG_COMMAND, 1'b1, 32'h1, out, error);
++    ahb_transfer(REG_MBIST_STATUS, 1'b0, '0, value, error);
++    check(!error && value === 32'h0001_0009, "AHB start while busy",
++          $sformatf("AHB reads %08h, expected 00010009 (busy, source TAP, start ignored)", value));
++    repeat (1200) @(posedge clk);
++    tap_status(status);
++    ahb_transfer(REG_MBIST_STATUS, 1'b0, '0, value, error);
++    check(status === 16'h000E && !error && value === 32'h0001_000E, "start ignored after the run",
++          $sformatf("TAP reads %04h and AHB %08h, expected 000e and 0001000e", status, value));
++
+     check(capture_mismatches == 0, "instruction capture on every instruction scan",
+           $sformatf("%0d of %0d scans shifted out %b", instruction_scans - capture_mismatches, instruction_scans,
+                     EXPECTED_IR_CAPTURE));
+diff -ruN a/scripts/test_description.py b/scripts/test_description.py
+--- a/scripts/test_description.py
++++ b/scripts/test_description.py
+@@ -447,6 +447,11 @@
+     return fields, bit
+ 
+ 
++AHB_ONLY_MEANINGS = {
++    "start_ignored": "AHB only: a start request was refused since the last start taken or core reset",
++}
++
++
+ def mbist_facts(control_path, engine_path, ahb_path, top_path, bank_path, package):
+     control = open(control_path).read()
+     widths = {}
+@@ -469,6 +474,17 @@
+                  for match in re.finditer(r"localparam\s+logic\s*\[[^\]]+\]\s+(\w+)_WORD\s*=\s*([^;]+);", ahb)}
+     command_bit = int(re.search(r"mbist_command\s*<=\s*request_command\[(\d+)\]", ahb).group(1))
+ 
++    # Fields that the AHB word of MBIST_STATUS holds besides the status that the TAP shares
++    ahb_widths = {match.group(2): match.group(1)
++                  for match in re.finditer(r"logic\s*((?:\[[^\]]+\]\s*)*)(\w+)\s*[;,)]", ahb)}
++    ahb_word = re.search(r"MBIST_STATUS_WORD\s*:\s*core_read_value\s*=\s*(\{[^;]+\});", ahb).group(1)
++    ahb_fields, _ = concatenation_fields(ahb_word, ahb_widths, package)
++    if ahb_fields.pop("mbist_status", None) != (width - 1, 0):
++        raise DescriptionError(f"the AHB word of MBIST_STATUS in {ahb_path} does not hold the status in bits {width - 1}:0")
++    unknown = sorted(set(ahb_fields) - set(AHB_ONLY_MEANINGS))
++    if unknown:
++        raise DescriptionError(f"AHB-only MBIST_STATUS fields without a meaning here: {', '.join(unknown)}")
++
+     # SRAM numbering of the fail bits: the partitions' two each, then the top engine's two
+     def engine_srams(path, engine_name):
+         text = open(path).read()
+@@ -497,6 +513,7 @@
+     return {
+         "status_bits": {name: list(bits) for name, bits in fields.items()},
+         "status_width": width,
++        "ahb_only_bits": {name: list(bits) for name, bits in ahb_fields.items()},
+         "source": "0 for a run started over AHB, 1 for one started from the TAP",
+         "accept": accept,
+         "elements": elements,
+@@ -654,6 +671,8 @@
+             [field("pass"), "pass", "no SRAM failed, valid with done"],
+             [field("source"), "source", mbist["source"]],
+             [field("fail"), "fail", "one bit per SRAM, numbered below"]]
++    for name, (msb, lsb) in sorted(mbist["ahb_only_bits"].items(), key=lambda item: item[1][1]):
++        rows.append([f"[{msb}:{lsb}]" if msb != lsb else f"[{lsb}]", name.replace("_", " "), AHB_ONLY_MEANINGS[name]])
+     lines += table(["bits", "field", "meaning"], rows)
+     lsb = bits["fail"][1]
+     rows = [[f"[{lsb + index}]", literal(name)] for index, name in enumerate(mbist["fail_srams"])]
+diff -ruN a/scripts/xcheck_reset.sv b/scripts/xcheck_reset.sv
+--- a/scripts/xcheck_reset.sv
++++ b/scripts/xcheck_reset.sv
+@@ -1,4 +1,5 @@
+-// Four-state reset check: no control output of moorea_rob or its partitions is unknown after reset
++// Four-state reset check: no control output of moorea_rob or its partitions is unknown after reset, and
++// MBIST_STATUS reads known over AHB, start-ignored flag clear
+ `timescale 1ps/1ps
+ 
+ `define CLUSTER_SIGNALS(N) \
+@@ -126,8 +127,27 @@
+     end
+   endtask
+ 
++  // One AHB read, with hreadyout sampled on the falling edge of hclk
++  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
++    @(posedge hclk);
++    #200;
++    hsel = 1'b1;
++    htrans = 2'b10;
++    haddr = address;
++    @(posedge hclk);
++    #200;
++    hsel = 1'b0;
++    htrans = 2'b00;
++    for (int waited = 0; waited < 40; waited++) begin
++      @(negedge hclk);
++      if (hreadyout === 1'b1) break;
++    end
++    data = hrdata;
++  endtask
++
+   // Reset, then idle cycles with every check on the falling edge of clk
+   initial begin
++    logic [31:0] status;
+     #RESET_PS;
+     rst_n = 1'b1;
+     hresetn = 1'b1;
+@@ -137,8 +157,14 @@
+       @(negedge clk);
+       check_controls(cycle);
+     end
++    ahb_read(12'h00C, status);
++    if ($isunknown(status) || status !== 32'h0 || hresp !== 1'b0) begin
++      unknown_count++;
++      $error("MBIST_STATUS reads %h with hresp %b after reset, expected 0 with OKAY", status, hresp);
++    end
+     if (unknown_count == 0) begin
+-      $display("XCHECK PASS: %0d control outputs known in each of %0d cycles after reset", 18 + 14 * CLUSTERS, CHECKED_CYCLES);
++      $display("XCHECK PASS: %0d control outputs known in each of %0d cycles after reset, MBIST_STATUS reads 0",
++               18 + 14 * CLUSTERS, CHECKED_CYCLES);
+     end else begin
+       $error("XCHECK FAIL: %0d unknown control values after reset", unknown_count);
+     end
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst

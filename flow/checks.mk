@@ -64,10 +64,11 @@ TAP_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
 TAP_BANK_NETLIST ?= $(BANK_FINAL_NETLIST)
 TAP_SRAM_MODEL ?= $(SRAM_MODEL)
 TAP_FOLDER ?= $(CHECKS)/tap
+TAP_BENCH ?= $(ROOT)/scripts/tap_final_tb.sv
 .PHONY: tap-sim
 tap-sim:
 	mkdir -p $(TAP_FOLDER)
-	$(call netlist_bench_files,$(TAP_FOLDER),$(TAP_TOP_NETLIST),$(TAP_BANK_NETLIST),$(TAP_SRAM_MODEL),,$(ROOT)/scripts/tap_final_tb.sv,$(TAP_FOLDER)/files.f)
+	$(call netlist_bench_files,$(TAP_FOLDER),$(TAP_TOP_NETLIST),$(TAP_BANK_NETLIST),$(TAP_SRAM_MODEL),,$(TAP_BENCH),$(TAP_FOLDER)/files.f)
 	echo "+clk_period_ns=$(CLK_PERIOD_NS)" >> $(TAP_FOLDER)/files.f
 	$(call checked_sim,$(TAP_FOLDER)/files.f,tap_final_tb,$(TAP_FOLDER)/tap.log,TAP)
 
@@ -77,14 +78,16 @@ tap-sim:
 MBIST_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
 MBIST_BANK_NETLIST ?= $(BANK_FINAL_NETLIST)
 MBIST_FOLDER ?= $(CHECKS)/mbist_faults
+MBIST_FAULT_HOOKS ?= $(ROOT)/tb/sram_faults.sv
+MBIST_BENCH ?= $(ROOT)/tb/moorea_rob_tb.sv $(ROOT)/scripts/mbist_status_monitor.sv
 MBIST_STARTS ?= 1 2 3 ones
 MBIST_RUNS = write read sweep
 MBIST_SHOWN = ^(cycle [0-9]+: |STATUS .*[(](done|idle|unknown)|SRAM |ERROR |BENCH )
 .PHONY: mbist-faults-final
 mbist-faults-final:
 	mkdir -p $(MBIST_FOLDER)
-	$(call netlist_bench_files,$(MBIST_FOLDER),$(MBIST_TOP_NETLIST),$(MBIST_BANK_NETLIST),$(SRAM_MODEL),$(ROOT)/tb/sram_faults.sv,\
-	  $(ROOT)/tb/moorea_rob_tb.sv $(ROOT)/scripts/mbist_status_monitor.sv,$(MBIST_FOLDER)/files.f)
+	$(call netlist_bench_files,$(MBIST_FOLDER),$(MBIST_TOP_NETLIST),$(MBIST_BANK_NETLIST),$(SRAM_MODEL),$(MBIST_FAULT_HOOKS),\
+	  $(MBIST_BENCH),$(MBIST_FOLDER)/files.f)
 	rm -rf $(MBIST_FOLDER)/obj
 	$(SIMULATOR_BUILD) --binary --timing -j $(TOOL_THREADS) --build-jobs $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-NOLATCH --x-initial unique --x-assign unique -CFLAGS -O1 -DSRAM_FAULTS \
@@ -113,6 +116,7 @@ mbist-faults-final:
 # Four-state reset of the RTL, then of the synthesized netlists with the kit's cells
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_FOLDER ?= $(CHECKS)/xcheck
+XCHECK_BENCH ?= $(ROOT)/scripts/xcheck_reset.sv
 XCHECK_TOP_NETLIST ?= $(TOP)/synth/moorea_rob.v
 XCHECK_BANK_NETLIST ?= $(BANK)/synth/rob_bank.v
 .PHONY: xcheck xcheck-rtl xcheck-netlist
@@ -121,13 +125,13 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	mkdir -p $(XCHECK_FOLDER)
 	printf '%s\n' $(abspath $(XCHECK_RTL)) $(SRAM_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(ROOT)/scripts/xcheck_reset.sv > $(XCHECK_FOLDER)/rtl.f
+	  $(XCHECK_BENCH) > $(XCHECK_FOLDER)/rtl.f
 	$(call four_state_sim,$(XCHECK_FOLDER)/rtl.f,xcheck_reset,$(XCHECK_FOLDER)/rtl.log)
 
 xcheck-netlist:
 	mkdir -p $(XCHECK_FOLDER)/netlist
 	$(call netlist_bench_files,$(XCHECK_FOLDER)/netlist,$(XCHECK_TOP_NETLIST),$(XCHECK_BANK_NETLIST),$(SRAM_MODEL),,\
-	  $(ROOT)/scripts/xcheck_reset.sv,$(XCHECK_FOLDER)/netlist.f)
+	  $(XCHECK_BENCH),$(XCHECK_FOLDER)/netlist.f)
 	$(call four_state_sim,$(XCHECK_FOLDER)/netlist.f,xcheck_reset,$(XCHECK_FOLDER)/netlist.log)
 
 # Flat timing of the top with its partitions, every mode at SS and FF, then the top's arrivals

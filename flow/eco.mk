@@ -26,3 +26,15 @@ check-revision-designs:
 	$(PYTHON) scripts/revision_designs.py
 revision-designs:
 	$(PYTHON) scripts/revision_designs.py --write
+
+# Checks of revision 2's sources outside its sign-off configurations: the reference model's
+# self-test and the four-state reset check of the RTL, each on the patched copy
+# The copy is made by the recipe, so the sub-make lists its files
+REV2_RTL = $(REV2_SOURCES)/rtl/rob_pkg.sv $(filter-out %/rob_pkg.sv,$(sort $(wildcard $(REV2_SOURCES)/rtl/*.sv)))
+.PHONY: rev2-model-selftest rev2-xcheck-rtl
+rev2-model-selftest: rev2-sources
+	cd $(REV2_SOURCES) && $(PYTHON) -m model.selftest
+
+rev2-xcheck-rtl: rev2-sources
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL='$$(REV2_RTL)' \
+	  XCHECK_BENCH=$(REV2_SOURCES)/scripts/xcheck_reset.sv XCHECK_FOLDER=$(BUILD)/rev2/xcheck
