@@ -66,10 +66,11 @@ TAP_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
 TAP_BANK_NETLIST ?= $(BANK_FINAL_NETLIST)
 TAP_SRAM_MODEL ?= $(SRAM_MODEL)
 TAP_FOLDER ?= $(CHECKS)/tap
+TAP_BENCH ?= $(TEST_SOURCES)/scripts/tap_final_tb.sv
 .PHONY: tap-sim
 tap-sim:
 	mkdir -p $(TAP_FOLDER)
-	$(call netlist_bench_files,$(TAP_FOLDER),$(TAP_TOP_NETLIST),$(TAP_BANK_NETLIST),$(TAP_SRAM_MODEL),,$(TEST_SOURCES)/scripts/tap_final_tb.sv,$(TAP_FOLDER)/files.f)
+	$(call netlist_bench_files,$(TAP_FOLDER),$(TAP_TOP_NETLIST),$(TAP_BANK_NETLIST),$(TAP_SRAM_MODEL),,$(TAP_BENCH),$(TAP_FOLDER)/files.f)
 	echo "+clk_period_ns=$(CLK_PERIOD_NS)" >> $(TAP_FOLDER)/files.f
 	$(call checked_sim,$(TAP_FOLDER)/files.f,tap_final_tb,$(TAP_FOLDER)/tap.log,TAP)
 
@@ -79,14 +80,16 @@ tap-sim:
 MBIST_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
 MBIST_BANK_NETLIST ?= $(BANK_FINAL_NETLIST)
 MBIST_FOLDER ?= $(CHECKS)/mbist_faults
+MBIST_FAULT_HOOKS ?= $(TEST_SOURCES)/tb/sram_faults.sv
+MBIST_BENCH ?= $(TEST_SOURCES)/tb/moorea_rob_tb.sv $(TEST_SOURCES)/scripts/mbist_status_monitor.sv
 MBIST_STARTS ?= 1 2 3 ones
 MBIST_RUNS = write read sweep
 MBIST_SHOWN = ^(cycle [0-9]+: |STATUS .*[(](done|idle|unknown)|SRAM |ERROR |BENCH )
 .PHONY: mbist-faults-final
 mbist-faults-final:
 	mkdir -p $(MBIST_FOLDER)
-	$(call netlist_bench_files,$(MBIST_FOLDER),$(MBIST_TOP_NETLIST),$(MBIST_BANK_NETLIST),$(SRAM_MODEL),$(TEST_SOURCES)/tb/sram_faults.sv,\
-	  $(TEST_SOURCES)/tb/moorea_rob_tb.sv $(TEST_SOURCES)/scripts/mbist_status_monitor.sv,$(MBIST_FOLDER)/files.f)
+	$(call netlist_bench_files,$(MBIST_FOLDER),$(MBIST_TOP_NETLIST),$(MBIST_BANK_NETLIST),$(SRAM_MODEL),$(MBIST_FAULT_HOOKS),\
+	  $(MBIST_BENCH),$(MBIST_FOLDER)/files.f)
 	rm -rf $(MBIST_FOLDER)/obj
 	$(SIMULATOR_BUILD) --binary --timing -j $(TOOL_THREADS) --build-jobs $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-NOLATCH --x-initial unique --x-assign unique -CFLAGS -O1 -DSRAM_FAULTS \
@@ -115,6 +118,7 @@ mbist-faults-final:
 # Four-state reset of the RTL, then of the synthesized netlists with the kit's cells
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_FOLDER ?= $(CHECKS)/xcheck
+XCHECK_BENCH ?= $(TEST_SOURCES)/scripts/xcheck_reset.sv
 XCHECK_TOP_NETLIST ?= $(TOP)/synth/moorea_rob.v
 XCHECK_BANK_NETLIST ?= $(BANK)/synth/rob_bank.v
 .PHONY: xcheck xcheck-rtl xcheck-netlist
@@ -123,13 +127,13 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	mkdir -p $(XCHECK_FOLDER)
 	printf '%s\n' $(abspath $(XCHECK_RTL)) $(SRAM_MODEL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(TEST_SOURCES)/scripts/xcheck_reset.sv > $(XCHECK_FOLDER)/rtl.f
+	  $(XCHECK_BENCH) > $(XCHECK_FOLDER)/rtl.f
 	$(call four_state_sim,$(XCHECK_FOLDER)/rtl.f,xcheck_reset,$(XCHECK_FOLDER)/rtl.log)
 
 xcheck-netlist:
 	mkdir -p $(XCHECK_FOLDER)/netlist
 	$(call netlist_bench_files,$(XCHECK_FOLDER)/netlist,$(XCHECK_TOP_NETLIST),$(XCHECK_BANK_NETLIST),$(SRAM_MODEL),,\
-	  $(TEST_SOURCES)/scripts/xcheck_reset.sv,$(XCHECK_FOLDER)/netlist.f)
+	  $(XCHECK_BENCH),$(XCHECK_FOLDER)/netlist.f)
 	$(call four_state_sim,$(XCHECK_FOLDER)/netlist.f,xcheck_reset,$(XCHECK_FOLDER)/netlist.log)
 
 # Flat timing of the top with its partitions, every mode at SS and FF, then the top's arrivals
@@ -358,7 +362,7 @@ sdf-mbist-%:
 	$(PYTHON) scripts/sdf_sim.py models --netlist $(TOP_FINAL_NETLIST) --netlist $(BANK_FINAL_NETLIST) --model $(SDF_SRAM_MODEL) \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --folder $(SDF_SIM_FOLDER)/mbist-$*
 	printf '%s\n' $(SDF_SIM_FOLDER)/mbist-$*/cells.v $(TEST_SOURCES)/rtl/rob_pkg.sv $(abspath $(SDF_SRAM_MODEL) $(BANK_FINAL_NETLIST) \
-	  $(TOP_FINAL_NETLIST)) $(TEST_SOURCES)/scripts/tap_final_tb.sv "+clk_period_ns=$(CLK_PERIOD_NS)" > $(SDF_SIM_FOLDER)/mbist-$*/files.f
+	  $(TOP_FINAL_NETLIST)) $(TAP_BENCH) "+clk_period_ns=$(CLK_PERIOD_NS)" > $(SDF_SIM_FOLDER)/mbist-$*/files.f
 	$(call timed_sim,$(SDF_SIM_FOLDER)/mbist-$*/files.f,tap_final_tb,$(call sdf_file,$*,mbist),$(call sdf_value,$*),\
 	  tap_final_tb.dut,$(SDF_SIM_FOLDER)/mbist-$*/tap.log,report)
 	grep -E "^TAP " $(SDF_SIM_FOLDER)/mbist-$*/tap.log || true

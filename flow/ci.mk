@@ -10,6 +10,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) --no-print-directory lint
 	$(PYTHON) -m model.selftest
+	$(MAKE) --no-print-directory rev2-model-selftest
 	$(MAKE) --no-print-directory check-grade-designs
 	$(MAKE) --no-print-directory check-revision-designs
 	mkdir -p $(CI)

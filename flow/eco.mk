@@ -21,6 +21,11 @@ run-rev2-sources:
 	patch -p1 -s --no-backup-if-mismatch -d $(REV2_SOURCES) < $(REV2_PATCH)
 	cd $(REV2_SOURCES) && grep -h "^+++ " $(REV2_PATCH) | sed 's|^+++ [^/]*/||' | sort
 
+# The reference model's self-test on the patched copy
+.PHONY: rev2-model-selftest
+rev2-model-selftest: rev2-sources
+	cd $(REV2_SOURCES) && $(PYTHON) -m model.selftest
+
 # The revision's design descriptions against those of revision 1
 check-revision-designs:
 	$(PYTHON) scripts/revision_designs.py

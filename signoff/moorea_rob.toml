@@ -1,5 +1,5 @@
 # Top moorea_rob at 937.5 MHz: layout files, modes, the partition of this grade and power feeds
-include = ["signoff/moorea_rob.limits.toml", "signoff/parts/moorea_rob.toml"]
+include = ["signoff/moorea_rob.limits.toml", "signoff/parts/moorea_rob.toml", "signoff/parts/moorea_rob_extra_bench.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Top moorea_rob at 1,066.7 MHz: layout files, modes, the partition of this grade and power feeds
-include = ["signoff/moorea_rob_1066.limits.toml", "signoff/parts/moorea_rob.toml"]
+include = ["signoff/moorea_rob_1066.limits.toml", "signoff/parts/moorea_rob.toml", "signoff/parts/moorea_rob_extra_bench.toml"]
 design = "designs/moorea_rob_1066.json"
 patience = 3
 

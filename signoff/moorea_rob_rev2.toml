@@ -1,6 +1,6 @@
 # Revision 2 of the top moorea_rob at 937.5 MHz: release 1.4's routed top changed in metal only, with the
 # partition of this grade and the power feeds of revision 1
-include = ["signoff/moorea_rob.limits.toml", "signoff/parts/moorea_rob.toml"]
+include = ["signoff/moorea_rob.limits.toml", "signoff/parts/moorea_rob.toml", "signoff/parts/moorea_rob_rev2_extra_bench.toml"]
 design = "designs/moorea_rob_rev2.json"
 patience = 3
 

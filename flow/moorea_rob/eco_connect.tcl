@@ -117,6 +117,35 @@ foreach name $changed {
   }
 }
 
+# How far each moved pin reaches: from its cell to the driver of the net that an input joins, or
+# to the farthest load of the net that an output drives, centre to centre
+proc center { inst } {
+  set box [$inst getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach row $rows {
+  lassign $row name pin from to
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  lassign [center $inst] x y
+  set farthest 0
+  set far_name "-"
+  foreach other_iterm [[$block findNet $to] getITerms] {
+    set other [$other_iterm getInst]
+    if { $other eq $inst || ([$iterm isInputSignal] && ![$other_iterm isOutputSignal]) } {
+      continue
+    }
+    lassign [center $other] ox oy
+    set distance [expr { (abs($ox - $x) + abs($oy - $y)) / $dbu }]
+    if { $distance >= $farthest } {
+      set farthest $distance
+      set far_name [$other getName]
+    }
+  }
+  puts [format "eco distance: %s/%s %s %.1f um to %s" $name $pin $to $farthest $far_name]
+}
+
 set list [open $::env(CHANGED_NETS) w]
 puts $list [join [lsort $changed] "\n"]
 close $list

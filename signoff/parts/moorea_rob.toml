@@ -102,13 +102,6 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "word registers, single transfers treated alike, and writable fields in the two low data bits only"
 
-# MBIST runs with a fault planted in one SRAM at a time, and the status sweep
-# around the end of a run. They need the register-file model's bench hooks.
-[[extra_bench]]
-top = "moorea_rob_tb"
-files = ["tb/sram_faults.sv", "tb/moorea_rob_tb.sv"]
-defines = ["SRAM_FAULTS"]
-plusargs = ["+test=mbist_faults +sram_fault_side=write", "+test=mbist_faults +sram_fault_side=read", "+test=mbist_sweep"]
 
 # Yosys would flatten the register-file model into the mutant draw and drop the
 # hooks that the fault runs plant their faults through
