@@ -128,5 +128,12 @@ rev2-%:
 # Revision 2's own checks in make signoff, and the masks against release 1.4's GDS
 REV2_SIGNOFF_CHECKS := rev2-scan-sim-moorea_rob rev2-tap-sim rev2-mbist-faults-final rev2-sdf-write rev2-sdf-sim \
   rev2-negative-delays rev2-xcheck rev2-flat-timing rev2-hold-view-compare rev2-hold-buffers rev2-sram-clocks \
-  rev2-check-targets rev2-check-floorplan-routed rev2-check-spares rev2-gds-compare
+  rev2-check-targets rev2-check-floorplan-routed rev2-check-spares rev2-gds-compare rev2-xcheck-final
 REV2_CHECK_VARS += GDS_BEFORE=$(TOP_FINAL)/6_final.gds GDS_AFTER=$(REV2_FINAL)/6_final.gds
+
+# The four-state reset check of the ECO's final netlists as well, since the flag's spare flop has
+# no reset pin and clears through its D input
+.PHONY: rev2-xcheck-final
+rev2-xcheck-final:
+	$(MAKE) --no-print-directory xcheck-netlist $(REV2_CHECK_VARS) XCHECK_TOP_NETLIST=$(REV2_FINAL)/6_final.v \
+	  XCHECK_BANK_NETLIST=$(BANK_FINAL)/rob_bank.v XCHECK_FOLDER=$(REV2_CHECKS)/xcheck_final
