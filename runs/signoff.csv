@@ -33,6 +33,40 @@ moorea_rob_1066,setup_slack_ns,0.033821
 moorea_rob_1066,synth_cells,8717
 moorea_rob_1066,timed_endpoints,26477
 moorea_rob_1066,wire_length_um,166216
+moorea_rob_1066_rev2,bench_cycles,3144
+moorea_rob_1066_rev2,bench_dispatch_per_kcycle,1000
+moorea_rob_1066_rev2,bench_retire_latency_cycles,4
+moorea_rob_1066_rev2,bench_retire_per_kcycle,1000
+moorea_rob_1066_rev2,cell_area_um2,2100.96
+moorea_rob_1066_rev2,core_area_um2,48310.3
+moorea_rob_1066_rev2,die_area_um2,49264.6
+moorea_rob_1066_rev2,excepted_endpoints,710
+moorea_rob_1066_rev2,exceptions,22
+moorea_rob_1066_rev2,hold_slack_ns,0.014352
+moorea_rob_1066_rev2,max_delays_ns,33.4375
+moorea_rob_1066_rev2,period_ns,0.9375
+moorea_rob_1066_rev2,power_mw,76.3226
+moorea_rob_1066_rev2,setup_slack_ns,0.033883
+moorea_rob_1066_rev2,synth_cells,8636
+moorea_rob_1066_rev2,timed_endpoints,26485
+moorea_rob_1066_rev2,wire_length_um,166551
+moorea_rob_rev2,bench_cycles,3140
+moorea_rob_rev2,bench_dispatch_per_kcycle,1000
+moorea_rob_rev2,bench_retire_latency_cycles,4
+moorea_rob_rev2,bench_retire_per_kcycle,1000
+moorea_rob_rev2,cell_area_um2,2097.77
+moorea_rob_rev2,core_area_um2,48310.3
+moorea_rob_rev2,die_area_um2,49264.6
+moorea_rob_rev2,excepted_endpoints,692
+moorea_rob_rev2,exceptions,22
+moorea_rob_rev2,hold_slack_ns,0.01406
+moorea_rob_rev2,max_delays_ns,33.5667
+moorea_rob_rev2,period_ns,1.0667
+moorea_rob_rev2,power_mw,67.1572
+moorea_rob_rev2,setup_slack_ns,0.095781
+moorea_rob_rev2,synth_cells,8808
+moorea_rob_rev2,timed_endpoints,26473
+moorea_rob_rev2,wire_length_um,169913
 rob_bank,bench_cycles,3140
 rob_bank,bench_dispatch_per_kcycle,1000
 rob_bank,bench_retire_latency_cycles,4
