@@ -87,6 +87,12 @@ NOR3 (48.3 and 19.5 um), and ``mbist_command``'s QN at 1,066.7 MHz
 busy-last NOR2 takes the core reset from a buffer 40.0 um away, where one
 12 um away would have served as well.
 
+The spare cells used are marked in green in ``moorea_rob_rev2_spares.png``
+and ``moorea_rob_1066_rev2_spares.png`` (``make rev2-spares-pictures``; the
+other sets in magenta).
+
+.. image:: moorea_rob_rev2_spares.png
+
 New and lengthened paths
 ------------------------
 

@@ -762,6 +762,26 @@ the cause and the fix.
      - 0
      - 0
      - 1,578 / 2,101
+   * - revision 2 of layout L: metal-only ECO from the spare sets, every other net held
+     - ``ef79bb5``
+     - top
+     - sign-off with ``--record``, SIGNOFF PASS; 13 spare cells, 43 pins, 34 nets rerouted, 0 cells changed; 13 mask layers (M1 to M7, V1 to V6)
+     - +95.8 (flat +42.1)
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 2,098
+   * - revision 2 of layout M, the same
+     - ``ef79bb5``
+     - top
+     - sign-off with ``--record``, SIGNOFF PASS; 13 spare cells, 43 pins, 34 nets rerouted, 0 cells changed; 13 mask layers
+     - +33.9 (flat +29.1)
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 2,101
 
 Records:
 
@@ -801,6 +821,7 @@ Records:
 - Clock schedule at the partition boundary: ``2026-12-22_clock_schedule.rst``
 - Release 1.4: ``2026-12-22_release_1.4.rst``
 - Clock schedule at SS, and the setup that the partition pins keep: ``2026-12-22_schedule_at_ss.rst``
+- Revision 2 of the top by a metal-only ECO: ``2026-12-22_revision_2.rst``
 - Sign-off verdict lines of ``make signoff`` of both grades at ``bdbf993``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
