@@ -1,6 +1,60 @@
 Moorea-ROB release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds revision 2 of the top, made in metal only on release 1.4's
+routed tops from the spare sets, and mends the findings of the review of
+release 1.4. It is built from commit ``0157068``: ``make signoff`` and
+``make signoff GRADE=1066`` rebuild release 1.4's levels of each grade bit
+for bit (layouts L and M), then make revision 2 of the top by its ECO stage,
+and sign off and check both. Release 1.4 is rebuilt the same way from
+``bdbf993``, release 1.3 from ``14b5e14``, release 1.2 from ``5e3848c``, and
+releases 1.0.1 and 1.1 from ``d0326b2``. The record of its runs is
+``runs/2026-12-22_release_1.5.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* Revision 2 of the top (the specification's section on revision 2):
+  ``MBIST_STATUS[16]`` flags a start request that was not taken, read over
+  AHB only; ``STALLS`` leaves out the cycles in which an MBIST run holds
+  ``dispatch_ready`` low; ``ID[15:8]`` reads 0x02 and the IDCODE
+  0x24D52001. The partitions and every cell of the top stay as in release
+  1.4.
+* The change of RTL, model, bench and test sources is ``eco/rev2.patch``,
+  which make applies to a copy; the frozen sources rebuild release 1.4.
+  Each grade's gate-level change is a record of pin moves
+  (``eco/moorea_rob_rev2.tsv``, ``eco/moorea_rob_1066_rev2.tsv``): 43 pins
+  on 34 nets, 13 spare cells, no cell added, moved or resized.
+* ``make eco-moorea_rob`` routes the changed nets alone, with every other
+  net held as it was, clock trunks included, and runs the top's final stage
+  on the result. Revision 2 changes the masks M1 to M7 and V1 to V6; the
+  base layers, V7, M8, V8 and M9 are unchanged (``make gds-compare``).
+* Sign-off configurations ``moorea_rob_rev2`` and ``moorea_rob_1066_rev2``
+  keep the top's limits and hold revision 2 to release 1.4's top by a
+  frozen table. ``make signoff`` runs every own check of the top on
+  revision 2 as well (``rev2-CHECK``), and CI runs revision 2's bench and
+  mutants on the patched copy.
+* The spare check has a form for a revised top, which checks the used cells
+  against the record; the hand-off's spare listing marks them.
+* Flat timing names every path through an ECO's nets and reports each
+  partition's clock offset and the setup slack through the partition pins
+  at SS.
+
+Findings of the review of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The specification's Clocking section gives the clock schedule at both
+  corners (FF 16.6 to 25.2 ps, SS 20.0 to 26.6 ps across L and M), says
+  that the partition's maximum budgets count the FF figure, and shows that
+  the difference takes at most 2.7 ps from the least input paths, which
+  keep 96.6 and 48.8 ps at SS (``runs/2026-12-22_schedule_at_ss.rst``,
+  design review case Q).
+* The design review gives cases 17 to 23 of the review of revision 2's
+  plan, each with the run that settles it.
+
 Release 1.4
 -----------
 

@@ -159,7 +159,7 @@ a repair. Flat timing's worst setup is unchanged at +42.1 and +29.1 ps (the
 top's event counters at 1,066.7 MHz, 0.1 ps less than layout M), hold at SS
 +32.7 and +28.3 ps, and the hold contract keeps every group, the least by
 16.6 and 21.6 ps (feed-through). Sign-off's own top-level figures:
-setup +95.8 and +33.8 ps, hold +14.1 and +14.4 ps (hold at FF inside the
+setup +95.8 and +33.9 ps, hold +14.1 and +14.4 ps (hold at FF inside the
 partitions is flat timing's +10.8 ps, as before).
 
 Routing with every other net held
