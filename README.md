@@ -11,45 +11,48 @@ group PCs and the exception records.
 
 ![routed top: two partitions in each arm, top logic and SRAMs in the corner](runs/moorea_rob.png)
 
-**Status: release 1.4 at commit `bdbf993`: SIGNOFF PASS at both levels of
-both speed grades and every own check of `make signoff` passing at both.
-One target of the clock schedule stays open at 937.5 MHz (see Open).**
-Release 1.4 gives the boundary between the top and the partitions a stated
+**Status: release 1.5 at commit `0157068`: SIGNOFF PASS at all six levels
+(both levels of release 1.4 and revision 2 of the top, at both speed
+grades) and every own check of `make signoff` passing at both grades. One
+target of the clock schedule stays open at 937.5 MHz (see Open).**
+Release 1.5 adds revision 2 of the top, made in metal only on release 1.4's
+routed tops from the spare sets: `MBIST_STATUS[16]` flags a start request
+that was not taken, `STALLS` leaves out the cycles in which an MBIST run
+holds `dispatch_ready` low, and the ID and IDCODE carry version 2. At each
+grade 13 spare cells take 43 pin moves on 34 nets; no cell is added, moved
+or resized, only the changed nets are routed, and the masks M1 to M7 and V1
+to V6 change while the base layers, M8 and M9 stay as they are
+(`runs/2026-12-22_revision_2.rst`). The RTL, model and test change is the
+patch `eco/rev2.patch`, so the frozen sources still rebuild release 1.4.
+
+Release 1.4 gave the boundary between the top and the partitions a stated
 clock schedule: the top's clock-tree stage puts delay buffers in front of
 its own branches until the partitions' registers lie 20 ps (FF) ahead of
 the top's reference register, so that the 1,584 feed-through inputs meet
-their hold budget without buffers. The top's hold buffers fell from 2,622
-and 3,334 (layouts J and K) to 737 and 900 (layouts L and M), 142 and 167
-of them at partition pins (`runs/2026-12-22_clock_schedule.rst`). Every
-layout session now loads the extraction rules, so its estimates match the
-routed clock tree; each partition drives its tree from a buffer at its
-clock pin; and the top's view-based count of the partition pins' hold
-budgets agrees with flat timing's within 0.4 ps at every group. The
-partition's setup at 1,066.7 MHz is back above release 1.2's
-(`runs/2026-12-22_setup_1066.rst`).
+their hold budget without buffers (`runs/2026-12-22_clock_schedule.rst`).
+The specification's Clocking section gives the schedule at both corners
+(`runs/2026-12-22_schedule_at_ss.rst`).
 
-The figures below come from two clean runs of commit `bdbf993`, side by
-side with 4 threads each: `make signoff` (937.5 MHz, layouts L, 38
-minutes) and `make signoff GRADE=1066` (1,066.7 MHz, layouts M, 38
-minutes). Both rebuilt the DEFs on which the figures were recorded bit for
-bit and passed as a whole, sign-off with the lock check at all four levels
-and every own check, and all four levels pass sign-off's release bars
-(`signoff run --release`, `runs/2026-12-22_release_1.4.rst`). The RTL is
-as frozen at `c358d98` with the TAP start request's synchronizer wrapper
-(design review case F).
+The figures below come from two clean runs of commit `0157068`, side by
+side with 4 threads each: `make signoff` (937.5 MHz, layouts L and revision
+2 of L, 78 minutes) and `make signoff GRADE=1066` (1,066.7 MHz, layouts M
+and revision 2 of M, 81 minutes). Both rebuilt release 1.4's DEFs bit for bit,
+made revision 2's DEFs on which its figures were recorded, and passed as a
+whole; all six levels pass sign-off's release bars (`signoff run
+--release`, `runs/2026-12-22_release_1.5.rst`).
 
-Release 1.3 is rebuilt from commit `14b5e14` (layouts J and K), release 1.2
-from `5e3848c` (layouts H and I), and releases 1.0.1 and 1.1 from
-`d0326b2` (layouts F and G): check out the commit, then `make signoff`
-rebuilds its 937.5 MHz release and `make signoff GRADE=1066` its 1,066.7
-MHz one, each from a clean checkout.
+Release 1.4 is rebuilt from commit `bdbf993`, release 1.3 from `14b5e14`
+(layouts J and K), release 1.2 from `5e3848c` (layouts H and I), and
+releases 1.0.1 and 1.1 from `d0326b2` (layouts F and G): check out the
+commit, then `make signoff` rebuilds its 937.5 MHz release and `make signoff
+GRADE=1066` its 1,066.7 MHz one, each from a clean checkout.
 
 Open, both in `signoff/pending`:
 
 - Sign-off's sampled DRC reads 42 of 50 (84%) of each grade's partition
   windows over three draws, but under half of the top's over several draws
-  (216 of 506 in seven draws on layout F; 102 in the default draw of
-  layout L), against the three quarters asked
+  (216 of 506 in seven draws on layout F; 102 in the default draws of
+  layout L and of both revision-2 tops), against the three quarters asked
   (`runs/2026-12-21_drc_windows.rst`).
 - With the schedule moved 8 ps either way on the same placement, the
   937.5 MHz top needs 322 (8 ps later) and 431 (8 ps earlier) hold buffers
@@ -64,7 +67,7 @@ Open, both in `signoff/pending`:
 
 Each figure names the run that made it; the records are in `runs/`.
 "Sign-off" is the whole sign-off of each level in the clean run of its
-grade at `bdbf993` (`runs/signoff_*.txt`), "own checks" the project's
+grade at `0157068` (`runs/signoff_*.txt`), which rebuilt release 1.4's layouts bit for bit, "own checks" the project's
 scripts in the same run. Each cell gives the partition first, then the top.
 
 | target | specification | 937.5 MHz (layouts L) | 1,066.7 MHz (layouts M) | run |
@@ -99,7 +102,29 @@ scripts in the same run. Each cell gives the partition first, then the top.
 | DRC, LVS, equivalence | clean | pass (DRC on a draw of windows, see Open) | pass | sign-off, DRC record |
 | cells | planned 10,000 and 8,700 (corrected) | 9,988 and 8,816 synthesized | 9,987 and 8,717 synthesized | sign-off |
 
-The clock schedule, its terms, attempts and the runs with the schedule
+### Revision 2 of the top (release 1.5)
+
+Sign-off is the whole sign-off of `moorea_rob_rev2` and
+`moorea_rob_1066_rev2` in the clean runs at `0157068`, own checks the
+`rev2-CHECK` steps of the same runs; release 1.4's figures are those above.
+
+| target | specification | 937.5 MHz (revision 2 of L) | 1,066.7 MHz (revision 2 of M) | run |
+|---|---|---|---|---|
+| change in metal only | spare cells, no cell added, removed, moved or resized | 13 spare cells in 6 sets, 43 pins moved; 0 cells changed | 13 spare cells in 5 sets, 43 pins moved; 0 cells changed | sign-off (frozen), gate-level record |
+| nets rerouted | at most those the record changes (34) | 34; 491 um of wire on them | 34; 542 um | sign-off (frozen), ECO stage |
+| masks changed | base layers, M8 and M9 unchanged | M1 to M7, V1 to V6 | M1 to M7, V1 to V6 | own checks (`make rev2-gds-compare`) |
+| clock at SS, all four modes | as release 1.4 | setup +95.8 ps (release 1.4 +95.8) | setup +33.9 ps (+33.8) | sign-off |
+| hold, FF and SS | no violation | +14.1 ps (+14.1) | +14.4 ps (+14.4) | sign-off |
+| flat timing, both levels | setup at least +15 ps; hold contract 5 ps at every group | setup +42.1 ps (+42.1); contract least 16.6 ps | setup +29.1 ps (+29.2); contract least 21.6 ps | own checks |
+| new paths | each named, SS setup and FF hold | least setup +186.1 ps (`accept`), least hold +24.0 ps (busy-last flop) | least setup +30.7 ps (core reset), least hold +26.0 ps (busy-last flop) | own checks (flat timing, changed nets) |
+| clock schedule | within 0.5 ps of release 1.4's | 0.2 ps at most | 0.1 ps at most | the ECO's final stage report |
+| chains, timed simulations, TAP, reset | chains unchanged; every run passes; new IDCODE; flag known after reset | 1,268 and 1,269 flops; shift, capture and TAP on SDF at SS and FF pass; IDCODE 0x24D52001; `MBIST_STATUS` reads 0 after reset | the same | own checks |
+| spare sets left | distance to a whole unused set (a figure) | 22 of 28 whole and unused, 37.15 um | 25 of 30, 31.70 um | own checks (`make rev2-check-spares`) |
+| power at the workload, TT | no limit | 67.2 mW with the partitions (67.2) | 76.3 mW (76.3) | sign-off |
+| bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 17 of 17 runs; 99.1% and 98.3%; 27 of 30 and 18 of 20 | 17 of 17; 99.1% and 98.1%; 27 of 30 and 18 of 20 | sign-off |
+
+Revision 2's gate-level change, routing, masks and checks are in
+`runs/2026-12-22_revision_2.rst`. The clock schedule, its terms, attempts and the runs with the schedule
 moved are in `runs/2026-12-22_clock_schedule.rst`, and the partition's
 setup at 1,066.7 MHz in `runs/2026-12-22_setup_1066.rst`. Earlier records:
 the 1,066.7 MHz grade in `runs/2026-12-21_grade_1066.rst`; the partition
@@ -169,6 +194,19 @@ the timed simulations in `runs/2026-12-21_sdf_sim.rst`,
   (+33.8 ps in sign-off), and the gather loop from `u_bank1` at that grade
   (+123.9 ps) stays under release 1.2's +139.3 ps; neither path lies at
   the boundary (`runs/2026-12-22_setup_1066.rst`).
+- Revision 2 used the spare sets nearest the MBIST control, the ring and
+  the AHB registers, so the largest distance from a synthesized cell to a
+  whole unused set is now 37.15 and 31.70 um (15 um before); the unused
+  cells of the used sets stay wired to their ties for a later change.
+- Revision 2's bench cannot place a stall exactly in the cycle of a taken
+  start or the second cycle after a run ends, since `dispatch_ready` is
+  high there whenever a start can be taken; it stalls with a full ring just
+  before and just after the run. A start refused during a flush is refused
+  for the ring's count as well, since the count clears only as the flush
+  ends, so the bench cannot tell the two conditions apart.
+- Revision 2's sign-off compares the clock tree by its cells, places and
+  sinks; that its wiring is release 1.4's rests on the DEF (every net but
+  the 34 changed ones written as before) and the schedule's figures.
 - The top's timing view leaves out the exceptions given with `-to` or
   `-through` (the crossing bounds), so it may be tight for paths through a
   crossing.
@@ -185,7 +223,8 @@ the timed simulations in `runs/2026-12-21_sdf_sim.rst`,
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and report hooks of each level; check and CI targets |
 | `scripts/` | scan shift, TAP and MBIST simulations, four-state reset simulation, flat timing, floorplan and target checks, hand-off views and their read-back |
 | `signoff/` | sign-off configuration of each level and grade (limits copied unchanged from the lock, `parts/` shared by both grades) and the open items |
-| `designs/` | design descriptions of the partition and of both levels of the 1,066.7 MHz grade (`design.json` is the 937.5 MHz top's); the grade's are generated from the 937.5 MHz ones by `scripts/grade_designs.py` (`make grade-designs`), and CI compares them |
+| `designs/` | design descriptions of the partition and of both levels of the 1,066.7 MHz grade (`design.json` is the 937.5 MHz top's); the grade's are generated from the 937.5 MHz ones by `scripts/grade_designs.py` (`make grade-designs`), revision 2's from those and `eco/rev2.patch` by `scripts/revision_designs.py` (`make revision-designs`), and CI compares them |
+| `eco/` | revision 2: the patch of RTL, model, bench and test sources, and the gate-level record of each grade |
 | `runs/` | run table, run records, layout pictures and recorded sign-off figures |
 | `tools/` | tool commands, versions, synthesis script, and which tool runs each step |
 
@@ -204,17 +243,21 @@ Test command, which CI runs from a clean checkout:
 | target | what it does |
 |---|---|
 | `make lint` | Verilator lint of the RTL |
-| `make ci` | lint, model self-test, the grade's design descriptions against the 937.5 MHz ones, lock, design, bench, coverage and mutants of both levels, lock, design and bench of the 1,066.7 MHz grade's levels, both levels through placement with their checks, equivalence of the placed partition, early sign-off of both levels |
+| `make ci` | lint, model self-test (also on revision 2's patched copy), the grade's and revision 2's design descriptions against the 937.5 MHz ones, lock, design, bench, coverage and mutants of both levels, lock, design and bench of the 1,066.7 MHz grade's levels, lock, design, bench and mutants of both revision-2 levels, both levels through placement with their checks, equivalence of the placed partition, early sign-off of both levels |
 | `make final-rob_bank` | partition from RTL to routed GDS, DEF, SPEF and timing views |
 | `make final-moorea_rob` | top from RTL to routed GDS merged with the partition's |
 | `make signoff-rob_bank`, `make signoff-moorea_rob` | whole sign-off of each level |
-| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks; 38 minutes with 4 threads from a clean checkout of `bdbf993` |
-| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`); 38 minutes |
+| `make signoff` | the 937.5 MHz grade: both levels from RTL to GDS, their whole sign-off, then the project's own checks, then revision 2 of the top (ECO, sign-off, own checks); 78 minutes with 4 threads from a clean checkout of `0157068` |
+| `make signoff GRADE=1066` | the same for the 1,066.7 MHz grade, in its own folders (`build/rob_bank_1066`, `build/moorea_rob_1066`, `build/moorea_rob_1066_rev2`); 81 minutes |
 | `make handoff` | every view of the integration notes into `build/handoff/` (`build/handoff_1066/` with `GRADE=1066`): GDS, LEF, Liberty per corner, netlists, SPEF, SDC per level and mode, scan and TAP description, spare-cell listing |
 | `make handoff-readback` | each hand-off view read back in a clean session |
 | `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make sdf-write`, `make sdf-sim`, `make negative-delays`, `make xcheck`, `make flat-timing`, `make sram-clocks`, `make check-targets`, `make check-floorplan-routed`, `make check-spares` | the project's own checks on the final files, all run by `make signoff` (each takes `GRADE=1066`) |
 | `make hold-view-compare`, `make hold-view-terms`, `make hold-buffers` | the top's partition-pin hold count against flat timing's, failing beyond 2 ps (run by `make signoff`), the terms that part them, and the top's hold buffers by stage and group (run by `make signoff`) |
-| `make spares-pictures` | both routed levels with their spare cells marked |
+| `make eco-moorea_rob`, `make synth-moorea_rob-rev2`, `make signoff-moorea_rob-rev2` | revision 2 of the top: the ECO on release 1.4's routed top, the patched RTL's synthesis, and its whole sign-off (each takes `GRADE=1066`) |
+| `make rev2-CHECK` | any own check above on revision 2 (for example `make rev2-flat-timing`, `make rev2-run-handoff`, `make rev2-handoff-readback`); `make signoff` runs them all |
+| `make gds-compare` | the masks of two GDS files layer by layer (`GDS_BEFORE`, `GDS_AFTER`), failing where base layers, M8 or M9 differ |
+| `make rev2-sources` | the patched copy of the sources in `build/rev2/src` |
+| `make spares-pictures` | both routed levels with their spare cells marked (with a record, the used ones) |
 | `make sdf-probe` | the simulator's treatment of negative-limit timing checks, on three scan flops |
 | `make negative-delays-selftest` | the negative path delay check on its bad inputs (also run by `make check-selftest`) |
 | `make port-cones`, `make drc-windows` | listings: logic ahead of each input's first register, windows read by sampled DRC runs |
