@@ -10,9 +10,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) --no-print-directory lint
 	$(PYTHON) -m model.selftest
-	$(MAKE) --no-print-directory rev2-model-selftest
 	$(MAKE) --no-print-directory check-grade-designs
-	$(MAKE) --no-print-directory check-revision-designs
 	mkdir -p $(CI)
 	{ $(MAKE) --no-print-directory ci-function > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.rc; } & \
 	  layout=0; $(MAKE) --no-print-directory ci-layout || layout=$$?; wait; \
@@ -28,13 +26,10 @@ grade-designs:
 
 # Bench, mutants and the lock on each level; the bench of the 1,066.7 MHz grade at its period
 GRADE_FUNCTION_CHECKS ?= lock,design,bench
-# Revision 2's levels run on the patched copy of the sources, mutants included.
-REV2_FUNCTION_CHECKS ?= lock,design,bench,mutants
 ci-function:
 	mkdir -p $(CI)
-	$(MAKE) --no-print-directory rev2-sources
-	for level in rob_bank moorea_rob rob_bank_1066 moorea_rob_1066 moorea_rob_rev2 moorea_rob_1066_rev2; do \
-	  checks=$(FUNCTION_CHECKS); case $$level in *_rev2) checks=$(REV2_FUNCTION_CHECKS);; *_1066) checks=$(GRADE_FUNCTION_CHECKS);; esac; \
+	for level in rob_bank moorea_rob rob_bank_1066 moorea_rob_1066; do \
+	  checks=$(FUNCTION_CHECKS); case $$level in *_1066) checks=$(GRADE_FUNCTION_CHECKS);; esac; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only $$checks --out $(CI)/function_$$level \
 	    > $(CI)/function_$$level.log 2>&1 || { tail -40 $(CI)/function_$$level.log; exit 1; }; \
 	  tail -3 $(CI)/function_$$level.log; \
@@ -57,12 +52,11 @@ ci-early:
 	  > $(CI)/early_moorea_rob.log 2>&1 || { tail -40 $(CI)/early_moorea_rob.log; exit 1; }
 	tail -3 $(CI)/early_moorea_rob.log
 
-# Both levels from RTL to GDS, their whole sign-off, then the project's own checks, then
-# revision 2 of the top: its ECO, sign-off and own checks.
+# Both levels from RTL to GDS, their whole sign-off, then the project's own checks.
 # Every step runs, and the target fails at the end if any did.
 SIGNOFF_STEPS = signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob tap-sim mbist-faults-final sdf-write \
   sdf-sim negative-delays xcheck flat-timing hold-view-compare hold-buffers sram-clocks check-targets check-floorplan-routed \
-  check-spares signoff-moorea_rob-rev2 $(REV2_SIGNOFF_CHECKS)
+  check-spares
 .PHONY: signoff
 signoff:
 	failed=""; \

@@ -31,6 +31,15 @@ SLOTS = SIZES["SLOTS"]
 COUNTER_NAMES = ("DISPATCHED", "RETIRED", "FLUSHES", "WALKED")
 
 
+def id_word():
+    """ID over AHB: tag, version and ring depth"""
+    return SIZES["AHB_ID_TAG"] << 16 | SIZES["VERSION"] << 8 | (DEPTH & 0xFF)
+
+
+def idcode():
+    return SIZES["IDCODE"]
+
+
 class CaseError(Exception):
     """The operation list asks for something whose outcome the interface leaves to timing."""
 
@@ -98,7 +107,7 @@ class Group:
 
 
 class RobModel:
-    """Ring, completion, retire, flush and walk, free list, counters and MBIST status."""
+    """Ring, completion, retire, flush and walk, free list, counters, MBIST status and the start-ignored flag."""
 
     def __init__(self, depth=DEPTH):
         self.depth = depth
@@ -111,6 +120,10 @@ class RobModel:
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.counting = True
         self.mbist = {"busy": 0, "done": 0, "pass": 0, "source": 0, "fail": 0}
+        self.start_ignored = False
+
+    def core_reset(self):
+        self.__init__(self.depth)
 
     # Dispatch
     def draw(self, mask, pc):
@@ -208,16 +221,25 @@ class RobModel:
     def clear_counters(self):
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
 
-    def mbist_request(self, ahb, tap):
-        if not (ahb or tap) or self.ring or self.mbist["busy"]:
+    # Requests of one clk cycle; both sources together are taken or refused together
+    def mbist_request(self, ahb, tap, flushing=False):
+        if not (ahb or tap):
+            return False
+        if self.ring or self.mbist["busy"] or flushing:
+            self.start_ignored = True
             return False
         self.mbist = {"busy": 1, "done": 0, "pass": 0, "source": 0 if ahb else 1, "fail": 0}
+        self.start_ignored = False
         return True
 
     def mbist_finish(self, fail_bits=0):
         self.mbist.update(busy=0, done=1, fail=fail_bits, **{"pass": int(fail_bits == 0)})
 
     def mbist_status(self):
+        """The 16-bit status, as the TAP reads it"""
         status = self.mbist
         return (status["busy"] | status["done"] << 1 | status["pass"] << 2 | status["source"] << 3
                 | (status["fail"] & 0x3FF) << 4)
+
+    def ahb_mbist_status(self):
+        return int(self.start_ignored) << 16 | self.mbist_status()

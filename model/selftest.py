@@ -3,7 +3,7 @@
 import sys
 
 from model import cases
-from model.rob_model import DEPTH, CaseError, MicroOp, RobModel
+from model.rob_model import DEPTH, CaseError, MicroOp, RobModel, id_word, idcode
 
 failures = []
 
@@ -90,6 +90,37 @@ def rules():
     expect("disabled counters hold", model.counters["DISPATCHED"], 0)
 
 
+def start_ignored():
+    model = RobModel()
+    model.draw(0b0001, 0)
+    model.mbist_request(ahb=False, tap=True)
+    expect("refused TAP start sets the flag", model.ahb_mbist_status(), 0x10000)
+    expect("TAP view has no flag", model.mbist_status(), 0)
+    model.core_reset()
+    expect("core reset clears the flag", model.ahb_mbist_status(), 0)
+    expect("AHB start taken", model.mbist_request(ahb=True, tap=False), True)
+    model.mbist_request(ahb=True, tap=False)
+    expect("AHB start while busy sets the flag", model.ahb_mbist_status(), 0x10001)
+    model.mbist_finish()
+    expect("flag outlives the run", model.ahb_mbist_status(), 0x10006)
+    expect("TAP start taken", model.mbist_request(ahb=False, tap=True), True)
+    expect("taken start clears the flag", model.ahb_mbist_status(), 0x00009)
+    model.mbist_finish()
+    model.mbist_request(ahb=True, tap=False, flushing=True)
+    expect("start during a flush sets the flag", model.ahb_mbist_status(), 0x1000E)
+    model.mbist_request(ahb=True, tap=True)
+    model.mbist_finish()
+    expect("both sources taken in one cycle", model.ahb_mbist_status(), 0x00006)
+    model.draw(0b0010, 0)
+    expect("both sources refused in one cycle", model.mbist_request(ahb=True, tap=True), False)
+    expect("flag after both refused", model.ahb_mbist_status(), 0x10006)
+
+
+def identification():
+    expect("ID of revision 2", id_word(), 0x524F0280)
+    expect("IDCODE of revision 2", idcode(), 0x24D52001)
+
+
 def stored_cases():
     files = cases.build_all()
     for name, text in sorted(files.items()):
@@ -109,6 +140,8 @@ def main():
     retire_in_order(wrong)
     flush_and_walk()
     rules()
+    start_ignored()
+    identification()
     stored_cases()
     for failure in failures:
         print("FAIL", failure)

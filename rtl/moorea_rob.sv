@@ -202,6 +202,7 @@ module moorea_rob
   logic                                  mbist_accept;
   logic                                  mbist_busy;
   logic [15:0]                           mbist_status;
+  logic                                  mbist_start_ignored;
   // The control unit follows done alone, which the engine holds until the
   // next start.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -615,7 +616,8 @@ module moorea_rob
     .bank_fail(bank_mbist_fail),
     .top_done(engine_done),
     .top_fail(engine_fail),
-    .status(mbist_status)
+    .status(mbist_status),
+    .start_ignored(mbist_start_ignored)
   );
 
   // Counters
@@ -654,6 +656,7 @@ module moorea_rob
     .clk(clk),
     .core_reset(core_reset),
     .mbist_status(mbist_status),
+    .start_ignored(mbist_start_ignored),
     .dispatched_count(dispatched_count),
     .retired_count(retired_count),
     .flush_count(flush_count),

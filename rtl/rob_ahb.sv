@@ -32,6 +32,7 @@ module rob_ahb
   input  logic        clk,
   input  logic        core_reset,
   input  logic [15:0] mbist_status,
+  input  logic        start_ignored,
   input  logic [31:0] dispatched_count,
   input  logic [31:0] retired_count,
   input  logic [31:0] flush_count,
@@ -230,7 +231,7 @@ module rob_ahb
 
   always_comb begin
     case (request_word)
-      MBIST_STATUS_WORD: core_read_value = {16'b0, mbist_status};
+      MBIST_STATUS_WORD: core_read_value = {15'b0, start_ignored, mbist_status};
       DISPATCHED_WORD: core_read_value = dispatched_count;
       RETIRED_WORD: core_read_value = retired_count;
       FLUSHES_WORD: core_read_value = flush_count;

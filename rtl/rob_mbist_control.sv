@@ -26,7 +26,8 @@ module rob_mbist_control
   input  logic                           top_done,
   input  logic [1:0]                     top_fail,
 
-  output logic [15:0]                    status
+  output logic [15:0]                    status,
+  output logic                           start_ignored
 );
 
   localparam int ENGINES = CLUSTERS + 1;
@@ -88,6 +89,15 @@ module rob_mbist_control
 
   // Start
   assign accept = (ahb_request || tap_start) && ring_empty && !flush_active && !busy;
+
+  // Start ignored
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      start_ignored <= 1'b0;
+    end else if (ahb_request || tap_start) begin
+      start_ignored <= 1'b1;
+    end
+  end
 
   // An engine counts as finished only after its done has been seen low, so a
   // done held from the previous run is not taken for this one.

@@ -43,8 +43,8 @@ package rob_pkg;
   localparam int SRAMS = 10;
 
   // Identification
-  localparam logic [31:0] IDCODE = 32'h14D5_2001;
+  localparam logic [31:0] IDCODE = 32'h24D5_2001;
   localparam logic [15:0] AHB_ID_TAG = 16'h524F;
-  localparam logic [7:0] VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h02;
 
 endpackage

@@ -54,6 +54,7 @@ module rob_ring
   logic                  ready_next;
   logic [PC_BITS-1:0]    entry_pc;
   logic                  draw;
+  logic                  mbist_busy_last;
 
   assign draw = dispatch_valid && dispatch_ready;
 
@@ -62,9 +63,11 @@ module rob_ring
     if (reset) begin
       mask_write_valid <= 1'b0;
       stall <= 1'b0;
+      mbist_busy_last <= 1'b0;
     end else begin
       mask_write_valid <= draw;
-      stall <= dispatch_valid && !dispatch_ready;
+      stall <= dispatch_valid && !dispatch_ready && !mbist_busy && !mbist_busy_last;
+      mbist_busy_last <= mbist_busy;
     end
     mask_write_group <= dispatch_group;
     mask_write_mask <= dispatch_mask;

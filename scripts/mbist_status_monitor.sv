@@ -40,7 +40,8 @@ module mbist_status_monitor (
     if (!hresetn) data_phase = 1'b0;
     else if (data_phase && hreadyout === 1'b1) begin
       if (!data_write && data_address == REG_MBIST_STATUS && hresp === 1'b0)
-        $display("STATUS cycle %0d: AHB reads %04h (%s)", cycle, hrdata[15:0], decoded(hrdata[15:0]));
+        $display("STATUS cycle %0d: AHB reads %05h (%s%s)", cycle, hrdata[16:0], decoded(hrdata[15:0]),
+                 hrdata[16] === 1'b1 ? ", a start was ignored" : "");
       data_phase = 1'b0;
     end
     if (hresetn && hsel === 1'b1 && htrans === 2'b10 && hreadyout === 1'b1) begin

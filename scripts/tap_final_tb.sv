@@ -20,11 +20,13 @@ module tap_final_tb;
   import rob_pkg::*;
 
   // Values of the interface page
-  localparam logic [31:0] EXPECTED_IDCODE = 32'h14D5_2001;
+  localparam logic [31:0] EXPECTED_IDCODE = 32'h24D5_2001;
+  localparam logic [31:0] EXPECTED_ID = 32'h524F_0280;
   localparam logic [3:0] EXPECTED_IR_CAPTURE = 4'b0001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_START = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_COMMAND = 12'h008;
   localparam logic [11:0] REG_MBIST_STATUS = 12'h00C;
   localparam int SRAM_COUNT = 10;
@@ -269,6 +271,9 @@ module tap_final_tb;
     check(value === EXPECTED_IDCODE, "trst_n reset",
           $sformatf("data register scan without an instruction scan reads %08h, expected %08h", value, EXPECTED_IDCODE));
 
+    ahb_transfer(REG_ID, 1'b0, '0, value, error);
+    check(!error && value === EXPECTED_ID, "ID over AHB", $sformatf("%08h, expected %08h", value, EXPECTED_ID));
+
     // Instruction capture and BYPASS on every code without a data register of its own
     load_instruction(4'b1111, captured);
     check(captured === EXPECTED_IR_CAPTURE, "instruction capture",
@@ -342,6 +347,20 @@ module tap_final_tb;
           $sformatf("AHB reads %04h, expected 0006 (done, pass, source AHB, no SRAM failed)", status));
     tap_status(status);
     check(status === 16'h0006, "MBIST_STATUS through the TAP after the AHB run", $sformatf("%04h", status));
+
+    // An AHB start while a TAP run is busy is refused and sets bit 16, which the TAP does not show
+    load_instruction(IR_MBIST_START, captured);
+    tap_scan(1'b0, 1, 32'h1, out);
+    repeat (40) @(posedge clk);
+    ahb_transfer(REG_COMMAND, 1'b1, 32'h1, out, error);
+    ahb_transfer(REG_MBIST_STATUS, 1'b0, '0, value, error);
+    check(!error && value === 32'h0001_0009, "AHB start while busy",
+          $sformatf("AHB reads %08h, expected 00010009 (busy, source TAP, start ignored)", value));
+    repeat (1200) @(posedge clk);
+    tap_status(status);
+    ahb_transfer(REG_MBIST_STATUS, 1'b0, '0, value, error);
+    check(status === 16'h000E && !error && value === 32'h0001_000E, "start ignored after the run",
+          $sformatf("TAP reads %04h and AHB %08h, expected 000e and 0001000e", status, value));
 
     check(capture_mismatches == 0, "instruction capture on every instruction scan",
           $sformatf("%0d of %0d scans shifted out %b", instruction_scans - capture_mismatches, instruction_scans,

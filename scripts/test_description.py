@@ -447,6 +447,11 @@ def concatenation_fields(expression, ranges, package):
     return fields, bit
 
 
+AHB_ONLY_MEANINGS = {
+    "start_ignored": "AHB only: a start request was refused since the last start taken or core reset",
+}
+
+
 def mbist_facts(control_path, engine_path, ahb_path, top_path, bank_path, package):
     control = open(control_path).read()
     widths = {}
@@ -468,6 +473,17 @@ def mbist_facts(control_path, engine_path, ahb_path, top_path, bank_path, packag
     words_ahb = {match.group(1): verilog_number(match.group(2))[1]
                  for match in re.finditer(r"localparam\s+logic\s*\[[^\]]+\]\s+(\w+)_WORD\s*=\s*([^;]+);", ahb)}
     command_bit = int(re.search(r"mbist_command\s*<=\s*request_command\[(\d+)\]", ahb).group(1))
+
+    # Fields that the AHB word of MBIST_STATUS holds besides the status that the TAP shares
+    ahb_widths = {match.group(2): match.group(1)
+                  for match in re.finditer(r"logic\s*((?:\[[^\]]+\]\s*)*)(\w+)\s*[;,)]", ahb)}
+    ahb_word = re.search(r"MBIST_STATUS_WORD\s*:\s*core_read_value\s*=\s*(\{[^;]+\});", ahb).group(1)
+    ahb_fields, _ = concatenation_fields(ahb_word, ahb_widths, package)
+    if ahb_fields.pop("mbist_status", None) != (width - 1, 0):
+        raise DescriptionError(f"the AHB word of MBIST_STATUS in {ahb_path} does not hold the status in bits {width - 1}:0")
+    unknown = sorted(set(ahb_fields) - set(AHB_ONLY_MEANINGS))
+    if unknown:
+        raise DescriptionError(f"AHB-only MBIST_STATUS fields without a meaning here: {', '.join(unknown)}")
 
     # SRAM numbering of the fail bits: the partitions' two each, then the top engine's two
     def engine_srams(path, engine_name):
@@ -497,6 +513,7 @@ def mbist_facts(control_path, engine_path, ahb_path, top_path, bank_path, packag
     return {
         "status_bits": {name: list(bits) for name, bits in fields.items()},
         "status_width": width,
+        "ahb_only_bits": {name: list(bits) for name, bits in ahb_fields.items()},
         "source": "0 for a run started over AHB, 1 for one started from the TAP",
         "accept": accept,
         "elements": elements,
@@ -654,6 +671,8 @@ def describe(chains, segments, outside, spares, modes, tap, mbist, sources):
             [field("pass"), "pass", "no SRAM failed, valid with done"],
             [field("source"), "source", mbist["source"]],
             [field("fail"), "fail", "one bit per SRAM, numbered below"]]
+    for name, (msb, lsb) in sorted(mbist["ahb_only_bits"].items(), key=lambda item: item[1][1]):
+        rows.append([f"[{msb}:{lsb}]" if msb != lsb else f"[{lsb}]", name.replace("_", " "), AHB_ONLY_MEANINGS[name]])
     lines += table(["bits", "field", "meaning"], rows)
     lsb = bits["fail"][1]
     rows = [[f"[{lsb + index}]", literal(name)] for index, name in enumerate(mbist["fail_srams"])]

@@ -1,4 +1,5 @@
-// Four-state reset check: no control output of moorea_rob or its partitions is unknown after reset
+// Four-state reset check: no control output of moorea_rob or its partitions is unknown after reset, and
+// MBIST_STATUS reads known over AHB, start-ignored flag clear
 `timescale 1ps/1ps
 
 `define CLUSTER_SIGNALS(N) \
@@ -126,8 +127,27 @@ module xcheck_reset;
     end
   endtask
 
+  // One AHB read, with hreadyout sampled on the falling edge of hclk
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    @(posedge hclk);
+    #200;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    @(posedge hclk);
+    #200;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    for (int waited = 0; waited < 40; waited++) begin
+      @(negedge hclk);
+      if (hreadyout === 1'b1) break;
+    end
+    data = hrdata;
+  endtask
+
   // Reset, then idle cycles with every check on the falling edge of clk
   initial begin
+    logic [31:0] status;
     #RESET_PS;
     rst_n = 1'b1;
     hresetn = 1'b1;
@@ -137,8 +157,14 @@ module xcheck_reset;
       @(negedge clk);
       check_controls(cycle);
     end
+    ahb_read(12'h00C, status);
+    if ($isunknown(status) || status !== 32'h0 || hresp !== 1'b0) begin
+      unknown_count++;
+      $error("MBIST_STATUS reads %h with hresp %b after reset, expected 0 with OKAY", status, hresp);
+    end
     if (unknown_count == 0) begin
-      $display("XCHECK PASS: %0d control outputs known in each of %0d cycles after reset", 18 + 14 * CLUSTERS, CHECKED_CYCLES);
+      $display("XCHECK PASS: %0d control outputs known in each of %0d cycles after reset, MBIST_STATUS reads 0",
+               18 + 14 * CLUSTERS, CHECKED_CYCLES);
     end else begin
       $error("XCHECK FAIL: %0d unknown control values after reset", unknown_count);
     end

@@ -33,6 +33,11 @@ module moorea_rob_tb;
   localparam logic [11:0] REG_WALKED = 12'h01C;
   localparam logic [11:0] REG_STALLS = 12'h020;
 
+  // Identification of revision 2
+  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [31:0] REVISION_IDCODE = 32'h24D5_2001;
+  localparam logic [31:0] ID_VALUE = {16'h524F, REVISION, 8'(DEPTH)};
+
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_START = 4'b1000;
@@ -302,6 +307,18 @@ module moorea_rob_tb;
   int mbist_runs = 0;
   bit mbist_active = 1'b0;
   bit previous_write_ready = 1'b1;
+
+  // Cycles in which an MBIST run holds dispatch_ready low, from its fall with the ring empty and no flush
+  // until it rises; STALLS leaves them out
+  bit mbist_holds_ready = 1'b0;
+  bit previous_dispatch_ready = 1'b0;
+  int ready_holds = 0;
+  real hold_start_time = 0.0;
+  bit valid_at_hold_start = 1'b0;
+  int held_stalls = 0;
+
+  // The start-ignored flag (MBIST_STATUS bit 16) as the cases expect it; -1 where either value may show
+  int start_ignored = 0;
 
   // Case logs
   bit logging = 1'b0;
@@ -619,7 +636,16 @@ module moorea_rob_tb;
   task automatic monitor_dispatch();
     int group = int'(dispatch_group);
     bit pending_walk = 1'b0;
-    if (dispatch_valid && dispatch_ready !== 1'b1 && counting && !core_held()) stalls_count++;
+    if (dispatch_ready === 1'b1 || core_settling()) mbist_holds_ready = 1'b0;
+    else if (previous_dispatch_ready && ring.size() == 0 && !flush_window) begin
+      mbist_holds_ready = 1'b1;
+      ready_holds++;
+      hold_start_time = $realtime - clk_period / 2.0;
+      valid_at_hold_start = dispatch_valid;
+    end
+    previous_dispatch_ready = dispatch_ready === 1'b1;
+    if (dispatch_valid && dispatch_ready !== 1'b1 && mbist_holds_ready) held_stalls++;
+    if (dispatch_valid && dispatch_ready !== 1'b1 && counting && !core_held() && !mbist_holds_ready) stalls_count++;
 
     if (dispatch_ready === 1'b1) begin
       if (core_held()) fail("dispatch_ready during core reset");
@@ -776,6 +802,7 @@ module moorea_rob_tb;
   bit write_busy [CLUSTERS];
   bit writeback_busy = 1'b0;
   bit stale_writebacks = 1'b0;
+  bit draw_after_start = 1'b0;
   logic [31:0] group_requests [$];
   int generated = 0;
 
@@ -821,6 +848,15 @@ module moorea_rob_tb;
     gap = -1;
     forever begin
       drive_cycle();
+
+      // Held back until a taken MBIST start has dropped dispatch_ready, then raised in that same cycle
+      if (draw_after_start) begin
+        if (dispatch_ready === 1'b1 || draw_queue.size() == 0) begin
+          dispatch_valid = 1'b0;
+          continue;
+        end
+        draw_after_start = 1'b0;
+      end
       if (draw_busy && dispatch_fired && draw_queue.size() != 0) begin
         void'(draw_queue.pop_front());
         draw_busy = 1'b0;
@@ -1239,7 +1275,7 @@ module moorea_rob_tb;
   task automatic tap_expect_idcode();
     logic [31:0] value;
     tap_shift(1'b0, 32, 32'h0, value);
-    if (value !== IDCODE) fail($sformatf("IDCODE reads %08h, expected %08h", value, IDCODE));
+    if (value !== REVISION_IDCODE) fail($sformatf("IDCODE reads %08h, expected %08h", value, REVISION_IDCODE));
   endtask
 
   task automatic tap_status(output logic [15:0] status);
@@ -1522,6 +1558,7 @@ module moorea_rob_tb;
     @(posedge clk);
     #(clk_period * 0.37);
     rst_n = 1'b0;
+    start_ignored = 0;
     drop_stimulus();
     repeat (cycles) @(posedge clk);
     #(clk_period * 0.61);
@@ -1629,7 +1666,7 @@ module moorea_rob_tb;
         wait_cycles(20);
         ahb_access(REG_DISPATCHED, 1'b0, '0, 3'd2, data, error);
         if (!error) fail("counter read during core reset answered OKAY");
-        ahb_expect(REG_ID, {AHB_ID_TAG, VERSION, 8'(DEPTH)}, "ID during core reset");
+        ahb_expect(REG_ID, ID_VALUE, "ID during core reset");
       end
     join
     start_traffic();
@@ -1664,7 +1701,7 @@ module moorea_rob_tb;
 
     // The address phase goes out in the third hclk cycle after hresetn rises
     repeat (2) @(posedge hclk);
-    ahb_expect(REG_ID, {AHB_ID_TAG, VERSION, 8'(DEPTH)}, "ID first after hresetn");
+    ahb_expect(REG_ID, ID_VALUE, "ID first after hresetn");
     ahb_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after hresetn");
     ahb_expect(REG_CONTROL, 32'h1, "CONTROL after hresetn");
     ahb_read(REG_DISPATCHED, data);
@@ -1734,6 +1771,8 @@ module moorea_rob_tb;
     tap_mbist_start();
     tck_running = 1'b0;
     wait_cycles(30);
+    start_ignored = 1;
+    ahb_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after a TAP start with a group in the ring");
     step("rst_n pulse");
     core_reset_pulse(10);
     wait_cycles(3000);
@@ -1985,7 +2024,7 @@ module moorea_rob_tb;
   task automatic run_ahb();
     logic [31:0] data;
     bit error;
-    ahb_expect(REG_ID, {AHB_ID_TAG, VERSION, 8'(DEPTH)}, "ID");
+    ahb_expect(REG_ID, ID_VALUE, "ID");
     ahb_expect(REG_CONTROL, 32'h1, "CONTROL reset value");
     ahb_expect(REG_COMMAND, 32'h0, "COMMAND");
     ahb_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS before a run");
@@ -1994,8 +2033,8 @@ module moorea_rob_tb;
     ahb_write(12'h024, 32'hFFFF_FFFF);
     ahb_expect(12'h024, 32'h0, "undefined 0x024 after a write");
     ahb_write(REG_ID, 32'h0);
-    ahb_expect(REG_ID, {AHB_ID_TAG, VERSION, 8'(DEPTH)}, "ID after a write");
-    ahb_expect(REG_ID + 12'h3, {AHB_ID_TAG, VERSION, 8'(DEPTH)}, "ID at a byte offset");
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_expect(REG_ID + 12'h3, ID_VALUE, "ID at a byte offset");
     ahb_expect(REG_CONTROL + 12'h2, 32'h1, "CONTROL at a byte offset");
     ahb_write(REG_MBIST_STATUS, 32'hFFFF_FFFF);
     ahb_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after a write");
@@ -2073,7 +2112,7 @@ module moorea_rob_tb;
     if ({scanned[11:10], scanned[5:4]} !== 4'b0001)
       fail($sformatf("instruction register captured %b through Pause-IR", {scanned[11:10], scanned[5:4]}));
     tap_walk(41, 64'hc000240001, '0, scanned);
-    if ({scanned[38:23], scanned[18:3]} !== IDCODE)
+    if ({scanned[38:23], scanned[18:3]} !== REVISION_IDCODE)
       fail($sformatf("IDCODE through Pause-DR reads %08h", {scanned[38:23], scanned[18:3]}));
     tap_walk(14, 64'h1af5, '0, scanned);
     tap_expect_idcode();
@@ -2098,8 +2137,9 @@ module moorea_rob_tb;
     end
     if (mbist_runs == runs_before) fail("MBIST did not start");
     ahb_read(REG_MBIST_STATUS, status);
-    if (status[31:4] !== '0 || status[2:0] !== 3'b001 || (source >= 0 && status[3] !== 1'(source)))
-      fail($sformatf("MBIST_STATUS %08h during a run", status));
+    if (status[31:17] !== '0 || status[15:4] !== '0 || status[2:0] !== 3'b001 ||
+        (source >= 0 && status[3] !== 1'(source)) || (start_ignored >= 0 && status[16] !== 1'(start_ignored)))
+      fail($sformatf("MBIST_STATUS %08h during a run, start ignored expected %0d", status, start_ignored));
     waited = 0;
     while (mbist_active && waited < 20000) begin
       drive_cycle();
@@ -2113,9 +2153,14 @@ module moorea_rob_tb;
     return {2'b00, 10'b0, source, 1'b1, 1'b1, 1'b0};
   endfunction
 
+  // The AHB word of MBIST_STATUS: the status with the start-ignored flag in bit 16
+  function automatic logic [31:0] status_word(input logic [15:0] status);
+    return {15'b0, start_ignored == 1, status};
+  endfunction
+
   task automatic check_mbist_views(input logic [15:0] expected, input bit through_tap);
     logic [15:0] status;
-    ahb_expect(REG_MBIST_STATUS, {16'b0, expected}, "MBIST_STATUS");
+    ahb_expect(REG_MBIST_STATUS, status_word(expected), "MBIST_STATUS");
     if (through_tap) begin
       tap_status(status);
       if (status !== expected) fail($sformatf("TAP MBIST_STATUS %04h, expected %04h", status, expected));
@@ -2135,19 +2180,42 @@ module moorea_rob_tb;
     check_mbist_views(mbist_passed(1'b1), 1'b1);
     mbist_permitted = 1'b0;
 
-    // A start while busy is ignored
+    // A start while busy is ignored, from the TAP and then from AHB. Each refusal sets the flag, and the
+    // start taken between them clears it.
+    step("TAP start while busy");
     mbist_permitted = 1'b1;
     runs = mbist_runs;
     tap_mbist_start();
     while (mbist_runs == runs) drive_cycle();
+    ahb_expect(REG_MBIST_STATUS, 32'h0000_0009, "MBIST_STATUS of a TAP run");
     wait_cycles(100);
     tap_mbist_start();
-    ahb_write(REG_COMMAND, 32'h1);
+    wait_cycles(8);
+    start_ignored = 1;
+    ahb_expect(REG_MBIST_STATUS, 32'h0001_0009, "MBIST_STATUS after a TAP start while busy");
     wait_mbist(runs, 1);
     wait_cycles(200);
-    if (mbist_runs != runs + 1) fail("a start while MBIST was busy began another run");
+    if (mbist_runs != runs + 1) fail("a TAP start while MBIST was busy began another run");
     check_mbist_views(mbist_passed(1'b1), 1'b1);
+
+    step("AHB start while busy");
+    runs = mbist_runs;
+    ahb_write(REG_COMMAND, 32'h1);
+    while (mbist_runs == runs) drive_cycle();
+    start_ignored = 0;
+    ahb_expect(REG_MBIST_STATUS, 32'h0000_0001, "MBIST_STATUS of an AHB run after a refused start");
+    wait_cycles(100);
+    ahb_write(REG_COMMAND, 32'h1);
+    start_ignored = 1;
+    ahb_expect(REG_MBIST_STATUS, 32'h0001_0001, "MBIST_STATUS after an AHB start while busy");
+    tap_mbist_start();
+    wait_mbist(runs, 0);
+    wait_cycles(200);
+    if (mbist_runs != runs + 1) fail("a start while MBIST was busy began another run");
+    check_mbist_views(mbist_passed(1'b0), 1'b1);
     mbist_permitted = 1'b0;
+
+    stalls_around_mbist();
 
     // Traffic after the run sees clean flags
     start_traffic();
@@ -2170,16 +2238,19 @@ module moorea_rob_tb;
     wait_cycles(100);
     settle(8000);
     if (mbist_runs != 0) fail("AHB start during traffic began an MBIST run");
-    ahb_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after a refused start");
+    start_ignored = 1;
+    ahb_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after a refused start");
 
-    // AHB start
+    // AHB start, which clears the flag
     mbist_permitted = 1'b1;
     runs = mbist_runs;
     ahb_write(REG_COMMAND, 32'h1);
+    start_ignored = 0;
     wait_mbist(runs, 0);
     check_mbist_views(mbist_passed(1'b0), 1'b1);
 
-    // TAP and AHB starts in the same window start one run
+    // TAP and AHB starts in the same window start one run, and the later one is refused
+    start_ignored = -1;
     runs = mbist_runs;
     fork
       tap_mbist_start();
@@ -2193,8 +2264,18 @@ module moorea_rob_tb;
     if (mbist_runs != runs + 1) fail($sformatf("TAP and AHB starts gave %0d runs", mbist_runs - runs));
     tap_status(status);
     if (status[2:0] !== 3'b110 || status[15:4] !== '0) fail($sformatf("TAP MBIST_STATUS %04h after a joint start", status));
-    ahb_expect(REG_MBIST_STATUS, {16'b0, status}, "MBIST_STATUS against the TAP view");
+    start_ignored = 1;
+    ahb_expect(REG_MBIST_STATUS, status_word(status), "MBIST_STATUS against the TAP view");
     mbist_permitted = 1'b0;
+
+    // The flag after a core reset, starts refused during a flush, both sources in one cycle, and reads
+    // around the cycle in which the flag sets
+    core_reset_clears_flag();
+    start_during_flush(1'b0);
+    core_reset_clears_flag();
+    start_during_flush(1'b1);
+    joint_starts();
+    flag_read_sweep();
 
     start_traffic();
     random_traffic(200, 30);
@@ -2323,6 +2404,239 @@ module moorea_rob_tb;
     sweep_check("AHB", ahb_status);
     sweep_check("TAP", tap_status);
     mbist_permitted = 1'b0;
+  endtask
+
+  // Start-ignored flag and STALLS around MBIST runs
+
+  // STALLS across an MBIST run. A start is taken only with the ring empty and no flush, where nothing else holds
+  // dispatch_ready low, so the nearest stalls lie before the ring drains and after it fills again. Here
+  // dispatch_valid rises in the first cycle that the run holds dispatch_ready low and stays high until the
+  // first draw after the run, and none of those cycles may count.
+  task automatic stalls_around_mbist();
+    int drawn;
+    int stalls_before;
+    int runs;
+    step("STALLS around an MBIST run");
+    settle(4000);
+    clear_counters();
+
+    // A full ring with dispatch_valid held high, then drained
+    start_traffic();
+    scatter_index = 0;
+    for (int index = 0; index < DEPTH + 4; index++) scatter_group(4'b0001, 2'b01, drawn);
+    while (serial_count - serial_base < DEPTH && cycle < 200000) drive_cycle();
+    wait_cycles(30);
+    for (int index = 0; index < DEPTH + 4; index++) writeback_queue.push_back(writeback_op(index, 0, 0, 0, 1'b0, 0, 1'b0));
+    settle(4000);
+    stalls_before = stalls_count;
+    if (stalls_before < 30) fail($sformatf("only %0d stall cycles before the run", stalls_before));
+    ahb_expect(REG_STALLS, stalls_before, "STALLS before the run");
+
+    // The run, with the next groups waiting for it
+    mbist_permitted = 1'b1;
+    held_stalls = 0;
+    draw_after_start = 1'b1;
+    start_traffic();
+    scatter_index = 0;
+    for (int index = 0; index < DEPTH + 4; index++) scatter_group(4'b0001, 2'b01, drawn);
+    wait_cycles(4);
+    runs = mbist_runs;
+    ahb_write(REG_COMMAND, 32'h1);
+    start_ignored = 0;
+    wait_mbist(runs, 0);
+    if (!valid_at_hold_start) fail("dispatch_valid was low in the first cycle of the run");
+    if (held_stalls < 6 * 128) fail($sformatf("dispatch_valid high against the run for %0d cycles only", held_stalls));
+    if (stalls_count != stalls_before) fail($sformatf("the bench counted %0d stalls in the run", stalls_count - stalls_before));
+    ahb_expect(REG_STALLS, stalls_before, "STALLS after the run");
+    mbist_permitted = 1'b0;
+    step($sformatf("%0d cycles with dispatch_valid high held by the run, none counted", held_stalls));
+
+    // The ring fills again behind the run and stalls, then drains
+    while (serial_count - serial_base < DEPTH && cycle < 200000) drive_cycle();
+    wait_cycles(30);
+    for (int index = 0; index < DEPTH + 4; index++) writeback_queue.push_back(writeback_op(index, 0, 0, 0, 1'b0, 0, 1'b0));
+    settle(4000);
+    if (stalls_count - stalls_before < 30) fail($sformatf("only %0d stall cycles after the run", stalls_count - stalls_before));
+    check_counters(1'b1);
+  endtask
+
+  task automatic core_reset_clears_flag();
+    step("core reset clears the flag");
+    core_reset_pulse(10);
+    first_core_cycle();
+    settle(2000);
+    ahb_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after core reset");
+  endtask
+
+  // Walks the TAP from Run-Test/Idle into Update-DR of MBIST_START with a 1 shifted in, and stops tck there.
+  // The first rising edge of tck once it runs again leaves Update-DR and raises the start request.
+  task automatic tap_park_start();
+    logic [63:0] unused;
+    tap_instruction(IR_MBIST_START);
+    tap_walk(5, 64'b11001, 64'b01000, unused);
+    tck_running = 1'b0;
+    @(negedge tck);
+    tms = 1'b0;
+  endtask
+
+  // A start request from AHB or the TAP while a flush walks a ring of 120 groups. The ring is empty after the
+  // flush, so a request that came late would start a run.
+  task automatic start_during_flush(input bit through_tap);
+    int drawn;
+    int runs = mbist_runs;
+    step($sformatf("%s start during a flush", through_tap ? "TAP" : "AHB"));
+    if (through_tap) tap_park_start();
+    start_traffic();
+    scatter_index = 0;
+    for (int index = 0; index < 120; index++) scatter_group(4'b0001, 2'b01, drawn);
+    while (serial_count - serial_base < 120 && cycle < 200000) drive_cycle();
+    wait_cycles(4);
+    writeback_queue.push_back(writeback_op(0, 0, 0, 0, 1'b0, 0, 1'b1));
+    while (!flush_window && cycle < 200000) drive_cycle();
+    if (through_tap) begin
+      tck_running = 1'b1;
+      @(posedge tck);
+      wait_cycles(8);
+    end
+    else ahb_write(REG_COMMAND, 32'h1);
+    if (!flush_window) fail("the flush ended before the start request arrived");
+    start_ignored = 1;
+    settle(4000);
+    if (mbist_runs != runs) fail("a start during a flush began an MBIST run");
+    ahb_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after a start during a flush");
+  endtask
+
+  // A data scan of MBIST_START with 1 from Run-Test/Idle, which leaves Update-DR on the tck edge at time at
+  task automatic tap_start_at(input real at);
+    logic [31:0] unused;
+    place_tck_edge(at - 5.0 * tck_period);
+    #(at - 5.0 * tck_period - $realtime - 0.75 * tck_period);
+    tap_shift(1'b0, 1, 32'h1, unused);
+  endtask
+
+  task automatic ahb_word_at(input real at, input logic [11:0] address, output logic [31:0] data);
+    place_hclk_edge(at);
+    #(at - $realtime - hclk_period / 2.0);
+    ahb_read(address, data);
+  endtask
+
+  // Whole clk cycles from a start placed half a cycle after a clk edge to the edge at which the run drops
+  // dispatch_ready
+  task automatic start_latency(input bit through_tap, output int cycles);
+    real at;
+    int holds = ready_holds;
+    int runs = mbist_runs;
+    @(posedge clk);
+    at = clk_rise + 220.5 * clk_cycle;
+    if (through_tap) tap_start_at(at);
+    else ahb_write_at(at, REG_COMMAND, 32'h1);
+    while (ready_holds == holds && cycle < 200000) drive_cycle();
+    cycles = $rtoi((hold_start_time - at) / clk_cycle);
+    start_ignored = 0;
+    sweep_wait_end(runs);
+    wait_cycles(20);
+  endtask
+
+  // A TAP start leaving Update-DR at time at and an AHB start on the hclk edge offset clk cycles later
+  task automatic joint_start_at(input real at, input int offset);
+    fork
+      tap_start_at(at);
+      ahb_write_at(at + offset * clk_cycle, REG_COMMAND, 32'h1);
+    join
+  endtask
+
+  // Both sources in one cycle. The requests cross into clk through synchronizers, so their cycles are set from
+  // the ports: each start is placed half a clk cycle from a clk edge, where its synchronizer takes it on a
+  // known edge, and a run from each source alone gives its delay to the edge at which dispatch_ready falls.
+  // Trials then move the AHB start from two cycles ahead of the TAP's to two cycles behind it. Only the
+  // trial in which both arrive in one cycle leaves the flag clear, and the AHB start owns that run. The same
+  // placement with a group in the ring refuses both in one cycle.
+  task automatic joint_starts();
+    int ahb_cycles;
+    int tap_cycles;
+    int runs;
+    real at;
+    int offsets [5] = '{-2, -1, 1, 2, 0};
+    logic [31:0] expected;
+    step("AHB and TAP starts in one cycle");
+    tap_instruction(IR_MBIST_START);
+    mbist_permitted = 1'b1;
+    start_latency(1'b0, ahb_cycles);
+    start_latency(1'b1, tap_cycles);
+    step($sformatf("dispatch_ready falls %0d cycles after an AHB start and %0d after a TAP start", ahb_cycles,
+                   tap_cycles));
+    foreach (offsets[trial]) begin
+      runs = mbist_runs;
+      @(posedge clk);
+      at = clk_rise + 220.5 * clk_cycle;
+      joint_start_at(at, tap_cycles - ahb_cycles - offsets[trial]);
+      sweep_wait_end(runs);
+      wait_cycles(300);
+      if (mbist_runs != runs + 1) fail($sformatf("starts %0d cycles apart gave %0d runs", offsets[trial], mbist_runs - runs));
+      if (offsets[trial] == 0) expected = 32'h0000_0006;
+      else if (offsets[trial] < 0) expected = 32'h0001_000E;
+      else expected = 32'h0001_0006;
+      ahb_expect(REG_MBIST_STATUS, expected, $sformatf("MBIST_STATUS with the AHB start %0d cycles after the TAP start",
+                                                       -offsets[trial]));
+    end
+    mbist_permitted = 1'b0;
+
+    step("AHB and TAP starts in one cycle with a group in the ring");
+    start_traffic();
+    push_group_without_writebacks(4'b0100, 2'b10);
+    wait_cycles(20);
+    runs = mbist_runs;
+    @(posedge clk);
+    at = clk_rise + 220.5 * clk_cycle;
+    joint_start_at(at, tap_cycles - ahb_cycles);
+    wait_cycles(300);
+    if (mbist_runs != runs) fail("starts in one cycle with a group in the ring began a run");
+    start_ignored = 1;
+    ahb_expect(REG_MBIST_STATUS, 32'h0001_0006, "MBIST_STATUS after both starts refused in one cycle");
+    core_reset_clears_flag();
+  endtask
+
+  // AHB reads launched a cycle apart around the edge at which a refused TAP start sets the flag. A read takes
+  // the register at one clk edge of its wait states, so each returns 0 or 0x10000, the values must not go back,
+  // and the window must hold both.
+  localparam int READ_TRIALS = 12;
+
+  task automatic flag_read_sweep();
+    int tap_cycles;
+    int first_set = READ_TRIALS;
+    real at;
+    logic [31:0] data;
+    string shown = "";
+    step("reads around the cycle in which the flag sets");
+    tap_instruction(IR_MBIST_START);
+    mbist_permitted = 1'b1;
+    start_latency(1'b1, tap_cycles);
+    mbist_permitted = 1'b0;
+    for (int trial = 0; trial < READ_TRIALS; trial++) begin
+      core_reset_pulse(10);
+      first_core_cycle();
+      start_traffic();
+      push_group_without_writebacks(4'b0001, 2'b01);
+      wait_cycles(20);
+      @(posedge clk);
+      at = clk_rise + 220.5 * clk_cycle;
+      fork
+        tap_start_at(at);
+        ahb_word_at(at + (tap_cycles - 12 + trial) * clk_cycle, REG_MBIST_STATUS, data);
+      join
+      shown = {shown, $sformatf(" %0h", data)};
+      if (data !== 32'h0 && data !== 32'h0001_0000)
+        fail($sformatf("MBIST_STATUS reads %08h in read trial %0d, 0 or 10000 expected", data, trial));
+      if (data === 32'h0001_0000 && first_set == READ_TRIALS) first_set = trial;
+      if (data === 32'h0 && first_set < READ_TRIALS) fail($sformatf("the flag read clear again in read trial %0d", trial));
+      wait_cycles(20);
+      start_ignored = 1;
+      ahb_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after a read trial");
+    end
+    step($sformatf("reads%s", shown));
+    if (first_set < 1 || first_set > READ_TRIALS - 2)
+      fail($sformatf("the reads turn to the set flag at trial %0d, not inside the window", first_set));
+    core_reset_clears_flag();
   endtask
 
 `ifdef SRAM_FAULTS
