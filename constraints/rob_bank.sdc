@@ -119,10 +119,26 @@ set outside [at_mean_arrival clk]
 #
 # The top's tree clocks the partitions' registers clock_schedule ps ahead of
 # its own reference register at FF, so that the feed-through inputs reach them
-# with room for hold. The top launches and captures that much later, so every
-# at-speed maximum input delay rises by it and every maximum output delay
-# falls by it. The top's clock-tree stage reads this value as its target.
+# with room for hold. The top's clock-tree stage reads this value as its target.
 set clock_schedule 20
+
+# At SS the offset differs by partition and grows with the tree's slow-corner
+# delay, so the maximum budgets take stated SS terms of their own. The top
+# launches later by the offset, so every at-speed maximum input delay rises by
+# the greatest offset, and captures later by it, so every maximum output delay
+# falls by the least. Layouts L and M measured 19.8 to 26.6 ps at SS; each term
+# keeps 4 ps beyond them, rounded outward. Flat timing fails where a measured
+# SS offset lies outside the two.
+set schedule_input_ss 31
+set schedule_output_ss 15
+
+# The exception record goes only to the exception store's offer registers,
+# which the top clocks on the partitions' side of the schedule, at the
+# partitions' mean arrival at FF, so that the record's short wires keep their
+# hold whatever the schedule. At SS the partitions' own trees are the slower,
+# which left the offer registers up to 25 ps ahead of them on the first
+# builds of both grades. The term keeps 5 ps beyond that.
+set schedule_offer_ss -30
 set window_budget [expr {round($clk_period - 32 - 120)}]
 set top_output_budget [expr {round($clk_period - 32 - 300)}]
 set scan_out_budget [expr {round($clk_period - 32 - $clk_period / 2.0 - 300)}]
@@ -131,7 +147,8 @@ set dispatch_outputs [get_ports {dispatch_ready freelist_*}]
 set writeback_inputs [get_ports writeback_p*]
 set window_outputs [get_ports window_*]
 set top_inputs [get_ports {core_reset retire_* flush_active walk_valid walk_group* walk_member exception_ack_* mbist_start}]
-set top_outputs [get_ports {walk_hold walk_busy exception_valid exception_group* exception_slot exception_cause* exception_address* mbist_done mbist_fail*}]
+set top_outputs [get_ports {walk_hold walk_busy mbist_done mbist_fail*}]
+set exception_outputs [get_ports {exception_valid exception_group* exception_slot exception_cause* exception_address*}]
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs [get_ports scan_out*]
 
@@ -176,18 +193,19 @@ if {$mode eq "shift"} {
     set outside_max [list -clock clk]
     set capture_mean [expr {$early_derate * [mean_clock_arrival clk WC]}]
   }
-  set_input_delay {*}$outside -max [expr {600 + $clock_schedule}] $dispatch_inputs
-  set_output_delay {*}$outside_max -max [expr {600 - $clock_schedule - $capture_mean}] $dispatch_outputs
-  set_input_delay {*}$outside -max [expr {550 + $clock_schedule}] $writeback_inputs
-  set_output_delay {*}$outside_max -max [expr {$window_budget - $clock_schedule - $capture_mean}] $window_outputs
-  set_input_delay {*}$outside -max [expr {300 + $clock_schedule}] $top_inputs
-  set_output_delay {*}$outside_max -max [expr {$top_output_budget - $clock_schedule - $capture_mean}] $top_outputs
+  set_input_delay {*}$outside -max [expr {600 + $schedule_input_ss}] $dispatch_inputs
+  set_output_delay {*}$outside_max -max [expr {600 - $schedule_output_ss - $capture_mean}] $dispatch_outputs
+  set_input_delay {*}$outside -max [expr {550 + $schedule_input_ss}] $writeback_inputs
+  set_output_delay {*}$outside_max -max [expr {$window_budget - $schedule_output_ss - $capture_mean}] $window_outputs
+  set_input_delay {*}$outside -max [expr {300 + $schedule_input_ss}] $top_inputs
+  set_output_delay {*}$outside_max -max [expr {$top_output_budget - $schedule_output_ss - $capture_mean}] $top_outputs
+  set_output_delay {*}$outside_max -max [expr {$top_output_budget - $schedule_offer_ss - $capture_mean}] $exception_outputs
 
   # The scan ports only switch in shift, and the tester strobes scan_out in
   # shift only. At speed scan_out still gets a budget: it leaves from a lockup
   # latch that opens on the falling edge, so the partition keeps half the
   # cycle and 300 ps, and the period less 32, half the period and 300 is left
   # outside (201 at 937.5 MHz, 137 at 1,066.7 MHz).
-  set_input_delay {*}$outside -max [expr {300 + $clock_schedule}] $scan_inputs
-  set_output_delay {*}$outside -max [expr {$scan_out_budget - $clock_schedule}] $scan_outputs
+  set_input_delay {*}$outside -max [expr {300 + $schedule_input_ss}] $scan_inputs
+  set_output_delay {*}$outside -max [expr {$scan_out_budget - $schedule_output_ss}] $scan_outputs
 }

@@ -138,8 +138,8 @@ xcheck-netlist:
 
 # Flat timing of the top with its partitions, every mode at SS and FF, then the top's arrivals
 # at the partition pins against the partition's hold budgets (reported against a 5 ps margin),
-# each partition's clock offset at both corners and the SS setup slack through its pins by the
-# partition SDC's input and output groups
+# each partition's clock offset at both corners, the SS offsets against the partition SDC's SS
+# terms, and the SS setup slack through its pins by the partition SDC's input and output groups
 FLAT_FOLDER ?= $(CHECKS)/flat_timing
 # The nets of an ECO, whose paths flat timing names (revision 2)
 FLAT_CHANGED_NETS ?=
@@ -163,6 +163,22 @@ flat-timing:
 	$(PYTHON) scripts/hold_contract.py --margin $(HOLD_BUDGET_MARGIN) \
 	  $(foreach mode,$(FLAT_MODES),$(FLAT_FOLDER)/$(mode)_partition_inputs.rpt) || status=1; \
 	exit $$status
+
+# Its bad input for the SS terms: a partition SDC whose input term lies under the greatest
+# offset and whose output and offer terms lie over the least
+.PHONY: flat-timing-schedule-selftest
+flat-timing-schedule-selftest:
+	mkdir -p $(SELFTEST)
+	sed -f tests/cases/flat_timing_schedule_terms.sed $(BANK_SDC) > $(SELFTEST)/rob_bank_schedule_terms.sdc
+	test "$$(diff $(BANK_SDC) $(SELFTEST)/rob_bank_schedule_terms.sdc | grep -c '^>')" = 3
+	$(call expect_failure,flat_timing_schedule,FLAT func FAIL: .*schedule_input_ss 5 ps is under the greatest SS offset,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_FOLDER=$(SELFTEST)/flat_timing_schedule \
+	  BANK_SDC=$(SELFTEST)/rob_bank_schedule_terms.sdc)
+	for reason in "schedule_output_ss 60 ps exceeds the least SS offset" "schedule_offer_ss 60 ps exceeds the least SS offset"; do \
+	  grep -q "FLAT func FAIL: .*$$reason" $(SELFTEST)/flat_timing_schedule.log \
+	    || { echo "selftest flat_timing_schedule: FAIL, no '$$reason'"; exit 1; }; \
+	  echo "selftest flat_timing_schedule: fails as it should: $$reason"; \
+	done
 
 # Partition hold budgets as the top's clock-tree stage counts them, redone on the final database
 # at FF alone with the final parasitics and the layout's port references, against flat timing's
@@ -607,6 +623,7 @@ check-selftest:
 	$(call expect_failure,sdf_probe_si,si-d-moves-ff .* flop_full: no violation reported,$(MAKE) --no-print-directory sdf-probe \
 	  SDF_PROBE_SDF=$(SELFTEST)/negative_limit_probe_no_si_check.sdf SDF_PROBE_FOLDER=$(SELFTEST)/sdf_probe_si)
 	$(MAKE) --no-print-directory negative-delays-selftest
+	$(MAKE) --no-print-directory flat-timing-schedule-selftest
 	$(MAKE) --no-print-directory hold-view-compare-selftest
 	$(MAKE) --no-print-directory spares-selftest
 	$(MAKE) --no-print-directory masks-selftest

@@ -23,7 +23,7 @@ eco-moorea_rob: final-moorea_rob
 	  $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/5_route.sdc $(TOP_FINAL)/6_1_fill.sdc $(TOP_BANK_GDS) $(TOP_BANK_LEF) $(ECO_STAGE_FILES) \
 	  $(TOP_FLOW)/config.mk $(ROOT)/flow/parasitics.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/stage_report.tcl \
 	  $(TOP_FLOW)/clock_schedule.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/final_reference.tcl \
-	  -- $(MAKE) --no-print-directory run-eco-moorea_rob
+	  $(TOP_FLOW)/port_references.tcl -- $(MAKE) --no-print-directory run-eco-moorea_rob
 
 run-eco-moorea_rob:
 	rm -rf $(ECO_WORK) $(ECO_FINAL)

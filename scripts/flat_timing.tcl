@@ -214,10 +214,12 @@ if {![dict exists $sinks ff]} {
 # Clock schedule at SS and FF
 # Each partition's offset is the reference register's arrival less the mean
 # arrival at the partition's registers, so a positive figure means that the
-# partition is clocked ahead. The partition SDC counts clock_schedule, the FF
-# figure, into its at-speed budgets.
+# partition is clocked ahead. The partition SDC's clock_schedule is the tree's
+# target at FF, and its at-speed budgets count the SS terms checked below.
 set reference_clk [dict get $::top_reference clk]
 set offsets {}
+set register_means {}
+set reference_times {}
 foreach corner {ss ff} {
   if {![dict exists $sinks $corner]} {
     lappend failures "no clock arrival at [string toupper $corner]"
@@ -229,13 +231,15 @@ foreach corner {ss ff} {
   }
   lassign [rising_clk_arrival [get_pins [string map {\[ \\[ \] \\]} $reference_clk]] $corner "flat timing"] early late
   set reference_time [expr {($early + $late) / 2}]
+  dict set reference_times $corner $reference_time
   foreach instance $partitions {
     if {![dict exists $arrivals $instance]} {
       lappend failures "no registers found in $instance at [string toupper $corner]"
       continue
     }
     set values [dict get $arrivals $instance]
-    dict set offsets $instance $corner [expr {$reference_time - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set register_means $instance $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set offsets $instance $corner [expr {$reference_time - [dict get $register_means $instance $corner]}]
   }
 }
 foreach instance $partitions {
@@ -243,6 +247,77 @@ foreach instance $partitions {
     puts [format "FLAT %s schedule %s ss %.1f ps ff %.1f ps ahead of %s" $mode $instance \
       [dict get $offsets $instance ss] [dict get $offsets $instance ff] $reference_clk]
   }
+}
+
+# SS offsets against the partition SDC's terms
+# schedule_input_ss must cover the greatest partition offset at SS, and schedule_output_ss must
+# not exceed the least. The exception record goes to the exception store's offer registers, so
+# schedule_offer_ss must not exceed the least offset of the partitions ahead of those registers.
+# Shift budgets count none of the terms.
+source $::env(MOOREA_ROB_FLOW)/clock_schedule.tcl
+set terms {}
+set channel [open $::env(PARTITION_SDC)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^set schedule_(input|output|offer)_ss (-?[\d.]+)\s*$} $line -> kind value]} {
+    dict set terms $kind $value
+  }
+}
+close $channel
+foreach kind {input output offer} {
+  if {![dict exists $terms $kind]} {
+    lappend failures "no schedule_${kind}_ss in $::env(PARTITION_SDC)"
+  }
+}
+
+set offer_arrivals {}
+if {[dict exists $sinks ss]} {
+  dict for {pin time} [dict get $sinks ss] {
+    if {[partition_side_register [get_cells -of_objects $pin]]} {
+      lappend offer_arrivals $time
+    }
+  }
+}
+if {![llength $offer_arrivals]} {
+  lappend failures "no offer register ($::partition_side_registers) clocked at SS"
+}
+
+# Offsets at SS by kind of term, each a list of partition and offset
+set measured {}
+foreach instance $partitions {
+  if {![dict exists $offsets $instance ss]} continue
+  set offset [format %.1f [dict get $offsets $instance ss]]
+  dict lappend measured input [list $instance $offset]
+  dict lappend measured output [list $instance $offset]
+}
+if {[llength $offer_arrivals] && [dict exists $reference_times ss]} {
+  set offer_mean [expr {[tcl::mathop::+ {*}$offer_arrivals] / [llength $offer_arrivals]}]
+  set line [format "FLAT %s schedule offer ss %d registers at %.1f ps, partitions ahead of them by" $mode \
+    [llength $offer_arrivals] [expr {[dict get $reference_times ss] - $offer_mean}]]
+  foreach instance $partitions {
+    if {![dict exists $register_means $instance ss]} continue
+    set offset [format %.1f [expr {$offer_mean - [dict get $register_means $instance ss]}]]
+    dict lappend measured offer [list $instance $offset]
+    append line " $instance $offset"
+  }
+  puts "$line ps"
+}
+
+foreach {kind bound} {input greatest output least offer least} {
+  if {![dict exists $measured $kind] || ![dict exists $terms $kind]} continue
+  set ranked [lsort -real -index 1 [dict get $measured $kind]]
+  lassign [lindex $ranked [expr {$bound eq "least" ? 0 : "end"}]] instance offset
+  set term [dict get $terms $kind]
+  set verdict ""
+  if {$mode eq "shift"} {
+    set verdict ", not counted in shift"
+  } elseif {$bound eq "greatest" && $term < $offset} {
+    set verdict ", FAIL"
+    lappend failures "schedule_${kind}_ss $term ps is under the greatest SS offset, $offset ps at $instance"
+  } elseif {$bound eq "least" && $term > $offset} {
+    set verdict ", FAIL"
+    lappend failures "schedule_${kind}_ss $term ps exceeds the least SS offset, $offset ps at $instance"
+  }
+  puts "FLAT $mode schedule_ss $kind $bound $offset ps at $instance, schedule_${kind}_ss $term ps$verdict"
 }
 
 # Setup through the partition pins at SS

@@ -13,22 +13,12 @@ foreach lib $::env(FF_LIBS) {
 read_db $::env(TOP_DB)
 read_spef $::env(TOP_SPEF)
 
-# Port reference of the layout
-# The top's SDC picks its reference registers when the clock-tree stage reads it, and the
-# layout's own SDC keeps them, so they are read from there and handed to the top SDC.
-set channel [open $::env(LAYOUT_SDC)]
-set layout_sdc [read $channel]
-close $channel
-set ::top_reference {}
-foreach {match clock pin} [regexp -all -inline -line {^set_input_delay .*-clock \[get_clocks \{(\w+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $layout_sdc] {
-  if {[dict exists $::top_reference $clock] && [dict get $::top_reference $clock] ne $pin} {
-    error "$::env(LAYOUT_SDC): $clock has two port references, [dict get $::top_reference $clock] and $pin"
-  }
-  dict set ::top_reference $clock $pin
-}
-if {![dict exists $::top_reference clk]} {
-  error "$::env(LAYOUT_SDC): no input delay of clk with a reference pin"
-}
+# Port references of the layout
+# The top's SDC picks its reference registers when the clock-tree stage reads it, the final stage
+# moves them to the routed mean, and the layout's own SDC keeps them, so they are read from there
+# and handed to the top SDC.
+source $::env(MOOREA_ROB_FLOW)/port_references.tcl
+set ::top_reference [read_port_references $::env(LAYOUT_SDC) {clk hclk tck}]
 dict for {clock pin} $::top_reference {
   puts "VIEW reference $clock $pin"
 }

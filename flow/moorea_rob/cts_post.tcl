@@ -12,11 +12,14 @@ source $::env(MOOREA_ROB_FLOW)/clock_schedule.tcl
 set instances {u_bank0 u_bank1 u_bank2 u_bank3}
 set clock_means [dict create slow $::env(BANK_CLOCK_MEAN_SS) fast $::env(BANK_CLOCK_MEAN_FF)]
 schedule_partition_clocks $instances $clock_means [expr {$::env(CLOCK_SCHEDULE) + $::env(CLOCK_SCHEDULE_SHIFT)}]
+align_partition_side_registers $instances $clock_means
 
 # The top's registers moved, and the reference register with them
 source $::env(MOOREA_ROB_SDC)
 estimate_parasitics -placement
-print_clock_offsets [partition_clock_offsets $instances $clock_means]
+set offsets [partition_clock_offsets $instances $clock_means]
+print_clock_offsets $offsets
+print_offer_offsets $offsets [offer_clock_offsets $clock_means]
 
 # Partition hold budgets, with a margin for routing
 hold_partition_budgets $::env(BANK_SDC_FILE) $::env(BANK_CLOCK_MEAN_FF) $::env(BANK_HOLD_BUDGET_MARGIN)

@@ -11,22 +11,15 @@ set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 source /opt/signoff/sdc.tcl
 
+source [file join [file dirname [info script]] port_references.tcl]
+if {[catch {read_port_references $::env(STAGE_SDC) {clk hclk tck}} references]} {
+  error "final reference: $references"
+}
+
 set channel [open $::env(STAGE_SDC)]
 set text [read $channel]
 close $channel
-foreach clock {clk hclk tck} {
-  set old {}
-  foreach line [split $text "\n"] {
-    if {[string first "-clock \[get_clocks {$clock}\]" $line] < 0} continue
-    if {[regexp {^set_(input|output)_delay .* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> kind pin]} {
-      lappend old $pin
-    }
-  }
-  set old [lsort -unique $old]
-  if {[llength $old] != 1} {
-    error "final reference: $::env(STAGE_SDC) gives $clock [llength $old] reference registers"
-  }
-  set old [lindex $old 0]
+dict for {clock old} $references {
   set new [get_full_name [lindex [at_mean_arrival $clock] end]]
   set text [string map [list "-reference_pin \[get_pins {$old}\]" "-reference_pin \[get_pins {$new}\]"] $text]
   puts "final reference: $clock from $old to $new"

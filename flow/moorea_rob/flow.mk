@@ -181,7 +181,7 @@ final-moorea_rob: route-moorea_rob
 	$(STAMP) $(TOP_FINAL)/stage.sha256 --word "$(PNR_VERSION) $(CLK_PERIOD_PS)" \
 	  $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_BANK_GDS) $(TOP_FLOW)/config.mk $(ROOT)/flow/parasitics.tcl $(TOP_FLOW)/final_pre.tcl \
 	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/clock_schedule.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/final_reference.tcl \
-	  -- $(MAKE) --no-print-directory run-final-moorea_rob
+	  $(TOP_FLOW)/port_references.tcl -- $(MAKE) --no-print-directory run-final-moorea_rob
 
 # Final database, DEF, netlist and SPEF, the GDS merged with the partition's, and the figures
 run-final-moorea_rob:

@@ -49,8 +49,10 @@ foreach corner {slow fast} {
 # Clock schedule at the partitions
 source [file join [file dirname [info script]] partition_hold.tcl]
 source [file join [file dirname [info script]] clock_schedule.tcl]
-print_clock_offsets [partition_clock_offsets {u_bank0 u_bank1 u_bank2 u_bank3} \
-  [dict create slow $::env(BANK_CLOCK_MEAN_SS) fast $::env(BANK_CLOCK_MEAN_FF)]]
+set clock_means [dict create slow $::env(BANK_CLOCK_MEAN_SS) fast $::env(BANK_CLOCK_MEAN_FF)]
+set offsets [partition_clock_offsets {u_bank0 u_bank1 u_bank2 u_bank3} $clock_means]
+print_clock_offsets $offsets
+print_offer_offsets $offsets [offer_clock_offsets $clock_means]
 
 # Cells of the top, without fill, decap and taps
 set cells 0
