@@ -319,3 +319,6 @@ include flow/handoff.mk
 # Revision 2 of the top by a metal-only change, and its masks against the release
 include flow/eco.mk
 include flow/masks.mk
+
+# The top's clock schedule moved either way, with its hold-cell count and flat timing
+include flow/schedule.mk

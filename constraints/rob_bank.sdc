@@ -126,19 +126,22 @@ set clock_schedule 20
 # delay, so the maximum budgets take stated SS terms of their own. The top
 # launches later by the offset, so every at-speed maximum input delay rises by
 # the greatest offset, and captures later by it, so every maximum output delay
-# falls by the least. Layouts L and M measured 19.8 to 26.6 ps at SS; each term
-# keeps 4 ps beyond them, rounded outward. Flat timing fails where a measured
-# SS offset lies outside the two.
-set schedule_input_ss 31
-set schedule_output_ss 15
+# falls by the least. Layouts L and M measured 19.8 to 26.6 ps at SS. The
+# top's reference register and the trees' growth from FF to SS moved the SS
+# offsets by up to 8 ps from one build to the next at the same FF schedule, so
+# each term keeps 10 ps beyond L and M, rounded outward. The top's clock-tree
+# stage keeps every partition between the two, and flat timing fails where a
+# measured SS offset lies outside them.
+set schedule_input_ss 37
+set schedule_output_ss 9
 
 # The exception record goes only to the exception store's offer registers,
 # which the top clocks on the partitions' side of the schedule, at the
 # partitions' mean arrival at FF, so that the record's short wires keep their
 # hold whatever the schedule. At SS the partitions' own trees are the slower,
-# which left the offer registers up to 25 ps ahead of them on the first
-# builds of both grades. The term keeps 5 ps beyond that.
-set schedule_offer_ss -30
+# which left the offer registers up to 34.4 ps ahead of them on the first
+# builds of both grades. The term keeps 4 ps beyond that, rounded outward.
+set schedule_offer_ss -40
 set window_budget [expr {round($clk_period - 32 - 120)}]
 set top_output_budget [expr {round($clk_period - 32 - 300)}]
 set scan_out_budget [expr {round($clk_period - 32 - $clk_period / 2.0 - 300)}]

@@ -257,7 +257,7 @@ Both levels carry sets of spare cells, so that a small functional change
 (a gate term or two, an inverted condition, one more register bit) can be
 made later in metal only, next to the logic that it changes. A set is
 placed as one group of cells in two rows. The partition's set holds 14 kit
-cells and the top's 11, each with one ``TIEHIx1`` and one ``TIELOx1`` of
+cells and the top's 7, each with one ``TIEHIx1`` and one ``TIELOx1`` of
 its own:
 
 .. list-table::
@@ -268,19 +268,22 @@ its own:
      - ``moorea_rob``
    * - inversion
      - 2 ``INVx1``
-     - 2 ``INVx1``
+     - 1 ``INVx1``
    * - NAND
      - 2 ``NAND2xp5``, 1 ``NAND3xp33``
-     - 1 ``NAND2x1``, 1 ``NAND3x1``
+     - 1 ``NAND2x1``
    * - NOR
      - 2 ``NOR2xp33``, 1 ``NOR3xp33``
-     - 1 ``NOR2x1``, 1 ``NOR3x1``
+     - 1 ``NOR2x1``
    * - AND-OR and OR-AND
      - ``AOI22xp5``, ``OAI22xp5``, ``OAI21xp5``
-     - ``AO21x1``, ``OA21x2``
+     - ``AO21x1``
    * - XOR
      - ``XOR2xp5``
-     - ``XOR2x1``
+     - ``XOR2x2``
+   * - area of a set with its ties
+     - 1.400 um2
+     - 1.021 um2
    * - buffer
      - ``BUFx4``
      - ``BUFx4``
@@ -289,9 +292,17 @@ its own:
      - ``SDFHx1``
 
 The complex gates follow what each level's synthesized netlist uses most:
-inverting AOI and OAI terms in the partition, AO and OA terms at the top.
+inverting AOI and OAI terms in the partition, AO terms at the top.
 Every cell is RVT, and each set keeps to the cells that its level's
-synthesis and repair may use, so the top's set has no thin (``xp``) cells. Each instance is named ``spare_<set>_<kind>`` (for
+synthesis and repair may use, so the top's set has no thin (``xp``) cells.
+Those gates are about twice the size of the partition's, and the top's
+logic takes more sets for the same reach, so the top's set keeps one cell
+of each kind that an ECO needs most. A NAND2 or NOR2 with one
+input left on its tie is a further inverter. The AO21 is an AND2 with
+``B`` on its tie and an OR2 with ``A2`` on the tie high, so the AO21 and
+the NAND2 or NOR2 of one set make a three-input NAND or NOR term, as the
+NAND3 and NOR3 of revision 2 did. The XOR is the x2, which is narrower
+than the x1 and loads its inputs less. Each instance is named ``spare_<set>_<kind>`` (for
 example ``spare_07_nand3``), and the tie nets of a set are
 ``spare_<set>_one`` and ``spare_<set>_zero``.
 
@@ -317,9 +328,11 @@ the logic where changes are likeliest is reached by two sets: the
 completion window, the writeback registers and the exception logic in the
 partition, and the retire logic, the counters and the AHB registers in the
 top's corner. Channels and rows that hold only buffers have none. The sets
-take under 2% of each level's standard-cell area. ``make check-spares``
-measures the distance on the final DEFs and checks every set's cells, ties
-and open outputs, and it writes the spare-cell listings of the hand-off.
+must take 1 to 2% of each level's standard-cell area. ``make check-spares``
+measures the distance and the share on the final DEFs and checks every
+set's cells, ties and open outputs, and it writes the spare-cell listings
+of the hand-off. It fails a level whose share falls outside those bounds
+and gives the number of sets of that content that the bound allows.
 The run record "Spare cells at both levels" gives the counts, distances and
 pictures of both grades.
 

@@ -627,8 +627,8 @@ check-selftest:
 	$(MAKE) --no-print-directory hold-view-compare-selftest
 	$(MAKE) --no-print-directory spares-selftest
 	$(MAKE) --no-print-directory masks-selftest
-	$(call expect_failure,hold_buffers,hold buffers: FAIL .*no_such_4_1_cts.odb is missing,$(MAKE) --no-print-directory hold-buffers \
-	  HOLD_BUFFER_STAGES="$(HOLD_BUFFER_STAGES_MISSING)" HOLD_BUFFERS_FOLDER=$(SELFTEST)/hold_buffers)
+	$(MAKE) --no-print-directory eco-selftest
+	$(MAKE) --no-print-directory hold-buffers-selftest
 	echo "check-selftest: every check failed on its bad input"
 
 # Windows that sampled DRC runs read, over the runs given in DRC_RUNS (sign-off output folders)
@@ -691,12 +691,14 @@ negative-delays-selftest:
 	echo "negative-delays-selftest: every bad input failed"
 
 # Spare cell sets of both routed levels: each set whole, its inputs on its own ties and its gates'
-# outputs open, and every cell of the synthesized netlist within SPARE_LIMIT_UM of the farthest
-# cell of a whole set. The listings go to the hand-off views.
+# outputs open, every cell of the synthesized netlist within SPARE_LIMIT_UM of the farthest cell
+# of a whole set, and the spare cells' share of the level's standard-cell area within
+# SPARE_SHARE_PERCENT. The listings go to the hand-off views.
 # SPARE_RECORD names the ECO record of a revised top (instance, pin, from_net, to_net, note). The
 # top's spare cells in it must then be wired as recorded, every other spare cell as before, and the
 # distance to a whole unused set is given as a figure with no limit. The listing marks the used cells.
 SPARE_LIMIT_UM := 15.0
+SPARE_SHARE_PERCENT := 1.0 2.0
 SPARES_FOLDER ?= $(CHECKS)/spares
 BANK_SPARES_DEF ?= $(BANK_FINAL_DEF)
 TOP_SPARES_DEF ?= $(TOP_FINAL_DEF)
@@ -704,7 +706,7 @@ SPARE_RECORD ?=
 # $(call check_spares,LEVEL,DEF,SYNTHESIZED_NETLIST,LISTING[,RECORD])
 define check_spares
 	$(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --netlist $(3) --lef "$(SPARE_LEFS)" --limit $(SPARE_LIMIT_UM) \
-	  --listing $(4) $(if $(5),--record $(5))
+	  --share $(SPARE_SHARE_PERCENT) --listing $(4) $(if $(5),--record $(5))
 endef
 .PHONY: check-spares spares-pictures
 check-spares:
@@ -715,11 +717,10 @@ check-spares:
 	  || status=1; \
 	exit $$status
 
-# Its bad inputs: the partition without all sets but one, the top with a tie lost, and an example
-# record applied to the 937.5 MHz top (at either grade, since the record names its nets), which
-# must pass, then with the NOR2's inputs swapped
-SPARE_RECORD_CASE_DEF ?= $(BUILD)/moorea_rob/final/6_final.def
-SPARE_RECORD_CASE_NETLIST ?= $(BUILD)/moorea_rob/synth/moorea_rob.v
+# Its bad inputs: the partition without all sets but one (too far and too small a share), the top
+# with a tie lost, the top with little but its registers and sets left (too large a share), and an
+# example record found on the grade's own top, which must pass, then with the NOR2's inputs swapped
+SPARE_EXAMPLE = $(PYTHON) tests/cases/spare_examples.py
 .PHONY: spares-selftest
 spares-selftest:
 	mkdir -p $(SELFTEST)
@@ -727,22 +728,30 @@ spares-selftest:
 	test "$$(diff $(BANK_FINAL_DEF) $(SELFTEST)/rob_bank_one_set_left.def | grep -c '^<')" -ge 160
 	$(call expect_failure,spares_distance,FAIL largest distance to a whole set [0-9.]+ um,\
 	  $(call check_spares,rob_bank,$(SELFTEST)/rob_bank_one_set_left.def,$(BANK)/synth/rob_bank.v,$(SELFTEST)/spares_one_set_left.tsv))
+	grep -q -E "FAIL spare share [0-9.]+% .* under 1.0%" $(SELFTEST)/spares_distance.log \
+	  || { echo "selftest spares_share_low: FAIL, no share under 1.0%"; exit 1; }
+	echo "selftest spares_share_low: fails as it should: $$(grep -m1 'FAIL spare share' $(SELFTEST)/spares_distance.log)"
 	sed -f tests/cases/spares_open_input.sed $(TOP_FINAL_DEF) > $(SELFTEST)/moorea_rob_open_input.def
 	test "$$(diff $(TOP_FINAL_DEF) $(SELFTEST)/moorea_rob_open_input.def | grep -c '^>')" = 1
-	$(call expect_failure,spares_tie,FAIL spare_03: spare_03_nand3/C is open,\
+	$(call expect_failure,spares_tie,FAIL spare_03: spare_03_nand2/B is open,\
 	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_open_input.def,$(TOP)/synth/moorea_rob.v,$(SELFTEST)/spares_open_input.tsv))
-	sed -f tests/cases/spares_record_example.sed $(SPARE_RECORD_CASE_DEF) > $(SELFTEST)/moorea_rob_record_example.def
-	test "$$(diff $(SPARE_RECORD_CASE_DEF) $(SELFTEST)/moorea_rob_record_example.def | grep -c '^>')" = 7
-	$(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_record_example.def,$(SPARE_RECORD_CASE_NETLIST),\
-	  $(SELFTEST)/spares_record_example.tsv,tests/cases/spares_record_example.tsv) > $(SELFTEST)/spares_record_example.log \
+	sed -f tests/cases/spares_registers_only.sed $(TOP_FINAL_DEF) > $(SELFTEST)/moorea_rob_registers_only.def
+	test "$$(diff $(TOP_FINAL_DEF) $(SELFTEST)/moorea_rob_registers_only.def | grep -c '^<')" -ge 1000
+	$(call expect_failure,spares_share_high,FAIL spare share [0-9.]+% .* over 2.0%,\
+	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_registers_only.def,$(TOP)/synth/moorea_rob.v,$(SELFTEST)/spares_registers_only.tsv))
+	$(SPARE_EXAMPLE) spares --def $(TOP_FINAL_DEF) --netlist $(TOP)/synth/moorea_rob.v --record $(SELFTEST)/spares_record_example.tsv \
+	  --wired $(SELFTEST)/moorea_rob_record_example.def --swapped $(SELFTEST)/moorea_rob_record_swapped.def \
+	  --reason $(SELFTEST)/spares_record_swapped.reason
+	$(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_record_example.def,$(TOP)/synth/moorea_rob.v,\
+	  $(SELFTEST)/spares_record_example_listing.tsv,$(SELFTEST)/spares_record_example.tsv) > $(SELFTEST)/spares_record_example.log \
 	  || { cat $(SELFTEST)/spares_record_example.log; echo "selftest spares_record: FAIL, the example's own wiring does not pass"; exit 1; }
-	test "$$(awk -F'\t' 'NR > 1 && $$8 == "used" { print $$1 }' $(SELFTEST)/spares_record_example.tsv | xargs)" = "spare_05_flop spare_05_nor2"
+	test "$$(awk -F'\t' 'NR > 1 && $$8 == "used" { print $$1 }' $(SELFTEST)/spares_record_example_listing.tsv | sort | xargs)" \
+	  = "$$(awk -F'\t' '$$1 ~ /^spare_/ { print $$1 }' $(SELFTEST)/spares_record_example.tsv | sort -u | xargs)"
 	echo "selftest spares_record: the example's own wiring passes: $$(grep -m1 'unused set' $(SELFTEST)/spares_record_example.log)"
-	sed -f tests/cases/spares_record_swapped.sed $(SELFTEST)/moorea_rob_record_example.def > $(SELFTEST)/moorea_rob_record_swapped.def
 	test "$$(diff $(SELFTEST)/moorea_rob_record_example.def $(SELFTEST)/moorea_rob_record_swapped.def | grep -c '^>')" = 2
-	$(call expect_failure,spares_record,FAIL spare_05_nor2/A is on _01414_. not _01405_ as recorded,\
-	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_record_swapped.def,$(SPARE_RECORD_CASE_NETLIST),\
-	  $(SELFTEST)/spares_record_swapped.tsv,tests/cases/spares_record_example.tsv))
+	$(call expect_failure,spares_record,$$(cat $(SELFTEST)/spares_record_swapped.reason),\
+	  $(call check_spares,moorea_rob,$(SELFTEST)/moorea_rob_record_swapped.def,$(TOP)/synth/moorea_rob.v,\
+	  $(SELFTEST)/spares_record_swapped_listing.tsv,$(SELFTEST)/spares_record_example.tsv))
 
 # Pictures of both routed levels with the spare cells marked, for the run record
 spares-pictures:
@@ -757,31 +766,68 @@ spares-pictures:
 	convert $(BANK)/rob_bank_spares.png -resize 300x -colors 32 PNG8:$(BANK)/rob_bank_spares.png
 	convert $(TOP)/moorea_rob_spares.png -resize 600x600 -colors 32 PNG8:$(TOP)/moorea_rob_spares.png
 
-# Hold buffers of the top (hold<N>) by the stage that added them, by name against the stage
-# before, and by where their chains end in the final DEF: the budget group of a partition input,
-# the partition output that a chain starts from, top registers, SRAM pins, top outputs or other
-# cells (a listing, no pass or fail). A buffer whose sinks fall in several groups counts under
-# the group of most sinks. Each stage's copy in the next stage's folder must hold the same buffers.
+# Hold and repair cells at the partition boundary: every cell with one input and one output that the
+# layout added to the top (a name not in its synthesized netlist, so the scan swap's flops, which
+# keep theirs, are not added), by the stage that added it, by name against the stage before, and by
+# where its chain of such cells ends in the final DEF: the budget group of a partition input, the
+# partition output that a chain starts from, top registers, SRAM pins, top outputs or other cells.
+# A cell that reaches any partition pin counts under the partition groups. The partition's own added
+# cells between each port and its first other cell count under the port's group, once for each
+# instance. Cells on clock nets and unused spare cells are listed but not counted. Each stage's
+# copy in the next stage's folder must hold the same cells.
 HOLD_BUFFERS_FOLDER ?= $(CHECKS)/hold_buffers
 HOLD_BUFFER_STAGES ?= place=$(TOP_CTS)/3_place.odb cts=$(TOP_CTS)/4_1_cts.odb shift_hold=$(TOP_CTS)/4_cts.odb \
   global_route=$(TOP_ROUTE)/5_1_grt.odb route=$(TOP_ROUTE)/5_route.odb final=$(TOP_FINAL_DB)
 HOLD_BUFFER_COPIES ?= shift_hold=$(TOP_ROUTE)/4_cts.odb route=$(TOP_FINAL)/5_route.odb
-# Its bad input: the clock-tree stage's database missing
+BANK_FINAL_DB ?= $(BANK)/final/rob_bank.odb
+# Targets at the partition pins and in all, which fail the check when missed (HOLD_BUFFER_FAIL_ON_TARGET=0 only prints them)
+HOLD_BUFFER_TARGET_PINS := 300
+HOLD_BUFFER_TARGET_ALL := 1200
+HOLD_BUFFER_FAIL_ON_TARGET ?= 1
+HOLD_BUFFER_DEF ?= $(TOP_FINAL_DEF)
+HOLD_BUFFER_NETLIST ?= $(TOP)/synth/moorea_rob.v
+# Its bad inputs: the clock-tree stage's database missing, and a hold cell at a partition pin renamed
+# in the final DEF and database dump, with the partition-pin target one under the layout's count
 HOLD_BUFFER_STAGES_MISSING = $(patsubst cts=%,cts=$(SELFTEST)/no_such_4_1_cts.odb,$(HOLD_BUFFER_STAGES))
 hold_buffer_labels = $(foreach entry,$(1),$(firstword $(subst =, ,$(entry))))
-.PHONY: hold-buffers
+# $(call hold_buffer_count,FOLDER,DEF,OPTIONS)
+define hold_buffer_count
+	$(PYTHON) scripts/hold_buffers.py --folder $(1) --stages $(call hold_buffer_labels,$(HOLD_BUFFER_STAGES)) \
+	  --copies $(call hold_buffer_labels,$(HOLD_BUFFER_COPIES)) --def $(2) --netlist $(HOLD_BUFFER_NETLIST) \
+	  --bank-def $(BANK_FINAL_DEF) --bank-dump $(1)/bank.tsv --bank-netlist $(BANK)/synth/rob_bank.v --title $(notdir $(TOP)) \
+	  --target-pins $(HOLD_BUFFER_TARGET_PINS) --target-all $(HOLD_BUFFER_TARGET_ALL) \
+	  --table $(1)/hold_buffers.tsv --kinds $(1)/kinds.tsv --cells $(1)/cells.tsv --summary $(1)/summary.tsv $(3)
+endef
+.PHONY: hold-buffers hold-buffers-selftest
 hold-buffers:
 	rm -rf $(HOLD_BUFFERS_FOLDER)
 	mkdir -p $(HOLD_BUFFERS_FOLDER)
 	@for file in $(foreach entry,$(HOLD_BUFFER_STAGES) $(HOLD_BUFFER_COPIES),$(lastword $(subst =, ,$(entry)))) \
-	  $(TOP_FINAL_DEF) $(BANK_SDC); do \
+	  $(HOLD_BUFFER_DEF) $(BANK_SDC) $(BANK_FINAL_DB) $(BANK_FINAL_DEF) $(HOLD_BUFFER_NETLIST) $(BANK)/synth/rob_bank.v; do \
 	  test -f $$file || { echo "hold buffers: FAIL ($$file is missing)"; exit 1; }; done
-	for entry in $(HOLD_BUFFER_STAGES) $(addprefix copy_,$(HOLD_BUFFER_COPIES)); do \
+	for entry in $(HOLD_BUFFER_STAGES) $(addprefix copy_,$(HOLD_BUFFER_COPIES)) bank=$(BANK_FINAL_DB); do \
 	  label=$${entry%%=*}; \
 	  STAGE_DB=$${entry#*=} HOLD_DUMP=$(HOLD_BUFFERS_FOLDER)/$$label.tsv BANK_SDC_FILE=$(BANK_SDC) MOOREA_ROB_FLOW=$(TOP_FLOW) \
 	    $(PNR_RUN) $(ROOT)/scripts/hold_buffers.tcl > $(HOLD_BUFFERS_FOLDER)/$$label.log 2>&1 \
 	    || { tail -5 $(HOLD_BUFFERS_FOLDER)/$$label.log; echo "hold buffers: FAIL (no dump of $${entry#*=})"; exit 1; }; \
 	done
-	$(PYTHON) scripts/hold_buffers.py --folder $(HOLD_BUFFERS_FOLDER) --stages $(call hold_buffer_labels,$(HOLD_BUFFER_STAGES)) \
-	  --copies $(call hold_buffer_labels,$(HOLD_BUFFER_COPIES)) --def $(TOP_FINAL_DEF) --title $(notdir $(TOP)) \
-	  --table $(HOLD_BUFFERS_FOLDER)/hold_buffers.tsv
+	$(call hold_buffer_count,$(HOLD_BUFFERS_FOLDER),$(HOLD_BUFFER_DEF),$(if $(filter 1,$(HOLD_BUFFER_FAIL_ON_TARGET)),--fail-on-target))
+
+hold-buffers-selftest:
+	mkdir -p $(SELFTEST)
+	$(call expect_failure,hold_buffers,hold buffers: FAIL .*no_such_4_1_cts.odb is missing,$(MAKE) --no-print-directory hold-buffers \
+	  HOLD_BUFFER_STAGES="$(HOLD_BUFFER_STAGES_MISSING)" HOLD_BUFFERS_FOLDER=$(SELFTEST)/hold_buffers)
+	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_FOLDER=$(SELFTEST)/hold_renamed HOLD_BUFFER_FAIL_ON_TARGET=0 \
+	  > $(SELFTEST)/hold_renamed_layout.log
+	sed -n 's/^hold cells partition pins: \([0-9]*\),.*/\1/p' $(SELFTEST)/hold_renamed_layout.log > $(SELFTEST)/hold_renamed.pins
+	awk -F'\t' '$$1 == "$(notdir $(TOP))" && $$2 ~ /^hold[0-9]+$$/ && $$4 ~ /^partition_/ {print $$2; exit}' \
+	  $(SELFTEST)/hold_renamed/cells.tsv > $(SELFTEST)/hold_renamed.cell
+	test -s $(SELFTEST)/hold_renamed.pins && test -s $(SELFTEST)/hold_renamed.cell \
+	  || { echo "selftest hold_renamed: FAIL, no count or no hold cell at a partition pin"; exit 1; }
+	sed -E "s/([ (])$$(cat $(SELFTEST)/hold_renamed.cell) /\1repair_selftest /" $(HOLD_BUFFER_DEF) > $(SELFTEST)/hold_renamed.def
+	sed -i -E "s/^cell\t$$(cat $(SELFTEST)/hold_renamed.cell)\t/cell\trepair_selftest\t/" $(SELFTEST)/hold_renamed/final.tsv
+	test "$$(diff $(HOLD_BUFFER_DEF) $(SELFTEST)/hold_renamed.def | grep -c '^>')" -ge 3
+	grep -q -P "^cell\trepair_selftest\t" $(SELFTEST)/hold_renamed/final.tsv
+	$(call expect_failure,hold_renamed,hold buffers: FAIL .hold cells at partition pins $$(cat $(SELFTEST)/hold_renamed.pins) over,\
+	  $(call hold_buffer_count,$(SELFTEST)/hold_renamed,$(SELFTEST)/hold_renamed.def,--fail-on-target \
+	  --target-pins $$(($$(cat $(SELFTEST)/hold_renamed.pins) - 1))))

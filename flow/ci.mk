@@ -56,7 +56,7 @@ ci-early:
 # Every step runs, and the target fails at the end if any did.
 SIGNOFF_STEPS = signoff-rob_bank signoff-moorea_rob scan-sim-rob_bank scan-sim-moorea_rob tap-sim mbist-faults-final sdf-write \
   sdf-sim negative-delays xcheck flat-timing hold-view-compare hold-buffers sram-clocks check-targets check-floorplan-routed \
-  check-spares
+  check-spares handoff handoff-readback
 .PHONY: signoff
 signoff:
 	failed=""; \

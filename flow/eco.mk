@@ -1,6 +1,6 @@
 # Metal-only change of the routed top: a gate-level record applied to the routed base
 
-ECO_TOP := $(BUILD)/moorea_rob$(GRADE_SUFFIX)_eco
+ECO_TOP ?= $(BUILD)/moorea_rob$(GRADE_SUFFIX)_eco
 
 # The ECO on the routed top
 # ECO_RECORD names a gate-level record (instance, pin, from_net, to_net, note, tab-separated) that
@@ -63,6 +63,28 @@ run-eco-moorea_rob:
 	cp $(TOP)/stitch/stitch.log $(ECO_TOP)/stitch/
 	$(MAKE) --no-print-directory image-moorea_rob-routed TOP=$(ECO_TOP)
 
+# Its bad input: an example record found on the routed base, one spare inverter of a whole set
+# from a nearby net into a new net on the same set's NAND2, goes through the stage into a folder
+# of its own. The wired DEF must match the scratch routing there, and fail with the new net's
+# wiring taken out.
+ECO_SELFTEST = $(SELFTEST)/eco
+ECO_SELFTEST_WORK = $(ECO_SELFTEST)/moorea_rob_eco/eco
+.PHONY: eco-selftest
+eco-selftest:
+	@test -f $(TOP_FINAL)/6_final.odb -a -f $(TOP_FINAL)/6_final.def \
+	  || { echo "selftest eco: FAIL (no routed top in $(TOP_FINAL))"; exit 1; }
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)
+	$(PYTHON) tests/cases/spare_examples.py eco --def $(TOP_FINAL)/6_final.def --netlist $(TOP)/synth/moorea_rob.v \
+	  --record $(ECO_SELFTEST)/record.tsv
+	$(MAKE) --no-print-directory run-eco-moorea_rob ECO_RECORD=$(ECO_SELFTEST)/record.tsv ECO_TOP=$(ECO_SELFTEST)/moorea_rob_eco \
+	  > $(ECO_SELFTEST)/stage.log 2>&1 || { tail -30 $(ECO_SELFTEST)/stage.log; echo "selftest eco: FAIL, the stage stopped on its example"; exit 1; }
+	grep "^eco: [0-9]\|^eco splice: the" $(ECO_SELFTEST)/stage.log
+	$(PYTHON) tests/cases/spare_examples.py unwire --def $(ECO_SELFTEST_WORK)/wired.def --net eco_example_inverted \
+	  --output $(ECO_SELFTEST)/unwired.def
+	$(call expect_failure,eco_wiring,eco splice: FAIL .net eco_example_inverted of .* differs from,$(PYTHON) scripts/eco_splice.py \
+	  --routed $(ECO_SELFTEST_WORK)/routed.def --changed $(ECO_SELFTEST_WORK)/changed_nets.txt --check $(ECO_SELFTEST)/unwired.def)
+
 # Own checks of the changed top
 # Each check of the top runs again on the changed top's files: its final database, netlist, SPEF
 # and GDS, the base's chains (which a metal-only change keeps) and the record for the spare check.
@@ -72,6 +94,7 @@ ECO_CHECKS := $(BUILD)/checks$(GRADE_SUFFIX)_eco
 ECO_HOLD_STAGES = $(HOLD_BUFFER_STAGES) eco=$(ECO_FINAL)/6_final.odb
 ECO_CHECK_VARS = TOP=$(ECO_TOP) CHECKS=$(ECO_CHECKS) SPARE_RECORD=$(abspath $(ECO_RECORD)) \
   FLAT_CHANGED_NETS=$(ECO_WORK)/changed_nets.txt HOLD_BUFFER_STAGES="$(ECO_HOLD_STAGES)" HOLD_BUFFER_COPIES="$(HOLD_BUFFER_COPIES)" \
+  HOLD_BUFFER_NETLIST=$(TOP)/synth/moorea_rob.v \
   GDS_BEFORE=$(TOP_FINAL)/6_final.gds GDS_AFTER=$(ECO_FINAL)/6_final.gds
 eco-check-%:
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)

@@ -16,13 +16,13 @@ gds-compare:
 	$(PYTHON) scripts/gds_layers.py $(GDS_BEFORE) $(GDS_AFTER) --layer-map $(GDS_LAYER_MAP) --unchanged $(GDS_UNCHANGED) \
 	  | tee $(MASKS_FOLDER)/layers.txt
 
-# Its bad input: one INVx1 of the top cell moved by a site in a copy of the release's top GDS,
-# which must fail on the base layers, after the release's GDS against itself passes
+# Its bad input: the lowest, then leftmost INVx1 of the grade's routed top, found in that GDS, moved
+# by a site in a copy of it, which must fail on the base layers, after the GDS against itself passes
 masks-selftest:
 	mkdir -p $(SELFTEST)/masks
 	$(MAKE) --no-print-directory gds-compare GDS_BEFORE=$(TOP_FINAL)/6_final.gds GDS_AFTER=$(TOP_FINAL)/6_final.gds \
 	  MASKS_FOLDER=$(SELFTEST)/masks/same > $(SELFTEST)/gds_same.log 2>&1 \
-	  || { tail -5 $(SELFTEST)/gds_same.log; echo "selftest gds_same: FAIL, the release's GDS differs from itself"; exit 1; }
+	  || { tail -5 $(SELFTEST)/gds_same.log; echo "selftest gds_same: FAIL, the GDS differs from itself"; exit 1; }
 	echo "selftest gds_same: $$(tail -1 $(SELFTEST)/gds_same.log)"
 	$(PYTHON) tests/cases/gds_moved_instance.py $(TOP_FINAL)/6_final.gds $(SELFTEST)/masks/moved_instance.gds
 	$(call expect_failure,gds_moved_instance,FAIL layers that must be unchanged differ: well drawing .1/0.,$(MAKE) \

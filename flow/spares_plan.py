@@ -13,6 +13,12 @@ import numpy
 # no thin (*xp*) cells.
 # Inputs are tied to the value that leaves them without effect when an ECO uses part of a gate:
 # 1 on NAND and OAI inputs, 0 on NOR, AOI, AO and OA inputs. The flop's D and SI take 0.
+# The top's set is the lighter one, because its non-thin gates are about twice the size of the
+# partition's and its logic takes more sets for the same reach. One inverter serves, since the
+# NAND2 and NOR2 invert with one input left on its tie. The AO21 is an AND2 with B on its tie
+# and an OR2 with A2 on the tie high, so a three-input NAND or NOR term takes the AO21 and the
+# NAND2 or NOR2 of one set. Its XOR is the x2, which is narrower than the x1 and has the
+# smaller input load.
 MIXES = {
     "rob_bank": [
         ("inv_a", "INVx1", 0), ("inv_b", "INVx1", 0),
@@ -22,10 +28,8 @@ MIXES = {
         ("xor2", "XOR2xp5", 0), ("buf", "BUFx4", 0), ("flop", "SDFHx1", 0),
     ],
     "moorea_rob": [
-        ("inv_a", "INVx1", 0), ("inv_b", "INVx1", 0),
-        ("nand2", "NAND2x1", 1), ("nand3", "NAND3x1", 1), ("nor2", "NOR2x1", 0), ("nor3", "NOR3x1", 0),
-        ("ao21", "AO21x1", 0), ("oa21", "OA21x2", 0),
-        ("xor2", "XOR2x1", 0), ("buf", "BUFx4", 0), ("flop", "SDFHx1", 0),
+        ("inv", "INVx1", 0), ("nand2", "NAND2x1", 1), ("nor2", "NOR2x1", 0), ("ao21", "AO21x1", 0),
+        ("xor2", "XOR2x2", 0), ("buf", "BUFx4", 0), ("flop", "SDFHx1", 0),
     ],
 }
 TIES = [("tiehi", "TIEHIx1"), ("tielo", "TIELOx1")]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare sets of a routed level: each set whole and tied, and every synthesized cell near a set."""
+"""Spare sets of a routed level: each set whole and tied, every synthesized cell near a set, and
+the sets' share of the cell area within its bounds."""
 import argparse
 import glob
 import math
@@ -111,6 +112,8 @@ def main():
     parser.add_argument("--level", choices=sorted(MIXES), required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limit", type=float, default=15.0)
+    parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), metavar=("LOW", "HIGH"),
+                        help="bounds of the spare cells' share of the standard-cell area, in percent")
     parser.add_argument("--listing", help="write the spare cells as a table")
     parser.add_argument("--record", help="ECO record of a revision (instance, pin, from_net, to_net, note): its spare "
                         "cells are checked as recorded, the rest as before, and the distance is a figure without limit")
@@ -298,14 +301,31 @@ def main():
 
     # Count, kinds and area
     area = sum(sizes[components[row[0]][0]][0] * sizes[components[row[0]][0]][1] for row in listing)
+    set_area = sum(sizes[master + SUFFIX][0] * sizes[master + SUFFIX][1] for _, master, _ in MIXES[arguments.level])
+    set_area += sum(sizes[master + SUFFIX][0] * sizes[master + SUFFIX][1] for _, master in TIES)
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in components.values()
                     if master in sizes and re.search(r"_ASAP7_75t_(R|L|SL)$", master)
                     and not re.match(r"(TAPCELL|FILLER|DECAP)", master))
     if cell_area:
         whole = "whole and unused" if record else "whole"
         print(f"NOTE {len(sets)} sets, {len(complete)} {whole}, {len(listing)} cells of {len(wanted)} kinds, {area:.2f} um2, "
-              f"{100 * area / cell_area:.2f}% of {cell_area:.1f} um2 of standard cells; "
-              f"{len(cells)} synthesized cells measured")
+              f"{set_area:.3f} um2 a whole set; {len(cells)} synthesized cells measured")
+
+        # The cause gives the count of sets of this content that the bound allows, against the
+        # count that the reach took
+        low, high = arguments.share
+        share = 100 * area / cell_area
+        text = f"spare share {share:.2f}% of {cell_area:.1f} um2 of standard cells, {len(sets)} set{'s' * (len(sets) != 1)}"
+        if share > high:
+            failures.append(f"{text}, over {high:.1f}%: {high:.1f}% allows {int(high * cell_area / 100 / set_area)} "
+                            f"sets of {set_area:.3f} um2, against the {len(sets)} placed for the reach")
+        elif share < low:
+            failures.append(f"{text}, under {low:.1f}%: {low:.1f}% takes {math.ceil(low * cell_area / 100 / set_area)} "
+                            f"sets of {set_area:.3f} um2")
+        else:
+            print(f"PASS {text} (bounds {low:.1f} to {high:.1f}%)")
+    else:
+        failures.append("no standard cell area in the DEF")
 
     if arguments.listing:
         with open(arguments.listing, "w") as out:

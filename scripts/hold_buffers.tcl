@@ -1,16 +1,22 @@
-# Hold buffers of one layout database, the pins of its cells and ports, and the partition's budget groups
+# Cells of one layout database with the nets they drive, the pins of their masters and ports, and the partition's budget groups
 
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 set channel [open $::env(HOLD_DUMP) w]
 
+# Cells, with clock where an output drives a clock net
 set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   dict set masters [$master getName] $master
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    puts $channel "hold\t[$inst getName]\t[$master getName]"
+  set drives data
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set drives clock
+    }
   }
+  puts $channel "cell\t[$inst getName]\t[$master getName]\t$drives"
 }
 dict for {name master} $masters {
   puts $channel "master\t$name\t[$master getType]"

@@ -3,10 +3,11 @@
 # Reference register arrival less the mean register arrival behind each partition clock pin, by
 # corner and partition. clock_means gives each corner's transition:mean pairs.
 proc partition_clock_offsets {instances clock_means} {
-  set reference [lindex [port_reference clk] end]
-  if {![string match *CLK [get_full_name $reference]]} {
-    error "clock schedule: no reference register of clk"
+  set reference_spec [port_reference clk]
+  if {[lsearch -exact $reference_spec -reference_pin] < 0} {
+    error "clock schedule: no reference register of clk ($reference_spec)"
   }
+  set reference [lindex $reference_spec end]
   set offsets {}
   dict for {corner means} $clock_means {
     lassign [rising_clk_arrival $reference $corner "clock schedule"] early late
@@ -158,24 +159,85 @@ proc remove_schedule_buffer {name} {
 }
 
 # The tree balances the partitions' registers against the top's only as closely as its skew
-# limit lets it, and lands a few ps either way from one build to the next. A delay buffer in
-# front of the top's branches (or of the partitions', where the partitions lie too far ahead)
-# then sets the mean offset at FF to the target. Each step takes the buffer size that comes
-# nearest, and steps stop once the mean lies within about half the shortest step. The buffers
-# are SLVT, whose delay grows least from FF to SS, because the offset at SS costs setup.
-proc schedule_partition_clocks {instances clock_means target} {
+# limit lets it, and lands anywhere from 40 ps behind to 10 ps ahead from one build to the next.
+# Delay buffers in front of the top's branches (or of the partitions', where the partitions lie
+# too far ahead) then set the mean offset at FF to the target, and keep the mean offset at SS
+# inside a window: the partition's maximum budgets count stated SS terms, and the partitions'
+# own trees slow from FF to SS by more or less than the top's, depending on the build. So each
+# step tries the three Vt flavors of three sizes, whose delays grow from FF to SS by different
+# factors, measures each, and takes the one from which the best sequence of further steps,
+# estimated with the delays just measured, ends nearest both targets.
+set ::schedule_cells {}
+foreach vt {SL L R} {
+  foreach size {2 3 4} {
+    lappend ::schedule_cells BUFx${size}_ASAP7_75t_$vt
+  }
+}
+
+# The constraints are read again before each measurement, so that the reference register is the
+# one that the stage's report will take
+set ::schedule_refresh {}
+
+proc schedule_measure {instances clock_means} {
+  if {$::schedule_refresh ne ""} {
+    uplevel #0 $::schedule_refresh
+  }
+  estimate_parasitics -placement
+  partition_clock_offsets $instances $clock_means
+}
+
+# Cost of ending at a mean FF offset ff and SS offsets from low to high, 0 with the FF mean
+# within 3 ps of its target and every SS offset inside the window
+proc schedule_cost {ff low high target window} {
+  lassign $window window_low window_high
+  set cost [expr {max(0.0, abs($ff - $target) - 3.0)}]
+  set cost [expr {$cost + max(0.0, $window_low - $low) + max(0.0, $high - $window_high)}]
+  return $cost
+}
+
+# Least cost reachable with at most 'steps' more steps, each adding one of the measured deltas
+proc schedule_outlook {state deltas steps target window} {
+  set best [schedule_cost {*}$state $target $window]
+  if {$steps == 0 || $best == 0.0} {
+    return $best
+  }
+  foreach delta $deltas {
+    set next [schedule_outlook [lmap value $state change $delta { expr {$value + $change} }] $deltas \
+      [expr {$steps - 1}] $target $window]
+    if {$next < $best} {
+      set best $next
+    }
+  }
+  return $best
+}
+
+# Mean FF offset and the least and greatest SS offsets
+proc schedule_state {offsets} {
+  set slow [dict values [dict get $offsets slow]]
+  list [mean_offset $offsets fast] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow]
+}
+
+set ::schedule_round 0
+proc schedule_partition_clocks {instances clock_means target window} {
+  incr ::schedule_round
   set partition_pins [lmap instance $instances { string cat $instance /clk }]
+  foreach buffer [get_cells -quiet clock_schedule_*] {
+    unset_dont_touch $buffer
+  }
   set root_net [get_nets -of_objects [get_ports clk]]
-  set offsets [partition_clock_offsets $instances $clock_means]
+  set offsets [schedule_measure $instances $clock_means]
   print_clock_offsets $offsets
-  set gap [expr {$target - [mean_offset $offsets fast]}]
-  puts [format "clock schedule: target %.1f ps at FF, mean %.1f ps" $target [mean_offset $offsets fast]]
-  set side [expr {$gap > 0 ? "top" : "partition"}]
-  set cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-  set tolerance 3.0
+  set state [schedule_state $offsets]
+  puts [format "clock schedule: target %.1f ps at FF and every partition from %.1f to %.1f ps at SS, now %.1f at FF and %.1f to %.1f at SS" \
+    $target {*}$window {*}$state]
+  set side [expr {$target > [lindex $state 0] ? "top" : "partition"}]
+  set max_steps 8
   set step 0
   set scheduled {}
-  while {abs($gap) > $tolerance} {
+  while {[schedule_cost {*}$state $target $window] > 0.0} {
+    if {$step >= $max_steps} {
+      error [format "clock schedule: still %.1f at FF and %.1f to %.1f ps at SS after %d steps" {*}$state $step]
+    }
     set groups [schedule_loads $root_net $side $partition_pins]
     if {![llength $groups]} {
       error "clock schedule: no $side branch of the clock tree to delay"
@@ -192,60 +254,70 @@ proc schedule_partition_clocks {instances clock_means target} {
     set group_index 0
     foreach loads $groups {
       incr group_index
-      lappend inserted [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads \
-        -buffer_name clock_schedule_${step}_$group_index -net_name clock_schedule_${step}_$group_index]
+      lappend inserted [insert_buffer -buffer_cell [lindex $::schedule_cells 0] -load_pins $loads \
+        -buffer_name clock_schedule_${::schedule_round}_${step}_$group_index \
+        -net_name clock_schedule_${::schedule_round}_${step}_$group_index]
     }
-    set best ""
-    foreach cell $cells {
+    set trials {}
+    foreach cell $::schedule_cells {
       foreach buffer $inserted {
         replace_cell $buffer $cell
       }
-      estimate_parasitics -placement
-      set trial [partition_clock_offsets $instances $clock_means]
-      set left [expr {$target - [mean_offset $trial fast]}]
-      if {$best eq "" || abs($left) < abs([lindex $best 1])} {
-        set best [list $cell $left $trial]
+      lappend trials [list $cell [schedule_state [schedule_measure $instances $clock_means]]]
+      puts [format "clock schedule: step %d tried %s, %.1f ps at FF and %.1f to %.1f ps at SS" $step $cell {*}[lindex $trials end 1]]
+    }
+    set deltas [lmap trial $trials { lmap value [lindex $trial 1] before $state { expr {$value - $before} } }]
+    set best ""
+    foreach trial $trials {
+      lassign $trial cell trial_state
+      set outlook [schedule_outlook $trial_state $deltas [expr {min(3, $max_steps - $step)}] $target $window]
+      set here [schedule_cost {*}$trial_state $target $window]
+      if {$best eq "" || $outlook < [lindex $best 2] || ($outlook == [lindex $best 2] && $here < [lindex $best 3])} {
+        set best [list $cell $trial_state $outlook $here]
       }
     }
-    lassign $best cell left offsets
-    # A step that overshoots further than the last one left is taken out again, and the
-    # schedule stays where the last step put it.
-    if {abs($left) >= abs($gap)} {
+    lassign $best cell next_state outlook here
+    # A step that leaves the offsets further from the targets than they were is taken out again
+    set now [schedule_cost {*}$state $target $window]
+    if {$here >= $now && $outlook >= $now} {
       foreach buffer $inserted {
         remove_schedule_buffer [get_full_name $buffer]
       }
       estimate_parasitics -placement
-      puts [format "clock schedule: step %d would leave the mean %.1f ps from the target, so the mean stays %.1f ps from it" \
-        $step $left $gap]
+      puts [format "clock schedule: no step brings the offsets nearer, they stay %.1f at FF and %.1f to %.1f ps at SS" {*}$state]
       break
     }
     foreach buffer $inserted {
       replace_cell $buffer $cell
     }
+    estimate_parasitics -placement
     set scheduled [concat $scheduled $inserted]
-    puts [format "clock schedule: step %d puts %s in front of %d %s branches, the mean is %.1f ps from the target" \
-      $step $cell [llength $inserted] $side $left]
-    if {$step >= 8} {
-      error "clock schedule: the mean is still [format %.1f $left] ps from the target after $step steps"
-    }
-    if {$left * $gap < 0} {
-      break
-    }
-    set gap $left
+    set state $next_state
+    puts [format "clock schedule: step %d puts %s in front of %d %s branches, now %.1f ps at FF and %.1f to %.1f ps at SS" \
+      $step $cell [llength $inserted] $side {*}$state]
+    set side [expr {$target > [lindex $state 0] ? "top" : "partition"}]
   }
   # Later repairs leave the delay buffers as they are
-  foreach buffer $scheduled {
+  foreach buffer [get_cells -quiet clock_schedule_*] {
     set_dont_touch $buffer
   }
   estimate_parasitics -placement
+  return [schedule_cost {*}$state $target $window]
 }
 
-# The partition-side registers sit where the tree put them, which can be 15 ps or more ahead of the
+# The partition-side registers sit where the tree put them, which can be 40 ps or more ahead of the
 # partitions' registers at FF. Delay buffers in front of their branches bring their mean arrival
 # to the partitions' mean within the same tolerance, so that the record's hold keeps its margin
-# and their own paths into the top's registers lose no more than the schedule.
+# and their own paths into the top's registers lose no more than the schedule. The lead is taken
+# between the two, so the schedule's later steps on the top's branches leave it as it is.
+set ::offer_round 0
 proc align_partition_side_registers {instances clock_means} {
+  incr ::offer_round
   set partition_pins [lmap instance $instances { string cat $instance /clk }]
+  # An earlier round's buffers take a new buffer in front of them
+  foreach buffer [get_cells -quiet clock_offer_*] {
+    unset_dont_touch $buffer
+  }
   set root_net [get_nets -of_objects [get_ports clk]]
   set fast_means [dict create fast [dict get $clock_means fast]]
   set lead [partition_side_lead $instances $fast_means]
@@ -265,7 +337,7 @@ proc align_partition_side_registers {instances clock_means} {
     foreach loads $groups {
       incr group_index
       lappend inserted [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads \
-        -buffer_name clock_offer_${step}_$group_index -net_name clock_offer_${step}_$group_index]
+        -buffer_name clock_offer_${::offer_round}_${step}_$group_index -net_name clock_offer_${::offer_round}_${step}_$group_index]
     }
     set best ""
     foreach cell $cells {
@@ -298,16 +370,17 @@ proc align_partition_side_registers {instances clock_means} {
     }
     set lead $left
   }
-  foreach buffer $aligned {
+  foreach buffer [get_cells -quiet clock_offer_*] {
     set_dont_touch $buffer
   }
   estimate_parasitics -placement
+  return $lead
 }
 
 # Mean lead of the partition-side registers over the partitions' registers, at the first corner given
 proc partition_side_lead {instances clock_means} {
   set corner [lindex [dict keys $clock_means] 0]
-  set offsets [dict get [partition_clock_offsets $instances $clock_means] $corner]
+  set offsets [dict get [schedule_measure $instances $clock_means] $corner]
   lassign [dict get [offer_clock_offsets $clock_means] $corner] count offer
   set partitions [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
   expr {$offer - $partitions}

@@ -10,9 +10,25 @@ estimate_parasitics -placement
 source $::env(MOOREA_ROB_FLOW)/partition_hold.tcl
 source $::env(MOOREA_ROB_FLOW)/clock_schedule.tcl
 set instances {u_bank0 u_bank1 u_bank2 u_bank3}
+set ::schedule_refresh [list source $::env(MOOREA_ROB_SDC)]
 set clock_means [dict create slow $::env(BANK_CLOCK_MEAN_SS) fast $::env(BANK_CLOCK_MEAN_FF)]
-schedule_partition_clocks $instances $clock_means [expr {$::env(CLOCK_SCHEDULE) + $::env(CLOCK_SCHEDULE_SHIFT)}]
-align_partition_side_registers $instances $clock_means
+# The partition-side registers first, since they move the top's mean arrival, and with it the
+# reference register that the schedule is measured against, then once more after the schedule's
+# steps, which load the tree above them. At SS every partition must land between the partition
+# SDC's terms, with 2 ps to spare.
+set window [lmap {term margin} [list $::env(CLOCK_SCHEDULE_OUTPUT_SS) 2 $::env(CLOCK_SCHEDULE_INPUT_SS) -2] {
+  expr {$term + $margin + $::env(CLOCK_SCHEDULE_SHIFT)}
+}]
+foreach round {1 2 3} {
+  align_partition_side_registers $instances $clock_means
+  set cost [schedule_partition_clocks $instances $clock_means [expr {$::env(CLOCK_SCHEDULE) + $::env(CLOCK_SCHEDULE_SHIFT)}] $window]
+  set lead [partition_side_lead $instances [dict create fast [dict get $clock_means fast]]]
+  puts [format "clock schedule: round %d leaves the schedule %.1f ps outside its targets and the partition-side registers %.1f ps ahead" \
+    $round $cost $lead]
+  if {abs($lead) <= 3.0} {
+    break
+  }
+}
 
 # The top's registers moved, and the reference register with them
 source $::env(MOOREA_ROB_SDC)

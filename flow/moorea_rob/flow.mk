@@ -140,6 +140,9 @@ cts-moorea_rob: stitch-moorea_rob
 # (flow/moorea_rob/clock_schedule.tcl). TOP_SCHEDULE_SHIFT moves the target, to see how the
 # hold repair takes a tree that lands off it.
 TOP_CLOCK_SCHEDULE = $(shell awk '$$1 == "set" && $$2 == "clock_schedule" {print $$3}' $(BANK_SDC))
+# At SS every partition must land between the partition's SS terms
+TOP_CLOCK_SCHEDULE_INPUT_SS = $(shell awk '$$1 == "set" && $$2 == "schedule_input_ss" {print $$3}' $(BANK_SDC))
+TOP_CLOCK_SCHEDULE_OUTPUT_SS = $(shell awk '$$1 == "set" && $$2 == "schedule_output_ss" {print $$3}' $(BANK_SDC))
 TOP_SCHEDULE_SHIFT ?= 0
 
 # Trees of clk, hclk and tck, then setup and hold repair at SS and FF, and hold in shift in a
@@ -153,7 +156,10 @@ run-cts-moorea_rob:
 	cp $(TOP_STITCH)/3_stitch.odb $(TOP_CTS)/3_place.odb
 	cp $(TOP_STITCH)/3_stitch.sdc $(TOP_CTS)/3_place.sdc
 	test -n "$(TOP_CLOCK_SCHEDULE)" || { echo "clock schedule: FAIL (no clock_schedule in $(BANK_SDC))"; exit 1; }
+	test -n "$(TOP_CLOCK_SCHEDULE_INPUT_SS)" -a -n "$(TOP_CLOCK_SCHEDULE_OUTPUT_SS)" \
+	  || { echo "clock schedule: FAIL (no schedule_input_ss and schedule_output_ss in $(BANK_SDC))"; exit 1; }
 	/usr/bin/time -f "%e s" -o $(TOP_CTS)/run.time $(call TOP_STAGE,$(TOP_CTS)) do-cts CLOCK_SCHEDULE=$(TOP_CLOCK_SCHEDULE) \
+	  CLOCK_SCHEDULE_INPUT_SS=$(TOP_CLOCK_SCHEDULE_INPUT_SS) CLOCK_SCHEDULE_OUTPUT_SS=$(TOP_CLOCK_SCHEDULE_OUTPUT_SS) \
 	  CLOCK_SCHEDULE_SHIFT=$(TOP_SCHEDULE_SHIFT) > $(TOP_CTS)/cts.log 2>&1 || { tail -30 $(TOP_CTS)/cts.log; exit 1; }
 	grep "^clock schedule" $(TOP_CTS)/cts.log
 	STAGE_DB=$(TOP_CTS)/4_cts.odb SDC=$(TOP_SDC) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \

@@ -252,7 +252,8 @@ Test command, which CI runs from a clean checkout:
 | `make handoff` | every view of the integration notes into `build/handoff/` (`build/handoff_1066/` with `GRADE=1066`): GDS, LEF, Liberty per corner, netlists, SPEF, SDC per level and mode, scan and TAP description, spare-cell listing |
 | `make handoff-readback` | each hand-off view read back in a clean session |
 | `make scan-sim-rob_bank`, `make scan-sim-moorea_rob`, `make tap-sim`, `make mbist-faults-final`, `make sdf-write`, `make sdf-sim`, `make negative-delays`, `make xcheck`, `make flat-timing`, `make sram-clocks`, `make check-targets`, `make check-floorplan-routed`, `make check-spares` | the project's own checks on the final files, all run by `make signoff` (each takes `GRADE=1066`) |
-| `make hold-view-compare`, `make hold-view-terms`, `make hold-buffers` | the top's partition-pin hold count against flat timing's, failing beyond 2 ps (run by `make signoff`), the terms that part them, and the top's hold buffers by stage and group (run by `make signoff`) |
+| `make hold-view-compare`, `make hold-view-terms`, `make hold-buffers` | the top's partition-pin hold count against flat timing's, failing beyond 2 ps (run by `make signoff`), the terms that part them, and every cell that the layout added on the partition-pin paths (the partition's own four times) and in all, by stage, group and cell kind, failing over 300 and 1,200 (run by `make signoff`) |
+| `make schedule-shifts` | the top's clock schedule moved 8 ps either way from the stitched top in folders of its own (`build/moorea_rob_shift_p8`, `build/moorea_rob_shift_m8`), each with its added-cell count, flat timing and measured offsets |
 | `make eco-moorea_rob`, `make synth-moorea_rob-rev2`, `make signoff-moorea_rob-rev2` | revision 2 of the top: the ECO on release 1.4's routed top, the patched RTL's synthesis, and its whole sign-off (each takes `GRADE=1066`) |
 | `make rev2-CHECK` | any own check above on revision 2 (for example `make rev2-flat-timing`, `make rev2-run-handoff`, `make rev2-handoff-readback`); `make signoff` runs them all |
 | `make gds-compare` | the masks of two GDS files layer by layer (`GDS_BEFORE`, `GDS_AFTER`), failing where base layers, M8 or M9 differ |
@@ -260,5 +261,6 @@ Test command, which CI runs from a clean checkout:
 | `make spares-pictures` | both routed levels with their spare cells marked (with a record, the used ones) |
 | `make sdf-probe` | the simulator's treatment of negative-limit timing checks, on three scan flops |
 | `make negative-delays-selftest` | the negative path delay check on its bad inputs (also run by `make check-selftest`) |
+| `make spares-selftest`, `make masks-selftest`, `make eco-selftest` | the spare check, the layer comparison and the ECO stage's wiring check on examples found in the grade's routed top (also run by `make check-selftest`) |
 | `make port-cones`, `make drc-windows` | listings: logic ahead of each input's first register, windows read by sampled DRC runs |
 | `make check-selftest` | each project check on its bad input, expecting the failure |
