@@ -128,11 +128,12 @@ set clock_schedule 20
 # the greatest offset, and captures later by it, so every maximum output delay
 # falls by the least. Layouts L and M measured 19.8 to 26.6 ps at SS. The
 # top's reference register and the trees' growth from FF to SS moved the SS
-# offsets by up to 8 ps from one build to the next at the same FF schedule, so
-# each term keeps 10 ps beyond L and M, rounded outward. The top's clock-tree
+# offsets from one build to the next at the same FF schedule, and a first
+# build of layout N read 37.1 ps, so the input term keeps 18 ps beyond L and
+# M and the output term 10 ps, each rounded outward. The top's clock-tree
 # stage keeps every partition between the two, and flat timing fails where a
 # measured SS offset lies outside them.
-set schedule_input_ss 37
+set schedule_input_ss 45
 set schedule_output_ss 9
 
 # The exception record goes only to the exception store's offer registers,

@@ -15,8 +15,8 @@ set clock_means [dict create slow $::env(BANK_CLOCK_MEAN_SS) fast $::env(BANK_CL
 # The partition-side registers first, since they move the top's mean arrival, and with it the
 # reference register that the schedule is measured against, then once more after the schedule's
 # steps, which load the tree above them. At SS every partition must land between the partition
-# SDC's terms, with 2 ps to spare.
-set window [lmap {term margin} [list $::env(CLOCK_SCHEDULE_OUTPUT_SS) 2 $::env(CLOCK_SCHEDULE_INPUT_SS) -2] {
+# SDC's terms, with 4 ps to spare for routing, which moved them by up to 2.2 ps.
+set window [lmap {term margin} [list $::env(CLOCK_SCHEDULE_OUTPUT_SS) 4 $::env(CLOCK_SCHEDULE_INPUT_SS) -4] {
   expr {$term + $margin + $::env(CLOCK_SCHEDULE_SHIFT)}
 }]
 foreach round {1 2 3} {
