@@ -51,7 +51,7 @@ run-eco-moorea_rob:
 	  > $(ECO_FINAL)/final.log 2>&1 || { tail -30 $(ECO_FINAL)/final.log; exit 1; }
 	STAGE_DB=$(ECO_FINAL)/6_final.odb STAGE_SPEF=$(ECO_FINAL)/6_final.spef STAGE_SDC=$(ECO_FINAL)/6_final.sdc \
 	  BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call pnr_script,$(TOP_FLOW)/final_reference.tcl,$(ECO_FINAL)/final_reference.log)
+	  REFERENCE_STAGE=final $(call pnr_script,$(TOP_FLOW)/final_reference.tcl,$(ECO_FINAL)/final_reference.log)
 	grep "^final reference" $(ECO_FINAL)/final_reference.log
 	$(call TOP_STAGE_REPORT,$(ECO_FINAL)/6_final.odb,$(ECO_FINAL)/6_final.spef,$(ECO_FINAL)/timing.rpt)
 	head -20 $(ECO_FINAL)/timing.rpt

@@ -40,7 +40,9 @@ schedule-layout-%:
 	$(MAKE) --no-print-directory run-final-moorea_rob $(call SHIFT_VARS,$*)
 
 # Layout, count and flat timing of one shift, and its summary. The nominal hold-cell targets are
-# printed, not failed; the move's own target is the cells it adds over the nominal layout.
+# printed, not failed; the move's own targets are the cells it adds over the nominal layout and
+# flat timing's hold contract. The partition's SS terms hold for the nominal schedule only, so
+# flat timing's verdict on them is left in its log.
 schedule-shift-%:
 	test -f $(CHECKS)/hold_buffers/summary.tsv || { echo "schedule shift $*: FAIL (no count of the nominal layout: run make hold-buffers)"; exit 1; }
 	$(MAKE) --no-print-directory schedule-layout-$* || { mkdir -p $(call SHIFT_CHECKS,$*); \
@@ -49,7 +51,8 @@ schedule-shift-%:
 	status=0; \
 	$(MAKE) --no-print-directory hold-buffers $(call SHIFT_VARS,$*) HOLD_BUFFER_FAIL_ON_TARGET=0 \
 	  > $(call SHIFT_CHECKS,$*)/hold_buffers.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory flat-timing $(call SHIFT_VARS,$*) > $(call SHIFT_CHECKS,$*)/flat_timing.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory flat-timing $(call SHIFT_VARS,$*) > $(call SHIFT_CHECKS,$*)/flat_timing.log 2>&1 || true; \
+	grep -q "^hold budgets: PASS" $(call SHIFT_CHECKS,$*)/flat_timing.log || status=1; \
 	{ echo "schedule shift $* ($(call schedule_shift_ps,$*) ps) of $(notdir $(TOP)), in $(call SHIFT_TOP,$*)"; \
 	  grep -h "^clock schedule" $(call SHIFT_TOP,$*)/cts/cts.log | sed 's/^/cts: /'; \
 	  grep -h "^clock schedule" $(call SHIFT_TOP,$*)/final/timing.rpt | sed 's/^/final: /'; \

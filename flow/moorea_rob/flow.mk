@@ -131,7 +131,7 @@ cts-moorea_rob: stitch-moorea_rob
 	  $(TOP_STITCH)/3_stitch.odb $(TOP_STITCH)/3_stitch.sdc $(TOP_SDC) $(BANK_SS_LIB) $(TOP_BANK_LIB_FAST) \
 	  $(TOP_FLOW)/config.mk $(ROOT)/flow/parasitics.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/shift_hold.tcl \
 	  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/partition_hold.tcl $(BANK_SDC) $(BANK_CLOCK_MEAN_FILE) \
-	  $(BANK_CLOCK_MEAN_SS_FILE) $(TOP_FLOW)/clock_schedule.tcl \
+	  $(BANK_CLOCK_MEAN_SS_FILE) $(TOP_FLOW)/clock_schedule.tcl $(TOP_FLOW)/final_reference.tcl $(TOP_FLOW)/port_references.tcl \
 	  -- $(MAKE) --no-print-directory run-cts-moorea_rob
 
 # Clock schedule
@@ -165,6 +165,10 @@ run-cts-moorea_rob:
 	STAGE_DB=$(TOP_CTS)/4_cts.odb SDC=$(TOP_SDC) BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)" HOLD_SLACK_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) \
 	  $(call pnr_script,$(TOP_FLOW)/shift_hold.tcl,$(TOP_CTS)/shift_hold.log)
+	STAGE_DB=$(TOP_CTS)/4_cts.odb STAGE_SPEF= STAGE_SDC=$(TOP_CTS)/4_cts.sdc REFERENCE_STAGE=clock-tree \
+	  BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,$(TOP_FLOW)/final_reference.tcl,$(TOP_CTS)/reference.log)
+	grep "^clock-tree reference" $(TOP_CTS)/reference.log
 	$(call TOP_STAGE_REPORT,$(TOP_CTS)/4_cts.odb,,$(TOP_CTS)/timing.rpt)
 	head -20 $(TOP_CTS)/timing.rpt
 
@@ -198,7 +202,7 @@ run-final-moorea_rob:
 	  || { tail -30 $(TOP_FINAL)/final.log; exit 1; }
 	STAGE_DB=$(TOP_FINAL)/6_final.odb STAGE_SPEF=$(TOP_FINAL)/6_final.spef STAGE_SDC=$(TOP_FINAL)/6_final.sdc \
 	  BANK_LIB_SLOW=$(BANK_SS_LIB) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call pnr_script,$(TOP_FLOW)/final_reference.tcl,$(TOP_FINAL)/final_reference.log)
+	  REFERENCE_STAGE=final $(call pnr_script,$(TOP_FLOW)/final_reference.tcl,$(TOP_FINAL)/final_reference.log)
 	grep "^final reference" $(TOP_FINAL)/final_reference.log
 	$(call TOP_STAGE_REPORT,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef,$(TOP_FINAL)/timing.rpt)
 	head -20 $(TOP_FINAL)/timing.rpt
