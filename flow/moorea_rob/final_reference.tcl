@@ -24,15 +24,48 @@ if {[catch {read_port_references $::env(STAGE_SDC) {clk hclk tck}} references]} 
   error "final reference: $references"
 }
 
+# The SDC's helper leaves the SRAMs among the registers in this session, so where it takes an
+# SRAM's clock pin, the register nearest the mean at every corner is taken by the same rule
+proc macro_pin {pin} {
+  [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock
+}
+
+proc register_nearest_mean {clock} {
+  set found [::clock_arrival::sinks $clock]
+  set offs {}
+  dict for {corner pins} $found {
+    set mean [::clock_arrival::mean $pins]
+    dict for {pin time} $pins {
+      dict lappend offs $pin [expr {abs($time - $mean)}]
+    }
+  }
+  set best ""
+  dict for {pin gaps} $offs {
+    if {[macro_pin $pin]} {
+      continue
+    }
+    set off [tcl::mathfunc::max {*}$gaps]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  if {$best eq ""} {
+    error "$::env(REFERENCE_STAGE) reference: no register of $clock outside the macros"
+  }
+  return [lindex $best 1]
+}
+
 set channel [open $::env(STAGE_SDC)]
 set text [read $channel]
 close $channel
 dict for {clock old} $references {
   set pin [lindex [at_mean_arrival $clock] end]
-  set new [get_full_name $pin]
-  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    error "final reference: $clock would take $new, a macro's pin"
+  if {[macro_pin $pin]} {
+    set macro [get_full_name $pin]
+    set pin [register_nearest_mean $clock]
+    puts "$::env(REFERENCE_STAGE) reference: $clock would take $macro, a macro's pin, and takes the register nearest the mean instead"
   }
+  set new [get_full_name $pin]
   set text [string map [list "-reference_pin \[get_pins {$old}\]" "-reference_pin \[get_pins {$new}\]"] $text]
   puts "$::env(REFERENCE_STAGE) reference: $clock from $old to $new"
 }
