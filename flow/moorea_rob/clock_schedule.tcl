@@ -385,3 +385,33 @@ proc partition_side_lead {instances clock_means} {
   set partitions [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
   expr {$offer - $partitions}
 }
+
+# A delay buffer that the steps put in front of registers directly, where a leaf of the tree
+# holds both kinds of sink, drives up to a leaf's registers. BUFx2 and BUFx3 there left 282
+# register clock pins of one build over the 60 ps slew limit, so those take the BUFx4 of their
+# flavor.
+proc strengthen_leaf_delay_buffers {} {
+  set count 0
+  foreach buffer [get_cells -quiet {clock_schedule_* clock_offer_*}] {
+    set master [get_property $buffer ref_name]
+    if {![regexp {^BUFx[23]_ASAP7_75t_(SL|L|R)$} $master -> flavor]} {
+      continue
+    }
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set leaf 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $load] ref_name]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {$leaf} {
+      unset_dont_touch $buffer
+      replace_cell $buffer BUFx4_ASAP7_75t_$flavor
+      set_dont_touch $buffer
+      incr count
+    }
+  }
+  puts "clock schedule: $count delay buffers in front of registers take BUFx4"
+  estimate_parasitics -placement
+}

@@ -30,6 +30,8 @@ foreach round {1 2 3} {
   }
 }
 
+strengthen_leaf_delay_buffers
+
 # The top's registers moved, and the reference register with them
 source $::env(MOOREA_ROB_SDC)
 estimate_parasitics -placement
