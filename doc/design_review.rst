@@ -10,7 +10,9 @@ Moorea-ROB interface page. Cases F to K come from a review of the
 signed-off design at commit ``d6b273d``, and cases L to P from a review of
 release 1.3 (commit ``ba08187``). Cases 17 to 23 come from a review of the
 plan for revision 2, a metal-only change of the top, and case Q from a
-review of release 1.4 (commit ``ba1df37``). Every fix is part of the specification, and the
+review of release 1.4 (commit ``ba1df37``). Cases 24 to 29 come from the
+review of the plan for release 2.0, which rebuilds both levels from the RTL
+with revision 2 merged. Every fix is part of the specification, and the
 last column names the testbench run (``+test=...``) or the layout run that
 covers it.
 
@@ -415,6 +417,70 @@ covers it.
        shows from flat timing at SS what the paths into the partitions keep
        after the difference (at most 2.7 ps of the least pins' slack).
      - flat timing of layouts L and M (``runs/2026-12-22_schedule_at_ss.rst``)
+   * - 24
+     - Read as counting the clock schedule at FF, the minimum budgets would
+       raise the feed-through hold budget from 0 to 20 ps, and nearly all
+       1,584 feed-through pins would need hold buffers at the top.
+     - high
+     - The minimum budgets keep the SDC's hold budgets, counted from the
+       partition's own mean register clock, with no schedule term.
+     - flat timing's hold contract and ``make hold-buffers`` on layouts N
+       and O (``runs/2026-12-22_release_2.0.rst``)
+   * - 25
+     - The target of at most 300 hold buffers with the schedule moved 8 ps
+       either way could be met by lowering the top's hold repair margin
+       from 10 to 5 ps, and the count took only instances named
+       ``hold<n>``, so buffers under other names went uncounted.
+     - high
+     - The top's repair margin stays 10 ps and the partition's budget
+       margin 0, and the 5 ps hold contract must hold with the schedule
+       moved.
+       Every cell added after synthesis on a partition-pin path is counted
+       whatever its name, and a cell inside the partition four times.
+     - the four runs with the schedule moved, two at each grade, counted
+       by cell and by group (``runs/2026-12-22_release_2.0.rst``)
+   * - 26
+     - One SDC number, ``clock_schedule``, was both the partitions' budget
+       term and the tree's FF target. One value cannot give the inputs the
+       greatest SS offset and the outputs the least, and the SS offsets of
+       N and O exist only after their trees are built.
+     - high
+     - ``clock_schedule`` stays the tree's FF target. The SS input and
+       output terms (45 and 9 ps) are stated values, taken from L and M
+       with allowances of 18 and 10 ps, and the exception record's outputs take
+       -40 ps, since their offer registers are clocked with the partitions.
+       Flat timing checks the terms against N's and O's measured SS
+       offsets.
+     - flat timing of layouts N and O (``runs/2026-12-22_release_2.0.rst``)
+   * - 27
+     - The bench's README stayed in the lock while the patch changed it, and
+       an earlier release rebuilt where revision 2's bench is locked fails
+       the bench comparison.
+     - high
+     - The bench's README leaves the lock. Releases 1.0.1 to 1.5 are
+       rebuilt from their own commits, which hold revision 1's bench, and
+       such a rebuild fails only the bench comparison against the present
+       lock.
+     - the lock check in CI at ``78b2de8``, the first commit with revision
+       2's bench, and the rebuild notes of the README and release notes
+   * - 28
+     - CI and ``make signoff`` still ran the revision-2 steps, and the spare
+       check's self-test edited fixed nets of layout L's DEF, so it fails on
+       any other base.
+     - medium
+     - The revision-2 steps leave CI and ``make signoff``. The self-tests
+       find their example cells and nets by query on the base they run on.
+     - ``make ci`` at ``78b2de8``, and ``make check-selftest`` on layout N
+       (``runs/2026-12-22_release_2.0.rst``)
+   * - 29
+     - The 15 um reach, not the cell count, sets how many spare sets the top
+       needs, so staying within 2% needs at least 2,250 um2 of top cells,
+       more than the top has.
+     - medium
+     - The reach is kept. The share is met through what a set holds, with a
+       lighter top set, or listed with its cause.
+     - ``make check-spares`` on layouts N and O
+       (``runs/2026-12-22_release_2.0.rst``)
 
 
 Results of the layout runs

@@ -257,7 +257,7 @@ Both levels carry sets of spare cells, so that a small functional change
 (a gate term or two, an inverted condition, one more register bit) can be
 made later in metal only, next to the logic that it changes. A set is
 placed as one group of cells in two rows. The partition's set holds 14 kit
-cells and the top's 7, each with one ``TIEHIx1`` and one ``TIELOx1`` of
+cells and the top's 8, each with one ``TIEHIx1`` and one ``TIELOx1`` of
 its own:
 
 .. list-table::
@@ -268,7 +268,7 @@ its own:
      - ``moorea_rob``
    * - inversion
      - 2 ``INVx1``
-     - 1 ``INVx1``
+     - 2 ``INVx1``
    * - NAND
      - 2 ``NAND2xp5``, 1 ``NAND3xp33``
      - 1 ``NAND2x1``
@@ -281,9 +281,6 @@ its own:
    * - XOR
      - ``XOR2xp5``
      - ``XOR2x2``
-   * - area of a set with its ties
-     - 1.400 um2
-     - 1.021 um2
    * - buffer
      - ``BUFx4``
      - ``BUFx4``
@@ -292,19 +289,17 @@ its own:
      - ``SDFHx1``
 
 The complex gates follow what each level's synthesized netlist uses most:
-inverting AOI and OAI terms in the partition, AO terms at the top.
-Every cell is RVT, and each set keeps to the cells that its level's
-synthesis and repair may use, so the top's set has no thin (``xp``) cells.
-Those gates are about twice the size of the partition's, and the top's
-logic takes more sets for the same reach, so the top's set keeps one cell
-of each kind that an ECO needs most. A NAND2 or NOR2 with one
-input left on its tie is a further inverter. The AO21 is an AND2 with
-``B`` on its tie and an OR2 with ``A2`` on the tie high, so the AO21 and
-the NAND2 or NOR2 of one set make a three-input NAND or NOR term, as the
-NAND3 and NOR3 of revision 2 did. The XOR is the x2, which is narrower
-than the x1 and loads its inputs less. Each instance is named ``spare_<set>_<kind>`` (for
-example ``spare_07_nand3``), and the tie nets of a set are
-``spare_<set>_one`` and ``spare_<set>_zero``.
+inverting AOI and OAI terms in the partition, AO terms at the top. Every
+cell is RVT, and each set keeps to the cells that its level's synthesis and
+repair may use, so the top's set has no thin (``xp``) cells. Its gates are
+therefore about twice the size of the partition's, and its set is the
+lighter one. The top's ``AO21x1`` serves as an AND2 with its B input left
+on the tie, or as an OR2 with A2 moved to the tie high, so a three-input
+NAND or NOR term takes the ``AO21x1`` and the NAND2 or NOR2 of one set. Its
+XOR is the x2, which is narrower than the x1 and loads its inputs less.
+Each instance is named ``spare_<set>_<kind>`` (for example
+``spare_07_nand3``), and the tie nets of a set are ``spare_<set>_one`` and
+``spare_<set>_zero``.
 
 Each gate input is tied to the value that leaves it without effect when
 an ECO uses only part of the gate: NAND and OAI inputs to 1, and NOR, AOI,
@@ -328,13 +323,27 @@ the logic where changes are likeliest is reached by two sets: the
 completion window, the writeback registers and the exception logic in the
 partition, and the retire logic, the counters and the AHB registers in the
 top's corner. Channels and rows that hold only buffers have none. The sets
-must take 1 to 2% of each level's standard-cell area. ``make check-spares``
-measures the distance and the share on the final DEFs and checks every
-set's cells, ties and open outputs, and it writes the spare-cell listings
-of the hand-off. It fails a level whose share falls outside those bounds
-and gives the number of sets of that content that the bound allows.
-The run record "Spare cells at both levels" gives the counts, distances and
-pictures of both grades.
+take 1 to 2% of each level's standard-cell area. At the top the 15 um
+reach, not the cell count, sets how many sets are needed. With the earlier
+set of 11 cells, staying within 2% would have needed at least 2,250 um2 of
+top cells, against about 2,100 um2 on layouts L and M. The reach is kept,
+and the share is met through what a set holds, which is why the top's set
+is the lighter one. A share outside 1 to 2% is listed with its cause.
+
+``make check-spares`` measures the distance and the share on the final DEFs
+and checks every set's cells, ties and open outputs, and it writes the
+spare-cell listings of the hand-off. On layouts N and O the top has
+30 sets at 1.43% of its cell area on N and 31 at 1.51% on O, with every
+cell within 13.67 and 13.63 um of a whole set; the partition has 17 sets
+at 1.51% and 1.50%, within 13.41 and 13.85 um. The run record "Spare cells at both levels"
+gives the counts, distances and pictures of earlier layouts.
+
+The spare gates are not tested until an ECO connects them, since their
+inputs are tied and their outputs open. The spare flops are on the chains
+and shift like any other. No spare flop sits on ``tck``, because no set
+lies nearest a TAP register, so a register added to the TAP would move a
+spare flop's clock pin to a ``tck`` leaf net, which that tree was not
+balanced for.
 
 Clocks and resets
 -----------------

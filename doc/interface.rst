@@ -6,9 +6,7 @@ This page gives everything that can be seen at the ports and registers of
 cycle timing, registers and the outcome wherever two requests can meet on one
 resource. Sizes come from ``rob_pkg``. ``DEPTH`` is the ring depth (128 as
 built), and group numbers run from 0 to ``DEPTH - 1`` and wrap. All times are
-in cycles of ``clk`` unless a port belongs to ``hclk`` or ``tck``. The page
-describes revision 1 (release 1.4). Revision 2 differs only as its section
-at the end states.
+in cycles of ``clk`` unless a port belongs to ``hclk`` or ``tck``.
 
 Conventions
 -----------
@@ -72,7 +70,8 @@ A reset of one domain leaves the others running:
      - what the other domains see
    * - ``rst_n``
      - empties the ring, clears every flag in the partitions, stops a walk or
-       an MBIST run (result bits go to 0), clears the counters
+       an MBIST run (result bits and the start-ignored flag go to 0), clears
+       the counters
      - ``dispatch_ready`` and every ``dispatch_cN_ready`` are 0; writebacks
        are ignored; the AHB slave answers ERROR to the core addresses; the
        TAP reads MBIST status as 0
@@ -438,25 +437,25 @@ for its own.
    * - partition
      - ``retire_valid``, ``retire_group``
      - the next pointer copy, ``retire_group`` plus one modulo ``DEPTH``
-     - 320 ps input delay
+     - 345 ps input delay
    * - partition
      - ``core_reset``
      - drops ``dispatch_ready`` on the raw reset
-     - 320 ps input delay
+     - 345 ps input delay
    * - partition
      - ``dispatch_valid``
      - write valid, taken with ``dispatch_ready`` and the registered reset
-     - 620 ps input delay
+     - 645 ps input delay
    * - partition
      - bit 63 (valid) of ``writeback_p0`` to ``writeback_p3``
      - the synchronous reset of the valid register, which is the registered
        ``core_reset``
-     - 570 ps input delay
+     - 595 ps input delay
    * - partition
      - ``flush_active``, ``walk_valid``, ``exception_ack_valid``,
        ``mbist_start``
      - the same synchronous reset of their input registers
-     - 320 ps input delay
+     - 345 ps input delay
    * - partition
      - ``scan_en``
      - read and write hold-off of the SRAM wrappers, through their clock gate
@@ -538,7 +537,8 @@ command took effect is free.
      - ``ID``
      - hclk
      - RO
-     - [31:16] 0x524F, [15:8] version 0x01, [7:0] ``DEPTH`` (0 means 256, never used)
+     - [31:16] 0x524F, [15:8] version 0x02, [7:0] ``DEPTH`` (0 means 256, never
+       used), so 0x524F0280 as built
    * - 0x004
      - ``CONTROL``
      - hclk
@@ -553,7 +553,8 @@ command took effect is free.
      - ``MBIST_STATUS``
      - clk
      - RO
-     - [0] busy, [1] done, [2] pass, [3] source (0 AHB, 1 TAP), [13:4] fail by SRAM
+     - [0] busy, [1] done, [2] pass, [3] source (0 AHB, 1 TAP), [13:4] fail by
+       SRAM, [16] start ignored (see MBIST)
    * - 0x010
      - ``DISPATCHED``
      - clk
@@ -578,7 +579,8 @@ command took effect is free.
      - ``STALLS``
      - clk
      - RO
-     - cycles with ``dispatch_valid`` high and ``dispatch_ready`` low
+     - cycles with ``dispatch_valid`` high and ``dispatch_ready`` low, except
+       those of an MBIST run (see Stall count)
 
 Counters are 32 bits, wrap, count only while ``CONTROL[0]`` is 1, and are
 cleared by ``rst_n`` and by ``COMMAND[1]``. ``CONTROL[0]`` reaches the core
@@ -601,7 +603,7 @@ The instruction register has 4 bits and captures 0b0001.
      - data register
    * - 0b0001
      - ``IDCODE`` (selected in Test-Logic-Reset)
-     - 32 bits, 0x14D52001
+     - 32 bits, 0x24D52001 (version [31:28] 0x2)
    * - 0b1000
      - ``MBIST_START``
      - 1 bit; Update-DR with 1 requests an MBIST start
@@ -623,39 +625,16 @@ which the AHB request owns. A run draws ``dispatch_ready`` and every
 then clears the partition flags and sets done, pass and the fail bits.
 ``MBIST_STATUS`` keeps them until the next start or core reset.
 
-Revision 2
-----------
+Start ignored
+~~~~~~~~~~~~~
 
-Revision 2 changes the identification values, adds one bit to the AHB view
-of ``MBIST_STATUS`` and leaves MBIST runs out of ``STALLS``. Ports, timing
-and every other register are as in revision 1.
-
-Identification
-~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - revision 1
-     - revision 2
-   * - ``ID`` (AHB, 0x000)
-     - 0x524F0180
-     - 0x524F0280, version [15:8] 0x02
-   * - ``IDCODE`` (TAP, 0b0001)
-     - 0x14D52001
-     - 0x24D52001, version [31:28] 0x2
-
-Start ignored (``MBIST_STATUS`` bit 16)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A start request reaches the start logic in one ``clk`` cycle: a ``COMMAND``
-write with bit 0 set gives one such cycle at the ``clk`` end of its
-handshake, and an Update-DR of ``MBIST_START`` with 1 gives one after the
-request has passed its synchronizer into ``clk``. In that cycle the request
-is taken or refused by the rule of MBIST above (refused while the ring is
-not empty, a flush is in progress or a run is busy). The flag is a ``clk``
-register, so a value decided in cycle c is seen from cycle c + 1:
+Bit 16 of ``MBIST_STATUS`` tells software that a start request was refused.
+A request reaches the start logic in one ``clk`` cycle: a ``COMMAND`` write
+with bit 0 set gives one such cycle at the ``clk`` end of its handshake, and
+an Update-DR of ``MBIST_START`` with 1 gives one after the request has
+passed its synchronizer into ``clk``. In that cycle the request is taken or
+refused by the rule above. The flag is a ``clk`` register, so a value
+decided in cycle c is seen from cycle c + 1:
 
 .. list-table::
    :header-rows: 1
@@ -678,10 +657,10 @@ not count as refused. Two requests in different cycles are two events: the
 later one is refused because the first made the run busy, so the flag
 reads 1 while that run goes on and after it ends.
 
-The flag is read only over AHB, as bit 16 of ``MBIST_STATUS``, with busy,
-done, pass, source and the fail bits unchanged in bits 15:0. Bits 31:17
-read 0. The TAP's ``MBIST_STATUS`` register keeps its 16 bits and does not
-show the flag, and writes to ``MBIST_STATUS`` still change nothing.
+The flag is read only over AHB, with busy, done, pass, source and the fail
+bits in bits 15:0 and bits 31:17 at 0. The TAP's ``MBIST_STATUS`` register
+has 16 bits and does not show the flag, and writes to ``MBIST_STATUS``
+change nothing.
 
 Like every ``clk`` register the flag is cleared synchronously by the core
 reset. The reset synchronizer asserts the core reset as soon as ``rst_n``
@@ -707,10 +686,10 @@ Stall count
 bit is 1 in cycles t + 1 to e, ``dispatch_ready`` is 0 in cycles t + 1 to
 e + 1 because of the run, and exactly these cycles are left out. A cycle
 with ``dispatch_valid`` high and ``dispatch_ready`` low before t + 1 or
-after e + 1 counts as in revision 1, and so does a cycle in which a refused
-request arrives. A start is taken only with the ring empty and no flush in
-progress, so ``dispatch_ready`` is 1 in cycle t unless a run ended in cycle
-t - 1 (cycle t is then that run's e + 1), and with nothing else holding it
+after e + 1 counts, and so does a cycle in which a refused request arrives.
+A start is taken only with the ring empty and no flush in progress, so
+``dispatch_ready`` is 1 in cycle t unless a run ended in cycle t - 1 (cycle
+t is then that run's e + 1), and with nothing else holding it
 ``dispatch_ready`` is 1 again in cycle e + 2. A group drawn in cycle t makes
 the ring not empty, so a master that keeps ``dispatch_valid`` high across a
 start will have it refused.

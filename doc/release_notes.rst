@@ -1,6 +1,144 @@
 Moorea-ROB release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 rebuilds both levels of both grades on all layers from the RTL
+with revision 2 merged (layouts N at 937.5 MHz and O at 1,066.7 MHz), and
+mends the findings of the review of release 1.5. It is built from commit
+``7d83149``: ``make signoff`` and ``make signoff GRADE=1066`` rebuild and
+sign off its two grades from a clean checkout, which this release did not
+run at that commit. Release 1.5 is rebuilt the
+same way from ``0157068``, where the two commands rebuild release 1.4's
+layouts and revision 2 of the top, release 1.4 from ``bdbf993``, release
+1.3 from ``14b5e14``, release 1.2 from ``5e3848c``, and releases 1.0.1 and
+1.1 from ``d0326b2``. Those commits hold revision 1's bench, so a rebuild of
+one fails the bench comparison against the present lock, and nothing else.
+The record of its runs is ``runs/2026-12-22_release_2.0.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* Revision 2 is the design. The RTL, model, bench and test sources hold it:
+  ``MBIST_STATUS[16]`` flags a refused start over AHB, ``STALLS`` leaves
+  out the cycles in which an MBIST run holds ``dispatch_ready`` low, ``ID``
+  reads 0x524F0280 and the IDCODE is 0x24D52001. The start-ignored flag and
+  the one-cycle copy of the MBIST busy bit are ordinary ``clk`` registers
+  with a synchronous clear, synthesized and placed with the rest of the
+  top, and no spare cell is in use.
+* The patch of revision 2, its gate-level records, sign-off configurations
+  and design descriptions leave the project, and their steps leave CI and
+  ``make signoff``. The ECO stage stays and applies any gate-level record
+  (``ECO_RECORD``) to the grade's routed top.
+* The partition's maximum budgets take stated SS terms in place of the
+  schedule's FF figure. Every at-speed input budget adds 45 ps and every
+  output budget gives up 9 ps, except those of the exception record,
+  which gain 40 ps, since the top now clocks the record's offer registers on
+  the partitions' side of the schedule. ``clock_schedule`` (20 ps at FF)
+  stays the target of the top's tree, which now also keeps every
+  partition's SS offset between the two terms, and the minimum budgets take
+  no schedule term (specification, Clocking). Flat timing fails where a
+  partition's SS offset lies outside 9 to 45 ps.
+* The top's clock-tree stage keeps every partition's SS offset between the
+  two SS terms besides the FF schedule, trying three buffer sizes in three
+  Vt flavors a step, and aligns the offer registers with the partitions.
+  Its SDC takes the port reference registers again in a session of their
+  own, and where the SDC's helper would take an SRAM's clock pin, the
+  register nearest the mean by the same rule. On N and O the SS window
+  binds first, and the partitions' mean FF offset lands at 15.5 and 12.6 ps
+  against the 20 ps schedule (listed).
+* The top reads its port reference registers through one reader, a merge
+  that waited for new base layouts (design review case 22).
+* ``make hold-buffers`` counts every cell added after synthesis on a
+  partition-pin path, whatever its name, and a cell inside the partition
+  four times.
+* The top's spare set is lighter: two inverters, NAND2, NOR2, AO21, an
+  XOR2 of drive 2, BUFx4 and a scan flop, with its two tie cells. Every
+  synthesized cell of each level stays within 15 um of a whole set, at 1 to
+  2% of the cell area (integration notes, Spare cells).
+* The scan chains are stitched again on N and O, so their order and
+  lengths differ from L's and M's, and patterns are made again from the
+  hand-off's scan description.
+* The bench's README leaves the lock. The spare check's self-tests find
+  their example cells and nets by query on the layout they run on.
+
+Findings of the review of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The design review gives cases 24 to 29, each with the run that settles
+  it: the minimum budgets without a schedule term, the hold-buffer count
+  and the repair margin with the schedule moved, the SS terms of the
+  maximum budgets, the bench's README and the rebuild of earlier releases,
+  the revision-2 steps and the spare self-tests, and the top's spare share.
+
+Figures
+~~~~~~~
+
+From the sign-off of each level and the own checks of layouts N and O,
+built from ``7d83149`` in the working tree (no clean ``make signoff`` was
+made at the release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rob_bank``
+     - ``moorea_rob``
+     - ``rob_bank_1066``
+     - ``moorea_rob_1066``
+   * - sign-off
+     - PASS
+     - PASS
+     - PASS
+     - FAIL (``clocks``: slew 64.5 ps at TT)
+   * - setup at SS, hold at FF
+     - +48.1 ps, +10.1 ps
+     - +43.5 ps, +14.4 ps
+     - +27.3 ps, +8.8 ps
+     - +35.9 ps, +10.8 ps
+   * - routed partition utilization
+     - 54.3%
+     -
+     - 54.5%
+     -
+   * - clock schedule at FF and SS
+     -
+     - 12.9 to 17.6 ps, 36.2 to 41.4 ps
+     -
+     - 8.5 to 16.5 ps, 30.1 to 38.4 ps
+   * - top hold cells, at partition pins and in all
+     -
+     - 24, 1,018
+     -
+     - 25, 820
+   * - spare sets, share of the cell area
+     - 17, 1.51%
+     - 30, 1.43%
+     - 17, 1.50%
+     - 31, 1.51%
+   * - timed simulations on SDF
+     - pass
+     - pass
+     - pass
+     - pass
+   * - power at the workload, TT
+     - 13.4 mW
+     - 67.8 mW
+     - 15.4 mW
+     - 77.2 mW
+
+Open items of release 2.0, all in ``signoff/pending``: the share of the
+top's DRC windows that sign-off's draws read (a ``tool:`` row); the
+1,066.7 MHz top's clock slew at TT (64.5 ps at 74 pins against 60 ps); the
+own checks that fail on layout N (the ``core_reset`` group of the hold-view
+comparison, one top scan hop of 53.4 um, and the hand-off's test
+description); the schedule moved 8 ps earlier at 937.5 MHz, which adds
+1,469 cells on partition-pin paths over layout N against 300 after three
+attempts (the other three moved runs add +110, -56 and +64); and the
+schedule's FF mean, which lands under 20 ps on both grades after three
+attempts. ``make check-selftest`` passed as a whole on layout O.
+
 Release 1.5
 -----------
 
@@ -54,6 +192,127 @@ Findings of the review of release 1.4
   design review case Q).
 * The design review gives cases 17 to 23 of the review of revision 2's
   plan, each with the run that settles it.
+
+Figures
+~~~~~~~
+
+From the clean runs of ``0157068`` (layouts L and M, and revision 2 of
+each top), recorded in the README of that commit and the release record
+``runs/2026-12-22_release_1.5.rst``. The partitions and release 1.4's tops
+were rebuilt bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rob_bank``
+     - ``moorea_rob``
+     - ``rob_bank_1066``
+     - ``moorea_rob_1066``
+   * - sign-off
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+   * - setup at SS, hold at FF and SS
+     - +54.4, +10.7 ps
+     - +95.8, +14.1 ps
+     - +53.8, +10.7 ps
+     - +33.8, +14.4 ps
+   * - routed partition utilization
+     - 54.2%
+     -
+     - 54.3%
+     -
+   * - clock schedule at FF and SS
+     -
+     - 16.6 to 20.6 ps, 19.8 to 24.0 ps
+     -
+     - 21.6 to 25.2 ps, 22.7 to 26.6 ps
+   * - top hold buffers, at partition pins and in all
+     -
+     - 142 and 737
+     -
+     - 167 and 900
+   * - spare sets, share of the cell area
+     - 17, 1.51%
+     - 28, 2.00%
+     - 17, 1.51%
+     - 30, 2.14%
+   * - power at the workload, TT
+     - 13.4 mW
+     - 67.2 mW with the partitions
+     - 15.2 mW
+     - 76.3 mW with the partitions
+
+Revision 2 of each top against release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``moorea_rob_rev2``
+     - ``moorea_rob_1066_rev2``
+   * - sign-off
+     - SIGNOFF PASS, release bars too
+     - SIGNOFF PASS, release bars too
+   * - change
+     - 13 spare cells in 6 sets, 43 pins moved, 34 nets and 491 um of wire
+       routed again; masks M1 to M7 and V1 to V6
+     - 13 spare cells in 5 sets, 43 pins moved, 34 nets and 542 um;
+       the same masks
+   * - setup at SS, hold
+     - +95.8 ps (+95.8), +14.1 ps (+14.1)
+     - +33.9 ps (+33.8), +14.4 ps (+14.4)
+   * - flat setup, hold contract
+     - +42.1 ps (+42.1), least 16.6 ps
+     - +29.1 ps (+29.2), least 21.6 ps
+   * - new paths, least setup and hold
+     - +186.1 ps (``accept``), +24.0 ps (busy-last flop)
+     - +30.7 ps (core reset), +26.0 ps (busy-last flop)
+   * - clock schedule against release 1.4's
+     - within 0.2 ps
+     - within 0.1 ps
+   * - spare sets left whole and unused, largest distance to one
+     - 22 of 28, 37.15 um
+     - 25 of 30, 31.70 um
+   * - bench, coverage, mutants
+     - 17 of 17 runs; 99.1% and 98.3%; 27 of 30 and 18 of 20
+     - 17 of 17 runs; 99.1% and 98.1%; 27 of 30 and 18 of 20
+
+Known limits
+~~~~~~~~~~~~
+
+* The top's spare sets took 2.14% of the 1,066.7 MHz top's cell area
+  (2.00% at 937.5 MHz), over the 1 to 2% planned, since the sets became
+  non-thin cells while the top's own cell area fell by a tenth with the
+  clock schedule's fewer hold buffers. Every synthesized cell stayed within
+  15 um of a whole set.
+* The clock schedule is set at FF. At SS the same tree put the partitions
+  20 to 27 ps ahead, which the partition's budgets counted as the FF
+  figure, so the partition's input paths carried the difference against
+  their margins. Sign-off and flat timing timed it as built.
+* The event counters of the top were its worst setup paths at 1,066.7 MHz
+  (+33.8 ps in sign-off), and the gather loop from ``u_bank1`` at that
+  grade (+123.9 ps) stayed under release 1.2's +139.3 ps. Neither path
+  lies at the boundary (``runs/2026-12-22_setup_1066.rst``).
+* Revision 2 used the spare sets nearest the MBIST control, the ring and
+  the AHB registers, so the largest distance from a synthesized cell to a
+  whole unused set grew to 37.15 and 31.70 um (15 um before). The unused
+  cells of the used sets stayed wired to their ties.
+* Revision 2's sign-off compared the clock tree by its cells, places and
+  sinks. That its wiring was release 1.4's rests on the DEF, in which every
+  net but the 34 changed ones was written as before, and on the schedule's
+  figures.
+* Revision 2's bench could not place a stall in the cycle of a taken start
+  or the second cycle after a run, nor tell a start refused during a flush
+  from one refused for the ring's count (specification, Known limits).
+
+Open items of release 1.5: the share of the top's DRC windows that
+sign-off's draws read (102 in the default draws of L and of both
+revision-2 tops), and, at 937.5 MHz, the hold buffers at partition pins
+with the schedule moved 8 ps either way (322 and 431 against 300; the
+1,066.7 MHz top kept 44 and 293). Both are in ``signoff/pending``.
 
 Release 1.4
 -----------
@@ -521,7 +780,7 @@ Known limits and open items
   figures that rest on it are estimates, and DRC and LVS take it as its
   LEF pins.
 * Five mutants survive the top's draw, one that needs a million flushes
-  and four that no input sequence can show (README, Known limits).
+  and four that no input sequence can show (specification, Known limits).
 * The top's Liberty view leaves out exceptions given with ``-to`` or
   ``-through`` (the crossing bounds), so it may be tight for paths through
   a crossing.

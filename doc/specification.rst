@@ -84,7 +84,8 @@ field positions live in the package ``rob_pkg``.
      - 1149.1 TAP with IDCODE, BYPASS and the MBIST instructions
    * - ``rob_mbist_control``
      - top
-     - starts the five MBIST engines and collects the results of ten SRAMs
+     - starts the five MBIST engines, collects the results of ten SRAMs and
+       flags a refused start
    * - ``rob_mbist_engine``
      - both
      - March C- on the two SRAMs of its level instance
@@ -442,6 +443,24 @@ top, and each engine answers with done and two fail bits. No at-speed BIST
 path crosses a level. While a run is busy the dispatch ports are held not
 ready, and at the end the partition flags are cleared.
 
+Software that polls ``MBIST_STATUS`` for busy cannot tell a refused start
+from one that has not reached the core yet, so ``rob_mbist_control`` keeps a
+start-ignored flag. A request that is refused sets it, and a taken start or
+the core reset clears it. It is an ordinary ``clk`` register with a
+synchronous clear, like the rest of the core. It is read over AHB only, as
+bit 16 of ``MBIST_STATUS``, because the TAP's status register keeps its 16
+bits. For example, an AHB start written while the ring still holds a group
+leaves busy at 0 and sets bit 16, and a start taken after the ring has
+drained clears it again. The cycle rules are in the interface page (MBIST,
+Start ignored).
+
+``STALLS`` measures how often the ring and the flush hold up rename, and a
+test run says nothing about that, so the cycles in which a run holds
+``dispatch_ready`` low are left out. Ready stays low for one cycle after
+busy falls, so the stall register in ``rob_ring`` takes its term on the D
+side from busy and from a copy of busy one cycle late
+(``mbist_busy_last``).
+
 An engine takes one address per cycle in each of the six March C- elements.
 Where an element reads and then writes a word, both happen on one edge,
 because a read of the address being written returns the old word. A run
@@ -464,8 +483,10 @@ core reset in the middle of an access ends it with ERROR.
 ``rob_tap`` is a 16-state 1149.1 controller with a 4-bit instruction
 register. ``tdo`` is driven from a flop on the falling edge of ``tck``.
 ``MBIST_START`` sends a request into ``clk`` and ``MBIST_STATUS`` captures
-the status synchronized into ``tck``. The register map, the instruction
-codes and the response rules are in the interface page.
+the status synchronized into ``tck``. The version in ``rob_pkg`` is 2, so
+``ID`` reads 0x524F0280 at a depth of 128 and the IDCODE is 0x24D52001. The
+register map, the instruction codes and the response rules are in the
+interface page.
 
 Floorplan
 ---------
@@ -704,21 +725,53 @@ happen to land, which moved by 8 to 10 ps between builds of the same RTL.
 With X = 20 ps the condition holds at d = 0 with 10 ps to spare, so a tree
 that lands 8 ps off the schedule still needs no buffers there.
 
-The schedule costs the other directions the same offset. At the top, the
-paths from top ports and top registers into the partitions lose it at SS,
-and the outputs that leave the partitions for top registers and for top
-ports with a minimum output delay of 0 lose it in hold. The partition's
-at-speed maximum input delays rise by ``clock_schedule`` and its maximum
-output delays fall by it, so the two levels still split each cycle as the
-budgets below say.
+The targets are at most 300 hold cells at partition pins and 1,200 in all
+on the nominal layouts, and at most 300 cells added on partition-pin paths
+when the schedule is moved 8 ps either way. The top's repair keeps its
+10 ps margin and the partition's budgets take no margin of their own
+(``BANK_HOLD_BUDGET_MARGIN`` 0), so the targets cannot be met by lowering
+either, and flat timing's hold contract must keep its 5 ps at every group in
+the moved runs as well.
 
-The built trees hold the schedule only to a few ps, and they give a little
-more at SS, where setup is timed, because the clock path to the top's
-registers, through the delay buffers, slows down somewhat more from FF to
-SS than the path to the partitions' registers does. Flat timing prints each partition's offset at both corners
-(``FLAT <mode> schedule``), the top reference register's midway clock
-arrival less the mean midway arrival at the partition's registers. In flat
-timing of layouts L and M at ``bdbf993`` it reads as follows:
+``make hold-buffers`` counts in two ways. First, every cell that the layout
+added after synthesis on a path through a partition pin, whatever its name
+or kind, and each such cell inside the partition four times, once for each
+instance. That count also takes the port buffers and the design-rule and
+setup repairs' buffers, which every layout has at any schedule: on layout N
+it is 8,107, of which 4,868 inside the partition (1,217 cells, four times).
+A moved schedule
+is judged by what it adds to that count over the nominal layout, since both
+start from the same placement. Second, the hold cells: every cell added by
+the top's layout from the clock tree on, whatever its name, but for those
+that the design-rule and setup repairs name as theirs (``load_slew``,
+``wire``, ``max_length``, ``rebuffer``, ``remap``, ``split``, ``clone``),
+and any delay cell under any name. A hold cell renamed to anything else
+still counts, which the check's self-test shows. The partition's own hold
+cells on its port paths serve its sign-off at every schedule and are in
+the first count.
+
+With the schedule moved 8 ps later and 8 ps earlier, the moves add
+110 and 1,469 cells on partition-pin paths on layout N's placement, and
+-56 and 64 on layout O's. The move 8 ps earlier at 937.5 MHz misses the
+300 after three attempts and is listed in the sign-off's open items: the
+feed-through inputs take hold cells once a partition lies less than about
+10 ps ahead, because their path from the top port adds almost nothing
+beyond the port buffer, and the four partitions land 5 ps apart.
+
+The schedule costs the other directions the offset. At the top, the paths
+from top ports and top registers into the partitions lose it in setup, and
+the outputs that leave the partitions for top registers and for top ports
+with a minimum output delay of 0 lose it in hold. The partition's maximum
+budgets carry the setup side, as Maximum budgets below derives.
+
+The built trees hold the schedule only to a few ps, and they give more at
+SS, where setup is timed, because the clock path to the top's registers,
+through the delay buffers, slows down somewhat more from FF to SS than the
+path to the partitions' registers does. Flat timing prints each partition's
+offset at both corners (``FLAT <mode> schedule``), the top reference
+register's midway clock arrival less the mean midway arrival at the
+partition's registers. In flat timing of layouts L and M at ``bdbf993`` it
+reads as follows:
 
 .. list-table::
    :header-rows: 1
@@ -750,120 +803,36 @@ timing of layouts L and M at ``bdbf993`` it reads as follows:
      - 26.3 ps
 
 The offset grows by 3.4 to 3.6 ps from FF to SS on L and by 1.1 to 1.4 ps
-on M. The partition's maximum budgets count the FF figure, 20 ps, and not
-what the trees give at SS. The offset is there for hold at FF, and 20 ps is
-the figure that the top's clock-tree stage sets and measures. The SS offset
-is whatever a build of the top's tree gives, and the partition is signed
-off before that tree exists, so its budgets cannot follow it. The paths
-into a partition therefore carry the difference, its SS offset less 20 ps,
-against their own margin, and the paths out of it gain the same amount.
-The top's sign-off and flat timing of both levels time the offset as built.
-
-Flat timing times every path through the partition pins at SS and prints
-the least slack of each input and output group of the partition SDC
-(``FLAT <mode> setup_inputs`` and ``setup_outputs``). The functional,
-capture and MBIST modes give the same figures, and shift keeps more than
-4.4 ns. In flat timing of layouts L and M at ``bdbf993`` the groups keep
-the following, where the last column is the SS offset of the pin's
-partition less 20 ps, taken from the inputs and given to the outputs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - grade
-     - group
-     - least SS setup slack
-     - pin
-     - difference
-   * - 937.5 MHz (L)
-     - dispatch in
-     - 152.3 ps
-     - ``u_bank2/dispatch_valid``
-     - 0.0 ps taken
-   * - 937.5 MHz (L)
-     - writeback in
-     - 96.6 ps
-     - ``u_bank2/writeback_p0[45]``
-     - 0.0 ps taken
-   * - 937.5 MHz (L)
-     - retire, walk, flush window, acknowledge, MBIST start, core reset in
-     - 108.9 ps
-     - ``u_bank2/retire_group[2]``
-     - 0.0 ps taken
-   * - 937.5 MHz (L)
-     - ``dispatch_ready``, free list out
-     - 99.4 ps
-     - ``u_bank2/freelist_preg1[6]``
-     - 0.0 ps given
-   * - 937.5 MHz (L)
-     - window out
-     - 219.2 ps
-     - ``u_bank0/window_base[0]``
-     - 4.2 ps given
-   * - 937.5 MHz (L)
-     - walk, exception, MBIST out
-     - 463.6 ps
-     - ``u_bank1/exception_address[0]``
-     - 0.8 ps given
-   * - 937.5 MHz (L)
-     - scan in and out at speed
-     - 96.8 ps
-     - ``u_bank1/scan_out[0]`` to ``u_bank2/scan_in[0]``
-     - none, both ends in partitions
-   * - 1,066.7 MHz (M)
-     - dispatch in
-     - 67.4 ps
-     - ``u_bank2/dispatch_uop1[62]``
-     - 2.7 ps taken
-   * - 1,066.7 MHz (M)
-     - writeback in
-     - 48.8 ps
-     - ``u_bank2/writeback_p2[63]``
-     - 2.7 ps taken
-   * - 1,066.7 MHz (M)
-     - retire, walk, flush window, acknowledge, MBIST start, core reset in
-     - 57.5 ps
-     - ``u_bank2/retire_group[1]``
-     - 2.7 ps taken
-   * - 1,066.7 MHz (M)
-     - ``dispatch_ready``, free list out
-     - 49.2 ps
-     - ``u_bank2/freelist_preg0[4]``
-     - 2.7 ps given
-   * - 1,066.7 MHz (M)
-     - window out
-     - 123.9 ps
-     - ``u_bank1/window_base[0]``
-     - 2.7 ps given
-   * - 1,066.7 MHz (M)
-     - walk, exception, MBIST out
-     - 210.6 ps
-     - ``u_bank1/mbist_done``
-     - 2.7 ps given
-   * - 1,066.7 MHz (M)
-     - scan in and out at speed
-     - 68.8 ps
-     - ``u_bank1/scan_out[3]`` to ``u_bank2/scan_in[3]``
-     - none, both ends in partitions
-
-The least input path of every group ends in ``u_bank2``, which lies least
-ahead. The largest difference is at ``u_bank0`` (4.2 ps on L, 6.6 ps on M),
-whose least input path keeps 139.1 ps on L (``scan_in[0]`` from the top's
-lockup latch) and 56.3 ps on M (``writeback_p1[63]``). The difference thus
-takes at most 7 ps from input paths that keep 48.8 ps or more at SS, and
-the budgets stay with the FF figure.
+on M, and the four partitions of one top lie up to 4 ps apart. Over both
+layouts, flat timing and the top's final stage report put the partitions
+19.8 to 26.6 ps ahead at SS.
 
 The top's clock-tree stage keeps the schedule. After the tree is built it
 measures the offset of each partition, the reference register's midway
 arrival less the clock pin's midway arrival and the mean register arrival
 behind it, which the partition's view session writes for each pin
-transition. It then puts SLVT delay buffers in front of the top's branches
-of the tree, and of the ``hclk`` and ``tck`` trees, which run in phase with
-``clk`` in shift, until the mean offset at FF lies within 3 ps of the
-schedule. The tree builder itself cannot be held to an offset: it balances
-the pins against the view's clock-tree delay only within its skew limit,
-and raising that delay by a few ps moved the partitions by anything from
--30 to +20 ps.
+transition. It then puts delay buffers in front of the top's branches of
+the tree, and of the ``hclk`` and ``tck`` trees, which run in phase with
+``clk`` in shift. Each step tries BUFx2, x3 and x4 in SLVT, LVT and RVT,
+whose delays grow from FF to SS by different factors, and takes the one
+from which the best further steps end with the FF mean within 3 ps of the
+schedule and every partition's SS offset between the partition's SS terms
+with 4 ps to spare (Maximum budgets). The stage stops when no step brings
+both nearer. On layouts N and O the SS window binds first, since the
+offsets grow by 15 to 22 ps from FF to SS on these builds, and the FF mean
+lands at 15.5 ps (N, 12.9 to 17.6 ps) and 12.6 ps (O, 8.5 to 16.5 ps). That misses the 20 ps schedule, and
+it is listed in the sign-off's open items; the feed-through inputs' hold
+still holds, and the top keeps 24 and 25 hold cells at all partition pins. The tree
+builder itself cannot be held to an offset: it balances the pins against
+the view's clock-tree delay only within its skew limit, and landed the
+partitions anywhere from 45 ps behind to 8 ps ahead at FF from one build
+to the next.
+
+The reference register is the register nearest the mean arrival at both
+corners, which the top's SDC also takes for every port budget. The stage's
+SDC takes it again in a session of its own, as the final stage does, and
+where the SDC's helper would take an SRAM's clock pin, the register nearest
+the mean by the same rule.
 
 Inside a partition the tree is built of BUFx8 and BUFx12f, with 24
 registers a leaf within 12 um. The clock gates of the two SRAMs hang one
@@ -877,141 +846,126 @@ boundary, the window registers and the pointer copies, because the gather
 loop and the pointer fan-out run between them. ``hclk`` and ``tck`` enter at
 the outer corner and feed only the logic placed there.
 
-Scan
-----
+Maximum budgets
+~~~~~~~~~~~~~~~
 
-Scan is full scan with clock gating. The clock gates are ICG cells behind
-``rob_clock_gate``, with their test enable on ``scan_en``. The SRAM wrappers
-hold the write and read enables off while ``scan_en`` is high.
-
-There are eight chains. Each level stitches its segments in placement
-order, and no hop inside a level is longer than 25 um. Top chain k runs from
-``scan_in[k]`` through top segment k and segment k of the four partitions in
-placement order, and ends in a rising-edge top flop at the outer corner that
-drives ``scan_out[k]``. That flop makes ``scan_out`` change right after the
-rising edge, well inside the output budget of the shift cycle, whereas a
-chain ending in a lockup latch would change half a cycle later.
-
-A top chain holds four copies of the same partition segment, so the spread
-of the partition's segments is multiplied by four. Each partition therefore
-has eight segments within one flop of each other, and the top segments are
-sized so that the eight whole chains are within 8 flops of each other. For
-example, 1,204 partition flops give four segments of 151 and four of 150.
-The partitions add 604 or 600 flops to a chain, and the top gives the four
-chains with the longer segments four flops fewer.
-
-Each partition segment ends in a lockup latch clocked by the partition's
-clock. A lockup latch also sits wherever a chain changes clock domain or
-leaves a top segment for a partition. These latches carry the hold risk of
-shift across the arms at FF. The scan flop of the kit has only an inverting
-output, so a chain may invert its data, and the scan description says which
-chains do.
-
-Power
------
-
-Partitions route on M1 to M6 and have their supply pins on M6. The top
-routes signals up to M7, and M8 and M9 carry power from bumps on a 50 um
-pitch for each rail.
-
-The static IR-drop limit is 3% of the supply at 1.25 times the sustained
-dispatch-and-retire workload. Static drop is linear in current, so the limit
-is 3% / 1.25 = 2.4% at the workload itself, and the analysis runs on the
-workload's activity. The drops of the two levels add, so the 2.4% is shared:
+The partition's maximum budgets are timed at SS, and the schedule's target
+is set at FF, where hold is at stake. One number cannot serve both. An input
+path into a partition loses that partition's SS offset, so the input
+budgets must count the greatest offset, while an output path gains it, so
+the output budgets may count only the least. The partition is also signed
+off before the top's tree exists, so its budgets cannot follow the offsets
+of the tree that will be built. The partition SDC therefore keeps
+``clock_schedule`` as the tree's FF target alone and states the SS terms of
+the maximum budgets apart from it:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - share at the workload
-     - covers
-   * - top
-     - 1.8%
-     - bumps through M9 and M8 to the partition pins and the top cells
-   * - partition
-     - 0.6%
-     - partition supply pins on M6 to its cells
-
-The top grid gets the larger share because it carries the whole block's
-current over the longest distance. Each SRAM counts at no less than 3 mW in
-the analysis.
-
-M7 to M9 read 0.4 ohm a square in the drop analysis, so the top's upper
-grid is as dense as the rules allow. M8 and M9 carry a 1.9 um strap of each
-rail every 10 um, the rails alternating 5 um apart (2 um is the widest
-strap the rules allow), and every bump sits on a crossing of its own rail's
-straps. M7 carries a pair every 5.4 um, which keeps each partition pin
-within a few um of an M8 crossing. Each SRAM has its own M5 straps at
-1.08 um over its M4 rails. With one 1.6 um strap of each rail every 50 um
-on M8 and M9 and M7 pairs every 10.8 um, 27 mV (3.85%) fell between a bump
-and the nearest partition (top IR record). With the dense grid the top's
-drop on layout E is 11.6 mV (1.65%) on VDD and 1.58% on VSS, and the
-partition's 0.41% (whole sign-off of both levels in ``make signoff``).
-
-At 1,066.7 MHz the block draws about 14% more current, and the same grid
-read 1.88% on VDD at ``u_bank1``, at the east end of the bottom arm, where
-the last column of VDD bumps lies 49 um from the die edge (first sign-off
-run of the grade). The grade's top therefore has M7 pairs every 2.7 um and
-2 um straps on M8 and M9, at the same centres; the grid's drop then falls
-to 1.56% in the same analysis (IR record of the grade). Each SRAM counts at
-no less than 3 mW at 937.5 MHz and 3.41 mW at 1,066.7 MHz, its power
-scaled with its access rate.
-
-SRAMs
------
-
-All ten SRAMs are the ASAP7 platform's ``fakeregfile_128x64``, a 1R1W
-128 x 64 macro of 8.36 x 33.6 um with separate read and write clocks and a
-write mask. Its pins are on one long edge on M4, and the macro is placed
-with that edge facing its logic. Each partition holds two, one per micro-op slot, indexed by group.
-The top holds the group PC store and the exception record store.
-
-The macro ships only a typical Liberty view and no GDS. Its timing is
-derated by 10% from that view at the slow and fast corners, and the figures that rest on it are
-marked as estimates. Its shipped model has the wrong ports, so we write a
-behavioral model for it, in which a read of the address written in the same
-cycle returns the old word. The model takes a write at the rising edge of
-``wclk`` and lands it in the array at the falling edge, because the clock
-tree brings ``rclk`` up to a ps after ``wclk`` at some SRAMs, and a model
-that wrote at the rising edge then returned the new word in the
-timing-annotated MBIST run. The macro that replaces it must give the old
-word for a read of a word written in the same cycle, with the two clocks
-as far apart as the integration notes allow (150 ps).
-
-Targets
--------
-
-Timing closes in all four modes at SS, and hold closes at FF as well. The
-port budgets below apply at the top's ports and count from the mean clock
-arrival. The floorplan, scan and IR-drop targets are given in their
-sections above, and are checked at sign-off or by the project's floorplan
-and scan check.
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
+   * - term
+     - SDC name
      - value
-   * - setup uncertainty
-     - 32 ps
-   * - hold uncertainty
-     - 10 ps
-   * - input delay, ``dispatch_``
-     - 430 ps
-   * - input delay, ``writeback_``
-     - 530 ps
-   * - output delay, ``dispatch_`` and ``freelist_``
-     - 430 ps
-   * - output delay, ``flush_``
-     - 580 ps
-   * - AHB ports
-     - 1,125 ps of 2.5 ns
-   * - TAP ports (``tms``, ``tdi``, ``tdo``)
-     - 10 ns of 20 ns
-   * - every port in shift
-     - 5 ns of 10 ns
-   * - SLVT cells, at each level
-     - at most 28%
+     - derivation
+     - applied to
+   * - FF target of the top's tree
+     - ``clock_schedule``
+     - 20 ps
+     - the feed-through inputs' hold at FF, as above
+     - the top's clock-tree stage only
+   * - SS input term
+     - ``schedule_input_ss``
+     - 45 ps
+     - the greatest SS offset of L and M (26.6 ps) plus 18 ps, rounded up
+     - every at-speed maximum input delay, added
+   * - SS output term
+     - ``schedule_output_ss``
+     - 9 ps
+     - the least SS offset of L and M (19.8 ps) less 10 ps, rounded down
+     - every at-speed maximum output delay but the exception record's,
+       taken off
+   * - offer term
+     - ``schedule_offer_ss``
+     - -40 ps
+     - the greatest lead of the record's offer registers over the
+       partitions at SS on the first builds of N and O (34.4 ps), plus 4 ps,
+       rounded outward
+     - the maximum output delays of the exception record, taken off, so
+       they rise by 40 ps
+
+The 18 ps and 10 ps are stated allowances beyond what L and M measured.
+At one FF schedule the SS offsets moved by 8 ps and more from one build to
+the next, and a first build of N read 37.1 ps, since the reference register is the top register nearest the mean at
+both corners and changes with the tree, and the partitions' trees grow from
+FF to SS by more than the top's. The top's clock-tree stage therefore keeps
+every partition's SS offset between the two terms with 4 ps to spare, besides
+the FF mean, and flat timing checks the terms on every layout and fails where
+a partition's measured SS offset lies above the input term or below the
+output term. On
+layout N the SS offsets read 36.2 to 41.4 ps, and on layout O 30.1 to
+38.4 ps (flat timing).
+
+The exception record goes only to the exception store's offer registers
+(``u_exception_store.offer_*``), over a few um of wire. Behind the
+schedule's delay buffers these registers would lose the offset in hold, and
+with the schedule moved on layout L the record's outputs needed hold
+buffers once the partitions lay more than about 28 ps ahead (run record
+"Clock schedule at the partition boundary"). The top's clock-tree stage
+therefore counts them with the partitions and leaves them on the
+partitions' side of the tree, ahead of the delay buffers, and aligns them
+with the partitions' mean register arrival at FF within 3 ps by delay
+buffers of their own, so that the record's hold does not follow the
+schedule. The stage report prints the
+partitions' offset ahead of these registers at each corner, which reads
+-7.4 ps at least on N and -11.2 ps on O at SS (flat timing), so the
+offer registers lie up to 11.2 ps ahead of the partitions there.
+
+The minimum budgets count no schedule term. The partition SDC's hold
+budgets (``hold_budgets``) count from the partition's own mean register
+clock, and the schedule is what lets the top's arrivals meet them with the
+feed-through budget at 0. Had the schedule been counted in them at FF, the
+feed-through budget would rise from 0 to 20 ps, and nearly all 1,584
+feed-through pins would need hold buffers at the top, which is the very
+case that the schedule removes.
+
+Flat timing times every path through the partition pins at SS and prints
+the least slack of each input and output group of the partition SDC
+(``FLAT <mode> setup_inputs`` and ``setup_outputs``). The functional,
+capture and MBIST modes give the same figures. On layouts N and O the
+groups keep the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - least SS setup slack, N (937.5 MHz)
+     - least SS setup slack, O (1,066.7 MHz)
+   * - dispatch in
+     - 89.2 ps
+     - 30.1 ps
+   * - writeback in
+     - 59.1 ps
+     - 34.1 ps
+   * - retire, walk and the other top inputs
+     - 159.1 ps
+     - 63.4 ps
+   * - scan in (at speed)
+     - 64.0 ps
+     - 57.7 ps
+   * - ``dispatch_ready``, free list out
+     - 54.3 ps
+     - 57.7 ps
+   * - window out
+     - 207.6 ps
+     - 114.5 ps
+   * - walk, MBIST out
+     - 483.5 ps
+     - 355.5 ps
+   * - exception out
+     - 452.1 ps
+     - 391.8 ps
+   * - scan out (at speed)
+     - 64.0 ps
+     - 57.7 ps
 
 Partition port budgets
 ----------------------
@@ -1025,10 +979,12 @@ top pin and the partition pin, at the buffered wire rate above. For ports
 between the partition and a top unit, the split follows from who registers
 the signal and from the route between the unit and the partition pin.
 Budgets that follow the period are given at 937.5 MHz, with the 1,066.7 MHz
-figure in brackets, and are rounded to the ps. The top captures the
-partition's outputs and launches its inputs ``clock_schedule`` (20 ps)
-after the partition's registers (Clocking), so every at-speed maximum
-budget carries that term once.
+figure in brackets, and are rounded to the ps. The top launches the
+partition's inputs and captures its outputs after the partition's
+registers by the SS offset, so every at-speed maximum input budget adds the
+SS input term (45 ps), and every maximum output budget takes off the SS
+output term (9 ps), or the offer term (-40 ps) for the exception record
+(Clocking, Maximum budgets).
 
 .. list-table::
    :header-rows: 1
@@ -1039,28 +995,32 @@ budget carries that term once.
      - method
    * - dispatch in
      - input
-     - 620 ps
-     - top budget 430 ps plus up to 130 um from the notch pins to ``u_bank2``'s far pins, plus the clock schedule
+     - 645 ps
+     - top budget 430 ps plus up to 130 um from the notch pins to ``u_bank2``'s far pins, plus the SS input term
    * - ``dispatch_ready``, free list out
      - output
-     - 580 ps
-     - top budget 430 ps plus the same route, less the clock schedule
+     - 591 ps
+     - top budget 430 ps plus the same route, less the SS output term
    * - writeback in
      - input
-     - 570 ps
-     - top budget 530 ps plus the 6 um gap to the die edge and the top's port buffer, plus the clock schedule
+     - 595 ps
+     - top budget 530 ps plus the 6 um gap to the die edge and the top's port buffer, plus the SS input term
    * - window out
      - output
-     - 895 ps (766 ps)
-     - the partition keeps 120 ps from clock to pin: the period less 32 and 120, less the clock schedule
+     - 906 ps (777 ps)
+     - the partition keeps 120 ps from clock to pin: the period less 32 and 120, less the SS output term
    * - retire, walk, flush window, acknowledge, MBIST start, core reset in
      - input
-     - 320 ps
-     - top register clock-to-output plus up to 85 um of route and the fan-out to four partitions, plus the clock schedule
-   * - walk, exception, MBIST out
+     - 345 ps
+     - top register clock-to-output plus up to 85 um of route and the fan-out to four partitions, plus the SS input term
+   * - walk, MBIST out
      - output
-     - 715 ps (586 ps)
-     - the partition keeps 300 ps for a registered output: the period less 32 and 300, less the clock schedule
+     - 726 ps (597 ps)
+     - the partition keeps 300 ps for a registered output: the period less 32 and 300, less the SS output term
+   * - exception out
+     - output
+     - 775 ps (646 ps)
+     - the same, less the offer term
    * - scan in, shift
      - input
      - 5,500 ps
@@ -1075,8 +1035,8 @@ budget carries that term once.
      - half the 10 ns shift cycle
    * - scan ports outside shift
      - both
-     - 320 ps in, 181 ps out (117 ps)
-     - the lockup latch opens on the falling edge: the period less 32, half the period and 300, with the clock schedule
+     - 345 ps in, 192 ps out (128 ps)
+     - the lockup latch opens on the falling edge: the period less 32, half the period and 300, with the SS terms
 
 The minimum input delays, which set the partition's hold repair, are
 derived from the shortest arrival at each partition pin that flat timing
@@ -1190,54 +1150,53 @@ gives the activity for power), ``reset_core``, ``reset_ahb``, ``reset_tap``,
 and ``mbist_ahb``. The design review page lists which run covers each
 failing case found in review.
 
-Revision 2
-----------
+Known limits
+------------
 
-Revision 2 changes three things that software sees at the top and leaves
-the partitions alone. Everything else on this page describes revision 1
-(release 1.4), which stays in use and is rebuilt from the same sources.
-
-.. list-table::
-   :header-rows: 1
-
-   * - what
-     - revision 1
-     - revision 2
-   * - ``MBIST_STATUS`` bit 16 over AHB
-     - always 0
-     - start ignored: 1 once a start request has been refused, until the
-       next start is taken or a core reset
-   * - ``STALLS``
-     - every cycle with ``dispatch_valid`` high and ``dispatch_ready`` low
-     - the same, less the cycles in which an MBIST run holds
-       ``dispatch_ready`` low
-   * - version in ``ID`` and ``IDCODE``
-     - 0x01 and 0x1
-     - 0x02 and 0x2
-
-In revision 1 a refused start leaves ``MBIST_STATUS`` as it was, so
-software that polls for busy cannot tell a refused start from one that has
-not reached the core yet. The new flag answers that, and it is read only
-over AHB because the TAP's status register keeps its 16 bits. ``STALLS``
-is meant to measure how often the ring and the flush hold up rename, and a
-test run says nothing about that. The exact cycle rules are in the
-interface page (Revision 2).
-
-The change is made in metal only on release 1.4's routed top of each
-grade. The base layers of that release stay as they are: no cell is added,
-removed, moved or resized, the clock tree and the pins keep their places,
-and only the nets of the change are routed again. Two registers are new,
-the flag in ``rob_mbist_control`` and a one-cycle copy of the MBIST busy
-bit in ``rob_ring``. Both are ordinary ``clk`` registers with a synchronous
-clear, which is what the spare flops of the top's sets are (a scan flop on
-``clk`` with no reset pin), and the few gate terms come from spare gates
-near the MBIST control, the ring and the AHB registers (Moorea-ROB
-integration notes, Spare cells).
-
-Release 1.4's sources stay frozen. The RTL, model and test sources of
-revision 2 are kept as one patch against them, ``eco/rev2.patch``, and
-``make rev2-sources`` applies it to a copy in ``build/rev2/src``. Revision 2
-is signed off by ``signoff/moorea_rob_rev2.toml`` and
-``signoff/moorea_rob_1066_rev2.toml``, whose design descriptions
-(``designs/moorea_rob_rev2.json`` and ``designs/moorea_rob_1066_rev2.json``)
-are generated from those of revision 1 by ``scripts/revision_designs.py``.
+* The SRAM macro has only a typical timing view and no layout, so timing,
+  power and IR figures that rest on it are estimates, and DRC and LVS take
+  it as its LEF pins. The block relies on the macro's same-cycle rule
+  (SRAMs above, and the integration notes' section on the SRAM read and
+  write clocks).
+* Sign-off's DRC reads a draw of windows of each layout, and each new draw
+  repeats most of the windows read before. Three draws read 42 of each
+  grade's partition's 50 windows on layouts H and I. Of the top's 506,
+  nine draws read 248 on layout E, seven draws with sign-off 1.6d read 216
+  on layout F (the last four adding 12 or 13 each), three read 157 on
+  layout G, and the default draws of layouts J and L read 102 (run record
+  "DRC windows over several draws").
+  On layouts N and O the default draws read 102 of the 506 windows. The rest of the
+  top is checked only by the router's own rule check and sign-off's
+  routing check, both of which cover the whole die.
+* Five mutants survive the top's draw, which the bars allow. Bit 20 of the
+  flush counter shows only after about a million flushes, which no bench
+  run of a few microseconds reaches. No input sequence can show the other
+  four. The exception flag beside its recorded flag in ``rob_bank_window``
+  is only read together with the recorded flag. The engine's element
+  register after its last element is read only while the engine runs, and
+  a start or a reset loads it first. The retire interlock of the walk in
+  ``rob_bank_release`` matters only when a retire and a walk step arrive
+  together, which the top never sends, since walk steps come only during a
+  flush and a retire only outside one. The core reset of the counters'
+  enable synchronizer changes two cycles after a core reset that holds no
+  counted event (we read ``DISPATCHED`` and ``STALLS`` with
+  ``dispatch_valid`` held high, with and without the mutant).
+* The timed simulations shift one pattern from unknown flops, capture one
+  random pattern on ``clk`` at speed, and run the TAP bench. One pattern
+  toggles only 300 to 400 flops at the capture edge and not the critical
+  paths, and capture on ``hclk`` and ``tck`` is not simulated. The
+  simulator calls about 10,000 negative-limit checks infeasible in every
+  run. These are the negative holds of ``SE`` falling on the scan flops,
+  which it applies as 0, so their windows reach the clock edge. Each flop's
+  unconditional ``SE`` check already covers that window and no bench moves
+  ``SE`` near an edge, so no result changes (run record "Negative-limit
+  checks that the simulator calls infeasible").
+  Sign-off's modes hold ``scan_en`` by case analysis, so the ``SE`` pins
+  are timed statically only in the layout flow, where ``scan_en`` is free.
+* The bench cannot place a stall exactly in the cycle of a taken MBIST
+  start or in the second cycle after a run ends, since ``dispatch_ready``
+  is high there whenever a start can be taken. It stalls with a full ring
+  just before and just after the run instead.
+* A start refused during a flush is also refused for the ring's count,
+  since the count clears only as the flush ends, so the bench cannot tell
+  the two conditions apart.

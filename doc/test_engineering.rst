@@ -125,14 +125,6 @@ chains or to the pattern set's chain lengths. The generated scan description
 counts the spare flops of each level in its "Spare flops" table, and the
 scan order file shows where each one sits.
 
-Revision 2 takes two spare flops of the top into use, one for the start
-ignored flag and one for a one-cycle copy of the MBIST busy bit. Each stays
-in its chain where it stood, so every chain keeps its length, order and
-parity, and the pattern set's chain lengths do not change. Their ``D`` is
-now driven by logic in place of the tie to 0, so capture loads their next
-state like that of any other ``clk`` flop, and ATPG covers the new gates
-between them and the flops around them.
-
 The spare gates have their inputs tied and their outputs open, so their
 faults cannot be detected and ATPG should class them as untestable (unused
 logic) rather than count them as lost coverage. Once an ECO connects a
@@ -226,8 +218,7 @@ first.
      - data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, captures 0x14D52001 in revision 1 and 0x24D52001 in
-       revision 2
+     - 32 bits, captures 0x24D52001
    * - 1000
      - ``MBIST_START``
      - 1 bit; Update-DR with 1 requests an MBIST run
@@ -290,12 +281,12 @@ Status word
 
 The same 16-bit word is read from the TAP and over AHB (in bits 15:0 of the
 AHB word). It keeps its value until the next start or core reset, and a core
-reset clears it. In revision 2 the AHB word also has bit 16, start ignored,
-which is 1 once a start request has been refused and clears when a start is
-taken or the core is reset. The TAP does not show it, so a tester that
-starts runs from the TAP reads it over AHB or checks the status for busy
-after the start. The cycle rules are in the Moorea-ROB interface page
-(Revision 2).
+reset clears it. The AHB word also has bit 16, start ignored, which is 1
+once a start request has been refused and clears when a start is taken or
+the core is reset. The TAP does not show it, so a tester that starts runs
+from the TAP reads it over AHB or checks the status for busy after the
+start. The cycle rules are in the Moorea-ROB interface page (MBIST, Start
+ignored).
 
 .. list-table::
    :header-rows: 1

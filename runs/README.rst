@@ -822,7 +822,9 @@ Records:
 - Release 1.4: ``2026-12-22_release_1.4.rst``
 - Clock schedule at SS, and the setup that the partition pins keep: ``2026-12-22_schedule_at_ss.rst``
 - Revision 2 of the top by a metal-only ECO: ``2026-12-22_revision_2.rst``
-- Sign-off verdict lines of ``make signoff`` of both grades at ``bdbf993``: ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
+- Release 1.5: ``2026-12-22_release_1.5.rst``; sign-off verdict lines of both revision-2 tops at ``0157068``: ``signoff_moorea_rob_rev2.txt``, ``signoff_moorea_rob_1066_rev2.txt``
+- Release 2.0, layouts N and O from revision 2's RTL, the schedule's terms at SS, the counts and the moved schedules: ``2026-12-22_release_2.0.rst``
+- Sign-off verdict lines of ``make signoff`` of both grades at ``ce9fcb3`` (layouts N and O): ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.
