@@ -782,6 +782,46 @@ the cause and the fix.
      - 0
      - 0
      - 2,101
+   * - release 2.0, layout N partition
+     - ``7d83149``
+     - ``rob_bank``
+     - sign-off, PASS
+     - +48.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 1,578
+   * - release 2.0, layout N top
+     - ``7d83149``
+     - ``moorea_rob``
+     - sign-off, PASS
+     - +43.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 2,141
+   * - release 2.0, layout O partition
+     - ``7d83149``
+     - ``rob_bank_1066``
+     - sign-off, PASS
+     - +27.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 1,587
+   * - release 2.0, layout O top
+     - ``7d83149``
+     - ``moorea_rob_1066``
+     - sign-off, FAIL (clock slew 64.5 ps at TT)
+     - +35.9
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 2,089
 
 Records:
 

@@ -13,12 +13,11 @@ records.
 ![routed top: two partitions in each arm, top logic and SRAMs in the corner](runs/moorea_rob.png)
 
 **Status: release 2.0, layouts N (937.5 MHz) and O (1,066.7 MHz), built
-from commit `7d83149`; the documents and recorded sign-off figures follow
-at the next commits.**
-Both levels of both grades are rebuilt from the RTL of revision 2, in which
+from commit `7d83149`, with the figures below and the sign-off records at
+`71e7c1f`; not signed off as a whole.** Both levels of both grades are rebuilt from the RTL of revision 2, in which
 `MBIST_STATUS[16]` flags a refused start, `STALLS` leaves out MBIST runs,
-and `ID` and `IDCODE` carry version 2. Three levels have SIGNOFF PASS; the 1,066.7 MHz top fails
-sign-off's clock slew limit at TT (64.5 ps against 60 ps at 74 register
+and `ID` and `IDCODE` carry version 2. Three levels have SIGNOFF PASS;
+the 1,066.7 MHz top fails sign-off's clock slew limit at TT (64.5 ps against 60 ps at 74 register
 clock pins). Every own check passes on O, and three fail on N. The clean
 `make signoff` runs of the release commit were not made. All of it is
 listed under Open. The release notes say what changed, and
