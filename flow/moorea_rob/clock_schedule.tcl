@@ -233,7 +233,6 @@ proc schedule_partition_clocks {instances clock_means target window} {
   set side [expr {$target > [lindex $state 0] ? "top" : "partition"}]
   set max_steps 8
   set step 0
-  set scheduled {}
   while {[schedule_cost {*}$state $target $window] > 0.0} {
     if {$step >= $max_steps} {
       error [format "clock schedule: still %.1f at FF and %.1f to %.1f ps at SS after %d steps" {*}$state $step]
@@ -291,7 +290,6 @@ proc schedule_partition_clocks {instances clock_means target window} {
       replace_cell $buffer $cell
     }
     estimate_parasitics -placement
-    set scheduled [concat $scheduled $inserted]
     set state $next_state
     puts [format "clock schedule: step %d puts %s in front of %d %s branches, now %.1f ps at FF and %.1f to %.1f ps at SS" \
       $step $cell [llength $inserted] $side {*}$state]
@@ -325,7 +323,6 @@ proc align_partition_side_registers {instances clock_means} {
   set cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
   set tolerance 3.0
   set step 0
-  set aligned {}
   while {$lead > $tolerance} {
     set groups [schedule_loads $root_net offer $partition_pins]
     if {![llength $groups]} {
@@ -362,7 +359,6 @@ proc align_partition_side_registers {instances clock_means} {
     foreach buffer $inserted {
       replace_cell $buffer $cell
     }
-    set aligned [concat $aligned $inserted]
     puts [format "clock schedule: offer step %d puts %s in front of %d branches, they are %.1f ps ahead" \
       $step $cell [llength $inserted] $left]
     if {$step >= 8} {
