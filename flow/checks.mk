@@ -143,8 +143,8 @@ xcheck-netlist:
 FLAT_FOLDER ?= $(CHECKS)/flat_timing
 # The nets of an ECO, whose paths flat timing names (revision 2)
 FLAT_CHANGED_NETS ?=
-# Least setup slack at SS in every mode (revision 2 asks for 15 ps)
-FLAT_SETUP_FLOOR_PS ?= 0
+# Least setup slack at SS in every mode, the specification's flat-timing target
+FLAT_SETUP_FLOOR_PS ?= 15
 HOLD_BUDGET_MARGIN ?= 5
 .PHONY: flat-timing
 flat-timing:
@@ -502,6 +502,8 @@ check-selftest:
 	! cmp -s rtl/rob_bank_walk.sv $(SELFTEST)/xcheck/rtl/rob_bank_walk.sv
 	$(call expect_failure,xcheck,u_bank0.walk_busy is unknown,$(MAKE) --no-print-directory xcheck-rtl \
 	  XCHECK_RTL="$(addprefix $(SELFTEST)/xcheck/rtl/,$(notdir $(XCHECK_RTL)))" XCHECK_FOLDER=$(SELFTEST)/xcheck)
+	$(call expect_failure,flat_timing_floor,setup at SS under 1000 ps,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func \
+	  FLAT_FOLDER=$(SELFTEST)/flat_timing_floor FLAT_SETUP_FLOOR_PS=1000)
 	$(call expect_failure,flat_timing,drivers without parasitics,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func \
 	  FLAT_FOLDER=$(SELFTEST)/flat_timing TOP_FINAL_NETLIST=$(TOP)/synth/moorea_rob.v BANK_FINAL_NETLIST=$(BANK)/synth/rob_bank.v \
 	  BANK_SPEF_SS=tests/cases/flat_timing_wrong.spef TOP_SPEF_SS=tests/cases/flat_timing_wrong.spef)

@@ -95,7 +95,7 @@ foreach corner {ss ff} {
   dict set slack $corner hold [worst_slack -min -corner $corner]
   puts [format "FLAT %s %s setup %.1f ps hold %.1f ps" $mode $corner [dict get $slack $corner setup] [dict get $slack $corner hold]]
 }
-set setup_floor [expr {[info exists ::env(SETUP_FLOOR_PS)] ? $::env(SETUP_FLOOR_PS) : 0}]
+set setup_floor $::env(SETUP_FLOOR_PS)
 if {[dict get $slack ss setup] < $setup_floor} { lappend failures "setup at SS under $setup_floor ps" }
 if {[dict get $slack ss hold] < 0} { lappend failures "hold at SS" }
 if {[dict get $slack ff hold] < 0} { lappend failures "hold at FF" }
