@@ -60,6 +60,8 @@
       "tests/cases/exceptions_late_fault.ops.hex",
       "tests/cases/exceptions_late_writeback.expect.hex",
       "tests/cases/exceptions_late_writeback.ops.hex",
+      "tests/cases/exceptions_redraw.expect.hex",
+      "tests/cases/exceptions_redraw.ops.hex",
       "tests/cases/ring_drain.expect.hex",
       "tests/cases/ring_drain.ops.hex",
       "tests/cases/ring_refill.expect.hex",

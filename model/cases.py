@@ -329,6 +329,30 @@ def exceptions_late_writeback():
     return case
 
 
+# Exceptions: a group drawn again after its flush faults in a later cluster first, then in an earlier one
+def exceptions_redraw():
+    case = Case("exceptions_redraw", 24)
+    index = case.draw()
+    case.write_all(index)
+    case.wait(0)
+    case.writebacks([(0, 0, index, 0) + cause_for(0, 0, index), (0, 1, index, 1), (2, 0, index, 0), (2, 1, index, 1),
+                     (3, 0, index, 0), (3, 1, index, 1)])
+    case.writebacks([(1, 0, index, 0) + cause_for(1, 0, index)])
+    case.writebacks([(1, 1, index, 1) + cause_for(1, 1, index)], delay=5)
+    case.wait_flush()
+    case.settle()
+
+    again = case.draw()
+    case.write_all(again)
+    case.wait(0)
+    case.writebacks([(2, 0, again, 0, 0x2C, 0xC0DE_0000_2C00), (2, 1, again, 1)])
+    case.writebacks([(1, 0, again, 0), (1, 1, again, 1, 0x1D, 0xC0DE_0000_1D10)], delay=5)
+    case.writebacks([(0, 0, again, 0), (0, 1, again, 1), (3, 0, again, 0), (3, 1, again, 1)], delay=1)
+    case.wait_flush()
+    case.counters()
+    return case
+
+
 # Back-pressure: flush while one cluster's micro-op writes are held back
 def backpressure_held_writes():
     case = Case("backpressure_held_writes", 31)
@@ -402,7 +426,7 @@ def backpressure_late_writes():
 
 CASES = {
     "ring": [ring_refill, ring_wrap, ring_drain],
-    "exceptions": [exceptions_all_slots, exceptions_late_fault, exceptions_late_writeback],
+    "exceptions": [exceptions_all_slots, exceptions_late_fault, exceptions_late_writeback, exceptions_redraw],
     "backpressure": [backpressure_late_writes, backpressure_held_writes, backpressure_write_after_flush,
                      backpressure_walk_hold],
 }

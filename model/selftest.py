@@ -57,6 +57,24 @@ def flush_and_walk():
     expect("counters", model.counters, {"DISPATCHED": 3, "RETIRED": 1, "FLUSHES": 1, "WALKED": 2})
 
 
+def redraw():
+    model = RobModel()
+    first = model.draw(0b0011, 0x300)
+    model.write(0, first, 0b01, [uop(1, 11), 0])
+    model.write(1, first, 0b11, [uop(2, 12), uop(3, 13)])
+    model.writeback_bundle([(0, 0, first, 0, True, 5, 0x50), (1, 1, first, 0, False, 0, 0), (1, 2, first, 1, False, 0, 0)])
+    model.settle()
+    again = model.draw(0b0011, 0x304)
+    expect("a flushed number is drawn again", model.groups[again].offset, model.groups[first].offset)
+    model.write(0, again, 0b01, [uop(4, 14), 0])
+    model.write(1, again, 0b11, [uop(5, 15), uop(6, 16)])
+    model.writeback_bundle([(1, 3, again, 1, True, 7, 0x70)])
+    model.writeback_bundle([(0, 0, again, 0, False, 0, 0), (1, 0, again, 0, False, 0, 0)])
+    model.settle()
+    record = model.flushes[-1]["record"]
+    expect("a group drawn again reports its own record", (record.cluster, record.slot, record.cause), (1, 1, 7))
+
+
 def rules():
     model = RobModel()
     index = model.draw(0b0001, 0)
@@ -139,6 +157,7 @@ def main():
     wrong = "--wrong" in sys.argv
     retire_in_order(wrong)
     flush_and_walk()
+    redraw()
     rules()
     start_ignored()
     identification()

@@ -761,6 +761,48 @@ module moorea_rob_tb;
     previous_write_ready = ready_now;
   endtask
 
+  // An exception on a complete slot of a group that is about to retire may come before or after the retire
+  // decision, and the order is free. A port test names that writeback here, and a retire then drops it.
+  bit race_armed = 1'b0;
+  int race_group;
+  int race_cluster;
+  int race_slot;
+  int race_last_event;
+
+  task automatic resolve_race();
+    if (!race_armed) return;
+    if (freelist_retire_valid === 1'b1 && int'(freelist_retire_group) == race_group) begin
+      faulted[race_group][race_cluster][race_slot] = 1'b0;
+      last_event[race_group] = race_last_event;
+      race_armed = 1'b0;
+    end
+    else if (flush_valid === 1'b1 || core_held()) race_armed = 1'b0;
+  endtask
+
+  // Flushes as the ports show them, for the port tests
+  typedef struct {
+    int cycle;
+    int group;
+    int cluster;
+    int slot;
+    logic [CAUSE_BITS-1:0] cause;
+    logic [ADDRESS_BITS-1:0] address;
+  } flush_seen_t;
+  flush_seen_t flushes_seen [$];
+
+  always @(negedge clk) begin
+    if (flush_valid === 1'b1) begin
+      flush_seen_t seen;
+      seen.cycle = cycle;
+      seen.group = int'(flush_group);
+      seen.cluster = int'(flush_cluster);
+      seen.slot = int'(flush_slot);
+      seen.cause = flush_cause;
+      seen.address = flush_address;
+      flushes_seen.push_back(seen);
+    end
+  end
+
   initial begin
     for (int group = 0; group < DEPTH; group++) begin
       live[group] = 1'b0;
@@ -782,6 +824,7 @@ module moorea_rob_tb;
         clear_scoreboard();
         last_retire_cycle = -100;
       end
+      resolve_race();
       monitor_retire();
       monitor_flush();
       monitor_free();
@@ -1553,6 +1596,361 @@ module moorea_rob_tb;
     compare_case(name, expect_counter);
   endtask
 
+  // Port tests
+  // These drive the ports cycle by cycle while the channels are idle. The channels set their ports
+  // drive_delay after each edge, so these tests drive a tenth of a cycle later and hold the ports for
+  // that cycle, and the channels take them back at the next one. Outputs read at that time show the
+  // cycle's values.
+  int direct_base = 0;
+  int direct_serial = 0;
+
+  task automatic direct_cycle();
+    @(posedge clk);
+    #(drive_delay + clk_period * 0.1);
+  endtask
+
+  task automatic test_result(input string name, input bit passed, input string detail);
+    $display("test %s: %s, %s", name, passed ? "PASS" : "FAIL", detail);
+    if (!passed) fail($sformatf("test %s failed", name));
+  endtask
+
+  task automatic direct_draw(input logic [CLUSTERS-1:0] mask, output int group);
+    if (dispatch_ready !== 1'b1) fail("directed draw without dispatch_ready");
+    group = int'(dispatch_group);
+    dispatch_valid = 1'b1;
+    dispatch_mask = mask;
+    dispatch_pc = {16'hD1CE, 16'(direct_serial), 14'(group), 2'b00};
+    direct_serial++;
+  endtask
+
+  // Both slots or one, every micro-op with a destination
+  task automatic direct_write(input int cluster, input int group, input logic [SLOTS-1:0] uop_valid);
+    if (write_ready[cluster] !== 1'b1) fail($sformatf("directed write with dispatch_c%0d_ready low", cluster));
+    write_valid[cluster] = 1'b1;
+    write_group[cluster] = GROUP_BITS'(group);
+    write_uop_valid[cluster] = uop_valid;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [7:0] register = 8'(direct_serial * 4 + slot);
+      write_uop[cluster][slot] = uop_word(direct_serial, cluster, slot, {1'b1, 5'(slot), register ^ 8'h80, register});
+    end
+    direct_serial++;
+  endtask
+
+  task automatic direct_write_all(input int group, input logic [CLUSTERS-1:0] mask);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      if (mask[cluster]) direct_write(cluster, group, 2'b11);
+  endtask
+
+  task automatic direct_writeback(input int cluster, input int port, input int group, input int slot);
+    writeback[cluster][port] = {1'b1, GROUP_BITS'(group), 1'(slot), 1'b0, 6'b0, 48'b0};
+  endtask
+
+  task automatic direct_exception(input int cluster, input int port, input int group, input int slot,
+                                  input logic [CAUSE_BITS-1:0] cause);
+    writeback[cluster][port] = {1'b1, GROUP_BITS'(group), 1'(slot), 1'b1, cause, fault_address(cluster, slot, cause)};
+  endtask
+
+  function automatic logic [ADDRESS_BITS-1:0] fault_address(input int cluster, input int slot,
+                                                            input logic [CAUSE_BITS-1:0] cause);
+    return {16'hFA17, 8'(cluster), 8'(slot), 8'(cause), 8'(cause) ^ 8'h5A};
+  endfunction
+
+  // Completes both slots of each listed cluster, on ports 0 and 1 or on ports 2 and 3
+  task automatic direct_complete(input int group, input logic [CLUSTERS-1:0] clusters, input bit upper_ports = 1'b0);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      if (clusters[cluster]) begin
+        direct_writeback(cluster, upper_ports ? 2 : 0, group, 0);
+        direct_writeback(cluster, upper_ports ? 3 : 1, group, 1);
+      end
+  endtask
+
+  function automatic string record_text(input int group, input int cluster, input int slot,
+                                        input logic [CAUSE_BITS-1:0] cause, input logic [ADDRESS_BITS-1:0] address);
+    return $sformatf("group %0d cluster %0d slot %0d cause %02h address %012h", group, cluster, slot, cause, address);
+  endfunction
+
+  // Waits for flush number flushes_before + 1 and checks its group and record
+  task automatic expect_flush_record(input string name, input int flushes_before, input int group,
+                                     input int cluster, input int slot, input logic [CAUSE_BITS-1:0] cause,
+                                     input int limit);
+    int waited = 0;
+    flush_seen_t seen;
+    string wanted = record_text(group, cluster, slot, cause, fault_address(cluster, slot, cause));
+    while (flushes_seen.size() <= flushes_before && waited < limit) begin
+      direct_cycle();
+      waited++;
+    end
+    if (flushes_seen.size() <= flushes_before) begin
+      test_result(name, 1'b0, $sformatf("no flush within %0d cycles, expected %s", limit, wanted));
+      return;
+    end
+    seen = flushes_seen[flushes_before];
+    test_result(name, seen.group == group && seen.cluster == cluster && seen.slot == slot && seen.cause === cause &&
+                      seen.address === fault_address(cluster, slot, cause),
+                $sformatf("flush_valid in cycle %0d with %s, expected %s", seen.cycle - direct_base,
+                          record_text(seen.group, seen.cluster, seen.slot, seen.cause, seen.address), wanted));
+  endtask
+
+  // Exceptions: a group number drawn again, and two records of one cluster in one cycle
+
+  // Group g faults in clusters 0 and 1 and flushes. Drawn again at once, it faults in cluster 2 slot 0 and
+  // then in cluster 1 slot 1, and the second is the record to report.
+  task automatic record_after_flush();
+    string name = "record_after_flush";
+    int group;
+    int again = -1;
+    int redrawn = -1;
+    int flushes_before;
+    step("a group drawn again after its flush faults on its own");
+    settle(4000);
+    flushes_before = flushes_seen.size();
+    direct_cycle();
+    direct_base = cycle + 1;
+    direct_draw(4'b1111, group);
+    for (int t = 0; t < 400 && (redrawn < 0 || t <= redrawn + 13); t++) begin
+      direct_cycle();
+      if (t == 0) direct_write_all(group, 4'b1111);
+      if (t == 1) begin
+        direct_exception(0, 0, group, 0, 6'h11);
+        direct_writeback(0, 1, group, 1);
+        direct_complete(group, 4'b1100);
+      end
+      if (t == 2) direct_exception(1, 0, group, 0, 6'h12);
+      if (t == 8) direct_exception(1, 1, group, 1, 6'h13);
+      if (redrawn < 0 && flushes_seen.size() > flushes_before && dispatch_ready === 1'b1) begin
+        direct_draw(4'b1111, again);
+        redrawn = t;
+        step($sformatf("group %0d flushed in cycle %0d and drawn again in cycle %0d", group,
+                       flushes_seen[flushes_before].cycle - direct_base, t));
+        if (again != group) fail($sformatf("group %0d drawn after the flush of group %0d", again, group));
+      end
+      if (redrawn < 0) continue;
+      if (t == redrawn + 3) direct_write_all(again, 4'b1111);
+      if (t == redrawn + 5) begin
+        direct_exception(2, 0, again, 0, 6'h21);
+        direct_writeback(2, 1, again, 1);
+      end
+      if (t == redrawn + 11) begin
+        direct_writeback(1, 0, again, 0);
+        direct_exception(1, 1, again, 1, 6'h22);
+      end
+      if (t == redrawn + 13) direct_complete(again, 4'b1001);
+    end
+    if (redrawn < 0) test_result(name, 1'b0, "the first flush did not come");
+    else expect_flush_record(name, flushes_before + 1, again, 1, 1, 6'h22, 100);
+    settle(4000);
+  endtask
+
+  // The oldest group g is complete and takes an exception on a complete slot three cycles before it retires.
+  // The next user of its number faults in the same cluster and slot, alone or gap cycles after a fault in
+  // cluster 3.
+  task automatic record_after_retire(input int gap);
+    string name = gap ? $sformatf("record_after_retire_other_first_%0d", gap) : "record_after_retire";
+    int group;
+    int again;
+    int flushes_before;
+    bit retired = 1'b0;
+    bit flushed = 1'b0;
+    string outcome = "neither retired nor flushed";
+    step({"the next user of a group that retired with a late exception", gap ? ", another cluster first" : ""});
+    settle(4000);
+    flushes_before = flushes_seen.size();
+    direct_cycle();
+    direct_base = cycle + 3;
+    direct_draw(4'b1111, group);
+    for (int t = -2; t < 40 && !retired && !flushed; t++) begin
+      direct_cycle();
+      if (t == -2) direct_write_all(group, 4'b1111);
+      if (t == 0) direct_complete(group, 4'b1111);
+      if (t == 1) begin
+        race_group = group;
+        race_cluster = 1;
+        race_slot = 0;
+        race_last_event = last_event[group];
+        race_armed = 1'b1;
+        direct_exception(1, 2, group, 0, 6'h31);
+      end
+      if (freelist_retire_valid === 1'b1 && int'(freelist_retire_group) == group) retired = 1'b1;
+      if (flush_valid === 1'b1) flushed = 1'b1;
+    end
+    if (retired) outcome = "retired";
+    else if (flushed) outcome = "flushed";
+    step($sformatf("group %0d %s", group, outcome));
+    settle(4000);
+    race_armed = 1'b0;
+
+    // Once retired, the number comes round again after DEPTH - 1 other groups
+    if (retired) begin
+      start_traffic();
+      for (int index = 0; index < DEPTH - 1; index++) push_group(4'b1111, 2'b11, 0);
+      settle(8000);
+    end
+    flushes_before = flushes_seen.size();
+    direct_cycle();
+    direct_base = cycle;
+    direct_draw(4'b1111, again);
+    if (again != group) fail($sformatf("group %0d drawn, expected the next user of group %0d", again, group));
+    for (int t = 1; t <= 3 + gap; t++) begin
+      direct_cycle();
+      if (t == 1) direct_write_all(again, 4'b1111);
+      if (t == 3 && gap == 0) begin
+        direct_exception(1, 0, again, 0, 6'h32);
+        direct_writeback(1, 1, again, 1);
+        direct_complete(again, 4'b1101);
+      end
+      if (t == 3 && gap != 0) begin
+        direct_writeback(3, 0, again, 0);
+        direct_exception(3, 1, again, 1, 6'h33);
+        direct_writeback(1, 1, again, 1);
+        direct_complete(again, 4'b0101);
+      end
+      if (t == 3 + gap && gap != 0) direct_exception(1, 0, again, 0, 6'h32);
+    end
+    expect_flush_record(name, flushes_before, again, 1, 0, 6'h32, 100);
+    settle(4000);
+  endtask
+
+  // Group y, younger than the faulting group o, faults in cluster 3 slot 0 offset cycles after o's last
+  // completion and is flushed with o. The next user of y's number faults there with another cause.
+  task automatic record_after_joint_flush(input int offset);
+    string name = $sformatf("record_after_joint_flush_%0d", offset);
+    int older;
+    int younger;
+    int older_again = -1;
+    int younger_again = -1;
+    int redrawn = -1;
+    int flushes_before;
+    settle(4000);
+    flushes_before = flushes_seen.size();
+    direct_cycle();
+    direct_base = cycle + 4;
+    direct_draw(4'b1111, older);
+    for (int t = -3; t < 400 && (redrawn < 0 || t < redrawn + 4); t++) begin
+      direct_cycle();
+      if (t == -3) begin
+        direct_draw(4'b1111, younger);
+        direct_write_all(older, 4'b1111);
+      end
+      if (t == -2) direct_write_all(younger, 4'b1111);
+      if (t == -1) begin
+        direct_complete(younger, 4'b0111);
+        direct_writeback(3, 1, younger, 1);
+      end
+      if (t == 0) begin
+        direct_writeback(0, 0, older, 0);
+        direct_exception(0, 1, older, 1, 6'h24);
+        direct_complete(older, 4'b1110);
+      end
+      if (t == offset) direct_exception(3, 0, younger, 0, 6'h25);
+      if (redrawn < 0 && t > offset && flushes_seen.size() > flushes_before && dispatch_ready === 1'b1) begin
+        direct_draw(4'b1111, older_again);
+        redrawn = t;
+      end
+      if (redrawn < 0) continue;
+      if (t == redrawn + 1) begin
+        direct_draw(4'b1111, younger_again);
+        direct_write_all(older_again, 4'b1111);
+      end
+      if (t == redrawn + 2) direct_write_all(younger_again, 4'b1111);
+      if (t == redrawn + 3) begin
+        direct_complete(older_again, 4'b1111);
+        direct_exception(3, 2, younger_again, 0, 6'h26);
+        direct_writeback(3, 3, younger_again, 1);
+        direct_complete(younger_again, 4'b0111, 1'b1);
+      end
+    end
+    if (redrawn < 0) test_result(name, 1'b0, "the flush of the older group did not come");
+    else begin
+      if (younger_again != younger) fail($sformatf("group %0d drawn, expected the next user of group %0d", younger_again, younger));
+      expect_flush_record(name, flushes_before + 1, younger_again, 3, 0, 6'h26, 100);
+    end
+    settle(4000);
+  endtask
+
+  // Groups f, g and h with mask 0001. g is complete, h has slot 1 complete, and f retires in cycle 2. In cycle
+  // 0 port 0 of cluster 0 carries an exception on g slot 0 and port 1 completes h slot 0 with an exception.
+  // g may retire or flush, and if it retires, h must flush with port 1's record.
+  task automatic younger_record_same_cycle();
+    string name = "younger_record_same_cycle";
+    int first;
+    int middle;
+    int last;
+    int flushes_before;
+    int outcome_cycle = -1;
+    bit middle_retired = 1'b0;
+    bit middle_flushed = 1'b0;
+    step("two records of one cluster in one cycle, the older on a complete slot");
+    settle(4000);
+    flushes_before = flushes_seen.size();
+    direct_cycle();
+    direct_base = cycle + 12;
+    direct_draw(4'b0001, first);
+    for (int t = -11; t < 80 && !middle_retired && !middle_flushed; t++) begin
+      direct_cycle();
+      if (t == -11) begin
+        direct_draw(4'b0001, middle);
+        direct_write(0, first, 2'b11);
+      end
+      if (t == -10) begin
+        direct_draw(4'b0001, last);
+        direct_write(0, middle, 2'b11);
+      end
+      if (t == -9) direct_write(0, last, 2'b11);
+      if (t == -6) begin
+        direct_writeback(0, 0, middle, 0);
+        direct_writeback(0, 1, middle, 1);
+        direct_writeback(0, 3, last, 1);
+      end
+      if (t == -2) direct_complete(first, 4'b0001);
+      if (t == 0) begin
+        race_group = middle;
+        race_cluster = 0;
+        race_slot = 0;
+        race_last_event = last_event[middle];
+        race_armed = 1'b1;
+        direct_exception(0, 0, middle, 0, 6'h35);
+        direct_exception(0, 1, last, 0, 6'h36);
+      end
+      if (freelist_retire_valid === 1'b1 && int'(freelist_retire_group) == first)
+        step($sformatf("group %0d retires in cycle %0d", first, t));
+      if (freelist_retire_valid === 1'b1 && int'(freelist_retire_group) == middle) middle_retired = 1'b1;
+      if (flush_valid === 1'b1) middle_flushed = 1'b1;
+      outcome_cycle = t;
+    end
+    if (middle_retired) begin
+      step($sformatf("group %0d retires in cycle %0d", middle, outcome_cycle));
+      expect_flush_record(name, flushes_before, last, 0, 0, 6'h36, 100);
+    end
+    else if (middle_flushed) begin
+      flush_seen_t seen = flushes_seen[flushes_before];
+      test_result(name, seen.group == middle && seen.cluster == 0 && seen.slot == 0 && seen.cause === 6'h35,
+                  $sformatf("group %0d flushes in cycle %0d with %s, the walk takes group %0d", middle, outcome_cycle,
+                            record_text(seen.group, seen.cluster, seen.slot, seen.cause, seen.address), last));
+    end
+    else test_result(name, 1'b0, $sformatf("group %0d neither retired nor flushed", middle));
+    race_armed = 1'b0;
+
+    // A lost record leaves group h waiting for ever; a core reset clears it for what follows
+    if (ring.size() != 0 && !flush_window) begin
+      wait_cycles(100);
+      if (ring.size() != 0 && !flush_window) begin
+        step($sformatf("%0d groups stuck in the ring, core reset", ring.size()));
+        core_reset_pulse(10);
+        first_core_cycle();
+      end
+    end
+    settle(4000);
+  endtask
+
+  task automatic run_exceptions();
+    record_after_flush();
+    record_after_retire(0);
+    record_after_retire(4);
+    record_after_retire(8);
+    for (int offset = 3; offset <= 9; offset++) record_after_joint_flush(offset);
+    younger_record_same_cycle();
+  endtask
+
   // Resets
   task automatic core_reset_pulse(input int cycles);
     @(posedge clk);
@@ -1676,6 +2074,43 @@ module moorea_rob_tb;
     check_counters(1'b0);
   endtask
 
+  // The first transfer after hresetn: hresetn rises just after hclk edge 0 and the address phase is driven
+  // for edge 2. The transfer must be done, refused with ERROR or held with wait states, never answered OKAY
+  // and lost.
+  task automatic access_after_hresetn(input bit write);
+    string name = write ? "hresetn_first_write" : "hresetn_first_read";
+    logic [31:0] data;
+    logic [31:0] control;
+    bit error;
+    int taken_edge = -1;
+    @(posedge hclk);
+    #(0.4);
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    #(0.3);
+    hresetn = 1'b1;
+    fork
+      ahb_access(write ? REG_CONTROL : REG_ID, write, 32'h0, 3'd2, data, error);
+      for (int edge_number = 1; edge_number <= 40 && taken_edge < 0; edge_number++) begin
+        @(negedge hclk);
+        if (hsel === 1'b1 && htrans[1] === 1'b1 && hreadyout === 1'b1) taken_edge = edge_number;
+      end
+    join
+    if (write) begin
+      if (error) test_result(name, 1'b1, $sformatf("write of 0 to CONTROL at edge %0d refused with ERROR", taken_edge));
+      else begin
+        ahb_read(REG_CONTROL, control);
+        test_result(name, control === 32'h0, $sformatf("write of 0 to CONTROL at edge %0d answered OKAY, CONTROL then reads %08h, expected 0",
+                                                       taken_edge, control));
+      end
+      ahb_write(REG_CONTROL, 32'h1);
+      ahb_expect(REG_CONTROL, 32'h1, "CONTROL restored");
+    end
+    else if (error) test_result(name, 1'b1, $sformatf("read of ID at edge %0d refused with ERROR", taken_edge));
+    else test_result(name, data === ID_VALUE, $sformatf("read of ID at edge %0d answered OKAY with %08h, expected %08h",
+                                                        taken_edge, data, ID_VALUE));
+  endtask
+
   task automatic run_reset_ahb();
     logic [31:0] data;
     bit error;
@@ -1724,6 +2159,10 @@ module moorea_rob_tb;
     random_traffic(50, 0);
     settle(4000);
     check_counters(1'b0);
+
+    // First transfers straight after hresetn
+    access_after_hresetn(1'b1);
+    access_after_hresetn(1'b0);
   endtask
 
   task automatic run_reset_tap();
@@ -1823,6 +2262,83 @@ module moorea_rob_tb;
     start_traffic();
     for (int index = 0; index < 4 * DEPTH; index++) push_group_on_ports(2'(index / DEPTH), 1'b1);
     settle(8000);
+  endtask
+
+  // Ring: a full ring that turns over one group a cycle
+  // dispatch_valid stays high throughout. With DEPTH groups in flight the oldest completes in cycle 0, and
+  // every group drawn later completes LIFETIME - 4 cycles after its draw, so that a group is drawn and one
+  // retired in every cycle.
+  task automatic full_ring_turnover();
+    localparam int LIFETIME = DEPTH;
+    localparam int WINDOW_START = 400;
+    localparam int WINDOW_END = 1400;
+    int due_cycle [$];
+    int due_group [$];
+    int filled [$];
+    int pending_write = -1;
+    int full_cycles = 0;
+    int group;
+    int window_draws = 0;
+    int window_retires = 0;
+    bit drawing = 1'b1;
+    step("full ring turning over");
+    settle(4000);
+
+    // Fill
+    while (full_cycles < 8) begin
+      direct_cycle();
+      if (pending_write >= 0) direct_write(0, pending_write, 2'b01);
+      pending_write = -1;
+      dispatch_valid = 1'b1;
+      dispatch_mask = 4'b0001;
+      if (dispatch_ready === 1'b1) begin
+        direct_draw(4'b0001, group);
+        filled.push_back(group);
+        pending_write = group;
+      end
+      else if (filled.size() == DEPTH) full_cycles++;
+    end
+    foreach (filled[position]) begin
+      due_cycle.push_back(position);
+      due_group.push_back(filled[position]);
+    end
+
+    // Turnover
+    for (int t = 0; drawing || due_cycle.size() != 0 || pending_write >= 0; t++) begin
+      if (t > 0) direct_cycle();
+      else direct_base = cycle;
+      if (pending_write >= 0) direct_write(0, pending_write, 2'b01);
+      pending_write = -1;
+      if (due_cycle.size() != 0 && due_cycle[0] == t) begin
+        direct_writeback(0, 0, due_group[0], 0);
+        void'(due_cycle.pop_front());
+        void'(due_group.pop_front());
+      end
+      if (t == WINDOW_END) drawing = 1'b0;
+      if (drawing) begin
+        dispatch_valid = 1'b1;
+        dispatch_mask = 4'b0001;
+        if (dispatch_ready === 1'b1) begin
+          direct_draw(4'b0001, group);
+          pending_write = group;
+          due_cycle.push_back(t + LIFETIME - 4);
+          due_group.push_back(group);
+          if (t >= WINDOW_START) window_draws++;
+        end
+      end
+      if (freelist_retire_valid === 1'b1 && t >= WINDOW_START && t < WINDOW_END) window_retires++;
+      if (t == 4)
+        test_result("full_ring_retire_ready", freelist_retire_valid === 1'b1 && int'(freelist_retire_group) == filled[0] &&
+                                              dispatch_ready === 1'b1,
+                    $sformatf("cycle 4 shows freelist_retire_valid %b group %0d (oldest %0d) and dispatch_ready %b, expected 1 and 1",
+                              freelist_retire_valid, freelist_retire_group, filled[0], dispatch_ready));
+    end
+    $display("TURNOVER lifetime_cycles %0d dispatch_per_kcycle %0d retire_per_kcycle %0d", LIFETIME,
+             window_draws * 1000 / (WINDOW_END - WINDOW_START), window_retires * 1000 / (WINDOW_END - WINDOW_START));
+    test_result("full_ring_turnover", window_draws == WINDOW_END - WINDOW_START && window_retires == WINDOW_END - WINDOW_START,
+                $sformatf("%0d draws and %0d retires in cycles %0d to %0d at a lifetime of %0d cycles, expected %0d each",
+                          window_draws, window_retires, WINDOW_START, WINDOW_END - 1, LIFETIME, WINDOW_END - WINDOW_START));
+    settle(4000);
   endtask
 
   task automatic run_backpressure();
@@ -2021,6 +2537,75 @@ module moorea_rob_tb;
     check_counters(1'b0);
   endtask
 
+  // A write and then a read of one register in consecutive transfers: the read's address phase is taken at
+  // the edge that ends the write's data phase
+  task automatic ahb_write_read(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data,
+                                output int write_waits, output bit error);
+    int waited = 0;
+    error = 1'b0;
+    read_data = '0;
+    @(posedge hclk);
+    #(0.2);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    hburst = 3'b000;
+    @(negedge hclk);
+    while (hreadyout !== 1'b1 && waited < 200) begin
+      @(negedge hclk);
+      waited++;
+    end
+
+    // Data phase of the write, address phase of the read
+    @(posedge hclk);
+    #(0.2);
+    hwdata = data;
+    hwrite = 1'b0;
+    write_waits = 0;
+    forever begin
+      @(negedge hclk);
+      if (hresp !== 1'b0) error = 1'b1;
+      if (hreadyout === 1'b1 || write_waits > 200) break;
+      write_waits++;
+    end
+
+    // Data phase of the read
+    @(posedge hclk);
+    #(0.2);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    waited = 0;
+    forever begin
+      @(negedge hclk);
+      if (hresp !== 1'b0) error = 1'b1;
+      if (hreadyout === 1'b1 || waited > 200) break;
+      waited++;
+    end
+    read_data = hrdata;
+  endtask
+
+  task automatic control_read_after_write();
+    for (int value = 0; value < 2; value++) begin
+      string name = $sformatf("control_read_after_write_%0d", value);
+      logic [31:0] data;
+      int waits;
+      bit error;
+      string response;
+      ahb_write(REG_CONTROL, 32'(1 - value));
+      ahb_expect(REG_CONTROL, 32'(1 - value), "CONTROL before the write and read");
+      ahb_write_read(REG_CONTROL, 32'(value), data, waits, error);
+      response = error ? "ERROR" : "OKAY";
+      test_result(name, !error && waits == 0 && data === 32'(value),
+                  $sformatf("write of %0d with %0d wait states, then the read returns %08h with %s, expected %08h and OKAY",
+                            value, waits, data, response, value));
+      ahb_expect(REG_CONTROL, 32'(value), "CONTROL after the write and read");
+    end
+    ahb_write(REG_CONTROL, 32'h1);
+    ahb_expect(REG_CONTROL, 32'h1, "CONTROL restored");
+  endtask
+
   task automatic run_ahb();
     logic [31:0] data;
     bit error;
@@ -2084,6 +2669,7 @@ module moorea_rob_tb;
     random_traffic(40, 0);
     settle(4000);
     check_counters(1'b1);
+    control_read_after_write();
   endtask
 
   task automatic run_tap();
@@ -2167,6 +2753,85 @@ module moorea_rob_tb;
     end
   endtask
 
+  // TAP starts at the edges of Update-DR
+  // IEEE 1149.1 takes a data register's update at the falling edge of tck in Update-DR, so a start is
+  // requested there even when tck stops at 0 right after it.
+  task automatic tap_start_tck_stopped();
+    string name = "tap_start_tck_stopped";
+    logic [63:0] unused;
+    logic out;
+    int runs;
+    bit started;
+    int waited = 0;
+    step("TAP start with tck stopped after the falling edge in Update-DR");
+    settle(2000);
+    mbist_permitted = 1'b1;
+    start_ignored = 0;
+    runs = mbist_runs;
+    tap_instruction(IR_MBIST_START);
+    tap_walk(5, 64'b11001, 64'b01000, unused);
+    tck_running = 1'b0;
+    @(negedge tck);
+    tms = 1'b0;
+    while (mbist_runs == runs && waited < 100) begin
+      drive_cycle();
+      waited++;
+    end
+    started = mbist_runs != runs;
+    if (started) test_result(name, 1'b1, $sformatf("a run started %0d clk cycles after tck stopped in Update-DR", waited));
+    else test_result(name, 1'b0, $sformatf("no run in 100 clk cycles with tck stopped in Update-DR, dispatch_ready %b",
+                                         dispatch_ready));
+    if (started) wait_mbist(runs, 1);
+
+    // Out of Update-DR, which must not request a second start
+    tck_running = 1'b1;
+    tap_step(1'b0, 1'b0, out);
+    if (!started) begin
+      wait_cycles(100);
+      if (mbist_runs != runs) wait_mbist(runs, 1);
+    end
+    wait_cycles(20);
+    ahb_expect(REG_MBIST_STATUS, 32'h0000_000E, "MBIST_STATUS after a TAP start with tck stopped in Update-DR");
+    mbist_permitted = 1'b0;
+  endtask
+
+  // A core reset with the TAP in Pause-DR and tck stopped, then Update-DR entered at the second rising edge
+  // of tck after it, which must request a start
+  task automatic tap_start_second_edge();
+    string name = "tap_start_second_edge_after_reset";
+    logic [63:0] unused;
+    logic out;
+    int runs;
+    int waited = 0;
+    step("TAP start entering Update-DR at the second tck edge after rst_n");
+    settle(2000);
+    tap_instruction(IR_MBIST_START);
+    tap_walk(5, 64'b01001, 64'b01000, unused);
+    tck_running = 1'b0;
+    @(negedge tck);
+    tms = 1'b1;
+    core_reset_pulse(10);
+    first_core_cycle();
+    settle(2000);
+    mbist_permitted = 1'b1;
+    runs = mbist_runs;
+    tck_running = 1'b1;
+    @(posedge tck);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    while (mbist_runs == runs && waited < 200) begin
+      drive_cycle();
+      waited++;
+    end
+    if (mbist_runs != runs) test_result(name, 1'b1, "a run started");
+    else test_result(name, 1'b0, "no run in 200 clk cycles");
+    if (mbist_runs != runs) begin
+      wait_mbist(runs, 1);
+      check_mbist_views(mbist_passed(1'b1), 1'b1);
+    end
+    mbist_permitted = 1'b0;
+  endtask
+
   task automatic run_mbist_tap();
     int runs;
     tck_running = 1'b1;
@@ -2221,6 +2886,9 @@ module moorea_rob_tb;
     start_traffic();
     random_traffic(200, 30);
     settle(8000);
+
+    tap_start_tck_stopped();
+    tap_start_second_edge();
   endtask
 
   task automatic run_mbist_ahb();
@@ -2468,15 +3136,25 @@ module moorea_rob_tb;
     ahb_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after core reset");
   endtask
 
-  // Walks the TAP from Run-Test/Idle into Update-DR of MBIST_START with a 1 shifted in, and stops tck there.
-  // The first rising edge of tck once it runs again leaves Update-DR and raises the start request.
+  // Walks the TAP from Run-Test/Idle into Exit1-DR of MBIST_START with a 1 shifted in, and stops tck there.
+  // The update, and with it the start request, comes only once tck runs again and passes through Update-DR,
+  // because the update is taken at the falling edge of tck in Update-DR.
   task automatic tap_park_start();
     logic [63:0] unused;
     tap_instruction(IR_MBIST_START);
-    tap_walk(5, 64'b11001, 64'b01000, unused);
+    tap_walk(4, 64'b1001, 64'b1000, unused);
     tck_running = 1'b0;
     @(negedge tck);
+    tms = 1'b1;
+  endtask
+
+  // Runs tck again from the parked start through Update-DR into Run-Test/Idle
+  task automatic tap_release_start();
+    tck_running = 1'b1;
+    @(posedge tck);
+    @(negedge tck);
     tms = 1'b0;
+    @(posedge tck);
   endtask
 
   // A start request from AHB or the TAP while a flush walks a ring of 120 groups. The ring is empty after the
@@ -2494,8 +3172,7 @@ module moorea_rob_tb;
     writeback_queue.push_back(writeback_op(0, 0, 0, 0, 1'b0, 0, 1'b1));
     while (!flush_window && cycle < 200000) drive_cycle();
     if (through_tap) begin
-      tck_running = 1'b1;
-      @(posedge tck);
+      tap_release_start();
       wait_cycles(8);
     end
     else ahb_write(REG_COMMAND, 32'h1);
@@ -2531,7 +3208,7 @@ module moorea_rob_tb;
     if (through_tap) tap_start_at(at);
     else ahb_write_at(at, REG_COMMAND, 32'h1);
     while (ready_holds == holds && cycle < 200000) drive_cycle();
-    cycles = $rtoi((hold_start_time - at) / clk_cycle);
+    cycles = $rtoi($floor((hold_start_time - at) / clk_cycle));
     start_ignored = 0;
     sweep_wait_end(runs);
     wait_cycles(20);
@@ -2711,7 +3388,8 @@ module moorea_rob_tb;
     drive_delay = clk_period * 0.2;
     case (test_name)
       "ring": case_names = '{"ring_refill", "ring_wrap", "ring_drain"};
-      "exceptions": case_names = '{"exceptions_all_slots", "exceptions_late_fault", "exceptions_late_writeback"};
+      "exceptions": case_names = '{"exceptions_all_slots", "exceptions_late_fault", "exceptions_late_writeback",
+                                   "exceptions_redraw"};
       "backpressure": case_names = '{"backpressure_late_writes", "backpressure_held_writes",
                                      "backpressure_write_after_flush", "backpressure_walk_hold"};
       default: case_names.delete();
@@ -2727,8 +3405,11 @@ module moorea_rob_tb;
       "reset_ahb": run_reset_ahb();
       "reset_tap": run_reset_tap();
       "backpressure": run_backpressure();
-      "exceptions": ;
-      "ring": run_shallow_ring();
+      "exceptions": run_exceptions();
+      "ring": begin
+        run_shallow_ring();
+        full_ring_turnover();
+      end
       "ahb": run_ahb();
       "tap": run_tap();
       "mbist_tap": run_mbist_tap();
