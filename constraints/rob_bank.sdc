@@ -152,7 +152,7 @@ set writeback_inputs [get_ports writeback_p*]
 set window_outputs [get_ports window_*]
 set top_inputs [get_ports {core_reset retire_* flush_active walk_valid walk_group* walk_member exception_ack_* mbist_start}]
 set top_outputs [get_ports {walk_hold walk_busy mbist_done mbist_fail*}]
-set exception_outputs [get_ports {exception_valid exception_group* exception_slot exception_cause* exception_address*}]
+set exception_outputs [get_ports {exception_valid exception_group* exception_slot exception_cause* exception_address* exception_id*}]
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs [get_ports scan_out*]
 

@@ -358,15 +358,17 @@ cluster, named as at the top without ``_cN`` (``dispatch_valid``,
      - out
      - 1
      - a record is offered
-   * - ``exception_group``, ``exception_slot``, ``exception_cause``, ``exception_address``
+   * - ``exception_group``, ``exception_slot``, ``exception_cause``, ``exception_address``, ``exception_id``
      - out
-     - 7, 1, 6, 48
-     - the record
-   * - ``exception_ack_valid``, ``exception_ack_group``, ``exception_ack_slot``
+     - 7, 1, 6, 48, 3
+     - the record, and an identifier that changes whenever the partition
+       holds another record
+   * - ``exception_ack_valid``, ``exception_ack_group``, ``exception_ack_slot``, ``exception_ack_id``
      - in
-     - 1, 7, 1
-     - the top took the record of this group and slot (stored, or dropped
-       because an earlier record of the group is held)
+     - 1, 7, 1, 3
+     - the top took the record of this group, slot and identifier (stored,
+       or dropped because an earlier record of the group is held or the
+       group was just retired)
    * - ``mbist_start``
      - in
      - 1

@@ -324,22 +324,56 @@ Exceptions and records
 ----------------------
 
 A writeback with the exception bit set marks the slot faulted and carries a
-record (cause and faulting address). A partition keeps only its oldest
-record, nearest its pointer copy and then the lowest slot, because a flush
-discards all younger groups anyway. It offers that record to the top, and
-the top's ``rob_exception_store`` acknowledges it with the group and slot.
+record (cause and faulting address). A partition holds one record, its
+oldest, nearest its pointer copy and then the lowest slot. It offers that
+record to the top with a 3-bit identifier that changes at every load of the
+held record, and the top's ``rob_exception_store`` acknowledges it with the
+group, slot and identifier. Only an acknowledge that names the held record
+releases it and counts for the group, so one that comes back after its group
+was cleared, or after the record was replaced, changes nothing. The
+identifier cannot come round in time: an acknowledge acts at most five edges
+after the partition last offered the record, and the held record is loaded at
+most once an edge.
+
 The store takes one record a cycle from the four partitions in turn. It
 keeps, for each group, the record earliest in the group's order (cluster,
 then slot) together with the cluster it came from, and writes it into the
 exception SRAM within three cycles. Taking the same record twice does no
-harm. A group's entry in the store is cleared when the group is drawn.
+harm. A group's entry in the store is cleared when the group is drawn. A
+partition stops offering a record at the edge after its group's retire
+reaches the port, so the store still sees the retired user's record in the
+two cycles after a retire, when a full ring may already have drawn the next
+user. A take of a group that the top retired one or two edges before is
+therefore acknowledged but not kept.
 
 The completion of a faulting group is withheld until the record of its
-lowest faulting slot has been acknowledged. This also holds when the record
-of slot 1 has already been taken and slot 0 faults later. The partition
-then offers slot 0's record, and the group stays incomplete until that one
-is acknowledged. Without this rule a group could show complete while its
+lowest faulting slot has been acknowledged. Each group has one recorded
+flag for this: an acknowledge of slot 0, or of slot 1 while slot 0 has no
+exception, sets it, and a first exception on slot 0 clears it again. So when
+the record of slot 1 has already been taken and slot 0 faults later, the
+partition offers slot 0's record, and the group stays incomplete until that
+one is acknowledged. Without this rule a group could show complete while its
 record waited in the partition, and the top would retire it.
+
+Younger records can be dropped because the held group flushes, and the walk
+then clears every younger group. A faulting group can still retire only in
+one case: it is the group that the top may retire on this very edge (the
+group after the last retire on the port), it was complete before, and its
+exception reached the window too late for that decision. A candidate of that
+group therefore waits one cycle as the standby, while the oldest other record
+is held. At the next edge the port shows whether the top retired the group.
+If it did, the standby dies with it and the held record stays. If not, the
+standby is the oldest record and replaces the held one. A record that has
+waited a cycle is past that decision, because its exception was in the window
+before the next one.
+
+For example, take groups f, g and h of cluster 0, where g is complete and f
+retires on the port in cycle 2. In cycle 0 an exception writeback for g (a
+slot already complete) and h's completing writeback with an exception
+arrive together. At the edge that ends cycle 2 g is the group after the last
+retire, so g's record becomes the standby and h's record is held. The port
+shows g's retire in cycle 3, g's record dies, and h's record is acknowledged
+and flushes h.
 
 When all clusters in the oldest group's mask report it complete and at
 least one reports an exception, the top flushes. By then the store holds the

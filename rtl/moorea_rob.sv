@@ -146,9 +146,11 @@ module moorea_rob
   logic [CLUSTERS-1:0]                   exception_slot;
   logic [CLUSTERS-1:0][CAUSE_BITS-1:0]   exception_cause;
   logic [CLUSTERS-1:0][ADDRESS_BITS-1:0] exception_address;
+  logic [CLUSTERS-1:0][RECORD_ID_BITS-1:0] exception_id;
   logic [CLUSTERS-1:0]                   exception_ack_valid;
   logic [GROUP_BITS-1:0]                 exception_ack_group;
   logic                                  exception_ack_slot;
+  logic [RECORD_ID_BITS-1:0]             exception_ack_id;
   logic                                  mbist_start;
   logic [CLUSTERS-1:0]                   bank_mbist_done;
   logic [CLUSTERS-1:0][1:0]              bank_mbist_fail;
@@ -277,9 +279,11 @@ module moorea_rob
     .exception_slot(exception_slot[0]),
     .exception_cause(exception_cause[0]),
     .exception_address(exception_address[0]),
+    .exception_id(exception_id[0]),
     .exception_ack_valid(exception_ack_valid[0]),
     .exception_ack_group(exception_ack_group),
     .exception_ack_slot(exception_ack_slot),
+    .exception_ack_id(exception_ack_id),
     .mbist_start(mbist_start),
     .mbist_done(bank_mbist_done[0]),
     .mbist_fail(bank_mbist_fail[0]),
@@ -321,9 +325,11 @@ module moorea_rob
     .exception_slot(exception_slot[1]),
     .exception_cause(exception_cause[1]),
     .exception_address(exception_address[1]),
+    .exception_id(exception_id[1]),
     .exception_ack_valid(exception_ack_valid[1]),
     .exception_ack_group(exception_ack_group),
     .exception_ack_slot(exception_ack_slot),
+    .exception_ack_id(exception_ack_id),
     .mbist_start(mbist_start),
     .mbist_done(bank_mbist_done[1]),
     .mbist_fail(bank_mbist_fail[1]),
@@ -365,9 +371,11 @@ module moorea_rob
     .exception_slot(exception_slot[2]),
     .exception_cause(exception_cause[2]),
     .exception_address(exception_address[2]),
+    .exception_id(exception_id[2]),
     .exception_ack_valid(exception_ack_valid[2]),
     .exception_ack_group(exception_ack_group),
     .exception_ack_slot(exception_ack_slot),
+    .exception_ack_id(exception_ack_id),
     .mbist_start(mbist_start),
     .mbist_done(bank_mbist_done[2]),
     .mbist_fail(bank_mbist_fail[2]),
@@ -409,9 +417,11 @@ module moorea_rob
     .exception_slot(exception_slot[3]),
     .exception_cause(exception_cause[3]),
     .exception_address(exception_address[3]),
+    .exception_id(exception_id[3]),
     .exception_ack_valid(exception_ack_valid[3]),
     .exception_ack_group(exception_ack_group),
     .exception_ack_slot(exception_ack_slot),
+    .exception_ack_id(exception_ack_id),
     .mbist_start(mbist_start),
     .mbist_done(bank_mbist_done[3]),
     .mbist_fail(bank_mbist_fail[3]),
@@ -537,11 +547,15 @@ module moorea_rob
     .exception_slot(exception_slot),
     .exception_cause(exception_cause),
     .exception_address(exception_address),
+    .exception_id(exception_id),
+    .retire_valid(retire_valid),
+    .retire_group(retire_group),
     .clear_valid(mask_write_valid),
     .clear_group(mask_write_group),
     .ack_valid(exception_ack_valid),
     .ack_group(exception_ack_group),
     .ack_slot(exception_ack_slot),
+    .ack_id(exception_ack_id),
     .record_write_enable(record_write_enable),
     .record_write_address(record_write_address),
     .record_write_data(record_write_data)

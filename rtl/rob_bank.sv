@@ -45,9 +45,11 @@ module rob_bank
   output logic                    exception_slot,
   output logic [CAUSE_BITS-1:0]   exception_cause,
   output logic [ADDRESS_BITS-1:0] exception_address,
+  output logic [RECORD_ID_BITS-1:0] exception_id,
   input  logic                    exception_ack_valid,
   input  logic [GROUP_BITS-1:0]   exception_ack_group,
   input  logic                    exception_ack_slot,
+  input  logic [RECORD_ID_BITS-1:0] exception_ack_id,
 
   input  logic                    mbist_start,
   output logic                    mbist_done,
@@ -70,6 +72,7 @@ module rob_bank
   logic                                           retire_valid_registered;
   logic [GROUP_BITS-1:0]                          retire_group_registered;
   logic [POINTER_COPIES-1:0][GROUP_BITS-1:0]      pointer;
+  logic [GROUP_BITS-1:0]                          pointer_next;
   logic [WRITEBACK_PORTS-1:0][WRITEBACK_BITS-1:0] writeback_port;
   logic [WRITEBACK_PORTS-1:0]                     writeback_valid;
   logic [WRITEBACK_PORTS-1:0]                     writeback_clock;
@@ -88,7 +91,7 @@ module rob_bank
   logic [DEPTH-1:0][SLOTS-1:0]                    written;
   logic [DEPTH-1:0][SLOTS-1:0]                    complete;
   logic [DEPTH-1:0][SLOTS-1:0]                    exception;
-  logic [DEPTH-1:0][SLOTS-1:0]                    recorded;
+  logic [DEPTH-1:0]                               recorded;
 
   logic                                           walk_issue_valid;
   logic [GROUP_BITS-1:0]                          walk_issue_group;
@@ -131,7 +134,11 @@ module rob_bank
 
   // The pointer copy is the group after the last retire. It is held in three
   // equal registers, two for the window shifters and one for the exception
-  // ordering, to split the fan-out of the critical window select.
+  // ordering, to split the fan-out of the critical window select. Its next
+  // value is also the group that the top may retire on this edge.
+  assign pointer_next = !retire_valid ? pointer[2]
+                        : (retire_group == GROUP_BITS'(DEPTH - 1)) ? '0 : retire_group + 1'b1;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < POINTER_COPIES; c++) begin
       if (reset) begin
@@ -282,6 +289,9 @@ module rob_bank
     .clear_all(clear_all),
     .scan_en(scan_en),
     .pointer(pointer[2]),
+    .pointer_next(pointer_next),
+    .retire_valid(retire_valid),
+    .retire_group(retire_group),
     .writeback_taken(writeback_taken),
     .writeback_word(writeback_word),
     .clear_valid(read_enable),
@@ -289,6 +299,7 @@ module rob_bank
     .exception_ack_valid(exception_ack_valid),
     .exception_ack_group(exception_ack_group),
     .exception_ack_slot(exception_ack_slot),
+    .exception_ack_id(exception_ack_id),
     .ack_valid(ack_valid),
     .ack_group(ack_group),
     .ack_slot(ack_slot),
@@ -296,7 +307,8 @@ module rob_bank
     .exception_group(exception_group),
     .exception_slot(exception_slot),
     .exception_cause(exception_cause),
-    .exception_address(exception_address)
+    .exception_address(exception_address),
+    .exception_id(exception_id)
   );
 
   // Micro-op SRAMs, one per slot

@@ -1,11 +1,20 @@
-// Oldest exception record of the partition
+// Exception records of the partition
 //
 // Exception writebacks that take effect are registered as candidates, one per
 // writeback port. On the next edge the oldest of the candidates and the held
-// record replaces the held record, where older means nearer the pointer copy,
+// record becomes the held record, where older means nearer the pointer copy,
 // then the lower slot, then the lower port, and a candidate must be strictly
 // older to replace the held record. The held record is offered to the top
-// until an acknowledge of its group and slot arrives or its group is cleared.
+// with an identifier that changes at every load, and only an acknowledge that
+// names its group, slot and identifier releases it and reaches the flags.
+// A younger record can be dropped because the held group flushes and the walk
+// clears every younger group. The one exception is a candidate of the group
+// that the top may retire on this very edge (the group after the last retire
+// on the port), whose exception reached the window too late for that
+// decision: it can still die by that retire, so it waits one cycle as the
+// standby while the oldest other record is held, and replaces that record if
+// its group is still there. A record that has waited a cycle is past that
+// decision.
 module rob_bank_exception
   import rob_pkg::*;
 (
@@ -14,6 +23,9 @@ module rob_bank_exception
   input  logic                                         clear_all,
   input  logic                                         scan_en,
   input  logic [GROUP_BITS-1:0]                        pointer,
+  input  logic [GROUP_BITS-1:0]                        pointer_next,
+  input  logic                                         retire_valid,
+  input  logic [GROUP_BITS-1:0]                        retire_group,
   input  logic [WRITEBACK_PORTS-1:0]                   writeback_taken,
   input  logic [WRITEBACK_PORTS-1:0][WRITEBACK_BITS-1:0] writeback_word,
   input  logic                                         clear_valid,
@@ -21,6 +33,7 @@ module rob_bank_exception
   input  logic                                         exception_ack_valid,
   input  logic [GROUP_BITS-1:0]                        exception_ack_group,
   input  logic                                         exception_ack_slot,
+  input  logic [RECORD_ID_BITS-1:0]                    exception_ack_id,
   output logic                                         ack_valid,
   output logic [GROUP_BITS-1:0]                        ack_group,
   output logic                                         ack_slot,
@@ -28,7 +41,8 @@ module rob_bank_exception
   output logic [GROUP_BITS-1:0]                        exception_group,
   output logic                                         exception_slot,
   output logic [CAUSE_BITS-1:0]                        exception_cause,
-  output logic [ADDRESS_BITS-1:0]                      exception_address
+  output logic [ADDRESS_BITS-1:0]                      exception_address,
+  output logic [RECORD_ID_BITS-1:0]                    exception_id
 );
 
   localparam int CANDIDATES = WRITEBACK_PORTS;
@@ -42,20 +56,50 @@ module rob_bank_exception
   logic                                    candidate_load;
   logic                                    candidate_clock;
 
+  logic                                    ack_in_valid;
+  logic [GROUP_BITS-1:0]                   ack_in_group;
+  logic                                    ack_in_slot;
+  logic [RECORD_ID_BITS-1:0]               ack_in_id;
+  logic                                    ack_match;
+
+  logic                                    standby_valid;
+  logic [GROUP_BITS-1:0]                   standby_group;
+  logic                                    standby_slot;
+  logic [CAUSE_BITS-1:0]                   standby_cause;
+  logic [ADDRESS_BITS-1:0]                 standby_address;
+
+  logic                                    held_dead;
+  logic                                    held_alive;
+  logic                                    standby_alive;
+  logic                                    standby_first;
+  logic                                    kept_valid;
+  logic [GROUP_BITS-1:0]                   kept_group;
+  logic                                    kept_slot;
+  logic [CAUSE_BITS-1:0]                   kept_cause;
+  logic [ADDRESS_BITS-1:0]                 kept_address;
+  logic                                    kept_upper;
   logic [CANDIDATES-1:0]                   candidate_live;
+  logic [CANDIDATES-1:0]                   candidate_risk;
+  logic [CANDIDATES-1:0]                   candidate_sure;
   logic [CANDIDATES-1:0]                   candidate_upper;
-  logic                                    held_live;
-  logic                                    held_upper;
-  logic [CANDIDATES-1:0]                   older_than_held;
+  logic [CANDIDATES-1:0]                   older_than_kept;
   logic [CANDIDATES-1:0][CANDIDATES-1:0]   older_than;
   logic [CANDIDATES-1:0]                   chosen;
-  logic                                    replace;
+  logic                                    chosen_valid;
+  logic [CANDIDATES-1:0]                   risk_chosen;
+  logic                                    risk_valid;
   logic                                    held_load;
   logic                                    held_clock;
-  logic [GROUP_BITS-1:0]                   next_group;
-  logic                                    next_slot;
-  logic [CAUSE_BITS-1:0]                   next_cause;
-  logic [ADDRESS_BITS-1:0]                 next_address;
+  logic                                    standby_load;
+  logic                                    standby_clock;
+  logic [GROUP_BITS-1:0]                   oldest_group;
+  logic                                    oldest_slot;
+  logic [CAUSE_BITS-1:0]                   oldest_cause;
+  logic [ADDRESS_BITS-1:0]                 oldest_address;
+  logic [GROUP_BITS-1:0]                   risk_group;
+  logic                                    risk_slot;
+  logic [CAUSE_BITS-1:0]                   risk_cause;
+  logic [ADDRESS_BITS-1:0]                 risk_address;
 
   // Ordering by age from the pointer copy, then slot. Groups at or above the
   // pointer are older than groups that have wrapped below it.
@@ -72,19 +116,37 @@ module rob_bank_exception
     return result;
   endfunction
 
+  // A record dies when its group is cleared on this edge, or when the port
+  // shows the group's retire, which clears it two edges later.
+  function automatic logic ends(logic [GROUP_BITS-1:0] group, logic clear_now, logic [GROUP_BITS-1:0] clear_at,
+                                logic retire_now, logic [GROUP_BITS-1:0] retire_at);
+    return (clear_now && (clear_at == group)) || (retire_now && (retire_at == group));
+  endfunction
+
   // Acknowledge input register
   always_ff @(posedge clk) begin
     if (reset) begin
-      ack_valid <= 1'b0;
+      ack_in_valid <= 1'b0;
     end else begin
-      ack_valid <= exception_ack_valid;
+      ack_in_valid <= exception_ack_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    ack_group <= exception_ack_group;
-    ack_slot <= exception_ack_slot;
+    ack_in_group <= exception_ack_group;
+    ack_in_slot <= exception_ack_slot;
+    ack_in_id <= exception_ack_id;
   end
+
+  assign ack_match = ack_in_valid
+                     && exception_valid
+                     && (ack_in_group == exception_group)
+                     && (ack_in_slot == exception_slot)
+                     && (ack_in_id == exception_id);
+
+  assign ack_valid = ack_match;
+  assign ack_group = exception_group;
+  assign ack_slot = exception_slot;
 
   // Candidates
   always_comb begin
@@ -119,25 +181,39 @@ module rob_bank_exception
     end
   end
 
-  // Oldest of the candidates and the held record
+  // The standby takes the held record's place once it has outlived the retire
+  // decision it waited for, unless the held record is of its group and no
+  // younger, which it can be, since the standby was never compared with it.
+  assign held_dead = ends(exception_group, clear_valid, clear_group, retire_valid, retire_group);
+  assign held_alive = exception_valid && !held_dead && !ack_match;
+  assign standby_alive = standby_valid
+                         && !ends(standby_group, clear_valid, clear_group, retire_valid, retire_group);
+  assign standby_first = standby_alive
+                         && (!held_alive || is_older(standby_group >= pointer, standby_group, standby_slot,
+                                                     exception_group >= pointer, exception_group, exception_slot));
+
+  assign kept_valid = held_alive || standby_alive;
+  assign kept_group = standby_first ? standby_group : exception_group;
+  assign kept_slot = standby_first ? standby_slot : exception_slot;
+  assign kept_cause = standby_first ? standby_cause : exception_cause;
+  assign kept_address = standby_first ? standby_address : exception_address;
+
+  // Oldest of the kept record and the candidates outside the group at risk,
+  // and the first candidate of that group by slot, then port
   always_comb begin
-    held_live = exception_valid;
-    if (clear_valid && (clear_group == exception_group)) begin
-      held_live = 1'b0;
-    end
-    if (ack_valid && (ack_group == exception_group) && (ack_slot == exception_slot)) begin
-      held_live = 1'b0;
-    end
-    held_upper = exception_group >= pointer;
+    kept_upper = kept_group >= pointer;
 
     for (int p = 0; p < CANDIDATES; p++) begin
-      candidate_live[p] = candidate_valid[p] && !(clear_valid && (clear_group == candidate_group[p]));
+      candidate_live[p] = candidate_valid[p]
+                          && !ends(candidate_group[p], clear_valid, clear_group, retire_valid, retire_group);
+      candidate_risk[p] = candidate_live[p] && (candidate_group[p] == pointer_next);
+      candidate_sure[p] = candidate_live[p] && !candidate_risk[p];
       candidate_upper[p] = candidate_group[p] >= pointer;
     end
 
     for (int p = 0; p < CANDIDATES; p++) begin
-      older_than_held[p] = is_older(candidate_upper[p], candidate_group[p], candidate_slot[p],
-                                    held_upper, exception_group, exception_slot);
+      older_than_kept[p] = is_older(candidate_upper[p], candidate_group[p], candidate_slot[p],
+                                    kept_upper, kept_group, kept_slot);
       for (int q = 0; q < CANDIDATES; q++) begin
         older_than[p][q] = is_older(candidate_upper[p], candidate_group[p], candidate_slot[p],
                                     candidate_upper[q], candidate_group[q], candidate_slot[q]);
@@ -146,44 +222,80 @@ module rob_bank_exception
 
     // A lower port wins a tie, so it only needs to be no younger
     for (int p = 0; p < CANDIDATES; p++) begin
-      chosen[p] = candidate_live[p] && (!held_live || older_than_held[p]);
+      chosen[p] = candidate_sure[p] && (!kept_valid || older_than_kept[p]);
       for (int q = 0; q < CANDIDATES; q++) begin
         if (q < p) begin
-          chosen[p] = chosen[p] && (!candidate_live[q] || older_than[p][q]);
+          chosen[p] = chosen[p] && (!candidate_sure[q] || older_than[p][q]);
         end else if (q > p) begin
-          chosen[p] = chosen[p] && (!candidate_live[q] || !older_than[q][p]);
+          chosen[p] = chosen[p] && (!candidate_sure[q] || !older_than[q][p]);
+        end
+      end
+    end
+
+    // Within the group at risk, slot 0 before slot 1, then the lower port
+    for (int p = 0; p < CANDIDATES; p++) begin
+      risk_chosen[p] = candidate_risk[p];
+      for (int q = 0; q < CANDIDATES; q++) begin
+        if (q < p) begin
+          risk_chosen[p] = risk_chosen[p] && !(candidate_risk[q] && candidate_slot[q] <= candidate_slot[p]);
+        end else if (q > p) begin
+          risk_chosen[p] = risk_chosen[p] && !(candidate_risk[q] && candidate_slot[q] < candidate_slot[p]);
         end
       end
     end
   end
 
-  assign replace = |chosen;
+  assign chosen_valid = chosen != '0;
+  assign risk_valid = candidate_risk != '0;
 
   always_comb begin
-    next_group = '0;
-    next_slot = 1'b0;
-    next_cause = '0;
-    next_address = '0;
-    for (int p = 0; p < CANDIDATES; p++) begin
-      if (chosen[p]) begin
-        next_group = next_group | candidate_group[p];
-        next_slot = next_slot | candidate_slot[p];
-        next_cause = next_cause | candidate_cause[p];
-        next_address = next_address | candidate_address[p];
+    oldest_group = kept_group;
+    oldest_slot = kept_slot;
+    oldest_cause = kept_cause;
+    oldest_address = kept_address;
+    if (chosen_valid) begin
+      oldest_group = '0;
+      oldest_slot = 1'b0;
+      oldest_cause = '0;
+      oldest_address = '0;
+      for (int p = 0; p < CANDIDATES; p++) begin
+        if (chosen[p]) begin
+          oldest_group = oldest_group | candidate_group[p];
+          oldest_slot = oldest_slot | candidate_slot[p];
+          oldest_cause = oldest_cause | candidate_cause[p];
+          oldest_address = oldest_address | candidate_address[p];
+        end
       end
     end
   end
 
-  // Held record, which drives the outputs
-  always_ff @(posedge clk) begin
-    if (clear_all) begin
-      exception_valid <= 1'b0;
-    end else begin
-      exception_valid <= replace || held_live;
+  always_comb begin
+    risk_group = pointer_next;
+    risk_slot = 1'b0;
+    risk_cause = '0;
+    risk_address = '0;
+    for (int p = 0; p < CANDIDATES; p++) begin
+      if (risk_chosen[p]) begin
+        risk_slot = risk_slot | candidate_slot[p];
+        risk_cause = risk_cause | candidate_cause[p];
+        risk_address = risk_address | candidate_address[p];
+      end
     end
   end
 
-  assign held_load = replace || reset;
+  // Held record, which drives the outputs, and the standby
+  always_ff @(posedge clk) begin
+    if (clear_all) begin
+      exception_valid <= 1'b0;
+      standby_valid <= 1'b0;
+    end else begin
+      exception_valid <= kept_valid || chosen_valid;
+      standby_valid <= risk_valid;
+    end
+  end
+
+  assign held_load = chosen_valid || standby_first || reset;
+  assign standby_load = risk_valid;
 
   rob_clock_gate u_held_gate (
     .clk(clk),
@@ -198,12 +310,28 @@ module rob_bank_exception
       exception_slot <= 1'b0;
       exception_cause <= '0;
       exception_address <= '0;
+      exception_id <= '0;
     end else begin
-      exception_group <= next_group;
-      exception_slot <= next_slot;
-      exception_cause <= next_cause;
-      exception_address <= next_address;
+      exception_group <= oldest_group;
+      exception_slot <= oldest_slot;
+      exception_cause <= oldest_cause;
+      exception_address <= oldest_address;
+      exception_id <= exception_id + 1'b1;
     end
+  end
+
+  rob_clock_gate u_standby_gate (
+    .clk(clk),
+    .enable(standby_load),
+    .test_enable(scan_en),
+    .gated_clk(standby_clock)
+  );
+
+  always_ff @(posedge standby_clock) begin
+    standby_group <= risk_group;
+    standby_slot <= risk_slot;
+    standby_cause <= risk_cause;
+    standby_address <= risk_address;
   end
 
 endmodule

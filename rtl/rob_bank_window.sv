@@ -16,7 +16,7 @@ module rob_bank_window
   input  logic [DEPTH-1:0][SLOTS-1:0] written,
   input  logic [DEPTH-1:0][SLOTS-1:0] complete,
   input  logic [DEPTH-1:0][SLOTS-1:0] exception,
-  input  logic [DEPTH-1:0][SLOTS-1:0] recorded,
+  input  logic [DEPTH-1:0]            recorded,
   output logic [GROUP_BITS-1:0]       window_base,
   output logic [WINDOW-1:0]           window_complete,
   output logic [WINDOW-1:0]           window_exception
@@ -26,7 +26,7 @@ module rob_bank_window
 
   logic [DEPTH-1:0]                   group_arrived;
   logic [DEPTH-1:0]                   group_done;
-  logic [DEPTH-1:0]                   group_pending;
+  logic [DEPTH-1:0]                   group_faulted;
   logic [DEPTH-1:0]                   summary_complete;
   logic [DEPTH-1:0]                   summary_exception;
   logic [EXTENDED-1:0]                extended_complete;
@@ -42,9 +42,9 @@ module rob_bank_window
     for (int g = 0; g < DEPTH; g++) begin
       group_arrived[g] = written[g][0] || written[g][1];
       group_done[g] = (!written[g][0] || complete[g][0]) && (!written[g][1] || complete[g][1]);
-      group_pending[g] = exception[g][0] ? !recorded[g][0] : (exception[g][1] && !recorded[g][1]);
-      summary_complete[g] = group_arrived[g] && group_done[g] && !group_pending[g];
-      summary_exception[g] = (exception[g][0] && recorded[g][0]) || (exception[g][1] && recorded[g][1]);
+      group_faulted[g] = exception[g][0] || exception[g][1];
+      summary_complete[g] = group_arrived[g] && group_done[g] && (!group_faulted[g] || recorded[g]);
+      summary_exception[g] = group_faulted[g] && recorded[g];
     end
   end
 

@@ -4,7 +4,12 @@
 // We register the four offers, take one a cycle in round-robin order and
 // compare it with the position (cluster, then slot) kept for its group. An
 // earlier record is written to the exception SRAM at its group, and every
-// record taken is acknowledged, so a record taken twice only costs a cycle.
+// record taken is acknowledged with its identifier, so a record taken twice
+// only costs a cycle. A record of a group that the top retired one or two
+// edges before the take is still the retired user's, because a partition
+// stops offering it only at the edge after the retire reaches its port. Such a
+// take is acknowledged but not kept, since the next user of the entry may
+// already have been drawn.
 module rob_exception_store
   import rob_pkg::*;
 (
@@ -16,6 +21,10 @@ module rob_exception_store
   input  logic [CLUSTERS-1:0]                    exception_slot,
   input  logic [CLUSTERS-1:0][CAUSE_BITS-1:0]    exception_cause,
   input  logic [CLUSTERS-1:0][ADDRESS_BITS-1:0]  exception_address,
+  input  logic [CLUSTERS-1:0][RECORD_ID_BITS-1:0] exception_id,
+
+  input  logic                                   retire_valid,
+  input  logic [GROUP_BITS-1:0]                  retire_group,
 
   input  logic                                   clear_valid,
   input  logic [GROUP_BITS-1:0]                  clear_group,
@@ -23,6 +32,7 @@ module rob_exception_store
   output logic [CLUSTERS-1:0]                    ack_valid,
   output logic [GROUP_BITS-1:0]                  ack_group,
   output logic                                   ack_slot,
+  output logic [RECORD_ID_BITS-1:0]              ack_id,
 
   output logic                                   record_write_enable,
   output logic [GROUP_BITS-1:0]                  record_write_address,
@@ -37,6 +47,7 @@ module rob_exception_store
   logic [CLUSTERS-1:0]                   offer_slot;
   logic [CLUSTERS-1:0][CAUSE_BITS-1:0]   offer_cause;
   logic [CLUSTERS-1:0][ADDRESS_BITS-1:0] offer_address;
+  logic [CLUSTERS-1:0][RECORD_ID_BITS-1:0] offer_id;
 
   logic [CLUSTER_BITS-1:0]               turn;
   logic                                  pick_valid;
@@ -48,6 +59,11 @@ module rob_exception_store
   logic                                  take_slot;
   logic [CAUSE_BITS-1:0]                 take_cause;
   logic [ADDRESS_BITS-1:0]               take_address;
+  logic [RECORD_ID_BITS-1:0]             take_id;
+
+  logic [1:0]                            retired_valid;
+  logic [1:0][GROUP_BITS-1:0]            retired_group;
+  logic                                  take_current;
 
   logic [DEPTH-1:0]                      kept_valid;
   logic [DEPTH-1:0][POSITION_BITS-1:0]   kept_position;
@@ -65,6 +81,7 @@ module rob_exception_store
     offer_slot <= exception_slot;
     offer_cause <= exception_cause;
     offer_address <= exception_address;
+    offer_id <= exception_id;
   end
 
   // Round robin
@@ -94,11 +111,33 @@ module rob_exception_store
     take_slot <= offer_slot[pick];
     take_cause <= offer_cause[pick];
     take_address <= offer_address[pick];
+    take_id <= offer_id[pick];
+  end
+
+  // Retires of the last two edges
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retired_valid <= '0;
+    end else begin
+      retired_valid <= {retired_valid[0], retire_valid};
+    end
+    retired_group <= {retired_group[0], retire_group};
+  end
+
+  assign take_current = !(retired_valid[0] && retired_group[0] == take_group)
+                        && !(retired_valid[1] && retired_group[1] == take_group);
+
+  // The two cycles of dropped takes cover every offer of a retired user. Two
+  // edges after a retire no partition offers that group any more, and its
+  // next user cannot offer a record that early.
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_offer_check
+    retired_offer : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !(offer_valid[c] && retired_valid[1] && offer_group[c] == retired_group[1]));
   end
 
   // Compare with the kept position
   assign take_position = {take_cluster, take_slot};
-  assign earlier = !kept_valid[take_group] || take_position < kept_position[take_group];
+  assign earlier = take_current && (!kept_valid[take_group] || take_position < kept_position[take_group]);
 
   // A draw clears its group and wins over a record taken on the same edge,
   // which could only be left over from the previous group of that entry.
@@ -133,6 +172,7 @@ module rob_exception_store
     record_write_data <= UOP_BITS'({take_cluster, take_slot, take_cause, take_address});
     ack_group <= take_group;
     ack_slot <= take_slot;
+    ack_id <= take_id;
   end
 
 endmodule

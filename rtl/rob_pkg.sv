@@ -34,6 +34,9 @@ package rob_pkg;
   localparam int WB_ADDRESS_LSB = 0;
   localparam int CAUSE_BITS = 6;
   localparam int ADDRESS_BITS = 48;
+
+  // Exception record identifier, which changes at every load of a partition's held record
+  localparam int RECORD_ID_BITS = 3;
   localparam int PC_BITS = 48;
 
   // Scan

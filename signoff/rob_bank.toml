@@ -36,6 +36,6 @@ modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.915]
 
 [[timing.port]]
-name = ["walk_hold", "walk_busy", "exception_valid", "exception_group*", "exception_slot", "exception_cause*", "exception_address*", "mbist_done", "mbist_fail*"]
+name = ["walk_hold", "walk_busy", "exception_valid", "exception_group*", "exception_slot", "exception_cause*", "exception_address*", "exception_id*", "mbist_done", "mbist_fail*"]
 modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.735]
