@@ -107,7 +107,7 @@ set tck_outside [port_reference tck]
 # registers.
 set core_inputs [get_ports {dispatch_valid dispatch_mask* dispatch_pc* dispatch_c*_valid dispatch_c*_group* dispatch_c*_uop_valid* dispatch_c*_uop0* dispatch_c*_uop1* writeback_*}]
 set core_outputs [get_ports {dispatch_ready dispatch_group* dispatch_c*_ready freelist_* flush_*}]
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 set scan_inputs [get_ports {scan_en test_mode scan_in*}]
 set scan_outputs [get_ports scan_out*]
@@ -171,26 +171,20 @@ if {$mode eq "flow"} {
 }
 
 # Asynchronous resets
-# rst_n and hresetn enter two-stage synchronizers, and trst_n (with rst_n)
-# clears the TAP's flops directly. Each is bounded by the fastest clock it
-# reaches, without a hold check, because the synchronizer takes the release.
+# rst_n enters a two-stage synchronizer, and trst_n (with rst_n) clears the
+# TAP's flops directly. Each is bounded by the fastest clock it reaches,
+# without a hold check, because the synchronizer takes the release. hresetn
+# is released in step with hclk and is timed with the AHB inputs above.
 
 # The ports are clocked only to start a path. rst_n counts on clk, since the
 # TAP's clears that it reaches are bounded more loosely by the same figure.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
-# hresetn is an AHB port too and keeps the fabric's 1,125 ps
-set_input_delay {*}$hclk_outside -max 1125 [get_ports hresetn]
 set_input_delay {*}$tck_outside 0 [get_ports trst_n]
 
 # rst_n into clk's reset synchronizer and the TAP request flops' clears
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] [dict get $periods clk]
 # rst_n: no hold check across the asynchronous release
 set_false_path -hold -from [get_ports rst_n]
-# hresetn into hclk's reset synchronizer
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] [dict get $periods hclk]
-# hresetn: no hold check across the asynchronous release
-set_false_path -hold -from [get_ports hresetn]
 # trst_n into the clears of the TAP state and instruction registers
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] [dict get $periods tck]
 # trst_n: no hold check across the asynchronous release
@@ -219,7 +213,7 @@ if {$mode eq "shift"} {
 # two-stage synchronizer, so its data is bounded by the faster clock's period
 # and has no hold check.
 if {$mode ne "shift"} {
-  # AHB request toggle and its held address and data into clk
+  # AHB request toggle, its held address and data, and the AHB reset into clk
   set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $clk_period
   # hclk to clk: synchronized, no hold check
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

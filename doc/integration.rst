@@ -369,8 +369,10 @@ frequencies are given in the interface page.
      - ``trst_n``
      - ``tck`` may stop, and ``trst_n`` acts without it
 
-The resets are taken asynchronously and synchronized inside the block.
-The minimum lengths make sure that the other end of each handshake between
+``rst_n`` and ``trst_n`` are taken asynchronously and synchronized inside
+the block. ``hresetn`` is a synchronous input timed like the other AHB
+inputs, as AMBA AHB-Lite releases it in step with ``hclk``. The minimum
+lengths make sure that the other end of each handshake between
 domains sees the reset too, because ``hclk`` is more than twice as slow as
 ``clk``. Each reset may be applied alone while the others run.
 

@@ -41,7 +41,7 @@ Clocks and resets
      - AHB clock, 400 MHz, asynchronous to ``clk``
    * - ``hresetn``
      - in
-     - AHB reset, active low; ``hclk`` must run while it is low
+     - AHB reset, active low, released in step with ``hclk``; ``hclk`` must run while it is low
    * - ``tck``
      - in
      - TAP clock, up to 50 MHz, may stop
@@ -49,13 +49,16 @@ Clocks and resets
      - in
      - TAP reset, active low, acts without ``tck``
 
-``rst_n`` and ``hresetn`` pass through two-stage synchronizers in their own
-domain, whose outputs are synchronous resets. The synchronizer asserts its
-output as soon as its reset input falls and releases it two edges after the
-input rises. The core is therefore in reset from the fall of ``rst_n`` until
-two ``clk`` edges after it rises, and the first cycle out of reset is the
-third cycle after ``rst_n`` rises. While
-``test_mode`` is 1 every synchronized reset and ``trst_n`` are held inactive.
+``rst_n`` passes through a two-stage synchronizer in ``clk``, whose output
+is a synchronous reset. The synchronizer asserts its output as soon as
+``rst_n`` falls and releases it two edges after ``rst_n`` rises. The core is
+therefore in reset from the fall of ``rst_n`` until two ``clk`` edges after
+it rises, and the first cycle out of reset is the third cycle after ``rst_n``
+rises. ``hresetn`` is the synchronous reset of the AHB slave's ``hclk``
+registers. The slave is in reset from the first ``hclk`` edge that samples
+``hresetn`` low, and an address phase at the first edge that samples it high
+is served. While ``test_mode`` is 1 the core reset, the AHB reset and
+``trst_n`` are held inactive.
 ``rst_n`` and ``hresetn`` must each stay low for at least 8 ``clk`` cycles and
 4 ``hclk`` cycles, so that the other domain sees every reset. The first group
 drawn after a core reset is group 0.
@@ -413,7 +416,13 @@ for its own.
      - 1,125 ps of the 2.5 ns ``hclk`` cycle
    * - top
      - ``hwdata[1:0]``
-     - the write multiplexer of ``CONTROL[0]`` and of the held command
+     - the write multiplexer of ``CONTROL[0]`` and of the held command, and
+       the read data of a ``CONTROL`` read right after a write
+     - 1,125 ps of the 2.5 ns ``hclk`` cycle
+   * - top
+     - ``hresetn``
+     - the ``test_mode`` hold-off into the synchronous reset of the slave's
+       ``hclk`` registers
      - 1,125 ps of the 2.5 ns ``hclk`` cycle
    * - top
      - ``tms``, ``tdi``
@@ -421,14 +430,13 @@ for its own.
        registers
      - 10 ns of the 20 ns ``tck`` cycle
    * - top
-     - ``rst_n``, ``hresetn``, ``trst_n``
+     - ``rst_n``, ``trst_n``
      - one gate each into the asynchronous clears: the ``test_mode`` hold-off,
        and for the TAP's start request ``trst_n`` and ``rst_n`` together
-     - a maximum delay of one ``clk``, ``hclk`` or ``tck`` period, with no
-       hold check
+     - a maximum delay of one ``clk`` or ``tck`` period, with no hold check
    * - top
      - ``test_mode``
-     - forces the synchronized resets inactive, which reach many registers as
+     - forces the core and AHB resets inactive, which reach many registers as
        synchronous resets, and holds the asynchronous clears off
      - held constant by case analysis in all four modes
    * - top

@@ -176,21 +176,28 @@ Resets
 ------
 
 The resets ``rst_n``, ``hresetn`` and ``trst_n`` are active low. ``rst_n``
-and ``hresetn`` each pass through a two-stage ``rob_reset_sync`` in their
-domain, and the registers behind them take the synchronized reset as a
-synchronous reset. We do this because ASAP7 has no scan flop with an
-asynchronous reset, and it means that ``clk`` and ``hclk`` must run while
-their resets are asserted. The two stages of each synchronizer are cleared
-asynchronously by their reset input, so the synchronized reset asserts at
+passes through a two-stage ``rob_reset_sync`` in ``clk``, and the registers
+behind it take the synchronized reset as a synchronous reset. We do this
+because ASAP7 has no scan flop with an asynchronous reset, and it means that
+``clk`` must run while ``rst_n`` is low. The two stages of the synchronizer
+are cleared asynchronously by ``rst_n``, so the synchronized reset asserts at
 once and only its release waits for two edges. Without that, the registers
 would run for two cycles from an unknown state before the first reset
 reached them, and a design assertion could fire there. The partitions
 register the core reset once more on entry (``core_reset``).
 
+AMBA AHB-Lite releases ``hresetn`` in step with ``hclk``, so the
+``hclk`` registers of ``rob_ahb`` take it directly as their synchronous
+reset, and ``hclk`` must run while it is low. The slave is in reset from the
+first ``hclk`` edge that samples ``hresetn`` low and answers from the first
+edge that samples it high, which is where a master may start its first
+transfer. ``hresetn`` is timed as an AHB input and reaches ``hclk`` registers
+only.
+
 The TAP is the exception because 1149.1 allows ``tck`` to stop. Its state
 and instruction registers are reset asynchronously by ``trst_n``, through
 reset flops with a scan multiplexer in front. ``test_mode`` holds that reset
-off, and holds the synchronized resets inactive as well, so that scan
+off, and holds the core and AHB resets inactive as well, so that scan
 controls all flops.
 
 A reset of one domain leaves the other two running. What each reset does and
@@ -199,7 +206,8 @@ it is that both ends of each handshake between two domains are reset when
 either domain is, so no stale request or acknowledge survives a reset on one
 side. The AHB handshake into ``clk`` therefore has its ``hclk`` end reset by
 ``hresetn`` or by the core reset synchronized into ``hclk``, and its ``clk``
-end by the core reset or by the AHB reset synchronized into ``clk``.
+end by the core reset or by the AHB reset, which is registered in ``hclk``
+and then synchronized into ``clk``.
 
 The TAP's MBIST start request needs one more step, because ``tck`` may be
 stopped when the core is reset. The ``tck`` side request flop is reset
@@ -219,9 +227,17 @@ accepted and 128 is planned. The SRAMs stay 128 words deep at any depth,
 and group arithmetic is modulo ``DEPTH``. ``rob_ring`` keeps the head (the
 next group to draw), the count of groups in flight and the four-bit cluster
 mask of each group in flops, and writes each group's PC into the PC store.
-The ring is full at ``DEPTH`` groups, and the full test includes a retire on
-the same edge so that one dispatch and one retire can take place in each
-cycle.
+The ring is full at ``DEPTH`` groups. The count takes a retire off one
+cycle after ``retire_valid``, and the full test also takes off the retire
+decided in the same cycle, so a full ring draws again in the cycle in which
+``freelist_retire_valid`` shows the retire, and one group can be drawn and
+one retired in every cycle. The decision comes late in the cycle, as late as
+the flush decision, so both outcomes of the full test are prepared from
+registers, the draw selects and the decision only gates the result. The
+count register itself does not wait for the decision, so the MBIST control
+sees the ring empty only from the cycle after the last group's
+``retire_valid``, which gives the partitions time to clear that group's
+entry before a start reaches them.
 
 The first plan sized the block at 22,000 cells for each partition and
 14,000 for the top, about 102,000 in all. The first synthesis counted far

@@ -92,7 +92,7 @@ Cells outside the chains
    * - cells
      - why they stay out
    * - the two stages of each reset synchronizer (``u_core_reset_sync``,
-       ``u_ahb_reset_sync``, ``u_mbist_control.u_tap_reset_sync``)
+       ``u_mbist_control.u_tap_reset_sync``)
      - they need an asynchronous clear, for which the kit has no scan flop,
        and a scan multiplexer between the two stages would break the
        synchronizer. ``test_mode`` holds them off in every test mode, so they

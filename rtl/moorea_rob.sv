@@ -166,6 +166,7 @@ module moorea_rob
   logic [DEPTH-1:0][CLUSTERS-1:0]        mask_table;
 
   // Retire and flush
+  logic                                  retire_decision;
   logic                                  flush_decision;
   logic [GROUP_BITS-1:0]                 retire_pointer;
   logic                                  flush_resume;
@@ -237,12 +238,9 @@ module moorea_rob
     .reset(core_reset)
   );
 
-  rob_reset_sync u_ahb_reset_sync (
-    .clk(hclk),
-    .reset_n(hresetn),
-    .test_mode(test_mode),
-    .reset(ahb_reset)
-  );
+  // hresetn is released in step with hclk, so the AHB slave takes it as its
+  // synchronous reset directly and answers from the first edge after the rise.
+  assign ahb_reset = !hresetn && !test_mode;
 
   // Partitions
   // The scan chains pass through the partitions in order. Top segments,
@@ -441,6 +439,7 @@ module moorea_rob
     .dispatch_pc(dispatch_pc),
     .dispatch_ready(dispatch_ready),
     .dispatch_group(dispatch_group),
+    .retire_decision(retire_decision),
     .retire_valid(retire_valid),
     .flush_decision(flush_decision),
     .flush_active(flush_active),
@@ -474,6 +473,7 @@ module moorea_rob
     .flush_active(flush_active),
     .flush_resume(flush_resume),
     .mbist_busy(mbist_busy),
+    .retire_decision(retire_decision),
     .flush_decision(flush_decision),
     .retire_pointer(retire_pointer),
     .retire_valid(retire_valid),

@@ -68,10 +68,12 @@ module rob_ahb
   logic [9:0]  word;
   logic        core_word;
   logic        control_write;
+  logic        control_value;
   logic [9:0]  pending_word;
   logic        pending_write;
 
   logic        core_reset_hclk;
+  logic        ahb_reset_registered;
   logic        hclk_side_reset;
   logic        request;
   logic [9:0]  request_word;
@@ -87,6 +89,8 @@ module rob_ahb
   logic [31:0] core_read_value;
 
   // Reset crossings
+  // The AHB reset comes straight from its port, so it is registered in hclk
+  // before its synchronizer into clk, and the port reaches hclk flops only.
   rob_sync #(
     .WIDTH(1)
   ) u_core_reset_sync (
@@ -96,12 +100,16 @@ module rob_ahb
     .q(core_reset_hclk)
   );
 
+  always_ff @(posedge hclk) begin
+    ahb_reset_registered <= ahb_reset;
+  end
+
   rob_sync #(
     .WIDTH(1)
   ) u_ahb_reset_sync (
     .clk(clk),
     .reset(core_reset),
-    .d(ahb_reset),
+    .d(ahb_reset_registered),
     .q(ahb_reset_clk)
   );
 
@@ -114,6 +122,10 @@ module rob_ahb
   assign core_word = word >= COMMAND_WORD && word <= STALLS_WORD;
 
   // Data phase
+  // A CONTROL write's data is forwarded to a read whose address phase ends
+  // the write's data phase, because the register only changes at that edge.
+  assign control_value = control_write ? hwdata[0] : control_enable;
+
   always_ff @(posedge hclk) begin
     if (ahb_reset) begin
       state <= READY;
@@ -147,7 +159,7 @@ module rob_ahb
                 hrdata <= ID_VALUE;
               end
               if (!hwrite && word == CONTROL_WORD) begin
-                hrdata <= {31'b0, control_enable};
+                hrdata <= {31'b0, control_value};
               end
             end
           end

@@ -25,6 +25,7 @@ module rob_retire
   input  logic                                   flush_resume,
   input  logic                                   mbist_busy,
 
+  output logic                                   retire_decision,
   output logic                                   flush_decision,
   output logic [GROUP_BITS-1:0]                  retire_pointer,
   output logic                                   retire_valid,
@@ -55,7 +56,6 @@ module rob_retire
   logic                                    all_complete;
   logic                                    any_fault;
   logic                                    allowed;
-  logic                                    retire_decision;
 
   logic [CLUSTERS-1:0]                     mask_now_hold;
   logic [CLUSTERS-1:0]                     mask_following_hold;

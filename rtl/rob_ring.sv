@@ -17,6 +17,7 @@ module rob_ring
   output logic                             dispatch_ready,
   output logic [GROUP_BITS-1:0]            dispatch_group,
 
+  input  logic                             retire_decision,
   input  logic                             retire_valid,
   input  logic                             flush_decision,
   input  logic                             flush_active,
@@ -89,13 +90,18 @@ module rob_ring
   end
 
   // Occupancy
-  // A retire is taken off one cycle after the pointer moved, so the count can
-  // be one high for a cycle. The draw input arrives late, so both outcomes of
-  // the full test are prepared from registers and the draw only selects.
+  // A retire is taken off the count one cycle after the pointer moved, so the
+  // count can be one high for a cycle. The full test also takes off the
+  // retire decided in this cycle, so that a full ring accepts a draw on the
+  // edge that frees its oldest entry. The draw arrives late and the decision
+  // later still, as late as flush_decision, so both outcomes of the test are
+  // prepared from registers, the draw selects and the decision only gates
+  // the result. The count never exceeds DEPTH, so a ring with a retire is
+  // never full.
   assign count_kept = ring_count - (GROUP_BITS + 1)'(retire_valid);
   assign full_after_draw = count_kept == (GROUP_BITS + 1)'(DEPTH - 1);
   assign full_without_draw = count_kept == (GROUP_BITS + 1)'(DEPTH);
-  assign full_next = draw ? full_after_draw : full_without_draw;
+  assign full_next = !retire_decision && (draw ? full_after_draw : full_without_draw);
 
   always_ff @(posedge clk) begin
     if (reset || flush_resume) begin

@@ -66,13 +66,6 @@ reason = "core reset clears both stages of its own synchronizer, which release o
 
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
-to = ["u_ahb_reset_sync.stage1", "u_ahb_reset_sync.stage2"]
-modes = ["func", "mbist"]
-reason = "fabric reset clears both stages of its own synchronizer, which release on hclk"
-
-[[crossing]]
-scheme = "reset"
 from = ["trst_n"]
 to = ["u_mbist_control.u_tap_reset_sync.stage1", "u_mbist_control.u_tap_reset_sync.stage2"]
 modes = ["func", "mbist"]
@@ -80,9 +73,16 @@ reason = "TAP reset clears both stages of the clk domain's synchronizer of the M
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ahb_reset_sync.stage2", "u_core_reset_sync.stage2"]
+from = ["u_core_reset_sync.stage2"]
 modes = ["func", "mbist"]
-reason = "synchronized resets of one domain that also clear the other end of each handshake"
+reason = "the synchronized core reset, which also clears the other end of each handshake"
+
+# Test mode does not hold this register, so its entry covers every mode
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.ahb_reset_registered"]
+to = ["u_ahb.u_ahb_reset_sync.stage1"]
+reason = "the AHB reset, registered in hclk, into the two-stage synchronizer of the handshake's clk end"
 
 # The TAP's state, instruction and request flops take trst_n (and the request flops rst_n)
 # as an asynchronous clear, because 1149.1 lets tck stop; the clear is released with tck
