@@ -221,12 +221,12 @@ if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $clk_period
   # clk to hclk: synchronized, no hold check
   set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-  # TAP MBIST start request into clk
+  # TAP MBIST start request and the status acknowledge toggle into clk
   set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $clk_period
   # tck to clk: synchronized, no hold check
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-  # MBIST status into tck
+  # MBIST status request toggle and its held word into tck
   set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $clk_period
-  # clk to tck: synchronized, no hold check
+  # clk to tck: synchronized or held under the handshake, no hold check
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }

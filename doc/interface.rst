@@ -603,7 +603,10 @@ takes effect two or three ``clk`` cycles after its write. SRAM numbering for the
 TAP instructions
 ----------------
 
-The instruction register has 4 bits and captures 0b0001.
+The instruction register has 4 bits and captures 0b0001. A new instruction
+takes effect on the falling edge of ``tck`` in Update-IR, and a data
+register is updated on the falling edge in Update-DR, so ``tck`` may stop
+low right after either.
 
 .. list-table::
    :header-rows: 1
@@ -623,6 +626,11 @@ The instruction register has 4 bits and captures 0b0001.
    * - all others
      - ``BYPASS``
      - 1 bit, captures 0
+
+The status reaches ``tck`` through a handshake, and every capture shows the
+whole word as it stood in one ``clk`` cycle. A Capture-DR shows a change
+from the seventh rising edge of ``tck`` after it, or from the ninth after
+``trst_n`` and ``rst_n`` are both high if that is later.
 
 MBIST
 -----

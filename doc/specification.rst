@@ -105,7 +105,8 @@ Clocks and modes
 The design has three clocks, ``clk`` for the core, ``hclk`` for the AHB
 slave and ``tck`` for the TAP. They are asynchronous to each other, and
 their frequencies are given in the interface page. Each crossing goes
-through ``rob_sync`` or a four-phase handshake built on it.
+through ``rob_sync`` or a handshake built on it, four-phase for the AHB
+slave and by toggles for the MBIST status into ``tck``.
 
 Timing is closed in four modes at both levels. The BIST select of each SRAM
 wrapper is fixed by case analysis in ``func`` and ``mbist``, so that the two
@@ -195,10 +196,12 @@ transfer. ``hresetn`` is timed as an AHB input and reaches ``hclk`` registers
 only.
 
 The TAP is the exception because 1149.1 allows ``tck`` to stop. Its state
-and instruction registers are reset asynchronously by ``trst_n``, through
-reset flops with a scan multiplexer in front. ``test_mode`` holds that reset
-off, and holds the core and AHB resets inactive as well, so that scan
-controls all flops.
+and instruction registers are reset asynchronously by ``trst_n``. The state
+flops and the instruction's shift stage are reset flops with a scan
+multiplexer in front, and the instruction's update stage changes on the
+falling edge of ``tck``, as ``tdo`` does, and stays out of the chains.
+``test_mode`` holds that reset off, and holds the core and AHB resets
+inactive as well, so that scan controls every flop in the chains.
 
 A reset of one domain leaves the other two running. What each reset does and
 what the other domains see is listed in the interface page. The rule behind
@@ -217,7 +220,8 @@ asynchronously by ``trst_n`` or ``rst_n`` and leaves reset only on a
 after a TAP start with ``tck`` stopped leaves no request behind.
 ``rob_release_sync`` is cleared like ``rob_reset_sync``, but its output is
 the release itself and is not forced in test mode, so in capture the request
-gate and the status synchronizer's reset follow the scanned stage.
+gate and the reset of the status handshake's ``tck`` end follow the scanned
+stage.
 
 Sequence ring and size
 ----------------------
@@ -531,12 +535,17 @@ the access. While the core is in reset those addresses answer ERROR, and a
 core reset in the middle of an access ends it with ERROR.
 
 ``rob_tap`` is a 16-state 1149.1 controller with a 4-bit instruction
-register. ``tdo`` is driven from a flop on the falling edge of ``tck``.
-``MBIST_START`` sends a request into ``clk`` and ``MBIST_STATUS`` captures
-the status synchronized into ``tck``. The version in ``rob_pkg`` is 2, so
-``ID`` reads 0x524F0280 at a depth of 128 and the IDCODE is 0x24D52001. The
-register map, the instruction codes and the response rules are in the
-interface page.
+register. ``tdo``, the instruction and the MBIST start request change on the
+falling edge of ``tck``, the last two in Update-IR and Update-DR, so a start
+stands even if ``tck`` stops right after that edge. ``MBIST_START`` sends the
+request into ``clk``. ``MBIST_STATUS`` captures a copy of the status that
+``rob_mbist_control`` changes only between transfers. Each transfer toggles a
+request into ``tck``, where the copy is loaded once the synchronized toggle
+is seen, and toggles an acknowledge back, so a capture never shows a word
+that is changing. The version in ``rob_pkg`` is 2, so ``ID`` reads
+0x524F0280 at a depth of 128 and the IDCODE is 0x24D52001. The register
+map, the instruction codes and the response rules are in the interface
+page.
 
 Floorplan
 ---------

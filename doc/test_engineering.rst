@@ -97,18 +97,21 @@ Cells outside the chains
        and a scan multiplexer between the two stages would break the
        synchronizer. ``test_mode`` holds them off in every test mode, so they
        have nothing to capture.
-   * - ``u_tap.tdo``
-     - it launches on the falling edge of ``tck`` as 1149.1 requires. In a
-       chain it would take ``scan_in`` within half a shift cycle. ``tdo``
-       shows its value.
+   * - ``u_tap.tdo``, ``u_tap.instruction``, ``u_tap.mbist_request``
+     - they change on the falling edge of ``tck`` as 1149.1 requires, ``tdo``
+       in the shift states and the instruction and the MBIST start request
+       in Update-IR and Update-DR. In a chain they would take ``scan_in``
+       within half a shift cycle. ``tdo`` shows its value.
    * - the clock gates (ICG cells)
      - they are opened by ``scan_en`` in shift, see below
    * - the ten SRAM macros
      - they are tested by MBIST
 
-The TAP's state and instruction flops also need an asynchronous clear
-(``trst_n``). They are in chain 0 with an AO22 scan multiplexer in front of
-each, which selects the chain while ``scan_en`` is 1.
+The TAP's state flops, the shift stage of its instruction register and the
+acknowledge of its status handshake also need an asynchronous clear
+(``trst_n``, and ``rst_n`` for the acknowledge). They are in chain 0 with an
+AO22 scan multiplexer in front of each, which selects the chain while
+``scan_en`` is 1.
 
 Spare cells
 ~~~~~~~~~~~
@@ -172,9 +175,10 @@ in the same capture.
 
 ``test_mode`` is 1 for the whole test, shift and capture alike. It holds the
 synchronized core and AHB resets inactive, keeps the reset synchronizers from
-being cleared, and holds off the TAP's ``trst_n`` clears and the clear of its
-MBIST start request. Scan then controls every flop in the chains,
-and no pattern can reset the logic through the reset pins. The reset paths
+being cleared, and holds off the TAP's ``trst_n`` clears and the clears of
+its MBIST start request and status acknowledge. Scan then controls every
+flop in the chains, and no pattern can reset the logic through the reset
+pins. The reset paths
 are therefore not covered by scan. In functional use ``scan_en`` and
 ``test_mode`` are 0.
 
@@ -206,8 +210,9 @@ TAP
 The TAP is a 16-state 1149.1 controller with a 4-bit instruction register,
 which captures 0001. ``tms`` and ``tdi`` are sampled on the rising edge of
 ``tck``, and ``tdo`` changes on the falling edge and is 0 outside Shift-IR and
-Shift-DR. ``trst_n`` puts the controller in Test-Logic-Reset without ``tck``,
-and IDCODE is then selected. The data registers shift least significant bit
+Shift-DR. The instruction changes on the falling edge in Update-IR.
+``trst_n`` puts the controller in Test-Logic-Reset without ``tck``, and
+IDCODE is then selected. The data registers shift least significant bit
 first.
 
 .. list-table::
@@ -221,7 +226,8 @@ first.
      - 32 bits, captures 0x24D52001
    * - 1000
      - ``MBIST_START``
-     - 1 bit; Update-DR with 1 requests an MBIST run
+     - 1 bit; Update-DR with 1 requests an MBIST run on the falling edge of
+       ``tck``
    * - 1001
      - ``MBIST_STATUS``
      - 16 bits, captures the MBIST status word
@@ -256,12 +262,15 @@ Running from the TAP
    Run-Test/Idle.
 #. Shift 1000 (``MBIST_START``) into the instruction register. Bits go in
    least significant first, so ``tdi`` carries 0, 0, 0, 1.
-#. In Shift-DR shift one bit of 1, and pass through Update-DR. This starts
-   the run.
+#. In Shift-DR shift one bit of 1, and pass through Update-DR. The falling
+   edge of ``tck`` in Update-DR starts the run, and ``tck`` may stop there.
 #. Shift 1001 (``MBIST_STATUS``) into the instruction register (``tdi`` 1,
    0, 0, 1).
-#. Capture and shift out the 16-bit status until done is 1. The status is
-   synchronized into ``tck``, so it trails the core by a few ``tck`` cycles.
+#. Capture and shift out the 16-bit status until done is 1. The status
+   reaches ``tck`` through a handshake, so it trails the core by a few
+   ``tck`` cycles (Moorea-ROB interface, TAP instructions). Each capture
+   shows one whole word, so the first one with done set also holds the
+   run's pass and fail bits.
 
 For example, a run started from the TAP in which every SRAM passed reads
 0x000E: busy 0, done 1, pass 1 and source 1. On ``tdo`` that is 0, 1, 1, 1

@@ -205,6 +205,9 @@ module moorea_rob
   logic                                  mbist_accept;
   logic                                  mbist_busy;
   logic [15:0]                           mbist_status;
+  logic [15:0]                           tap_status;
+  logic                                  tap_status_request;
+  logic                                  tap_status_acknowledge;
   logic                                  mbist_start_ignored;
   // The control unit follows done alone, which the engine holds until the
   // next start.
@@ -631,7 +634,10 @@ module moorea_rob
     .top_done(engine_done),
     .top_fail(engine_fail),
     .status(mbist_status),
-    .start_ignored(mbist_start_ignored)
+    .start_ignored(mbist_start_ignored),
+    .tap_status(tap_status),
+    .tap_status_request(tap_status_request),
+    .tap_status_acknowledge(tap_status_acknowledge)
   );
 
   // Counters
@@ -689,7 +695,9 @@ module moorea_rob
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
-    .mbist_status(mbist_status),
+    .mbist_status(tap_status),
+    .mbist_status_request(tap_status_request),
+    .mbist_status_acknowledge(tap_status_acknowledge),
     .mbist_request(tap_request)
   );
 

@@ -4,7 +4,9 @@
 // only while the ring is empty, no flush runs and no run is busy, and the AHB
 // request owns a run that both ask for in one cycle. A taken request pulses
 // mbist_start to the four partitions and the top engine, and the run ends
-// when all five have reported done after that start.
+// when all five have reported done after that start. The TAP reads the status
+// through a copy that changes only between the transfers of a toggle
+// handshake into tck.
 module rob_mbist_control
   import rob_pkg::*;
 (
@@ -27,7 +29,11 @@ module rob_mbist_control
   input  logic [1:0]                     top_fail,
 
   output logic [15:0]                    status,
-  output logic                           start_ignored
+  output logic                           start_ignored,
+
+  output logic [15:0]                    tap_status,
+  output logic                           tap_status_request,
+  input  logic                           tap_status_acknowledge
 );
 
   localparam int ENGINES = CLUSTERS + 1;
@@ -45,6 +51,7 @@ module rob_mbist_control
   logic                  done;
   logic                  pass;
   logic [SRAMS-1:0]      fail;
+  logic                  tap_status_acknowledge_clk;
 
   // TAP request
   // Two extra stages put the request behind the synchronized trst_n, so a
@@ -135,5 +142,28 @@ module rob_mbist_control
   end
 
   assign status = {2'b00, fail, source, pass, done, busy};
+
+  // Status to the TAP
+  // The copy takes a new status only while no transfer is outstanding, and
+  // toggles the request with it. It then stays until the acknowledge comes
+  // back, so the TAP never loads it while it changes.
+  rob_sync #(
+    .WIDTH(1)
+  ) u_tap_acknowledge_sync (
+    .clk(clk),
+    .reset(tap_side_reset),
+    .d(tap_status_acknowledge),
+    .q(tap_status_acknowledge_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (tap_side_reset) begin
+      tap_status <= '0;
+      tap_status_request <= 1'b0;
+    end else if (tap_status_request == tap_status_acknowledge_clk && tap_status != status) begin
+      tap_status <= status;
+      tap_status_request <= !tap_status_request;
+    end
+  end
 
 endmodule

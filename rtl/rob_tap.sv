@@ -2,9 +2,12 @@
 //
 // A 16-state TAP controller with a 4-bit instruction register and the
 // IDCODE, BYPASS, MBIST_START and MBIST_STATUS data registers. The state and
-// instruction flops take trst_n asynchronously, because tck may stop. An
-// Update-DR of MBIST_START with 1 raises a start request for one tck cycle,
-// which the core clock side detects by its rising edge.
+// instruction flops take trst_n asynchronously, because tck may stop. As
+// 1149.1 asks, the instruction and the MBIST start request change on the
+// falling edge of tck in Update-IR and Update-DR, so a start stands even when
+// tck stops low right after that edge. The MBIST status comes from the core
+// clock side over a toggle handshake, and Capture-DR takes only a word that
+// the handshake has delivered.
 module rob_tap
   import rob_pkg::*;
 (
@@ -16,6 +19,8 @@ module rob_tap
   input  logic        tdi,
   output logic        tdo,
   input  logic [15:0] mbist_status,
+  input  logic        mbist_status_request,
+  output logic        mbist_status_acknowledge,
   output logic        mbist_request
 );
 
@@ -49,7 +54,10 @@ module rob_tap
   logic [3:0]  ir_shift;
   logic [3:0]  instruction;
   logic [31:0] dr_shift;
+  logic        status_request_tck;
+  logic        status_arrived;
   logic [15:0] status_tck;
+  logic [15:0] status_word;
   logic        request_reset_n;
   logic        request_ready;
   logic        tdo_next;
@@ -89,16 +97,27 @@ module rob_tap
     end
   end
 
-  // Instruction register
+  // Instruction register, shift stage
   always_ff @(posedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       ir_shift <= IR_CAPTURE;
+    end else begin
+      case (state)
+        CAPTURE_IR: ir_shift <= IR_CAPTURE;
+        SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Instruction register, update stage on the falling edge
+  always_ff @(negedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
       instruction <= IDCODE_INSTRUCTION;
     end else begin
       case (state)
         TEST_LOGIC_RESET: instruction <= IDCODE_INSTRUCTION;
-        CAPTURE_IR: ir_shift <= IR_CAPTURE;
-        SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
         UPDATE_IR: instruction <= ir_shift;
         default: begin
         end
@@ -113,7 +132,7 @@ module rob_tap
     if (state == CAPTURE_DR) begin
       case (instruction)
         IDCODE_INSTRUCTION: dr_shift <= IDCODE;
-        MBIST_STATUS_INSTRUCTION: dr_shift <= {16'b0, status_tck};
+        MBIST_STATUS_INSTRUCTION: dr_shift <= {16'b0, status_word};
         default: dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -126,18 +145,50 @@ module rob_tap
   end
 
   // Status from the core clock domain
+  // The core clock side holds mbist_status from its toggle of the request
+  // until our acknowledge returns. A toggle seen here and not yet acknowledged
+  // therefore marks a stable word. It is loaded and acknowledged at once, and
+  // a Capture-DR in that cycle takes it directly, which saves the cycle of the
+  // load.
   rob_sync #(
-    .WIDTH(16)
-  ) u_status_sync (
+    .WIDTH(1)
+  ) u_status_request_sync (
     .clk(tck),
     .reset(!request_ready),
-    .d(mbist_status),
-    .q(status_tck)
+    .d(mbist_status_request),
+    .q(status_request_tck)
   );
+
+  assign status_arrived = request_ready && status_request_tck != mbist_status_acknowledge;
+
+  // trst_n and rst_n clear the acknowledge at once, as they do the start
+  // request. The core clock side leaves its reset within a few clk cycles, and
+  // must not take an acknowledge left from before the reset for its first
+  // transfer while tck is slow or stopped.
+  always_ff @(posedge tck or negedge request_reset_n) begin
+    if (!request_reset_n) begin
+      mbist_status_acknowledge <= 1'b0;
+    end else if (!request_ready) begin
+      mbist_status_acknowledge <= 1'b0;
+    end else if (status_arrived) begin
+      mbist_status_acknowledge <= status_request_tck;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (!request_ready) begin
+      status_tck <= '0;
+    end else if (status_arrived) begin
+      status_tck <= mbist_status;
+    end
+  end
+
+  assign status_word = status_arrived ? mbist_status : status_tck;
 
   // Start request
   // Its reset is asserted at once by trst_n or rst_n and released on tck, so
-  // a core reset while tck is stopped leaves no request standing.
+  // a core reset while tck is stopped leaves no request standing. It is set on
+  // the falling edge in Update-DR and cleared on the next falling edge.
   rob_release_sync u_request_sync (
     .clk(tck),
     .reset_n(trst_n && rst_n),
@@ -145,7 +196,7 @@ module rob_tap
     .released(request_ready)
   );
 
-  always_ff @(posedge tck or negedge request_reset_n) begin
+  always_ff @(negedge tck or negedge request_reset_n) begin
     if (!request_reset_n) begin
       mbist_request <= 1'b0;
     end else begin

@@ -48,9 +48,9 @@ foreach inst [$block getInsts] {
   lassign [clock_source [$inst findITerm CLK]] clock inversions
   set edge [expr { ($inversions % 2 == 1) != [string match "SDFL*" $master_name] ? "fall" : "rise" }]
 
-  # The TAP's tdo flop launches on the falling edge of tck, as 1149.1 requires. In a chain it
-  # would take scan_in within half a shift cycle, or pass the bit on within the cycle that
-  # brought it, so it stays out. The tdo pin shows its value.
+  # The TAP's tdo, instruction and start request flops change on the falling edge of tck, as
+  # 1149.1 requires. In a chain they would take scan_in within half a shift cycle, or pass the
+  # bit on within the cycle that brought it, so they stay out. The tdo pin shows tdo's value.
   if { $edge eq "fall" } {
     puts "stitch: [$inst getName] stays out of the chains (falling edge)"
     continue

@@ -37,13 +37,20 @@ reason = "each holds the shifted bit for half a cycle of its launching clock, so
 
 # Crossings
 # The AHB slave reaches the clk domain by a four-phase request and acknowledge: the request,
-# the acknowledge and the status bits cross through two-stage synchronizers, and the request's
-# word, direction and data, like the response data, stay fixed until the synchronized
-# handshake has been seen.
+# the acknowledge and the control enable cross through two-stage synchronizers, and the
+# request's word, direction and data, like the response data, stay fixed until the
+# synchronized handshake has been seen. The TAP's start request crosses into clk alone, and
+# the MBIST status word reaches tck by a toggle request and acknowledge, each through a
+# two-stage synchronizer, with the word held under them.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.acknowledge", "u_ahb.control_enable", "u_ahb.request", "u_mbist_control.busy", "u_mbist_control.done", "u_mbist_control.fail", "u_mbist_control.pass", "u_mbist_control.source", "u_tap.mbist_request"]
-reason = "handshake and status bits, each into a two-stage synchronizer of the receiving domain"
+from = ["u_ahb.acknowledge", "u_ahb.control_enable", "u_ahb.request"]
+reason = "handshake bits and the control enable, each into a two-stage synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_request", "u_mbist_control.tap_status_request", "u_tap.mbist_status_acknowledge"]
+reason = "TAP start request, and the request and acknowledge toggles of the MBIST status handshake, each into a two-stage synchronizer of the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -56,6 +63,12 @@ scheme = "qualified"
 from = ["u_ahb.response_data"]
 to = ["u_ahb.hrdata"]
 reason = "response held from the acknowledge's rise until the next request, read in hclk only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_control.tap_status"]
+to = ["u_tap.status_tck", "u_tap.dr_shift"]
+reason = "MBIST status word, copied in clk only while no transfer is outstanding and held from the request's toggle until the acknowledge returns, taken in tck only while the synchronized request differs from the acknowledge"
 
 [[crossing]]
 scheme = "reset"
