@@ -126,7 +126,8 @@ Dispatch (sequence ring)
      - PC of the group
 
 A transfer draws ``dispatch_group``; the next cycle shows the following
-group number (plus one, modulo ``DEPTH``). One group can be drawn in every
+group number (plus one, modulo ``DEPTH``). An MBIST run leaves
+``dispatch_group`` as it was. One group can be drawn in every
 cycle. ``dispatch_ready`` is 0 while the ring holds ``DEPTH`` groups, in
 reset, during a flush and for ``FLUSH_HOLDOFF`` (16) cycles after its walk,
 and from an MBIST start until its end. A group drawn in the cycle in which a
@@ -221,7 +222,8 @@ A writeback must come at least one cycle after the cycle in which the micro-op
 write of its group was transferred to that cluster.
 Two writebacks to one slot in one cycle are both taken: the completion is
 set once, and of two exception records the one on the lower port number is
-kept. A writeback to a slot already complete sets nothing new, except that
+kept. Of two exception records of one slot, the one presented first is kept
+(in one cycle, the lower port's). A writeback to a slot already complete sets nothing new, except that
 an exception on it is still recorded. If that group is the oldest, it may
 retire or flush, depending on whether the exception arrives before the retire
 decision; the order is free.
@@ -530,7 +532,8 @@ Registers (AHB)
 
 Addresses are byte offsets on ``haddr[11:0]``. Registers of the core domain
 are reached by a handshake into ``clk`` and cost a few wait states; while
-the core is in reset they answer ERROR. Undefined addresses read 0 and
+the core is in reset, and for address phases up to the second ``hclk`` edge
+after it leaves reset, they answer ERROR. Undefined addresses read 0 and
 ignore writes, and writes to read-only registers are ignored, all with an
 OKAY response. If ``hresetn`` falls during a ``COMMAND`` write, whether the
 command took effect is free.
@@ -553,7 +556,7 @@ command took effect is free.
      - ``CONTROL``
      - hclk
      - RW
-     - [0] counters enabled (reset 1)
+     - [0] counters enabled (reset 1), [31:1] read 0, writes ignored
    * - 0x008
      - ``COMMAND``
      - clk
@@ -593,10 +596,11 @@ command took effect is free.
        those of an MBIST run (see Stall count)
 
 Counters are 32 bits, wrap, count only while ``CONTROL[0]`` is 1, and are
-cleared by ``rst_n`` and by ``COMMAND[1]``. ``CONTROL[0]`` reaches the core
-through a two-stage synchronizer that the core reset clears, so counting
-starts in the third cycle out of core reset, and a change of ``CONTROL[0]``
-takes effect two or three ``clk`` cycles after its write. SRAM numbering for the fail bits:
+cleared by ``rst_n`` and by ``COMMAND[1]``. With ``CONTROL[0]`` at 1, every
+event from the first cycle out of core reset is counted. A change of
+``CONTROL[0]`` applies to the events from the first to the third ``clk``
+cycle that begins after the ``hclk`` edge ending its write; which of them is
+free. SRAM numbering for the fail bits:
 0 and 1 are partition 0 slot 0 and slot 1, 2 and 3 partition 1, and so on,
 8 the PC store and 9 the exception store.
 
@@ -619,7 +623,7 @@ low right after either.
      - 32 bits, 0x24D52001 (version [31:28] 0x2)
    * - 0b1000
      - ``MBIST_START``
-     - 1 bit; Update-DR with 1 requests an MBIST start
+     - 1 bit, captures 0; Update-DR with 1 requests an MBIST start
    * - 0b1001
      - ``MBIST_STATUS``
      - 16 bits, captured as ``MBIST_STATUS``
@@ -684,8 +688,8 @@ Like every ``clk`` register the flag is cleared synchronously by the core
 reset. The reset synchronizer asserts the core reset as soon as ``rst_n``
 falls, so the flag is 0 from the first rising edge of ``clk`` after the fall
 of ``rst_n`` and stays 0 until a request is refused after the reset. The
-core registers answer ERROR while the core is in reset, so the first read
-that shows it is one made from the third cycle after ``rst_n`` rises.
+core registers answer ERROR while the core is in reset (see Registers), so
+no read shows the flag before the core leaves reset.
 ``hresetn`` and ``trst_n`` leave the flag as it is.
 
 An AHB read of a core register takes the register's value at one ``clk``

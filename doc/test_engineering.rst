@@ -226,8 +226,7 @@ first.
      - 32 bits, captures 0x24D52001
    * - 1000
      - ``MBIST_START``
-     - 1 bit; Update-DR with 1 requests an MBIST run on the falling edge of
-       ``tck``
+     - 1 bit, captures 0; Update-DR with 1 requests an MBIST start
    * - 1001
      - ``MBIST_STATUS``
      - 16 bits, captures the MBIST status word
@@ -236,9 +235,10 @@ first.
      - 1 bit, captures 0
 
 The TAP's MBIST start request leaves reset only on ``tck`` edges, two of them
-after ``trst_n`` and ``rst_n`` are both high. Give ``tck`` at least two cycles
-(for example in Run-Test/Idle) after either reset before the Update-DR of
-``MBIST_START``, or the request is dropped.
+after ``trst_n`` and ``rst_n`` are both high. An Update-DR of ``MBIST_START``
+entered at the second rising edge of ``tck`` after ``trst_n`` and ``rst_n``
+are both high, or later, makes a start request; one entered earlier is
+dropped.
 
 MBIST
 -----
