@@ -72,7 +72,6 @@ module rob_bank
   logic                                           retire_valid_registered;
   logic [GROUP_BITS-1:0]                          retire_group_registered;
   logic [POINTER_COPIES-1:0][GROUP_BITS-1:0]      pointer;
-  logic [GROUP_BITS-1:0]                          pointer_next;
   logic [WRITEBACK_PORTS-1:0][WRITEBACK_BITS-1:0] writeback_port;
   logic [WRITEBACK_PORTS-1:0]                     writeback_valid;
   logic [WRITEBACK_PORTS-1:0]                     writeback_clock;
@@ -134,11 +133,7 @@ module rob_bank
 
   // The pointer copy is the group after the last retire. It is held in three
   // equal registers, two for the window shifters and one for the exception
-  // ordering, to split the fan-out of the critical window select. Its next
-  // value is also the group that the top may retire on this edge.
-  assign pointer_next = !retire_valid ? pointer[2]
-                        : (retire_group == GROUP_BITS'(DEPTH - 1)) ? '0 : retire_group + 1'b1;
-
+  // ordering, to split the fan-out of the critical window select.
   always_ff @(posedge clk) begin
     for (int c = 0; c < POINTER_COPIES; c++) begin
       if (reset) begin
@@ -289,7 +284,6 @@ module rob_bank
     .clear_all(clear_all),
     .scan_en(scan_en),
     .pointer(pointer[2]),
-    .pointer_next(pointer_next),
     .retire_valid(retire_valid),
     .retire_group(retire_group),
     .writeback_taken(writeback_taken),

@@ -23,7 +23,6 @@ module rob_bank_exception
   input  logic                                         clear_all,
   input  logic                                         scan_en,
   input  logic [GROUP_BITS-1:0]                        pointer,
-  input  logic [GROUP_BITS-1:0]                        pointer_next,
   input  logic                                         retire_valid,
   input  logic [GROUP_BITS-1:0]                        retire_group,
   input  logic [WRITEBACK_PORTS-1:0]                   writeback_taken,
@@ -77,11 +76,16 @@ module rob_bank_exception
   logic                                    kept_slot;
   logic [CAUSE_BITS-1:0]                   kept_cause;
   logic [ADDRESS_BITS-1:0]                 kept_address;
-  logic                                    kept_upper;
+  logic                                    held_upper;
+  logic                                    standby_upper;
+  logic                                    standby_older;
   logic [CANDIDATES-1:0]                   candidate_live;
   logic [CANDIDATES-1:0]                   candidate_risk;
   logic [CANDIDATES-1:0]                   candidate_sure;
   logic [CANDIDATES-1:0]                   candidate_upper;
+  logic [CANDIDATES-1:0][GROUP_BITS-1:0]   candidate_before;
+  logic [CANDIDATES-1:0]                   older_than_held;
+  logic [CANDIDATES-1:0]                   older_than_standby;
   logic [CANDIDATES-1:0]                   older_than_kept;
   logic [CANDIDATES-1:0][CANDIDATES-1:0]   older_than;
   logic [CANDIDATES-1:0]                   chosen;
@@ -188,9 +192,10 @@ module rob_bank_exception
   assign held_alive = exception_valid && !held_dead && !ack_match;
   assign standby_alive = standby_valid
                          && !ends(standby_group, clear_valid, clear_group, retire_valid, retire_group);
-  assign standby_first = standby_alive
-                         && (!held_alive || is_older(standby_group >= pointer, standby_group, standby_slot,
-                                                     exception_group >= pointer, exception_group, exception_slot));
+  assign held_upper = exception_group >= pointer;
+  assign standby_upper = standby_group >= pointer;
+  assign standby_older = is_older(standby_upper, standby_group, standby_slot, held_upper, exception_group, exception_slot);
+  assign standby_first = standby_alive && (!held_alive || standby_older);
 
   assign kept_valid = held_alive || standby_alive;
   assign kept_group = standby_first ? standby_group : exception_group;
@@ -199,21 +204,27 @@ module rob_bank_exception
   assign kept_address = standby_first ? standby_address : exception_address;
 
   // Oldest of the kept record and the candidates outside the group at risk,
-  // and the first candidate of that group by slot, then port
+  // and the first candidate of that group by slot, then port. The retire and
+  // clear on the ports come late in the cycle, so every age comparison is
+  // made from registers against both the held record and the standby, and
+  // the ports only select.
   always_comb begin
-    kept_upper = kept_group >= pointer;
-
     for (int p = 0; p < CANDIDATES; p++) begin
+      candidate_upper[p] = candidate_group[p] >= pointer;
+      candidate_before[p] = (candidate_group[p] == '0) ? GROUP_BITS'(DEPTH - 1) : candidate_group[p] - 1'b1;
       candidate_live[p] = candidate_valid[p]
                           && !ends(candidate_group[p], clear_valid, clear_group, retire_valid, retire_group);
-      candidate_risk[p] = candidate_live[p] && (candidate_group[p] == pointer_next);
+      candidate_risk[p] = candidate_live[p]
+                          && (retire_valid ? (candidate_before[p] == retire_group) : (candidate_group[p] == pointer));
       candidate_sure[p] = candidate_live[p] && !candidate_risk[p];
-      candidate_upper[p] = candidate_group[p] >= pointer;
     end
 
     for (int p = 0; p < CANDIDATES; p++) begin
-      older_than_kept[p] = is_older(candidate_upper[p], candidate_group[p], candidate_slot[p],
-                                    kept_upper, kept_group, kept_slot);
+      older_than_held[p] = is_older(candidate_upper[p], candidate_group[p], candidate_slot[p],
+                                    held_upper, exception_group, exception_slot);
+      older_than_standby[p] = is_older(candidate_upper[p], candidate_group[p], candidate_slot[p],
+                                       standby_upper, standby_group, standby_slot);
+      older_than_kept[p] = standby_first ? older_than_standby[p] : older_than_held[p];
       for (int q = 0; q < CANDIDATES; q++) begin
         older_than[p][q] = is_older(candidate_upper[p], candidate_group[p], candidate_slot[p],
                                     candidate_upper[q], candidate_group[q], candidate_slot[q]);
@@ -270,12 +281,13 @@ module rob_bank_exception
   end
 
   always_comb begin
-    risk_group = pointer_next;
+    risk_group = '0;
     risk_slot = 1'b0;
     risk_cause = '0;
     risk_address = '0;
     for (int p = 0; p < CANDIDATES; p++) begin
       if (risk_chosen[p]) begin
+        risk_group = risk_group | candidate_group[p];
         risk_slot = risk_slot | candidate_slot[p];
         risk_cause = risk_cause | candidate_cause[p];
         risk_address = risk_address | candidate_address[p];
