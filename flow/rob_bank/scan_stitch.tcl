@@ -58,6 +58,106 @@ for {set k 0} {$k < $segments} {incr k} {
   incr first $length
 }
 
+# Hops around a gap
+# Beside the SRAMs a strip can hold no flops over part of its height, and the
+# turn at its foot then jumps the gap. Such a segment is reordered by 2-opt
+# moves on its wire length, which keep its first and last flop and so its
+# ends near the scan pins. A segment without a long hop keeps its order.
+proc hop_length {a b} {
+  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+
+proc longest_hop {segment} {
+  set longest 0.0
+  for {set i 1} {$i < [llength $segment]} {incr i} {
+    set longest [expr {max($longest, [hop_length [lindex $segment [expr {$i - 1}]] [lindex $segment $i]])}]
+  }
+  return $longest
+}
+
+proc shorten {segment} {
+  set last [expr {[llength $segment] - 1}]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 0} {$i < $last - 2} {incr i} {
+      set a [lindex $segment $i]
+      set b [lindex $segment [expr {$i + 1}]]
+      set ab [hop_length $a $b]
+      for {set j [expr {$i + 2}]} {$j < $last} {incr j} {
+        set c [lindex $segment $j]
+        set d [lindex $segment [expr {$j + 1}]]
+        if {[hop_length $a $c] + [hop_length $b $d] < $ab + [hop_length $c $d] - 1e-6} {
+          set segment [concat [lrange $segment 0 $i] [lreverse [lrange $segment [expr {$i + 1}] $j]] \
+                         [lrange $segment [expr {$j + 1}] end]]
+          set b [lindex $segment [expr {$i + 1}]]
+          set ab [hop_length $a $b]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $segment
+}
+
+# Then each longest hop that a 2-opt move can replace by two shorter ones
+proc split_longest {segment} {
+  set last [expr {[llength $segment] - 1}]
+  while {1} {
+    set worst -1
+    set longest 0.0
+    for {set i 0} {$i < $last} {incr i} {
+      set hop [hop_length [lindex $segment $i] [lindex $segment [expr {$i + 1}]]]
+      if {$hop > $longest} {
+        set longest $hop
+        set worst $i
+      }
+    }
+    set best {}
+    set best_hop $longest
+    set a [lindex $segment $worst]
+    set b [lindex $segment [expr {$worst + 1}]]
+    for {set j 0} {$j < $last} {incr j} {
+      if {abs($j - $worst) < 2} {
+        continue
+      }
+      set c [lindex $segment $j]
+      set d [lindex $segment [expr {$j + 1}]]
+      if {$j > $worst} {
+        set hop [expr {max([hop_length $a $c], [hop_length $b $d])}]
+      } else {
+        set hop [expr {max([hop_length $c $a], [hop_length $d $b])}]
+      }
+      if {$hop < $best_hop - 1e-6} {
+        set best_hop $hop
+        set best $j
+      }
+    }
+    if {$best eq ""} {
+      return $segment
+    }
+    if {$best > $worst} {
+      set from [expr {$worst + 1}]
+      set to $best
+    } else {
+      set from [expr {$best + 1}]
+      set to $worst
+    }
+    set segment [concat [lrange $segment 0 [expr {$from - 1}]] [lreverse [lrange $segment $from $to]] \
+                   [lrange $segment [expr {$to + 1}] end]]
+  }
+}
+
+for {set k 0} {$k < $segments} {incr k} {
+  set segment [lindex $order $k]
+  if {[longest_hop $segment] > $hop_limit} {
+    set shorter [split_longest [shorten $segment]]
+    puts [format "segment %d: reordered, longest hop %.1f um before and %.1f um after" \
+            $k [longest_hop $segment] [longest_hop $shorter]]
+    lset order $k $shorter
+  }
+}
+
 # Stitching
 set clock_net [$block findNet clk]
 set vdd [$block findNet VDD]
