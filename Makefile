@@ -271,9 +271,11 @@ run-abstract-rob_bank:
 	ls -l $(BANK)/abstract
 
 # Sign-off of the routed partition
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-rob_bank
 signoff-rob_bank: final-rob_bank
-	signoff run signoff/rob_bank$(GRADE_SUFFIX).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/rob_bank$(GRADE_SUFFIX)
+	signoff run signoff/rob_bank$(GRADE_SUFFIX).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rob_bank$(GRADE_SUFFIX)
 
 # Checks of the placed partition in every mode
 CHECK_MODES := flow func mbist shift capture

@@ -225,4 +225,4 @@ check-floorplan-routed:
 
 # Whole sign-off of the top, which needs the partition's own run to have passed first
 signoff-moorea_rob: final-moorea_rob
-	signoff run signoff/moorea_rob$(GRADE_SUFFIX).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/moorea_rob$(GRADE_SUFFIX)
+	signoff run signoff/moorea_rob$(GRADE_SUFFIX).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/moorea_rob$(GRADE_SUFFIX)
