@@ -12,7 +12,9 @@ release 1.3 (commit ``ba08187``). Cases 17 to 23 come from a review of the
 plan for revision 2, a metal-only change of the top, and case Q from a
 review of release 1.4 (commit ``ba1df37``). Cases 24 to 29 come from the
 review of the plan for release 2.0, which rebuilds both levels from the RTL
-with revision 2 merged. Every fix is part of the specification, and the
+with revision 2 merged. Cases 30 to 37 are faults of release 2.0's RTL and
+checks, each shown by a failing case at the ports, and release 2.1 mends
+them. Every fix is part of the specification, and the
 last column names the testbench run (``+test=...``) or the layout run that
 covers it.
 
@@ -481,6 +483,64 @@ covers it.
        lighter top set, or listed with its cause.
      - ``make check-spares`` on layouts N and O
        (``runs/2026-12-22_release_2.0.rst``)
+   * - 30
+     - A group number drawn again reports its earlier user's record. An
+       acknowledge of the earlier user's record that comes back after the
+       walk or the retire has cleared the entry sets the slot's recorded
+       flag again, and the store keeps a record of the earlier user taken
+       after the draw.
+     - high
+     - The held record carries an identifier, and only an acknowledge that
+       names it releases it and sets the group's recorded flag. The store
+       drops a take of a group retired one or two edges before.
+     - ``exceptions`` (``record_after_flush``, ``record_after_retire``,
+       ``record_after_joint_flush``, the case ``exceptions_redraw``)
+   * - 31
+     - A late exception on a group that then retires empties the held
+       record, and a younger group's record, dropped for it, is gone. The
+       younger group is withheld for ever and the ring fills.
+     - high
+     - A candidate of the group that the top may retire on that edge waits
+       one cycle as the standby beside the oldest other record.
+     - ``exceptions`` (``younger_record_same_cycle``)
+   * - 32
+     - A full ring takes a retire one edge late: ``dispatch_ready`` rises a
+       cycle after ``freelist_retire_valid``, 992 groups a kcycle at a
+       lifetime of 128 cycles.
+     - medium
+     - The full test takes the retire decision of the same edge.
+     - ``ring`` (``full_ring_retire_ready``, ``full_ring_turnover``)
+   * - 33
+     - A read of ``CONTROL`` whose address phase ends a write of it returns
+       the old value.
+     - low
+     - The write data is forwarded to the read.
+     - ``ahb`` (``control_read_after_write``)
+   * - 34
+     - An AHB access at the second ``hclk`` edge after ``hresetn`` rises is
+       answered OKAY and lost, because a synchronizer holds the slave in
+       reset two edges longer.
+     - medium
+     - The slave takes ``hresetn`` directly as its synchronous reset.
+     - ``reset_ahb`` (``hresetn_first_write``, ``hresetn_first_read``)
+   * - 35
+     - The 16 status bits cross into ``tck`` each through its own
+       synchronizer, so a capture can show done new and pass old.
+     - high
+     - A handshake moves the whole word, and the crossing entry states it.
+     - sign-off's crossings check, which fails on release 2.0's layout
+   * - 36
+     - With ``tck`` stopped after the falling edge in Update-DR no MBIST
+       start is requested, and a reset before the next rising edge loses it.
+     - medium
+     - The instruction and the start request change on the falling edge.
+     - ``mbist_tap`` (``tap_start_tck_stopped``)
+   * - 37
+     - Flat timing failed only below 0 ps, against the stated target of
+       +15 ps.
+     - low
+     - The floor of 15 ps is the default of ``make flat-timing``.
+     - ``make flat-timing`` and its self-test
 
 
 Results of the layout runs
