@@ -332,10 +332,10 @@ is the lighter one. A share outside 1 to 2% is listed with its cause.
 
 ``make check-spares`` measures the distance and the share on the final DEFs
 and checks every set's cells, ties and open outputs, and it writes the
-spare-cell listings of the hand-off. On layouts N and O the top has
-30 sets at 1.43% of its cell area on N and 31 at 1.51% on O, with every
-cell within 13.67 and 13.63 um of a whole set; the partition has 17 sets
-at 1.51% and 1.50%, within 13.41 and 13.85 um. The run record "Spare cells at both levels"
+spare-cell listings of the hand-off. On layouts P and Q the top has
+31 sets at 1.46% of its cell area on P and 26 at 1.24% on Q, with every
+cell within 14.21 and 13.89 um of a whole set; the partition has 17 and 16
+sets at 1.49% and 1.40%, within 13.66 and 13.45 um. The run record "Spare cells at both levels"
 gives the counts, distances and pictures of earlier layouts.
 
 The spare gates are not tested until an ECO connects them, since their

@@ -1,6 +1,57 @@
 Moorea-ROB release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 mends six function bugs of release 2.0 and the crossing of the
+MBIST status word into ``tck``, each at its cause, and rebuilds both levels
+of both grades from the RTL (layouts P at 937.5 MHz and Q at 1,066.7 MHz).
+It is built from commit ``9993b16``: ``make signoff`` and ``make signoff
+GRADE=1066`` rebuild and sign off its two grades from a clean checkout.
+Release 2.0 is rebuilt the same way from ``7d83149``. The record of its runs
+is ``runs/2026-12-23_release_2.1.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* A partition offers its held record with a 3-bit identifier, and only an
+  acknowledge that names the held record releases it and counts for the
+  group, so a late acknowledge of an entry's earlier user changes nothing.
+  Each group has one recorded flag, for the record of its lowest faulting
+  slot. The store acknowledges but does not keep a take of a group that the
+  top retired one or two edges before.
+* A candidate record of the group that the top may retire on that edge
+  waits a cycle as the partition's standby, so a younger group's record
+  survives an older late exception whose group retires.
+* The partition has two more ports, ``exception_id`` (3 bits out) and
+  ``exception_ack_id`` (3 bits in).
+* A full ring draws again in the cycle in which ``freelist_retire_valid``
+  shows its oldest group's retire, and a lifetime of 128 cycles gives 1,000
+  groups a kcycle.
+* A ``CONTROL`` read whose address phase ends a ``CONTROL`` write returns
+  the written value.
+* The AHB slave takes ``hresetn`` as its synchronous reset and serves an
+  access from the first ``hclk`` edge that samples it high. ``hresetn`` is
+  timed as an AHB input.
+* The MBIST status reaches ``tck`` as one word over a request and
+  acknowledge handshake, and the crossing entries say so.
+* The TAP updates its instruction and makes the MBIST start request on the
+  falling edge of ``tck`` in Update-IR and Update-DR, so ``tck`` may stop
+  low right after either. Those flops stay out of the scan chains, as
+  ``tdo`` does.
+* ``make flat-timing`` checks the setup floor of +15 ps by default.
+* The partition's scan stitching reorders a segment whose serpentine leaves
+  a hop over 25 um.
+* The bench has port tests of each case, and the partition has a bench of
+  its own, an extra bench of its sign-off.
+* The interface and test engineering pages close seven behaviours that they
+  left open: counting after a core reset and a ``CONTROL`` write, two
+  exception records of one slot, the end of the ERROR answers after a core
+  reset, ``CONTROL[31:1]``, ``dispatch_group`` across an MBIST run, the
+  capture value of ``MBIST_START``, and the Update-DR of ``MBIST_START``
+  that a reset lets through.
+
 Release 2.0
 -----------
 

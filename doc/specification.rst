@@ -601,15 +601,15 @@ at its left end. Its bottom edge carries the writeback pins.
      - 18
      - top, along its length
    * - top interface
-     - 155
+     - 161
      - top, left end
    * - writeback
      - 256
      - bottom
 
-The partition has 568 pins. We place the pins of a horizontal edge on M5,
+The partition has 574 pins. We place the pins of a horizontal edge on M5,
 which has about 970 tracks on the 46.55 um edge at its 48 nm pitch. The top
-edge's 312 pins use about one track in three and the writeback pins one in
+edge's 318 pins use about one track in three and the writeback pins one in
 four, which leaves room for the router.
 
 Orientation
@@ -796,8 +796,8 @@ the moved runs as well.
 added after synthesis on a path through a partition pin, whatever its name
 or kind, and each such cell inside the partition four times, once for each
 instance. That count also takes the port buffers and the design-rule and
-setup repairs' buffers, which every layout has at any schedule: on layout N
-it is 8,107, of which 4,868 inside the partition (1,217 cells, four times).
+setup repairs' buffers, which every layout has at any schedule: on layout P
+it is 8,318.
 A moved schedule
 is judged by what it adds to that count over the nominal layout, since both
 start from the same placement. Second, the hold cells: every cell added by
@@ -809,9 +809,10 @@ still counts, which the check's self-test shows. The partition's own hold
 cells on its port paths serve its sign-off at every schedule and are in
 the first count.
 
-With the schedule moved 8 ps later and 8 ps earlier, the moves add
-110 and 1,469 cells on partition-pin paths on layout N's placement, and
--56 and 64 on layout O's. The move 8 ps earlier at 937.5 MHz misses the
+With the schedule moved 8 ps later and 8 ps earlier, the moves added
+110 and 1,469 cells on partition-pin paths on the placement of layout N
+(release 2.0), and -56 and 64 on layout O's; they were not repeated on P
+and Q. The move 8 ps earlier at 937.5 MHz misses the
 300 after three attempts and is listed in the sign-off's open items: the
 feed-through inputs take hold cells once a partition lies less than about
 10 ps ahead, because their path from the top port adds almost nothing
@@ -877,11 +878,12 @@ whose delays grow from FF to SS by different factors, and takes the one
 from which the best further steps end with the FF mean within 3 ps of the
 schedule and every partition's SS offset between the partition's SS terms
 with 4 ps to spare (Maximum budgets). The stage stops when no step brings
-both nearer. On layouts N and O the SS window binds first, since the
-offsets grow by 15 to 22 ps from FF to SS on these builds, and the FF mean
-lands at 15.5 ps (N, 12.9 to 17.6 ps) and 12.6 ps (O, 8.5 to 16.5 ps). That misses the 20 ps schedule, and
-it is listed in the sign-off's open items; the feed-through inputs' hold
-still holds, and the top keeps 24 and 25 hold cells at all partition pins. The tree
+both nearer. On layouts P and Q the SS window binds first, since the
+offsets grow by about 20 ps from FF to SS on these builds, and the FF mean
+lands at 18.9 ps (P, 14.5 to 22.7 ps) and 15.5 ps (Q, 11.6 to 19.5 ps), by
+flat timing. Q misses the 20 ps schedule by more than 3 ps, and it is
+listed in the sign-off's open items; the feed-through inputs' hold still
+holds, and the top keeps 73 and 94 hold cells at all partition pins. The tree
 builder itself cannot be held to an offset: it balances the pins against
 the view's clock-tree delay only within its skew limit, and landed the
 partitions anywhere from 45 ps behind to 8 ps ahead at FF from one build
@@ -960,8 +962,8 @@ every partition's SS offset between the two terms with 4 ps to spare, besides
 the FF mean, and flat timing checks the terms on every layout and fails where
 a partition's measured SS offset lies above the input term or below the
 output term. On
-layout N the SS offsets read 36.2 to 41.4 ps, and on layout O 30.1 to
-38.4 ps (flat timing).
+layout P the SS offsets read 34.4 to 42.9 ps, and on layout Q 30.9 to
+39.1 ps (flat timing).
 
 The exception record goes only to the exception store's offer registers
 (``u_exception_store.offer_*``), over a few um of wire. Behind the
@@ -975,8 +977,8 @@ with the partitions' mean register arrival at FF within 3 ps by delay
 buffers of their own, so that the record's hold does not follow the
 schedule. The stage report prints the
 partitions' offset ahead of these registers at each corner, which reads
--7.4 ps at least on N and -11.2 ps on O at SS (flat timing), so the
-offer registers lie up to 11.2 ps ahead of the partitions there.
+-6.5 ps at least on P and -5.1 ps on Q at SS (flat timing), so the
+offer registers lie up to 6.5 ps ahead of the partitions there.
 
 The minimum budgets count no schedule term. The partition SDC's hold
 budgets (``hold_budgets``) count from the partition's own mean register
@@ -989,42 +991,42 @@ case that the schedule removes.
 Flat timing times every path through the partition pins at SS and prints
 the least slack of each input and output group of the partition SDC
 (``FLAT <mode> setup_inputs`` and ``setup_outputs``). The functional,
-capture and MBIST modes give the same figures. On layouts N and O the
+capture and MBIST modes give the same figures. On layouts P and Q the
 groups keep the following:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - least SS setup slack, N (937.5 MHz)
-     - least SS setup slack, O (1,066.7 MHz)
+     - least SS setup slack, P (937.5 MHz)
+     - least SS setup slack, Q (1,066.7 MHz)
    * - dispatch in
-     - 89.2 ps
-     - 30.1 ps
+     - 130.7 ps
+     - 60.6 ps
    * - writeback in
-     - 59.1 ps
-     - 34.1 ps
+     - 71.0 ps
+     - 34.0 ps
    * - retire, walk and the other top inputs
-     - 159.1 ps
-     - 63.4 ps
+     - 85.5 ps
+     - 64.5 ps
    * - scan in (at speed)
-     - 64.0 ps
-     - 57.7 ps
+     - 74.5 ps
+     - 63.0 ps
    * - ``dispatch_ready``, free list out
-     - 54.3 ps
-     - 57.7 ps
+     - 99.2 ps
+     - 66.6 ps
    * - window out
-     - 207.6 ps
-     - 114.5 ps
+     - 219.4 ps
+     - 68.2 ps
    * - walk, MBIST out
-     - 483.5 ps
-     - 355.5 ps
+     - 570.5 ps
+     - 383.4 ps
    * - exception out
-     - 452.1 ps
-     - 391.8 ps
+     - 536.1 ps
+     - 370.5 ps
    * - scan out (at speed)
-     - 64.0 ps
-     - 57.7 ps
+     - 74.5 ps
+     - 63.0 ps
 
 Partition port budgets
 ----------------------
@@ -1224,22 +1226,37 @@ Known limits
   on layout F (the last four adding 12 or 13 each), three read 157 on
   layout G, and the default draws of layouts J and L read 102 (run record
   "DRC windows over several draws").
-  On layouts N and O the default draws read 102 of the 506 windows. The rest of the
+  On layouts P and Q the default draws read 102 of the 506 windows. The rest of the
   top is checked only by the router's own rule check and sign-off's
   routing check, both of which cover the whole die.
-* Five mutants survive the top's draw, which the bars allow. Bit 20 of the
+* Six mutants survive the top's draw, which the bars allow. Bit 20 of the
   flush counter shows only after about a million flushes, which no bench
-  run of a few microseconds reaches. No input sequence can show the other
-  four. The exception flag beside its recorded flag in ``rob_bank_window``
-  is only read together with the recorded flag. The engine's element
-  register after its last element is read only while the engine runs, and
-  a start or a reset loads it first. The retire interlock of the walk in
-  ``rob_bank_release`` matters only when a retire and a walk step arrive
-  together, which the top never sends, since walk steps come only during a
-  flush and a retire only outside one. The core reset of the counters'
-  enable synchronizer changes two cycles after a core reset that holds no
-  counted event (we read ``DISPATCHED`` and ``STALLS`` with
-  ``dispatch_valid`` held high, with and without the mutant).
+  run of a few microseconds reaches. Group 57's fault flag in ``u_bank1``'s
+  window shows only when cluster 1 faults at group 57, which no bench case
+  does; a sweep of every group number in every cluster would reach it. The
+  engine's element register after its last element is read only while the
+  engine runs, and a start or a reset loads it first. The retire interlock
+  of the walk in ``rob_bank_release`` matters only when a retire and a walk
+  step arrive together, which the top never sends, since walk steps come
+  only during a flush and a retire only outside one. The increment of the
+  record identifier, and the valid bit of the kept record in the choice of
+  the next held record, show only when an acknowledge of an earlier record
+  comes back while a record of the same group and slot is held, or when a
+  candidate meets a record that has just died. No bench case arranges
+  either, so the identifier's purpose rests on the reasoning in Exceptions
+  and records and on the bench's redraw cases, which pass without it.
+* The partition's draw, with the partition bench, leaves six survivors. A
+  clock gate's test enable stuck at 1 changes nothing while the write
+  enable stays gated. An SRAM write of an empty slot writes a word that is
+  never read. The risk test stuck true sends every candidate through the
+  standby, which delays a record by a cycle and changes no outcome. The
+  other three are the identifier's top bit, the tie order of two
+  candidates in one cycle and the upper-half test against the standby,
+  which no bench case reaches.
+* The partition's mutant bar is met with its own bench, which sign-off
+  counts at every run but ``--release``. The top's bench alone catches 25
+  of the partition's 30, because the top reads only the first window
+  positions and waits for all five MBIST engines.
 * The timed simulations shift one pattern from unknown flops, capture one
   random pattern on ``clk`` at speed, and run the TAP bench. One pattern
   toggles only 300 to 400 flops at the capture edge and not the critical

@@ -54,10 +54,10 @@ Balance
 
 A top chain holds four copies of the same partition segment, so each
 partition's eight segments are kept within one flop of each other, and the
-top segments make up the rest. In the recorded layout each partition holds
-1,950 flops, in six segments of 244 and two of 243, and the top holds 2,249
-flops in its eight segments. The chains come out at 1,256 flops (chains 0 to
-6) and 1,257 (chain 7), so a full load or unload takes 1,257 shift cycles. The
+top segments make up the rest. On layout P (937.5 MHz, release 2.1) each partition holds
+1,908 flops, in four segments of 239 and four of 238, and the top holds 2,318
+flops in its eight segments. The chains come out at 1,244 flops (chains 0 to
+6) and 1,242 (chain 7), so a full load or unload takes 1,244 shift cycles. The
 specification allows a spread of 8 flops.
 
 Inversion
@@ -68,8 +68,8 @@ the shifted data, and a chain inverts when it holds an odd number of flops
 plus inverters. The scan description gives the parity of each chain and of
 each cell's scan input. A cell with parity 1 loads the complement of the bit
 that was applied at ``scan_in``, and a chain marked as inverting delivers the
-complement of what was shifted in. In the recorded layout only chain 7
-inverts.
+complement of what was shifted in. On layout P no chain inverts,
+since each chain passes the same segment of all four partitions.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -80,7 +80,7 @@ later, so the next element takes it on the following rising edge even when
 its clock arrives later than the launching one. We put one at every change of
 clock domain, wherever a chain leaves a top segment for a partition, and at
 the end of each partition segment, because the long runs between the arms
-carry the hold risk of shift at FF. The recorded layout has 10 latches at the
+carry the hold risk of shift at FF. Layout P has 11 latches at the
 top and 8 in each partition.
 
 Cells outside the chains
@@ -189,7 +189,7 @@ Every clock gate is an ICG cell with its test enable (SE) on ``scan_en``. In
 shift all gated clocks therefore pulse on every shift edge and every flop
 behind them shifts. In capture the gates follow their functional enables,
 which come from scanned flops, so a pattern controls whether a gated flop
-captures. The recorded layout has 48 gates, 4 at the top and 11 in each
+captures. Layout P has 52 gates, 4 at the top and 12 in each
 partition.
 
 SRAMs in shift and capture

@@ -822,6 +822,46 @@ the cause and the fix.
      - 0
      - 0
      - 2,089
+   * - release 2.1, layout P partition
+     - ``9993b16``
+     - ``rob_bank``
+     - sign-off, PASS
+     - +47.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,595
+   * - release 2.1, layout P top
+     - ``9993b16``
+     - ``moorea_rob``
+     - sign-off, PASS
+     - +62.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 2,160
+   * - release 2.1, layout Q partition
+     - ``9993b16``
+     - ``rob_bank_1066``
+     - sign-off, PASS
+     - +23.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,596
+   * - release 2.1, layout Q top
+     - ``9993b16``
+     - ``moorea_rob_1066``
+     - sign-off, PASS
+     - +33.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,146
 
 Records:
 
@@ -864,7 +904,8 @@ Records:
 - Revision 2 of the top by a metal-only ECO: ``2026-12-22_revision_2.rst``
 - Release 1.5: ``2026-12-22_release_1.5.rst``; sign-off verdict lines of both revision-2 tops at ``0157068``: ``signoff_moorea_rob_rev2.txt``, ``signoff_moorea_rob_1066_rev2.txt``
 - Release 2.0, layouts N and O from revision 2's RTL, the schedule's terms at SS, the counts and the moved schedules: ``2026-12-22_release_2.0.rst``
-- Sign-off verdict lines of ``make signoff`` of both grades at ``ce9fcb3`` (layouts N and O): ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
+- Release 2.1, seven function mends and layouts P and Q: ``2026-12-23_release_2.1.rst``
+- Sign-off verdict lines of the clean ``make signoff`` of both grades at ``9993b16`` (layouts P and Q): ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.
