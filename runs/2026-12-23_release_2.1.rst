@@ -218,4 +218,7 @@ causes stay unsettled, and they may return with another placement.
 
 Not run: ``signoff run --release``, at which the partition's mutant bar
 would count the top's bench alone (25 of 30), and ``make schedule-shifts``
-on P and Q. ``make check-selftest`` ran on layout P after the clean run.
+on P and Q. ``make check-selftest`` passed as a whole on layout P after
+the clean run, its new case included::
+
+   selftest flat_timing_floor: fails as it should: FLAT func FAIL: setup at SS under 1000 ps

@@ -92,7 +92,8 @@ In `signoff/pending`:
 Not run: `signoff run --release`. At a release run the partition's mutant
 bar would count the top's bench alone, which catches 25 of the partition's
 30, since the top reads only the first window positions and waits for all
-five MBIST engines; the partition's own bench brings it to 29.
+five MBIST engines; the partition's own bench brings it to 29. `make check-selftest` passed as a whole on layout P,
+in the clean checkout of `9993b16` after its `make signoff`.
 
 The known limits of the design, such as the SRAM macro's typical-only view
 and the mutants that survive, are in the specification (Known limits), the
