@@ -220,9 +220,8 @@ group has not retired or been flushed; otherwise it is ignored. A
 writeback presented while the flush window is open (see Flush) is ignored.
 A writeback must come at least one cycle after the cycle in which the micro-op
 write of its group was transferred to that cluster.
-Two writebacks to one slot in one cycle are both taken: the completion is
-set once, and of two exception records the one on the lower port number is
-kept. Of two exception records of one slot, the one presented first is kept
+Two writebacks to one slot in one cycle are both taken, and the completion is
+set once. Of two exception records of one slot, the one presented first is kept
 (in one cycle, the lower port's). A writeback to a slot already complete sets nothing new, except that
 an exception on it is still recorded. If that group is the oldest, it may
 retire or flush, depending on whether the exception arrives before the retire
@@ -597,7 +596,7 @@ command took effect is free.
 
 Counters are 32 bits, wrap, count only while ``CONTROL[0]`` is 1, and are
 cleared by ``rst_n`` and by ``COMMAND[1]``. With ``CONTROL[0]`` at 1, every
-event from the first cycle out of core reset is counted. A change of
+event from the second cycle out of core reset is counted. A change of
 ``CONTROL[0]`` applies to the events from the first to the third ``clk``
 cycle that begins after the ``hclk`` edge ending its write; which of them is
 free. SRAM numbering for the fail bits:
