@@ -59,7 +59,9 @@ endmodule
 // flushed groups. A model of the group flags, built only from the inputs,
 // predicts all sixteen window bits of every cycle, the free list and the
 // records offered, and the MBIST and walk status outputs are checked against
-// their rules.
+// their rules. Directed races of exception writebacks check which record is
+// held, and that the record identifier cannot come round while an acknowledge
+// of an earlier record can still act.
 module rob_bank_tb;
   import rob_pkg::*;
 
@@ -67,6 +69,8 @@ module rob_bank_tb;
   localparam int MBIST_CYCLES_MAX = 6 * 128 + 32;
   localparam int WALK_TRUST_CYCLES = 4;
   localparam int RECORDS_KEPT = 4;
+  localparam int RACE_GROUPS = 5;
+  localparam int ACK_REACH = 4;
 
   // Clock and ports
   logic clk = 1'b0;
@@ -241,6 +245,15 @@ module rob_bank_tb;
   int mbist_start_cycle = 0;
   int mbist_done_cycle = 0;
   int mbist_runs = 0;
+
+  // Offers of the last cycles. An acknowledge acts at most five edges after
+  // the last offer of its record, so it meets the records offered up to four
+  // cycles later.
+  bit offer_seen [ACK_REACH + 1];
+  int offer_load [ACK_REACH + 1];
+  logic [RECORD_ID_BITS-1:0] offer_id [ACK_REACH + 1];
+  logic [GROUP_BITS+1+CAUSE_BITS+ADDRESS_BITS-1:0] offer_record [ACK_REACH + 1];
+  int offer_loads = 0;
 
   // Counts for the summary
   int window_checks = 0;
@@ -418,6 +431,30 @@ module rob_bank_tb;
                      group, slot, exception_cause, exception_address));
   endtask
 
+  // Record identifier
+  // Every new record counts as a load. Its identifier must differ from those
+  // of the other records offered in the previous ACK_REACH cycles.
+  task automatic check_identifier();
+    logic [GROUP_BITS+1+CAUSE_BITS+ADDRESS_BITS-1:0] record;
+    record = {exception_group, exception_slot, exception_cause, exception_address};
+    for (int d = ACK_REACH; d > 0; d--) begin
+      offer_seen[d] = offer_seen[d - 1];
+      offer_load[d] = offer_load[d - 1];
+      offer_id[d] = offer_id[d - 1];
+      offer_record[d] = offer_record[d - 1];
+    end
+    offer_seen[0] = exception_valid === 1'b1;
+    if (!offer_seen[0]) return;
+    if (!offer_seen[1] || offer_record[1] !== record || offer_id[1] !== exception_id) offer_loads++;
+    offer_load[0] = offer_loads;
+    offer_id[0] = exception_id;
+    offer_record[0] = record;
+    for (int d = 1; d <= ACK_REACH; d++)
+      if (offer_seen[d] && offer_load[d] != offer_loads && offer_id[d] === exception_id)
+        fail($sformatf("record identifier %0d came round within %0d cycles, group %0d slot %0d", exception_id, d,
+                       exception_group, exception_slot));
+  endtask
+
   // Free list
   task automatic check_free_list();
     logic [PREG_BITS-1:0] preg [SLOTS];
@@ -548,6 +585,7 @@ module rob_bank_tb;
       walk_settled = 1'b1;
       mbist_running = 1'b0;
       mbist_finished = 1'b0;
+      for (int d = 0; d <= ACK_REACH; d++) offer_seen[d] = 1'b0;
     end else begin
       // Outputs of this cycle against the model after the previous edge
       check_window();
@@ -577,6 +615,7 @@ module rob_bank_tb;
         end
       end
       check_offer();
+      check_identifier();
       check_walk();
 
       // Effects of this cycle's inputs that the model needs now
@@ -663,6 +702,7 @@ module rob_bank_tb;
   bit hold_history [3];
 
   // Exception store
+  bit acks_enabled = 1'b1;
   bit ack_pending = 1'b0;
   int ack_due = 0;
   int ack_rest = 0;
@@ -858,6 +898,7 @@ module rob_bank_tb;
   // The store takes one offer at a time and acknowledges it one to three
   // cycles later, now and then with an identifier that no longer matches
   task automatic ack_channel();
+    if (!acks_enabled) return;
     if (ack_rest > 0) begin
       ack_rest--;
     end else if (ack_pending) begin
@@ -1065,6 +1106,221 @@ module rob_bank_tb;
     auto_writebacks = 1'b1;
   endtask
 
+  // Exception writebacks that race for the held record
+  typedef struct {
+    int offset;
+    int port;
+    int group;
+    bit slot;
+  } race_entry_t;
+
+  race_entry_t race_entries [$];
+
+  function automatic void race(input int offset, input int port, input int group, input bit slot);
+    race_entry_t entry;
+    entry.offset = offset;
+    entry.port = port;
+    entry.group = group;
+    entry.slot = slot;
+    race_entries.push_back(entry);
+  endfunction
+
+  // Oldest first: group from the pointer, slot, then the first presented and
+  // the lower port
+  function automatic int race_rank(input race_entry_t entry);
+    return ((entry.group * SLOTS + int'(entry.slot)) * 4 + entry.offset) * WRITEBACK_PORTS + entry.port;
+  endfunction
+
+  // Groups from the pointer on, written in full, that the top does not retire
+  // until released
+  task automatic race_groups(output int base);
+    int limit;
+    base = head_group;
+    if (int'(window_base) != base || in_flight != 0)
+      fail($sformatf("bench: race set up at base %0d with %0d groups in flight, pointer copy %0d", base, in_flight,
+                     window_base));
+    auto_writebacks = 1'b0;
+    for (int i = 0; i < RACE_GROUPS; i++) begin
+      draw_group(wrap(base + i), 1'b1, 2'b11, 0);
+      others_due[wrap(base + i)] = cycle + 100000;
+      others_fault[wrap(base + i)] = 1'b0;
+    end
+    head_group = wrap(base + RACE_GROUPS);
+    in_flight += RACE_GROUPS;
+    limit = cycle + 40;
+    while (writes.size() > 0 && cycle < limit) tick();
+    ticks(3);
+    acks_enabled = 1'b0;
+    ack_pending = 1'b0;
+    ack_rest = 0;
+  endtask
+
+  // Completion of every slot, the acknowledges, and the flush of the oldest
+  // faulting group
+  task automatic race_release(input int base, input string name);
+    int limit;
+    acks_enabled = 1'b1;
+    for (int i = 0; i < RACE_GROUPS; i++) begin
+      for (int s = 0; s < SLOTS; s++) add_writeback(cycle + 1 + i, wrap(base + i), s[0], 1'b0);
+      others_due[wrap(base + i)] = cycle;
+    end
+    limit = cycle + 300;
+    while ((in_flight > 0 || top_state != TOP_RUN) && cycle < limit) tick();
+    if (in_flight > 0 || top_state != TOP_RUN) fail($sformatf("%s: ring did not drain, %0d groups left", name, in_flight));
+    auto_writebacks = 1'b1;
+    ticks(4);
+  endtask
+
+  // The entries of race_entries in one or two cycles with no acknowledge.
+  // Whatever order they meet in, the partition must end up holding the
+  // oldest record.
+  task automatic record_race(input string name);
+    int base;
+    int last_offset;
+    int oldest;
+    logic [CAUSE_BITS-1:0] cause [$];
+    logic [ADDRESS_BITS-1:0] address [$];
+    bit passed;
+
+    race_groups(base);
+    last_offset = 0;
+    oldest = 0;
+    foreach (race_entries[i]) begin
+      cause.push_back(CAUSE_BITS'($urandom));
+      address.push_back({$urandom, $urandom});
+      if (race_entries[i].offset > last_offset) last_offset = race_entries[i].offset;
+      if (race_rank(race_entries[i]) < race_rank(race_entries[oldest])) oldest = i;
+    end
+    for (int t = 0; t <= last_offset; t++) begin
+      tick();
+      foreach (race_entries[i]) begin
+        if (race_entries[i].offset == t)
+          writeback[race_entries[i].port] = {1'b1, GROUP_BITS'(wrap(base + race_entries[i].group)),
+                                            race_entries[i].slot, 1'b1, cause[i], address[i]};
+      end
+    end
+    ticks(8);
+
+    passed = exception_valid === 1'b1 && int'(exception_group) == wrap(base + race_entries[oldest].group)
+             && exception_slot === race_entries[oldest].slot && exception_cause === cause[oldest]
+             && exception_address === address[oldest];
+    report_test(name, passed, $sformatf("offer %b group %0d slot %0d, expected group %0d slot %0d from port %0d",
+                                        exception_valid, exception_group, exception_slot,
+                                        wrap(base + race_entries[oldest].group), race_entries[oldest].slot,
+                                        race_entries[oldest].port));
+    race_entries.delete();
+    race_release(base, name);
+  endtask
+
+  // Races with a known outcome, then random ones. The pointer group's own
+  // record waits a cycle as the standby, so it is raced against records one
+  // cycle later as well.
+  task automatic record_races(input int random_races);
+    race(0, 0, 2, 1'b0); race(0, 1, 1, 1'b0);
+    record_race("race_older_on_higher_port");
+    race(0, 0, 2, 1'b0); race(0, 1, 1, 1'b1);
+    record_race("race_older_group_on_slot_1");
+    race(0, 1, 1, 1'b1); race(0, 3, 1, 1'b1);
+    record_race("race_one_slot_ports_1_3");
+    race(0, 1, 1, 1'b0); race(0, 3, 3, 1'b0);
+    record_race("race_port_1_older_than_3");
+    race(0, 1, 3, 1'b1); race(0, 3, 2, 1'b0);
+    record_race("race_port_3_older_than_1");
+    race(0, 0, 4, 1'b0); race(0, 1, 3, 1'b1); race(0, 2, 2, 1'b0); race(0, 3, 1, 1'b1);
+    record_race("race_four_ports");
+    race(0, 0, 0, 1'b1); race(1, 2, 1, 1'b0);
+    record_race("race_standby_then_younger");
+    race(0, 0, 0, 1'b0); race(1, 3, 2, 1'b1); race(1, 1, 0, 1'b1);
+    record_race("race_standby_then_same_group");
+    race(0, 1, 3, 1'b0); race(1, 2, 0, 1'b1);
+    record_race("race_younger_then_standby");
+
+    for (int r = 0; r < random_races; r++) begin
+      int entries;
+      bit used [2][WRITEBACK_PORTS];
+      for (int t = 0; t < 2; t++) for (int p = 0; p < WRITEBACK_PORTS; p++) used[t][p] = 1'b0;
+      entries = $urandom_range(2, 6);
+      for (int i = 0; i < entries; i++) begin
+        int offset;
+        int port;
+        offset = $urandom_range(0, 1);
+        if (used[offset][0] && used[offset][1] && used[offset][2] && used[offset][3]) offset = 1 - offset;
+        port = $urandom_range(0, WRITEBACK_PORTS - 1);
+        while (used[offset][port]) port = (port + 1) % WRITEBACK_PORTS;
+        used[offset][port] = 1'b1;
+        race(offset, port, $urandom_range(0, RACE_GROUPS - 1), 1'($urandom_range(0, 1)));
+      end
+      record_race($sformatf("race_random_%0d", r));
+    end
+  endtask
+
+  // An acknowledge that comes back after four loads of the held record, the
+  // last of them a second record of the same slot. It names a replaced record,
+  // so the record held must stay. The store takes the first record twice, and
+  // the second take is acknowledged as late as the interface allows. The
+  // writebacks are placed so that the record is replaced on four edges in a
+  // row, by ever older records.
+  task automatic identifier_round();
+    int base;
+    int take_loads;
+    logic [GROUP_BITS-1:0] taken_group;
+    logic taken_slot;
+    logic [RECORD_ID_BITS-1:0] taken_id;
+    logic [GROUP_BITS+1+CAUSE_BITS+ADDRESS_BITS-1:0] met_record;
+    logic [RECORD_ID_BITS-1:0] met_id;
+    int met_loads;
+    bit reached;
+    bit passed;
+
+    race_groups(base);
+    tick();
+    writeback[0] = {1'b1, GROUP_BITS'(wrap(base + 1)), 1'b0, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+    ticks(2);
+    writeback[1] = {1'b1, GROUP_BITS'(wrap(base + 3)), 1'b0, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+
+    // First take, acknowledged at once
+    tick();
+    writeback[2] = {1'b1, GROUP_BITS'(wrap(base + 2)), 1'b0, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+    taken_group = exception_group;
+    taken_slot = exception_slot;
+    taken_id = exception_id;
+    reached = exception_valid === 1'b1 && int'(exception_group) == wrap(base + 1) && exception_slot === 1'b0;
+    exception_ack_valid = 1'b1;
+    exception_ack_group = taken_group;
+    exception_ack_slot = taken_slot;
+    exception_ack_id = taken_id;
+
+    // Second take of the same offer
+    tick();
+    writeback[3] = {1'b1, GROUP_BITS'(wrap(base + 1)), 1'b1, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+    reached = reached && exception_valid === 1'b1 && exception_group === taken_group
+              && exception_slot === taken_slot && exception_id === taken_id;
+    tick();
+    take_loads = offer_loads;
+    writeback[0] = {1'b1, GROUP_BITS'(wrap(base + 1)), 1'b0, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+
+    // Late acknowledge of the second take, which meets the next cycle's record
+    ticks(2);
+    exception_ack_valid = 1'b1;
+    exception_ack_group = taken_group;
+    exception_ack_slot = taken_slot;
+    exception_ack_id = taken_id;
+    tick();
+    met_record = {exception_group, exception_slot, exception_cause, exception_address};
+    met_id = exception_id;
+    reached = reached && exception_valid === 1'b1 && exception_group === taken_group && exception_slot === taken_slot;
+    tick();
+    met_loads = offer_loads;
+    reached = reached && met_loads - take_loads == ACK_REACH;
+    passed = exception_valid === 1'b1 && {exception_group, exception_slot, exception_cause, exception_address}
+             === met_record && exception_id === met_id;
+    if (!reached) fail("bench: identifier_round did not meet a second record of the slot after four loads");
+    report_test("identifier_round", passed,
+                $sformatf("record of group %0d slot %0d %0s after a late acknowledge of identifier %0d, which it shows as %0d",
+                          taken_group, taken_slot, passed ? "still held" : "released", taken_id, met_id));
+    race_release(base, "identifier_round");
+  endtask
+
   // MBIST run from an empty ring
   task automatic mbist_run();
     int limit;
@@ -1109,6 +1365,13 @@ module rob_bank_tb;
         single_step_walks();
         exception_percent = 12;
         traffic(1500);
+      end
+      "records": begin
+        traffic(100);
+        record_races(8);
+        identifier_round();
+        traffic(300);
+        record_races(4);
       end
       "mbist": begin
         traffic(300);

@@ -115,12 +115,14 @@ defines = ["SRAM_FAULTS"]
 plusargs = ["+test=mbist_faults +sram_fault_side=write", "+test=mbist_faults +sram_fault_side=read", "+test=mbist_sweep"]
 
 # The partition's own bench, with the partition at dut.u_bank0 inside a harness: the
-# window, free list and records against a flag model, flush windows and walks, and MBIST
+# window, free list and records against a flag model, flush windows and walks, MBIST,
+# and races of exception writebacks for the held record and its identifier
 [[extra_bench]]
 top = "rob_bank_tb"
 files = ["macros/fakeregfile_128x64.sv", "tb/rob_bank_tb.sv"]
 plusargs = ["+test=window +seed=1", "+test=window +seed=2 +in_flight=128 +writeback_delay=40",
-            "+test=window +seed=3 +in_flight=4 +exception_percent=10", "+test=flush +seed=4", "+test=mbist +seed=5"]
+            "+test=window +seed=3 +in_flight=4 +exception_percent=10", "+test=flush +seed=4", "+test=mbist +seed=5",
+            "+test=records +seed=6"]
 
 # Faults in the register-file model, which the mutant draw leaves out; the bench's MBIST runs report them
 [[fault]]
