@@ -1245,18 +1245,15 @@ Known limits
   candidate meets a record that has just died. No bench case arranges
   either, so the identifier's purpose rests on the reasoning in Exceptions
   and records and on the bench's redraw cases, which pass without it.
-* The partition's draw, with the partition bench, leaves six survivors. A
-  clock gate's test enable stuck at 1 changes nothing while the write
-  enable stays gated. An SRAM write of an empty slot writes a word that is
-  never read. The risk test stuck true sends every candidate through the
-  standby, which delays a record by a cycle and changes no outcome. The
-  other three are the identifier's top bit, the tie order of two
-  candidates in one cycle and the upper-half test against the standby,
-  which no bench case reaches.
-* The partition's mutant bar is met with its own bench, which sign-off
-  counts at every run but ``--release``. The top's bench alone catches 25
-  of the partition's 30, because the top reads only the first window
-  positions and waits for all five MBIST engines.
+* The partition's draw, with the partition bench, leaves two survivors. A
+  clock gate's test enable stuck at 1 gives the SRAM write clocks with the
+  write enable low, which store nothing. An SRAM write of an empty slot
+  writes a word that is never read, since the slot's written flag stays
+  clear for the whole life of the group.
+* The partition's mutant bar is met with the partition bench, which
+  sign-off counts at every run but ``--release``. The top's bench alone
+  catches 25 of the partition's 30, because the top reads only the first
+  window positions and waits for all five MBIST engines.
 * The timed simulations shift one pattern from unknown flops, capture one
   random pattern on ``clk`` at speed, and run the TAP bench. One pattern
   toggles only 300 to 400 flops at the capture edge and not the critical
