@@ -1229,22 +1229,21 @@ Known limits
   On layouts P and Q the default draws read 102 of the 506 windows. The rest of the
   top is checked only by the router's own rule check and sign-off's
   routing check, both of which cover the whole die.
-* Six mutants survive the top's draw, which the bars allow. Bit 20 of the
-  flush counter shows only after about a million flushes, which no bench
-  run of a few microseconds reaches. Group 57's fault flag in ``u_bank1``'s
-  window shows only when cluster 1 faults at group 57, which no bench case
-  does; a sweep of every group number in every cluster would reach it. The
-  engine's element register after its last element is read only while the
-  engine runs, and a start or a reset loads it first. The retire interlock
-  of the walk in ``rob_bank_release`` matters only when a retire and a walk
-  step arrive together, which the top never sends, since walk steps come
-  only during a flush and a retire only outside one. The increment of the
-  record identifier, and the valid bit of the kept record in the choice of
-  the next held record, show only when an acknowledge of an earlier record
-  comes back while a record of the same group and slot is held, or when a
-  candidate meets a record that has just died. No bench case arranges
-  either, so the identifier's purpose rests on the reasoning in Exceptions
-  and records and on the bench's redraw cases, which pass without it.
+* Four mutants survive the top's draw, which the bars allow. Bit 20 of
+  the flush counter shows only after about a million flushes, which no
+  bench run of a few microseconds reaches. The engine's element register
+  after its last element is read only while the engine runs, and a start
+  or a reset loads it first. The retire interlock of the walk in
+  ``rob_bank_release`` matters only when a retire and a walk step arrive
+  together, which the top never sends, since walk steps come only during a
+  flush and a retire only outside one. The increment of the record
+  identifier shows only when an acknowledge of an earlier record comes
+  back while another record of the same group and slot is held. The store
+  never sends one, because a group's next user cannot offer a record
+  within five edges of the retire, and a second record of the same slot,
+  which such an acknowledge could release early, is never the one that the
+  store keeps. The partition bench drives that case at the partition's
+  ports (``identifier_round``).
 * The partition's draw, with the partition bench, leaves two survivors. A
   clock gate's test enable stuck at 1 gives the SRAM write clocks with the
   write enable low, which store nothing. An SRAM write of an empty slot
