@@ -1,6 +1,34 @@
 Moorea-ROB release notes
 ========================
 
+Release 2.2
+-----------
+
+Release 2.2 changes no RTL, constraint or layout script, so its layouts are
+release 2.1's P and Q, rebuilt with the same figures. It is built from
+commit ``a41cc65``: ``make signoff`` and ``make signoff GRADE=1066`` rebuild
+and sign off its two grades from a clean checkout. The record of its runs
+is ``runs/2026-12-23_release_2.2.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* The interface page counts events from the second cycle out of core
+  reset, which is what the design does, and gives the rule for two
+  exception records of one slot once.
+* The partition bench has a ``records`` run, which races exception
+  writebacks for the held record and acknowledges a replaced record late.
+  Its monitor checks that a record's identifier does not come round within
+  the acknowledge's reach.
+* The top has a second extra bench, ``moorea_rob_cases_tb``, with records
+  kept against younger ones in each cluster and a fault alone in each
+  cluster at every group number.
+* The mutant draws come to 29 of 30 and 19 of 20 at the partition, and 29
+  of 30 and 17 of 20 at the top.
+* ``signoff run --release`` passes at both tops. It fails at both
+  partitions on the mutant bar alone (25 of 30), because a release counts
+  only the partition's own bench, which is the top's bench.
+
 Release 2.1
 -----------
 

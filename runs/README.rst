@@ -862,6 +862,46 @@ the cause and the fix.
      - 0
      - 0
      - 2,146
+   * - clean runs, lock check
+     - not kept
+     - all four
+     - sign-off, FAIL at the partitions on the lock check (top bench edited); stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 2.2, layouts P and Q, all four levels
+     - ``a41cc65``
+     - all four
+     - sign-off, PASS; figures equal release 2.1's
+     - +47.5 / +62.1; +23.7 / +33.3
+     - 0
+     - +10.2 / +13.8; +10.2 / +11.2
+     - 0
+     - 0
+     - 1,595 / 2,160; 1,596 / 2,146
+   * - release runs, partitions
+     - ``bab3965``
+     - ``rob_bank``, ``rob_bank_1066``
+     - sign-off ``--release``, FAIL on mutants alone (25 of 30)
+     - +47.5; +23.7
+     - 0
+     - +10.2; +10.2
+     - 0
+     - 0
+     - 1,595; 1,596
+   * - release runs, tops
+     - ``7f805d6``
+     - ``moorea_rob``, ``moorea_rob_1066``
+     - sign-off ``--release``, PASS
+     - +62.1; +33.3
+     - 0
+     - +13.8; +11.2
+     - 0
+     - 0
+     - 2,160; 2,146
 
 Records:
 
@@ -905,7 +945,8 @@ Records:
 - Release 1.5: ``2026-12-22_release_1.5.rst``; sign-off verdict lines of both revision-2 tops at ``0157068``: ``signoff_moorea_rob_rev2.txt``, ``signoff_moorea_rob_1066_rev2.txt``
 - Release 2.0, layouts N and O from revision 2's RTL, the schedule's terms at SS, the counts and the moved schedules: ``2026-12-22_release_2.0.rst``
 - Release 2.1, seven function mends and layouts P and Q: ``2026-12-23_release_2.1.rst``
-- Sign-off verdict lines of the clean ``make signoff`` of both grades at ``9993b16`` (layouts P and Q): ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
+- Release 2.2, page corrections, tests for surviving mutants and the first release runs: ``2026-12-23_release_2.2.rst``
+- Sign-off verdict lines of the clean ``make signoff`` of both grades at ``a41cc65`` (layouts P and Q, rebuilt for release 2.2): ``signoff_rob_bank.txt``, ``signoff_moorea_rob.txt``, ``signoff_rob_bank_1066.txt``, ``signoff_moorea_rob_1066.txt``
 
 ``signoff.csv`` holds the figures that sign-off recorded (``--record``) and
 that its record check compares later runs with.

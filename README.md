@@ -12,24 +12,24 @@ records.
 
 ![routed top: two partitions in each arm, top logic and SRAMs in the corner](runs/moorea_rob.png)
 
-**Status: release 2.1, layouts P (937.5 MHz) and Q (1,066.7 MHz), built
-from commit `9993b16` by a clean `make signoff` and `make signoff
-GRADE=1066` with the figures below.** Release 2.1 mends six function bugs
-of release 2.0 and the crossing of the MBIST status word into `tck`, each
-with a test that fails on release 2.0's RTL (a port test in the bench, and
-sign-off's crossings check for the status word), and rebuilds both levels
-of both grades from the RTL. Both clean runs exited 0: SIGNOFF PASS at all
-four levels and every own check of `make signoff` passed at both grades.
-Three items stay in `signoff/pending` (a `tool:` row and two schedule
-targets missed after three attempts), and `signoff run --release` was not
-run; all of it is under Open. The release notes say what changed, and
-`runs/2026-12-23_release_2.1.rst` how.
+**Status: release 2.2, layouts P (937.5 MHz) and Q (1,066.7 MHz), built
+from commit `a41cc65` by a clean `make signoff` and `make signoff
+GRADE=1066` with the figures below.** Release 2.2 corrects two sentences of
+the interface page and adds bench cases for the mutants that a legal input
+can reach, and changes no RTL, constraint or layout script, so P and Q are
+release 2.1's layouts rebuilt with the same figures. Both clean runs exited
+0: SIGNOFF PASS at all four levels and every own check of `make signoff`
+passed at both grades. `signoff run --release` passes at both tops and
+fails at both partitions on the mutant bar alone. Three items stay in
+`signoff/pending` (a `tool:` row and two schedule targets missed after
+three attempts). All of it is under Open. The release notes say what
+changed, and `runs/2026-12-23_release_2.2.rst` how.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`.
 "Sign-off" is the whole sign-off of each level of P and Q in the clean
-runs of `9993b16` (`runs/signoff_*.txt`), and "own checks" the project's
+runs of `a41cc65` (`runs/signoff_*.txt`), and "own checks" the project's
 scripts in the same runs. Each cell gives the partition first, then the
 top.
 
@@ -61,7 +61,7 @@ top.
 | power at the workload, TT | no limit; SRAMs as above | 13.4 mW; 67.6 mW with the partitions | 15.1 mW; 76.1 mW with the partitions | sign-off |
 | top cell area, routed wire | no limit | 2,160.3 um2, 173,357 um | 2,146.4 um2, 171,715 um | sign-off |
 | coverage | 90% of lines and branches | 100%, 100%; 99.2%, 98.5% | 100%, 100%; 99.2%, 98.2% | sign-off |
-| mutants | 26 of 30 and 14 of 20 | the bars pass at both levels (the partition's with its own bench) | the same | sign-off |
+| mutants | 26 of 30 and 14 of 20 | 29 and 19 with the partition bench (25 and 15 by the top's bench alone); 29 and 17 with the extra benches (28 and 14 alone) | the same | sign-off |
 | DRC, LVS, equivalence, crossings | clean | pass (DRC on a draw of windows, see Open) | pass | sign-off, DRC record |
 | cells | planned 10,000 and 8,700 (corrected) | 10,291 and 9,054 synthesized | 10,305 and 9,046 synthesized | sign-off |
 
@@ -89,11 +89,14 @@ In `signoff/pending`:
   stage keeps every partition's SS offset inside the partition's SS terms
   first.
 
-Not run: `signoff run --release`. At a release run the partition's mutant
-bar would count the top's bench alone, which catches 25 of the partition's
-30, since the top reads only the first window positions and waits for all
-five MBIST engines; the partition's own bench brings it to 29. `make check-selftest` passed as a whole on layout P,
-in the clean checkout of `9993b16` after its `make signoff`.
+`signoff run --release` passes at both tops and fails at both partitions
+on the mutant bar alone: at a release only a design's own bench counts, and
+the partition's is the top's bench, which catches 25 of the partition's 30
+against 26, since the top reads only the first window positions and waits
+for all five MBIST engines. The top's bench is held unchanged by sign-off's
+lock check. The partition bench brings the draw to 29. `make check-selftest`
+passed as a whole on layout P in the clean checkout of `9993b16` (release
+2.1) and was not run again, since no check changed.
 
 The known limits of the design, such as the SRAM macro's typical-only view
 and the mutants that survive, are in the specification (Known limits), the
