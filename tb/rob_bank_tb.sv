@@ -252,7 +252,8 @@ module rob_bank_tb;
   bit offer_seen [ACK_REACH + 1];
   int offer_load [ACK_REACH + 1];
   logic [RECORD_ID_BITS-1:0] offer_id [ACK_REACH + 1];
-  logic [GROUP_BITS+1+CAUSE_BITS+ADDRESS_BITS-1:0] offer_record [ACK_REACH + 1];
+  typedef logic [GROUP_BITS+1+CAUSE_BITS+ADDRESS_BITS-1:0] record_t;
+  record_t offer_record [ACK_REACH + 1];
   int offer_loads = 0;
 
   // Counts for the summary
@@ -434,9 +435,12 @@ module rob_bank_tb;
   // Record identifier
   // Every new record counts as a load. Its identifier must differ from those
   // of the other records offered in the previous ACK_REACH cycles.
+  function automatic record_t offered_record();
+    return {exception_group, exception_slot, exception_cause, exception_address};
+  endfunction
+
   task automatic check_identifier();
-    logic [GROUP_BITS+1+CAUSE_BITS+ADDRESS_BITS-1:0] record;
-    record = {exception_group, exception_slot, exception_cause, exception_address};
+    record_t record = offered_record();
     for (int d = ACK_REACH; d > 0; d--) begin
       offer_seen[d] = offer_seen[d - 1];
       offer_load[d] = offer_load[d - 1];
@@ -685,6 +689,18 @@ module rob_bank_tb;
   writeback_t writebacks [$];
   int writes [$];
 
+  function automatic logic [WRITEBACK_BITS-1:0] writeback_value(input int group, input bit slot, input bit exception,
+                                                                input logic [CAUSE_BITS-1:0] cause,
+                                                                input logic [ADDRESS_BITS-1:0] address);
+    return {1'b1, GROUP_BITS'(group), slot, exception, cause, address};
+  endfunction
+
+  // An exception writeback with a random record
+  function automatic logic [WRITEBACK_BITS-1:0] random_fault(input int group, input bit slot);
+    logic [CAUSE_BITS-1:0] cause = CAUSE_BITS'($urandom);
+    return writeback_value(group, slot, 1'b1, cause, ADDRESS_BITS'($urandom));
+  endfunction
+
   // Top behaviour
   typedef enum {TOP_IDLE, TOP_RUN, TOP_FLUSH, TOP_WALK_WAIT, TOP_HOLDOFF} top_state_t;
   top_state_t top_state = TOP_IDLE;
@@ -885,14 +901,22 @@ module rob_bank_tb;
           while (used[port]) port = (port + 1) % WRITEBACK_PORTS;
         end
         used[port] = 1'b1;
-        writeback[port] = {1'b1, GROUP_BITS'(writebacks[i].group), writebacks[i].slot, writebacks[i].exception,
-                           writebacks[i].cause, writebacks[i].address};
+        writeback[port] = writeback_value(writebacks[i].group, writebacks[i].slot, writebacks[i].exception,
+                                         writebacks[i].cause, writebacks[i].address);
         writebacks.delete(i);
         sent++;
       end else begin
         i++;
       end
     end
+  endtask
+
+  task automatic acknowledge(input logic [GROUP_BITS-1:0] group, input logic slot,
+                             input logic [RECORD_ID_BITS-1:0] id);
+    exception_ack_valid = 1'b1;
+    exception_ack_group = group;
+    exception_ack_slot = slot;
+    exception_ack_id = id;
   endtask
 
   // The store takes one offer at a time and acknowledges it one to three
@@ -903,10 +927,7 @@ module rob_bank_tb;
       ack_rest--;
     end else if (ack_pending) begin
       if (cycle >= ack_due) begin
-        exception_ack_valid = 1'b1;
-        exception_ack_group = ack_group_held;
-        exception_ack_slot = ack_slot_held;
-        exception_ack_id = ack_id_held;
+        acknowledge(ack_group_held, ack_slot_held, ack_id_held);
         if ($urandom_range(0, 99) < 4) exception_ack_id = ack_id_held + 1'b1;
         ack_pending = 1'b0;
         ack_rest = 2;
@@ -1195,8 +1216,8 @@ module rob_bank_tb;
       tick();
       foreach (race_entries[i]) begin
         if (race_entries[i].offset == t)
-          writeback[race_entries[i].port] = {1'b1, GROUP_BITS'(wrap(base + race_entries[i].group)),
-                                            race_entries[i].slot, 1'b1, cause[i], address[i]};
+          writeback[race_entries[i].port] = writeback_value(wrap(base + race_entries[i].group), race_entries[i].slot,
+                                                           1'b1, cause[i], address[i]);
       end
     end
     ticks(8);
@@ -1266,7 +1287,7 @@ module rob_bank_tb;
     logic [GROUP_BITS-1:0] taken_group;
     logic taken_slot;
     logic [RECORD_ID_BITS-1:0] taken_id;
-    logic [GROUP_BITS+1+CAUSE_BITS+ADDRESS_BITS-1:0] met_record;
+    record_t met_record;
     logic [RECORD_ID_BITS-1:0] met_id;
     int met_loads;
     bit reached;
@@ -1274,46 +1295,39 @@ module rob_bank_tb;
 
     race_groups(base);
     tick();
-    writeback[0] = {1'b1, GROUP_BITS'(wrap(base + 1)), 1'b0, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+    writeback[0] = random_fault(wrap(base + 1), 1'b0);
     ticks(2);
-    writeback[1] = {1'b1, GROUP_BITS'(wrap(base + 3)), 1'b0, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+    writeback[1] = random_fault(wrap(base + 3), 1'b0);
 
     // First take, acknowledged at once
     tick();
-    writeback[2] = {1'b1, GROUP_BITS'(wrap(base + 2)), 1'b0, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+    writeback[2] = random_fault(wrap(base + 2), 1'b0);
     taken_group = exception_group;
     taken_slot = exception_slot;
     taken_id = exception_id;
     reached = exception_valid === 1'b1 && int'(exception_group) == wrap(base + 1) && exception_slot === 1'b0;
-    exception_ack_valid = 1'b1;
-    exception_ack_group = taken_group;
-    exception_ack_slot = taken_slot;
-    exception_ack_id = taken_id;
+    acknowledge(taken_group, taken_slot, taken_id);
 
     // Second take of the same offer
     tick();
-    writeback[3] = {1'b1, GROUP_BITS'(wrap(base + 1)), 1'b1, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+    writeback[3] = random_fault(wrap(base + 1), 1'b1);
     reached = reached && exception_valid === 1'b1 && exception_group === taken_group
               && exception_slot === taken_slot && exception_id === taken_id;
     tick();
     take_loads = offer_loads;
-    writeback[0] = {1'b1, GROUP_BITS'(wrap(base + 1)), 1'b0, 1'b1, CAUSE_BITS'($urandom), 48'($urandom)};
+    writeback[0] = random_fault(wrap(base + 1), 1'b0);
 
     // Late acknowledge of the second take, which meets the next cycle's record
     ticks(2);
-    exception_ack_valid = 1'b1;
-    exception_ack_group = taken_group;
-    exception_ack_slot = taken_slot;
-    exception_ack_id = taken_id;
+    acknowledge(taken_group, taken_slot, taken_id);
     tick();
-    met_record = {exception_group, exception_slot, exception_cause, exception_address};
+    met_record = offered_record();
     met_id = exception_id;
     reached = reached && exception_valid === 1'b1 && exception_group === taken_group && exception_slot === taken_slot;
     tick();
     met_loads = offer_loads;
     reached = reached && met_loads - take_loads == ACK_REACH;
-    passed = exception_valid === 1'b1 && {exception_group, exception_slot, exception_cause, exception_address}
-             === met_record && exception_id === met_id;
+    passed = exception_valid === 1'b1 && offered_record() === met_record && exception_id === met_id;
     if (!reached) fail("bench: identifier_round did not meet a second record of the slot after four loads");
     report_test("identifier_round", passed,
                 $sformatf("record of group %0d slot %0d %0s after a late acknowledge of identifier %0d, which it shows as %0d",
