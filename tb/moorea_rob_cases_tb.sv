@@ -129,6 +129,12 @@ module moorea_rob_cases_tb;
                      e.group, e.pc, e.cluster, e.slot, e.cause, e.address);
   endfunction
 
+  function automatic void match_event(input event_t seen);
+    if (expected.size() == 0) fail($sformatf("%s, none expected", describe(seen)));
+    else if (expected[0] != seen) fail($sformatf("%s, expected %s", describe(seen), describe(expected.pop_front())));
+    else void'(expected.pop_front());
+  endfunction
+
   // Output checks, in the middle of each cycle
   always @(negedge clk) begin
     event_t seen;
@@ -140,9 +146,7 @@ module moorea_rob_cases_tb;
         seen = '{flush: 1'b0, group: int'(freelist_retire_group), cluster: 0, slot: 0, cause: '0, address: '0,
                  pc: '0};
         retires_seen++;
-        if (expected.size() == 0) fail($sformatf("%s, none expected", describe(seen)));
-        else if (expected[0] != seen) fail($sformatf("%s, expected %s", describe(seen), describe(expected.pop_front())));
-        else void'(expected.pop_front());
+        match_event(seen);
       end
 
       if (flush_valid === 1'b1) begin
@@ -150,9 +154,7 @@ module moorea_rob_cases_tb;
                  cause: flush_cause, address: flush_address, pc: flush_pc};
         flushes_seen++;
         if (dispatch_ready !== 1'b0) fail("dispatch_ready high in the cycle of flush_valid");
-        if (expected.size() == 0) fail($sformatf("%s, none expected", describe(seen)));
-        else if (expected[0] != seen) fail($sformatf("%s, expected %s", describe(seen), describe(expected.pop_front())));
-        else void'(expected.pop_front());
+        match_event(seen);
         next_draw = int'(flush_group);
       end
 
@@ -167,7 +169,7 @@ module moorea_rob_cases_tb;
             else void'(frees_due[c][s].pop_front());
           end
 
-      if (uop_write_valid != '0 && (uop_write_valid & ~uop_write_ready) != '0)
+      if ((uop_write_valid & ~uop_write_ready) != '0)
         fail($sformatf("micro-op write ready %b with writes %b", uop_write_ready, uop_write_valid));
     end
   end
