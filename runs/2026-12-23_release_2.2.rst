@@ -147,6 +147,12 @@ gave the same figures.
      - 100%, 100%; 99.2%, 98.5%
      - 100%, 100%; 99.2%, 98.2%
 
+Two later commits only share code within the new bench cases (``066eb4e``
+and the one after it), with the same stimulus and checks. For them,
+``signoff run --only bench,coverage,mutants`` passed at both levels of the
+937.5 MHz grade with the same survivors, and the top's cases bench passed
+by hand at both periods with the same cycle counts.
+
 Not run: ``make schedule-shifts`` on P and Q. The extra benches are not
 simulated on the gate netlists, since sign-off's gate-level check runs only
 a design's own bench.
